@@ -1,0 +1,361 @@
+Unity-RXL interface
+===================
+
+This document gives what can be seen at the pins and registers of every
+level of Unity-RXL: rxl_top, and the two hardened partitions rxl_sublink and
+rxl_demux that it places. It is written so that a testbench can be built from
+it alone. All times are in core_clk cycles unless a ring_clk cycle is named.
+Cycle numbers follow the pipeline edges E1 to E11 of the specification.
+
+Flit format
+-----------
+
+A flit is 1,024 bits, ``f[1023:0]``. Sector ``i`` is ``f[128*i+127:128*i]``.
+Sectors 0 to 6 carry packet sectors and sector 7 is the control sector. Slice
+``k`` (``f[256*k+255:256*k]``) travels on sublink ``k``, and lane ``j`` of a
+sublink carries bits ``64*j+63`` to ``64*j`` of its slice.
+
+Control sector (bit ``c`` of the control sector is ``f[896+c]``):
+
+============  =====  =====================================================
+bits          name   meaning
+============  =====  =====================================================
+9:0           seq    sequence number of a data flit (ignored in a null flit)
+19:10         ack    acknowledge running total of the far end
+20            ackv   ack holds a value
+27:21         hmask  bit i set: sector i starts a packet (a header sector)
+34:28         vmask  bit i set: sector i holds a packet sector; zero in a null flit
+42:35         scred  slot credits returned by the far end, running total mod 256
+74:43         dcred  descriptor credits returned by the far end, channel v in
+                     bits 43+4v+3 to 43+4v, running totals mod 16
+95:75         --     reserved, sent as zero, ignored
+127:96        crc    CRC-32 of the flit
+============  =====  =====================================================
+
+``hmask`` is a subset of ``vmask``. A flit with ``vmask == 0`` is a null flit.
+The valid sectors of a flit are its packets' sectors in stream order. A packet
+that is open at the end of a data flit continues in sector 0 of the next data
+flit. Invalid sectors (``vmask`` bit clear) may only stand where no packet is
+open, so a packet's sectors always occupy consecutive (slot, bank) positions
+in the packet buffer. A flit that breaks this rule is a protocol error of the
+far end. The receiver does not detect it, and the packet's contents on the
+switch bus are then undefined.
+
+Header sector (the first sector of each packet):
+
+=========  ======  ===========================================================
+bits       name    meaning
+=========  ======  ===========================================================
+2:0        vc      virtual channel, 0 to 7
+8:3        len     packet length in sectors, minus one (1 to 64 sectors)
+127:9      --      carried to the switch unchanged
+=========  ======  ===========================================================
+
+CRC
+^^^
+
+The polynomial is IEEE 802.3's, ``0x04C11DB7``. The flit is read as a message
+with ``f[0]`` first, so ``f[j]`` is the coefficient of ``x^(1023-j)``. The
+transmitter computes the CRC of ``f[991:0]`` with the register preset to all
+ones, most significant bit first, and no final inversion, and places it so
+that ``f[992+t]`` is the coefficient of ``x^(31-t)`` of the CRC.
+
+A flit is good exactly when ``F(x) mod G(x)`` equals the residue
+``0x46A0EABC`` (bit ``t`` of the residue is the coefficient of ``x^t``). Each
+sublink computes ``P_k = S_k(x) mod G(x)``, where ``S_k`` is its slice read
+the same way, and the top forms
+``P_0*x^768 + P_1*x^512 + P_2*x^256 + P_3 mod G(x)``.
+
+Alignment marker
+^^^^^^^^^^^^^^^^
+
+An alignment marker (AM) is the 64-bit block ``0x4B1E_D2C3_87A5_F069`` sent on
+all sixteen lanes in the same block period. It carries no flit. The far end
+never sends a slice whose four lanes all equal the AM pattern as data.
+
+Each lane delivers one 64-bit word per cycle in which its sublink's
+``phy_valid`` bit is high. Bit 0 of a word is the earliest on the wire. Blocks
+are not aligned to words. A lane locked at offset ``o`` (0 to 63) outputs the
+64 bits that start ``o`` bits before the start of the current word:
+``{cur[63-o:0], prev[63:64-o]}`` (``cur`` for ``o = 0``), where ``prev`` is
+the lane's previous valid word.
+
+rxl_top ports
+-------------
+
+==================  ====  =====  ============  =================================================
+port                dir   width  edge          use
+==================  ====  =====  ============  =================================================
+core_clk            in    1      south         core clock, 1.125 GHz in func
+core_rst_n          in    1      south         core reset, active low, asynchronous assertion
+phy_data            in    1024   south         16 lanes of 64 bits; sublink k on bits 256k+255:256k
+phy_valid           in    4      south         bit k: sublink k's four lanes carry a word
+sw_ready            out   1      north         core out of reset, switch port open
+sw_valid            out   1      north         a beat of a packet is on the bus
+sw_vc               out   3      north         the beat's virtual channel
+sw_sop              out   1      north         first beat of a packet
+sw_eop              out   1      north         last beat of a packet
+sw_count            out   3      north         valid sectors in the beat, 1 to 7
+sw_data             out   896    north         sector j of the beat on bits 128j+127:128j
+sw_credit           in    8      north         bit v: one packet credit returned for channel v
+tx_ready            out   1      east          core out of reset, sideband open
+tx_replay_valid     out   1      east          replay request
+tx_replay_seq       out   10     east          sequence number to replay from
+tx_replay_ready     in    1      east          the transmit layer takes the request
+tx_ack_valid        out   1      east          a good flit carried ack (one cycle)
+tx_ack_seq          out   10     east          the last received ack
+tx_credit_valid     out   1      east          a good flit carried credits (one cycle)
+tx_slot_credit      out   8      east          the last received slot credit total
+tx_desc_credit      out   32     east          the last received descriptor credit totals
+tx_free_slot        out   8      east          slot credits freed here, running total
+tx_free_desc        out   32     east          descriptor credits freed here, channel v on 4v+3:4v
+ring_clk            in    1      west          ring clock, 100 MHz, asynchronous
+ring_rst_n          in    1      west          ring reset, active low, asynchronous assertion
+ring_in_valid       in    1      west          a ring word is on ring_in_data
+ring_in_data        in    16     west          ring word
+ring_out_valid      out   1      west          a ring word is on ring_out_data
+ring_out_data       out   16     west          ring word
+scan_en             in    1      west          scan shift enable
+scan_in             in    26     west          scan chain inputs
+scan_out            out   26     west          scan chain outputs
+==================  ====  =====  ============  =================================================
+
+Scan chains at the top pins: chain 0 holds the top's core_clk flops, chain 1
+the top's ring_clk flops, chains ``4k+2`` to ``4k+5`` those of sublink ``k``,
+and chains 18 to 25 those of the demux partition.
+
+Every output is driven from a register, except ``sw_ready`` and
+``tx_ready``, which are a register ANDed with the synchronized core reset so
+that they fall as soon as ``core_rst_n`` is asserted.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pin and released through a
+two-stage synchronizer in their own domain.
+
+============  ==========================================================================
+event         effect
+============  ==========================================================================
+core reset    ``sw_ready``, ``tx_ready``, ``sw_valid``, ``tx_replay_valid``, ``tx_ack_valid``
+              and ``tx_credit_valid`` are low from the assertion on. Link state, the
+              FIFOs, the packet buffer, descriptor queues, switch credits, error
+              counters and the expected sequence number are cleared. The ring keeps
+              its registers. After release the core trains the link again, which
+              starts with a configuration pull from the ring.
+ring reset    ``ring_out_valid`` is low, ring words are ignored and the registers
+              return to their defaults. The core sees nothing. A configuration pull
+              that is waiting is answered once the ring is out of reset. The core
+              takes the new values only at its next link training.
+============  ==========================================================================
+
+The core reset ends when ``sw_ready`` and ``tx_ready`` rise, at most 8 cycles
+after ``core_rst_n`` is released. A ``sw_credit`` pulse in that first cycle is
+counted. Words on ``phy_data`` are used from the same cycle on. The ring reset
+ends at the third ``ring_clk`` rising edge after ``ring_rst_n`` is released.
+A frame whose command word is presented in the next ring cycle is served.
+
+Receive operation
+-----------------
+
+Link training
+^^^^^^^^^^^^^
+
+Training starts after a core reset and after every realignment event. Its
+steps are:
+
+1. The core pulls its configuration from the ring (four-phase handshake, see
+   below). Meanwhile the sublinks are held in their search state.
+2. Each lane searches all 64 bit offsets for the AM pattern and locks at the
+   first offset that matches. Once all four lanes of a sublink are locked, the
+   sublink measures the lane skew at the next AM and delays the early lanes,
+   up to 3 words, so that all four lanes present the AM in the same cycle.
+3. A deskewed sublink writes every valid slice into its 64-entry FIFO, with a
+   marker flag on AM slices.
+4. The top discards FIFO heads that are not markers until all four heads are
+   markers, pops the four markers together, and the link is aligned.
+
+Realignment events: a write into a full FIFO, a marker slice that only some
+lanes of a sublink show, a lane skew over 3 words, and, once aligned, a
+release in which some but not all four heads are markers. Each is counted and
+restarts training at step 1. The expected sequence number is kept, so flits
+lost during training are recovered by a replay.
+
+Release and check
+^^^^^^^^^^^^^^^^^
+
+Once aligned, the top pops all four FIFOs in the same cycle when all four hold
+an entry. Four markers are dropped. Four data slices form a flit, which is
+checked and, if accepted, passed to the demux partition. A gap in ``phy_valid``
+never pops an empty FIFO. The inter-sublink skew that can be absorbed is 60
+words.
+
+A flit is good when its CRC matches. For a good flit:
+
+======================================  ==========================================================
+case                                    outcome
+======================================  ==========================================================
+null flit                               ack and credits forwarded, nothing else
+data flit, seq equals expected          accepted: written to the packet buffer, expected + 1,
+                                        replay wait ends
+data flit, seq ahead of expected        not in replay wait: dropped, replay request from
+(``seq - expected`` mod 1024 in 1..511) expected, replay wait entered. In replay wait: dropped
+data flit, seq behind expected          dropped (a duplicate)
+(``seq - expected`` mod 1024 >= 512)
+======================================  ==========================================================
+
+Ack and credit totals are forwarded from every good flit, accepted or not,
+also in replay wait. A bad flit is dropped. Outside replay wait it raises a
+replay request from the expected number and enters replay wait. In replay wait
+a bad flit changes nothing.
+
+A replay request is ``tx_replay_valid`` with ``tx_replay_seq``, held until a
+cycle with ``tx_replay_ready`` high. A request that is still waiting when a new
+one is raised takes the new number. In replay wait the request is raised again
+when ``REPLAY_TIMEOUT`` times 16 cycles pass with no accepted flit (never, when
+the register is 0).
+
+Timing: a bad slice that is on ``phy_data`` in cycle 0, with no sublink skew
+and its FIFO empty, raises ``tx_replay_valid`` in cycle 11. The limit is 14.
+
+Packet buffer and switch bus
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each accepted data flit takes one slot of the 128-slot buffer. Each header
+sector writes one descriptor into its channel's queue of ``DESC_DEPTH``
+entries. A packet is sent once its last sector is in the buffer and its
+channel holds a switch credit. Beats of one packet leave in consecutive cycles
+with up to seven sectors each, and packets do not interleave. The scheduler
+takes channels in round-robin order among those that are ready. Packets of one
+channel leave in the order of their headers. The order between channels is
+free.
+
+On the bus, sector 0 of each beat is the packet's next sector, up to
+``sw_count`` sectors. Sectors at and above ``sw_count`` are undefined. Each
+packet takes one switch credit of its channel at its first beat.
+
+========================================  =======================================================
+case                                      outcome
+========================================  =======================================================
+seven headers of one channel in a flit    all seven descriptors are written, in sector order
+descriptor queue full at a header         the descriptor is dropped and counted (DESC_OVERFLOW);
+                                          the far end broke its credits
+no free slot for an accepted data flit    the flit is dropped and counted (SLOT_OVERFLOW)
+switch credit at 63 and a credit arrives  the credit is dropped and counted (CREDIT_OVERFLOW)
+switch credit at zero                     the channel is not scheduled
+``sw_credit`` while ``sw_ready`` is low   ignored
+slot read and write in one cycle          never: a slot is written only after it has been freed
+========================================  =======================================================
+
+A slot is freed once every valid sector that it holds has been sent.
+``tx_free_slot`` is ``SLOT_GRANT`` plus the slots freed since the core reset,
+mod 256. ``tx_free_desc`` channel ``v`` is ``DESC_GRANT`` plus the packets of
+channel ``v`` sent since the core reset, mod 16.
+
+Register ring
+-------------
+
+The ring carries frames of two 16-bit words in consecutive cycles with
+``ring_in_valid`` high: a command word, then a data word. A command word is
+``{write, node[6:0], address[7:0]}``. The block serves node 0 only. Each
+word leaves on ``ring_out`` two ``ring_clk`` cycles after it arrived. For a
+read of a register, the data word is replaced by the register's value. A write
+takes the data word and passes it on. Frames for other nodes or for addresses
+not listed pass unchanged. A command word that is not followed by a data word
+in the next cycle is passed on and serves nothing.
+
+=======  ===============  ======  ========  =========================================================
+address  name             access  reset     meaning
+=======  ===============  ======  ========  =========================================================
+0x00     LANE_MAP0        rw      0x00E4    bits 2j+1:2j: the physical lane that feeds logical lane j
+0x01     LANE_MAP1        rw      0x00E4    the same for sublink 1
+0x02     LANE_MAP2        rw      0x00E4    the same for sublink 2
+0x03     LANE_MAP3        rw      0x00E4    the same for sublink 3
+0x04     SLOT_GRANT       rw      0x0080    slot credits granted to the far end, at most 128
+0x05     DESC_GRANT       rw      DEPTH     descriptor credits granted per channel, at most DESC_DEPTH
+0x06     REPLAY_TIMEOUT   rw      0x0010    replay re-request after this many times 16 cycles; 0: never
+0x10     CRC_ERRORS       ro      0         bad flits
+0x11     SEQ_ERRORS       ro      0         good data flits ahead of the expected number
+0x12     REPLAY_REQUESTS  ro      0         replay requests raised
+0x13     REALIGNS         ro      0         realignment events
+0x14     SLOT_OVERFLOW    ro      0         accepted data flits that found no free slot
+0x15     DESC_OVERFLOW    ro      0         descriptors dropped at a full queue
+0x16     CREDIT_OVERFLOW  ro      0         switch credits dropped at 63
+0x17     FLITS_ACCEPTED   ro      0         accepted data flits
+0x1F     ID               ro      0x5258    block identifier
+=======  ===============  ======  ========  =========================================================
+
+Only the listed bits of a register are stored; the others read 0. A write of a
+grant above its maximum is stored as written and used as the maximum. The
+counters count in the core, saturate at 0xFFFF and clear at a core reset. The
+ring reads a snapshot, which is taken again and again through a four-phase
+handshake, so a counter value reaches the ring within 12 ring cycles.
+
+Configuration pull: at each training the core raises a request, the ring
+copies its register values into a held copy and raises the acknowledge, and
+the core takes the held values when it sees the acknowledge. The core takes
+the lane maps, grants and timeout only at this point. A write to the ring
+registers during a pull is stored, and the core takes it at the next pull.
+
+rxl_sublink ports
+-----------------
+
+==============  ====  =====  ====================================================================
+port            dir   width  use
+==============  ====  =====  ====================================================================
+core_clk        in    1      core clock
+rst_n           in    1      synchronous reset from the top, active low
+phy_data        in    256    four lanes, registered at E1
+phy_valid       in    1      the lanes carry a word, registered at E1
+lane_map        in    8      static during training, see LANE_MAPk
+retrain         in    1      one-cycle pulse: drop lane lock, deskew and the FIFO contents
+rd_en           in    1      pop the head entry; registered at E6
+flags           out   4      {next_marker, next_valid, head_marker, head_valid}, registered at E5
+slice           out   256    slice of the popped entry, registered at E9
+crc             out   32     P_k of that slice, registered at E9
+realign         out   1      one-cycle pulse: overflow, partial marker or skew over 3 words
+scan_en         in    1      scan shift enable
+scan_in         in    4      scan chain inputs
+scan_out        out   4      scan chain outputs
+==============  ====  =====  ====================================================================
+
+The FIFO entry popped by ``rd_en`` in cycle ``t`` (captured at the E6 edge
+that ends cycle ``t``) appears on ``slice`` and ``crc`` three cycles later.
+``flags`` already count an entry that is written at the same E5 edge, but not
+a pop requested in the same cycle; the top uses the second entry's flags for a
+FIFO it popped in the cycle before. ``rd_en`` on an empty FIFO is ignored.
+``slice`` and ``crc`` are undefined in cycles that follow no pop.
+
+rxl_demux ports
+---------------
+
+===============  ====  =====  ===================================================================
+port             dir   width  use
+===============  ====  =====  ===================================================================
+core_clk         in    1      core clock
+rst_n            in    1      synchronous reset from the top, active low
+flit_data        in    896    sectors 0 to 6 straight from the four sublinks' slice outputs
+flit_accept      in    1      the flit whose sectors were on flit_data two cycles earlier is accepted
+flit_hmask       in    7      its header mask
+flit_vmask       in    7      its valid mask
+sw_credit        in    8      as at the top
+sw_valid         out   1      as at the top
+sw_vc            out   3      as at the top
+sw_sop           out   1      as at the top
+sw_eop           out   1      as at the top
+sw_count         out   3      as at the top
+sw_data          out   896    as at the top
+free_slot        out   8      slots freed since reset, mod 256
+free_desc        out   32     packets sent since reset, per channel, mod 16
+err_slot         out   1      one-cycle pulse: no free slot for an accepted data flit
+err_desc         out   1      one-cycle pulse: a descriptor was dropped at a full queue
+err_credit       out   1      one-cycle pulse: a switch credit was dropped at 63
+scan_en          in    1      scan shift enable
+scan_in          in    8      scan chain inputs
+scan_out         out   8      scan chain outputs
+===============  ====  =====  ===================================================================
+
+``flit_accept`` is only set for a data flit (non-zero ``flit_vmask``).
+``sw_credit`` is ignored while the partition is in reset. The top raises
+``sw_ready`` only once the demux partition's own reset has ended, so a credit
+in the first cycle of ``sw_ready`` is counted.

@@ -1,0 +1,30 @@
+// Behavioural model of the 64x64 register file macro, with the pins of its LEF.
+// A write sets the bits whose wmask_in bit is 1. A read returns the stored word
+// one clock after ren_in, and rdata_out holds between reads.
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic [5:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wen_in,
+  input  logic        wclk
+);
+
+  logic [63:0] mem [0:64-1];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
