@@ -149,9 +149,19 @@ ring reset    ``ring_out_valid`` is low, ring words are ignored and the register
               takes the new values only at its next link training.
 ============  ==========================================================================
 
-The core reset ends when ``sw_ready`` and ``tx_ready`` rise, at most 8 cycles
-after ``core_rst_n`` is released. A ``sw_credit`` pulse in that first cycle is
-counted. Words on ``phy_data`` are used from the same cycle on. The ring reset
+The core reset ends for the switch port when ``sw_ready`` rises, at most 8
+cycles after ``core_rst_n`` is released. A ``sw_credit`` pulse in that first
+cycle is counted. Words on ``phy_data`` are used from the same cycle on.
+``tx_ready`` rises once the core is out of reset and its first configuration
+pull has completed, because ``tx_free_slot`` and ``tx_free_desc`` count from
+the grants that the pull brings. Those two outputs are valid while
+``tx_ready`` is high, and ``tx_replay_ready`` is read from the first cycle of
+``tx_ready`` on.
+
+A core reset alone is a link reset for the far end. Once ``tx_ready`` rises,
+the transmit layer and the far end restart the sequence numbers at 0 and
+their view of our credits at the totals on ``tx_free_slot`` and
+``tx_free_desc``. The ring reset
 ends at the third ``ring_clk`` rising edge after ``ring_rst_n`` is released.
 A frame whose command word is presented in the next ring cycle is served.
 
@@ -192,17 +202,17 @@ words.
 
 A flit is good when its CRC matches. For a good flit:
 
-======================================  ==========================================================
-case                                    outcome
-======================================  ==========================================================
-null flit                               ack and credits forwarded, nothing else
-data flit, seq equals expected          accepted: written to the packet buffer, expected + 1,
-                                        replay wait ends
-data flit, seq ahead of expected        not in replay wait: dropped, replay request from
-(``seq - expected`` mod 1024 in 1..511) expected, replay wait entered. In replay wait: dropped
-data flit, seq behind expected          dropped (a duplicate)
+========================================  ========================================================
+case                                      outcome
+========================================  ========================================================
+null flit                                 ack and credits forwarded, nothing else
+data flit, seq equals expected            accepted: written to the packet buffer, expected + 1,
+                                          replay wait ends
+data flit, seq ahead of expected          not in replay wait: dropped, replay request from
+(``seq - expected`` mod 1024 in 1..511)   expected, replay wait entered. In replay wait: dropped
+data flit, seq behind expected            dropped (a duplicate)
 (``seq - expected`` mod 1024 >= 512)
-======================================  ==========================================================
+========================================  ========================================================
 
 Ack and credit totals are forwarded from every good flit, accepted or not,
 also in replay wait. A bad flit is dropped. Outside replay wait it raises a
@@ -272,7 +282,7 @@ address  name             access  reset     meaning
 0x02     LANE_MAP2        rw      0x00E4    the same for sublink 2
 0x03     LANE_MAP3        rw      0x00E4    the same for sublink 3
 0x04     SLOT_GRANT       rw      0x0080    slot credits granted to the far end, at most 128
-0x05     DESC_GRANT       rw      DEPTH     descriptor credits granted per channel, at most DESC_DEPTH
+0x05     DESC_GRANT       rw      DEPTH     descriptor credits granted per channel, at most DESC_DEPTH (DEPTH)
 0x06     REPLAY_TIMEOUT   rw      0x0010    replay re-request after this many times 16 cycles; 0: never
 0x10     CRC_ERRORS       ro      0         bad flits
 0x11     SEQ_ERRORS       ro      0         good data flits ahead of the expected number
@@ -285,7 +295,8 @@ address  name             access  reset     meaning
 0x1F     ID               ro      0x5258    block identifier
 =======  ===============  ======  ========  =========================================================
 
-Only the listed bits of a register are stored; the others read 0. A write of a
+DEPTH stands for DESC_DEPTH, the descriptor queue depth of the demux
+partition. Only the listed bits of a register are stored. The others read 0. A write of a
 grant above its maximum is stored as written and used as the maximum. The
 counters count in the core, saturate at 0xFFFF and clear at a core reset. The
 ring reads a snapshot, which is taken again and again through a four-phase
@@ -320,7 +331,8 @@ scan_out        out   4      scan chain outputs
 ==============  ====  =====  ====================================================================
 
 The FIFO entry popped by ``rd_en`` in cycle ``t`` (captured at the E6 edge
-that ends cycle ``t``) appears on ``slice`` and ``crc`` three cycles later.
+that ends cycle ``t``) is registered at E9, three edges later, and is on
+``slice`` and ``crc`` in cycle ``t+4``.
 ``flags`` already count an entry that is written at the same E5 edge, but not
 a pop requested in the same cycle; the top uses the second entry's flags for a
 FIFO it popped in the cycle before. ``rd_en`` on an empty FIFO is ignored.

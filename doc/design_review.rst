@@ -1,0 +1,175 @@
+Unity-RXL design review
+=======================
+
+The plan was reviewed against the requirements before any design work
+started. Every finding below was shown with a concrete failing case, and the
+fix now stands in "Unity-RXL specification" or "Unity-RXL interface". A row
+stays open until the run named for it passes, and is then closed with that
+run's result.
+
+Runs in ``code`` font are runs of the testbench ``rxl_tb`` (``+test=NAME``).
+The protocol model check is ``make model``, and the sign-off checks are those
+of the ``signoff`` command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The release used head flags registered at E5, which cannot show the pop
+       decided in the same cycle. With a pop every cycle, a marker was
+       released as a flit (a CRC error and a replay every marker period) and
+       the good flit behind it was dropped as a marker. During alignment a
+       discard was repeated and removed the marker it waited for, so the
+       FIFOs overflowed and alignment never completed.
+     - high
+     - Each sublink sends the valid and marker flags of its first two entries.
+       The top keeps its registered release and uses the second pair for a
+       FIFO it popped in the cycle before.
+     - Protocol model check of the release pipeline. ``skew`` (markers at
+       zero and maximum inter-sublink skew, back-to-back releases,
+       ``phy_valid`` gaps) with no CRC error or lost flit. ``realign``.
+     - open
+   * - R2
+     - With 8 descriptor entries a channel and a credit loop over 25 cycles,
+       one channel of seven-sector packets carries under 0.32 packets a
+       cycle, and the slots need a loop under 128 cycles. The throughput goal
+       has only 0.16% margin once a marker takes one cycle in 4,096.
+     - high
+     - The specification derives the credit loop (64 cycles outside the
+       block plus a 20-cycle budget inside) and the traffic for which one
+       flit per cycle holds. The far-end model returns credit after that
+       loop, and the workload spreads packets of 7 to 63 sectors (multiples
+       of seven) over all eight channels and counts every cycle after lock.
+     - ``workload`` (``FIGURE rx_gbps`` at least 1,150). ``short_packets``
+       (the single-channel limit). ``credits`` (receive part of the loop).
+     - open
+   * - R3
+     - A null flit passed the check and took a slot that nothing reads. After
+       128 idle cycles the free list was empty while the far end still held
+       all its credits, and the next data flit was lost.
+     - high
+     - Only a data flit (non-zero valid mask) takes a slot and a sequence
+       number. A null flit carries acknowledge and credits only.
+     - ``idle`` (over 128 cycles of null flits, then full rate).
+     - open
+   * - R4
+     - The crossbar track count took 2,400 free tracks over the whole demux
+       height, but M1 to M4 are blocked over the 33.6 um macro row. A cut
+       through a bank had about 1,200 free tracks against some 1,500 wires.
+     - high
+     - The crossbar is seven broadcast buses (896 wires at any cut) with
+       output sector j's select above bank j. The demux is 60 um tall, 306 um
+       wide (285 um in revision B), leaving some 20 um clear of macros. The
+       block grows to 330 x 176.6 um with sublinks of 70 x 92.6 um.
+     - Track count at a bank cut in the demux floorplan script. First global
+       route of the demux, in both revisions, with no overflow.
+     - open
+   * - R5
+     - Under a core reset alone, credits that the switch returned during the
+       reset were ignored, so the counters either overran the switch or hung a
+       channel, and an open packet was left without its end.
+     - high
+     - ``sw_ready`` and ``tx_ready`` are low from reset assertion until the
+       core is out of reset. The switch drops an open packet when
+       ``sw_ready`` falls and returns its full credit count when it rises,
+       and the demux's switch credit counters reset to zero.
+     - ``core_reset`` (mid-packet with credits outstanding, an access in the
+       first cycle after).
+     - open
+   * - R6
+     - The configuration was passed by a toggle and acted on by parity. After
+       an even number of writes a core reset alone never reloaded the lane
+       map, and after an odd number a ring reset alone copied the defaults
+       into the core in mid-traffic.
+     - high
+     - The core pulls its configuration at every link training with a
+       four-phase handshake. A ring in reset does not answer, and a ring
+       reset makes no event in the core.
+     - ``ring_reset`` (after zero, one and two writes, an access in the first
+       cycle after). ``core_reset``. ``ring`` (permuted lane map).
+     - open
+   * - R7
+     - The CRC combine and the residue compare took about 680 to 710 ps with
+       RVT cells, against some 610 ps left after the sublink's share, setup,
+       uncertainty and derate.
+     - medium
+     - E10 registers the combined 32-bit remainder and the sequence compares,
+       and E11 compares with the residue and registers the replay request at
+       the east end. The count stays at 11 cycles.
+     - Placed timing of the top and flat timing at SS and FF on the E10 and
+       E11 paths. ``replay_latency`` (``FIGURE replay_latency_cycles`` at
+       most 14).
+     - open
+   * - R8
+     - Revision B would have stitched scan again by location in the new
+       outline, changing the frozen scan-inserted netlists in a way that an
+       equivalence check with ``scan_en`` at 0 does not catch.
+     - medium
+     - Revision A writes each level's netlist after the stitch. Revision B
+       reads it and skips both the flop swap and the stitch.
+     - Sign-off frozen check of revision B against revision A's
+       scan-inserted netlists. Scan shift simulation through every chain in
+       both revisions, with the chains compared.
+     - open
+   * - R9
+     - Revision A's M7 straps over the strip were supply pins, which revision
+       B cannot have, so the pin comparison would show lost pins.
+     - medium
+     - Only M7 straps west of x = 316.8 are supply pins, at the same offset
+       and pitch in both revisions.
+     - Pin comparison between the revisions, supply pins included.
+     - open
+   * - R10
+     - The demux clock pin was left out of the top's clock balance. The
+       sublink-to-demux and top-to-demux boundary registers then risked hold
+       at FF, and the north port registers sit in the demux.
+     - medium
+     - The top's tree balances the four sublink pins and the demux pin
+       against each other and the top's registers, allowing for each
+       partition's insertion delay.
+     - Flat timing at SS and FF across the sublink, top and demux
+       boundaries. Sign-off clocks check (skew at port registers) at every
+       level.
+     - open
+   * - R11
+     - The macros' 50 ps hold (55 ps with the derate) at every input exceeds a
+       flop's clock to output at FF, and some 2,400 hold delay cells were
+       missing from the area.
+     - low
+     - The hold is stated, every macro input is driven from a register beside
+       the macro, and one delay cell per input (2,368 in the block) is
+       counted in the area.
+     - Sign-off hold at FF at every level. Utilization from the floorplan
+       and scan target check after hold repair.
+     - open
+   * - R12
+     - A short packet's read enabled all seven banks and hit the slot being
+       written, so the wrapper assertion fired in ordinary traffic.
+     - low
+     - Only the banks that hold the packet's sectors are enabled.
+     - ``short_packets`` (one- and two-sector packets at full rate, wrapper
+       assertions on).
+     - open
+   * - R13
+     - Scan shift loads arbitrary enables and addresses, so the macros saw
+       same-address reads and writes and the wrapper assertions fired in
+       shift.
+     - low
+     - Every wrapper holds both macro enables low while ``scan_en`` is high,
+       and asserts only in func mode.
+     - Scan shift simulation through every chain, wrapper assertions on.
+     - open
+
+Later findings
+--------------
+
+Later work that changes the architecture is reviewed the same way. Its
+findings are added to the table above from R14 on, with the same columns,
+and the specification is fixed before the work goes ahead.

@@ -1,0 +1,747 @@
+Unity-RXL specification
+=======================
+
+Unity-RXL is the receive link layer of one GPU-to-switch scale-up port. It
+takes one 1,024-bit flit per cycle from the PHY at 1.125 GHz (core_clk period
+0.8888 ns), checks it, asks the transmit layer for a replay when a flit is
+bad, and hands the packets to the switch on an 896-bit bus. The design is
+built in the ASAP7 PDK as three hardened levels: the sublink partition
+``rxl_sublink`` (placed four times), the demux partition ``rxl_demux``, and
+the top ``rxl_top``, which holds the check, release, replay and register ring
+and places the partitions.
+
+What is seen at the pins and registers of every level (flit format, CRC,
+ports, registers and reset outcomes) is given in "Unity-RXL interface", which
+is binding where the two documents differ. Figures marked as estimates rest
+on the planned cell counts or on the macros' typical-only timing view, and
+are replaced by measured ones as the runs come in.
+
+Function
+--------
+
+The PHY delivers four sublinks of four 64-bit lanes each per cycle. A flit
+is striped as one 256-bit slice per sublink. Sublink ``k`` carries sectors
+``2k`` and ``2k+1``, so sublink 3 carries sector 6 and the control sector.
+Each sublink aligns and deskews its lanes, writes its slices into a
+64-entry deskew FIFO and computes the partial CRC of each slice it reads
+out. The top releases all four FIFOs in the same cycle, combines the four
+partial CRCs, checks the sequence number and drives the replay request. The
+demux partition writes each accepted data flit into a 128-slot packet
+buffer, queues one descriptor per packet in the packet's virtual channel and
+reads whole packets out onto the switch bus.
+
+The flit, header and control sector layouts are in "Unity-RXL interface",
+section "Flit format", and the CRC and alignment marker in its sections "CRC"
+and "Alignment marker". Two points shape the design:
+
+* Each sublink computes the CRC remainder of its slice as if it were a
+  whole message. The four sublinks are then identical (one RTL module, one
+  GDS, no position strap), and the top multiplies the partials of sublinks 0
+  to 2 by ``x^768``, ``x^512`` and ``x^256`` with fixed 32 x 32 XOR matrices.
+  Because the CRC field is the tail of the flit, a good flit leaves one fixed
+  residue and no sublink has to mask the CRC field.
+* A null flit (zero valid mask) takes no sequence number, no slot and no
+  credit. It still carries the acknowledge and credit fields, which are
+  running totals. Any good flit may update them, and a dropped flit loses
+  nothing.
+
+Pipeline
+--------
+
+The core pipeline is named by its register edges. Edge ``En`` ends cycle
+``n-1``, counting the cycle in which a slice is on the ``phy_data`` pins as
+cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 24 58
+
+   * - Edge
+     - Level
+     - Unit
+     - Work in the cycle before the edge
+   * - E1
+     - sublink
+     - input register
+     - ``phy_data`` and ``phy_valid`` captured at the south edge
+   * - E2
+     - sublink
+     - block aligner
+     - 128-to-64 rotate per lane by the locked bit offset, alignment-marker
+       search beside it
+   * - E3
+     - sublink
+     - lane deskew and lane map
+     - per-lane skew FIFO on flops, then the lane map from the ring
+   * - E4
+     - sublink
+     - FIFO write register
+     - write data, address and enable for the four macros
+   * - E5
+     - sublink
+     - deskew FIFO
+     - macro write, valid and marker flags of the first two entries
+       registered and sent north
+   * - E6
+     - sublink
+     - read-enable register
+     - captures the top's release, combined from all four flag sets
+   * - E7
+     - sublink
+     - FIFO read
+     - the macro samples read enable and address, data follows 218 ps later
+   * - E8
+     - sublink
+     - read data register
+     -
+   * - E9
+     - sublink
+     - partial CRC
+     - slice (256 bits) and partial CRC (32 bits) registered at the north
+       edge
+   * - E10
+     - top
+     - check
+     - CRC combine registered as a 32-bit remainder, sequence compared with
+       expected and expected + 1
+   * - E11
+     - top
+     - replay
+     - remainder compared with the residue, flit accepted or dropped, replay
+       request and sequence registered at the east end
+
+A bad slice that is on the pins in cycle 0, with no sublink skew and its
+FIFO empty, is written at E5 (end of cycle 4), released at E6 (end of cycle
+5), read out at E9 (end of cycle 8) and judged at E11 (end of cycle 10), so
+``tx_replay_valid`` rises in cycle 11. The specification's limit is 14
+cycles, which leaves three cycles of margin. A stage may be added only with
+a written reason in this section and a new count. The count is measured by
+the ``replay_latency`` run of the testbench.
+
+Deskew FIFO and release
+-----------------------
+
+Each sublink deskews its four lanes on the alignment marker and then writes
+each valid slice into its FIFO, with a marker flag on marker slices. The top
+aligns the four FIFOs by discarding heads until all four heads are markers,
+pops the four markers together, and from then on pops all four FIFOs in the
+same cycle whenever all four hold an entry. Markers are dropped at release.
+A write into a full FIFO is dropped rather than made, to avoid landing on
+the entry being read. It is counted and forces realignment. The 64 entries,
+less the few that are in flight while a release is decided, give the 60 words
+of inter-sublink skew stated in the interface.
+
+The release is the one path that must close in a single cycle across two
+partition crossings. The flags registered at E5 travel north, are combined in
+the band and must reach all four read-enable registers at E6. The flags
+registered at E5 cannot yet show a pop decided in the same cycle, so each
+sublink sends the flags of its head entry and of the entry behind it. The top
+keeps a registered copy of each release and, for a FIFO it popped in
+the cycle before, uses the second pair.
+
+For example, let a marker be at the head and a data slice behind it in all
+four FIFOs. The top pops the markers in cycle ``t``. In cycle ``t+1`` the head
+flags still show a marker, because the pop has not reached E5 yet. The top
+knows that it popped, reads the second pair, sees data and releases a flit.
+Using the stale head flags instead would drop the data slice as a marker and
+then release the next marker as a flit, which costs a CRC error and a replay
+every marker period. The same rule keeps a gap in ``phy_valid`` from popping
+an empty FIFO (the second valid flag is low) and keeps the discards during
+alignment from removing the marker they wait for.
+
+The release logic, with its two-entry flags, is model-checked cycle by cycle
+before its RTL is written (see "Protocol model check").
+
+Check and replay
+----------------
+
+The combined CRC remainder and the sequence compares do not fit one cycle
+with RVT cells. The combine and compare take about 680 to 710 ps (estimate),
+against some 610 ps left after the sublink's output share, setup, uncertainty
+and derate. So E10 registers the 32-bit remainder and the two sequence
+compares, and E11 compares the remainder with the residue and registers the
+decision and the replay request at the east end. The count stays at 11.
+
+The sequence check reads the expected number at E10 and writes it at E11. A
+flit that follows a good one therefore compares against expected + 1, which
+is computed beside the plain compare in the same cycle. The outcome of every
+combination of CRC, sequence and replay wait is tabled in "Unity-RXL
+interface", section "Release and check". The model of the release and check
+pipeline covers the bypass and the replay-wait state.
+
+Packet buffer and switch bus
+----------------------------
+
+Only a data flit takes a slot. The demux partition writes the seven sectors of
+each accepted data flit into one slot across seven banks, taking the slot
+from a free list. A next-slot table (128 entries of 7 bits) links slots in
+arrival order. Each header sector becomes a descriptor (start slot, start
+bank, length and the decoded header fields) in its channel's queue of
+``DESC_DEPTH`` entries. Up to seven headers can arrive in one flit and all
+can belong to one channel. A queue therefore takes up to seven writes a
+cycle.
+
+A packet is read only once its last sector is in the buffer. A round-robin
+scheduler picks one channel whose head packet is complete and which holds a
+switch credit. Reading seven sectors from (slot ``s``, bank ``b``) takes banks
+``b`` to 6 of slot ``s`` and banks 0 to ``b-1`` of ``next(s)``, the rotate
+crossbar turns them by ``b``, and the next beat starts at (``next(s)``,
+``b``). For example, a 10-sector packet that starts at (``s``, 4) leaves in
+two beats. The first reads banks 4 to 6 of ``s`` and banks 0 to 3 of
+``next(s)`` (``sw_count`` = 7), and the second reads banks 4 to 6 of
+``next(s)`` (``sw_count`` = 3).
+
+Only the banks that hold the packet's sectors are enabled. Besides saving
+power, this keeps a short packet's read off the slot that is being written
+in the same cycle, which a seven-bank read would hit. A slot returns to the
+free list when its last pending sector has been read, and a slot is written
+only after it has returned. A read and a write of one address therefore do
+not meet in a macro.
+
+The crossbar is seven broadcast buses, one per bank, running along the row,
+with output sector ``j``'s select and register placed above bank ``j``. Any
+cut across the row therefore carries 896 crossbar wires, which sets the
+demux height (see the floorplan below).
+
+Credits and throughput
+----------------------
+
+The far end holds two kinds of credit for this receiver: buffer slots (one
+per sequenced data flit, ``SLOT_GRANT`` at most 128) and descriptor entries
+(one per packet per channel, ``DESC_GRANT`` at most ``DESC_DEPTH``). Both
+return through ``tx_free_slot`` and ``tx_free_desc`` to our transmit layer,
+which carries them to the far end. A replayed flit consumes no new credit,
+because credit is taken once per sequence number. The protocol model checks
+this accounting.
+
+The credit loop has two parts:
+
+* Outside the block, 64 cycles from a change of ``tx_free_*`` until the flit
+  that spends the returned credit is on our ``phy_data`` pins. This covers
+  our transmit layer, the link out, the far end's receive and transmit
+  layers and the link back. It is the specification's figure, and the
+  testbench's far-end model spends a returned credit 64 cycles after it
+  appears on ``tx_free_*``.
+* Inside the block, from a flit's last slice on the pins to its slot and its
+  packet's descriptor being counted on ``tx_free_*``. With the channel
+  holding a switch credit and nothing queued ahead, we estimate 17 cycles:
+  11 until the accept reaches the demux, one for its input register, one to
+  take a slot and load the bank write registers, one for the read issue
+  (beside the macro write), and three registers on the way out (the demux
+  free counter, the top's input register and the ``tx_free_*`` register).
+  We budget 20 cycles, so the loop used below is ``L = 64 + 20 = 84``
+  cycles. The receive part is to be measured in the
+  ``credits`` run.
+
+One flit per cycle holds only where all of the following hold.
+
+Slots
+  At full rate the far end needs ``L`` slots in flight, plus one for each
+  cycle a slot waits for the rest of its packet or for the switch. With 128
+  slots, ``128 - 84 = 44`` cycles are left for that wait. A 63-sector packet
+  spans nine flits, and its first slot waits 8 cycles for the last one,
+  which fits.
+
+Descriptors
+  With ``c`` busy channels sending ``p`` packets per cycle in all, the
+  descriptors in flight are ``p x L``. Then ``p x L <= DESC_DEPTH x c``, and no
+  single channel may exceed ``DESC_DEPTH / L`` packets per cycle. At
+  ``DESC_DEPTH`` = 8 and ``L`` = 84, all eight channels carry at most
+  ``64 / 84 = 0.76`` packets per cycle, so full rate needs a mean packet
+  length of at least ``7 / 0.76 = 9.2`` sectors.
+
+Single channel
+  One channel carries at most ``8 / 84 = 0.095`` packets per cycle.
+  Seven-sector packets on one channel therefore run at 0.095 flits per cycle
+  (about 110 Gb/s), and one-sector packets at 0.095 sectors per cycle. Full
+  rate on one channel would need packets of ``7 x 84 / 8 = 73.5`` sectors,
+  longer than the 64-sector maximum. One channel alone cannot reach full
+  rate at ``DESC_DEPTH`` = 8 (at 12 it needs 49 sectors). The
+  ``short_packets`` run shows this limit. The depth limits short packets in
+  flight, not the flit rate.
+
+Switch bus
+  One packet leaves per cycle at most, and its beats carry up to seven
+  sectors each. The output keeps pace only for packets of seven sectors or a
+  multiple of seven. A 10-sector packet takes two beats, and a stream of them
+  runs at 10 / 14 of full rate. The switch must also keep each busy
+  channel's credit above zero.
+
+Alignment markers
+  A marker takes one cycle and carries no flit. Full rate is
+  ``1,024 / 0.8888 ns = 1,152.1 Gb/s``, and with a marker every 4,096 cycles
+  the rate is ``1,152.1 x 4,095 / 4,096 = 1,151.8 Gb/s``, 0.16% above the
+  specification's goal of 1,150 Gb/s. The goal needs 0.99816 flits per cycle,
+  so only about 6.5 further cycles in 4,096 may be lost.
+
+The ``workload`` run spreads packets of 7 to 63 sectors, in multiples of
+seven, over all eight channels. Its mean length of 35 sectors gives 0.2
+packets per cycle, or some 17 descriptors in flight across eight channels
+against 64, and the slot wait stays within the 44 cycles left. Its measuring
+window starts after lock and counts all cycles.
+
+The descriptor queue depth moves the demux size more than anything else. It
+is 8 until the first synthesis gives the cell counts, and 6 to 12 are
+accepted.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 12 38
+
+   * - Use
+     - Macro (size, um)
+     - Count
+     - Organisation
+   * - inter-sublink deskew FIFO
+     - ``fakeregfile_64x64`` (8.36 x 28.0)
+     - 4 per sublink, 16 in all
+     - one macro per lane, 64 entries
+   * - packet buffer
+     - ``fakeregfile_128x64`` (8.36 x 33.6)
+     - 14
+     - 7 banks of two macros (bits 63:0 and 127:64), 128 slots
+
+Both macros are 1R1W with separate ``rclk`` and ``wclk``, both tied to
+core_clk, and a synchronous read. ``wmask_in`` is tied high. Their only
+Liberty view is typical (218 ps clock to data, 50 ps setup and 50 ps hold at
+each input). They carry the 10% derate for a typical-only view, and any
+figure that rests on them is an estimate, in particular the read data
+paths at E8 and in the demux and the hold repair around the macros.
+
+With the derate the hold is 55 ps, which exceeds a flop's clock to output at
+FF. Each macro input is therefore driven from a register beside the macro,
+with one delay cell per input, and these cells are counted in the area. That
+is 78 inputs on a 64x64 macro and 80 on a 128x64 macro, or 312 delay cells per
+sublink and 1,120 in the demux (2,368 in the block).
+
+The kit has no GDS and no usable simulation model for the macros. The
+project's behavioural model has the LEF's pins, and DRC and LVS treat the
+macros as black boxes. All pins sit on the left edge on M4, and M1 to M4 are
+blocked over the macro.
+
+A read and a write of one address in one cycle never happen in func mode.
+The FIFO reads an entry at least two cycles after its write, a write into a
+full FIFO is dropped, and a buffer slot is written only after it returns to
+the free list. The macro wrappers assert this in func mode. In shift the
+chains load arbitrary enables and addresses, and the wrappers also hold
+both macro enables low while ``scan_en`` is high.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 34 38
+
+   * - Clock
+     - Pin
+     - Period
+     - Clocks
+   * - core_clk
+     - south
+     - 0.8888 ns in func, 10 ns in shift
+     - everything but the ring
+   * - ring_clk
+     - west
+     - 10 ns, asynchronous to core_clk
+     - the register ring and its side of the crossings
+
+Only the top has both clocks. The two domains meet only in the
+configuration pull and the counter snapshot. A crossing either goes through
+the two-stage synchronizer wrapper or is a held bus whose request or
+acknowledge is synchronized.
+
+Configuration pull
+  At each link training, including the one after a core reset, the core
+  raises a request. The ring copies its register values into a held copy and
+  raises the acknowledge, and the core takes the held values when the
+  synchronized acknowledge arrives. The core takes the lane maps, grants and
+  timeout only then. A ring in reset does not answer, and a pull waits until
+  the ring is out of reset.
+
+Counter snapshot
+  The error counters count in the core. A like four-phase handshake copies
+  them into a held snapshot that the ring reads. The delay is given in
+  "Unity-RXL interface", section "Register ring".
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously at
+the pin and released through a synchronizer in their domain. All
+functional flops use a synchronous reset, because ASAP7's scan flops have
+none. The reset synchronizers are the only flops outside the scan chains.
+The top sends each partition a registered reset.
+
+Core reset alone
+  Link state, the FIFOs, the packet buffer, the descriptor queues, the switch
+  credits, the error counters and the expected sequence number are cleared.
+  The ring keeps its registers and sees nothing. After release the core
+  trains the link again, starting with a configuration pull, and takes the
+  ring's current values. Sequence numbers and credit totals start again from
+  their reset values. The transmit layer, which sees ``tx_ready`` low, must
+  therefore restart the link with the far end.
+
+Ring reset alone
+  The registers return to their defaults, and ``ring_out_valid`` is low
+  while the reset lasts.
+  The core sees no event and keeps running on the values it pulled last. It
+  takes the defaults (or anything written since) only at its next link
+  training.
+
+Both together
+  The core comes out of reset and raises its pull. If the ring is still in
+  reset the pull waits, and training starts once the ring answers with its
+  defaults.
+
+No port accepts a transfer while the logic behind it is in reset. The switch
+and the transmit layer see this on ``sw_ready`` and ``tx_ready``, which fall
+as soon as ``core_rst_n`` is asserted and rise once the demux partition's
+reset has ended. The switch drops an open packet when ``sw_ready`` falls and
+returns its full credit count when it rises, and the demux's switch credit
+counters reset to zero. No credit is then counted twice or lost. The exact
+cycles are in "Unity-RXL interface", section "Resets".
+
+There are two modes. In func, ``scan_en`` is 0 and core_clk runs at
+1.125 GHz. In shift, ``scan_en`` is 1 and both clocks run at 100 MHz, with
+all ports held to 4 ns. A capture cycle at 100 MHz needs no separate mode,
+because func timing is tighter for setup and hold does not depend on the
+period. Each timing exception is scoped to the mode whose held control
+values justify it, and carries its reason in the constraints, as "false
+path로 없앤 위반에는 제외 근거가 남아야 한다" explains in its section "제외
+근거를 모드에 붙여 두기". We state a held value by case analysis on
+``scan_en`` rather than by a false path. Setup between the two clocks is
+not cut. Paths between them carry a maximum delay of one core_clk period,
+ignoring clock latency, because a path between clocks must keep a bounded
+delay. Only their hold check is removed, since an asynchronous capture has
+no defined hold edge.
+
+Scan
+----
+
+Scan is full. SDFH scan flops are swapped in after the floorplan and
+stitched by location after the first global placement, with one clock domain
+per chain and at most about 1,000 flops a chain. Clock gates are ASAP7
+integrated clock gating cells behind the clock gate wrapper, with SE on
+``scan_en``. Each partition declares ``scan_en``, ``scan_in`` and
+``scan_out`` in its RTL, and each chain reaches a pair of top-level pins on
+the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Level
+     - Chains
+     - Top-level chains
+   * - ``rxl_top`` (own flops)
+     - 2
+     - 0 (core_clk), 1 (ring_clk)
+   * - ``rxl_sublink``, instance ``k``
+     - 4
+     - ``4k+2`` to ``4k+5``
+   * - ``rxl_demux``
+     - 8
+     - 18 to 25
+   * - top pins
+     - 26
+     - ``scan_in[25:0]``, ``scan_out[25:0]``
+
+The chain count per level follows from the flop count at about 1,000 flops a
+chain and is to be checked against the first scan-inserted netlists. A scan
+shift simulation loads and unloads all 26 chains.
+
+Levels, ports and budgets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 10 12 12 14
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - Macros
+     - Utilization
+     - Layers
+     - Static IR share
+   * - ``rxl_sublink``
+     - ``u_sublink0`` to ``u_sublink3``
+     - 18,000
+     - 4
+     - 56%
+     - M1 to M6
+     - 1.0%
+   * - ``rxl_demux``
+     - ``u_demux``
+     - 24,000
+     - 14
+     - 45% (A), 48% (B)
+     - M1 to M6
+     - 1.0%
+   * - ``rxl_top``
+     - block
+     - 12,000 own
+     - 30 in its partitions
+     - 27% (A), 31% (B), estimate
+     - M1 to M7
+     - 2.0%
+
+The four sublinks are one RTL module with no parameter override and one GDS.
+SLVT cells are at most 32% of the cells at each level. The cell counts are
+measured at the first synthesis and replace the estimates here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Estimate
+     - Planned in the level's limits
+     - First synthesis
+   * - ``rxl_sublink``
+     - 18,000
+     - 36,000
+     - to be measured
+   * - ``rxl_demux`` (``DESC_DEPTH`` = 8)
+     - 24,000
+     - 48,000
+     - to be measured
+   * - ``rxl_top`` (own)
+     - 12,000
+     - 24,000
+     - to be measured
+
+The ports of all three levels are listed in "Unity-RXL interface". The top's
+port budgets are the specification's, given as the delay outside the block
+in func. What is left inside follows from the period and the 27 ps setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 18 30
+
+   * - Edge
+     - Ports
+     - Outside
+     - Left inside
+   * - south
+     - ``phy_data``, ``phy_valid``
+     - 360 ps
+     - 888.8 - 360 - 27 = 502 ps
+   * - north
+     - ``sw_*`` outputs, ``sw_credit``
+     - 440 ps
+     - 888.8 - 440 - 27 = 422 ps
+   * - east
+     - ``tx_*`` both ways
+     - 400 ps
+     - 888.8 - 400 - 27 = 462 ps
+   * - west
+     - ring ports (func), all ports (shift)
+     - 4 ns
+     -
+
+Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output loads 5 fF.
+
+A partition port is registered on both sides of the boundary. An output
+leaves its register within 150 ps of the clock, and an input reaches its
+register within 150 ps of the pin. Between two partitions the top therefore
+has ``888.8 - 2 x 150 - 27 = 562`` ps, of which the 5% derate and the skew
+between partition clock pins take some 60 ps, leaving about 500 ps pin to pin.
+The tightest such path is the release. Its longest wire runs from a corner
+sublink's flag pins to the band's centre and back, about 230 um, or some
+250 ps of buffered wire and gates at SS (estimate), against some 460 ps left
+after setup.
+
+Floorplan, revision A
+---------------------
+
+Data flows from south to north. The PHY enters the four sublinks from below,
+their slices rise into the top band, and the demux above them drives the
+switch bus on the north edge. Sector ``i`` comes from sublink ``i/2`` and bank
+``i`` sits above it. The write path is vertical, and only the crossbar runs
+along the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Object
+     - Size (um)
+     - Lower left (um)
+   * - block
+     - 330 x 176.6
+     - 0, 0
+   * - ``u_sublink0`` to ``u_sublink3``
+     - 70 x 92.6
+     - x = 6, 82, 158, 234, y = 6
+   * - top band
+     - 330 x 12
+     - y = 98.6
+   * - ``u_demux``, revision A
+     - 306 x 60
+     - 6, 110.6
+   * - ``u_demux``, revision B
+     - 285 x 60
+     - 6, 110.6
+   * - strip given up in revision B
+     - 13.2 x 176.6
+     - x = 316.8
+
+The height adds up as 6 + 92.6 + 12 + 60 + 6 = 176.6 um, and the width as
+6 + 4 x 70 + 3 x 6 = 304 um for the sublink row plus 26 um at the east end
+for the transmit-layer logic.
+
+Sublink partition
+  The partition holds 2,700 um2 of cells and delay cells (estimate) and four
+  macros of 8.36 x 28.0 = 234 um2, or 936 um2. At 70 x 92.6 = 6,482 um2 that
+  is (2,700 + 936) / 6,482 = 56%.
+
+Demux partition
+  It holds 4,330 um2 of cells (estimate) and fourteen macros of
+  8.36 x 33.6 = 281 um2, or 3,933 um2. At 306 x 60 = 18,360 um2 that is
+  (4,330 + 3,933) / 18,360 = 45%, and at 285 x 60 = 17,100 um2 in revision B
+  it is 48%.
+
+The demux places its fourteen macros in one row, each bank's two macros side
+by side with their pin edges facing the bank's logic. The height is set by
+the cut through a bank. Over a macro only M6 runs along the row, which gives
+about 400 free tracks across the 33.6 um macro height. The macro-free height
+gives about 35 free tracks per micrometre on M2, M4 and M6. At a height of
+60 um a bank cut has ``400 + 35 x (60 - 33.6) = 1,324`` free tracks, against
+896 crossbar wires and about 200 others, or some 1,100. The remaining 17% is
+the routing margin. The demux floorplan script counts the tracks at a bank
+cut before placement, and the first global route of the demux confirms it.
+
+The channels between sublinks are 6 um and the band is 12 um, both within the
+specification's 12 um limit for plain channels. The band holds the release,
+CRC combine and sequence check at its centre and the ring at its west end.
+The transmit-layer logic and the E11 registers sit at the east end, beside
+``u_sublink3`` and the demux, and move west with the edge in revision B.
+
+The top's own cells take about 2,000 um2 (estimate). Counting the band and
+the two east regions, and leaving the 6 um channels and edges to routing,
+buffers and the clock trunk, the top has
+
+* revision A: ``330 x 12 + 26 x 92.6 + 18 x 60 = 7,450`` um2, about 27%
+  used,
+* revision B: ``316.8 x 12 + 12.8 x 92.6 + 25.8 x 60 = 6,530`` um2, about
+  31% used.
+
+The sublink row, not the top's logic, sets the block's width, which is why
+the top runs this low.
+
+Partition pins face the data. The PHY pins sit on a sublink's south edge
+under their block pins, slice and flag pins on its north edge, demux write
+pins on its south edge above the banks, and switch pins on its north edge.
+The north pins lie within x = 6 to 291, which both demux outlines span.
+
+Power grid and IR drop
+----------------------
+
+Each partition has M1 and M2 rails and M5 and M6 straps, and its supply pins
+are the M6 straps. The top adds M7 straps over the whole block, joined to the
+partitions' M6 straps, and a grid of its own in its regions. Signals use M2 to
+M6 in the partitions and M2 to M7 at the top, and only M7 crosses a partition.
+
+The specification allows a static drop of 3% per rail. Because the drop at
+the top and the drop inside a partition add on any path to a partition's
+cells, the limit is shared out as 1.0% inside each partition and 2.0% at the
+top. The macros count 3 mW each (64x64) and 4 mW each (128x64), which is
+12 mW per sublink, 56 mW in the demux and 104 mW in the block.
+
+Only the M7 straps west of x = 316.8 are the block's supply pins, at the same
+offset and pitch in both revisions. No supply pin is then lost with the
+strip.
+
+Clock trees
+-----------
+
+core_clk enters at the south edge in the channel between ``u_sublink1`` and
+``u_sublink2`` (x = 152 to 158). The top's tree runs a trunk up that channel
+into the band and balances the four sublink clock pins and the demux clock
+pin against each other and against the top's registers, allowing for
+the insertion delay that each partition's timing view reports. The demux pin
+must be in that balance because the north port registers and the
+sublink-to-demux boundary registers sit in the demux, where an early or late
+clock would cost hold at FF or setup at SS. ring_clk has a small tree at the
+band's west end.
+
+Flat timing across the levels, by a script of the project, confirms the
+release, check and sublink-to-demux paths at SS for setup and at FF for hold.
+
+Revision B
+----------
+
+Revision B gives up a strip of 4% of the block's width (0.04 x 330 =
+13.2 um) along the east edge, for the transmit layer's deeper replay buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision B
+   * - RTL
+     - frozen
+   * - scan-inserted netlists
+     - frozen, read from revision A, no flop swap and no stitch
+   * - sublink partitions
+     - frozen, same GDS and same positions
+   * - demux partition
+     - re-placed and rerouted at 285 x 60 um, 48%
+   * - top
+     - re-placed and rerouted, east edge at x = 316.8
+   * - north, south and west pins
+     - same coordinates
+   * - east pins
+     - move with the edge by 13.2 um, same order
+   * - supply pins
+     - same M7 straps, west of x = 316.8
+
+Revision A writes each level's netlist after the scan stitch, and revision B
+reads that netlist. Re-stitching by location in the new outline would change
+the frozen netlists in a way that an equivalence check with ``scan_en`` at 0
+does not see. The demux chains keep their revision A order, and some scan
+wires run longer in revision B, which costs nothing at 100 MHz. Revision B's
+netlists are compared with revision A's scan-inserted netlists, in the way
+that "3년 차가 프로젝트에서 배운 것들" describes in its section "5. 검증:
+등가성 검사와 재시뮬레이션", and its chains are compared with revision A's.
+
+Revision A keeps the north, south and west pins and the sublinks clear of the
+strip. A pin comparison between the revisions covers signal and supply pins
+and must show no pin moved off the east edge, and the sublink GDS must be
+identical in both.
+
+Verification
+------------
+
+The self-checking testbench (``rxl_tb``) selects a run with ``+test=NAME``.
+The runs that carry figures or limits of this document are listed here. The
+runs that close each review finding are named in "Unity-RXL design review".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Pass criterion
+   * - ``workload``
+     - ``FIGURE rx_gbps`` at least 1,150. The figure is 1,024 bits times the
+       accepted data flits over the window's time at 0.8888 ns a cycle. The
+       window starts after lock and counts every cycle, and markers come no
+       closer than every 4,096 cycles.
+   * - ``replay_latency``
+     - ``FIGURE replay_latency_cycles`` at most 14, the worst over its
+       injected errors at zero sublink skew. This run alone prints it.
+   * - ``short_packets``
+     - one- and two-sector packets at full rate lose nothing with the wrapper
+       assertions on, and one channel of seven-sector packets runs at
+       ``DESC_DEPTH / (64 + r)`` packets per cycle within 5%, where ``r`` is
+       the receive part of the loop
+   * - ``credits``
+     - receive part of the credit loop ``r`` at most 20 cycles
+
+What the protocol models found, and what had to be decided to write them, is
+in "Protocol model check". ``make model`` runs them.
