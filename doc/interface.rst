@@ -54,17 +54,28 @@ bits       name    meaning
 CRC
 ^^^
 
-The polynomial is IEEE 802.3's, ``0x04C11DB7``. The flit is read as a message
-with ``f[0]`` first, so ``f[j]`` is the coefficient of ``x^(1023-j)``. The
-transmitter computes the CRC of ``f[991:0]`` with the register preset to all
-ones, most significant bit first, and no final inversion, and places it so
-that ``f[992+t]`` is the coefficient of ``x^(31-t)`` of the CRC.
+The polynomial is IEEE 802.3's, ``G(x)`` with the value ``0x04C11DB7``. The
+flit is read as a polynomial with ``f[0]`` first, so ``f[j]`` is the
+coefficient of ``x^(1023-j)`` in ``F(x)``. The message is ``f[991:0]``, read
+the same way as ``M(x)`` (``f[j]`` is the coefficient of ``x^(991-j)``). The
+transmitter places
+
+``C(x) = (M(x)*x^32 + J(x)*x^1024) mod G(x)``
+
+in ``f[1023:992]``, so that ``f[992+t]`` is the coefficient of ``x^(31-t)``
+of ``C``. ``J(x)`` has all 32 coefficients of ``x^31`` to ``x^0`` set, so
+this is the remainder of the message with 32 ones placed ahead of it. Note
+that a CRC register preset to all ones and fed at its top bit gives
+``J(x)*x^992`` instead, and a different residue.
 
 A flit is good exactly when ``F(x) mod G(x)`` equals the residue
-``0x46A0EABC`` (bit ``t`` of the residue is the coefficient of ``x^t``). Each
-sublink computes ``P_k = S_k(x) mod G(x)``, where ``S_k`` is its slice read
-the same way, and the top forms
-``P_0*x^768 + P_1*x^512 + P_2*x^256 + P_3 mod G(x)``.
+``J(x)*x^1024 mod G(x) = 0x46A0EABC`` (bit ``t`` of the residue is the
+coefficient of ``x^t``). Each sublink computes ``P_k = S_k(x) mod G(x)``,
+where ``S_k`` is its slice read the same way (``f[256k+i]`` is the
+coefficient of ``x^(255-i)``), and drives bit ``t`` of its ``crc`` port with
+the coefficient of ``x^t``. The top forms
+``P_0*x^768 + P_1*x^512 + P_2*x^256 + P_3 mod G(x)``, which equals
+``F(x) mod G(x)``.
 
 Alignment marker
 ^^^^^^^^^^^^^^^^
@@ -335,8 +346,16 @@ that ends cycle ``t``) is registered at E9, three edges later, and is on
 ``slice`` and ``crc`` in cycle ``t+4``.
 ``flags`` already count an entry that is written at the same E5 edge, but not
 a pop requested in the same cycle; the top uses the second entry's flags for a
-FIFO it popped in the cycle before. ``rd_en`` on an empty FIFO is ignored.
+FIFO it popped in the cycle before. ``rd_en`` is ignored when the FIFO holds no entry that ``flags`` have already
+shown, so an entry written at the same edge as the capture is never popped.
 ``slice`` and ``crc`` are undefined in cycles that follow no pop.
+
+A ``retrain`` pulse in cycle ``R`` clears lane lock, deskew and the FIFO at
+the edge that ends cycle ``R+1``, and ``flags`` read 0 from cycle ``R+2``.
+An ``rd_en`` in cycle ``R+1`` is ignored. The sublink then searches again by
+itself, so the top pulses ``retrain`` once more in the cycle in which a
+configuration pull completes, to drop what the sublink wrote during the
+pull.
 
 rxl_demux ports
 ---------------

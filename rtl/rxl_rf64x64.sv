@@ -1,0 +1,37 @@
+// Wrapper of the 64x64 register file macro
+module rxl_rf64x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  // Shift loads arbitrary enables and addresses, so both enables are held low
+  // while scan_en is high.
+  logic macro_write_enable;
+  logic macro_read_enable;
+
+  assign macro_write_enable = write_enable && !scan_en;
+  assign macro_read_enable  = read_enable && !scan_en;
+
+  fakeregfile_64x64 u_macro (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .ren_in    (macro_read_enable),
+    .rclk      (clk),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .wen_in    (macro_write_enable),
+    .wclk      (clk)
+  );
+
+  // The macro leaves a read and a write of one address in one cycle undefined
+  same_address : assert property (@(posedge clk) disable iff (scan_en)
+    write_enable && read_enable |-> write_address != read_address);
+
+endmodule

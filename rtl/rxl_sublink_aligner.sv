@@ -1,0 +1,112 @@
+// Block aligner of one lane. While unlocked it compares the alignment marker
+// against the window of the current and previous valid words at all 64 bit
+// offsets, and locks at the lowest offset that matches. Once locked it presents
+// every valid word realigned to that offset. Only cycles with word_valid count.
+module rxl_sublink_aligner (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        clear,
+  input  logic        scan_en,
+  input  logic [63:0] lane_data,
+  input  logic        word_valid,
+  output logic [63:0] block,
+  output logic        block_locked
+);
+
+  localparam logic [63:0] MARKER = 64'h4B1E_D2C3_87A5_F069;
+
+  logic [63:0]  word;
+  logic [63:1]  previous_word;
+  logic         previous_seen;
+  logic [126:0] window;
+  logic [63:0]  match;
+  logic         found;
+  logic [5:0]   found_offset;
+  logic         search_hit;
+  logic         locked;
+  logic [5:0]   offset;
+  logic [63:0]  realigned;
+  logic         word_clk;
+
+  // Lowest set bit of a 64-bit vector, as a balanced tree
+  function automatic logic [6:0] lowest_set(input logic [63:0] bits);
+    logic [63:0] any;
+    logic [5:0]  index [64];
+    any = bits;
+    for (int leaf = 0; leaf < 64; leaf++) begin
+      index[leaf] = 6'd0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < (32 >> level); node++) begin
+        index[node] = any[2*node] ? index[2*node] : (index[2*node+1] | 6'(1 << level));
+        any[node]   = any[2*node] | any[2*node+1];
+      end
+    end
+    return {any[0], index[0]};
+  endfunction
+
+  // Input register
+  always_ff @(posedge clk) begin
+    word <= lane_data;
+  end
+
+  // An offset of at most 63 never reaches bit 0 of the previous word
+  assign window = {word, previous_word};
+
+  // Marker search
+  always_comb begin
+    for (int candidate = 0; candidate < 64; candidate++) begin
+      match[candidate] = window[63-candidate +: 64] == MARKER;
+    end
+  end
+
+  assign {found, found_offset} = lowest_set(match);
+  assign search_hit = word_valid && previous_seen && !locked && found;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      previous_seen <= 1'b0;
+    end else if (word_valid) begin
+      previous_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      locked <= 1'b0;
+    end else if (search_hit) begin
+      locked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_hit) begin
+      offset <= found_offset;
+    end
+  end
+
+  // Realigned block
+  assign realigned = 64'((window << offset) >> 63);
+
+  rxl_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    previous_word <= word[63:1];
+    block         <= realigned;
+  end
+
+  // A block counts for deskew only if its offset was locked when it was formed
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      block_locked <= 1'b0;
+    end else begin
+      block_locked <= locked;
+    end
+  end
+
+endmodule
