@@ -148,8 +148,9 @@ two-stage synchronizer in their own domain.
 ============  ==========================================================================
 event         effect
 ============  ==========================================================================
-core reset    ``sw_ready``, ``tx_ready``, ``sw_valid``, ``tx_replay_valid``, ``tx_ack_valid``
-              and ``tx_credit_valid`` are low from the assertion on. Link state, the
+core reset    ``sw_ready`` and ``tx_ready`` are low from the assertion on. ``sw_valid``,
+              ``tx_replay_valid``, ``tx_ack_valid`` and ``tx_credit_valid`` are low
+              from the third ``core_clk`` edge after the assertion. Link state, the
               FIFOs, the packet buffer, descriptor queues, switch credits, error
               counters and the expected sequence number are cleared. The ring keeps
               its registers. After release the core trains the link again, which
@@ -199,8 +200,11 @@ steps are:
 Realignment events: a write into a full FIFO, a marker slice that only some
 lanes of a sublink show, a lane skew over 3 words, and, once aligned, a
 release in which some but not all four heads are markers. Each is counted and
-restarts training at step 1. The expected sequence number is kept, so flits
-lost during training are recovered by a replay.
+restarts training at step 1. The expected sequence number is kept. When the
+training that follows a realignment event completes, the top raises a replay
+request from the expected number and enters replay wait, so flits lost during
+training are recovered even when the far end has no credit left to send a
+new flit that would show the gap.
 
 Release and check
 ^^^^^^^^^^^^^^^^^
@@ -260,7 +264,9 @@ case                                      outcome
 ========================================  =======================================================
 seven headers of one channel in a flit    all seven descriptors are written, in sector order
 descriptor queue full at a header         the descriptor is dropped and counted (DESC_OVERFLOW);
-                                          the far end broke its credits
+                                          the far end broke its credits. The packet's sectors
+                                          are not counted as pending, so its slots are freed
+                                          as if it had been sent
 no free slot for an accepted data flit    the flit is dropped and counted (SLOT_OVERFLOW)
 switch credit at 63 and a credit arrives  the credit is dropped and counted (CREDIT_OVERFLOW)
 switch credit at zero                     the channel is not scheduled
@@ -292,11 +298,11 @@ address  name             access  reset     meaning
 0x01     LANE_MAP1        rw      0x00E4    the same for sublink 1
 0x02     LANE_MAP2        rw      0x00E4    the same for sublink 2
 0x03     LANE_MAP3        rw      0x00E4    the same for sublink 3
-0x04     SLOT_GRANT       rw      0x0080    slot credits granted to the far end, at most 128
-0x05     DESC_GRANT       rw      DEPTH     descriptor credits granted per channel, at most DESC_DEPTH (DEPTH)
-0x06     REPLAY_TIMEOUT   rw      0x0010    replay re-request after this many times 16 cycles; 0: never
+0x04     SLOT_GRANT       rw      0x0080    bits 7:0, slot credits granted to the far end, at most 128
+0x05     DESC_GRANT       rw      DEPTH     bits 3:0, descriptor credits granted per channel
+0x06     REPLAY_TIMEOUT   rw      0x0010    bits 7:0, replay re-request after this many times 16 cycles
 0x10     CRC_ERRORS       ro      0         bad flits
-0x11     SEQ_ERRORS       ro      0         good data flits ahead of the expected number
+0x11     SEQ_ERRORS       ro      0         good data flits ahead of the expected number, also in replay wait
 0x12     REPLAY_REQUESTS  ro      0         replay requests raised
 0x13     REALIGNS         ro      0         realignment events
 0x14     SLOT_OVERFLOW    ro      0         accepted data flits that found no free slot
@@ -307,7 +313,8 @@ address  name             access  reset     meaning
 =======  ===============  ======  ========  =========================================================
 
 DEPTH stands for DESC_DEPTH, the descriptor queue depth of the demux
-partition. Only the listed bits of a register are stored. The others read 0. A write of a
+partition. A REPLAY_TIMEOUT of 0 turns the re-request timer off. Only the
+listed bits of a register are stored. The others read 0. A write of a
 grant above its maximum is stored as written and used as the maximum. The
 counters count in the core, saturate at 0xFFFF and clear at a core reset. The
 ring reads a snapshot, which is taken again and again through a four-phase

@@ -1,0 +1,90 @@
+"""Sequence check and replay decisions of the receiver, one released flit at a time."""
+
+from dataclasses import dataclass, field
+
+from .flit import Flit, SEQ_MODULUS
+
+HALF = SEQ_MODULUS // 2
+
+
+@dataclass
+class Outcome:
+    good: bool
+    kind: str
+    request: int = None
+    ack: int = None
+    credits: tuple = None
+
+
+@dataclass
+class Counters:
+    crc_errors: int = 0
+    seq_errors: int = 0
+    replay_requests: int = 0
+    flits_accepted: int = 0
+
+    def saturated(self):
+        return Counters(*(min(v, 0xFFFF) for v in (self.crc_errors, self.seq_errors,
+                                                     self.replay_requests, self.flits_accepted)))
+
+
+@dataclass
+class LinkChecker:
+    """Expected number, replay wait and the re-request timer.
+
+    Time is counted in released flit periods: tick() is called once a cycle
+    and check() for every released flit.
+    """
+    replay_timeout: int = 0x10
+    expected: int = 0
+    waiting: bool = False
+    idle_cycles: int = 0
+    counters: Counters = field(default_factory=Counters)
+    requests: list = field(default_factory=list)
+
+    def _request(self):
+        self.requests.append(self.expected)
+        self.counters.replay_requests += 1
+        self.idle_cycles = 0
+
+    def tick(self):
+        """One cycle with no accepted flit; raises the timed re-request."""
+        if not self.waiting or self.replay_timeout == 0:
+            return None
+        self.idle_cycles += 1
+        if self.idle_cycles >= 16 * self.replay_timeout:
+            self._request()
+            return self.expected
+        return None
+
+    def check(self, raw):
+        flit = Flit.parse(raw)
+        control = flit.control
+        if not flit.good:
+            self.counters.crc_errors += 1
+            if self.waiting:
+                return Outcome(False, "bad")
+            self.waiting = True
+            self._request()
+            return Outcome(False, "bad", request=self.expected)
+
+        ack = control.ack if control.ackv else None
+        credits = (control.scred, control.dcred)
+        if flit.null:
+            return Outcome(True, "null", ack=ack, credits=credits)
+
+        distance = (control.seq - self.expected) % SEQ_MODULUS
+        if distance == 0:
+            self.expected = (self.expected + 1) % SEQ_MODULUS
+            self.waiting = False
+            self.idle_cycles = 0
+            self.counters.flits_accepted += 1
+            return Outcome(True, "accept", ack=ack, credits=credits)
+        if distance < HALF:
+            self.counters.seq_errors += 1
+            if self.waiting:
+                return Outcome(True, "ahead", ack=ack, credits=credits)
+            self.waiting = True
+            self._request()
+            return Outcome(True, "ahead", request=self.expected, ack=ack, credits=credits)
+        return Outcome(True, "duplicate", ack=ack, credits=credits)

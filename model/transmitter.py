@@ -1,0 +1,68 @@
+"""Far-end transmitter: packs packets into data flits and keeps them for replay."""
+
+from collections import deque
+
+from .flit import (CHANNELS, SECTORS, SEQ_MODULUS, Control, build_flit,
+                   pack_desc_credits)
+
+
+class Transmitter:
+    def __init__(self, rng):
+        self.rng = rng
+        self.next_seq = 0
+        self.stored = {}
+        self.pending = deque()
+        self.ack = 0
+        self.slot_total = 0
+        self.desc_totals = [0] * CHANNELS
+
+    def queue(self, packet):
+        self.pending.extend((packet, i) for i in range(packet.length))
+
+    def _control(self, ackv=True):
+        self.ack = (self.ack + 1) % SEQ_MODULUS
+        self.slot_total = (self.slot_total + self.rng.randrange(3)) % 256
+        channel = self.rng.randrange(CHANNELS)
+        self.desc_totals[channel] = (self.desc_totals[channel] + 1) % 16
+        return Control(ack=self.ack, ackv=int(ackv), scred=self.slot_total,
+                       dcred=pack_desc_credits(self.desc_totals))
+
+    def null_flit(self, ackv=True):
+        return build_flit([None] * SECTORS, self._control(ackv))
+
+    def data_flit(self, layout=None, ackv=True):
+        """Next sequenced flit. layout lists, per sector, True to take the next
+        pending sector or False to leave it invalid; by default all seven are
+        filled while sectors are pending."""
+        sectors = [None] * SECTORS
+        hmask = 0
+        vmask = 0
+        for index in range(SECTORS):
+            wanted = layout[index] if layout is not None else bool(self.pending)
+            if not wanted:
+                continue
+            packet, position = self.pending.popleft()
+            sectors[index] = packet.sectors[position]
+            vmask |= 1 << index
+            if position == 0:
+                hmask |= 1 << index
+        if not vmask:
+            raise ValueError("a data flit needs at least one valid sector")
+        seq = self.next_seq
+        self.next_seq = (seq + 1) % SEQ_MODULUS
+        self.stored[seq] = (sectors, hmask, vmask)
+        return self.resend(seq, ackv)
+
+    def resend(self, seq, ackv=True):
+        """A stored flit again, with the current acknowledge and credit totals."""
+        sectors, hmask, vmask = self.stored[seq]
+        control = self._control(ackv)
+        control.seq = seq
+        control.hmask = hmask
+        control.vmask = vmask
+        return build_flit(list(sectors), control)
+
+    def skip(self, layout=None):
+        """Build the next flit and return its seq without sending it."""
+        self.data_flit(layout)
+        return (self.next_seq - 1) % SEQ_MODULUS

@@ -1,0 +1,2139 @@
+// Self-checking top-level testbench of rxl_top
+`timescale 1ns / 1ps
+
+module rxl_tb;
+  import rxl_tb_pkg::*;
+
+  // The far end uses tx_free_* as they stood this many cycles earlier. This is
+  // the credit loop stated for the design: from a change of tx_free_* to the
+  // far end's use of the credit.
+  localparam int CREDIT_LOOP = 64;
+
+  // Cycles from a replay request taken on tx_ to the far end's first resend
+  localparam int REPLAY_LOOP = 16;
+
+  localparam int WORKLOAD_WINDOW = 8192;
+  localparam int WINDOW_AM_SPACING = 4096;
+  localparam int TRAINING_AM_SPACING = 128;
+  localparam real RX_GBPS_GOAL = 1150.0;
+  localparam int REPLAY_LATENCY_LIMIT = 14;
+  localparam int MAX_ERRORS = 12;
+  localparam int BLOCKS = 1024;
+
+  // Clocks and resets
+
+  real core_period_ns;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // Design ports
+
+  logic [1023:0] phy_data = '0;
+  logic [3:0] phy_valid = '0;
+  logic [7:0] switch_credit_arm = '0;
+  logic [7:0] sw_credit;
+  logic tx_replay_ready = 1'b1;
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic scan_en = 1'b0;
+  logic [25:0] scan_in = '0;
+
+  wire sw_ready;
+  wire sw_valid;
+  wire [2:0] sw_vc;
+  wire sw_sop;
+  wire sw_eop;
+  wire [2:0] sw_count;
+  wire [895:0] sw_data;
+  wire tx_ready;
+  wire tx_replay_valid;
+  wire [9:0] tx_replay_seq;
+  wire tx_ack_valid;
+  wire [9:0] tx_ack_seq;
+  wire tx_credit_valid;
+  wire [7:0] tx_slot_credit;
+  wire [31:0] tx_desc_credit;
+  wire [7:0] tx_free_slot;
+  wire [31:0] tx_free_desc;
+  wire ring_out_valid;
+  wire [15:0] ring_out_data;
+  wire [25:0] scan_out;
+
+  // A credit armed while sw_ready is low goes out in the first cycle of sw_ready
+  assign sw_credit = switch_credit_arm & {8{sw_ready === 1'b1}};
+
+  rxl_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .phy_data        (phy_data),
+    .phy_valid       (phy_valid),
+    .sw_ready        (sw_ready),
+    .sw_valid        (sw_valid),
+    .sw_vc           (sw_vc),
+    .sw_sop          (sw_sop),
+    .sw_eop          (sw_eop),
+    .sw_count        (sw_count),
+    .sw_data         (sw_data),
+    .sw_credit       (sw_credit),
+    .tx_ready        (tx_ready),
+    .tx_replay_valid (tx_replay_valid),
+    .tx_replay_seq   (tx_replay_seq),
+    .tx_replay_ready (tx_replay_ready),
+    .tx_ack_valid    (tx_ack_valid),
+    .tx_ack_seq      (tx_ack_seq),
+    .tx_credit_valid (tx_credit_valid),
+    .tx_slot_credit  (tx_slot_credit),
+    .tx_desc_credit  (tx_desc_credit),
+    .tx_free_slot    (tx_free_slot),
+    .tx_free_desc    (tx_free_desc),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // Run state and reporting
+
+  string test_name;
+  bit verbose = 1'b0;
+  int errors = 0;
+  longint cycle_count = 0;
+  int ring_cycle = 0;
+  logic [31:0] random_state = 32'h1234_5679;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR: cycle %0d: %s", cycle_count, message);
+  endfunction
+
+  initial begin : error_limit
+    wait (errors >= MAX_ERRORS);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic [63:0] random_block();
+    return {random_word(), random_word()};
+  endfunction
+
+  // Far-end physical layer
+
+  int skew [4];
+  int lane_skew [16];
+  int lane_lag [4];
+  int bit_offset [16];
+  logic [7:0] lane_map [4];
+  int pause_permille = 0;
+  int gap_permille = 0;
+  int stall [4];
+  int skip [4];
+  logic [63:0] lane_queue [16][$];
+  int produced = 0;
+  int emitted [4];
+
+  // Far-end transmitter
+
+  typedef struct packed {
+    logic am;
+    logic null_flit;
+    logic good;
+    logic ackv;
+    logic vector;
+    logic [9:0] seq;
+    logic [9:0] ack;
+    logic [7:0] scred;
+    logic [31:0] dcred;
+  } block_t;
+
+  typedef struct {
+    int id;
+    int length;
+  } packet_t;
+
+  block_t blocks [BLOCKS];
+  bit far_end_on = 1'b0;
+  bit traffic_on = 1'b0;
+  int am_spacing = TRAINING_AM_SPACING;
+  int am_countdown = 0;
+  int am_corrupt = 0;
+  logic [9:0] next_seq = '0;
+  logic [9:0] send_ptr = '0;
+  bit replaying = 1'b0;
+  logic [909:0] store [1024];
+  int slot_used = 0;
+  int desc_used [8];
+  logic [7:0] free_slot_line [CREDIT_LOOP];
+  logic [31:0] free_desc_line [CREDIT_LOOP];
+  bit packet_open = 1'b0;
+  int packet_id;
+  int packet_channel;
+  int packet_length;
+  int packet_position;
+  int next_id = 1;
+  int new_flits = 0;
+  int packets_new [8];
+  logic [9:0] ack_counter = '0;
+  logic [7:0] scred_counter = '0;
+  logic [31:0] dcred_counter = '0;
+  typedef struct {
+    logic [9:0] seq;
+    longint due;
+  } far_end_request_t;
+  far_end_request_t far_end_requests [$];
+  int ignore_requests = 0;
+
+  // Traffic profile and provocations
+  int profile_min = 7;
+  int profile_max = 63;
+  int profile_step = 7;
+  logic [7:0] profile_channels = 8'hFF;
+  int profile_idle_permille = 0;
+  bit inject_pending = 1'b0;
+  int inject_bit = 0;
+  bit drop_pending = 1'b0;
+  int duplicate_distance = 0;
+  bit ignore_slot_credit = 1'b0;
+  int overrun_channel = -1;
+  int dropped_packet_id = -1;
+  bit credit_check_off = 1'b0;
+
+  // Grants the core took at its last configuration pull
+  int slot_grant_use = 128;
+  int desc_grant_use = 8;
+  int desc_depth = 8;
+
+  // Vectors run
+  bit vectors_mode = 1'b0;
+  bit vector_play = 1'b0;
+  bit vector_done = 1'b0;
+  int vector_index = 0;
+  logic [1027:0] vector_stream [0:1023];
+  logic [911:0] vector_beats [0:1023];
+  logic [63:0] vector_events [0:1023];
+  int vector_beat_queue [8][$];
+  logic [63:0] vector_model_events [$];
+
+  // Receiver model
+
+  typedef struct {
+    logic [9:0] seq;
+    longint cycle;
+    bit timer;
+  } request_t;
+
+  logic [9:0] model_expected = '0;
+  bit model_wait = 1'b0;
+  int model_idle = 0;
+  int model_timeout = 16;
+  int model_crc_errors = 0;
+  int model_seq_errors = 0;
+  int model_requests = 0;
+  int model_accepted = 0;
+  logic [9:0] model_last_ack = '0;
+  bit model_has_ack = 1'b0;
+  logic [39:0] model_last_credit = '0;
+  bit model_has_credit = 1'b0;
+  int model_next = 0;
+  bit model_exact = 1'b1;
+  typedef struct {
+    int serial;
+    logic [39:0] value;
+  } forwarded_t;
+
+  request_t predicted_requests [$];
+  forwarded_t predicted_acks [$];
+  forwarded_t predicted_credits [$];
+  int model_serial = 0;
+  int credit_serial = -1;
+  bit ack_synced = 1'b0;
+  bit credit_synced = 1'b0;
+  bit link_seen = 1'b0;
+  int worst_latency = -1;
+  int latencies = 0;
+  bit merge_requests = 1'b0;
+
+  // Switch model
+
+  int switch_full [8];
+  int switch_held [8];
+  int switch_return [8];
+  longint switch_due [8][$];
+  int switch_return_delay = 4;
+  bit switch_withhold [8];
+  int credit_overflows = 0;
+  packet_t expected_packets [8][$];
+  bit monitor_open = 1'b0;
+  bit monitor_ignore = 1'b0;
+  int monitor_channel;
+  int monitor_id;
+  int monitor_length;
+  int monitor_position;
+  bit previous_beat = 1'b0;
+  int packets_out [8];
+  int delivered = 0;
+
+  // Output and reset monitoring
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+  int ring_run_edges = 0;
+  logic [16:0] ring_in_words [64];
+  logic [16:0] ring_out_words [64];
+
+  // Physical layer set-up
+
+  // Inter-sublink skew is counted between the deskewed streams, so a sublink's
+  // own skew makes up for the lane skew inside it.
+  task automatic set_phy(input int max_skew, input int max_lane_skew, input bit offsets);
+    int target [4];
+    int earliest;
+    int latest;
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_skew[lane] = random_range(0, max_lane_skew);
+      bit_offset[lane] = offsets ? random_range(0, 63) : 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      target[k] = random_range(0, max_skew);
+      lane_map[k] = 8'hE4;
+    end
+    earliest = random_range(0, 3);
+    latest = (earliest + random_range(1, 3)) % 4;
+    target[earliest] = 0;
+    target[latest] = max_skew;
+    for (int k = 0; k < 4; k++) begin
+      lane_lag[k] = 0;
+      for (int j = 0; j < 4; j++) begin
+        if (lane_skew[4 * k + j] > lane_lag[k]) begin
+          lane_lag[k] = lane_skew[4 * k + j];
+        end
+      end
+      skew[k] = max_lane_skew + target[k] - lane_lag[k];
+    end
+  endtask
+
+  // Far-end and model reset, at each core reset
+
+  task automatic far_end_reset();
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_queue[lane].delete();
+      for (int i = 0; i < lane_skew[lane]; i++) begin
+        lane_queue[lane].push_back(random_block());
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      lane_lag[k] = 0;
+      for (int j = 0; j < 4; j++) begin
+        if (lane_skew[4 * k + j] > lane_lag[k]) begin
+          lane_lag[k] = lane_skew[4 * k + j];
+        end
+      end
+      emitted[k] = 0;
+      stall[k] = 0;
+      skip[k] = 0;
+    end
+    produced = 0;
+    model_next = 0;
+    next_seq = '0;
+    send_ptr = '0;
+    replaying = 1'b0;
+    far_end_requests.delete();
+    slot_used = 0;
+    packet_open = 1'b0;
+    new_flits = 0;
+    for (int v = 0; v < 8; v++) begin
+      desc_used[v] = 0;
+      packets_new[v] = 0;
+      packets_out[v] = 0;
+      expected_packets[v].delete();
+    end
+    for (int i = 0; i < CREDIT_LOOP; i++) begin
+      free_slot_line[i] = '0;
+      free_desc_line[i] = '0;
+    end
+    am_countdown = 0;
+    model_expected = '0;
+    model_wait = 1'b0;
+    model_idle = 0;
+    model_crc_errors = 0;
+    model_seq_errors = 0;
+    model_requests = 0;
+    model_accepted = 0;
+    model_has_ack = 1'b0;
+    model_has_credit = 1'b0;
+    predicted_requests.delete();
+    predicted_acks.delete();
+    predicted_credits.delete();
+    ack_synced = 1'b0;
+    credit_synced = 1'b0;
+    link_seen = 1'b0;
+    monitor_open = 1'b0;
+    delivered = 0;
+  endtask
+
+  // Credits seen by the far end
+
+  function automatic int slot_available();
+    int free_total;
+    int available;
+    free_total = int'(free_slot_line[int'(cycle_count % CREDIT_LOOP)]);
+    available = (free_total - slot_used) & 255;
+    return (available > 128) ? 0 : available;
+  endfunction
+
+  function automatic int desc_available(input int channel);
+    int free_total;
+    int available;
+    free_total = int'(free_desc_line[int'(cycle_count % CREDIT_LOOP)][4 * channel +: 4]);
+    available = (free_total - desc_used[channel]) & 15;
+    return (available > 12) ? 0 : available;
+  endfunction
+
+  // Flit building
+
+  function automatic logic [127:0] next_control(input logic [9:0] seq, input logic [6:0] hmask,
+                                                input logic [6:0] vmask, output block_t info);
+    logic ackv;
+    ack_counter = ack_counter + 10'd1;
+    ackv = (random_word() % 4) != 0;
+    scred_counter = scred_counter + 8'd1;
+    dcred_counter = dcred_counter + 32'd1;
+    info = '0;
+    info.null_flit = (vmask == 0);
+    info.good = 1'b1;
+    info.ackv = ackv;
+    info.seq = seq;
+    info.ack = ack_counter;
+    info.scred = scred_counter;
+    info.dcred = dcred_counter;
+    return control_sector(seq, ack_counter, ackv, hmask, vmask, scred_counter, dcred_counter);
+  endfunction
+
+  function automatic logic [1023:0] null_flit(output block_t info);
+    logic [1023:0] f;
+    f = '0;
+    f[1023:896] = next_control('0, '0, '0, info);
+    return with_crc(f);
+  endfunction
+
+  function automatic logic [1023:0] stored_flit(input logic [9:0] seq, output block_t info);
+    logic [1023:0] f;
+    logic [909:0] entry;
+    entry = store[seq];
+    f = '0;
+    f[895:0] = entry[895:0];
+    f[1023:896] = next_control(seq, entry[902:896], entry[909:903], info);
+    return with_crc(f);
+  endfunction
+
+  function automatic bit choose_packet(inout int available [8]);
+    int candidates [$];
+    int channel;
+    int pick;
+    bit overrun;
+    if (profile_idle_permille > 0 && int'(random_word() % 1000) < profile_idle_permille) begin
+      return 1'b0;
+    end
+    overrun = 1'b0;
+    for (int v = 0; v < 8; v++) begin
+      if (profile_channels[v] && available[v] > 0) begin
+        candidates.push_back(v);
+      end
+    end
+    if (overrun_channel >= 0) begin
+      candidates.delete();
+      candidates.push_back(overrun_channel);
+      overrun = (available[overrun_channel] == 0);
+    end
+    if (candidates.size() == 0) begin
+      return 1'b0;
+    end
+    pick = int'(random_word() % 32'(candidates.size()));
+    channel = candidates[pick];
+    packet_open = 1'b1;
+    packet_id = next_id;
+    next_id++;
+    packet_channel = channel;
+    packet_length = profile_min + profile_step * random_range(0, (profile_max - profile_min) / profile_step);
+    packet_position = 0;
+    desc_used[channel] = (desc_used[channel] + 1) & 15;
+    if (available[channel] > 0) begin
+      available[channel]--;
+    end
+    packets_new[channel]++;
+    if (overrun) begin
+      dropped_packet_id = packet_id;
+      overrun_channel = -1;
+    end else begin
+      expected_packets[channel].push_back('{packet_id, packet_length});
+    end
+    return 1'b1;
+  endfunction
+
+  // A new data flit from the packet stream, or a null flit when no sector is ready
+  function automatic logic [1023:0] new_flit(output block_t info, output bit data);
+    logic [895:0] sectors;
+    logic [6:0] hmask;
+    logic [6:0] vmask;
+    int available [8];
+    logic [1023:0] f;
+    sectors = '0;
+    hmask = '0;
+    vmask = '0;
+    for (int v = 0; v < 8; v++) begin
+      available[v] = desc_available(v);
+    end
+    for (int i = 0; i < 7; i++) begin
+      if (!packet_open) begin
+        if (!traffic_on || !choose_packet(available)) begin
+          break;
+        end
+      end
+      sectors[128 * i +: 128] = packet_sector(packet_id, packet_channel, packet_length, packet_position);
+      if (packet_position == 0) begin
+        hmask[i] = 1'b1;
+      end
+      vmask[i] = 1'b1;
+      packet_position++;
+      if (packet_position == packet_length) begin
+        packet_open = 1'b0;
+      end
+    end
+    data = (vmask != 0);
+    if (!data) begin
+      return null_flit(info);
+    end
+    store[next_seq] = {vmask, hmask, sectors};
+    f = stored_flit(next_seq, info);
+    next_seq = next_seq + 10'd1;
+    slot_used = (slot_used + 1) & 255;
+    new_flits++;
+    return f;
+  endfunction
+
+  function automatic logic [1023:0] vector_flit(output block_t info);
+    logic [1023:0] f;
+    f = vector_stream[vector_index][1023:0];
+    vector_index++;
+    if (vector_stream[vector_index][1027:1024] != 4'h1) begin
+      vector_play = 1'b0;
+      vector_done = 1'b1;
+    end
+    info = '0;
+    info.vector = 1'b1;
+    info.good = (flit_remainder(f) == CRC_RESIDUE);
+    info.null_flit = (f[896 + VMASK_LO +: 7] == 0);
+    info.seq = f[896 + SEQ_LO +: 10];
+    info.ack = f[896 + ACK_LO +: 10];
+    info.ackv = f[896 + ACKV_BIT];
+    info.scred = f[896 + SCRED_LO +: 8];
+    info.dcred = f[896 + DCRED_LO +: 32];
+    return f;
+  endfunction
+
+  function automatic logic [1023:0] next_flit(output block_t info);
+    logic [1023:0] f;
+    bit data;
+    data = 1'b0;
+    if (vector_play) begin
+      return vector_flit(info);
+    end
+    if (duplicate_distance > 0) begin
+      f = stored_flit(next_seq - 10'(duplicate_distance), info);
+      duplicate_distance = 0;
+      return f;
+    end
+    if (replaying) begin
+      f = stored_flit(send_ptr, info);
+      send_ptr = send_ptr + 10'd1;
+      replaying = (send_ptr != next_seq);
+      data = 1'b1;
+    end else if (ignore_slot_credit || slot_available() > 0) begin
+      f = new_flit(info, data);
+      if (data && drop_pending) begin
+        drop_pending = 1'b0;
+        f = null_flit(info);
+        data = 1'b0;
+      end
+    end else begin
+      f = null_flit(info);
+    end
+    if (inject_pending && data) begin
+      inject_pending = 1'b0;
+      f[inject_bit] = ~f[inject_bit];
+      info.good = 1'b0;
+    end
+    return f;
+  endfunction
+
+  // One block period of the transmitter: a flit or an alignment marker on all lanes
+  task automatic produce_block();
+    logic [63:0] words [16];
+    logic [1023:0] f;
+    block_t info;
+    if (am_countdown <= 0) begin
+      am_countdown = am_spacing - 1;
+      info = '0;
+      info.am = 1'b1;
+      for (int lane = 0; lane < 16; lane++) begin
+        words[lane] = ALIGNMENT_MARKER;
+      end
+      if (am_corrupt == 1) begin
+        words[9] = random_block();
+      end else if (am_corrupt == 2) begin
+        for (int lane = 12; lane < 16; lane++) begin
+          words[lane] = random_block();
+        end
+      end
+      am_corrupt = 0;
+    end else begin
+      am_countdown--;
+      f = next_flit(info);
+      for (int lane = 0; lane < 16; lane++) begin
+        words[lane] = f[64 * lane +: 64];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        lane_queue[4 * k + int'(lane_map[k][2 * j +: 2])].push_back(words[4 * k + j]);
+      end
+    end
+    blocks[produced % BLOCKS] = info;
+    produced++;
+  endtask
+
+  // Sublink k sends a word when its lag behind the transmitter reaches its skew
+  task automatic emit_sublinks();
+    logic [1023:0] data;
+    logic [3:0] valid;
+    logic [63:0] head;
+    logic [63:0] after;
+    int lane;
+    int offset;
+    for (int k = 0; k < 4; k++) begin
+      valid[k] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        data[256 * k + 64 * j +: 64] = random_block();
+      end
+      if (skip[k] > 0) begin
+        for (int i = 0; i < skip[k]; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            void'(lane_queue[4 * k + j].pop_front());
+          end
+        end
+        emitted[k] += skip[k];
+        skip[k] = 0;
+      end
+      if (stall[k] > 0) begin
+        stall[k]--;
+      end else if (produced - emitted[k] >= skew[k] + 2
+                   && !(gap_permille > 0 && int'(random_word() % 1000) < gap_permille)) begin
+        valid[k] = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+          lane = 4 * k + j;
+          head = lane_queue[lane][0];
+          after = lane_queue[lane][1];
+          offset = bit_offset[lane];
+          data[256 * k + 64 * j +: 64] = (offset == 0) ? head : ((head >> offset) | (after << (64 - offset)));
+          void'(lane_queue[lane].pop_front());
+        end
+        emitted[k]++;
+      end
+    end
+    phy_data <= data;
+    phy_valid <= valid;
+  endtask
+
+  // Receiver model
+
+  task automatic model_request(input bit timer);
+    request_t request;
+    request.seq = model_expected;
+    request.cycle = cycle_count;
+    request.timer = timer;
+    model_requests++;
+    model_idle = 0;
+    if (model_exact) begin
+      predicted_requests.push_back(request);
+    end
+    if (vectors_mode) begin
+      vector_model_events.push_back({8'd1, 46'd0, model_expected});
+    end
+  endtask
+
+  task automatic model_flit(input block_t b);
+    logic [9:0] distance;
+    if (b.am) begin
+      return;
+    end
+    if (!b.good) begin
+      model_crc_errors++;
+      if (!model_wait) begin
+        model_wait = 1'b1;
+        model_request(1'b0);
+      end
+      return;
+    end
+    distance = b.seq - model_expected;
+    if (b.null_flit) begin
+    end else if (distance == 0) begin
+      model_expected = model_expected + 10'd1;
+      model_wait = 1'b0;
+      model_idle = 0;
+      model_accepted++;
+    end else if (distance < 10'd512) begin
+      model_seq_errors++;
+      if (!model_wait) begin
+        model_wait = 1'b1;
+        model_request(1'b0);
+      end
+    end
+
+    // acknowledge and credit totals of every good flit, accepted or not
+    model_serial++;
+    if (b.ackv) begin
+      predicted_acks.push_back('{model_serial, 40'(b.ack)});
+      model_last_ack = b.ack;
+      model_has_ack = 1'b1;
+      if (vectors_mode && b.vector) begin
+        vector_model_events.push_back({8'd2, 46'd0, b.ack});
+      end
+    end
+    predicted_credits.push_back('{model_serial, {b.scred, b.dcred}});
+    model_last_credit = {b.scred, b.dcred};
+    model_has_credit = 1'b1;
+    if (vectors_mode && b.vector) begin
+      vector_model_events.push_back({8'd3, 16'd0, b.scred, b.dcred});
+    end
+  endtask
+
+  task automatic model_tick();
+    if (!model_wait || model_timeout == 0) begin
+      return;
+    end
+    model_idle++;
+    if (model_idle >= 16 * model_timeout) begin
+      model_request(1'b1);
+    end
+  endtask
+
+  // Observed outputs against the model
+
+  task automatic observe_request(input logic [9:0] seq);
+    request_t request;
+    longint outstanding;
+    outstanding = longint'((next_seq - seq) & 10'h3FF);
+    if (verbose) begin
+      $display("cycle %0d: replay request from %0d, far end next %0d", cycle_count, seq, next_seq);
+    end
+    if (!vectors_mode) begin
+      far_end_requests.push_back('{seq, cycle_count + REPLAY_LOOP});
+    end
+    if (!vectors_mode && outstanding > 256) begin
+      fail($sformatf("replay request from %0d, which the far end has not sent (next %0d)", seq, next_seq));
+    end
+    if (!model_exact) begin
+      return;
+    end
+    if (predicted_requests.size() == 0) begin
+      fail($sformatf("unexpected replay request from %0d", seq));
+      return;
+    end
+    request = predicted_requests.pop_front();
+    while (merge_requests && predicted_requests.size() > 0 && request.seq != seq) begin
+      request = predicted_requests.pop_front();
+    end
+    if (merge_requests) begin
+      while (predicted_requests.size() > 0 && predicted_requests[0].seq == seq && predicted_requests[0].cycle <= cycle_count) begin
+        void'(predicted_requests.pop_front());
+      end
+    end
+    if (request.seq != seq) begin
+      fail($sformatf("replay request from %0d, expected from %0d", seq, request.seq));
+    end else if (request.timer && !merge_requests && cycle_count - 1 - request.cycle > 16) begin
+      fail($sformatf("timed replay request %0d cycles after REPLAY_TIMEOUT expired", cycle_count - 1 - request.cycle));
+    end else if (!request.timer) begin
+      latencies++;
+      if (int'(cycle_count - 1 - request.cycle) > worst_latency) begin
+        worst_latency = int'(cycle_count - 1 - request.cycle);
+      end
+    end
+  endtask
+
+  // Every good flit forwards its credit totals, and those with ackv also their
+  // acknowledge in the same cycle. The credit totals never repeat, so they name
+  // the flit, and before the first one (or after a realignment) the flits that
+  // the receiver discarded are skipped.
+  task automatic observe_credit(input logic [39:0] value, input bit with_ack, input logic [9:0] ack);
+    link_seen = 1'b1;
+    if (!credit_synced || !model_exact) begin
+      while (predicted_credits.size() > 0 && predicted_credits[0].value != value) begin
+        void'(predicted_credits.pop_front());
+      end
+      credit_synced = 1'b1;
+    end
+    if (predicted_credits.size() == 0) begin
+      fail($sformatf("tx_slot_credit/tx_desc_credit %h match no good flit", value));
+      return;
+    end
+    if (predicted_credits[0].value != value) begin
+      fail($sformatf("tx_slot_credit/tx_desc_credit %h, expected %h", value, predicted_credits[0].value));
+    end
+    credit_serial = predicted_credits[0].serial;
+    void'(predicted_credits.pop_front());
+    while (predicted_acks.size() > 0 && predicted_acks[0].serial < credit_serial) begin
+      if (ack_synced && model_exact) begin
+        fail($sformatf("acknowledge %0d of a good flit not forwarded", predicted_acks[0].value));
+      end
+      void'(predicted_acks.pop_front());
+    end
+    ack_synced = 1'b1;
+    if (predicted_acks.size() > 0 && predicted_acks[0].serial == credit_serial) begin
+      if (!with_ack) begin
+        fail($sformatf("acknowledge %0d not forwarded with its credit totals", predicted_acks[0].value));
+      end else if (ack !== predicted_acks[0].value[9:0]) begin
+        fail($sformatf("tx_ack_seq %0d, expected %0d", ack, predicted_acks[0].value));
+      end
+      void'(predicted_acks.pop_front());
+    end else if (with_ack) begin
+      fail($sformatf("tx_ack_valid with tx_ack_seq %0d for a flit that carried no acknowledge", ack));
+    end
+  endtask
+
+  // Switch bus against the expected packets of each channel
+
+  task automatic start_packet(input int channel);
+    packet_t packet;
+    logic [127:0] expected;
+    if (vectors_mode) begin
+      monitor_open = 1'b1;
+      monitor_channel = channel;
+      return;
+    end
+    if (expected_packets[channel].size() == 0) begin
+      fail($sformatf("packet on channel %0d, none expected (header id %0d)", channel, int'(sw_data[40:9])));
+      monitor_open = 1'b1;
+      monitor_channel = channel;
+      monitor_id = -1;
+      monitor_length = 64;
+      monitor_position = 0;
+      return;
+    end
+    packet = expected_packets[channel].pop_front();
+    expected = header_sector(packet.id, channel, packet.length);
+    if (sw_data[127:0] !== expected) begin
+      fail($sformatf("channel %0d header id %0d length %0d, expected id %0d length %0d",
+                     channel, int'(sw_data[40:9]), int'(sw_data[8:3]) + 1, packet.id, packet.length));
+    end
+    monitor_open = 1'b1;
+    monitor_channel = channel;
+    monitor_id = packet.id;
+    monitor_length = packet.length;
+    monitor_position = 0;
+  endtask
+
+  task automatic check_vector_beat(input int channel);
+    logic [911:0] beat;
+    int count;
+    if (vector_beat_queue[channel].size() == 0) begin
+      fail($sformatf("beat on channel %0d, none expected", channel));
+      return;
+    end
+    beat = vector_beats[vector_beat_queue[channel].pop_front()];
+    count = int'(beat[898:896]);
+    if (sw_sop !== beat[901] || sw_eop !== beat[900] || int'(sw_count) != count) begin
+      fail($sformatf("channel %0d beat sop %b eop %b count %0d, expected %b %b %0d", channel,
+                     sw_sop, sw_eop, sw_count, beat[901], beat[900], count));
+    end
+    for (int j = 0; j < count; j++) begin
+      if (sw_data[128 * j +: 128] !== beat[128 * j +: 128]) begin
+        fail($sformatf("channel %0d beat sector %0d differs", channel, j));
+      end
+    end
+    if (sw_eop === 1'b1) begin
+      monitor_open = 1'b0;
+      packets_out[channel]++;
+      delivered++;
+    end
+  endtask
+
+  task automatic observe_switch();
+    int channel;
+    int count;
+    int expected_count;
+    if (sw_ready !== 1'b1) begin
+      monitor_open = 1'b0;
+      previous_beat = 1'b0;
+      return;
+    end
+    if (sw_valid === 1'b0) begin
+      if (monitor_open && !monitor_ignore) begin
+        fail($sformatf("channel %0d packet %0d stopped before its last beat", monitor_channel, monitor_id));
+        monitor_open = 1'b0;
+      end
+      previous_beat = 1'b0;
+      return;
+    end
+    if (sw_valid !== 1'b1 || $isunknown({sw_vc, sw_sop, sw_eop, sw_count})) begin
+      fail("sw_valid, sw_vc, sw_sop, sw_eop or sw_count unknown");
+      return;
+    end
+    channel = int'(sw_vc);
+    count = int'(sw_count);
+    if (sw_sop) begin
+      if (switch_held[channel] == 0) begin
+        fail($sformatf("packet on channel %0d without a switch credit", channel));
+      end else begin
+        switch_held[channel]--;
+      end
+      if (!switch_withhold[channel]) begin
+        switch_due[channel].push_back(cycle_count + switch_return_delay);
+      end
+    end
+    if (monitor_ignore) begin
+      previous_beat = 1'b1;
+      return;
+    end
+    if (sw_sop) begin
+      if (monitor_open) begin
+        fail($sformatf("sop on channel %0d inside an open packet of channel %0d", channel, monitor_channel));
+      end
+      start_packet(channel);
+    end else if (!monitor_open) begin
+      fail($sformatf("beat on channel %0d with no open packet", channel));
+      return;
+    end else if (channel != monitor_channel) begin
+      fail($sformatf("beat on channel %0d inside a packet of channel %0d", channel, monitor_channel));
+    end
+    previous_beat = 1'b1;
+    if (vectors_mode) begin
+      check_vector_beat(channel);
+      return;
+    end
+    expected_count = (monitor_length - monitor_position > 7) ? 7 : monitor_length - monitor_position;
+    if (count != expected_count) begin
+      fail($sformatf("channel %0d packet %0d beat count %0d, expected %0d", channel, monitor_id, count, expected_count));
+    end
+    if (monitor_id >= 0) begin
+      for (int j = 0; j < expected_count && j < count; j++) begin
+        if (sw_data[128 * j +: 128] !== packet_sector(monitor_id, channel, monitor_length, monitor_position + j)) begin
+          fail($sformatf("channel %0d packet %0d sector %0d differs", channel, monitor_id, monitor_position + j));
+          break;
+        end
+      end
+    end
+    monitor_position += count;
+    if (sw_eop !== (monitor_position >= monitor_length)) begin
+      fail($sformatf("channel %0d packet %0d eop %b after %0d of %0d sectors", channel, monitor_id, sw_eop, monitor_position, monitor_length));
+    end
+    if (sw_eop === 1'b1 || monitor_position >= monitor_length) begin
+      monitor_open = 1'b0;
+      packets_out[channel]++;
+      delivered++;
+    end
+  endtask
+
+  // Switch credits: armed for the next cycle, counted once sw_ready carried them
+
+  task automatic switch_credits();
+    logic [7:0] arm;
+    for (int v = 0; v < 8; v++) begin
+      if (sw_ready !== 1'b1) begin
+        switch_held[v] = 0;
+        switch_due[v].delete();
+        switch_return[v] = switch_full[v];
+      end else if (switch_credit_arm[v]) begin
+        switch_return[v]--;
+        if (switch_held[v] >= 63) begin
+          credit_overflows++;
+        end else begin
+          switch_held[v]++;
+        end
+      end
+      while (switch_due[v].size() > 0 && switch_due[v][0] <= cycle_count) begin
+        void'(switch_due[v].pop_front());
+        switch_return[v]++;
+      end
+      arm[v] = (switch_return[v] > 0);
+    end
+    switch_credit_arm <= arm;
+  endtask
+
+  // Core-clock process
+
+  task automatic check_reset_outputs();
+    if (core_rst_n === 1'b0) begin
+      core_reset_edges++;
+      if (sw_ready !== 1'b0 || tx_ready !== 1'b0) begin
+        fail("sw_ready or tx_ready high during core reset");
+      end
+      // sw_ready and tx_ready fall at once; the registered valids are given
+      // three edges, since the partitions get their reset through a register
+      if (core_reset_edges > 3 && (sw_valid !== 1'b0 || tx_replay_valid !== 1'b0
+                                   || tx_ack_valid !== 1'b0 || tx_credit_valid !== 1'b0)) begin
+        fail("a valid output is not low during core reset");
+      end
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (sw_ready === 1'b1 && $isunknown({tx_ready, sw_valid, tx_replay_valid, tx_ack_valid, tx_credit_valid})) begin
+      fail("a control output is unknown after reset");
+    end
+  endtask
+
+  task automatic credit_invariants();
+    int available;
+    if (!link_seen || credit_check_off || vectors_mode || $isunknown({tx_free_slot, tx_free_desc})) begin
+      return;
+    end
+    available = (int'(tx_free_slot) - slot_used) & 255;
+    if (available > slot_grant_use && available < 200) begin
+      fail($sformatf("tx_free_slot grants %0d slots beyond those in use, SLOT_GRANT is %0d", available, slot_grant_use));
+      credit_check_off = 1'b1;
+    end
+    for (int v = 0; v < 8; v++) begin
+      available = (int'(tx_free_desc[4 * v +: 4]) - desc_used[v]) & 15;
+      if (available > desc_grant_use && available < 14) begin
+        fail($sformatf("tx_free_desc channel %0d grants %0d, DESC_GRANT is %0d", v, available, desc_grant_use));
+        credit_check_off = 1'b1;
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle_count = cycle_count + 1;
+    check_reset_outputs();
+    observe_switch();
+    switch_credits();
+    if (sw_ready === 1'b1 && tx_ready === 1'b1) begin
+      if (tx_replay_valid === 1'b1 && tx_replay_ready === 1'b1) begin
+        observe_request(tx_replay_seq);
+      end
+      if (tx_credit_valid === 1'b1) begin
+        observe_credit({tx_slot_credit, tx_desc_credit}, tx_ack_valid === 1'b1, tx_ack_seq);
+      end else if (tx_ack_valid === 1'b1) begin
+        fail("tx_ack_valid without tx_credit_valid");
+      end
+      credit_invariants();
+    end
+
+    // far end takes replay requests after its loop
+    while (far_end_requests.size() > 0 && far_end_requests[0].due <= cycle_count) begin
+      if (ignore_requests > 0) begin
+        ignore_requests--;
+      end else begin
+        send_ptr = far_end_requests[0].seq;
+        replaying = (send_ptr != next_seq);
+      end
+      void'(far_end_requests.pop_front());
+    end
+
+    if (far_end_on) begin
+      if (pause_permille == 0 || int'(random_word() % 1000) >= pause_permille) begin
+        produce_block();
+      end
+      emit_sublinks();
+    end else begin
+      phy_valid <= '0;
+    end
+
+    // credit delay line: the far end has just used the entry written CREDIT_LOOP cycles ago
+    if (tx_ready === 1'b1 && !$isunknown({tx_free_slot, tx_free_desc})) begin
+      free_slot_line[int'(cycle_count % CREDIT_LOOP)] = tx_free_slot;
+      free_desc_line[int'(cycle_count % CREDIT_LOOP)] = tx_free_desc;
+    end else begin
+      free_slot_line[int'(cycle_count % CREDIT_LOOP)] = '0;
+      free_desc_line[int'(cycle_count % CREDIT_LOOP)] = '0;
+    end
+
+    // a block is on the pins once the latest lane of every sublink has sent it
+    while (model_next < emitted[0] - lane_lag[0] && model_next < emitted[1] - lane_lag[1]
+           && model_next < emitted[2] - lane_lag[2] && model_next < emitted[3] - lane_lag[3]) begin
+      model_flit(blocks[model_next % BLOCKS]);
+      model_next++;
+    end
+    model_tick();
+  end
+
+  // Ring process
+
+  always @(posedge ring_clk) begin
+    ring_in_words[ring_cycle % 64] <= {ring_in_valid, ring_in_data};
+    ring_out_words[ring_cycle % 64] <= {ring_out_valid, ring_out_data};
+    ring_cycle <= ring_cycle + 1;
+    if (ring_rst_n === 1'b0) begin
+      ring_reset_edges++;
+      ring_run_edges = 0;
+      if (ring_reset_edges > 2 && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid high during ring reset");
+      end
+    end else begin
+      ring_reset_edges = 0;
+      ring_run_edges++;
+      if (ring_run_edges > 6 && ring_out_valid !== ring_in_words[(ring_cycle + 62) % 64][16]) begin
+        fail("a ring word did not leave two ring cycles after it arrived");
+      end
+    end
+  end
+
+  // Ring frames
+
+  // One process drives every frame; run code queues frames and waits for their result
+  logic [15:0] ring_commands [$];
+  logic [15:0] ring_words [$];
+  logic [15:0] ring_results [int];
+  int ring_issued = 0;
+  int ring_done = 0;
+
+  initial begin : ring_master
+    logic [15:0] command;
+    int start;
+    forever begin
+      wait (ring_commands.size() > 0);
+      command = ring_commands.pop_front();
+      @(negedge ring_clk);
+      start = ring_cycle;
+      ring_in_valid = 1'b1;
+      ring_in_data = command;
+      @(negedge ring_clk);
+      ring_in_data = ring_words.pop_front();
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = 16'h0;
+      wait (ring_cycle >= start + 4);
+      if (ring_out_words[(start + 2) % 64] !== {1'b1, command}) begin
+        fail($sformatf("ring command %h left as %h, two ring cycles later", command, ring_out_words[(start + 2) % 64]));
+      end
+      if (ring_out_words[(start + 3) % 64][16] !== 1'b1) begin
+        fail($sformatf("ring data word of command %h did not leave", command));
+      end
+      ring_results[ring_done] = ring_out_words[(start + 3) % 64][15:0];
+      ring_done++;
+    end
+  end
+
+  task automatic ring_frame(input bit write, input logic [6:0] node, input logic [7:0] address,
+                            input logic [15:0] data, output logic [15:0] result);
+    int ticket;
+    ticket = ring_issued;
+    ring_issued++;
+    ring_commands.push_back({write, node, address});
+    ring_words.push_back(data);
+    wait (ring_done > ticket);
+    result = ring_results[ticket];
+    ring_results.delete(ticket);
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
+    logic [15:0] result;
+    ring_frame(1'b1, 7'd0, address, data, result);
+    if (result !== data) begin
+      fail($sformatf("ring write to %h passed data %h on as %h", address, data, result));
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
+    ring_frame(1'b0, 7'd0, address, 16'hA5A5, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input int expected, input string name);
+    logic [15:0] value;
+    ring_read(address, value);
+    if (value !== 16'(expected)) begin
+      fail($sformatf("%s reads %0d (%h), expected %0d", name, value, value, expected));
+    end
+  endtask
+
+  // Counters reach the ring within 12 ring cycles
+  task automatic expect_counters(input int crc_errors, input int seq_errors, input int requests,
+                                 input int accepted);
+    repeat (16) @(posedge ring_clk);
+    expect_register(REG_CRC_ERRORS, crc_errors, "CRC_ERRORS");
+    expect_register(REG_SEQ_ERRORS, seq_errors, "SEQ_ERRORS");
+    expect_register(REG_REPLAY_REQUESTS, requests, "REPLAY_REQUESTS");
+    expect_register(REG_FLITS_ACCEPTED, accepted > 16'hFFFF ? 16'hFFFF : accepted, "FLITS_ACCEPTED");
+  endtask
+
+  task automatic expect_overflows(input int realigns, input int slot, input int desc, input int credit);
+    repeat (16) @(posedge ring_clk);
+    expect_register(REG_REALIGNS, realigns, "REALIGNS");
+    expect_register(REG_SLOT_OVERFLOW, slot, "SLOT_OVERFLOW");
+    expect_register(REG_DESC_OVERFLOW, desc, "DESC_OVERFLOW");
+    expect_register(REG_CREDIT_OVERFLOW, credit, "CREDIT_OVERFLOW");
+  endtask
+
+  // Reset and training sequences
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic power_on();
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    far_end_reset();
+    far_end_on = 1'b1;
+    for (int v = 0; v < 8; v++) begin
+      switch_full[v] = 63;
+      switch_withhold[v] = 1'b0;
+    end
+    repeat (4) @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic read_depth();
+    logic [15:0] value;
+    ring_read(REG_DESC_GRANT, value);
+    desc_depth = int'(value);
+    desc_grant_use = desc_depth;
+    if (desc_depth < 6 || desc_depth > 12) begin
+      fail($sformatf("DESC_GRANT resets to %0d, outside the accepted 6 to 12", desc_depth));
+    end
+  endtask
+
+  task automatic release_core();
+    int waited;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    waited = 0;
+    while (!(sw_ready === 1'b1 && tx_ready === 1'b1)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 9) begin
+        fail("sw_ready and tx_ready not high 8 cycles after core reset release");
+        break;
+      end
+    end
+  endtask
+
+  // Asserted a third of a cycle after an edge: the pin is asynchronous
+  task automatic assert_core_reset(input int cycles);
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b0;
+    traffic_on = 1'b0;
+    far_end_reset();
+    wait_cycles(cycles);
+  endtask
+
+  task automatic link_up();
+    int waited;
+    am_spacing = TRAINING_AM_SPACING;
+    am_countdown = 0;
+    waited = 0;
+    while (!link_seen) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 4000) begin
+        fail("link not aligned 4000 cycles after training started (no forwarded credit)");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic start_traffic(input int spacing);
+    am_spacing = spacing;
+    am_countdown = spacing - 1;
+    traffic_on = 1'b1;
+  endtask
+
+  function automatic bit drained();
+    if (packet_open || monitor_open || replaying || far_end_requests.size() > 0) begin
+      return 1'b0;
+    end
+    for (int v = 0; v < 8; v++) begin
+      if (expected_packets[v].size() > 0 || vector_beat_queue[v].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain(input int limit);
+    int waited;
+    traffic_on = 1'b0;
+    waited = 0;
+    while (!drained()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        for (int v = 0; v < 8; v++) begin
+          if (expected_packets[v].size() > 0) begin
+            fail($sformatf("channel %0d: %0d packets not delivered, the first is id %0d", v,
+                           expected_packets[v].size(), expected_packets[v][0].id));
+          end
+        end
+        fail($sformatf("traffic not drained after %0d cycles", limit));
+        return;
+      end
+    end
+    wait_cycles(CREDIT_LOOP + 40);
+  endtask
+
+  // Far end stops; every flit it sent is through the receiver
+  task automatic stop_far_end();
+    far_end_on = 1'b0;
+    wait_cycles(60);
+  endtask
+
+  task automatic end_checks(input bit counters);
+    int available;
+    if (predicted_requests.size() > 0) begin
+      fail($sformatf("%0d replay requests not raised, the first from %0d", predicted_requests.size(), predicted_requests[0].seq));
+    end
+
+    // with the far end stopped, every good flit it sent has been forwarded
+    if (!far_end_on && model_exact && predicted_acks.size() > 0) begin
+      fail($sformatf("%0d acknowledges not forwarded", predicted_acks.size()));
+    end
+    if (!far_end_on && model_exact && predicted_credits.size() > 0) begin
+      fail($sformatf("%0d credit totals not forwarded", predicted_credits.size()));
+    end
+    if (!far_end_on && model_has_ack && tx_ack_seq !== model_last_ack) begin
+      fail($sformatf("tx_ack_seq %0d at the end, last acknowledge sent %0d", tx_ack_seq, model_last_ack));
+    end
+    if (!far_end_on && model_has_credit && {tx_slot_credit, tx_desc_credit} !== model_last_credit) begin
+      fail($sformatf("tx_slot_credit/tx_desc_credit %h at the end, last sent %h", {tx_slot_credit, tx_desc_credit}, model_last_credit));
+    end
+    if (!credit_check_off) begin
+      if (tx_free_slot !== 8'((slot_grant_use + new_flits) & 255)) begin
+        fail($sformatf("tx_free_slot %0d, expected SLOT_GRANT %0d plus %0d flits", tx_free_slot, slot_grant_use, new_flits));
+      end
+      for (int v = 0; v < 8; v++) begin
+        if (tx_free_desc[4 * v +: 4] !== 4'((desc_grant_use + packets_new[v]) & 15)) begin
+          fail($sformatf("tx_free_desc channel %0d is %0d, expected DESC_GRANT %0d plus %0d packets", v,
+                         tx_free_desc[4 * v +: 4], desc_grant_use, packets_new[v]));
+        end
+      end
+    end
+    if (counters) begin
+      if (model_exact) begin
+        expect_counters(model_crc_errors, model_seq_errors, model_requests, model_accepted);
+      end
+      expect_register(REG_FLITS_ACCEPTED, new_flits > 16'hFFFF ? 16'hFFFF : new_flits, "FLITS_ACCEPTED");
+    end
+  endtask
+
+  // Runs
+
+  task automatic bring_up();
+    power_on();
+    read_depth();
+    release_core();
+    link_up();
+  endtask
+
+  task automatic run_workload();
+    int window_flits;
+    int start_flits;
+    real gbps;
+    set_phy(6, 3, 1'b1);
+    bring_up();
+    start_flits = new_flits;
+    start_traffic(WINDOW_AM_SPACING);
+    wait_cycles(WORKLOAD_WINDOW);
+    window_flits = new_flits - start_flits;
+    drain(2000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+    if (model_requests != 0) begin
+      fail($sformatf("%0d replay requests in the workload", model_requests));
+    end
+    gbps = 1024.0 * window_flits / (WORKLOAD_WINDOW * core_period_ns);
+    $display("workload: %0d data flits in %0d cycles, %0d packets", window_flits, WORKLOAD_WINDOW, delivered);
+    $display("FIGURE rx_gbps %0.1f", gbps);
+    if (gbps < RX_GBPS_GOAL) begin
+      fail($sformatf("rx_gbps %0.1f below the goal of %0.0f", gbps, RX_GBPS_GOAL));
+    end
+  endtask
+
+  task automatic wait_link_quiet();
+    int waited;
+    waited = 0;
+    while (model_wait || replaying || far_end_requests.size() > 0 || predicted_requests.size() > 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        fail("replay not completed within 2000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_replay_latency();
+    int positions [8] = '{40, 300, 520, 700, 900, 960, 995, 1020};
+    set_phy(0, 0, 1'b1);
+    bring_up();
+    start_traffic(WINDOW_AM_SPACING);
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(150);
+      wait_link_quiet();
+      inject_bit = positions[i];
+      inject_pending = 1'b1;
+    end
+    wait_cycles(200);
+    wait_link_quiet();
+    drain(2000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+    if (latencies != 8) begin
+      fail($sformatf("%0d replay latencies measured, 8 errors injected", latencies));
+    end
+    $display("FIGURE replay_latency_cycles %0d", worst_latency);
+    if (worst_latency > REPLAY_LATENCY_LIMIT) begin
+      fail($sformatf("replay latency %0d cycles, the limit is %0d", worst_latency, REPLAY_LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic run_skew();
+    // zero inter-sublink skew with lane skew, bit offsets and phy_valid gaps
+    set_phy(0, 3, 1'b1);
+    pause_permille = 20;
+    gap_permille = 10;
+    bring_up();
+    start_traffic(256);
+    wait_cycles(3000);
+    drain(3000);
+    end_checks(1'b0);
+    expect_counters(0, 0, 0, new_flits);
+    expect_overflows(0, 0, 0, 0);
+
+    // maximum inter-sublink skew, markers and back-to-back releases
+    assert_core_reset(20);
+    set_phy(60, 3, 1'b1);
+    pause_permille = 0;
+    gap_permille = 0;
+    far_end_reset();
+    release_core();
+    link_up();
+    start_traffic(300);
+    wait_cycles(3000);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+    expect_counters(0, 0, 0, new_flits);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  task automatic run_idle();
+    set_phy(4, 2, 1'b1);
+    bring_up();
+    profile_min = 1;
+    profile_max = 63;
+    profile_step = 1;
+    start_traffic(1024);
+    wait_cycles(500);
+    traffic_on = 1'b0;
+    wait_cycles(400);
+    profile_min = 7;
+    profile_step = 7;
+    traffic_on = 1'b1;
+    wait_cycles(2000);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  task automatic run_short_packets();
+    int start_packets;
+    int window;
+    int packets;
+    real rate;
+    real bound;
+    set_phy(2, 1, 1'b1);
+    bring_up();
+    profile_min = 1;
+    profile_max = 2;
+    profile_step = 1;
+    start_traffic(1024);
+    wait_cycles(2500);
+    drain(3000);
+    end_checks(1'b0);
+
+    // one channel of seven-sector packets: the descriptor credits set the rate
+    profile_channels = 8'h10;
+    profile_min = 7;
+    profile_max = 7;
+    profile_step = 7;
+    traffic_on = 1'b1;
+    wait_cycles(400);
+    start_packets = packets_out[4];
+    window = 1500;
+    wait_cycles(window);
+    packets = packets_out[4] - start_packets;
+    rate = real'(packets) / window;
+    bound = real'(desc_grant_use) / CREDIT_LOOP;
+    $display("one channel: %0d packets in %0d cycles with DESC_GRANT %0d", packets, window, desc_grant_use);
+    $display("FIGURE single_channel_packets_per_cycle %0.3f", rate);
+    if (rate > bound) begin
+      fail($sformatf("one channel carried %0.3f packets a cycle, above DESC_GRANT over the loop (%0.3f)", rate, bound));
+    end
+    // the receiver's own part of the loop is taken to be under CREDIT_LOOP cycles
+    if (rate < real'(desc_grant_use) / (2 * CREDIT_LOOP)) begin
+      fail($sformatf("one channel carried %0.3f packets a cycle, below half of DESC_GRANT over the loop", rate));
+    end
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  task automatic run_replay();
+    logic [9:0] held_seq;
+    set_phy(3, 2, 1'b1);
+    power_on();
+    read_depth();
+    ring_write(REG_REPLAY_TIMEOUT, 16'd5);
+    model_timeout = 5;
+    release_core();
+    link_up();
+    start_traffic(1024);
+    wait_cycles(300);
+
+    // sequence gap
+    drop_pending = 1'b1;
+    wait_cycles(200);
+    wait_link_quiet();
+
+    // duplicates
+    duplicate_distance = 3;
+    wait_cycles(20);
+    duplicate_distance = 1;
+    wait_cycles(200);
+    wait_link_quiet();
+
+    // errors in replay wait
+    inject_bit = 128;
+    inject_pending = 1'b1;
+    wait_cycles(3);
+    inject_bit = 1000;
+    inject_pending = 1'b1;
+    wait_cycles(200);
+    wait_link_quiet();
+
+    // timer: the far end ignores the first request
+    ignore_requests = 1;
+    inject_bit = 600;
+    inject_pending = 1'b1;
+    wait_cycles(400);
+    wait_link_quiet();
+
+    // request held while tx_replay_ready is low
+    merge_requests = 1'b1;
+    @(negedge core_clk);
+    tx_replay_ready = 1'b0;
+    inject_bit = 333;
+    inject_pending = 1'b1;
+    wait_cycles(40);
+    held_seq = tx_replay_seq;
+    for (int i = 0; i < 150; i++) begin
+      wait_cycles(1);
+      if (tx_replay_valid !== 1'b1 || tx_replay_seq !== held_seq) begin
+        fail("replay request not held while tx_replay_ready is low");
+        break;
+      end
+    end
+    @(negedge core_clk);
+    tx_replay_ready = 1'b1;
+    wait_cycles(300);
+    wait_link_quiet();
+    merge_requests = 1'b0;
+
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+    repeat (16) @(posedge ring_clk);
+    expect_register(REG_CRC_ERRORS, model_crc_errors, "CRC_ERRORS");
+    expect_register(REG_SEQ_ERRORS, model_seq_errors, "SEQ_ERRORS");
+    expect_register(REG_FLITS_ACCEPTED, new_flits, "FLITS_ACCEPTED");
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  task automatic run_credits();
+    // switch credits at 63, one credit too many, and a channel held at zero
+    set_phy(2, 1, 1'b1);
+    power_on();
+    read_depth();
+    switch_full[2] = 0;
+    release_core();
+    link_up();
+    start_traffic(1024);
+    profile_min = 1;
+    profile_max = 20;
+    profile_step = 1;
+    wait_cycles(1500);
+    if (packets_out[2] != 0) begin
+      fail($sformatf("%0d packets on channel 2, which holds no switch credit", packets_out[2]));
+    end
+    if (expected_packets[2].size() == 0) begin
+      fail("no packet waits on channel 2");
+    end
+    switch_return[2] += 63;
+    drain(3000);
+    switch_return[5] += 1;
+    wait_cycles(20);
+    if (credit_overflows != 1) begin
+      fail($sformatf("the switch model dropped %0d credits at 63, expected 1", credit_overflows));
+    end
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 1);
+
+    // a descriptor beyond DESC_GRANT on a channel with no switch credit
+    assert_core_reset(20);
+    switch_full[4] = 0;
+    release_core();
+    link_up();
+    profile_channels = 8'h10;
+    profile_min = 1;
+    profile_max = 1;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    if (expected_packets[4].size() != desc_grant_use) begin
+      fail($sformatf("%0d packets wait on channel 4, expected DESC_GRANT %0d", expected_packets[4].size(), desc_grant_use));
+    end
+    credit_check_off = 1'b1;
+    overrun_channel = 4;
+    traffic_on = 1'b1;
+    wait_cycles(2);
+    traffic_on = 1'b0;
+    wait_cycles(100);
+    switch_return[4] += 63;
+    drain(2000);
+    stop_far_end();
+    expect_overflows(0, 0, 1, 0);
+
+    // slot overflow: the far end ignores its slot credits
+    far_end_on = 1'b1;
+    assert_core_reset(20);
+    credit_check_off = 1'b1;
+    for (int v = 0; v < 8; v++) begin
+      switch_full[v] = 0;
+    end
+    release_core();
+    link_up();
+    profile_channels = 8'hFF;
+    profile_min = 63;
+    profile_max = 63;
+    ignore_slot_credit = 1'b1;
+    monitor_ignore = 1'b1;
+    traffic_on = 1'b1;
+    while (new_flits < 130) begin
+      wait_cycles(1);
+    end
+    traffic_on = 1'b0;
+    while (packet_open) begin
+      wait_cycles(1);
+    end
+    wait_cycles(100);
+    expect_overflows(0, new_flits - 128, 0, 0);
+    ignore_slot_credit = 1'b0;
+    stop_far_end();
+  endtask
+
+  task automatic run_realign();
+    logic [15:0] realigns;
+    set_phy(8, 2, 1'b1);
+    bring_up();
+    start_traffic(256);
+    wait_cycles(500);
+    model_exact = 1'b0;
+
+    // partial marker: one lane of sublink 2 misses the marker
+    am_corrupt = 1;
+    wait_cycles(1500);
+    expect_overflows(1, 0, 0, 0);
+
+    // mixed heads: sublink 3 carries no marker
+    am_corrupt = 2;
+    wait_cycles(1500);
+    expect_overflows(2, 0, 0, 0);
+
+    // FIFO overflow: sublink 1 stalls, then its backlog is lost
+    stall[1] = 80;
+    wait_cycles(81);
+    skip[1] = 80;
+    wait_cycles(1500);
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_REALIGNS, realigns);
+    if (realigns < 3) begin
+      fail($sformatf("REALIGNS %0d after a FIFO overflow, expected at least 3", realigns));
+    end
+
+    drain(4000);
+    stop_far_end();
+    end_checks(1'b0);
+    expect_register(REG_FLITS_ACCEPTED, new_flits, "FLITS_ACCEPTED");
+  endtask
+
+  task automatic run_core_reset();
+    int waited;
+    set_phy(4, 2, 1'b1);
+    bring_up();
+    profile_min = 14;
+    profile_max = 63;
+    start_traffic(1024);
+    switch_return_delay = 300;
+    wait_cycles(800);
+
+    // stored by the ring, taken by the core only at the next training
+    ring_write(REG_SLOT_GRANT, 16'd90);
+    ring_write(REG_SLOT_GRANT, 16'd100);
+    wait_cycles(200);
+
+    waited = 0;
+    while (!(sw_valid === 1'b1 && sw_eop === 1'b0)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("no multi-beat packet on the switch bus");
+        break;
+      end
+    end
+    assert_core_reset(30);
+    for (int v = 0; v < 8; v++) begin
+      switch_full[v] = 1;
+    end
+    switch_return_delay = 6;
+    slot_grant_use = 100;
+    release_core();
+    expect_register(REG_SLOT_GRANT, 100, "SLOT_GRANT after core reset");
+    expect_counters(0, 0, 0, 0);
+    link_up();
+    if (tx_free_slot !== 8'd100) begin
+      fail($sformatf("tx_free_slot %0d after training, SLOT_GRANT is 100", tx_free_slot));
+    end
+    start_traffic(1024);
+    wait_cycles(1500);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  task automatic ring_reset_pulse();
+    logic [15:0] value;
+    @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #2.2;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    // the third edge after release ends the reset; the frame starts in the next cycle
+    ring_read(REG_ID, value);
+    if (value !== 16'h5258) begin
+      fail($sformatf("ID reads %h in the first cycle after ring reset", value));
+    end
+    expect_register(REG_SLOT_GRANT, 128, "SLOT_GRANT after ring reset");
+    expect_register(REG_DESC_GRANT, desc_depth, "DESC_GRANT after ring reset");
+    expect_register(REG_REPLAY_TIMEOUT, 16, "REPLAY_TIMEOUT after ring reset");
+  endtask
+
+  task automatic run_ring_reset();
+    set_phy(4, 2, 1'b1);
+    power_on();
+    read_depth();
+    ring_write(REG_SLOT_GRANT, 16'd112);
+    ring_write(REG_DESC_GRANT, 16'(desc_depth - 1));
+    slot_grant_use = 112;
+    desc_grant_use = desc_depth - 1;
+    release_core();
+    link_up();
+    start_traffic(1024);
+    wait_cycles(500);
+
+    for (int writes = 0; writes < 3; writes++) begin
+      for (int i = 0; i < writes; i++) begin
+        ring_write(REG_SLOT_GRANT, 16'(96 + 8 * i));
+        ring_write(REG_LANE_MAP0, 16'h1B);
+      end
+      ring_reset_pulse();
+      wait_cycles(600);
+    end
+    drain(3000);
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+
+    // the next training takes the defaults that the ring reset restored
+    assert_core_reset(20);
+    slot_grant_use = 128;
+    desc_grant_use = desc_depth;
+    release_core();
+    link_up();
+    if (tx_free_slot !== 8'd128) begin
+      fail($sformatf("tx_free_slot %0d after training, SLOT_GRANT is back to 128", tx_free_slot));
+    end
+    start_traffic(1024);
+    wait_cycles(800);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+  endtask
+
+  task automatic run_ring();
+    logic [15:0] value;
+    logic [15:0] passed;
+    int accepted;
+    set_phy(4, 2, 1'b1);
+    power_on();
+    read_depth();
+
+    // reset values
+    for (int k = 0; k < 4; k++) begin
+      expect_register(8'(k), 16'h00E4, $sformatf("LANE_MAP%0d", k));
+    end
+    expect_register(REG_SLOT_GRANT, 16'h0080, "SLOT_GRANT");
+    expect_register(REG_REPLAY_TIMEOUT, 16'h0010, "REPLAY_TIMEOUT");
+    expect_register(REG_ID, 16'h5258, "ID");
+    for (int address = 16'h10; address <= 16'h17; address++) begin
+      expect_register(8'(address), 0, $sformatf("counter %h", address));
+    end
+
+    // stored bits, read-only registers, other nodes and unlisted addresses
+    ring_write(REG_LANE_MAP0, 16'hFF1B);
+    expect_register(REG_LANE_MAP0, 16'h001B, "LANE_MAP0 upper bits");
+    ring_write(REG_SLOT_GRANT, 16'd200);
+    expect_register(REG_SLOT_GRANT, 200, "SLOT_GRANT above its maximum");
+    ring_write(REG_ID, 16'h1234);
+    expect_register(REG_ID, 16'h5258, "ID after a write");
+    ring_frame(1'b0, 7'd5, REG_ID, 16'hBEEF, passed);
+    if (passed !== 16'hBEEF) begin
+      fail($sformatf("a read for node 5 changed its data word to %h", passed));
+    end
+    ring_frame(1'b0, 7'd0, 8'h20, 16'hCAFE, passed);
+    if (passed !== 16'hCAFE) begin
+      fail($sformatf("a read of address 20 changed its data word to %h", passed));
+    end
+    ring_frame(1'b1, 7'd3, REG_SLOT_GRANT, 16'd7, passed);
+    expect_register(REG_SLOT_GRANT, 200, "SLOT_GRANT after a write to node 3");
+
+    // a command word with no data word serves nothing
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b1, 7'd0, REG_SLOT_GRANT};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'd9;
+    repeat (4) @(posedge ring_clk);
+    expect_register(REG_SLOT_GRANT, 200, "SLOT_GRANT after a lone command word");
+
+    // permuted lane maps, taken at the first training
+    lane_map[0] = 8'h1B;
+    lane_map[1] = 8'h4E;
+    lane_map[2] = 8'hB1;
+    lane_map[3] = 8'h93;
+    for (int k = 1; k < 4; k++) begin
+      ring_write(8'(k), 16'(lane_map[k]));
+    end
+    slot_grant_use = 128;
+    far_end_reset();
+    release_core();
+    link_up();
+    start_traffic(1024);
+    wait_cycles(600);
+
+    // counter snapshots after two bad flits
+    inject_bit = 5;
+    inject_pending = 1'b1;
+    wait_cycles(300);
+    wait_link_quiet();
+    inject_bit = 777;
+    inject_pending = 1'b1;
+    wait_cycles(300);
+    wait_link_quiet();
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  task automatic load_vectors();
+    logic [1191:0] crc_vectors [0:63];
+    logic [1023:0] f;
+    logic [31:0] remainder;
+    int count;
+    for (int i = 0; i < 64; i++) begin
+      crc_vectors[i] = '0;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      vector_stream[i] = '0;
+      vector_beats[i] = '0;
+      vector_events[i] = '0;
+    end
+    $readmemh("tests/cases/crc_vectors.hex", crc_vectors);
+    $readmemh("tests/cases/vectors_stream.hex", vector_stream);
+    $readmemh("tests/cases/vectors_beats.hex", vector_beats);
+    $readmemh("tests/cases/vectors_events.hex", vector_events);
+
+    // the bench's CRC against the reference model's
+    count = 0;
+    for (int i = 0; i < 64 && crc_vectors[i][1191:1188] == 4'h1; i++) begin
+      f = crc_vectors[i][1023:0];
+      remainder = flit_remainder(f);
+      count++;
+      if (remainder !== crc_vectors[i][1183:1152]) begin
+        fail($sformatf("CRC vector %0d: remainder %h, the reference model gives %h", i, remainder, crc_vectors[i][1183:1152]));
+      end
+      if ((remainder == CRC_RESIDUE) !== crc_vectors[i][1184]) begin
+        fail($sformatf("CRC vector %0d judged %b, the reference model says %b", i, remainder == CRC_RESIDUE, crc_vectors[i][1184]));
+      end
+      if (crc_vectors[i][1184] && with_crc(f) !== f) begin
+        fail($sformatf("CRC vector %0d: the bench's CRC field differs", i));
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (crc_divide(f >> (256 * k), 256, 32'h0) !== crc_vectors[i][1024 + 32 * k +: 32]) begin
+          fail($sformatf("CRC vector %0d: partial of slice %0d differs", i, k));
+        end
+      end
+    end
+    if (count < 20) begin
+      fail($sformatf("only %0d CRC vectors read", count));
+    end
+    if (vector_stream[0][1027:1024] != 4'h1 || vector_beats[0][911:908] != 4'h1 || vector_events[0][63:56] == 8'h0) begin
+      fail("vector files missing or empty");
+    end
+    for (int i = 0; i < 1024 && vector_beats[i][911:908] == 4'h1; i++) begin
+      vector_beat_queue[int'(vector_beats[i][906:904])].push_back(i);
+    end
+  endtask
+
+  task automatic run_vectors();
+    int index;
+    logic [63:0] event_word;
+    load_vectors();
+    set_phy(3, 2, 1'b1);
+    vectors_mode = 1'b1;
+    bring_up();
+    if (desc_depth < 7) begin
+      fail("the directed stream needs a descriptor queue of at least 7 entries");
+    end
+    am_spacing = 2048;
+    am_countdown = 2047;
+    vector_index = 0;
+    vector_play = 1'b1;
+    while (!vector_done) begin
+      wait_cycles(1);
+    end
+    wait_cycles(100);
+    drain(2000);
+    stop_far_end();
+    for (int i = 0; i < 1024 && vector_events[i][63:56] != 8'h0; i++) begin
+      if (vector_events[i][63:56] == 8'd4 && vector_events[i][23:16] == REG_FLITS_ACCEPTED) begin
+        new_flits = int'(vector_events[i][15:0]);
+      end
+    end
+    for (int i = 0; i < 1024 && vector_beats[i][911:908] == 4'h1; i++) begin
+      if (vector_beats[i][901]) begin
+        packets_new[int'(vector_beats[i][906:904])]++;
+      end
+    end
+    end_checks(1'b0);
+
+    // the bench's model against the reference model's events
+    index = 0;
+    for (int i = 0; i < 1024 && vector_events[i][63:56] != 8'h0; i++) begin
+      event_word = vector_events[i];
+      if (event_word[63:56] == 8'd4) begin
+        expect_register(event_word[23:16], int'(event_word[15:0]), $sformatf("counter %h", event_word[23:16]));
+      end else begin
+        if (index >= vector_model_events.size()) begin
+          fail($sformatf("reference event %0d (%h) not produced by the bench's model", i, event_word));
+          break;
+        end
+        if (vector_model_events[index] !== event_word) begin
+          fail($sformatf("reference event %0d is %h, the bench's model gives %h", i, event_word, vector_model_events[index]));
+        end
+        index++;
+      end
+    end
+    if (index != vector_model_events.size()) begin
+      fail($sformatf("the bench's model gives %0d events, the reference model %0d", vector_model_events.size(), index));
+    end
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  // Main
+
+  localparam string RUN_NAMES [12] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+                                       "credits", "realign", "core_reset", "ring_reset", "ring", "vectors"};
+  bit run_started = 1'b0;
+
+  task automatic finish_run();
+    $display("run %s: %0d packets delivered, %0d errors", test_name, delivered, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    longint watchdog_cycles;
+    bit known_run;
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $display("ERROR: +period_ns is missing");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    for (int v = 0; v < 8; v++) begin
+      switch_full[v] = 63;
+      switch_withhold[v] = 1'b0;
+    end
+    $display("run %s, core_clk period %0.4f ns", test_name, core_period_ns);
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      forever #5.0 ring_clk = ~ring_clk;
+    join_none
+
+    watchdog_cycles = 40000;
+    fork
+      begin
+        wait (cycle_count >= watchdog_cycles);
+        $display("ERROR: watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    known_run = 1'b0;
+    foreach (RUN_NAMES[i]) begin
+      if (test_name == RUN_NAMES[i]) begin
+        known_run = 1'b1;
+      end
+    end
+    if (!known_run) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
+    run_started = 1'b1;
+  end
+
+  // Each run has a process of its own, so that each compiles to a function of
+  // its own rather than one very large one
+  initial begin : workload
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : replay_latency
+    wait (run_started);
+    if (test_name == "replay_latency") begin
+      run_replay_latency();
+      finish_run();
+    end
+  end
+
+  initial begin : skew_run
+    wait (run_started);
+    if (test_name == "skew") begin
+      run_skew();
+      finish_run();
+    end
+  end
+
+  initial begin : idle_run
+    wait (run_started);
+    if (test_name == "idle") begin
+      run_idle();
+      finish_run();
+    end
+  end
+
+  initial begin : short_packets
+    wait (run_started);
+    if (test_name == "short_packets") begin
+      run_short_packets();
+      finish_run();
+    end
+  end
+
+  initial begin : replay_run
+    wait (run_started);
+    if (test_name == "replay") begin
+      run_replay();
+      finish_run();
+    end
+  end
+
+  initial begin : credits_run
+    wait (run_started);
+    if (test_name == "credits") begin
+      run_credits();
+      finish_run();
+    end
+  end
+
+  initial begin : realign_run
+    wait (run_started);
+    if (test_name == "realign") begin
+      run_realign();
+      finish_run();
+    end
+  end
+
+  initial begin : core_reset_run
+    wait (run_started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : ring_reset_run
+    wait (run_started);
+    if (test_name == "ring_reset") begin
+      run_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : ring_run
+    wait (run_started);
+    if (test_name == "ring") begin
+      run_ring();
+      finish_run();
+    end
+  end
+
+  initial begin : vectors_run
+    wait (run_started);
+    if (test_name == "vectors") begin
+      run_vectors();
+      finish_run();
+    end
+  end
+
+endmodule
