@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] load.tcl]
+
+open_checkpoint 3_stitch
+
+global_placement -incremental -timing_driven -density $place_density -random_seed 1
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+improve_placement
+check_placement
+set open_scan_inputs 0
+set cells_legal 1
+source $flow_dir/checks.tcl
+
+save_checkpoint 4_place
+
+# Reports
+estimate_parasitics -placement
+source $flow_dir/report.tcl

@@ -1,0 +1,69 @@
+# Demux partition
+
+# Outline
+# Revision B gives up 21 um on the east side. Banks, their macros and the
+# switch pins keep their places, so only the east end logic moves.
+set width [dict get {a 306.0 b 285.0} $rev]
+set die_area [list 0 0 $width 60.0]
+set core_space {0.27 0.27 0.216 0.216}
+set target_utilisation [dict get {a 45 b 48} $rev]
+
+# Layers
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layer_ns M5
+set pin_layer_ew M4
+set supply_pin_layer M6
+
+# Macros
+# Bank b (sector b) sits above sublink b/2 of the top, so its span starts at
+# 76*(b/2) + 35*(b%2). Its two macros face each other across the bank's write
+# and read registers: bits 63:0 on the west in R180, bits 127:64 on the east
+# in MX, both with the read data pins at the north end, next to the crossbar.
+set macro_master fakeregfile_128x64
+set macro_halo {1.08 0.54}
+set macro_places {}
+foreach bank {0 1 2 3 4 5 6} {
+  set span [expr {76.0 * ($bank / 2) + 35.0 * ($bank % 2)}]
+  set west [expr {$bank % 2 ? $span : $span + 0.216}]
+  set east [expr {$bank % 2 ? $span + 35.0 - 0.216 - 8.36 : $span + 35.0 - 8.36}]
+  lappend macro_places "*g_bank?$bank?*u_low*" $west 0.27 R180
+  lappend macro_places "*g_bank?$bank?*u_high*" $east 0.27 MX
+}
+
+# Pins
+# flit_data sector b lies straight above the slice pins of its sublink, and
+# sw_data sector j above bank j. The clock and the control pins sit over the
+# channel between sublinks 1 and 2, where the top's clock trunk rises.
+set pin_rows {}
+foreach bank {0 1 2 3 4 5 6} {
+  set span [expr {76.0 * ($bank / 2) + 35.0 * ($bank % 2)}]
+  set low [expr {$bank * 128}]
+  set high [expr {$low + 127}]
+  lappend pin_rows south [expr {$span + ($bank % 2 ? 5.0 : 1.0)}] [expr {$span + ($bank % 2 ? 34.0 : 30.0)}] [list "flit_data\[$low:$high\]"]
+  lappend pin_rows north [expr {$span + 1.0}] [expr {$span + 34.0}] [list "sw_data\[$low:$high\]"]
+}
+lappend pin_rows south 146.0 152.0 {flit_accept flit_hmask[0:6] flit_vmask[0:6] core_clk rst_n scan_en scan_in[0:7] scan_out[0:7]}
+lappend pin_rows south 264.0 284.0 {free_slot[0:7] free_desc[0:31] err_slot err_desc err_credit}
+lappend pin_rows north 264.0 284.0 {sw_valid sw_vc[0:2] sw_sop sw_eop sw_count[0:2] sw_credit[0:7]}
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
+
+# Taps
+set tap_distance 25
+
+# Placement
+set place_density 0.6
+
+# Bank cut for the track count, through the middle of bank 3's west macro
+set track_cut_x [expr {76.0 + 35.0 + 4.18}]
+set track_need 1096
+
+# Scan chains: index and clock
+set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk}
+set scan_max_flops 1000
+set scan_band 10.8
+set sync_first_stage {*sync*stage1*}

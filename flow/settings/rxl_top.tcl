@@ -1,0 +1,65 @@
+# Top level
+
+# Outline
+# Revision B gives up the east strip from x = 316.8. Every pin but the tx_
+# pins, every partition and every supply pin lies west of it in both.
+set width [dict get {a 330.0 b 316.8} $rev]
+set die_area [list 0 0 $width 176.6]
+set core_space {0.27 0.27 0.216 0.216}
+set east_strip 316.8
+
+# Layers
+# Only M7 crosses a partition, whose views block M1 to M6.
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer_ns M5
+set pin_layer_ew M4
+set supply_pin_layer M7
+
+# Partitions
+# Sublinks on the south side with 6 um channels, the band from y = 98.6 to
+# 110.6, and the demux above it. The plan's places are kept exactly, although
+# only sublinks 0 and 3 then have their M5 pins on the top's M5 tracks.
+set macro_master {rxl_sublink rxl_demux}
+set macro_halo {0.54 0.54}
+set macro_places {
+  u_sublink0    6.0    6.0  R0
+  u_sublink1   82.0    6.0  R0
+  u_sublink2  158.0    6.0  R0
+  u_sublink3  234.0    6.0  R0
+  u_demux       6.0  110.6  R0
+}
+
+# Pins
+# phy_ pins sit under their sublink pins and sw_ pins over their demux pins.
+# The clock and reset come up the channel between u_sublink1 and u_sublink2,
+# the ring and scan pins face the ring at the band's west end, and the tx_
+# pins the transmit-layer logic at its east end.
+set pins_over_partitions {phy_data* phy_valid* sw_valid sw_vc* sw_sop sw_eop sw_count* sw_data* sw_credit*}
+set pin_rows {
+  south 154.6 155.4 {core_rst_n core_clk}
+  north 290.6 290.6 {sw_ready}
+  west   90.0 120.0 {ring_clk ring_rst_n ring_in_valid ring_in_data[0:15] ring_out_valid ring_out_data[0:15] scan_en scan_in[0:25] scan_out[0:25]}
+  east   92.0 118.0 {tx_ready tx_replay_valid tx_replay_seq[0:9] tx_replay_ready tx_ack_valid tx_ack_seq[0:9] tx_credit_valid tx_slot_credit[0:7] tx_desc_credit[0:31] tx_free_slot[0:7] tx_free_desc[0:31]}
+}
+
+# Power grid
+# M7 straps at a 16.2 um pitch from x = 7.2 put the last pair at 315.0 to
+# 316.3 and the next beyond 330, so revision A has no strap in the strip and
+# both revisions have the same supply pins.
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
+set strap_m7 {width 0.544 spacing 0.096 pitch 16.2 offset 7.2}
+
+# Taps
+set tap_distance 25
+
+# Placement
+set place_density 0.6
+
+# Scan chains: index and clock
+set scan_chains {0 core_clk 1 ring_clk}
+set scan_max_flops 1000
+set scan_band 10.8
+set sync_first_stage {*sync*stage1*}

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# Views of a placed partition for the top, one corner a session
+# write_timing_model would count the input driver into every arc, so the
+# views are timed from a copy of the SDC without set_driving_cell.
+read_db $results/4_place.odb
+set source_sdc [open $::env(SDC_FILE)]
+set view_sdc_file $results/$level.no_driver.sdc
+set view_sdc [open $view_sdc_file w]
+foreach line [split [read $source_sdc] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $view_sdc $line
+  }
+}
+close $source_sdc
+close $view_sdc
+read_sdc $view_sdc_file
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner_role $results/${level}_$corner_role.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef
+}
