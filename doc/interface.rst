@@ -38,8 +38,10 @@ that is open at the end of a data flit continues in sector 0 of the next data
 flit. Invalid sectors (``vmask`` bit clear) may only stand where no packet is
 open, so a packet's sectors always occupy consecutive (slot, bank) positions
 in the packet buffer. A flit that breaks this rule is a protocol error of the
-far end. The receiver does not detect it, and the packet's contents on the
-switch bus are then undefined.
+far end. The receiver keeps its own accounting sound: an open packet ends at
+an invalid sector or at a new header, and is sent with ``sw_eop`` on its
+last stored sector. The contents of such a packet on the switch bus are then
+undefined.
 
 Header sector (the first sector of each packet):
 
@@ -120,6 +122,7 @@ tx_slot_credit      out   8      east          the last received slot credit tot
 tx_desc_credit      out   32     east          the last received descriptor credit totals
 tx_free_slot        out   8      east          slot credits freed here, running total
 tx_free_desc        out   32     east          descriptor credits freed here, channel v on 4v+3:4v
+tx_accept_seq       out   10     east          our acknowledge: the next sequence number expected
 ring_clk            in    1      west          ring clock, 100 MHz, asynchronous
 ring_rst_n          in    1      west          ring reset, active low, asynchronous assertion
 ring_in_valid       in    1      west          a ring word is on ring_in_data
@@ -200,11 +203,13 @@ steps are:
 Realignment events: a write into a full FIFO, a marker slice that only some
 lanes of a sublink show, a lane skew over 3 words, and, once aligned, a
 release in which some but not all four heads are markers. Each is counted and
-restarts training at step 1. The expected sequence number is kept. When the
-training that follows a realignment event completes, the top raises a replay
-request from the expected number and enters replay wait, so flits lost during
-training are recovered even when the far end has no credit left to send a
-new flit that would show the gap.
+restarts training at step 1. The expected sequence number is kept.
+
+Every training ends with a replay request from the expected number, and the
+top enters replay wait. Flits that the far end sent during training are lost,
+and this request recovers them even when the far end then goes idle or has no
+credit left to send a flit that would show the gap. After a core reset the
+request asks for flit 0.
 
 Release and check
 ^^^^^^^^^^^^^^^^^
@@ -236,9 +241,18 @@ a bad flit changes nothing.
 
 A replay request is ``tx_replay_valid`` with ``tx_replay_seq``, held until a
 cycle with ``tx_replay_ready`` high. A request that is still waiting when a new
-one is raised takes the new number. In replay wait the request is raised again
-when ``REPLAY_TIMEOUT`` times 16 cycles pass with no accepted flit (never, when
-the register is 0).
+one is raised takes the new number. A request that is still waiting when
+replay wait ends is withdrawn: ``tx_replay_valid`` falls without
+``tx_replay_ready``, because the flit it asks for has arrived. In replay wait
+the request is raised again when ``REPLAY_TIMEOUT`` times 16 cycles pass with
+no accepted flit. With the register at 0 the timer is off, and a lost request
+is then recovered only by the far end.
+
+``tx_accept_seq`` is the expected number, registered at E11. It is our
+acknowledge of the far end's flits, which our transmit layer carries in its
+own control sectors. The far end must write its current acknowledge and
+credit totals into every flit it sends, a resent one too, because the
+receiver forwards the totals of every good flit.
 
 Timing: a bad slice that is on ``phy_data`` in cycle 0, with no sublink skew
 and its FIFO empty, raises ``tx_replay_valid`` in cycle 11. The limit is 14.
@@ -267,7 +281,12 @@ descriptor queue full at a header         the descriptor is dropped and counted 
                                           the far end broke its credits. The packet's sectors
                                           are not counted as pending, so its slots are freed
                                           as if it had been sent
-no free slot for an accepted data flit    the flit is dropped and counted (SLOT_OVERFLOW)
+no free slot for an accepted data flit    the flit is dropped and counted (SLOT_OVERFLOW). A packet
+                                          open from an earlier flit is sent cut at its last stored
+                                          sector, with ``sw_eop`` there. Packets that start in the
+                                          dropped flit are lost
+slot whose sectors all belong to dropped  the slot is freed at once and counted in ``tx_free_slot``
+descriptors
 switch credit at 63 and a credit arrives  the credit is dropped and counted (CREDIT_OVERFLOW)
 switch credit at zero                     the channel is not scheduled
 ``sw_credit`` while ``sw_ready`` is low   ignored
@@ -306,8 +325,8 @@ address  name             access  reset     meaning
 0x12     REPLAY_REQUESTS  ro      0         replay requests raised
 0x13     REALIGNS         ro      0         realignment events
 0x14     SLOT_OVERFLOW    ro      0         accepted data flits that found no free slot
-0x15     DESC_OVERFLOW    ro      0         descriptors dropped at a full queue
-0x16     CREDIT_OVERFLOW  ro      0         switch credits dropped at 63
+0x15     DESC_OVERFLOW    ro      0         cycles in which a descriptor was dropped at a full queue
+0x16     CREDIT_OVERFLOW  ro      0         cycles in which a switch credit was dropped at 63
 0x17     FLITS_ACCEPTED   ro      0         accepted data flits
 0x1F     ID               ro      0x5258    block identifier
 =======  ===============  ======  ========  =========================================================
@@ -373,6 +392,7 @@ port             dir   width  use
 core_clk         in    1      core clock
 rst_n            in    1      synchronous reset from the top, active low
 flit_data        in    896    sectors 0 to 6 straight from the four sublinks' slice outputs
+flit_valid       in    1      flit_data holds a released flit (from a top register, aligned with it)
 flit_accept      in    1      the flit whose sectors were on flit_data two cycles earlier is accepted
 flit_hmask       in    7      its header mask
 flit_vmask       in    7      its valid mask
@@ -393,7 +413,9 @@ scan_in          in    8      scan chain inputs
 scan_out         out   8      scan chain outputs
 ===============  ====  =====  ===================================================================
 
-``flit_accept`` is only set for a data flit (non-zero ``flit_vmask``).
+``flit_accept`` is only set for a data flit (non-zero ``flit_vmask``), and only
+for a flit that had ``flit_valid`` set. The demux loads its data pipeline
+only on ``flit_valid``, so idle cycles do not clock it.
 ``sw_credit`` is ignored while the partition is in reset. The top raises
 ``sw_ready`` only once the demux partition's own reset has ended, so a credit
 in the first cycle of ``sw_ready`` is counted.
