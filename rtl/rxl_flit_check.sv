@@ -1,0 +1,203 @@
+// Flit check and replay. E10 registers the control fields and compares the
+// sequence number with both the expected number and expected + 1, because the
+// expected number is written one stage later at E11. E11 checks the CRC
+// remainder against the residue, accepts or drops the flit, raises and holds
+// the replay request and forwards the far end's ack and credit totals.
+module rxl_flit_check (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flit_valid,
+  input  logic [74:0] control,
+  input  logic [31:0] remainder,
+  input  logic [15:0] replay_timeout,
+  input  logic        tx_replay_ready,
+  output logic        flit_accept,
+  output logic [6:0]  flit_hmask,
+  output logic [6:0]  flit_vmask,
+  output logic        tx_replay_valid,
+  output logic [9:0]  tx_replay_seq,
+  output logic        tx_ack_valid,
+  output logic [9:0]  tx_ack_seq,
+  output logic        tx_credit_valid,
+  output logic [7:0]  tx_slot_credit,
+  output logic [31:0] tx_desc_credit,
+  output logic        crc_error,
+  output logic        seq_error,
+  output logic        replay_request
+);
+
+  localparam logic [31:0] RESIDUE = 32'h46A0_EABC;
+
+  logic [9:0]  expected;
+  logic [9:0]  expected_plus_one;
+  logic [9:0]  distance;
+  logic [9:0]  distance_plus_one;
+  logic        checked_valid;
+  logic        field_load;
+  logic        field_clk;
+  logic [9:0]  ack;
+  logic        ack_present;
+  logic [6:0]  hmask;
+  logic [6:0]  vmask;
+  logic [7:0]  slot_credit;
+  logic [31:0] desc_credit;
+  logic        in_order;
+  logic        in_order_plus_one;
+  logic        ahead;
+  logic        ahead_plus_one;
+  logic        good;
+  logic        data_flit;
+  logic        sequence_match;
+  logic        sequence_ahead;
+  logic        accept;
+  logic        waiting;
+  logic [19:0] timer;
+  logic        timer_expired;
+  logic        flit_request;
+  logic        timer_request;
+  logic        request;
+  logic        ack_load;
+  logic        ack_clk;
+  logic        credit_load;
+  logic        credit_clk;
+
+  // E10 sequence compares
+  assign expected_plus_one = expected + 10'd1;
+  assign distance          = control[9:0] - expected;
+  assign distance_plus_one = control[9:0] - expected_plus_one;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked_valid <= 1'b0;
+    end else begin
+      checked_valid <= flit_valid;
+    end
+  end
+
+  // The gate also opens in reset, so that the masks clear
+  assign field_load = flit_valid || !rst_n;
+
+  rxl_clock_gate u_field_gate (
+    .clk       (clk),
+    .enable    (field_load),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    in_order          <= distance == 10'd0;
+    ahead             <= distance != 10'd0 && !distance[9];
+    in_order_plus_one <= distance_plus_one == 10'd0;
+    ahead_plus_one    <= distance_plus_one != 10'd0 && !distance_plus_one[9];
+    ack               <= control[19:10];
+    ack_present       <= control[20];
+    slot_credit       <= control[42:35];
+    desc_credit       <= control[74:43];
+  end
+
+  always_ff @(posedge field_clk) begin
+    if (!rst_n) begin
+      hmask <= 7'd0;
+      vmask <= 7'd0;
+    end else begin
+      hmask <= control[27:21];
+      vmask <= control[34:28];
+    end
+  end
+
+  // E11 decision. A flit accepted in the cycle before has already moved the
+  // expected number past the one this flit was compared with.
+  assign good           = checked_valid && remainder == RESIDUE;
+  assign data_flit      = vmask != 7'd0;
+  assign sequence_match = flit_accept ? in_order_plus_one : in_order;
+  assign sequence_ahead = flit_accept ? ahead_plus_one : ahead;
+  assign accept         = good && data_flit && sequence_match;
+
+  assign crc_error      = checked_valid && !good;
+  assign seq_error      = good && data_flit && sequence_ahead;
+  assign flit_request   = !waiting && (crc_error || seq_error);
+
+  // The timer holds the number of cycles since the last request, this one
+  // included, so it starts from 1.
+  assign timer_expired  = replay_timeout != 16'd0 && timer >= {replay_timeout, 4'h0};
+  assign timer_request  = waiting && !accept && timer_expired;
+  assign request        = flit_request || timer_request;
+  assign replay_request = request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected    <= 10'd0;
+      waiting     <= 1'b0;
+      timer       <= 20'd1;
+      flit_accept <= 1'b0;
+      flit_hmask  <= 7'd0;
+      flit_vmask  <= 7'd0;
+    end else begin
+      expected    <= accept ? expected_plus_one : expected;
+      waiting     <= !accept && (waiting || flit_request);
+      timer       <= (waiting && !accept && !request) ? timer + 20'd1 : 20'd1;
+      flit_accept <= accept;
+      flit_hmask  <= hmask;
+      flit_vmask  <= vmask;
+    end
+  end
+
+  // Replay request, held until the transmit layer takes it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_replay_valid <= 1'b0;
+      tx_replay_seq   <= 10'd0;
+    end else begin
+      tx_replay_valid <= request || (tx_replay_valid && !tx_replay_ready);
+      tx_replay_seq   <= request ? expected : tx_replay_seq;
+    end
+  end
+
+  // Ack and credits of every good flit
+  assign ack_load    = (good && ack_present) || !rst_n;
+  assign credit_load = good || !rst_n;
+
+  rxl_clock_gate u_ack_gate (
+    .clk       (clk),
+    .enable    (ack_load),
+    .scan_en   (scan_en),
+    .gated_clk (ack_clk)
+  );
+
+  rxl_clock_gate u_credit_gate (
+    .clk       (clk),
+    .enable    (credit_load),
+    .scan_en   (scan_en),
+    .gated_clk (credit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_ack_valid    <= 1'b0;
+      tx_credit_valid <= 1'b0;
+    end else begin
+      tx_ack_valid    <= good && ack_present;
+      tx_credit_valid <= good;
+    end
+  end
+
+  always_ff @(posedge ack_clk) begin
+    if (!rst_n) begin
+      tx_ack_seq <= 10'd0;
+    end else begin
+      tx_ack_seq <= ack;
+    end
+  end
+
+  always_ff @(posedge credit_clk) begin
+    if (!rst_n) begin
+      tx_slot_credit <= 8'd0;
+      tx_desc_credit <= 32'd0;
+    end else begin
+      tx_slot_credit <= slot_credit;
+      tx_desc_credit <= desc_credit;
+    end
+  end
+
+endmodule

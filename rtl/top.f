@@ -1,0 +1,27 @@
+rtl/rxl_clock_gate.sv
+rtl/rxl_rf64x64.sv
+rtl/rxl_sublink_aligner.sv
+rtl/rxl_sublink_deskew.sv
+rtl/rxl_sublink_fifo.sv
+rtl/rxl_sublink_crc.sv
+rtl/rxl_sublink.sv
+rtl/rxl_rf128x64.sv
+rtl/rxl_demux_bank.sv
+rtl/rxl_demux_slots.sv
+rtl/rxl_demux_parse.sv
+rtl/rxl_demux_queue.sv
+rtl/rxl_demux_commit.sv
+rtl/rxl_demux_links.sv
+rtl/rxl_demux_sched.sv
+rtl/rxl_demux_read.sv
+rtl/rxl_demux.sv
+rtl/rxl_reset_sync.sv
+rtl/rxl_sync.sv
+rtl/rxl_release.sv
+rtl/rxl_link_train.sv
+rtl/rxl_crc_combine.sv
+rtl/rxl_flit_check.sv
+rtl/rxl_credit_return.sv
+rtl/rxl_error_counters.sv
+rtl/rxl_ring.sv
+rtl/rxl_top.sv
