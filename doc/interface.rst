@@ -203,7 +203,8 @@ steps are:
 Realignment events: a write into a full FIFO, a marker slice that only some
 lanes of a sublink show, a lane skew over 3 words, and, once aligned, a
 release in which some but not all four heads are markers. Each is counted and
-restarts training at step 1. The expected sequence number is kept.
+restarts training at step 1. Several events in one cycle are counted once.
+The expected sequence number is kept.
 
 Every training ends with a replay request from the expected number, and the
 top enters replay wait. Flits that the far end sent during training are lost,
@@ -356,7 +357,7 @@ rst_n           in    1      synchronous reset from the top, active low
 phy_data        in    256    four lanes, registered at E1
 phy_valid       in    1      the lanes carry a word, registered at E1
 lane_map        in    8      static during training, see LANE_MAPk
-retrain         in    1      one-cycle pulse: drop lane lock, deskew and the FIFO contents
+retrain         in    1      while high: lane lock, deskew and the FIFO contents are dropped
 rd_en           in    1      pop the head entry; registered at E6
 flags           out   4      {next_marker, next_valid, head_marker, head_valid}, registered at E5
 slice           out   256    slice of the popped entry, registered at E9
@@ -376,12 +377,11 @@ FIFO it popped in the cycle before. ``rd_en`` is ignored when the FIFO holds no 
 shown, so an entry written at the same edge as the capture is never popped.
 ``slice`` and ``crc`` are undefined in cycles that follow no pop.
 
-A ``retrain`` pulse in cycle ``R`` clears lane lock, deskew and the FIFO at
-the edge that ends cycle ``R+1``, and ``flags`` read 0 from cycle ``R+2``.
-An ``rd_en`` in cycle ``R+1`` is ignored. The sublink then searches again by
-itself, so the top pulses ``retrain`` once more in the cycle in which a
-configuration pull completes, to drop what the sublink wrote during the
-pull.
+The top holds ``retrain`` high for the whole configuration pull of a
+training. While ``retrain`` is high in cycle ``R``, lane lock, deskew and the
+FIFO are cleared at the edge that ends cycle ``R+1``, and ``flags`` read 0
+from cycle ``R+2``. An ``rd_en`` in cycle ``R+1`` is ignored. Once
+``retrain`` falls, the sublink searches again by itself.
 
 rxl_demux ports
 ---------------
