@@ -246,17 +246,19 @@ Descriptors
   With ``c`` busy channels sending ``p`` packets per cycle in all, the
   descriptors in flight are ``p x L``. Then ``p x L <= DESC_DEPTH x c``, and no
   single channel may exceed ``DESC_DEPTH / L`` packets per cycle. At
-  ``DESC_DEPTH`` = 8 and ``L`` = 84, all eight channels carry at most
-  ``64 / 84 = 0.76`` packets per cycle, so full rate needs a mean packet
-  length of at least ``7 / 0.76 = 9.2`` sectors.
+  ``DESC_DEPTH`` = 6 and ``L`` = 84, all eight channels carry at most
+  ``48 / 84 = 0.57`` packets per cycle, so full rate needs a mean packet
+  length of at least ``7 / 0.57 = 12.3`` sectors. The workload's packets of
+  7 to 63 sectors average 35, or 0.2 packets per cycle and about 17
+  descriptors in flight, which fits.
 
 Single channel
-  One channel carries at most ``8 / 84 = 0.095`` packets per cycle.
-  Seven-sector packets on one channel therefore run at 0.095 flits per cycle
-  (about 110 Gb/s), and one-sector packets at 0.095 sectors per cycle. Full
-  rate on one channel would need packets of ``7 x 84 / 8 = 73.5`` sectors,
+  One channel carries at most ``6 / 84 = 0.071`` packets per cycle.
+  Seven-sector packets on one channel therefore run at 0.071 flits per cycle
+  (about 82 Gb/s), and one-sector packets at 0.071 sectors per cycle. Full
+  rate on one channel would need packets of ``7 x 84 / 6 = 98`` sectors,
   longer than the 64-sector maximum. One channel alone cannot reach full
-  rate at ``DESC_DEPTH`` = 8 (at 12 it needs 49 sectors). The
+  rate at ``DESC_DEPTH`` = 6 (at 12 it needs 49 sectors). The
   ``short_packets`` run shows this limit. The depth limits short packets in
   flight, not the flit rate.
 
@@ -467,50 +469,64 @@ Levels, ports and budgets
      - Static IR share
    * - ``rxl_sublink``
      - ``u_sublink0`` to ``u_sublink3``
-     - 18,000
+     - 18,000 (14,140 measured)
      - 4
      - 56%
      - M1 to M6
      - 1.0%
    * - ``rxl_demux``
      - ``u_demux``
-     - 24,000
+     - 24,000 (27,766 measured)
      - 14
      - 45% (A), 48% (B)
      - M1 to M6
      - 1.0%
    * - ``rxl_top``
      - block
-     - 12,000 own
+     - 12,000 own (3,299 measured)
      - 30 in its partitions
      - 27% (A), 31% (B), estimate
      - M1 to M7
      - 2.0%
 
 The four sublinks are one RTL module with no parameter override and one GDS.
-SLVT cells are at most 32% of the cells at each level. The cell counts are
-measured at the first synthesis and replace the estimates here.
+SLVT cells are at most 32% of the cells at each level. The first synthesis
+(run R-001) measured the cell counts below and replaces the estimates. The
+descriptor depth was then set to 6, the value within the accepted 6 to 12
+that brings the demux nearest its planned 24,000 cells. The planned sizes of
+this specification are now the measured ones in the last column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 25 15 20 20 20
 
    * - Level
      - Estimate
      - Planned in the level's limits
-     - First synthesis
+     - First synthesis (R-001)
+     - Planned size now
    * - ``rxl_sublink``
      - 18,000
      - 36,000
-     - to be measured
-   * - ``rxl_demux`` (``DESC_DEPTH`` = 8)
+     - 14,140
+     - 14,140
+   * - ``rxl_demux``
      - 24,000
      - 48,000
-     - to be measured
+     - 30,530 at depth 8, 27,766 at depth 6
+     - 27,766
    * - ``rxl_top`` (own)
      - 12,000
      - 24,000
-     - to be measured
+     - 3,299
+     - 3,299
+
+The demux is about 16% over the plan at depth 6. Its seven banks keep three
+128-bit data stages, because a flit's slot can only be chosen once the
+previous flit's accept is known, and its eight queues each take up to seven
+writes a cycle. The first placement (run R-002) put its utilisation at 50.6%
+against the target of 45%. The outline is kept, because the sublink row sets
+the block's width, and the miss is listed as open.
 
 The ports of all three levels are listed in "Unity-RXL interface". The top's
 port budgets are the specification's, given as the delay outside the block

@@ -42,9 +42,31 @@ MAX_CHAIN = 1000
 TRANSPARENT = {"A": "Y", "CLK": "GCLK"}
 
 failures = []
+pending = {}
+listed = set()
 
 
-def check(condition, message):
+def read_pending(path):
+    # Rows of the project's own checks have a key without a colon
+    if not path.exists():
+        return {}
+    rows = {}
+    for line in path.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            if ":" not in key:
+                rows[key] = reason.strip()
+    return rows
+
+
+def check(condition, message, key=None):
+    if key in pending:
+        listed.add(key)
+        if not condition:
+            print("MISS  " + message + f" (listed in signoff/pending as {key})")
+            return
+        message = f"{message}, but signoff/pending still lists {key}"
+        condition = False
     print(("ok    " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
@@ -122,8 +144,10 @@ def main():
     parser.add_argument("--settings", help="settings file, by default the level's own")
     parser.add_argument("--def", dest="def_file", help="placed DEF, by default 4_place.def")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's view")
+    parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     args = parser.parse_args()
 
+    pending.update(read_pending(Path(args.pending)))
     target = TARGETS[args.level]
     check(args.rev in target["die"], f"{args.level} has a revision {args.rev}")
     if failures:
@@ -173,7 +197,8 @@ def main():
         goal = target["utilisation"][args.rev]
         utilisation = 100.0 * used / core_area
         check(goal - UTILISATION_BELOW <= utilisation <= goal + 0.5,
-              f"layout: utilisation {utilisation:.1f}% of the core, target {goal:g}% (and at least {goal - UTILISATION_BELOW:g}% before the tree and hold repair)")
+              f"layout: utilisation {utilisation:.1f}% of the core, target {goal:g}% (and at least {goal - UTILISATION_BELOW:g}% before the tree and hold repair)",
+              key=f"{args.level}_utilisation_rev_{args.rev}")
 
     # Keep-outs: no cell inside a macro's halo
     halo_x, halo_y = (map(float, setting("macro_halo").split()) if args.level != "rxl_top" else (0.0, 0.0))

@@ -1,0 +1,15 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+for setup and hold as the stage reached allows. A record of each run is in
+the file named by its number.
+
+======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
+run     what                   rev    stage        WNS (ps)  TNS (ps)  hold      overflow   DRC    area / util.
+======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
+R-001   first synthesis        a      synthesis    -37       n/a       n/a       n/a        n/a    see record
+R-002   sublink placement      a      placement    +24       0         -7        n/a        n/a    49.4%
+R-002   demux placement        a      placement    +30       0         -6        0          n/a    50.6%
+R-002   top placement          a      placement    +91       0         -4        n/a        n/a    77.9%
+======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

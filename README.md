@@ -1,0 +1,65 @@
+# Unity-RXL
+
+Unity-RXL is the receive link layer of one GPU-to-switch scale-up port. It
+takes one 1,024-bit flit per cycle from the PHY at 1.125 GHz on four
+sublinks of four 64-bit lanes, aligns and deskews the lanes, checks each
+flit's CRC and sequence number, asks the transmit layer for a go-back-N
+replay when a flit is bad, and hands the packets to the switch on an 896-bit
+bus in eight virtual channels. It is built in the ASAP7 PDK as three
+hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
+`rxl_top`.
+
+![rxl_top, revision A, after placement](runs/img/rxl_top_placed.png)
+
+## Targets and results
+
+Figures are from the runs named in the last column, listed in
+[runs/index.rst](runs/index.rst). Placed timing is at the slow corner with
+5% OCV, 27 ps uncertainty, scan flops and clock gates, before the clock tree.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core_clk period | 0.8888 ns | met at placement at every level | R-002 |
+| sublink placed WNS (SS) | within 5% (-44 ps) | see runs | R-002 |
+| demux placed WNS (SS) | within 5% (-44 ps) | see runs | R-002 |
+| top placed WNS (SS) | within 5% (-44 ps) | see runs | R-002 |
+| rx_gbps | at least 1,150 | 1,151.8 | bench `workload` |
+| replay_latency_cycles | at most 14 | 11 | bench `replay_latency` |
+| sublink utilisation | 56% | see runs | R-002 |
+| demux utilisation, rev A | 45% | see runs | R-002 |
+| SLVT share | at most 32% | see runs | R-002 |
+| static IR drop | 1% partitions, 2% top | not run yet | |
+| sign-off | SIGNOFF PASS at every level | not run yet | |
+
+The design is not signed off. What is open stands in `signoff/pending` and
+`tb/pending`.
+
+## Using it
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the reference model's tests, the sign-off command's lock, design
+and testbench checks on the RTL, synthesis of every level, the demux
+partition through placement with its scan chains, the equivalence check of
+that netlist against the RTL, early sign-off of every level and the check
+of the floorplan and scan targets. Other targets:
+
+| target | what it does |
+|---|---|
+| `make sim`, `make sim-poppy` | every testbench run, two-state and four-state |
+| `make model` | the protocol model check (outside CI, about six minutes) |
+| `make synth-LEVEL` | synthesis of one level |
+| `make place LEVEL=... REV=a` | floorplan to placement of one level |
+| `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
+
+The project needs the installed `signoff` command, which is its sign-off,
+and the EDA tools named in [tools/README.rst](tools/README.rst), with the
+ASAP7 platform under `$FLOW_HOME`. `build/` holds every generated file and
+is never committed.
+
+## Documents
+
+The specification, the interface, the review table and the protocol model
+check are in `doc/` (reStructuredText). Run records are in `runs/`.
