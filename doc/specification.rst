@@ -282,9 +282,9 @@ packets per cycle, or some 17 descriptors in flight across eight channels
 against 64, and the slot wait stays within the 44 cycles left. Its measuring
 window starts after lock and counts all cycles.
 
-The descriptor queue depth moves the demux size more than anything else. It
-is 8 until the first synthesis gives the cell counts, and 6 to 12 are
-accepted.
+The descriptor queue depth moves the demux size more than anything else.
+Depths of 6 to 12 are accepted, and it is 6, the depth that brings the demux
+nearest its planned cell count (run R-001).
 
 Memories
 --------
