@@ -277,7 +277,8 @@ packet takes one switch credit of its channel at its first beat.
 ========================================  =======================================================
 case                                      outcome
 ========================================  =======================================================
-seven headers of one channel in a flit    all seven descriptors are written, in sector order
+seven headers of one channel in a flit    written in sector order while the queue has room (a full
+                                          queue drops the rest, see the next row)
 descriptor queue full at a header         the descriptor is dropped and counted (DESC_OVERFLOW);
                                           the far end broke its credits. The packet's sectors
                                           are not counted as pending, so its slots are freed

@@ -33,7 +33,8 @@ class LinkChecker:
     """Expected number, replay wait and the re-request timer.
 
     Time is counted in released flit periods: tick() is called once a cycle
-    and check() for every released flit.
+    and check() for every released flit. waiting_request is the request on
+    tx_replay_valid that the transmit layer has not taken yet.
     """
     replay_timeout: int = 0x10
     expected: int = 0
@@ -41,11 +42,31 @@ class LinkChecker:
     idle_cycles: int = 0
     counters: Counters = field(default_factory=Counters)
     requests: list = field(default_factory=list)
+    waiting_request: int = None
+    withdrawn: list = field(default_factory=list)
+
+    @property
+    def accept_seq(self):
+        """Our acknowledge on tx_accept_seq: the next sequence number expected."""
+        return self.expected
 
     def _request(self):
         self.requests.append(self.expected)
         self.counters.replay_requests += 1
         self.idle_cycles = 0
+        self.waiting_request = self.expected
+
+    def end_training(self):
+        """Every training ends with a request from the expected number."""
+        self.waiting = True
+        self._request()
+        return self.expected
+
+    def take(self):
+        """The transmit layer takes the waiting request with our acknowledge."""
+        seq = self.waiting_request
+        self.waiting_request = None
+        return seq, self.accept_seq
 
     def tick(self):
         """One cycle with no accepted flit; raises the timed re-request."""
@@ -79,6 +100,9 @@ class LinkChecker:
             self.waiting = False
             self.idle_cycles = 0
             self.counters.flits_accepted += 1
+            if self.waiting_request is not None:
+                self.withdrawn.append(self.waiting_request)
+                self.waiting_request = None
             return Outcome(True, "accept", ack=ack, credits=credits)
         if distance < HALF:
             self.counters.seq_errors += 1

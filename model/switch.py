@@ -72,15 +72,21 @@ class Descriptor:
     bank: int
     written: int = 1
 
+    def cut(self):
+        """End the packet at its last stored sector."""
+        self.length = self.written
+
 
 class PacketBuffer:
     """Slots of seven banks, linked in arrival order, read by a rotating crossbar.
 
     This form follows the (slot, bank) addressing of the demux partition so
-    that beats_of() can be checked against a real read of the banks.
+    that beats_of() can be checked against a real read of the banks. Each
+    write() is one accepted data flit, and so one cycle for the overflow
+    counters.
     """
 
-    def __init__(self, slots=SLOTS, desc_depth=8):
+    def __init__(self, desc_depth, slots=SLOTS):
         self.banks = [[None] * slots for _ in range(SECTORS)]
         self.free = deque(range(slots))
         self.next_slot = [None] * slots
@@ -91,34 +97,68 @@ class PacketBuffer:
         self.open = None
         self.freed = 0
         self.sent = [0] * CHANNELS
+        self.lost = [0] * CHANNELS
+        self.slot_overflow = 0
+        self.desc_overflow = 0
         self.round_robin = 0
+
+    def _end_open(self):
+        if self.open is not None:
+            self.open.cut()
+            self.open = None
 
     def write(self, raw):
         flit = Flit.parse(raw)
         if not flit.control.vmask:
             raise ValueError("a null flit takes no slot")
         if not self.free:
-            raise OverflowError("no free slot")
+            self._drop(flit)
+            return
         slot = self.free.popleft()
         if self.last_slot is not None:
             self.next_slot[self.last_slot] = slot
         self.last_slot = slot
+        dropped = False
         for bank in range(SECTORS):
             if not (flit.control.vmask >> bank) & 1:
+                self._end_open()
                 continue
             value = flit.sectors[bank]
             self.banks[bank][slot] = value
-            self.pending[slot] += 1
             if (flit.control.hmask >> bank) & 1:
+                self._end_open()
                 channel, length = header_fields(value)
                 if len(self.queues[channel]) >= self.desc_depth:
-                    raise OverflowError("descriptor queue full")
-                self.open = Descriptor(channel, length, slot, bank)
+                    # its sectors are never pending, so its slots free as if sent
+                    dropped = True
+                    self.lost[channel] += 1
+                    continue
+                self.open = Descriptor(channel, length, slot, bank, written=0)
                 self.queues[channel].append(self.open)
-            else:
-                self.open.written += 1
-            if self.open is not None and self.open.written == self.open.length:
+            elif self.open is None:
+                # the rest of a dropped or cut packet
+                continue
+            self.pending[slot] += 1
+            self.open.written += 1
+            if self.open.written == self.open.length:
                 self.open = None
+        if dropped:
+            self.desc_overflow += 1
+        if self.pending[slot] == 0:
+            self._free(slot)
+
+    def _drop(self, flit):
+        """No free slot: the open packet is cut, packets that start here are lost."""
+        self.slot_overflow += 1
+        self._end_open()
+        for bank in range(SECTORS):
+            if (flit.control.hmask >> bank) & 1:
+                channel, _ = header_fields(flit.sectors[bank])
+                self.lost[channel] += 1
+
+    def _free(self, slot):
+        self.free.append(slot)
+        self.freed += 1
 
     def _complete(self, descriptor):
         return descriptor is not self.open
@@ -140,8 +180,7 @@ class PacketBuffer:
                 sectors.append(self.banks[source_bank][source_slot])
                 self.pending[source_slot] -= 1
                 if self.pending[source_slot] == 0:
-                    self.free.append(source_slot)
-                    self.freed += 1
+                    self._free(source_slot)
             remaining -= count
             beats.append(Beat(descriptor.channel, first, remaining == 0, sectors))
             first = False
@@ -161,3 +200,33 @@ class PacketBuffer:
             channel = order[0]
             self.round_robin = (channel + 1) % CHANNELS
             beats += self.read_packet(self.queues[channel].popleft())
+
+
+class SwitchCredits:
+    """Switch credit counters of the eight channels, each at most 63."""
+
+    LIMIT = 63
+
+    def __init__(self):
+        self.held = [0] * CHANNELS
+        self.dropped = 0
+        self.overflow_cycles = 0
+
+    def cycle(self, returned):
+        """One cycle of sw_credit (bit v for channel v)."""
+        dropped = 0
+        for channel in range(CHANNELS):
+            if not (returned >> channel) & 1:
+                continue
+            if self.held[channel] >= self.LIMIT:
+                dropped += 1
+            else:
+                self.held[channel] += 1
+        self.dropped += dropped
+        if dropped:
+            self.overflow_cycles += 1
+
+    def take(self, channel):
+        if not self.held[channel]:
+            raise ValueError(f"channel {channel} holds no switch credit")
+        self.held[channel] -= 1

@@ -1,4 +1,4 @@
-"""Far-end transmitter: packs packets into data flits and keeps them for replay."""
+"""Far-end transmitter: packs packets into data flits and keeps them for go-back-N replay."""
 
 from collections import deque
 
@@ -10,6 +10,7 @@ class Transmitter:
     def __init__(self, rng):
         self.rng = rng
         self.next_seq = 0
+        self.oldest = 0
         self.stored = {}
         self.pending = deque()
         self.ack = 0
@@ -61,6 +62,29 @@ class Transmitter:
         control.hmask = hmask
         control.vmask = vmask
         return build_flit(list(sectors), control)
+
+    def acknowledge(self, accept_seq):
+        """Our acknowledge frees the flits before accept_seq from the replay buffer."""
+        if self._outstanding(accept_seq) is None:
+            raise ValueError(f"acknowledge {accept_seq} outside the replay buffer")
+        while self.oldest != accept_seq:
+            del self.stored[self.oldest]
+            self.oldest = (self.oldest + 1) % SEQ_MODULUS
+
+    def replay(self, seq):
+        """Go back to seq: every flit from it to the newest, with fresh totals."""
+        count = self._outstanding(seq)
+        if count is None:
+            raise ValueError(f"replay request from {seq} outside the replay buffer")
+        return [self.resend((seq + i) % SEQ_MODULUS) for i in range(count)]
+
+    def _outstanding(self, seq):
+        """Flits from seq to the newest, or None when seq is not in the buffer."""
+        window = (self.next_seq - self.oldest) % SEQ_MODULUS
+        offset = (seq - self.oldest) % SEQ_MODULUS
+        if offset > window:
+            return None
+        return window - offset
 
     def skip(self, layout=None):
         """Build the next flit and return its seq without sending it."""

@@ -12,11 +12,16 @@ module rxl_tb;
   // Cycles from a replay request taken on tx_ to the far end's first resend
   localparam int REPLAY_LOOP = 16;
 
+  // A flit's last slice on the pins in cycle 0 is judged at E11 and shows on
+  // the replay and acknowledge outputs in cycle 11.
+  localparam int CHECK_LATENCY = 11;
+
   localparam int WORKLOAD_WINDOW = 8192;
   localparam int WINDOW_AM_SPACING = 4096;
   localparam int TRAINING_AM_SPACING = 128;
   localparam real RX_GBPS_GOAL = 1150.0;
   localparam int REPLAY_LATENCY_LIMIT = 14;
+  localparam int RECEIVE_LOOP_LIMIT = 20;
   localparam int MAX_ERRORS = 12;
   localparam int BLOCKS = 1024;
 
@@ -57,6 +62,7 @@ module rxl_tb;
   wire [31:0] tx_desc_credit;
   wire [7:0] tx_free_slot;
   wire [31:0] tx_free_desc;
+  wire [9:0] tx_accept_seq;
   wire ring_out_valid;
   wire [15:0] ring_out_data;
   wire [25:0] scan_out;
@@ -88,6 +94,7 @@ module rxl_tb;
     .tx_desc_credit  (tx_desc_credit),
     .tx_free_slot    (tx_free_slot),
     .tx_free_desc    (tx_free_desc),
+    .tx_accept_seq   (tx_accept_seq),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_in_valid   (ring_in_valid),
@@ -163,12 +170,20 @@ module rxl_tb;
     logic [31:0] dcred;
   } block_t;
 
+  // cut: sectors that reach the switch, fewer than length for a packet cut
+  // short. A broken packet's contents on the bus are undefined.
   typedef struct {
     int id;
     int length;
+    int cut;
+    bit broken;
   } packet_t;
 
+  typedef enum int {PROTOCOL_OK, PROTOCOL_INVALID_SECTOR, PROTOCOL_EARLY_HEADER} protocol_error_t;
+
   block_t blocks [BLOCKS];
+  longint produced_at [BLOCKS];
+  int far_end_lag = 0;
   bit far_end_on = 1'b0;
   bit traffic_on = 1'b0;
   int am_spacing = TRAINING_AM_SPACING;
@@ -212,13 +227,27 @@ module rxl_tb;
   int duplicate_distance = 0;
   bit ignore_slot_credit = 1'b0;
   int overrun_channel = -1;
-  int dropped_packet_id = -1;
+  int overrun_count = 0;
   bit credit_check_off = 1'b0;
+  bit corrupt_null_pending = 1'b0;
+  protocol_error_t protocol_error = PROTOCOL_OK;
+  int packets_broken = 0;
+  bit echo_pending = 1'b0;
+  bit echo_now = 1'b0;
+  logic [9:0] echo_seq;
+
+  // Receiver's slots as the far end can tell them when no packet leaves:
+  // data flits from slot_limit on find no free slot
+  int slot_limit = -1;
+  int flits_dropped = 0;
+  bit packet_expected = 1'b0;
+  int packets_lost [8];
+  int packets_cut = 0;
 
   // Grants the core took at its last configuration pull
   int slot_grant_use = 128;
-  int desc_grant_use = 8;
-  int desc_depth = 8;
+  int desc_grant_use = DESC_DEPTH;
+  int desc_depth = DESC_DEPTH;
 
   // Vectors run
   bit vectors_mode = 1'b0;
@@ -238,6 +267,11 @@ module rxl_tb;
     longint cycle;
     bit timer;
   } request_t;
+
+  typedef struct {
+    block_t block;
+    longint cycle;
+  } held_block_t;
 
   logic [9:0] model_expected = '0;
   bit model_wait = 1'b0;
@@ -270,6 +304,39 @@ module rxl_tb;
   int latencies = 0;
   bit merge_requests = 1'b0;
 
+  // Training: the model holds the flits sent until the first forwarded
+  // credit shows where the aligned stream starts
+  bit model_training = 1'b0;
+  held_block_t training_blocks [$];
+  bit training_request_due = 1'b0;
+  bit training_request_early = 1'b0;
+  longint training_request_cycle = 0;
+  longint training_end_cycle = 0;
+  int training_requests = 0;
+  int training_lost_flits = 0;
+  longint model_last_accept = 0;
+
+  // Our acknowledge
+  longint accept_times [$];
+  logic [9:0] accept_seen = '0;
+  int worst_accept_latency = -1;
+  int best_accept_latency = -1;
+
+  // Replay request seen in the cycle before
+  bit replay_valid_before = 1'b0;
+  bit replay_taken_before = 1'b0;
+  logic [9:0] replay_seq_before = '0;
+  int withdrawn = 0;
+  int requests_taken = 0;
+  longint last_request_cycle = 0;
+
+  // Forwarded totals must never step back
+  bit totals_seen = 1'b0;
+  logic [9:0] last_forwarded_ack = '0;
+  bit last_forwarded_ack_valid = 1'b0;
+  logic [7:0] last_forwarded_slot = '0;
+  logic [31:0] last_forwarded_desc = '0;
+
   // Switch model
 
   int switch_full [8];
@@ -277,16 +344,16 @@ module rxl_tb;
   int switch_return [8];
   longint switch_due [8][$];
   int switch_return_delay = 4;
-  bit switch_withhold [8];
   int credit_overflows = 0;
+  int credit_overflow_cycles = 0;
   packet_t expected_packets [8][$];
   bit monitor_open = 1'b0;
-  bit monitor_ignore = 1'b0;
   int monitor_channel;
   int monitor_id;
   int monitor_length;
+  int monitor_full_length;
+  bit monitor_contents;
   int monitor_position;
-  bit previous_beat = 1'b0;
   int packets_out [8];
   int delivered = 0;
 
@@ -357,9 +424,12 @@ module rxl_tb;
     slot_used = 0;
     packet_open = 1'b0;
     new_flits = 0;
+    flits_dropped = 0;
+    echo_now = 1'b0;
     for (int v = 0; v < 8; v++) begin
       desc_used[v] = 0;
       packets_new[v] = 0;
+      packets_lost[v] = 0;
       packets_out[v] = 0;
       expected_packets[v].delete();
     end
@@ -385,14 +455,32 @@ module rxl_tb;
     link_seen = 1'b0;
     monitor_open = 1'b0;
     delivered = 0;
+
+    // every training after a core reset ends with a request for flit 0
+    model_training = 1'b1;
+    training_blocks.delete();
+    training_request_due = 1'b1;
+    training_request_early = 1'b0;
+    accept_times.delete();
+    accept_seen = '0;
+    totals_seen = 1'b0;
+    last_forwarded_ack_valid = 1'b0;
+    replay_valid_before = 1'b0;
+    replay_taken_before = 1'b0;
   endtask
 
-  // Credits seen by the far end
+  // Credits seen by the far end. A block takes far_end_lag cycles from its
+  // production to the pins, so the far end reads the totals that were on
+  // tx_free_* CREDIT_LOOP cycles before its next block reaches the pins.
+
+  function automatic int credit_line_index();
+    return int'((cycle_count + CREDIT_LOOP + 1 + far_end_lag) % CREDIT_LOOP);
+  endfunction
 
   function automatic int slot_available();
     int free_total;
     int available;
-    free_total = int'(free_slot_line[int'(cycle_count % CREDIT_LOOP)]);
+    free_total = int'(free_slot_line[credit_line_index()]);
     available = (free_total - slot_used) & 255;
     return (available > 128) ? 0 : available;
   endfunction
@@ -400,7 +488,7 @@ module rxl_tb;
   function automatic int desc_available(input int channel);
     int free_total;
     int available;
-    free_total = int'(free_desc_line[int'(cycle_count % CREDIT_LOOP)][4 * channel +: 4]);
+    free_total = int'(free_desc_line[credit_line_index()][4 * channel +: 4]);
     available = (free_total - desc_used[channel]) & 15;
     return (available > 12) ? 0 : available;
   endfunction
@@ -442,7 +530,7 @@ module rxl_tb;
     return with_crc(f);
   endfunction
 
-  function automatic bit choose_packet(inout int available [8]);
+  function automatic bit choose_packet(inout int available [8], input bit flit_dropped);
     int candidates [$];
     int channel;
     int pick;
@@ -456,7 +544,7 @@ module rxl_tb;
         candidates.push_back(v);
       end
     end
-    if (overrun_channel >= 0) begin
+    if (overrun_channel >= 0 && overrun_count > 0) begin
       candidates.delete();
       candidates.push_back(overrun_channel);
       overrun = (available[overrun_channel] == 0);
@@ -478,10 +566,13 @@ module rxl_tb;
     end
     packets_new[channel]++;
     if (overrun) begin
-      dropped_packet_id = packet_id;
-      overrun_channel = -1;
+      overrun_count--;
+    end
+    packet_expected = !overrun && !flit_dropped;
+    if (packet_expected) begin
+      expected_packets[channel].push_back('{packet_id, packet_length, packet_length, 1'b0});
     end else begin
-      expected_packets[channel].push_back('{packet_id, packet_length});
+      packets_lost[channel]++;
     end
     return 1'b1;
   endfunction
@@ -492,6 +583,8 @@ module rxl_tb;
     logic [6:0] hmask;
     logic [6:0] vmask;
     int available [8];
+    bit flit_dropped;
+    int last;
     logic [1023:0] f;
     sectors = '0;
     hmask = '0;
@@ -499,9 +592,34 @@ module rxl_tb;
     for (int v = 0; v < 8; v++) begin
       available[v] = desc_available(v);
     end
+    flit_dropped = slot_limit >= 0 && new_flits >= slot_limit;
+
+    // with no free slot the packet open from a stored flit ends where it stands
+    if (flit_dropped && packet_open && packet_expected) begin
+      last = expected_packets[packet_channel].size() - 1;
+      expected_packets[packet_channel][last].cut = packet_position;
+      packet_expected = 1'b0;
+      packets_cut++;
+    end
+
     for (int i = 0; i < 7; i++) begin
+
+      // protocol error: the open packet ends early at an invalid sector or a header
+      if (protocol_error != PROTOCOL_OK && packet_open && packet_expected && i > 0) begin
+        last = expected_packets[packet_channel].size() - 1;
+        expected_packets[packet_channel][last].cut = packet_position;
+        expected_packets[packet_channel][last].broken = 1'b1;
+        packet_open = 1'b0;
+        packets_broken++;
+        if (protocol_error == PROTOCOL_INVALID_SECTOR) begin
+          protocol_error = PROTOCOL_OK;
+          continue;
+        end
+        protocol_error = PROTOCOL_OK;
+      end
+
       if (!packet_open) begin
-        if (!traffic_on || !choose_packet(available)) begin
+        if (!traffic_on || !choose_packet(available, flit_dropped)) begin
           break;
         end
       end
@@ -524,6 +642,9 @@ module rxl_tb;
     next_seq = next_seq + 10'd1;
     slot_used = (slot_used + 1) & 255;
     new_flits++;
+    if (flit_dropped) begin
+      flits_dropped++;
+    end
     return f;
   endfunction
 
@@ -559,6 +680,20 @@ module rxl_tb;
       duplicate_distance = 0;
       return f;
     end
+    if (echo_now) begin
+      echo_now = 1'b0;
+      return stored_flit(echo_seq, info);
+    end
+
+    // a bad null flit right ahead of the next new data flit
+    if (corrupt_null_pending && !replaying && am_countdown > 0 && traffic_on && slot_available() > 0) begin
+      corrupt_null_pending = 1'b0;
+      f = null_flit(info);
+      f[inject_bit] = ~f[inject_bit];
+      info.good = 1'b0;
+      return f;
+    end
+
     if (replaying) begin
       f = stored_flit(send_ptr, info);
       send_ptr = send_ptr + 10'd1;
@@ -578,6 +713,13 @@ module rxl_tb;
       inject_pending = 1'b0;
       f[inject_bit] = ~f[inject_bit];
       info.good = 1'b0;
+    end
+
+    // the same flit again in the next block
+    if (echo_pending && data && info.good && !replaying && am_countdown > 0) begin
+      echo_pending = 1'b0;
+      echo_now = 1'b1;
+      echo_seq = info.seq;
     end
     return f;
   endfunction
@@ -615,6 +757,7 @@ module rxl_tb;
       end
     end
     blocks[produced % BLOCKS] = info;
+    produced_at[produced % BLOCKS] = cycle_count;
     produced++;
   endtask
 
@@ -662,13 +805,13 @@ module rxl_tb;
 
   // Receiver model
 
-  task automatic model_request(input bit timer);
+  task automatic model_request(input bit timer, input longint cycle);
     request_t request;
     request.seq = model_expected;
-    request.cycle = cycle_count;
+    request.cycle = cycle;
     request.timer = timer;
     model_requests++;
-    model_idle = 0;
+    model_idle = int'(cycle_count - cycle);
     if (model_exact) begin
       predicted_requests.push_back(request);
     end
@@ -677,7 +820,9 @@ module rxl_tb;
     end
   endtask
 
-  task automatic model_flit(input block_t b);
+  // One block judged at E11, with cycle the one in which its last slice was
+  // on the pins
+  task automatic model_judge(input block_t b, input longint cycle);
     logic [9:0] distance;
     if (b.am) begin
       return;
@@ -686,7 +831,7 @@ module rxl_tb;
       model_crc_errors++;
       if (!model_wait) begin
         model_wait = 1'b1;
-        model_request(1'b0);
+        model_request(1'b0, cycle);
       end
       return;
     end
@@ -697,11 +842,15 @@ module rxl_tb;
       model_wait = 1'b0;
       model_idle = 0;
       model_accepted++;
+      model_last_accept = cycle;
+      if (model_exact) begin
+        accept_times.push_back(cycle);
+      end
     end else if (distance < 10'd512) begin
       model_seq_errors++;
       if (!model_wait) begin
         model_wait = 1'b1;
-        model_request(1'b0);
+        model_request(1'b0, cycle);
       end
     end
 
@@ -723,13 +872,54 @@ module rxl_tb;
     end
   endtask
 
+  task automatic model_flit(input block_t b);
+    if (model_training) begin
+      if (!b.am) begin
+        training_blocks.push_back('{b, cycle_count});
+      end
+      return;
+    end
+    model_judge(b, cycle_count);
+  endtask
+
+  // The first forwarded credit totals name the first flit judged after
+  // alignment. Flits held before it were lost in training. The request at the
+  // end of training puts the receiver in replay wait ahead of that flit.
+  task automatic end_training(input logic [39:0] value);
+    int first;
+    first = -1;
+    foreach (training_blocks[i]) begin
+      if (first < 0 && training_blocks[i].block.good && {training_blocks[i].block.scred, training_blocks[i].block.dcred} == value) begin
+        first = i;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("first forwarded credit totals %h match no flit sent in training", value));
+      first = 0;
+    end
+    training_lost_flits = 0;
+    for (int i = 0; i < first; i++) begin
+      if (!training_blocks[i].block.null_flit) begin
+        training_lost_flits++;
+      end
+    end
+    model_training = 1'b0;
+    training_end_cycle = cycle_count;
+    model_wait = 1'b1;
+    model_idle = training_request_early ? int'(cycle_count - training_request_cycle) + CHECK_LATENCY + 1 : 0;
+    for (int i = first; i < training_blocks.size(); i++) begin
+      model_judge(training_blocks[i].block, training_blocks[i].cycle);
+    end
+    training_blocks.delete();
+  endtask
+
   task automatic model_tick();
-    if (!model_wait || model_timeout == 0) begin
+    if (model_training || !model_wait || model_timeout == 0) begin
       return;
     end
     model_idle++;
     if (model_idle >= 16 * model_timeout) begin
-      model_request(1'b1);
+      model_request(1'b1, cycle_count);
     end
   endtask
 
@@ -742,6 +932,8 @@ module rxl_tb;
     if (verbose) begin
       $display("cycle %0d: replay request from %0d, far end next %0d", cycle_count, seq, next_seq);
     end
+    requests_taken++;
+    last_request_cycle = cycle_count;
     if (!vectors_mode) begin
       far_end_requests.push_back('{seq, cycle_count + REPLAY_LOOP});
     end
@@ -749,6 +941,10 @@ module rxl_tb;
       fail($sformatf("replay request from %0d, which the far end has not sent (next %0d)", seq, next_seq));
     end
     if (!model_exact) begin
+      return;
+    end
+    if (training_request_due) begin
+      observe_training_request(seq);
       return;
     end
     if (predicted_requests.size() == 0) begin
@@ -776,12 +972,139 @@ module rxl_tb;
     end
   endtask
 
+  // The request that ends training is raised at alignment, which the model
+  // cannot place, so it is recognised as the first request after the reset.
+  // Its timer runs from the cycle in which it was raised.
+  task automatic observe_training_request(input logic [9:0] seq);
+    training_request_due = 1'b0;
+    training_request_cycle = cycle_count;
+    training_requests++;
+    model_requests++;
+    if (seq !== model_expected) begin
+      fail($sformatf("request at the end of training from %0d, expected from %0d", seq, model_expected));
+    end
+    if (vectors_mode) begin
+      vector_model_events.push_back({8'd1, 46'd0, seq});
+    end
+    if (model_training) begin
+      training_request_early = 1'b1;
+    end else begin
+      if (cycle_count > training_end_cycle + 16) begin
+        fail($sformatf("request at the end of training %0d cycles after the first forwarded credit", cycle_count - training_end_cycle));
+      end
+      if (model_wait && model_last_accept < cycle_count - 1 - CHECK_LATENCY) begin
+        model_idle = CHECK_LATENCY + 1;
+      end
+    end
+  endtask
+
+  // A request that falls without tx_replay_ready is withdrawn. That is only
+  // allowed once the flit that it asks for has been accepted.
+  task automatic observe_withdraw(input logic [9:0] seq);
+    logic [9:0] passed;
+    withdrawn++;
+    passed = tx_accept_seq - seq;
+    if (verbose) begin
+      $display("cycle %0d: replay request from %0d withdrawn, tx_accept_seq %0d", cycle_count, seq, tx_accept_seq);
+    end
+    if (passed == 0 || passed >= 10'd512) begin
+      fail($sformatf("replay request from %0d withdrawn before that flit was accepted (tx_accept_seq %0d)", seq, tx_accept_seq));
+    end
+    if (!model_exact) begin
+      return;
+    end
+    if (training_request_due) begin
+      observe_training_request(seq);
+      return;
+    end
+    while (predicted_requests.size() > 0 && predicted_requests[0].seq == seq) begin
+      void'(predicted_requests.pop_front());
+    end
+  endtask
+
+  // tx_accept_seq steps by one for each accepted data flit, CHECK_LATENCY
+  // cycles after its last slice was on the pins
+  task automatic observe_accept();
+    logic [9:0] step;
+    longint accepted_at;
+    int latency;
+    step = tx_accept_seq - accept_seen;
+    if ($isunknown(tx_accept_seq)) begin
+      fail("tx_accept_seq unknown");
+      return;
+    end
+    if (step > 10'd1) begin
+      fail($sformatf("tx_accept_seq moved from %0d to %0d in one cycle", accept_seen, tx_accept_seq));
+    end
+    accept_seen = tx_accept_seq;
+    if (!model_exact) begin
+      accept_times.delete();
+      return;
+    end
+    if (step == 10'd1) begin
+      if (accept_times.size() == 0) begin
+        fail($sformatf("tx_accept_seq moved to %0d with no flit accepted", tx_accept_seq));
+        return;
+      end
+      accepted_at = accept_times.pop_front();
+      latency = int'(cycle_count - 1 - accepted_at);
+      if (latency > worst_accept_latency) begin
+        worst_accept_latency = latency;
+      end
+      if (best_accept_latency < 0 || latency < best_accept_latency) begin
+        best_accept_latency = latency;
+      end
+      if (latency < CHECK_LATENCY) begin
+        fail($sformatf("tx_accept_seq moved to %0d only %0d cycles after the flit was on the pins", tx_accept_seq, latency));
+      end
+    end
+    if (accept_times.size() > 0 && cycle_count - 1 - accept_times[0] > REPLAY_LATENCY_LIMIT) begin
+      fail($sformatf("tx_accept_seq still %0d %0d cycles after a data flit that the model accepted", tx_accept_seq, cycle_count - 1 - accept_times[0]));
+      void'(accept_times.pop_front());
+    end
+  endtask
+
+  // The far end writes its current totals into every flit, a resend too, so
+  // what is forwarded never steps back. Runs with realignments are left out,
+  // because a training can lose more flits than half of a total's range.
+  task automatic check_totals(input logic [39:0] value, input bit with_ack, input logic [9:0] ack);
+    logic [9:0] ack_step;
+    logic [7:0] slot_step;
+    logic [31:0] desc_step;
+    if (vectors_mode || !model_exact) begin
+      return;
+    end
+    if (with_ack && last_forwarded_ack_valid) begin
+      ack_step = ack - last_forwarded_ack;
+      if (ack_step >= 10'd512) begin
+        fail($sformatf("tx_ack_seq stepped back from %0d to %0d", last_forwarded_ack, ack));
+      end
+    end
+    if (totals_seen) begin
+      slot_step = value[39:32] - last_forwarded_slot;
+      desc_step = value[31:0] - last_forwarded_desc;
+      if (slot_step >= 8'd128 || desc_step >= 32'h8000_0000) begin
+        fail($sformatf("credit totals stepped back from %h to %h", {last_forwarded_slot, last_forwarded_desc}, value));
+      end
+    end
+    if (with_ack) begin
+      last_forwarded_ack = ack;
+      last_forwarded_ack_valid = 1'b1;
+    end
+    {last_forwarded_slot, last_forwarded_desc} = value;
+    totals_seen = 1'b1;
+  endtask
+
   // Every good flit forwards its credit totals, and those with ackv also their
   // acknowledge in the same cycle. The credit totals never repeat, so they name
   // the flit, and before the first one (or after a realignment) the flits that
   // the receiver discarded are skipped.
   task automatic observe_credit(input logic [39:0] value, input bit with_ack, input logic [9:0] ack);
     link_seen = 1'b1;
+    check_totals(value, with_ack, ack);
+    if (model_training) begin
+      end_training(value);
+    end
     if (!credit_synced || !model_exact) begin
       while (predicted_credits.size() > 0 && predicted_credits[0].value != value) begin
         void'(predicted_credits.pop_front());
@@ -832,19 +1155,23 @@ module rxl_tb;
       monitor_channel = channel;
       monitor_id = -1;
       monitor_length = 64;
+      monitor_full_length = 64;
       monitor_position = 0;
+      monitor_contents = 1'b0;
       return;
     end
     packet = expected_packets[channel].pop_front();
     expected = header_sector(packet.id, channel, packet.length);
-    if (sw_data[127:0] !== expected) begin
+    monitor_contents = !packet.broken;
+    if (monitor_contents && sw_data[127:0] !== expected) begin
       fail($sformatf("channel %0d header id %0d length %0d, expected id %0d length %0d",
                      channel, int'(sw_data[40:9]), int'(sw_data[8:3]) + 1, packet.id, packet.length));
     end
     monitor_open = 1'b1;
     monitor_channel = channel;
     monitor_id = packet.id;
-    monitor_length = packet.length;
+    monitor_length = packet.cut;
+    monitor_full_length = packet.length;
     monitor_position = 0;
   endtask
 
@@ -879,15 +1206,13 @@ module rxl_tb;
     int expected_count;
     if (sw_ready !== 1'b1) begin
       monitor_open = 1'b0;
-      previous_beat = 1'b0;
       return;
     end
     if (sw_valid === 1'b0) begin
-      if (monitor_open && !monitor_ignore) begin
+      if (monitor_open) begin
         fail($sformatf("channel %0d packet %0d stopped before its last beat", monitor_channel, monitor_id));
         monitor_open = 1'b0;
       end
-      previous_beat = 1'b0;
       return;
     end
     if (sw_valid !== 1'b1 || $isunknown({sw_vc, sw_sop, sw_eop, sw_count})) begin
@@ -902,13 +1227,7 @@ module rxl_tb;
       end else begin
         switch_held[channel]--;
       end
-      if (!switch_withhold[channel]) begin
-        switch_due[channel].push_back(cycle_count + switch_return_delay);
-      end
-    end
-    if (monitor_ignore) begin
-      previous_beat = 1'b1;
-      return;
+      switch_due[channel].push_back(cycle_count + switch_return_delay);
     end
     if (sw_sop) begin
       if (monitor_open) begin
@@ -921,7 +1240,6 @@ module rxl_tb;
     end else if (channel != monitor_channel) begin
       fail($sformatf("beat on channel %0d inside a packet of channel %0d", channel, monitor_channel));
     end
-    previous_beat = 1'b1;
     if (vectors_mode) begin
       check_vector_beat(channel);
       return;
@@ -930,9 +1248,9 @@ module rxl_tb;
     if (count != expected_count) begin
       fail($sformatf("channel %0d packet %0d beat count %0d, expected %0d", channel, monitor_id, count, expected_count));
     end
-    if (monitor_id >= 0) begin
+    if (monitor_contents) begin
       for (int j = 0; j < expected_count && j < count; j++) begin
-        if (sw_data[128 * j +: 128] !== packet_sector(monitor_id, channel, monitor_length, monitor_position + j)) begin
+        if (sw_data[128 * j +: 128] !== packet_sector(monitor_id, channel, monitor_full_length, monitor_position + j)) begin
           fail($sformatf("channel %0d packet %0d sector %0d differs", channel, monitor_id, monitor_position + j));
           break;
         end
@@ -953,6 +1271,8 @@ module rxl_tb;
 
   task automatic switch_credits();
     logic [7:0] arm;
+    bit dropped;
+    dropped = 1'b0;
     for (int v = 0; v < 8; v++) begin
       if (sw_ready !== 1'b1) begin
         switch_held[v] = 0;
@@ -962,6 +1282,7 @@ module rxl_tb;
         switch_return[v]--;
         if (switch_held[v] >= 63) begin
           credit_overflows++;
+          dropped = 1'b1;
         end else begin
           switch_held[v]++;
         end
@@ -971,6 +1292,9 @@ module rxl_tb;
         switch_return[v]++;
       end
       arm[v] = (switch_return[v] > 0);
+    end
+    if (dropped) begin
+      credit_overflow_cycles++;
     end
     switch_credit_arm <= arm;
   endtask
@@ -1021,16 +1345,34 @@ module rxl_tb;
     check_reset_outputs();
     observe_switch();
     switch_credits();
+    if (sw_ready === 1'b1) begin
+      observe_accept();
+    end
     if (sw_ready === 1'b1 && tx_ready === 1'b1) begin
       if (tx_replay_valid === 1'b1 && tx_replay_ready === 1'b1) begin
         observe_request(tx_replay_seq);
+      end else if (replay_valid_before && !replay_taken_before && tx_replay_valid === 1'b0) begin
+        observe_withdraw(replay_seq_before);
       end
+      if (tx_replay_valid === 1'b1 && 10'(tx_accept_seq - tx_replay_seq) != 10'd0
+          && 10'(tx_accept_seq - tx_replay_seq) < 10'd512) begin
+        fail($sformatf("replay request from %0d still raised with tx_accept_seq at %0d", tx_replay_seq, tx_accept_seq));
+      end
+      replay_valid_before = (tx_replay_valid === 1'b1);
+      replay_taken_before = (tx_replay_ready === 1'b1);
+      replay_seq_before = tx_replay_seq;
       if (tx_credit_valid === 1'b1) begin
         observe_credit({tx_slot_credit, tx_desc_credit}, tx_ack_valid === 1'b1, tx_ack_seq);
       end else if (tx_ack_valid === 1'b1) begin
         fail("tx_ack_valid without tx_credit_valid");
       end
       credit_invariants();
+    end else begin
+      replay_valid_before = 1'b0;
+    end
+    if (training_request_due && !model_training && cycle_count > training_end_cycle + 64) begin
+      fail("no replay request at the end of training");
+      training_request_due = 1'b0;
     end
 
     // far end takes replay requests after its loop
@@ -1066,6 +1408,10 @@ module rxl_tb;
     while (model_next < emitted[0] - lane_lag[0] && model_next < emitted[1] - lane_lag[1]
            && model_next < emitted[2] - lane_lag[2] && model_next < emitted[3] - lane_lag[3]) begin
       model_flit(blocks[model_next % BLOCKS]);
+      far_end_lag = int'(cycle_count - produced_at[model_next % BLOCKS]);
+      if (far_end_lag > CREDIT_LOOP - 2) begin
+        far_end_lag = CREDIT_LOOP - 2;
+      end
       model_next++;
     end
     model_tick();
@@ -1192,7 +1538,6 @@ module rxl_tb;
     far_end_on = 1'b1;
     for (int v = 0; v < 8; v++) begin
       switch_full[v] = 63;
-      switch_withhold[v] = 1'b0;
     end
     repeat (4) @(posedge ring_clk);
     #1.3;
@@ -1200,26 +1545,58 @@ module rxl_tb;
     repeat (4) @(posedge ring_clk);
   endtask
 
+  // DESC_GRANT resets to the queue depth, which the rest of the bench takes
+  // from here
   task automatic read_depth();
     logic [15:0] value;
     ring_read(REG_DESC_GRANT, value);
     desc_depth = int'(value);
     desc_grant_use = desc_depth;
-    if (desc_depth < 6 || desc_depth > 12) begin
-      fail($sformatf("DESC_GRANT resets to %0d, outside the accepted 6 to 12", desc_depth));
+    if (desc_depth != DESC_DEPTH) begin
+      fail($sformatf("DESC_GRANT resets to %0d, the specification's DESC_DEPTH is %0d", desc_depth, DESC_DEPTH));
     end
   endtask
 
+  // sw_ready within 8 cycles. tx_ready only once the first configuration
+  // pull has landed, with the freed totals at the grants it brought.
   task automatic release_core();
+    release_core_only();
+    wait_tx_ready(400);
+  endtask
+
+  task automatic release_core_only();
     int waited;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     waited = 0;
-    while (!(sw_ready === 1'b1 && tx_ready === 1'b1)) begin
+    while (sw_ready !== 1'b1) begin
       @(posedge core_clk);
       waited++;
       if (waited > 9) begin
-        fail("sw_ready and tx_ready not high 8 cycles after core reset release");
+        fail("sw_ready not high 8 cycles after core reset release");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_tx_ready(input int limit);
+    int waited;
+    waited = 0;
+    while (tx_ready !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("tx_ready not high %0d cycles after sw_ready", limit));
+        return;
+      end
+    end
+    if (tx_free_slot !== 8'(slot_grant_use)) begin
+      fail($sformatf("tx_free_slot %0d in the first cycle of tx_ready, SLOT_GRANT is %0d", tx_free_slot, slot_grant_use));
+    end
+    for (int v = 0; v < 8; v++) begin
+      if (tx_free_desc[4 * v +: 4] !== 4'(desc_grant_use)) begin
+        fail($sformatf("tx_free_desc channel %0d is %0d in the first cycle of tx_ready, DESC_GRANT is %0d", v,
+                       tx_free_desc[4 * v +: 4], desc_grant_use));
         break;
       end
     end
@@ -1235,6 +1612,8 @@ module rxl_tb;
     wait_cycles(cycles);
   endtask
 
+  // Up once a credit is forwarded and the request that ends training has
+  // reached the far end
   task automatic link_up();
     int waited;
     am_spacing = TRAINING_AM_SPACING;
@@ -1249,7 +1628,10 @@ module rxl_tb;
         $finish;
       end
     end
-    wait_cycles(8);
+    while (training_request_due) begin
+      wait_cycles(1);
+    end
+    wait_cycles(REPLAY_LOOP + 8);
   endtask
 
   task automatic start_traffic(input int spacing);
@@ -1297,10 +1679,31 @@ module rxl_tb;
     wait_cycles(60);
   endtask
 
+  // Null flits take no slot, so once every packet is out the far end holds
+  // the full grant again
+  task automatic expect_slots_returned(input string when);
+    if (!drained()) begin
+      fail($sformatf("packets still waiting %s", when));
+    end
+    if (tx_free_slot !== 8'((slot_grant_use + new_flits - flits_dropped) & 255)) begin
+      fail($sformatf("tx_free_slot %0d %s, expected SLOT_GRANT %0d plus %0d stored flits", tx_free_slot, when,
+                     slot_grant_use, new_flits - flits_dropped));
+    end
+  endtask
+
   task automatic end_checks(input bit counters);
     int available;
+    logic [15:0] accepted;
     if (predicted_requests.size() > 0) begin
       fail($sformatf("%0d replay requests not raised, the first from %0d", predicted_requests.size(), predicted_requests[0].seq));
+    end
+    if (training_request_due) begin
+      fail("no replay request at the end of training");
+    end
+
+    // our acknowledge counts every accepted data flit
+    if (tx_accept_seq !== 10'(new_flits)) begin
+      fail($sformatf("tx_accept_seq %0d at the end, %0d data flits sent", tx_accept_seq, new_flits));
     end
 
     // with the far end stopped, every good flit it sent has been forwarded
@@ -1316,15 +1719,14 @@ module rxl_tb;
     if (!far_end_on && model_has_credit && {tx_slot_credit, tx_desc_credit} !== model_last_credit) begin
       fail($sformatf("tx_slot_credit/tx_desc_credit %h at the end, last sent %h", {tx_slot_credit, tx_desc_credit}, model_last_credit));
     end
-    if (!credit_check_off) begin
-      if (tx_free_slot !== 8'((slot_grant_use + new_flits) & 255)) begin
-        fail($sformatf("tx_free_slot %0d, expected SLOT_GRANT %0d plus %0d flits", tx_free_slot, slot_grant_use, new_flits));
-      end
-      for (int v = 0; v < 8; v++) begin
-        if (tx_free_desc[4 * v +: 4] !== 4'((desc_grant_use + packets_new[v]) & 15)) begin
-          fail($sformatf("tx_free_desc channel %0d is %0d, expected DESC_GRANT %0d plus %0d packets", v,
-                         tx_free_desc[4 * v +: 4], desc_grant_use, packets_new[v]));
-        end
+    if (tx_free_slot !== 8'((slot_grant_use + new_flits - flits_dropped) & 255)) begin
+      fail($sformatf("tx_free_slot %0d, expected SLOT_GRANT %0d plus %0d stored flits", tx_free_slot, slot_grant_use,
+                     new_flits - flits_dropped));
+    end
+    for (int v = 0; v < 8; v++) begin
+      if (tx_free_desc[4 * v +: 4] !== 4'((desc_grant_use + packets_new[v] - packets_lost[v]) & 15)) begin
+        fail($sformatf("tx_free_desc channel %0d is %0d, expected DESC_GRANT %0d plus %0d packets sent", v,
+                       tx_free_desc[4 * v +: 4], desc_grant_use, packets_new[v] - packets_lost[v]));
       end
     end
     if (counters) begin
@@ -1332,6 +1734,13 @@ module rxl_tb;
         expect_counters(model_crc_errors, model_seq_errors, model_requests, model_accepted);
       end
       expect_register(REG_FLITS_ACCEPTED, new_flits > 16'hFFFF ? 16'hFFFF : new_flits, "FLITS_ACCEPTED");
+    end
+    if (new_flits < 16'hFFFF) begin
+      repeat (16) @(posedge ring_clk);
+      ring_read(REG_FLITS_ACCEPTED, accepted);
+      if (10'(accepted) !== tx_accept_seq) begin
+        fail($sformatf("tx_accept_seq %0d, FLITS_ACCEPTED %0d", tx_accept_seq, accepted));
+      end
     end
   endtask
 
@@ -1358,8 +1767,8 @@ module rxl_tb;
     stop_far_end();
     end_checks(1'b1);
     expect_overflows(0, 0, 0, 0);
-    if (model_requests != 0) begin
-      fail($sformatf("%0d replay requests in the workload", model_requests));
+    if (model_requests != training_requests) begin
+      fail($sformatf("%0d replay requests in the workload besides the one that ends training", model_requests - training_requests));
     end
     gbps = 1024.0 * window_flits / (WORKLOAD_WINDOW * core_period_ns);
     $display("workload: %0d data flits in %0d cycles, %0d packets", window_flits, WORKLOAD_WINDOW, delivered);
@@ -1403,12 +1812,17 @@ module rxl_tb;
       fail($sformatf("%0d replay latencies measured, 8 errors injected", latencies));
     end
     $display("FIGURE replay_latency_cycles %0d", worst_latency);
+    if (best_accept_latency != worst_latency || worst_accept_latency != worst_latency) begin
+      fail($sformatf("tx_accept_seq follows the flits by %0d to %0d cycles, tx_replay_valid by %0d: not the same E11 edge",
+                     best_accept_latency, worst_accept_latency, worst_latency));
+    end
     if (worst_latency > REPLAY_LATENCY_LIMIT) begin
       fail($sformatf("replay latency %0d cycles, the limit is %0d", worst_latency, REPLAY_LATENCY_LIMIT));
     end
   endtask
 
   task automatic run_skew();
+    logic [15:0] realigns;
     // zero inter-sublink skew with lane skew, bit offsets and phy_valid gaps
     set_phy(0, 3, 1'b1);
     pause_permille = 20;
@@ -1418,7 +1832,7 @@ module rxl_tb;
     wait_cycles(3000);
     drain(3000);
     end_checks(1'b0);
-    expect_counters(0, 0, 0, new_flits);
+    expect_counters(0, 0, 1, new_flits);
     expect_overflows(0, 0, 0, 0);
 
     // maximum inter-sublink skew, markers and back-to-back releases
@@ -1432,10 +1846,26 @@ module rxl_tb;
     start_traffic(300);
     wait_cycles(3000);
     drain(3000);
-    stop_far_end();
     end_checks(1'b0);
-    expect_counters(0, 0, 0, new_flits);
+    expect_counters(0, 0, 1, new_flits);
     expect_overflows(0, 0, 0, 0);
+
+    // three words beyond what the FIFO absorbs: every training overflows, and
+    // each one ends with a request that the model does not follow
+    assert_core_reset(20);
+    set_phy(63, 0, 1'b0);
+    far_end_reset();
+    model_exact = 1'b0;
+    release_core();
+    am_spacing = TRAINING_AM_SPACING;
+    am_countdown = 0;
+    wait_cycles(1500);
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_REALIGNS, realigns);
+    if (realigns == 0) begin
+      fail("REALIGNS still 0 after 1500 cycles at 63 words of inter-sublink skew");
+    end
+    stop_far_end();
   endtask
 
   task automatic run_idle();
@@ -1448,6 +1878,7 @@ module rxl_tb;
     wait_cycles(500);
     traffic_on = 1'b0;
     wait_cycles(400);
+    expect_slots_returned("after 400 idle cycles");
     profile_min = 7;
     profile_step = 7;
     traffic_on = 1'b1;
@@ -1459,6 +1890,8 @@ module rxl_tb;
   endtask
 
   task automatic run_short_packets();
+    int slot_loop;
+    int desc_loop;
     int start_packets;
     int window;
     int packets;
@@ -1473,6 +1906,7 @@ module rxl_tb;
     wait_cycles(2500);
     drain(3000);
     end_checks(1'b0);
+    measure_receive_loop(slot_loop, desc_loop);
 
     // one channel of seven-sector packets: the descriptor credits set the rate
     profile_channels = 8'h10;
@@ -1486,15 +1920,12 @@ module rxl_tb;
     wait_cycles(window);
     packets = packets_out[4] - start_packets;
     rate = real'(packets) / window;
-    bound = real'(desc_grant_use) / CREDIT_LOOP;
-    $display("one channel: %0d packets in %0d cycles with DESC_GRANT %0d", packets, window, desc_grant_use);
+    bound = real'(desc_grant_use) / (CREDIT_LOOP + desc_loop);
+    $display("one channel: %0d packets in %0d cycles with DESC_GRANT %0d and a loop of %0d + %0d cycles", packets, window,
+             desc_grant_use, CREDIT_LOOP, desc_loop);
     $display("FIGURE single_channel_packets_per_cycle %0.3f", rate);
-    if (rate > bound) begin
-      fail($sformatf("one channel carried %0.3f packets a cycle, above DESC_GRANT over the loop (%0.3f)", rate, bound));
-    end
-    // the receiver's own part of the loop is taken to be under CREDIT_LOOP cycles
-    if (rate < real'(desc_grant_use) / (2 * CREDIT_LOOP)) begin
-      fail($sformatf("one channel carried %0.3f packets a cycle, below half of DESC_GRANT over the loop", rate));
+    if (rate > 1.05 * bound || rate < 0.95 * bound) begin
+      fail($sformatf("one channel carried %0.4f packets a cycle, not within 5%% of DESC_GRANT over the loop (%0.4f)", rate, bound));
     end
     drain(3000);
     stop_far_end();
@@ -1504,6 +1935,9 @@ module rxl_tb;
 
   task automatic run_replay();
     logic [9:0] held_seq;
+    int withdrawn_before;
+    int taken_before;
+    longint ignored_cycle;
     set_phy(3, 2, 1'b1);
     power_on();
     read_depth();
@@ -1519,12 +1953,15 @@ module rxl_tb;
     wait_cycles(200);
     wait_link_quiet();
 
-    // duplicates
+    // duplicates, the last one back to back with the flit it copies
     duplicate_distance = 3;
     wait_cycles(20);
-    duplicate_distance = 1;
+    echo_pending = 1'b1;
     wait_cycles(200);
     wait_link_quiet();
+    if (echo_pending) begin
+      fail("no flit was resent back to back with itself");
+    end
 
     // errors in replay wait
     inject_bit = 128;
@@ -1535,12 +1972,26 @@ module rxl_tb;
     wait_cycles(200);
     wait_link_quiet();
 
-    // timer: the far end ignores the first request
-    ignore_requests = 1;
-    inject_bit = 600;
-    inject_pending = 1'b1;
-    wait_cycles(400);
+    // a bad null flit and then the expected data flit, with tx_replay_ready
+    // low: the request must fall once that flit is accepted
+    withdrawn_before = withdrawn;
+    taken_before = requests_taken;
+    @(negedge core_clk);
+    tx_replay_ready = 1'b0;
+    inject_bit = 960;
+    corrupt_null_pending = 1'b1;
+    while (corrupt_null_pending) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    @(negedge core_clk);
+    tx_replay_ready = 1'b1;
+    wait_cycles(100);
     wait_link_quiet();
+    if (withdrawn != withdrawn_before + 1 || requests_taken != taken_before) begin
+      fail($sformatf("bad null flit: %0d requests withdrawn and %0d taken, expected one withdrawn and none taken",
+                     withdrawn - withdrawn_before, requests_taken - taken_before));
+    end
 
     // request held while tx_replay_ready is low
     merge_requests = 1'b1;
@@ -1563,6 +2014,14 @@ module rxl_tb;
     wait_link_quiet();
     merge_requests = 1'b0;
 
+    // replays under load leave no slot behind: after more than 128 idle
+    // cycles every slot is back, then full rate again
+    traffic_on = 1'b0;
+    wait_cycles(300);
+    expect_slots_returned("after replays and 300 idle cycles");
+    traffic_on = 1'b1;
+    wait_cycles(600);
+
     drain(3000);
     stop_far_end();
     end_checks(1'b0);
@@ -1571,16 +2030,121 @@ module rxl_tb;
     expect_register(REG_SEQ_ERRORS, model_seq_errors, "SEQ_ERRORS");
     expect_register(REG_FLITS_ACCEPTED, new_flits, "FLITS_ACCEPTED");
     expect_overflows(0, 0, 0, 0);
+
+    // REPLAY_TIMEOUT of 1, taken at the training after a core reset: a
+    // request lost after tx_replay_ready is raised again 16 cycles later
+    far_end_on = 1'b1;
+    ring_write(REG_REPLAY_TIMEOUT, 16'd1);
+    assert_core_reset(20);
+    model_timeout = 1;
+    merge_requests = 1'b1;
+    release_core();
+    link_up();
+    start_traffic(1024);
+    wait_cycles(300);
+    wait_link_quiet();
+    taken_before = requests_taken;
+    ignore_requests = 1;
+    inject_bit = 600;
+    inject_pending = 1'b1;
+    while (requests_taken == taken_before) begin
+      wait_cycles(1);
+    end
+    ignored_cycle = last_request_cycle;
+    while (requests_taken == taken_before + 1) begin
+      wait_cycles(1);
+    end
+    if (last_request_cycle - ignored_cycle != 16) begin
+      fail($sformatf("request raised again %0d cycles after the lost one, REPLAY_TIMEOUT is 1", last_request_cycle - ignored_cycle));
+    end
+    wait_cycles(300);
+    wait_link_quiet();
+    merge_requests = 1'b0;
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+    repeat (16) @(posedge ring_clk);
+    expect_register(REG_CRC_ERRORS, model_crc_errors, "CRC_ERRORS");
+    expect_register(REG_FLITS_ACCEPTED, new_flits, "FLITS_ACCEPTED");
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  // Receive part of the credit loop: one seven-sector packet on an idle link,
+  // from its flit on the pins to its slot and its descriptor on tx_free_*
+  task automatic measure_receive_loop(output int slot_loop, output int desc_loop);
+    logic [7:0] slot_before;
+    logic [3:0] desc_before;
+    int flits_before;
+    int accepted_before;
+    int waited;
+    int loop;
+    bit slot_seen;
+    bit desc_seen;
+    slot_loop = 0;
+    desc_loop = 0;
+    profile_channels = 8'h01;
+    profile_min = 7;
+    profile_max = 7;
+    profile_step = 7;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(100);
+      slot_before = tx_free_slot;
+      desc_before = tx_free_desc[3:0];
+      flits_before = new_flits;
+      accepted_before = model_accepted;
+      traffic_on = 1'b1;
+      while (new_flits == flits_before) begin
+        wait_cycles(1);
+      end
+      traffic_on = 1'b0;
+      while (model_accepted == accepted_before) begin
+        wait_cycles(1);
+      end
+      slot_seen = 1'b0;
+      desc_seen = 1'b0;
+      waited = 0;
+      while (!(slot_seen && desc_seen)) begin
+        wait_cycles(1);
+        waited++;
+        loop = int'(cycle_count - model_last_accept);
+        if (!slot_seen && tx_free_slot !== slot_before) begin
+          slot_seen = 1'b1;
+          slot_loop = (loop > slot_loop) ? loop : slot_loop;
+        end
+        if (!desc_seen && tx_free_desc[3:0] !== desc_before) begin
+          desc_seen = 1'b1;
+          desc_loop = (loop > desc_loop) ? loop : desc_loop;
+        end
+        if (waited > 200) begin
+          fail("a packet's slot and descriptor not counted on tx_free_* 200 cycles after its flit");
+          break;
+        end
+      end
+    end
   endtask
 
   task automatic run_credits();
-    // switch credits at 63, one credit too many, and a channel held at zero
+    int flits_held;
+    int slot_loop;
+    int desc_loop;
+    int receive_loop;
+    // receive part of the credit loop
     set_phy(2, 1, 1'b1);
     power_on();
     read_depth();
     switch_full[2] = 0;
     release_core();
     link_up();
+    measure_receive_loop(slot_loop, desc_loop);
+    receive_loop = (slot_loop > desc_loop) ? slot_loop : desc_loop;
+    $display("receive part of the credit loop: %0d cycles for the slot, %0d for the descriptor", slot_loop, desc_loop);
+    $display("FIGURE credit_loop_receive_cycles %0d", receive_loop);
+    if (receive_loop > RECEIVE_LOOP_LIMIT) begin
+      fail($sformatf("receive part of the credit loop %0d cycles, the budget is %0d", receive_loop, RECEIVE_LOOP_LIMIT));
+    end
+
+    // switch credits at 63, credits beyond it, and a channel held at zero
+    profile_channels = 8'hFF;
     start_traffic(1024);
     profile_min = 1;
     profile_max = 20;
@@ -1593,16 +2157,38 @@ module rxl_tb;
       fail("no packet waits on channel 2");
     end
     switch_return[2] += 63;
+
+    // protocol errors of the far end: a packet ends at an invalid sector, and
+    // at a header
+    profile_min = 7;
+    profile_max = 63;
+    for (int i = 0; i < 2; i++) begin
+      protocol_error = (i == 0) ? PROTOCOL_INVALID_SECTOR : PROTOCOL_EARLY_HEADER;
+      while (protocol_error != PROTOCOL_OK) begin
+        wait_cycles(1);
+      end
+      wait_cycles(100);
+    end
+    if (packets_broken != 2) begin
+      fail($sformatf("%0d packets broken off by protocol errors, expected 2", packets_broken));
+    end
     drain(3000);
+
+    // two credits dropped in one cycle count once
     switch_return[5] += 1;
+    switch_return[6] += 1;
     wait_cycles(20);
-    if (credit_overflows != 1) begin
-      fail($sformatf("the switch model dropped %0d credits at 63, expected 1", credit_overflows));
+    switch_return[1] += 1;
+    wait_cycles(20);
+    if (credit_overflows != 3 || credit_overflow_cycles != 2) begin
+      fail($sformatf("the switch model dropped %0d credits at 63 in %0d cycles, expected 3 in 2", credit_overflows,
+                     credit_overflow_cycles));
     end
     end_checks(1'b1);
-    expect_overflows(0, 0, 0, 1);
+    expect_overflows(0, 0, 0, 2);
 
-    // a descriptor beyond DESC_GRANT on a channel with no switch credit
+    // two descriptors beyond DESC_GRANT in one flit, on a channel with no
+    // switch credit: one cycle counted, and their slot is freed at once
     assert_core_reset(20);
     switch_full[4] = 0;
     release_core();
@@ -1617,18 +2203,30 @@ module rxl_tb;
       fail($sformatf("%0d packets wait on channel 4, expected DESC_GRANT %0d", expected_packets[4].size(), desc_grant_use));
     end
     credit_check_off = 1'b1;
+    flits_held = new_flits;
     overrun_channel = 4;
+    overrun_count = 2;
     traffic_on = 1'b1;
-    wait_cycles(2);
+    while (overrun_count > 0) begin
+      wait_cycles(1);
+    end
     traffic_on = 1'b0;
-    wait_cycles(100);
+    overrun_channel = -1;
+    wait_cycles(40);
+    if (new_flits != flits_held + 1) begin
+      fail($sformatf("the two extra descriptors took %0d flits, expected one", new_flits - flits_held));
+    end
+    if (tx_free_slot !== 8'(slot_grant_use + new_flits - flits_held)) begin
+      fail($sformatf("tx_free_slot %0d, expected SLOT_GRANT %0d plus the one slot whose descriptors were dropped",
+                     tx_free_slot, slot_grant_use));
+    end
     switch_return[4] += 63;
     drain(2000);
-    stop_far_end();
+    end_checks(1'b1);
     expect_overflows(0, 0, 1, 0);
 
-    // slot overflow: the far end ignores its slot credits
-    far_end_on = 1'b1;
+    // no free slot: the far end ignores its slot credits while no packet
+    // can leave. The packet open at the first dropped flit is cut there.
     assert_core_reset(20);
     credit_check_off = 1'b1;
     for (int v = 0; v < 8; v++) begin
@@ -1640,19 +2238,29 @@ module rxl_tb;
     profile_min = 63;
     profile_max = 63;
     ignore_slot_credit = 1'b1;
-    monitor_ignore = 1'b1;
+    slot_limit = 128;
     traffic_on = 1'b1;
-    while (new_flits < 130) begin
+    while (packets_lost.sum() == 0 && new_flits < 200) begin
       wait_cycles(1);
     end
     traffic_on = 1'b0;
     while (packet_open) begin
       wait_cycles(1);
     end
-    wait_cycles(100);
-    expect_overflows(0, new_flits - 128, 0, 0);
     ignore_slot_credit = 1'b0;
+    wait_cycles(100);
+    if (packets_cut != 1 || packets_lost.sum() == 0) begin
+      fail($sformatf("slot overflow left %0d packets cut and %0d lost, the run needs one and some", packets_cut,
+                     packets_lost.sum()));
+    end
+    expect_overflows(0, flits_dropped, 0, 0);
+    for (int v = 0; v < 8; v++) begin
+      switch_return[v] += 63;
+    end
+    drain(3000);
     stop_far_end();
+    end_checks(1'b1);
+    slot_limit = -1;
   endtask
 
   task automatic run_realign();
@@ -1730,6 +2338,30 @@ module rxl_tb;
     start_traffic(1024);
     wait_cycles(1500);
     drain(3000);
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+
+    // a short burst sent before lock is lost in training, and the request
+    // for flit 0 that ends training brings it back
+    assert_core_reset(20);
+    release_core();
+    profile_min = 7;
+    profile_max = 7;
+    profile_step = 7;
+    traffic_on = 1'b1;
+    while (new_flits < 3 || packet_open) begin
+      wait_cycles(1);
+    end
+    traffic_on = 1'b0;
+    link_up();
+    if (training_lost_flits != 3) begin
+      fail($sformatf("%0d flits of the burst were lost in training, the run needs all 3", training_lost_flits));
+    end
+    if (training_request_cycle < training_end_cycle - 16 || training_request_cycle > training_end_cycle + 16) begin
+      fail($sformatf("request at the end of training %0d cycles from the first forwarded credit",
+                     training_request_cycle - training_end_cycle));
+    end
+    drain(3000);
     stop_far_end();
     end_checks(1'b1);
     expect_overflows(0, 0, 0, 0);
@@ -1788,6 +2420,27 @@ module rxl_tb;
     if (tx_free_slot !== 8'd128) begin
       fail($sformatf("tx_free_slot %0d after training, SLOT_GRANT is back to 128", tx_free_slot));
     end
+    start_traffic(1024);
+    wait_cycles(800);
+    drain(3000);
+    end_checks(1'b1);
+
+    // both resets, the core released first: its pull waits for the ring,
+    // and tx_ready with it
+    ring_write(REG_SLOT_GRANT, 16'd120);
+    assert_core_reset(5);
+    ring_rst_n = 1'b0;
+    wait_cycles(20);
+    release_core_only();
+    wait_cycles(300);
+    if (tx_ready !== 1'b0) begin
+      fail("tx_ready high while the ring is in reset, before any configuration pull");
+    end
+    @(posedge ring_clk);
+    #2.2;
+    ring_rst_n = 1'b1;
+    wait_tx_ready(400);
+    link_up();
     start_traffic(1024);
     wait_cycles(800);
     drain(3000);
@@ -1929,9 +2582,6 @@ module rxl_tb;
     set_phy(3, 2, 1'b1);
     vectors_mode = 1'b1;
     bring_up();
-    if (desc_depth < 7) begin
-      fail("the directed stream needs a descriptor queue of at least 7 entries");
-    end
     am_spacing = 2048;
     am_countdown = 2047;
     vector_index = 0;
@@ -1984,7 +2634,10 @@ module rxl_tb;
   bit run_started = 1'b0;
 
   task automatic finish_run();
-    $display("run %s: %0d packets delivered, %0d errors", test_name, delivered, errors);
+    $display("run %s: %0d cycles, %0d packets delivered, %0d errors", test_name, cycle_count, delivered, errors);
+    if (worst_accept_latency >= 0) begin
+      $display("tx_accept_seq followed the flits on the pins by %0d to %0d cycles", best_accept_latency, worst_accept_latency);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2007,7 +2660,6 @@ module rxl_tb;
     end
     for (int v = 0; v < 8; v++) begin
       switch_full[v] = 63;
-      switch_withhold[v] = 1'b0;
     end
     $display("run %s, core_clk period %0.4f ns", test_name, core_period_ns);
     fork

@@ -6,6 +6,10 @@ package rxl_tb_pkg;
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
   localparam logic [31:0] CRC_RESIDUE = 32'h46A0_EABC;
 
+  // Descriptor queue depth of the demux partition, the specification's value.
+  // DESC_GRANT must reset to it. Every other use reads DESC_GRANT instead.
+  localparam int DESC_DEPTH = 6;
+
   // Control sector fields
   localparam int SEQ_LO = 0;
   localparam int ACK_LO = 10;
