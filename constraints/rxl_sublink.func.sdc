@@ -8,9 +8,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # scan_en is 0 whenever the block runs in func, so every scan mux and clock
 # gate test pin is timed in its functional state. The scan exceptions rest
-# on this held value ("false path로 없앤 위반에는 제외 근거가 남아야 한다",
-# a violation removed by a false path must keep its reason, section "제외
-# 근거를 모드에 붙여 두기", tying the reason to its mode).
+# on this held value (the reference document
+# "A violation removed by a false path must keep its exclusion reason",
+# written in Korean, section "Tying the exclusion reason to its mode").
 set_case_analysis 0 [get_ports scan_en]
 
 # Drive, load and derates
@@ -58,8 +58,8 @@ set_output_delay {*}$core -min 0 $scan_out
 
 # With scan_en at 0 no flop selects its scan input, so scan_in feeds no
 # captured data and scan_out carries nothing the top reads in func. Both
-# ends are timed in shift mode (same document, section "제외 근거를 모드에
-# 붙여 두기"). The chains exist only once the layout has swapped in the scan
+# ends are timed in shift mode (same document, section "Tying the exclusion reason to its
+# mode"). The chains exist only once the layout has swapped in the scan
 # flops (their SI pins), so before that there is no path to cut.
 if {[llength [get_pins -quiet -hierarchical */SI]]} {
     set_false_path -from $scan_in

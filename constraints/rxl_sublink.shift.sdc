@@ -7,9 +7,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
 # scan_en is held at 1 for the whole of a shift, so every flop takes its scan
-# input and every clock gate is open ("false path로 없앤 위반에는 제외 근거가
-# 남아야 한다", a violation removed by a false path must keep its reason,
-# section "제외 근거를 모드에 붙여 두기", tying the reason to its mode).
+# input and every clock gate is open (the reference document
+# "A violation removed by a false path must keep its exclusion reason",
+# written in Korean, section "Tying the exclusion reason to its mode").
 set_case_analysis 1 [get_ports scan_en]
 
 # Drive, load and derates

@@ -9,9 +9,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # scan_en is 0 whenever the block runs in func, so every scan mux and clock
 # gate test pin is timed in its functional state. The scan exceptions rest
-# on this held value ("false path로 없앤 위반에는 제외 근거가 남아야 한다",
-# a violation removed by a false path must keep its reason, section "제외
-# 근거를 모드에 붙여 두기", tying the reason to its mode).
+# on this held value (the reference document
+# "A violation removed by a false path must keep its exclusion reason",
+# written in Korean, section "Tying the exclusion reason to its mode").
 set_case_analysis 0 [get_ports scan_en]
 
 # Drive, load and derates
@@ -40,7 +40,7 @@ set_output_delay {*}$core -min 0 $north_out
 
 # East: transmit-layer sideband
 set east_in [get_ports tx_replay_ready]
-set east_out [get_ports {tx_ready tx_replay_valid tx_replay_seq* tx_ack_valid tx_ack_seq* tx_credit_valid tx_slot_credit* tx_desc_credit* tx_free_slot* tx_free_desc*}]
+set east_out [get_ports {tx_ready tx_replay_valid tx_replay_seq* tx_ack_valid tx_ack_seq* tx_credit_valid tx_slot_credit* tx_desc_credit* tx_free_slot* tx_free_desc* tx_accept_seq*}]
 set_input_delay {*}$core -max 400 $east_in
 set_input_delay {*}$core -min 0 $east_in
 set_output_delay {*}$core -max 400 $east_out
@@ -58,8 +58,8 @@ set_output_delay {*}$ring -min 0 $west_out
 # Both resets assert asynchronously at the pin and are released through a
 # two-stage synchronizer in their own domain, so the pin has no clock. The
 # bound is one period of the synchronizer's clock. Hold is cut because the
-# release is sampled again by the synchronizer (same document, section "연결이
-# 있다는 사실과 사용할 수 있다는 사실", a connection is not a path in use).
+# release is sampled again by the synchronizer (same document, section
+# "Being connected and being usable").
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
@@ -71,7 +71,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # after the synchronized request or acknowledge. One core_clk period bounds
 # the spread within a held word. The clocks are asynchronous, so a hold check
 # between them compares edges that have no fixed relation (same document,
-# section "연결이 있다는 사실과 사용할 수 있다는 사실").
+# section "Being connected and being usable").
 set_max_delay -ignore_clock_latency 888.8 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
@@ -89,8 +89,8 @@ set_output_delay {*}$core -min 0 $scan_out
 
 # With scan_en at 0 no flop selects its scan input, so scan_in feeds no
 # captured data and scan_out carries nothing the outside reads in func. Both
-# ends are timed in shift mode (same document, section "제외 근거를 모드에
-# 붙여 두기"). The top's own chains exist only once the layout has swapped in
+# ends are timed in shift mode (same document, section "Tying the exclusion reason to its
+# mode"). The top's own chains exist only once the layout has swapped in
 # the scan flops (their SI pins), so before that there is no path to cut.
 if {[llength [get_pins -quiet -hierarchical */SI]]} {
     set_false_path -from $scan_in

@@ -8,9 +8,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
 # scan_en is held at 1 for the whole of a shift, so every flop takes its scan
-# input and every clock gate is open ("false path로 없앤 위반에는 제외 근거가
-# 남아야 한다", a violation removed by a false path must keep its reason,
-# section "제외 근거를 모드에 붙여 두기", tying the reason to its mode).
+# input and every clock gate is open (the reference document
+# "A violation removed by a false path must keep its exclusion reason",
+# written in Korean, section "Tying the exclusion reason to its mode").
 set_case_analysis 1 [get_ports scan_en]
 
 # Drive, load and derates
@@ -37,7 +37,7 @@ for {set chain 0} {$chain < 26} {incr chain} {
 
 # Every port has 4 ns in shift
 set core_in [get_ports [concat phy_data* phy_valid* sw_credit* tx_replay_ready scan_en $core_scan_in]]
-set core_out [get_ports [concat sw_ready sw_valid sw_vc* sw_sop sw_eop sw_count* sw_data* tx_ready tx_replay_valid tx_replay_seq* tx_ack_valid tx_ack_seq* tx_credit_valid tx_slot_credit* tx_desc_credit* tx_free_slot* tx_free_desc* $core_scan_out]]
+set core_out [get_ports [concat sw_ready sw_valid sw_vc* sw_sop sw_eop sw_count* sw_data* tx_ready tx_replay_valid tx_replay_seq* tx_ack_valid tx_ack_seq* tx_credit_valid tx_slot_credit* tx_desc_credit* tx_free_slot* tx_free_desc* tx_accept_seq* $core_scan_out]]
 set ring_in [get_ports {ring_in_valid ring_in_data* scan_in[1]}]
 set ring_out [get_ports {ring_out_valid ring_out_data* scan_out[1]}]
 set_input_delay {*}$core -max 4000 $core_in
@@ -53,8 +53,8 @@ set_output_delay {*}$ring -min 0 $ring_out
 # Both resets assert asynchronously at the pin and are released through a
 # two-stage synchronizer in their own domain, so the pin has no clock. The
 # bound is one period of the synchronizer's clock. Hold is cut because the
-# release is sampled again by the synchronizer (same document, section "연결이
-# 있다는 사실과 사용할 수 있다는 사실", a connection is not a path in use).
+# release is sampled again by the synchronizer (same document, section
+# "Being connected and being usable").
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
@@ -64,7 +64,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The clocks stay asynchronous in shift and each chain keeps to one clock.
 # The functional crossings keep their synchronizers, so they keep the func
 # bound of one core_clk period, here 10 ns, and their hold checks stay cut
-# (same document, section "연결이 있다는 사실과 사용할 수 있다는 사실").
+# (same document, section "Being connected and being usable").
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -84,7 +84,10 @@ Alignment marker
 
 An alignment marker (AM) is the 64-bit block ``0x4B1E_D2C3_87A5_F069`` sent on
 all sixteen lanes in the same block period. It carries no flit. The far end
-never sends a slice whose four lanes all equal the AM pattern as data.
+never sends a slice whose four lanes all equal the AM pattern as data. While
+the link trains, the far end must send markers at least 128 words apart, so
+that the search of step 4 below sees one marker group at a time. Once the
+link is aligned, any spacing works.
 
 Each lane delivers one 64-bit word per cycle in which its sublink's
 ``phy_valid`` bit is high. Bit 0 of a word is the earliest on the wire. Blocks
@@ -197,8 +200,12 @@ steps are:
    up to 3 words, so that all four lanes present the AM in the same cycle.
 3. A deskewed sublink writes every valid slice into its 64-entry FIFO, with a
    marker flag on AM slices.
-4. The top discards FIFO heads that are not markers until all four heads are
-   markers, pops the four markers together, and the link is aligned.
+4. The top discards every FIFO head until all four sublinks have shown a
+   marker head within 64 cycles of each other (search). It then discards heads
+   that are not markers until all four heads are markers, pops the four
+   markers together, and the link is aligned. The search keeps a late
+   sublink from waiting on a marker that the early ones wrote before they
+   were deskewed, which would overflow its FIFO at large skew.
 
 Realignment events: a write into a full FIFO, a marker slice that only some
 lanes of a sublink show, a lane skew over 3 words, and, once aligned, a

@@ -186,9 +186,14 @@ The models take the choice given here.
   Depth 3 passes at a skew of 1 and overflows at a skew of 2, and depth 2
   overflows at a skew of 1. For 64 entries that allows 62 words of skew, so
   the stated 60 leaves two entries of margin.
-* Alignment needs no minimum marker spacing. A lagging sublink discards up
-  to the same marker that the leading one waits on, because it sees the
-  stream in the same order. A marker gap of 1 also passes.
+* In the model, alignment needs no minimum marker spacing, and a marker gap
+  of 1 also passes, because every sublink starts at the same stream
+  position. The RTL does not have that property: after a retrain, sublinks
+  lock on different marker groups at large skew, so the top first searches
+  for a marker in all four FIFOs within 64 cycles, and the far end must space
+  markers at least 128 words apart while the link trains ("Unity-RXL
+  interface", section "Alignment marker"). The testbench's ``skew`` run
+  covers this, and the model does not.
 
 What the models leave out
 -------------------------

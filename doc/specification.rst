@@ -409,9 +409,10 @@ There are two modes. In func, ``scan_en`` is 0 and core_clk runs at
 all ports held to 4 ns. A capture cycle at 100 MHz needs no separate mode,
 because func timing is tighter for setup and hold does not depend on the
 period. Each timing exception is scoped to the mode whose held control
-values justify it, and carries its reason in the constraints, as "false
-path로 없앤 위반에는 제외 근거가 남아야 한다" explains in its section "제외
-근거를 모드에 붙여 두기". We state a held value by case analysis on
+values justify it, and carries its reason in the constraints, as the
+reference document "A violation removed by a false path must keep its
+exclusion reason" (written in Korean) explains in its section "Tying the
+exclusion reason to its mode". We state a held value by case analysis on
 ``scan_en`` rather than by a false path. Setup between the two clocks is
 not cut. Paths between them carry a maximum delay of one core_clk period,
 ignoring clock latency, because a path between clocks must keep a bounded
@@ -722,8 +723,10 @@ the frozen netlists in a way that an equivalence check with ``scan_en`` at 0
 does not see. The demux chains keep their revision A order, and some scan
 wires run longer in revision B, which costs nothing at 100 MHz. Revision B's
 netlists are compared with revision A's scan-inserted netlists, in the way
-that "3년 차가 프로젝트에서 배운 것들" describes in its section "5. 검증:
-등가성 검사와 재시뮬레이션", and its chains are compared with revision A's.
+that the reference document "Lessons from a third-year engineer's project,
+part 1: a first functional ECO" (written in Korean) describes in its section
+5 on verification by equivalence check and re-simulation, and its chains are
+compared with revision A's.
 
 Revision A keeps the north, south and west pins and the sublinks clear of the
 strip. A pin comparison between the revisions covers signal and supply pins

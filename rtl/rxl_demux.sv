@@ -1,15 +1,16 @@
 // Demux partition: packet buffer, descriptor queues and switch bus.
-// Every flit is written into a free slot across the seven banks in the cycle
-// after its accept arrives, and an accepted flit keeps that slot. Its headers
-// become descriptors in their channels' queues. The scheduler sends complete
-// packets whose channel holds a switch credit, in beats of up to seven sectors
-// rotated so that sector 0 is the packet's next one.
+// Every released flit is written into a free slot across the seven banks in
+// the cycle after its accept arrives, and an accepted flit keeps that slot.
+// Its headers become descriptors in their channels' queues. The scheduler
+// sends complete packets whose channel holds a switch credit, in beats of up
+// to seven sectors rotated so that sector 0 is the packet's next one.
 module rxl_demux #(
-  parameter int DESC_DEPTH = 8  // entries per channel, 6 to 12
+  parameter int DESC_DEPTH = 6  // entries per channel, 6 to 12
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic [895:0] flit_data,
+  input  logic         flit_valid,
   input  logic         flit_accept,
   input  logic [6:0]   flit_hmask,
   input  logic [6:0]   flit_vmask,
@@ -34,6 +35,8 @@ module rxl_demux #(
   logic         running;
   logic [895:0] flit_first;
   logic [895:0] flit_second;
+  logic         valid_first;
+  logic         valid_second;
   logic         accept_port;
   logic [6:0]   hmask;
   logic [6:0]   vmask;
@@ -42,12 +45,10 @@ module rxl_demux #(
   logic [7:0]   credit_in;
 
   // Boundary registers
-  // The sectors are held for two cycles after the boundary, so that their
-  // macro write comes in the cycle after the accept, which lags them by two.
   always_ff @(posedge core_clk) begin
     reset_n <= rst_n;
     flit_first <= flit_data;
-    flit_second <= flit_first;
+    valid_first <= flit_valid;
     accept_port <= flit_accept;
     hmask <= flit_hmask;
     vmask <= flit_vmask;
@@ -66,6 +67,32 @@ module rxl_demux #(
 
   assign accept = accept_port & running;
   assign credit_in = running ? credit_port : 8'd0;
+
+  // The sectors are held for two cycles after the boundary, so that their
+  // macro write comes in the cycle after the accept, which lags them by two.
+  // Only released flits move on.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      valid_second <= 1'b0;
+    end else begin
+      valid_second <= valid_first;
+    end
+  end
+
+  for (genvar j = 0; j < 7; j++) begin : g_sector
+    logic second_clk;
+
+    rxl_clock_gate u_second_gate (
+      .clk       (core_clk),
+      .enable    (valid_first),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      flit_second[128*j +: 128] <= flit_first[128*j +: 128];
+    end
+  end
 
   // Scan chains are stitched after synthesis
   assign scan_out = 8'd0;
@@ -92,6 +119,7 @@ module rxl_demux #(
     .clk               (core_clk),
     .rst_n             (reset_n),
     .accept            (accept),
+    .flit_valid        (valid_second),
     .commit_take       (commit_take),
     .commit_slot       (commit_slot),
     .settle_take       (settle_take),
@@ -129,6 +157,7 @@ module rxl_demux #(
       .write_data_next   (flit_second[128*j +: 128]),
       .write_slot_next   (write_slot_next),
       .write_enable_next (write_enable_next),
+      .write_load        (valid_second),
       .read_slot_next    (read_slot_next[j]),
       .read_enable_next  (read_enable_next[j]),
       .rotation_next     (rotation),

@@ -12,6 +12,7 @@ module rxl_demux_bank #(
   input  logic [127:0] write_data_next,
   input  logic [6:0]   write_slot_next,
   input  logic         write_enable_next,
+  input  logic         write_load,
   input  logic [6:0]   read_slot_next,
   input  logic         read_enable_next,
   input  logic [2:0]   rotation_next,
@@ -30,11 +31,22 @@ module rxl_demux_bank #(
   logic [6:0]   select_next;
   logic [6:0]   select;
   logic [127:0] sector_next;
+  logic         write_clk;
   logic         sector_clk;
 
-  // Macro port registers
-  always_ff @(posedge clk) begin
+  // Macro port registers. The write data only loads for a released flit.
+  rxl_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_data <= write_data_next;
+  end
+
+  always_ff @(posedge clk) begin
     write_slot <= write_slot_next;
     read_slot <= read_slot_next;
   end

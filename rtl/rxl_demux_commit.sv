@@ -4,7 +4,7 @@
 // entry is then completed with the length actually stored. Only sectors of kept
 // descriptors count as pending, so a slot whose packets were refused drains.
 module rxl_demux_commit #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 6
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -4,7 +4,7 @@
 // later through the update port. Pointers are one-hot to keep the head read and
 // the tail rotation shallow at any depth.
 module rxl_demux_queue #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,

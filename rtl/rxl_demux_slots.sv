@@ -1,6 +1,6 @@
 // Slot accounting: pending sectors per slot, free slot search, freed count.
-// Each cycle the lowest free slot goes to the banks' write registers, and the
-// held flit is written there before its accept is known. An accepted flit
+// Each cycle the lowest free slot goes to the banks' write registers, and a
+// released flit is written there before its accept is known. An accepted flit
 // then claims the slot, otherwise the slot simply stays free. A slot is free
 // when none of its sectors waits to be sent and no flit in the commit
 // pipeline holds it.
@@ -8,6 +8,7 @@ module rxl_demux_slots (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       accept,
+  input  logic       flit_valid,
   input  logic       commit_take,
   input  logic [6:0] commit_slot,
   input  logic       settle_take,
@@ -58,7 +59,7 @@ module rxl_demux_slots (
     for (int s = 127; s >= 0; s--) begin
       if (available[s]) begin
         write_slot_next = 7'(s);
-        write_enable_next = 1'b1;
+        write_enable_next = flit_valid;
       end
     end
   end

@@ -2,7 +2,9 @@
 // sequence number with both the expected number and expected + 1, because the
 // expected number is written one stage later at E11. E11 checks the CRC
 // remainder against the residue, accepts or drops the flit, raises and holds
-// the replay request and forwards the far end's ack and credit totals.
+// the replay request and forwards the far end's ack and credit totals. A
+// request still waiting when replay wait ends is withdrawn, because the flit
+// it asks for has arrived.
 module rxl_flit_check (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,7 +12,8 @@ module rxl_flit_check (
   input  logic        flit_valid,
   input  logic [74:0] control,
   input  logic [31:0] remainder,
-  input  logic [15:0] replay_timeout,
+  input  logic [7:0]  replay_timeout,
+  input  logic        training_done,
   input  logic        tx_replay_ready,
   output logic        flit_accept,
   output logic [6:0]  flit_hmask,
@@ -22,6 +25,7 @@ module rxl_flit_check (
   output logic        tx_credit_valid,
   output logic [7:0]  tx_slot_credit,
   output logic [31:0] tx_desc_credit,
+  output logic [9:0]  tx_accept_seq,
   output logic        crc_error,
   output logic        seq_error,
   output logic        replay_request
@@ -52,7 +56,7 @@ module rxl_flit_check (
   logic        sequence_ahead;
   logic        accept;
   logic        waiting;
-  logic [19:0] timer;
+  logic [11:0] timer;
   logic        timer_expired;
   logic        flit_request;
   logic        timer_request;
@@ -119,38 +123,49 @@ module rxl_flit_check (
   assign flit_request   = !waiting && (crc_error || seq_error);
 
   // The timer holds the number of cycles since the last request, this one
-  // included, so it starts from 1.
-  assign timer_expired  = replay_timeout != 16'd0 && timer >= {replay_timeout, 4'h0};
+  // included, so it starts from 1. The timeout only changes at a training,
+  // which ends with a request, so 12 bits never wrap past a live limit.
+  assign timer_expired  = replay_timeout != 8'd0 && timer >= {replay_timeout, 4'h0};
   assign timer_request  = waiting && !accept && timer_expired;
-  assign request        = flit_request || timer_request;
+  assign request        = flit_request || timer_request || training_done;
   assign replay_request = request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expected    <= 10'd0;
       waiting     <= 1'b0;
-      timer       <= 20'd1;
+      timer       <= 12'd1;
       flit_accept <= 1'b0;
       flit_hmask  <= 7'd0;
       flit_vmask  <= 7'd0;
     end else begin
       expected    <= accept ? expected_plus_one : expected;
-      waiting     <= !accept && (waiting || flit_request);
-      timer       <= (waiting && !accept && !request) ? timer + 20'd1 : 20'd1;
+      waiting     <= request || (waiting && !accept);
+      timer       <= (waiting && !accept && !request) ? timer + 12'd1 : 12'd1;
       flit_accept <= accept;
       flit_hmask  <= hmask;
       flit_vmask  <= vmask;
     end
   end
 
-  // Replay request, held until the transmit layer takes it
+  // Replay request, held until taken or withdrawn
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_replay_valid <= 1'b0;
       tx_replay_seq   <= 10'd0;
     end else begin
-      tx_replay_valid <= request || (tx_replay_valid && !tx_replay_ready);
+      tx_replay_valid <= request || (tx_replay_valid && !tx_replay_ready && !accept);
       tx_replay_seq   <= request ? expected : tx_replay_seq;
+    end
+  end
+
+  // Own copy of the expected number at the east port, so that the port load
+  // stays off the E10 compares
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_accept_seq <= 10'd0;
+    end else begin
+      tx_accept_seq <= accept ? expected_plus_one : expected;
     end
   end
 

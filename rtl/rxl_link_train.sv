@@ -2,7 +2,8 @@
 // (four-phase request and acknowledge), during which retrain holds the
 // sublinks in their search state. The core takes the held values on the
 // acknowledge, releases the sublinks and waits for the release to align the
-// FIFOs. A realignment event in any later cycle starts the next training.
+// FIFOs. Every training ends with a replay request from the check, and a
+// realignment event in any later cycle starts the next training.
 module rxl_link_train (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,7 +12,7 @@ module rxl_link_train (
   input  logic [31:0] held_lane_map,
   input  logic [7:0]  held_slot_grant,
   input  logic [3:0]  held_desc_grant,
-  input  logic [15:0] held_replay_timeout,
+  input  logic [7:0]  held_replay_timeout,
   input  logic [3:0]  sublink_realign,
   input  logic        align_done,
   input  logic        mixed_markers,
@@ -20,10 +21,12 @@ module rxl_link_train (
   output logic        aligning,
   output logic        aligned,
   output logic        realign_event,
+  output logic        training_done,
+  output logic        configured,
   output logic [31:0] lane_map,
   output logic [7:0]  slot_grant,
   output logic [3:0]  desc_grant,
-  output logic [15:0] replay_timeout
+  output logic [7:0]  replay_timeout
 );
 
   logic ring_idle_sync;
@@ -54,18 +57,22 @@ module rxl_link_train (
       aligned        <= 1'b0;
       config_request <= 1'b0;
       realign_event  <= 1'b0;
+      training_done  <= 1'b0;
+      configured     <= 1'b0;
     end else begin
       retrain        <= event_now || (retrain && !take);
       aligning       <= !event_now && (take || (aligning && !align_done));
       aligned        <= !event_now && (aligned || (aligning && align_done));
       config_request <= retrain && !take && (config_request || !acknowledged);
       realign_event  <= event_now;
+      training_done  <= !event_now && aligning && align_done;
+      configured     <= configured || take;
     end
   end
 
   // Configuration taken on the acknowledge. The gate also opens in reset,
-  // because the reset of these registers is synchronous. The grants reset to
-  // zero, so the freed credit totals only grow when the first pull lands.
+  // because the reset of these registers is synchronous. The grants read zero
+  // until the first pull lands, so tx_ready waits for configured.
   assign config_load = take || !rst_n;
 
   rxl_clock_gate u_config_gate (
@@ -80,7 +87,7 @@ module rxl_link_train (
       lane_map       <= {4{8'hE4}};
       slot_grant     <= 8'd0;
       desc_grant     <= 4'd0;
-      replay_timeout <= 16'd0;
+      replay_timeout <= 8'd0;
     end else begin
       lane_map       <= held_lane_map;
       slot_grant     <= held_slot_grant;

@@ -1,8 +1,10 @@
-// Group release of the four deskew FIFOs. While aligning we discard every
-// head that is not a marker and pop the four markers together; once aligned
-// we pop all four FIFOs whenever all four hold an entry. The flags are one pop
-// behind, so for a FIFO popped in the cycle before we read the second entry's
-// flags. Released flits are tracked until their slices reach the sublink pins.
+// Group release of the four deskew FIFOs. Under skew the sublinks can start
+// their FIFOs at different markers, so a training first discards every head
+// until all four have shown a marker within a window of 64 cycles. From the
+// next marker on it discards the heads that are not markers, pops the four
+// markers together and then pops all four FIFOs whenever all four hold an
+// entry. For a FIFO popped in the cycle before, the second entry's flags are
+// used, because the flags do not yet show that pop.
 module rxl_release (
   input  logic       clk,
   input  logic       rst_n,
@@ -27,6 +29,10 @@ module rxl_release (
   logic       any_marker;
   logic       flit_release;
   logic [3:0] flit_pipe;
+  logic       searching;
+  logic [3:0] marker_discarded;
+  logic [3:0] marker_seen;
+  logic [5:0] window;
 
   // Effective heads
   assign entry_valid    = (popped & next_valid) | (~popped & head_valid);
@@ -39,10 +45,10 @@ module rxl_release (
 
   // Read enables go straight to the sublinks' read-enable registers
   for (genvar k = 0; k < 4; k++) begin : g_pop
-    assign rd_en[k] = (aligned && all_valid) || (aligning && entry_valid[k] && (!entry_marker[k] || all_markers));
+    assign rd_en[k] = (aligned && all_valid) || (aligning && entry_valid[k] && (searching || !entry_marker[k] || all_markers));
   end
 
-  assign align_done    = aligning && all_markers;
+  assign align_done    = aligning && !searching && all_markers;
   assign mixed_markers = aligned && all_valid && any_marker && !all_markers;
   assign flit_release  = aligned && all_valid && !any_marker;
 
@@ -52,6 +58,29 @@ module rxl_release (
       popped <= 4'b0;
     end else begin
       popped <= rd_en;
+    end
+  end
+
+  // Marker search. The markers of one group reach the heads at most 62 cycles
+  // apart, the most skew that the FIFOs absorb. With markers at least 128 words
+  // apart, the first marker of the next group comes 66 cycles or more after the
+  // first of this one, so a window of 64 cycles never holds two groups.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !aligning) begin
+      searching        <= 1'b1;
+      marker_discarded <= 4'b0;
+      marker_seen      <= 4'b0;
+      window           <= 6'd0;
+    end else begin
+      searching        <= searching && !(&marker_seen);
+      marker_discarded <= {4{searching}} & marker_at_head;
+      if (marker_seen == 4'b0 || &window) begin
+        marker_seen <= marker_discarded;
+        window      <= 6'd0;
+      end else begin
+        marker_seen <= marker_seen | marker_discarded;
+        window      <= window + 6'd1;
+      end
     end
   end
 

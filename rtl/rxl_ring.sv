@@ -16,14 +16,14 @@ module rxl_ring (
   output logic [31:0]  held_lane_map,
   output logic [7:0]   held_slot_grant,
   output logic [3:0]   held_desc_grant,
-  output logic [15:0]  held_replay_timeout,
+  output logic [7:0]   held_replay_timeout,
   input  logic         snapshot_request,
   input  logic [127:0] snapshot,
   output logic         snapshot_idle
 );
 
   // Must equal the demux partition's DESC_DEPTH
-  localparam int unsigned DESC_DEPTH = 8;
+  localparam int unsigned DESC_DEPTH = 6;
   localparam logic [15:0] BLOCK_ID   = 16'h5258;
 
   logic             word_valid;
@@ -36,9 +36,9 @@ module rxl_ring (
   logic             register_listed;
   logic [15:0]      register_value;
   logic [3:0][7:0]  lane_map;
-  logic [15:0]      slot_grant;
-  logic [15:0]      desc_grant;
-  logic [15:0]      replay_timeout;
+  logic [7:0]       slot_grant;
+  logic [3:0]       desc_grant;
+  logic [7:0]       replay_timeout;
   logic [7:0][15:0] counters;
   logic             config_request_sync;
   logic             config_copy;
@@ -76,9 +76,9 @@ module rxl_ring (
       8'h01: register_value = {8'd0, lane_map[1]};
       8'h02: register_value = {8'd0, lane_map[2]};
       8'h03: register_value = {8'd0, lane_map[3]};
-      8'h04: register_value = slot_grant;
-      8'h05: register_value = desc_grant;
-      8'h06: register_value = replay_timeout;
+      8'h04: register_value = {8'd0, slot_grant};
+      8'h05: register_value = {12'd0, desc_grant};
+      8'h06: register_value = {8'd0, replay_timeout};
       8'h10: register_value = counters[0];
       8'h11: register_value = counters[1];
       8'h12: register_value = counters[2];
@@ -107,18 +107,18 @@ module rxl_ring (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_map       <= {4{8'hE4}};
-      slot_grant     <= 16'h0080;
-      desc_grant     <= 16'(DESC_DEPTH);
-      replay_timeout <= 16'h0010;
+      slot_grant     <= 8'h80;
+      desc_grant     <= 4'(DESC_DEPTH);
+      replay_timeout <= 8'h10;
     end else if (frame_hit && command_write) begin
       case (command_address)
         8'h00: lane_map[0] <= word[7:0];
         8'h01: lane_map[1] <= word[7:0];
         8'h02: lane_map[2] <= word[7:0];
         8'h03: lane_map[3] <= word[7:0];
-        8'h04: slot_grant <= word;
-        8'h05: desc_grant <= word;
-        8'h06: replay_timeout <= word;
+        8'h04: slot_grant <= word[7:0];
+        8'h05: desc_grant <= word[3:0];
+        8'h06: replay_timeout <= word[7:0];
         default: ;
       endcase
     end
@@ -153,8 +153,8 @@ module rxl_ring (
   // A grant above its maximum is used as the maximum
   always_ff @(posedge config_clk) begin
     held_lane_map       <= lane_map;
-    held_slot_grant     <= (slot_grant > 16'd128) ? 8'd128 : slot_grant[7:0];
-    held_desc_grant     <= (desc_grant > 16'(DESC_DEPTH)) ? 4'(DESC_DEPTH) : desc_grant[3:0];
+    held_slot_grant     <= (slot_grant > 8'd128) ? 8'd128 : slot_grant;
+    held_desc_grant     <= (desc_grant > 4'(DESC_DEPTH)) ? 4'(DESC_DEPTH) : desc_grant;
     held_replay_timeout <= replay_timeout;
   end
 

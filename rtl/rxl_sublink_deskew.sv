@@ -1,4 +1,4 @@
-// Lane deskew and lane map. Once all four lanes are locked, the first marker
+// Lane deskew and lane map. Once all four lanes are locked, the next marker
 // measures the lane skew: every lane that has shown the marker counts the valid
 // words until the last lane shows it, and that count becomes its delay (0 to 3
 // words) through a short history of flops. The deskewed lanes then pass the lane
@@ -24,6 +24,7 @@ module rxl_sublink_deskew (
   logic [3:0]  block_marker;
   logic [63:0] history [4][3];
   logic [2:0]  history_marker [4];
+  logic [1:0]  locked_words;
   logic [3:0]  seen;
   logic [3:0]  seen_next;
   logic [1:0]  delay [4];
@@ -44,8 +45,19 @@ module rxl_sublink_deskew (
     end
   end
 
-  // Skew measurement
-  assign measuring = block_valid && (&block_locked) && !deskewed;
+  // Skew measurement. The last lane to lock does so on its own marker, which
+  // it does not pass on, while the other lanes can still show that marker for
+  // three more words. So we measure only after three locked words, from the
+  // next marker on.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      locked_words <= 2'd0;
+    end else if (block_valid && (&block_locked) && !(&locked_words)) begin
+      locked_words <= locked_words + 2'd1;
+    end
+  end
+
+  assign measuring = block_valid && (&block_locked) && (&locked_words) && !deskewed;
   assign seen_next = seen | block_marker;
 
   always_comb begin

@@ -27,6 +27,7 @@ module rxl_top (
   output logic [31:0]   tx_desc_credit,
   output logic [7:0]    tx_free_slot,
   output logic [31:0]   tx_free_desc,
+  output logic [9:0]    tx_accept_seq,
   input  logic          ring_clk,
   input  logic          ring_rst_n,
   input  logic          ring_in_valid,
@@ -39,6 +40,7 @@ module rxl_top (
 );
 
   logic                core_reset_n;
+  logic                ready_reset_n;
   logic                ring_reset_n;
   logic [3:0]          sublink_rst_n;
   logic                demux_rst_n;
@@ -61,10 +63,12 @@ module rxl_top (
   logic                align_done;
   logic                mixed_markers;
   logic                realign_event;
+  logic                training_done;
+  logic                configured;
   logic [31:0]         lane_map;
   logic [7:0]          slot_grant;
   logic [3:0]          desc_grant;
-  logic [15:0]         replay_timeout;
+  logic [7:0]          replay_timeout;
 
   logic                flit_valid;
   logic [31:0]         remainder;
@@ -85,7 +89,7 @@ module rxl_top (
   logic [31:0]         held_lane_map;
   logic [7:0]          held_slot_grant;
   logic [3:0]          held_desc_grant;
-  logic [15:0]         held_replay_timeout;
+  logic [7:0]          held_replay_timeout;
   logic                snapshot_request;
   logic                snapshot_idle;
   logic [127:0]        snapshot;
@@ -95,6 +99,14 @@ module rxl_top (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .rst_out_n (core_reset_n)
+  );
+
+  // Own copy for the two ready gates. The reset net of the core flops has some
+  // 900 loads and leaves too little of the cycle for the north and east pins.
+  rxl_reset_sync u_ready_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (ready_reset_n)
   );
 
   rxl_reset_sync u_ring_reset_sync (
@@ -110,7 +122,8 @@ module rxl_top (
   end
 
   // Port ready. Each partition registers rst_n once more at its boundary, so
-  // the ready flags rise one cycle after that inner reset has ended.
+  // sw_ready rises one cycle after that inner reset has ended. tx_ready waits
+  // for the first configuration pull, whose grants tx_free_* count from.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       ready_delay   <= 2'd0;
@@ -119,13 +132,13 @@ module rxl_top (
     end else begin
       ready_delay   <= {ready_delay[0], 1'b1};
       sw_ready_held <= ready_delay[1];
-      tx_ready_held <= ready_delay[1];
+      tx_ready_held <= configured;
     end
   end
 
   // The ready flags fall as soon as the core reset is asserted
-  assign sw_ready = sw_ready_held && core_reset_n;
-  assign tx_ready = tx_ready_held && core_reset_n;
+  assign sw_ready = sw_ready_held && ready_reset_n;
+  assign tx_ready = tx_ready_held && ready_reset_n;
 
   // Sublink partitions
   rxl_sublink u_sublink0 (
@@ -222,6 +235,8 @@ module rxl_top (
     .aligning            (aligning),
     .aligned             (aligned),
     .realign_event       (realign_event),
+    .training_done       (training_done),
+    .configured          (configured),
     .lane_map            (lane_map),
     .slot_grant          (slot_grant),
     .desc_grant          (desc_grant),
@@ -263,6 +278,7 @@ module rxl_top (
     .control         (sublink_slice[3][202:128]),
     .remainder       (remainder),
     .replay_timeout  (replay_timeout),
+    .training_done   (training_done),
     .tx_replay_ready (tx_replay_ready),
     .flit_accept     (flit_accept),
     .flit_hmask      (flit_hmask),
@@ -274,6 +290,7 @@ module rxl_top (
     .tx_credit_valid (tx_credit_valid),
     .tx_slot_credit  (tx_slot_credit),
     .tx_desc_credit  (tx_desc_credit),
+    .tx_accept_seq   (tx_accept_seq),
     .crc_error       (crc_error),
     .seq_error       (seq_error),
     .replay_request  (replay_request)
@@ -284,6 +301,7 @@ module rxl_top (
     .core_clk    (core_clk),
     .rst_n       (demux_rst_n),
     .flit_data   ({sublink_slice[3][127:0], sublink_slice[2], sublink_slice[1], sublink_slice[0]}),
+    .flit_valid  (flit_valid),
     .flit_accept (flit_accept),
     .flit_hmask  (flit_hmask),
     .flit_vmask  (flit_vmask),
