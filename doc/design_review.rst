@@ -35,7 +35,7 @@ of the ``signoff`` command.
      - Protocol model check of the release pipeline. ``skew`` (markers at
        zero and maximum inter-sublink skew, back-to-back releases,
        ``phy_valid`` gaps) with no CRC error or lost flit. ``realign``.
-     - open
+     - closed: ``make model`` passes and catches the copy without the fix; ``skew`` passes over 40 seeds at 0 to 60 words (commit 5df885f)
    * - R2
      - With 8 descriptor entries a channel and a credit loop over 25 cycles,
        one channel of seven-sector packets carries under 0.32 packets a
@@ -49,7 +49,7 @@ of the ``signoff`` command.
        of seven) over all eight channels and counts every cycle after lock.
      - ``workload`` (``FIGURE rx_gbps`` at least 1,150). ``short_packets``
        (the single-channel limit). ``credits`` (receive part of the loop).
-     - open
+     - closed for the RTL: ``workload`` 1,151.8 Gb/s, ``short_packets`` 0.076 packets a cycle on one channel, ``credits`` receive part 20 cycles (commit 5df885f)
    * - R3
      - A null flit passed the check and took a slot that nothing reads. After
        128 idle cycles the free list was empty while the far end still held
@@ -58,7 +58,7 @@ of the ``signoff`` command.
      - Only a data flit (non-zero valid mask) takes a slot and a sequence
        number. A null flit carries acknowledge and credits only.
      - ``idle`` (over 128 cycles of null flits, then full rate).
-     - open
+     - closed: ``idle`` passes (commit 5df885f)
    * - R4
      - The crossbar track count took 2,400 free tracks over the whole demux
        height, but M1 to M4 are blocked over the 33.6 um macro row. A cut
@@ -70,7 +70,7 @@ of the ``signoff`` command.
        block grows to 330 x 176.6 um with sublinks of 70 x 92.6 um.
      - Track count at a bank cut in the demux floorplan script. First global
        route of the demux, in both revisions, with no overflow.
-     - open
+     - open: the track count gives 1,356 tracks against 1,096 wires and the first global route of revision A had no overflow (run R-002); revision B not yet routed
    * - R5
      - Under a core reset alone, credits that the switch returned during the
        reset were ignored, so the counters either overran the switch or hung a
@@ -82,7 +82,7 @@ of the ``signoff`` command.
        and the demux's switch credit counters reset to zero.
      - ``core_reset`` (mid-packet with credits outstanding, an access in the
        first cycle after).
-     - open
+     - closed: ``core_reset`` passes (commit 5df885f)
    * - R6
      - The configuration was passed by a toggle and acted on by parity. After
        an even number of writes a core reset alone never reloaded the lane
@@ -94,7 +94,7 @@ of the ``signoff`` command.
        reset makes no event in the core.
      - ``ring_reset`` (after zero, one and two writes, an access in the first
        cycle after). ``core_reset``. ``ring`` (permuted lane map).
-     - open
+     - closed: ``ring_reset`` and ``ring`` pass (commit 5df885f)
    * - R7
      - The CRC combine and the residue compare took about 680 to 710 ps with
        RVT cells, against some 610 ps left after the sublink's share, setup,
@@ -106,7 +106,7 @@ of the ``signoff`` command.
      - Placed timing of the top and flat timing at SS and FF on the E10 and
        E11 paths. ``replay_latency`` (``FIGURE replay_latency_cycles`` at
        most 14).
-     - open
+     - open: ``replay_latency`` gives 11 cycles and placed timing of the top meets at SS (run R-002); flat timing not yet run
    * - R8
      - Revision B would have stitched scan again by location in the new
        outline, changing the frozen scan-inserted netlists in a way that an
@@ -156,7 +156,7 @@ of the ``signoff`` command.
      - Only the banks that hold the packet's sectors are enabled.
      - ``short_packets`` (one- and two-sector packets at full rate, wrapper
        assertions on).
-     - open
+     - closed: ``short_packets`` passes with the wrapper assertions on (commit 5df885f)
    * - R13
      - Scan shift loads arbitrary enables and addresses, so the macros saw
        same-address reads and writes and the wrapper assertions fired in
@@ -170,6 +170,74 @@ of the ``signoff`` command.
 Later findings
 --------------
 
-Later work that changes the architecture is reviewed the same way. Its
-findings are added to the table above from R14 on, with the same columns,
-and the specification is fixed before the work goes ahead.
+Later work that changes the architecture is reviewed the same way. The
+rows below were found while the design was written, by the protocol model
+check, the testbench or a layout run, each with the failing case shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R14
+     - The CRC text said "register preset to all ones", which in the usual
+       register form gives the residue 0xCF8F1457, not the stated
+       0x46A0EABC, so a transmitter built from the text fails every flit.
+     - high
+     - The interface defines the CRC algebraically, with the 32 ones placed
+       ahead of the message.
+     - ``vectors`` (the model's CRC vectors), every run's CRC checks.
+     - closed
+   * - R15
+     - Flits sent while the link trained were lost, and when the far end then
+       went idle or had no credit left, nothing showed the gap, so no replay
+       was asked for and the link stalled (protocol model, liveness).
+     - high
+     - Every training ends with a replay request from the expected number.
+     - ``make model``, ``realign``, ``core_reset``.
+     - closed
+   * - R16
+     - A replay request held by a busy transmit layer outlived the replay
+       wait that raised it, and asked the far end for a flit it had already
+       freed (protocol model).
+     - medium
+     - A waiting request is withdrawn when replay wait ends.
+     - ``make model``, ``replay``.
+     - closed
+   * - R17
+     - No port carried our own acknowledge, so the far end could never free
+       its replay buffer (protocol model).
+     - high
+     - ``tx_accept_seq`` carries the expected number.
+     - Every run checks it.
+     - closed
+   * - R18
+     - At large inter-sublink skew a late sublink waited on a marker that the
+       early ones had written before they were deskewed, its FIFO overflowed
+       and alignment never completed at 58 to 60 words (``skew``).
+     - high
+     - Training first finds a marker in all four FIFOs within 64 cycles, the
+       deskew waits three words after lock, and the far end spaces markers
+       at least 128 words apart while the link trains.
+     - ``skew`` over 40 seeds.
+     - closed
+   * - R19
+     - A descriptor dropped at a full queue left its sectors pending, so its
+       slots were never freed (testbench).
+     - medium
+     - A dropped packet's sectors are not counted as pending.
+     - ``credits``.
+     - closed
+   * - R20
+     - The demux cells take 50.6% of its core at placement against the
+       target of 45% (run R-002).
+     - medium
+     - Descriptor depth 6, the low end of the accepted range. The outline
+       stays, because the sublink row sets the block's width.
+     - Floorplan and scan target check, listed in ``signoff/pending``.
+     - open
