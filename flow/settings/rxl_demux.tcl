@@ -43,7 +43,7 @@ foreach bank {0 1 2 3 4 5 6} {
   lappend pin_rows south [expr {$span + ($bank % 2 ? 5.0 : 1.0)}] [expr {$span + ($bank % 2 ? 34.0 : 30.0)}] [list "flit_data\[$low:$high\]"]
   lappend pin_rows north [expr {$span + 1.0}] [expr {$span + 34.0}] [list "sw_data\[$low:$high\]"]
 }
-lappend pin_rows south 146.0 152.0 {flit_accept flit_hmask[0:6] flit_vmask[0:6] core_clk rst_n scan_en scan_in[0:7] scan_out[0:7]}
+lappend pin_rows south 146.0 152.0 {flit_valid flit_accept flit_hmask[0:6] flit_vmask[0:6] core_clk rst_n scan_en scan_in[0:7] scan_out[0:7]}
 lappend pin_rows south 264.0 284.0 {free_slot[0:7] free_desc[0:31] err_slot err_desc err_credit}
 lappend pin_rows north 264.0 284.0 {sw_valid sw_vc[0:2] sw_sop sw_eop sw_count[0:2] sw_credit[0:7]}
 
