@@ -12,9 +12,9 @@ ci-model:
 	python3 -m model.cases --out build/ci/cases >/dev/null
 	diff -r build/ci/cases tests/cases
 
-# Configuration, lock, testbench and mutants on the RTL
+# Configuration, lock, testbench, mutants and coverage on the RTL
 ci-bench:
-	signoff run signoff/rxl_top.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/rxl_top.toml --only lock,design,bench,mutants,coverage -j 8
 
 ci-synth: synth
 
