@@ -165,7 +165,7 @@ of the ``signoff`` command.
      - Every wrapper holds both macro enables low while ``scan_en`` is high,
        and asserts only in func mode.
      - Scan shift simulation through every chain, wrapper assertions on.
-     - open
+     - closed: ``make scan-shift`` passes every chain of every level with every macro enable at 0 while ``scan_en`` is high, and fails on a netlist with one enable freed
 
 Later findings
 --------------
