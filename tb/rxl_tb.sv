@@ -149,6 +149,8 @@ module rxl_tb;
   int bit_offset [16];
   logic [7:0] lane_map [4];
   int pause_permille = 0;
+  int data_pause = 0;
+  int pause_left = 0;
   int gap_permille = 0;
   int stall [4];
   int skip [4];
@@ -271,6 +273,7 @@ module rxl_tb;
   typedef struct {
     block_t block;
     longint cycle;
+    int markers;
   } held_block_t;
 
   logic [9:0] model_expected = '0;
@@ -308,6 +311,7 @@ module rxl_tb;
   // credit shows where the aligned stream starts
   bit model_training = 1'b0;
   held_block_t training_blocks [$];
+  int training_markers = 0;
   bit training_request_due = 1'b0;
   bit training_request_early = 1'b0;
   longint training_request_cycle = 0;
@@ -395,6 +399,34 @@ module rxl_tb;
     end
   endtask
 
+  // Moves one lane and keeps its sublink's deskewed stream where it was, unless
+  // the sublink would then have to send ahead of the transmitter
+  task automatic set_lane_skew(input int lane, input int words);
+    int k;
+    int lag;
+    k = lane / 4;
+    lane_skew[lane] = words;
+    lag = 0;
+    for (int j = 0; j < 4; j++) begin
+      if (lane_skew[4 * k + j] > lag) begin
+        lag = lane_skew[4 * k + j];
+      end
+    end
+    skew[k] = skew[k] + lane_lag[k] - lag;
+    if (skew[k] < 0) begin
+      skew[k] = 0;
+    end
+    lane_lag[k] = lag;
+  endtask
+
+  // Lane skews 0 to 3 in every sublink, turned by rotation. Over the four
+  // rotations each lane carries data at each deskew delay.
+  task automatic rotate_lane_skew(input int rotation);
+    for (int lane = 0; lane < 16; lane++) begin
+      set_lane_skew(lane, (lane + lane / 4 + rotation) % 4);
+    end
+  endtask
+
   // Far-end and model reset, at each core reset
 
   task automatic far_end_reset();
@@ -437,7 +469,10 @@ module rxl_tb;
       free_slot_line[i] = '0;
       free_desc_line[i] = '0;
     end
-    am_countdown = 0;
+    // No marker until link_up starts the training, so that the markers
+    // counted from there are the ones the training steps use
+    am_countdown = 1 << 30;
+    pause_left = 0;
     model_expected = '0;
     model_wait = 1'b0;
     model_idle = 0;
@@ -459,6 +494,7 @@ module rxl_tb;
     // every training after a core reset ends with a request for flit 0
     model_training = 1'b1;
     training_blocks.delete();
+    training_markers = 0;
     training_request_due = 1'b1;
     training_request_early = 1'b0;
     accept_times.delete();
@@ -750,6 +786,9 @@ module rxl_tb;
       for (int lane = 0; lane < 16; lane++) begin
         words[lane] = f[64 * lane +: 64];
       end
+      if (!info.null_flit) begin
+        pause_left = data_pause;
+      end
     end
     for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < 4; j++) begin
@@ -874,8 +913,10 @@ module rxl_tb;
 
   task automatic model_flit(input block_t b);
     if (model_training) begin
-      if (!b.am) begin
-        training_blocks.push_back('{b, cycle_count});
+      if (b.am && tx_ready === 1'b1) begin
+        training_markers++;
+      end else if (!b.am) begin
+        training_blocks.push_back('{b, cycle_count, training_markers});
       end
       return;
     end
@@ -896,6 +937,16 @@ module rxl_tb;
     if (first < 0) begin
       fail($sformatf("first forwarded credit totals %h match no flit sent in training", value));
       first = 0;
+    end
+
+    // The lanes lock on one marker and the sublinks measure their lane skew on
+    // the next. The FIFOs hold the third, which ends the search, and the link
+    // aligns on a later one.
+    if (first < training_blocks.size() && training_blocks[first].markers < 4) begin
+      fail($sformatf("link aligned after %0d markers of the training, it needs at least 4", training_blocks[first].markers));
+    end
+    if (verbose && first < training_blocks.size()) begin
+      $display("cycle %0d: aligned after %0d markers", cycle_count, training_blocks[first].markers);
     end
     training_lost_flits = 0;
     for (int i = 0; i < first; i++) begin
@@ -1387,7 +1438,9 @@ module rxl_tb;
     end
 
     if (far_end_on) begin
-      if (pause_permille == 0 || int'(random_word() % 1000) >= pause_permille) begin
+      if (pause_left > 0) begin
+        pause_left--;
+      end else if (pause_permille == 0 || int'(random_word() % 1000) >= pause_permille) begin
         produce_block();
       end
       emit_sublinks();
@@ -1821,10 +1874,29 @@ module rxl_tb;
     end
   endtask
 
+  // One training after a core reset, with traffic
+  task automatic skew_phase(input int max_skew, input int rotation, input int cycles);
+    assert_core_reset(20);
+    set_phy(max_skew, 3, 1'b1);
+    rotate_lane_skew(rotation);
+    far_end_reset();
+    release_core();
+    link_up();
+    start_traffic(300);
+    wait_cycles(cycles);
+    drain(3000);
+    end_checks(1'b0);
+    expect_counters(0, 0, 1, new_flits);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
   task automatic run_skew();
     logic [15:0] realigns;
+    logic [15:0] realigns_up;
+    int waited;
     // zero inter-sublink skew with lane skew, bit offsets and phy_valid gaps
     set_phy(0, 3, 1'b1);
+    rotate_lane_skew(0);
     pause_permille = 20;
     gap_permille = 10;
     bring_up();
@@ -1836,19 +1908,12 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 0);
 
     // maximum inter-sublink skew, markers and back-to-back releases
-    assert_core_reset(20);
-    set_phy(60, 3, 1'b1);
     pause_permille = 0;
     gap_permille = 0;
-    far_end_reset();
-    release_core();
-    link_up();
-    start_traffic(300);
-    wait_cycles(3000);
-    drain(3000);
-    end_checks(1'b0);
-    expect_counters(0, 0, 1, new_flits);
-    expect_overflows(0, 0, 0, 0);
+    skew_phase(60, 1, 3000);
+
+    // the third turn of the lane skews; the fourth follows the skew errors
+    skew_phase(30, 2, 800);
 
     // three words beyond what the FIFO absorbs: every training overflows, and
     // each one ends with a request that the model does not follow
@@ -1866,11 +1931,98 @@ module rxl_tb;
       fail("REALIGNS still 0 after 1500 cycles at 63 words of inter-sublink skew");
     end
     stop_far_end();
+
+    // lane 13 six words behind lane 14: every skew measurement of sublink 3
+    // ends in a skew error and no training completes
+    far_end_on = 1'b1;
+    model_exact = 1'b1;
+    assert_core_reset(20);
+    set_phy(0, 3, 1'b1);
+    rotate_lane_skew(3);
+    set_lane_skew(13, 6);
+    far_end_reset();
+    release_core();
+    am_spacing = TRAINING_AM_SPACING;
+    am_countdown = 0;
+    wait_cycles(1500);
+    if (link_seen) begin
+      fail("link aligned with a lane skew of 6 words in sublink 3");
+    end
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_REALIGNS, realigns);
+    if (realigns < 2) begin
+      fail($sformatf("REALIGNS %0d after 1500 cycles with a lane skew of 6 words, expected one at every training", realigns));
+    end
+
+    // lane 13 slips three words back into range: the training that follows
+    // aligns without a core reset
+    for (int i = 0; i < 3; i++) begin
+      void'(lane_queue[13].pop_front());
+    end
+    lane_skew[13] = 3;
+    lane_lag[3] = 3;
+    waited = 0;
+    while (!link_seen && waited < 1500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    link_up();
+    start_traffic(300);
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_REALIGNS, realigns_up);
+    if (realigns_up < realigns) begin
+      fail($sformatf("REALIGNS went from %0d back to %0d", realigns, realigns_up));
+    end
+    wait_cycles(800);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+    expect_counters(0, 0, 1, new_flits);
+    expect_register(REG_REALIGNS, realigns_up, "REALIGNS once aligned again");
+    expect_register(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW");
+    expect_register(REG_DESC_OVERFLOW, 0, "DESC_OVERFLOW");
+    expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
   endtask
 
   task automatic run_idle();
+    int waited;
     set_phy(4, 2, 1'b1);
-    bring_up();
+    power_on();
+    read_depth();
+
+    // no switch credit yet: long packets fill every granted slot, one data flit
+    // and then a gap in phy_valid at a time. The last flit must still find a
+    // free slot, and every slot must come back once the packets leave.
+    for (int v = 0; v < 8; v++) begin
+      switch_full[v] = 0;
+    end
+    release_core();
+    link_up();
+    profile_min = 62;
+    profile_max = 62;
+    data_pause = 6;
+    start_traffic(1024);
+    waited = 0;
+    while (new_flits < slot_grant_use && waited < 2500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (new_flits < slot_grant_use) begin
+      fail($sformatf("%0d data flits sent with no switch credit, SLOT_GRANT is %0d", new_flits, slot_grant_use));
+    end
+    while (model_accepted < slot_grant_use && waited < 2500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(40);
+    traffic_on = 1'b0;
+    data_pause = 0;
+    for (int v = 0; v < 8; v++) begin
+      switch_return[v] += 63;
+    end
+    drain(3000);
+    expect_slots_returned("after the buffer filled with gaps between its flits");
+
     profile_min = 1;
     profile_max = 63;
     profile_step = 1;
