@@ -1,0 +1,38 @@
+R-005 Top placement on the current RTL, and the mutant survivors
+================================================================
+
+The top was placed again on the RTL of commit ``5df885f`` (descriptor depth
+6, the flit_valid and tx_accept_seq ports), with views of the partitions
+placed from the same RTL, in a clean clone built by the CI flow.
+
+=============  ===========  =====  ========  =========  ========  =======
+level          die (um)     cells  WNS (ps)  TNS (ps)   hold      util.
+=============  ===========  =====  ========  =========  ========  =======
+rxl_top        330 x 176.6  5,443  +66       0          -4        77.9%
+=============  ===========  =====  ========  =========  ========  =======
+
+The slack is 25 ps less than in R-002, because the partitions' views now
+carry the new flit_valid path and the demux's port registers. Hold is
+negative only before the clock tree and hold repair.
+
+The mutant check had five survivors on that RTL, though it met its bars
+(26 of 30 and 14 of 20). Three got better tests (commit after
+``5df885f``): a slot leak that needs all 128 slots filled through pauses in
+``phy_valid``, an early end of the marker search at zero skew, and one data
+bit of a lane deskewed by one word. The check then caught 29 of 30 and 19
+of 20 in 496 s.
+
+Two survivors remain, each with the reason why no test at the ports can
+catch it within what the interface bounds:
+
+* ``rtl/rxl_error_counters.sv:50``, the snapshot request held at 1: the
+  ring then reads a counter copy that is a few cycles newer. The interface
+  bounds only the age of a snapshot (12 ring cycles), not a minimum age, so
+  both values are right.
+* ``rtl/rxl_sublink_deskew.sv:72``, the deskew clear condition held at 0:
+  a clear always lasts at least two cycles and a skew error is followed
+  within about three cycles by the retrain clear, so the delay returns to 0
+  before any slice is accepted.
+
+These two stay listed here as weaknesses of the testbench against the RTL's
+structure, not as faults.
