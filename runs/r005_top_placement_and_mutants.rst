@@ -1,19 +1,21 @@
-R-005 Top placement on the current RTL, and the mutant survivors
-================================================================
+R-005 Placement on the current RTL, and the mutant survivors
+============================================================
 
-The top was placed again on the RTL of commit ``5df885f`` (descriptor depth
+The sublink and the top were placed again on the RTL of commit ``5df885f`` (descriptor depth
 6, the flit_valid and tx_accept_seq ports), with views of the partitions
 placed from the same RTL, in a clean clone built by the CI flow.
 
-=============  ===========  =====  ========  =========  ========  =======
-level          die (um)     cells  WNS (ps)  TNS (ps)   hold      util.
-=============  ===========  =====  ========  =========  ========  =======
-rxl_top        330 x 176.6  5,443  +66       0          -4        77.9%
-=============  ===========  =====  ========  =========  ========  =======
+=============  ===========  ======  ========  =========  ========  =======
+level          die (um)     cells   WNS (ps)  TNS (ps)   hold      util.
+=============  ===========  ======  ========  =========  ========  =======
+rxl_sublink    70 x 92.6    14,881  +20       0          -7        49.5%
+rxl_top        330 x 176.6  5,443   +66       0          -4        77.9%
+=============  ===========  ======  ========  =========  ========  =======
 
-The slack is 25 ps less than in R-002, because the partitions' views now
-carry the new flit_valid path and the demux's port registers. Hold is
-negative only before the clock tree and hold repair.
+The top's worst path is now the release's own loop (the registered copy
+of the last release, through the search of R-003, back to itself), 25 ps
+tighter than the CRC combine that was worst in R-002. Hold is negative only
+before the clock tree and hold repair.
 
 The mutant check had five survivors on that RTL, though it met its bars
 (26 of 30 and 14 of 20). Three got better tests (commit after
