@@ -13,7 +13,7 @@ rxl_top        330 x 176.6  5,443   +66       0          -4        77.9%
 =============  ===========  ======  ========  =========  ========  =======
 
 The top's worst path is now the release's own loop (the registered copy
-of the last release, through the search of R-003, back to itself), 25 ps
+of the last release back to itself through the release logic), 25 ps
 tighter than the CRC combine that was worst in R-002. Hold is negative only
 before the clock tree and hold repair.
 
