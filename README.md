@@ -19,15 +19,17 @@ Figures are from the runs named in the last column, listed in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 0.8888 ns | met at placement at every level | R-002 |
-| sublink placed WNS (SS) | within 5% (-44 ps) | see runs | R-002 |
-| demux placed WNS (SS) | within 5% (-44 ps) | see runs | R-002 |
-| top placed WNS (SS) | within 5% (-44 ps) | see runs | R-002 |
-| rx_gbps | at least 1,150 | 1,151.8 | bench `workload` |
-| replay_latency_cycles | at most 14 | 11 | bench `replay_latency` |
-| sublink utilisation | 56% | see runs | R-002 |
-| demux utilisation, rev A | 45% | see runs | R-002 |
-| SLVT share | at most 32% | see runs | R-002 |
+| core_clk period, placed, SS | 0.8888 ns, WNS no worse than -44 ps | met at every level | R-004, R-005 |
+| sublink placed WNS / TNS (SS) | within 5% | +20 ps / 0 | R-005 |
+| demux placed WNS / TNS (SS) | within 5% | +29 ps / 0 | R-004 |
+| top placed WNS / TNS (SS) | within 5% | +66 ps / 0 | R-005 |
+| cells: sublink, demux, top own | 18,000, 24,000, 12,000 (plan) | 14,215, 28,167, 3,190 | R-004 |
+| sublink utilisation | 56% | 49.5% at placement | R-005 |
+| demux utilisation, rev A | 45% | 48.7% at placement (open) | R-004 |
+| SLVT share | at most 32% | 3.1% sublink, 2.0% demux, 0% top (placed) | R-004, R-005 |
+| rx_gbps | at least 1,150 | 1,151.8 | bench `workload`, R-004 |
+| replay_latency_cycles | at most 14 | 11 | bench `replay_latency`, R-004 |
+| testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, pass, 29 of 30 and 19 of 20 | R-004, R-005 |
 | static IR drop | 1% partitions, 2% top | not run yet | |
 | sign-off | SIGNOFF PASS at every level | not run yet | |
 
