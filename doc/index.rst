@@ -22,6 +22,9 @@ in ASAP7 at 1.125 GHz. Its documents are:
        what they found and what they leave out
    * - Unity-RXL design review
      - the faults found in the plan, their fixes and the runs that cover them
+   * - Unity-RXL integration notes
+     - views, outline, pins, power, port budgets, resets and what the far end
+       must do, for the team that places the block
 
 The tools that run each step of the flow, and their versions, are listed in
 the README of the tools folder.
