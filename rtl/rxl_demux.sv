@@ -153,6 +153,7 @@ module rxl_demux #(
     ) u_bank (
       .clk               (core_clk),
       .rst_n             (reset_n),
+      .port_reset_n      (rst_n),
       .scan_en           (scan_en),
       .write_data_next   (flit_second[128*j +: 128]),
       .write_slot_next   (write_slot_next),

@@ -8,6 +8,7 @@ module rxl_demux_bank #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_reset_n,
   input  logic         scan_en,
   input  logic [127:0] write_data_next,
   input  logic [6:0]   write_slot_next,
@@ -66,6 +67,7 @@ module rxl_demux_bank #(
   // Low and high halves
   rxl_rf128x64 u_low (
     .clk           (clk),
+    .port_reset_n  (port_reset_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_slot),
@@ -77,6 +79,7 @@ module rxl_demux_bank #(
 
   rxl_rf128x64 u_high (
     .clk           (clk),
+    .port_reset_n  (port_reset_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_slot),

@@ -1,6 +1,7 @@
 // Packet buffer macro, one 64-bit half of a bank
 module rxl_rf128x64 (
   input  logic        clk,
+  input  logic        port_reset_n,
   input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
@@ -30,9 +31,12 @@ module rxl_rf128x64 (
     .wclk      (clk)
   );
 
-  // No read and write of one address at one edge in func mode
+  // No read and write of one address at one edge in func mode. The check
+  // rests while the partition's reset port is low, because flops hold no
+  // defined value before the reset has reached them.
   no_collision: assert property (
-    @(posedge clk) (!scan_en && read_enable && write_enable) |-> (read_address != write_address)
+    @(posedge clk) disable iff (!port_reset_n)
+    (!scan_en && read_enable && write_enable) |-> (read_address != write_address)
   );
 
 endmodule

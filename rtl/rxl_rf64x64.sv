@@ -1,6 +1,7 @@
 // Wrapper of the 64x64 register file macro
 module rxl_rf64x64 (
   input  logic        clk,
+  input  logic        port_reset_n,
   input  logic        scan_en,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
@@ -30,8 +31,10 @@ module rxl_rf64x64 (
     .wclk      (clk)
   );
 
-  // The macro leaves a read and a write of one address in one cycle undefined
-  same_address : assert property (@(posedge clk) disable iff (scan_en)
+  // The macro leaves a read and a write of one address in one cycle undefined.
+  // The check rests while the partition's reset port is low, because flops
+  // hold no defined value before the reset has reached them.
+  same_address : assert property (@(posedge clk) disable iff (scan_en || !port_reset_n)
     write_enable && read_enable |-> write_address != read_address);
 
 endmodule

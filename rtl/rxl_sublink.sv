@@ -88,6 +88,7 @@ module rxl_sublink (
   rxl_sublink_fifo u_fifo (
     .clk             (core_clk),
     .reset_n         (reset_n),
+    .port_reset_n    (rst_n),
     .clear           (link_clear),
     .scan_en         (scan_en),
     .slice           (deskewed_slice),

@@ -6,6 +6,7 @@
 module rxl_sublink_fifo (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,
   input  logic         clear,
   input  logic         scan_en,
   input  logic [255:0] slice,
@@ -147,6 +148,7 @@ module rxl_sublink_fifo (
 
     rxl_rf64x64 u_ram (
       .clk           (clk),
+      .port_reset_n  (port_reset_n),
       .scan_en       (scan_en),
       .write_enable  (write_enable),
       .write_address (write_address),

@@ -115,11 +115,22 @@ module rxl_top (
     .rst_out_n (ring_reset_n)
   );
 
-  // Partition resets, one register each so that it is placed at its partition
-  always_ff @(posedge core_clk) begin
-    sublink_rst_n <= {4{core_reset_n}};
-    demux_rst_n   <= core_reset_n;
+  // Partition resets, one synchronizer each so that it is placed at its
+  // partition. It asserts as soon as core_rst_n falls, so a partition's
+  // reset port is low before any of its flops has seen a clock edge.
+  for (genvar k = 0; k < 4; k++) begin : g_sublink_reset
+    rxl_reset_sync u_reset_sync (
+      .clk       (core_clk),
+      .rst_in_n  (core_rst_n),
+      .rst_out_n (sublink_rst_n[k])
+    );
   end
+
+  rxl_reset_sync u_demux_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (demux_rst_n)
+  );
 
   // Port ready. Each partition registers rst_n once more at its boundary, so
   // sw_ready rises one cycle after that inner reset has ended. tx_ready waits
