@@ -361,7 +361,7 @@ rxl_sublink ports
 port            dir   width  use
 ==============  ====  =====  ====================================================================
 core_clk        in    1      core clock
-rst_n           in    1      synchronous reset from the top, active low
+rst_n           in    1      reset from the top's synchronizer, low at once, released on an edge
 phy_data        in    256    four lanes, registered at E1
 phy_valid       in    1      the lanes carry a word, registered at E1
 lane_map        in    8      static during training, see LANE_MAPk
@@ -398,7 +398,7 @@ rxl_demux ports
 port             dir   width  use
 ===============  ====  =====  ===================================================================
 core_clk         in    1      core clock
-rst_n            in    1      synchronous reset from the top, active low
+rst_n            in    1      reset from the top's synchronizer, low at once, released on an edge
 flit_data        in    896    sectors 0 to 6 straight from the four sublinks' slice outputs
 flit_valid       in    1      flit_data holds a released flit (from a top register, aligned with it)
 flit_accept      in    1      the flit whose sectors were on flit_data two cycles earlier is accepted

@@ -373,7 +373,12 @@ Counter snapshot
 the pin and released through a synchronizer in their domain. All
 functional flops use a synchronous reset, because ASAP7's scan flops have
 none. The reset synchronizers are the only flops outside the scan chains.
-The top sends each partition a registered reset.
+The top gives each partition a reset synchronizer of its own, placed
+beside it, which asserts as soon as ``core_rst_n`` falls and releases on a
+``core_clk`` edge. The partition registers that reset once more at its
+boundary and resets its flops from the registered copy. Its register file
+wrappers rest their read-and-write check while the reset port is low,
+because before the reset reaches them the flops hold no defined value.
 
 Core reset alone
   Link state, the FIFOs, the packet buffer, the descriptor queues, the switch
