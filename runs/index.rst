@@ -16,4 +16,5 @@ R-003   bench ``skew``         a      RTL          n/a       n/a       n/a      
 R-004   CI on a clean clone    a      placement    +29       0         -8        n/a        n/a    48.7%
 R-005   sublink placement      a      placement    +20       0         -7        n/a        n/a    49.5%
 R-005   top placement          a      placement    +66       0         -4        n/a        n/a    77.9%
+R-006   sublink sign-off       a      GDS          +6        0         +5        0          0      52.3%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
