@@ -38,7 +38,8 @@ write of the same slot before any reset. Each partition now takes its reset
 from its own synchronizer in the top, which asserts as soon as
 ``core_rst_n`` falls, and the wrappers rest their check while the reset
 port is low. All twelve runs then passed from an all-ones start in
-Verilator. The gate simulation has not been rerun yet.
+Verilator, and the sign-off command's gate simulation of the sublink
+configuration passed 24 of 24 items (``--only gatesim``, 176 s).
 
 The mutant check draws its mutants inside the sublink alone for this
 configuration, and six of them survived, mostly in the aligner's offset
