@@ -34,7 +34,7 @@ Figures are from the runs named in the last column, listed in
 | sublink static IR drop | 1% | 0.98% | R-006 |
 | sublink DRC, LVS, router | clean | clean (0 violations) | R-006 |
 | demux and top routed | | not yet | |
-| sign-off | SIGNOFF PASS at every level | sublink FAIL (mutants, gate simulation, record); demux and top not run | R-006 |
+| sign-off | SIGNOFF PASS at every level | sublink FAIL on mutants and record (gate simulation passes since the reset change); demux and top not run | R-006 |
 
 The design is not signed off. What is open stands in `signoff/pending` and
 `tb/pending`.
