@@ -234,6 +234,19 @@ module rxl_tb;
   bit corrupt_null_pending = 1'b0;
   protocol_error_t protocol_error = PROTOCOL_OK;
   int packets_broken = 0;
+
+  // Packets sent next, ahead of the profile, and whole flits of header ranks
+  typedef struct {
+    int channel;
+    int length;
+  } planned_packet_t;
+  typedef struct {
+    int channel;
+    int lead;
+  } planned_flit_t;
+  planned_packet_t planned_packets [$];
+  planned_flit_t planned_flits [$];
+
   bit echo_pending = 1'b0;
   bit echo_now = 1'b0;
   logic [9:0] echo_seq;
@@ -571,30 +584,41 @@ module rxl_tb;
     int channel;
     int pick;
     bit overrun;
-    if (profile_idle_permille > 0 && int'(random_word() % 1000) < profile_idle_permille) begin
-      return 1'b0;
-    end
+    int length;
     overrun = 1'b0;
-    for (int v = 0; v < 8; v++) begin
-      if (profile_channels[v] && available[v] > 0) begin
-        candidates.push_back(v);
+    if (planned_packets.size() > 0) begin
+      channel = planned_packets[0].channel;
+      if (available[channel] == 0) begin
+        return 1'b0;
       end
+      length = planned_packets[0].length;
+      void'(planned_packets.pop_front());
+    end else begin
+      if (profile_idle_permille > 0 && int'(random_word() % 1000) < profile_idle_permille) begin
+        return 1'b0;
+      end
+      for (int v = 0; v < 8; v++) begin
+        if (profile_channels[v] && available[v] > 0) begin
+          candidates.push_back(v);
+        end
+      end
+      if (overrun_channel >= 0 && overrun_count > 0) begin
+        candidates.delete();
+        candidates.push_back(overrun_channel);
+        overrun = (available[overrun_channel] == 0);
+      end
+      if (candidates.size() == 0) begin
+        return 1'b0;
+      end
+      pick = int'(random_word() % 32'(candidates.size()));
+      channel = candidates[pick];
+      length = profile_min + profile_step * random_range(0, (profile_max - profile_min) / profile_step);
     end
-    if (overrun_channel >= 0 && overrun_count > 0) begin
-      candidates.delete();
-      candidates.push_back(overrun_channel);
-      overrun = (available[overrun_channel] == 0);
-    end
-    if (candidates.size() == 0) begin
-      return 1'b0;
-    end
-    pick = int'(random_word() % 32'(candidates.size()));
-    channel = candidates[pick];
     packet_open = 1'b1;
     packet_id = next_id;
     next_id++;
     packet_channel = channel;
-    packet_length = profile_min + profile_step * random_range(0, (profile_max - profile_min) / profile_step);
+    packet_length = length;
     packet_position = 0;
     desc_used[channel] = (desc_used[channel] + 1) & 15;
     if (available[channel] > 0) begin
@@ -610,6 +634,35 @@ module rxl_tb;
     end else begin
       packets_lost[channel]++;
     end
+    return 1'b1;
+  endfunction
+
+  // A planned flit: a lead packet of channel + 1, then one-sector packets of
+  // the channel to the end of the flit, so that sector lead + r carries the
+  // channel's header of rank r. With no lead, the channel's six headers come
+  // first. It waits for the descriptor credits of all its packets.
+  function automatic bit plan_flit(input int available [8]);
+    int channel;
+    int lead;
+    int other;
+    int headers;
+    channel = planned_flits[0].channel;
+    lead = planned_flits[0].lead;
+    other = (channel + 1) % 8;
+    headers = (lead == 0) ? 6 : 7 - lead;
+    if (available[channel] < headers || available[other] < 1) begin
+      return 1'b0;
+    end
+    if (lead > 0) begin
+      planned_packets.push_back('{other, lead});
+    end
+    for (int i = 0; i < headers; i++) begin
+      planned_packets.push_back('{channel, 1});
+    end
+    if (lead == 0) begin
+      planned_packets.push_back('{other, 1});
+    end
+    void'(planned_flits.pop_front());
     return 1'b1;
   endfunction
 
@@ -629,6 +682,10 @@ module rxl_tb;
       available[v] = desc_available(v);
     end
     flit_dropped = slot_limit >= 0 && new_flits >= slot_limit;
+    if (traffic_on && !packet_open && planned_flits.size() > 0 && !plan_flit(available)) begin
+      data = 1'b0;
+      return null_flit(info);
+    end
 
     // with no free slot the packet open from a stored flit ends where it stands
     if (flit_dropped && packet_open && packet_expected) begin
@@ -777,6 +834,10 @@ module rxl_tb;
       end else if (am_corrupt == 2) begin
         for (int lane = 12; lane < 16; lane++) begin
           words[lane] = random_block();
+        end
+      end else if (am_corrupt == 3) begin
+        for (int k = 0; k < 4; k++) begin
+          words[5 * k] = random_block();
         end
       end
       am_corrupt = 0;
@@ -2001,6 +2062,12 @@ module rxl_tb;
     profile_min = 62;
     profile_max = 62;
     data_pause = 6;
+
+    // slots 0 to 6 hold a packet of channel 0 and slot 7 one of channel 1,
+    // which no later packet uses
+    planned_packets.push_back('{0, 49});
+    planned_packets.push_back('{1, 7});
+    profile_channels = 8'hFD;
     start_traffic(1024);
     waited = 0;
     while (new_flits < slot_grant_use && waited < 2500) begin
@@ -2015,10 +2082,24 @@ module rxl_tb;
       waited++;
     end
     wait_cycles(40);
+
+    // the packet of slot 7 leaves alone, and the next flit finds that slot
+    // the only free one
+    switch_return[1] += 1;
+    while (model_accepted < slot_grant_use + 1 && waited < 2500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (model_accepted < slot_grant_use + 1) begin
+      fail("no flit sent into the one slot freed");
+    end
+    wait_cycles(40);
     traffic_on = 1'b0;
+    profile_channels = 8'hFF;
     data_pause = 0;
+    // channel 1 holds the credit it was given already
     for (int v = 0; v < 8; v++) begin
-      switch_return[v] += 63;
+      switch_return[v] += (v == 1) ? 62 : 63;
     end
     drain(3000);
     expect_slots_returned("after the buffer filled with gaps between its flits");
@@ -2042,6 +2123,7 @@ module rxl_tb;
   endtask
 
   task automatic run_short_packets();
+    int waited;
     int slot_loop;
     int desc_loop;
     int start_packets;
@@ -2079,6 +2161,26 @@ module rxl_tb;
     if (rate > 1.05 * bound || rate < 0.95 * bound) begin
       fail($sformatf("one channel carried %0.4f packets a cycle, not within 5%% of DESC_GRANT over the loop (%0.4f)", rate, bound));
     end
+    drain(3000);
+
+    // every rank of header in every sector that can hold it, on every channel
+    for (int lead = 0; lead < 7; lead++) begin
+      for (int v = 0; v < 8; v++) begin
+        planned_flits.push_back('{v, lead});
+      end
+    end
+    traffic_on = 1'b1;
+    waited = 0;
+    while (planned_flits.size() > 0 || planned_packets.size() > 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%0d planned flits not sent after 3000 cycles", planned_flits.size()));
+        planned_flits.delete();
+        planned_packets.delete();
+      end
+    end
+    traffic_on = 1'b0;
     drain(3000);
     stop_far_end();
     end_checks(1'b1);
@@ -2276,6 +2378,7 @@ module rxl_tb;
   endtask
 
   task automatic run_credits();
+    int channel;
     int flits_held;
     int slot_loop;
     int desc_loop;
@@ -2377,6 +2480,45 @@ module rxl_tb;
     end_checks(1'b1);
     expect_overflows(0, 0, 1, 0);
 
+    // one header beyond the credits at every queue depth: channel
+    // (depth + 3) % 6 holds depth packets and then takes a flit with its
+    // remaining credits and one header more, which alone is dropped
+    assert_core_reset(20);
+    for (int v = 0; v < 6; v++) begin
+      switch_full[v] = 0;
+    end
+    release_core();
+    link_up();
+    profile_channels = 8'h00;
+    for (int depth = 0; depth < 6; depth++) begin
+      channel = (depth + 3) % 6;
+      for (int i = 0; i < depth; i++) begin
+        planned_packets.push_back('{channel, 1});
+      end
+      traffic_on = 1'b1;
+      while (planned_packets.size() > 0) begin
+        wait_cycles(1);
+      end
+      traffic_on = 1'b0;
+      wait_cycles(2);
+      overrun_channel = channel;
+      overrun_count = 1;
+      traffic_on = 1'b1;
+      while (overrun_count > 0) begin
+        wait_cycles(1);
+      end
+      traffic_on = 1'b0;
+      overrun_channel = -1;
+      wait_cycles(2);
+    end
+    wait_cycles(40);
+    expect_overflows(0, 0, 6, 0);
+    for (int v = 0; v < 8; v++) begin
+      switch_return[v] += 63;
+    end
+    drain(3000);
+    end_checks(1'b1);
+
     // no free slot: the far end ignores its slot credits while no packet
     // can leave. The packet open at the first dropped flit is cut there.
     assert_core_reset(20);
@@ -2415,8 +2557,31 @@ module rxl_tb;
     slot_limit = -1;
   endtask
 
+  // Sixteen trainings in which lane j of sublink k arrives at bit offset
+  // 16k + t + 5j (mod 64) in training t. Every sublink carries the same
+  // aligners, so each lane position meets all 64 offsets and each branch of
+  // the lowest-offset search. A lock at a wrong offset never aligns.
+  task automatic offset_sweep();
+    for (int t = 0; t < 16; t++) begin
+      assert_core_reset(20);
+      set_phy(4, 3, 1'b0);
+      for (int lane = 0; lane < 16; lane++) begin
+        bit_offset[lane] = (16 * (lane / 4) + t + 5 * (lane % 4)) % 64;
+      end
+      far_end_reset();
+      release_core();
+      link_up();
+      start_traffic(300);
+      wait_cycles(100);
+      drain(3000);
+      end_checks(1'b0);
+    end
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
   task automatic run_realign();
     logic [15:0] realigns;
+    logic [15:0] realigns_before;
     set_phy(8, 2, 1'b1);
     bring_up();
     start_traffic(256);
@@ -2433,6 +2598,17 @@ module rxl_tb;
     wait_cycles(1500);
     expect_overflows(2, 0, 0, 0);
 
+    // partial markers in all four sublinks at once: every head is a data
+    // slice, so only the sublinks can raise the realignment
+    am_corrupt = 3;
+    wait_cycles(1500);
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_REALIGNS, realigns);
+    if (realigns < 3 || realigns > 6) begin
+      fail($sformatf("REALIGNS %0d after a partial marker in every sublink, expected 3 to 6", realigns));
+    end
+    realigns_before = realigns;
+
     // FIFO overflow: sublink 1 stalls, then its backlog is lost
     stall[1] = 80;
     wait_cycles(81);
@@ -2440,14 +2616,20 @@ module rxl_tb;
     wait_cycles(1500);
     repeat (16) @(posedge ring_clk);
     ring_read(REG_REALIGNS, realigns);
-    if (realigns < 3) begin
-      fail($sformatf("REALIGNS %0d after a FIFO overflow, expected at least 3", realigns));
+    if (realigns <= realigns_before) begin
+      fail($sformatf("REALIGNS still %0d after a FIFO overflow", realigns));
     end
 
     drain(4000);
     stop_far_end();
     end_checks(1'b0);
     expect_register(REG_FLITS_ACCEPTED, new_flits, "FLITS_ACCEPTED");
+
+    // every bit offset on every lane position
+    far_end_on = 1'b1;
+    model_exact = 1'b1;
+    offset_sweep();
+    stop_far_end();
   endtask
 
   task automatic run_core_reset();
