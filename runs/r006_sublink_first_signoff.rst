@@ -43,6 +43,13 @@ configuration passed 24 of 24 items (``--only gatesim``, 176 s).
 
 The mutant check draws its mutants inside the sublink alone for this
 configuration, and six of them survived, mostly in the aligner's offset
-search tree (offsets that the testbench never locks at). They get better
-tests. The record check needs a run with ``--record``, which has not been
-made.
+search tree (offsets that the testbench never locked at). The ``realign``
+run now sweeps sixteen trainings in which each lane position meets all 64
+bit offsets, and makes one lane of every sublink miss the same marker. A
+rerun of the check (``--only mutants``) then caught 28 of 30 (93%) and 18 of
+20 in control logic. The demux configuration's check went from 27 to 29 of
+30 with tests of the same kind. The survivors left change only power or
+add macro reads that no output uses, as the testbench's author showed on
+mutated copies of the RTL.
+
+The record check needs a run with ``--record``, which has not been made.

@@ -29,12 +29,12 @@ Figures are from the runs named in the last column, listed in
 | SLVT share | at most 32% | 3.1% sublink, 2.0% demux, 0% top (placed) | R-004, R-005 |
 | rx_gbps | at least 1,150 | 1,151.8 | bench `workload`, R-004 |
 | replay_latency_cycles | at most 14 | 11 | bench `replay_latency`, R-004 |
-| testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, pass, 29 of 30 and 19 of 20 | R-004, R-005 |
+| testbench, coverage, mutants (top) | pass, 90%, 85% and 70% | pass, pass, 29 of 30 and 19 of 20 | R-004, R-005 |
 | sublink routed, sign-off timing | setup and hold met at SS, TT, FF | +6 ps setup (SS), +5 ps hold (FF) | R-006 |
 | sublink static IR drop | 1% | 0.98% | R-006 |
 | sublink DRC, LVS, router | clean | clean (0 violations) | R-006 |
 | demux and top routed | | not yet | |
-| sign-off | SIGNOFF PASS at every level | sublink FAIL on mutants and record (gate simulation passes since the reset change); demux and top not run | R-006 |
+| sign-off | SIGNOFF PASS at every level | sublink FAIL in its first run on mutants, gate simulation and record; mutants (28 of 30) and gate simulation pass in reruns, record not made; demux and top not run | R-006 |
 
 The design is not signed off. What is open stands in `signoff/pending` and
 `tb/pending`.
