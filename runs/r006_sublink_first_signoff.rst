@@ -49,7 +49,7 @@ bit offsets, and makes one lane of every sublink miss the same marker. A
 rerun of the check (``--only mutants``) then caught 28 of 30 (93%) and 18 of
 20 in control logic. The demux configuration's check went from 27 to 29 of
 30 with tests of the same kind. The survivors left change only power or
-add macro reads that no output uses, as the testbench's author showed on
-mutated copies of the RTL.
+add macro reads that no output uses: every run passes on copies of the RTL
+with each of them put in by hand.
 
 The record check needs a run with ``--record``, which has not been made.
