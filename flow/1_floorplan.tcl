@@ -97,6 +97,40 @@ foreach first $macros {
   }
 }
 
+# Pin edges of the register files
+# Their pins reach 0.024 um into the edge, and the supply bars start 0.048 um
+# in. A via dropped on an M5 track that falls inside a pin breaks the spacing
+# to those bars, so a thin M5 blockage just inside each pin edge leaves the
+# router the tracks outside it.
+if {[info exists macro_pin_strip]} {
+  lassign $macro_pin_strip strip_near strip_far
+  set m5 [$tech findLayer M5]
+  foreach name $macros {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+        incr west
+      } else {
+        incr east
+      }
+    }
+    set near [expr {round($strip_near * $dbu)}]
+    set far [expr {round($strip_far * $dbu)}]
+    if {$west > $east} {
+      odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $near}] [$box yMin] [expr {[$box xMin] + $far}] [$box yMax]
+    } else {
+      odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $far}] [$box yMin] [expr {[$box xMax] - $near}] [$box yMax]
+    }
+  }
+}
+
 # Taps
 lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \

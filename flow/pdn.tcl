@@ -26,9 +26,13 @@ if {[info exists strap_m7]} {
   define_pdn_grid -name partitions -macro -cells {rxl_sublink rxl_demux}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 } else {
-  # The register files' supply pins are M4 bars under the M5 straps.
-  define_pdn_grid -name macros -macro -default
+  # The register files' supply pins are M4 bars. Each file gets M5 straps of
+  # its own at a fine pitch, for the current of its 3 or 4 mW, and the core
+  # grid keeps out of its halo, so that no strap stands in front of its pins.
+  define_pdn_grid -name macros -macro -default -halo $macro_halo
+  add_pdn_stripe -grid macros -layer M5 {*}[dict_options $macro_strap_m5]
   add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
 }
 
 pdngen

@@ -1,4 +1,4 @@
-# Placed timing at the slow corner and the floorplan figures
+# Timing at each corner of the session and the floorplan figures
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -29,8 +29,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set summary [open $reports/summary.rpt w]
-foreach {label value} [list \
+set figures [list \
   level $level \
   revision $rev \
   die_um [format "%.2f x %.2f" [expr {double([[$block getDieArea] dx]) / $dbu}] [expr {double([[$block getDieArea] dy]) / $dbu}]] \
@@ -44,8 +43,19 @@ foreach {label value} [list \
   tns_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_cmd max]}]] \
   worst_slack_ns [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] \
   worst_hold_slack_ns [format %.3f [expr {1e9 * [sta::worst_slack_cmd min]}]] \
-] {
-  puts $summary [format "%-16s %s" $label $value]
-  puts [format "%-16s %s" $label $value]
+]
+if {[llength [sta::scenes]] > 1} {
+  foreach scene [sta::scenes] {
+    foreach {side check} {max setup min hold} {
+      lappend figures ${check}_wns_[$scene name]_ns [format %.3f [expr {1e9 * min(0.0, [sta::worst_slack_scene $scene $side])}]]
+      lappend figures ${check}_tns_[$scene name]_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+  }
+}
+
+set summary [open $reports/summary.rpt w]
+foreach {label value} $figures {
+  puts $summary [format "%-24s %s" $label $value]
+  puts [format "%-24s %s" $label $value]
 }
 close $summary

@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# Views of a placed partition for the top, one corner a session
+# Views of a routed partition for the top, one corner a session
 # write_timing_model would count the input driver into every arc, so the
 # views are timed from a copy of the SDC without set_driving_cell.
-read_db $results/4_place.odb
+read_db $results/7_fill.odb
 set source_sdc [open $::env(SDC_FILE)]
 set view_sdc_file $results/$level.no_driver.sdc
 set view_sdc [open $view_sdc_file w]
@@ -14,9 +14,11 @@ foreach line [split [read $source_sdc] \n] {
 }
 close $source_sdc
 close $view_sdc
+read_spef $results/6_final.spef
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
 read_sdc $view_sdc_file
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $results/6_final.spef
 
 write_timing_model -library_name ${level}_$corner_role $results/${level}_$corner_role.lib
 if {$corner eq "SS"} {

@@ -5,7 +5,10 @@
 # switch pins keep their places, so only the east end logic moves.
 set width [dict get {a 306.0 b 285.0} $rev]
 set die_area [list 0 0 $width 60.0]
-set core_space {0.27 0.27 0.216 0.216}
+# Two rows from the north and south edges, so that the vias of the outer
+# rails keep clear of the M5 pins on those edges. With one row the bottom
+# rail gets no strap at all, and the top straps end too close to the pins.
+set core_space {0.54 0.54 0.216 0.216}
 set target_utilisation [dict get {a 45 b 48} $rev]
 
 # Layers
@@ -21,14 +24,20 @@ set supply_pin_layer M6
 # and read registers: bits 63:0 on the west in R180, bits 127:64 on the east
 # in MX, both with the read data pins at the north end, next to the crossbar.
 set macro_master fakeregfile_128x64
-set macro_halo {1.08 0.54}
+# The pins of this register file lie 0.024 um from supply bars that start
+# 0.048 um inside its edge, so every one is reached straight along M4. A
+# halo of 2.16 um keeps cells, and the wires to their pins, out of the
+# strip in front of the pins.
+set macro_halo {2.16 0.54}
+# M5 kept clear from 0.024 to 0.1 um inside each pin edge
+set macro_pin_strip {0.024 0.1}
 set macro_places {}
 foreach bank {0 1 2 3 4 5 6} {
   set span [expr {76.0 * ($bank / 2) + 35.0 * ($bank % 2)}]
   set west [expr {$bank % 2 ? $span : $span + 0.216}]
   set east [expr {$bank % 2 ? $span + 35.0 - 0.216 - 8.36 : $span + 35.0 - 8.36}]
-  lappend macro_places "*g_bank?$bank?*u_low*" $west 0.27 R180
-  lappend macro_places "*g_bank?$bank?*u_high*" $east 0.27 MX
+  lappend macro_places "*g_bank?$bank?*u_low*" $west [lindex $core_space 0] R180
+  lappend macro_places "*g_bank?$bank?*u_high*" $east [lindex $core_space 0] MX
 }
 
 # Pins
@@ -51,6 +60,9 @@ lappend pin_rows north 264.0 284.0 {sw_valid sw_vc[0:2] sw_sop sw_eop sw_count[0
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
+# Seven pairs over each register file, centred on its 8.36 um width and 0.78 um
+# clear of both edges.
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.78 number_of_straps 7}
 
 # Taps
 set tap_distance 25
@@ -67,3 +79,36 @@ set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_c
 set scan_max_flops 1000
 set scan_band 10.8
 set sync_first_stage {*sync*stage1*}
+
+# Clock tree
+# A BUFx12-class LVT tree on M4 to M6, priced as M5 wire. The skew bound keeps the
+# port registers near the mean arrival that the port budgets count from.
+set clock_wire_layer M5
+set clock_routing_layers M4-M6
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 60
+set macro_clock_masters $macro_master
+set macro_clock_lead 1
+
+# Timing repair
+set setup_margin 15
+set hold_margin 4
+set port_buffer BUFx2_ASAP7_75t_SL
+set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+
+# Routing
+# Global route capacity held back by layer
+set route_adjustments {}
+
+# ECO on the routed design
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_hold_buffer BUFx2_ASAP7_75t_SL
+set eco_hold_setup_reserve 15
+
+# Fill
+# Fillers of every threshold voltage, as the filler placer matches each gap to its neighbours
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

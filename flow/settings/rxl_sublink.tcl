@@ -2,9 +2,12 @@
 
 # Outline
 set die_area {0 0 70.0 92.6}
-# The core reaches to one row and four sites from the edge, so that the
-# partition's utilisation is close to that over its whole outline.
-set core_space {0.27 0.27 0.216 0.216}
+# The core reaches to two rows from the south edge, one row from the north
+# edge and four sites from the sides, so that the partition's utilisation is
+# close to that over its whole outline. The second row at the south keeps
+# the vias of the bottom rail clear of the M5 pins there, which would
+# otherwise stop every strap short of it.
+set core_space {0.54 0.27 0.216 0.216}
 set target_utilisation 56
 
 # Layers
@@ -20,6 +23,8 @@ set supply_pin_layer M6
 # R180 and MX put the read data pins at the north end of each macro.
 set macro_master fakeregfile_64x64
 set macro_halo {1.08 0.54}
+# M5 kept clear from 0.024 to 0.1 um inside each pin edge
+set macro_pin_strip {0.024 0.1}
 set macro_places {
   *g_lane?0?*  0.216   35.9  R180
   *g_lane?1?*  0.216   64.0  R180
@@ -39,6 +44,9 @@ set pin_rows {
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
+# Seven pairs over each register file, centred on its 8.36 um width and 0.78 um
+# clear of both edges.
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.78 number_of_straps 7}
 
 # Taps
 set tap_distance 25
@@ -51,3 +59,36 @@ set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
 set scan_max_flops 1000
 set scan_band 10.8
 set sync_first_stage {*sync*stage1*}
+
+# Clock tree
+# A BUFx12-class LVT tree on M4 to M6, priced as M5 wire. The skew bound keeps the
+# port registers near the mean arrival that the port budgets count from.
+set clock_wire_layer M5
+set clock_routing_layers M4-M6
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 60
+set macro_clock_masters $macro_master
+set macro_clock_lead 2
+
+# Timing repair
+set setup_margin 15
+set hold_margin 4
+set port_buffer BUFx2_ASAP7_75t_SL
+set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+
+# Routing
+# Global route capacity held back by layer
+set route_adjustments {}
+
+# ECO on the routed design
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_hold_buffer BUFx2_ASAP7_75t_SL
+set eco_hold_setup_reserve 15
+
+# Fill
+# Fillers of every threshold voltage, as the filler placer matches each gap to its neighbours
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

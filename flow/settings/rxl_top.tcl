@@ -5,7 +5,9 @@
 # pins, every partition and every supply pin lies west of it in both.
 set width [dict get {a 330.0 b 316.8} $rev]
 set die_area [list 0 0 $width 176.6]
-set core_space {0.27 0.27 0.216 0.216}
+# Two rows from the north and south edges, so that the vias of the outer
+# rails keep clear of the M5 pins on those edges
+set core_space {0.54 0.54 0.216 0.216}
 set east_strip 316.8
 
 # Layers
@@ -18,14 +20,16 @@ set supply_pin_layer M7
 
 # Partitions
 # Sublinks on the south side with 6 um channels, the band from y = 98.6 to
-# 110.6, and the demux above it. The plan's places are kept exactly, although
-# only sublinks 0 and 3 then have their M5 pins on the top's M5 tracks.
+# 110.6, and the demux above it. Sublinks 1 and 2 sit 16 nm off the plan's
+# x = 82 and 158, on multiples of the 48 nm M5 pitch, so that the M5 pins of
+# every partition lie on the top's M5 tracks: the router reaches no pin off
+# its tracks.
 set macro_master {rxl_sublink rxl_demux}
 set macro_halo {0.54 0.54}
 set macro_places {
   u_sublink0    6.0    6.0  R0
-  u_sublink1   82.0    6.0  R0
-  u_sublink2  158.0    6.0  R0
+  u_sublink1   81.984  6.0  R0
+  u_sublink2  158.016  6.0  R0
   u_sublink3  234.0    6.0  R0
   u_demux       6.0  110.6  R0
 }
@@ -63,3 +67,35 @@ set scan_chains {0 core_clk 1 ring_clk}
 set scan_max_flops 1000
 set scan_band 10.8
 set sync_first_stage {*sync*stage1*}
+
+# Clock tree
+# A BUFx12-class LVT tree on M4 to M7, priced as M5 wire. The skew bound keeps the
+# port registers near the mean arrival that the port budgets count from.
+set clock_wire_layer M5
+set clock_routing_layers M4-M7
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 60
+set macro_clock_masters {}
+
+# Timing repair
+set setup_margin 15
+set hold_margin 4
+set port_buffer BUFx2_ASAP7_75t_SL
+set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+
+# Routing
+# Global route capacity held back by layer
+set route_adjustments {}
+
+# ECO on the routed design
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_hold_buffer BUFx2_ASAP7_75t_SL
+set eco_hold_setup_reserve 15
+
+# Fill
+# Fillers of every threshold voltage, as the filler placer matches each gap to its neighbours
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
