@@ -1,4 +1,4 @@
-# Floorplan through placement with laypnr, one checkpoint a stage
+# Floorplan to GDS with laypnr, one checkpoint a stage
 
 LEVEL ?= rxl_sublink
 PNR_THREADS ?= 4
@@ -6,7 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 LAYPNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
-PNR_STAGES := 1_floorplan 2_scan_swap 3_gplace 3_stitch 4_place
+PNR_STAGES := 1_floorplan 2_scan_swap 3_gplace 3_stitch 4_place 5_cts 6_route 6_eco 7_fill
 VIEW_CORNERS := SS TT FF
 
 # laypnr's warnings for a constraint whose object list is empty
@@ -21,20 +21,29 @@ endif
 # Sublinks are frozen for revision B and always come from revision A.
 pnr_dir = build/$(1)/rev_$(if $(filter rxl_sublink,$(1)),a,$(2))
 
-# Revision B starts from revision A's stitched netlist. PNR_NETLIST_LEVEL
-# and PNR_SDC_LEVEL name another netlist for revision A and other constraints.
+# Revision B starts from revision A's stitched netlist. PNR_NETLIST_LEVEL,
+# PNR_SDC_LEVEL and PNR_SHIFT_SDC_LEVEL name another netlist for revision A
+# and other constraints.
 pnr_netlist = $(if $(filter b,$(2)),build/$(1)/rev_a/$(1).scan.v,$(or $(PNR_NETLIST_$(1)),build/$(1)/synth/$(1).v))
 
 pnr_sdc = $(or $(PNR_SDC_$(1)),constraints/$(1).func.sdc)
+pnr_shift_sdc = $(or $(PNR_SHIFT_SDC_$(1)),constraints/$(1).shift.sdc)
 
 pnr_views = $(foreach part,rxl_sublink rxl_demux,$(call pnr_dir,$(part),$(1))/$(part).lef \
   $(call pnr_dir,$(part),$(1))/$(part)_slow.lib)
+
+pnr_gds = $(foreach part,rxl_sublink rxl_demux,$(call pnr_dir,$(part),$(1))/6_final.gds)
+
+PNR_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
+PNR_KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # $(1) level, $(2) revision
 define pnr_level
 $(1)_$(2)_dir := $(call pnr_dir,$(1),$(2))
 $(1)_$(2)_env := LEVEL=$(1) REV=$(2) RESULTS_DIR=$$($(1)_$(2)_dir) PLATFORM_DIR=$(PLATFORM_DIR) \
-  NETLIST=$(call pnr_netlist,$(1),$(2)) SDC_FILE=$(call pnr_sdc,$(1)) \
+  NETLIST=$(call pnr_netlist,$(1),$(2)) SDC_FILE=$(call pnr_sdc,$(1)) SHIFT_SDC_FILE=$(call pnr_shift_sdc,$(1)) \
   $(if $(filter rxl_top,$(1)),PARTITION_LEFS="$(filter %.lef,$(call pnr_views,$(2)))" PARTITION_LIBS="$(filter %.lib,$(call pnr_views,$(2)))")
 
 $(1)_$(2)_1_floorplan_inputs := $(call pnr_netlist,$(1),$(2)) $(call pnr_sdc,$(1)) \
@@ -43,11 +52,32 @@ $(1)_$(2)_2_scan_swap_inputs := $$($(1)_$(2)_dir)/1_floorplan.odb flow/2_scan_sw
 $(1)_$(2)_3_gplace_inputs := $$($(1)_$(2)_dir)/2_scan_swap.odb flow/3_gplace.tcl flow/checks.tcl
 $(1)_$(2)_3_stitch_inputs := $$($(1)_$(2)_dir)/3_gplace.odb flow/3_stitch.tcl flow/scan_chains.tcl flow/checks.tcl
 $(1)_$(2)_4_place_inputs := $$($(1)_$(2)_dir)/3_stitch.odb flow/4_place.tcl flow/report.tcl flow/checks.tcl
+$(1)_$(2)_5_cts_inputs := $$($(1)_$(2)_dir)/4_place.odb $(call pnr_shift_sdc,$(1)) flow/5_cts.tcl flow/report.tcl flow/checks.tcl
+$(1)_$(2)_6_route_inputs := $$($(1)_$(2)_dir)/5_cts.odb $(call pnr_shift_sdc,$(1)) flow/6_route.tcl flow/report.tcl
+$(1)_$(2)_6_eco_inputs := $$($(1)_$(2)_dir)/6_route.odb $(call pnr_shift_sdc,$(1)) flow/6_eco.tcl flow/report.tcl
+$(1)_$(2)_7_fill_inputs := $$($(1)_$(2)_dir)/6_eco.odb flow/7_fill.tcl flow/checks.tcl
 
 $$(foreach stage,$(PNR_STAGES),$$(eval $$(call pnr_stage,$(1),$(2),$$(stage))))
 
-# Views for the top, one corner a session
-$$($(1)_$(2)_dir)/$(1).lef: $$($(1)_$(2)_dir)/4_place.odb flow/views.tcl flow/load.tcl
+# Final layout, netlist and parasitics
+$$($(1)_$(2)_dir)/6_final.def: $$($(1)_$(2)_dir)/7_fill.odb flow/final.tcl flow/load.tcl
+	@echo "final files of $(1) revision $(2), log in $$($(1)_$(2)_dir)/logs/final.log"
+	@$$($(1)_$(2)_env) $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/final.log flow/final.tcl >/dev/null \
+	  || { tail -20 $$($(1)_$(2)_dir)/logs/final.log; rm -f $$@; exit 1; }
+
+$$($(1)_$(2)_dir)/6_final.v $$($(1)_$(2)_dir)/6_final.spef: $$($(1)_$(2)_dir)/6_final.def
+
+# GDS with the kit's cells, and at the top the partitions' own GDS
+$$($(1)_$(2)_dir)/6_final.gds: $$($(1)_$(2)_dir)/6_final.def flow/gds.py $(if $(filter rxl_top,$(1)),$(call pnr_gds,$(2)))
+	@echo "GDS of $(1) revision $(2)"
+	@$(PYTHON) flow/gds.py --def $$< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $$(addprefix --lef ,$(PNR_KIT_LEFS) $(if $(filter rxl_top,$(1)),$(filter %.lef,$(call pnr_views,$(2))))) \
+	  $$(addprefix --gds ,$(PNR_KIT_GDS) $(if $(filter rxl_top,$(1)),$(call pnr_gds,$(2)))) \
+	  --allow-empty 'fakeregfile_.*' --out $$@ >$$($(1)_$(2)_dir)/logs/gds.log 2>&1 \
+	  || { tail -5 $$($(1)_$(2)_dir)/logs/gds.log; rm -f $$@; exit 1; }
+
+# Views of the routed partition for the top, one corner a session
+$$($(1)_$(2)_dir)/$(1).lef: $$($(1)_$(2)_dir)/6_final.def flow/views.tcl flow/load.tcl
 	@echo "views of $(1) revision $(2), logs in $$($(1)_$(2)_dir)/logs/views_*.log"
 	@$$(foreach corner,$(VIEW_CORNERS),$$($(1)_$(2)_env) CORNER=$$(corner) \
 	  $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/views_$$(corner).log flow/views.tcl >/dev/null &&) true
@@ -87,6 +117,15 @@ gplace: $(this_dir)/3_gplace.odb
 stitch: $(this_dir)/3_stitch.odb
 place: $(this_dir)/4_place.odb
 	@cat $(this_dir)/reports/summary.rpt
+cts: $(this_dir)/5_cts.odb
+	@cat $(this_dir)/reports/summary.rpt
+route: $(this_dir)/6_route.odb
+	@cat $(this_dir)/reports/summary.rpt
+eco: $(this_dir)/6_eco.odb
+	@cat $(this_dir)/reports/summary.rpt
+fill: $(this_dir)/7_fill.odb
+final: $(this_dir)/6_final.def
+gds: $(this_dir)/6_final.gds
 views: $(this_dir)/$(LEVEL).lef
 
 congestion: $(this_dir)/4_place.odb
@@ -104,10 +143,18 @@ placed-image: $(this_dir)/4_place.def
 
 $(this_dir)/4_place.def: $(this_dir)/4_place.odb
 
+# Wires make a picture several times larger than cells, so the routed one is drawn coarser.
+routed-image: $(this_dir)/6_final.def
+	@mkdir -p runs/img
+	@echo "picture of $(LEVEL) revision $(REV) in runs/img/$(LEVEL)_routed.png"
+	@$(this_env) DEF_FILE=$(this_dir)/6_final.def IMAGE_FILE=runs/img/$(LEVEL)_routed.png \
+	  IMAGE_RESOLUTION=$(if $(filter rxl_sublink,$(LEVEL)),0.25,0.6) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads $(PNR_THREADS) -log $(this_dir)/logs/image.log flow/image.tcl >/dev/null
+
 check-floorplan:
 	@$(PYTHON) flow/check_targets.py --level $(LEVEL) --rev $(REV) --results $(this_dir) --platform $(PLATFORM_DIR) \
 	  $(if $(filter rxl_top,$(LEVEL)),$(addprefix --lef ,$(filter %.lef,$(call pnr_views,$(REV)))))
 
 FORCE:
 
-.PHONY: floorplan scan_swap gplace stitch place views congestion placed-image check-floorplan FORCE
+.PHONY: floorplan scan_swap gplace stitch place cts route eco fill final gds views routed-image congestion placed-image check-floorplan FORCE
