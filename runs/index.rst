@@ -17,4 +17,6 @@ R-004   CI on a clean clone    a      placement    +29       0         -8       
 R-005   sublink placement      a      placement    +20       0         -7        n/a        n/a    49.5%
 R-005   top placement          a      placement    +66       0         -4        n/a        n/a    77.9%
 R-006   sublink sign-off       a      GDS          +6        0         +5        0          0      52.3%
+R-007   demux route            a      ECO, fill    -22       -5,600    +2        n/a        0      52.4%
+R-007   top route              a      ECO, fill    +3        0         +12       n/a        0      78.5%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
