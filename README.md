@@ -25,7 +25,7 @@ Figures are from the runs named in the last column, listed in
 | top placed WNS / TNS (SS) | within 5% | +66 ps / 0 | R-005 |
 | cells: sublink, demux, top own | 18,000, 24,000, 12,000 (plan) | 14,215, 28,167, 3,190 | R-004 |
 | sublink utilisation | 56% | 49.5% at placement | R-005 |
-| demux utilisation, rev A | 45% | 48.7% at placement (open) | R-004 |
+| demux utilisation, rev A | 45% | 49.1% at placement, 52.4% routed (open) | R-007 |
 | SLVT share | at most 32% | 3.1% sublink, 2.0% demux, 0% top (placed) | R-004, R-005 |
 | rx_gbps | at least 1,150 | 1,151.8 | bench `workload`, R-004 |
 | replay_latency_cycles | at most 14 | 11 | bench `replay_latency`, R-004 |
