@@ -34,3 +34,20 @@ into a run.
 The top's utilisation counts the five partitions as blocks. Its tree was
 balanced against the partitions' clock-pin insertion delays from their
 views, and all of its own paths meet at SS and FF in both modes.
+
+A run of the sign-off command's timing, electrical, clock, power and IR
+checks on the routed demux (``--only slack,electrical,clocks,power,ir``)
+gave -19.6 ps of setup at SS in both modes and +0.7 ps of hold at FF:
+
+::
+
+    slack fail setup/func/SS: -0.01958 ns (at least 0), flit_data[71] to
+      flit_first[71]$_DFF_P_/D; 568 of 14371 endpoints miss, by 4.65 ns in all
+    ir fail drop/VDD: 1.5654 % (at most 1), 11 mV at macro_clock_buffer14772
+      (23.868, 2.97)
+
+The setup misses sit on the demux's input port registers, whose paths now
+exceed the 150 ps inside the boundary once the clock tree is built. The
+static drop of 1.57% on VDD and 1.56% on VSS (limit 1.0%) peaks at the
+register files' clock buffers along the south edge, at 169 mW of workload
+power. Both stand in ``signoff/pending`` and are the next work on the demux.

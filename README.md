@@ -33,7 +33,8 @@ Figures are from the runs named in the last column, listed in
 | sublink routed, sign-off timing | setup and hold met at SS, TT, FF | +6 ps setup (SS), +5 ps hold (FF) | R-006 |
 | sublink static IR drop | 1% | 0.98% | R-006 |
 | sublink DRC, LVS, router | clean | clean (0 violations) | R-006 |
-| demux routed, SS setup / FF hold | met | -22.1 ps / +1.8 ps (flow's timing, open) | R-007 |
+| demux routed, SS setup / FF hold | met | -19.6 ps / +0.7 ps (sign-off timing, open) | R-007 |
+| demux static IR drop | 1% | 1.57% (open) | R-007 |
 | top routed, SS setup / FF hold | met | +3 ps / +12 ps (flow's timing, against the partitions' views) | R-007 |
 | sign-off | SIGNOFF PASS at every level | sublink FAIL in its first run on mutants, gate simulation and record; mutants (28 of 30) and gate simulation pass in reruns, record not made; demux and top not run | R-006 |
 
