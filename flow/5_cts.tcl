@@ -125,7 +125,7 @@ if {[llength $macro_clock_pins] > 0} {
       $iterm connect $feed
       lappend load_pins [get_pins "[get_full_name [get_cells $macro]]/[[$iterm getMTerm] getName]"]
     }
-    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $load_pins \
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
       -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
       -buffer_name macro_clock_buffer -net_name macro_clock]
     puts [format "clock tree: %s fed from %s, beside leaf %s" $macro [$feed getName] $best]
@@ -143,17 +143,23 @@ read_modes
 estimate_parasitics -placement
 
 # Port buffers
-# Every input but a clock meets a buffer first. Repair leaves alone the ports
-# that it has no reason to touch, such as the scan inputs, which func mode
-# does not time.
+# Every input but a clock meets a buffer first, and every output that a
+# partition pin drives leaves through one. Repair leaves alone the ports that
+# it has no reason to touch, such as the scan inputs, which func mode does
+# not time, and the port options keep it from taking the buffers out again.
+set_opt_config {*}[dict_options $port_options]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
     continue
   }
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$bterm getIoType] eq "INPUT" && ![string match BUF* [$master getName]]} {
+      set bare 1
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && [$master getType] eq "BLOCK"} {
       set bare 1
     }
   }
@@ -192,9 +198,11 @@ foreach bterm [$block getBTerms] {
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 # Hold buffers are SLVT alone, as those lose the least at the slow corner for
-# what they add at the fast one, where the windows of the band inputs are narrow.
+# what they add at the fast one, and only ends that miss the margin get them:
+# the band inputs have some 20 ps between setup and hold at the slow corner,
+# and padding kept in hand there is taken from setup.
 set_dont_use $slow_buffers
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 unset_dont_use $slow_buffers
 detailed_placement
 check_placement

@@ -50,16 +50,22 @@ proc layout_state {} {
   return $state
 }
 
+# Rounds of repair and routing
+# Each round after the first starts from the wires that the one before it
+# drew, extracted again, as a route moves the figures that the repair saw.
 set report [open $reports/eco.rpt w]
-foreach scene [sta::scenes] {
-  puts $report [format "before %s setup %.1f ps hold %.1f ps" [$scene name] \
-    [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-}
-
-if {[violations] == 0} {
-  puts "eco: nothing to repair"
-  puts $report "nothing to repair"
-} else {
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    extract_wires $results/6_eco.spef
+  }
+  foreach scene [sta::scenes] {
+    puts $report [format "round %d before %s setup %.1f ps hold %.1f ps" $round [$scene name] \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+  if {[violations] == 0} {
+    puts $report "nothing to repair"
+    break
+  }
   set before [layout_state]
 
   # Repair
@@ -67,8 +73,71 @@ if {[violations] == 0} {
   global_route -start_incremental
   repair_electrical
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+
+  # Inputs padded past their setup
+  # An input from the band has a window of some 20 ps at the slow corner
+  # between setup and hold, and hold repair can pad it past its setup. Such a
+  # path loses hold buffers, nearest the register first, for as long as its
+  # hold at the fast corner keeps the margin. The buffer behind the port stays.
+  set removed {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 2000 -endpoint_path_count 1 -scenes SS] {
+    if {[string match */* [get_full_name [get_property $path startpoint]]]} {
+      continue
+    }
+    set endpoint [get_property $path endpoint]
+    set setup [get_property $path slack]
+    set hold_path [lindex [find_timing_paths -path_delay min -to $endpoint -scenes FF] 0]
+    set hold [get_property $hold_path slack]
+    set fast {}
+    foreach point [get_property $hold_path points] {
+      dict set fast [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set buffers {}
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {[string match */Y $pin] && [string match */A $previous]} {
+        set inst [string range $pin 0 end-2]
+        set input [string range $previous 0 end-2]
+        if {$inst eq $input && [dict exists $fast $pin] && [dict exists $fast $previous]
+            && [string match BUF* [get_property [get_cells $inst] ref_name]]} {
+          lappend buffers [list $inst [expr {[get_property $point arrival] - $previous_arrival}] \
+            [expr {[dict get $fast $pin] - [dict get $fast $previous]}]]
+        }
+      }
+      set previous $pin
+      set previous_arrival [get_property $point arrival]
+    }
+    foreach buffer [lreverse [lrange $buffers 1 end]] {
+      lassign $buffer inst slow_delay fast_delay
+      if {$setup >= 0 || $hold - $fast_delay < $eco_hold_margin} {
+        break
+      }
+      lappend removed $inst
+      set setup [expr {$setup + $slow_delay}]
+      set hold [expr {$hold - $fast_delay}]
+    }
+  }
+  # The input registers are dont_touch, which also bars a change of the net on their pins.
+  if {[llength $removed] > 0} {
+    set registers {}
+    foreach load [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lmap inst $removed {string cat $inst /Y}]]] -filter "direction == input"]] {
+      if {[string match SDF* [get_property $load ref_name]]} {
+        lappend registers $load
+      }
+    }
+    foreach register $registers {
+      unset_dont_touch $register
+    }
+    remove_buffers {*}[lsort -unique $removed]
+    foreach register $registers {
+      set_dont_touch $register
+    }
+  }
+  puts $report "hold buffers taken off padded inputs [llength [lsort -unique $removed]]"
+
   set_dont_use $slow_buffers
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
   unset_dont_use $slow_buffers
 
   # Hold ends that the repair passes over

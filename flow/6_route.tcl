@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slow_buffers
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 unset_dont_use $slow_buffers
 global_route -start_incremental
 detailed_placement

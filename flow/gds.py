@@ -65,6 +65,8 @@ def main():
     # Only the design's own tree is written, not the rest of the libraries.
     save = db.SaveLayoutOptions()
     save.select_cell(top.cell_index())
+    # No time stamps, so that the same layout gives the same file.
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"gds: {args.out}, top cell {top.name}, {sum(1 for _ in top.each_child_cell())} cells placed")
 

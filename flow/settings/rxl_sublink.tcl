@@ -71,12 +71,18 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_max_slew 60
 set macro_clock_masters $macro_master
+# Two clock pins of 25 fF need no BUFx12f, and the drop of the supply at the
+# register files' own clock buffers was the worst in the block.
+set macro_clock_buffer BUFx4f_ASAP7_75t_SL
 set macro_clock_lead 2
 
 # Timing repair
 set setup_margin 15
 set hold_margin 4
 set port_buffer BUFx2_ASAP7_75t_SL
+# A partition output drives a wire of the top, so repair holds it to the slew
+# limit of its driver, which the timing view states.
+set port_options {limit_ports 1}
 set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 
 # Routing
@@ -88,6 +94,7 @@ set eco_setup_margin 0
 set eco_hold_margin 2
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_reserve 15
+set eco_rounds 2
 
 # Fill
 # Fillers of every threshold voltage, as the filler placer matches each gap to its neighbours

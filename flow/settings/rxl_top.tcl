@@ -84,6 +84,9 @@ set macro_clock_masters {}
 set setup_margin 15
 set hold_margin 4
 set port_buffer BUFx2_ASAP7_75t_SL
+# Every port keeps a buffer of its own, which sign-off asks of each port that
+# switches.
+set port_options {keep_port_buffers 1}
 set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 
 # Routing
@@ -95,6 +98,7 @@ set eco_setup_margin 0
 set eco_hold_margin 2
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_reserve 15
+set eco_rounds 2
 
 # Fill
 # Fillers of every threshold voltage, as the filler placer matches each gap to its neighbours
