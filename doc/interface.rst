@@ -25,10 +25,10 @@ bits          name   meaning
 20            ackv   ack holds a value
 27:21         hmask  bit i set: sector i starts a packet (a header sector)
 34:28         vmask  bit i set: sector i holds a packet sector; zero in a null flit
-42:35         scred  slot credits returned by the far end, running total mod 256
-74:43         dcred  descriptor credits returned by the far end, channel v in
-                     bits 43+4v+3 to 43+4v, running totals mod 16
-95:75         --     reserved, sent as zero, ignored
+43:35         scred  slot credits returned by the far end, running total mod 512
+83:44         dcred  descriptor credits returned by the far end, channel v in
+                     bits 44+5v+4 to 44+5v, running totals mod 32
+95:84         --     reserved, sent as zero, ignored
 127:96        crc    CRC-32 of the flit
 ============  =====  =====================================================
 
@@ -118,13 +118,13 @@ tx_ready            out   1      east          core out of reset, sideband open
 tx_replay_valid     out   1      east          replay request
 tx_replay_seq       out   10     east          sequence number to replay from
 tx_replay_ready     in    1      east          the transmit layer takes the request
-tx_ack_valid        out   1      east          a good flit carried ack (one cycle)
-tx_ack_seq          out   10     east          the last received ack
-tx_credit_valid     out   1      east          a good flit carried credits (one cycle)
-tx_slot_credit      out   8      east          the last received slot credit total
-tx_desc_credit      out   32     east          the last received descriptor credit totals
-tx_free_slot        out   8      east          slot credits freed here, running total
-tx_free_desc        out   32     east          descriptor credits freed here, channel v on 4v+3:4v
+tx_ack_valid        out   1      east          an ack was taken (one cycle)
+tx_ack_seq          out   10     east          the last ack taken
+tx_credit_valid     out   1      east          a good flit's credit totals were compared (one cycle)
+tx_slot_credit      out   9      east          the last slot credit total taken
+tx_desc_credit      out   40     east          the last descriptor credit totals taken, channel v on 5v+4:5v
+tx_free_slot        out   9      east          slot credits freed here, running total
+tx_free_desc        out   40     east          descriptor credits freed here, channel v on 5v+4:5v
 tx_accept_seq       out   10     east          our acknowledge: the next sequence number expected
 ring_clk            in    1      west          ring clock, 100 MHz, asynchronous
 ring_rst_n          in    1      west          ring reset, active low, asynchronous assertion
@@ -242,8 +242,19 @@ data flit, seq behind expected            dropped (a duplicate)
 (``seq - expected`` mod 1024 >= 512)
 ========================================  ========================================================
 
-Ack and credit totals are forwarded from every good flit, accepted or not,
-also in replay wait. A bad flit is dropped. Outside replay wait it raises a
+Ack and credit totals are taken from every good flit, accepted or not,
+also in replay wait, but only where they move forward. Each total (``ack``,
+``scred`` and each channel of ``dcred``) is compared with the last value
+taken: a step of less than half the field's range (``ack`` 1 to 511,
+``scred`` 1 to 255, a ``dcred`` channel 1 to 15) is taken, and any other
+value is ignored. An ignored total is a stale one. For example, a resent flit
+may carry the totals it had when it was first sent: with 130 already taken,
+a resent flit's ack of 100 is a step of 994 and is ignored, where forwarding
+it would free 994 of our flits that were never acknowledged. The first
+``ack`` and the first credit totals after a core reset are taken as they are.
+The fields are wide enough for every real step, because the far end keeps at
+most 511 flits unacknowledged, and a grant is at most 128 slots and 12
+descriptors a channel. A bad flit is dropped. Outside replay wait it raises a
 replay request from the expected number and enters replay wait. In replay wait
 a bad flit changes nothing.
 
@@ -256,11 +267,13 @@ the request is raised again when ``REPLAY_TIMEOUT`` times 16 cycles pass with
 no accepted flit. With the register at 0 the timer is off, and a lost request
 is then recovered only by the far end.
 
-``tx_accept_seq`` is the expected number, registered at E11. It is our
-acknowledge of the far end's flits, which our transmit layer carries in its
-own control sectors. The far end must write its current acknowledge and
-credit totals into every flit it sends, a resent one too, because the
-receiver forwards the totals of every good flit.
+``tx_accept_seq`` is the expected number, registered at E11, so it moves
+with every accepted flit also on a link that never asks for a replay. It is
+our acknowledge of the far end's flits, which our transmit layer carries in
+its own control sectors, and the far end frees its replay buffer from it.
+The far end may keep at most 511 flits unacknowledged, so that a sequence
+number ahead of the expected one is never read as one behind it, and it
+stops sending new data flits when its replay buffer is full.
 
 Timing: a bad slice that is on ``phy_data`` in cycle 0, with no sublink skew
 and its FIFO empty, raises ``tx_replay_valid`` in cycle 11. The limit is 14.
@@ -304,8 +317,9 @@ slot read and write in one cycle          never: a slot is written only after it
 
 A slot is freed once every valid sector that it holds has been sent.
 ``tx_free_slot`` is ``SLOT_GRANT`` plus the slots freed since the core reset,
-mod 256. ``tx_free_desc`` channel ``v`` is ``DESC_GRANT`` plus the packets of
-channel ``v`` sent since the core reset, mod 16.
+mod 512. ``tx_free_desc`` channel ``v`` is ``DESC_GRANT`` plus the packets of
+channel ``v`` sent since the core reset, mod 32. Our transmit layer sends
+them in the ``scred`` and ``dcred`` fields of its own control sectors.
 
 Register ring
 -------------
@@ -411,8 +425,8 @@ sw_sop           out   1      as at the top
 sw_eop           out   1      as at the top
 sw_count         out   3      as at the top
 sw_data          out   896    as at the top
-free_slot        out   8      slots freed since reset, mod 256
-free_desc        out   32     packets sent since reset, per channel, mod 16
+free_slot        out   9      slots freed since reset, mod 512
+free_desc        out   40     packets sent since reset, channel v on 5v+4:5v, mod 32
 err_slot         out   1      one-cycle pulse: no free slot for an accepted data flit
 err_desc         out   1      one-cycle pulse: a descriptor was dropped at a full queue
 err_credit       out   1      one-cycle pulse: a switch credit was dropped at 63

@@ -214,14 +214,15 @@ which carries them to the far end. A replayed flit consumes no new credit,
 because credit is taken once per sequence number. The protocol model checks
 this accounting.
 
-The credit loop has two parts:
+The credit loop of a slot runs from one send that spends its credit to the
+next send that spends it again. It has three parts:
 
-* Outside the block, 64 cycles from a change of ``tx_free_*`` until the flit
-  that spends the returned credit is on our ``phy_data`` pins. This covers
-  our transmit layer, the link out, the far end's receive and transmit
-  layers and the link back. It is the specification's figure, and the
-  testbench's far-end model spends a returned credit 64 cycles after it
-  appears on ``tx_free_*``.
+* The return, from a change of ``tx_free_*`` to the far end's next send that
+  spends the returned credit. This covers our transmit layer, the link out
+  and the far end's receive and transmit layers.
+* The forward flight, from that send until the flit's last slice is on our
+  ``phy_data`` pins. The last slice comes on the latest sublink, so the skew
+  between sublinks is part of the flight.
 * Inside the block, from a flit's last slice on the pins to its slot and its
   packet's descriptor being counted on ``tx_free_*``. With the channel
   holding a switch credit and nothing queued ahead, we estimate 17 cycles:
@@ -229,9 +230,19 @@ The credit loop has two parts:
   take a slot and load the bank write registers, one for the read issue
   (beside the macro write), and three registers on the way out (the demux
   free counter, the top's input register and the ``tx_free_*`` register).
-  We budget 20 cycles, so the loop used below is ``L = 64 + 20 = 84``
-  cycles. The receive part is to be measured in the
+  We budget 20 cycles. The receive part is to be measured in the
   ``credits`` run.
+
+The return and the latest sublink's forward flight together are the
+specification's 64 cycles, so the loop used below is ``L = 64 + 20 = 84``
+cycles, plus the time a slot waits for the rest of its packet or for the
+switch. A link whose sublinks are 60 words apart therefore leaves 4 cycles
+for the return, and one with a longer return runs below full rate in
+proportion: at a return of 64 cycles and 60 words of skew the loop is 148
+cycles plus the wait, and 128 slots carry at most ``128 / 157`` of full rate
+with 63-sector packets. The testbench's far-end model keeps the two delays
+apart: it spends a returned credit after the return delay, and each sublink
+adds its own flight, with the two summing to 64 on the latest sublink.
 
 One flit per cycle holds only where all of the following hold.
 
@@ -261,6 +272,23 @@ Single channel
   rate at ``DESC_DEPTH`` = 6 (at 12 it needs 49 sectors). The
   ``short_packets`` run shows this limit. The depth limits short packets in
   flight, not the flit rate.
+
+Blocked channels
+  A channel whose switch credit is withheld keeps its packets, and so its
+  slots, in the buffer. Slots are one pool for all channels, so without a
+  rule two blocked channels could take every slot and stop the others, even
+  where the switch waits for one of those others to unblock them. The far
+  end therefore reserves 10 slots for each channel (a 64-sector packet
+  touches at most ``ceil((64 + 6) / 7) = 10`` slots) and shares the rest of
+  ``SLOT_GRANT``, 48 at the default grant. A slot is charged to every channel
+  that has a sector in it, and the charge is released when that channel's
+  descriptor credit for the packet returns. Before it sends a packet's
+  header, the far end must be able to charge every slot that the packet can
+  touch to the channel's reserve or to the shared part, so a packet once
+  started always finishes. Two blocked channels then hold at most
+  ``10 + 10 + 48 = 68`` slots, and every other channel can still send a
+  packet of any length. ``SLOT_GRANT`` must be at least 80 for this rule.
+  The receiver needs no part in it, since it frees slots as before.
 
 Switch bus
   One packet leaves per cycle at most, and its beats carry up to seven
