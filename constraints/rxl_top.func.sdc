@@ -80,12 +80,30 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Scan ports
 # The scan ports have no budget in func. They keep their shift delays, so that
 # no port is left unconstrained, and the false paths below take them out.
+# Chain 1 holds the ring_clk flops, so its pair is timed on ring_clk, as in
+# shift.
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
-set_input_delay {*}$core -max 4000 $scan_in
-set_input_delay {*}$core -min 0 $scan_in
-set_output_delay {*}$core -max 4000 $scan_out
-set_output_delay {*}$core -min 0 $scan_out
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 26} {incr chain} {
+    if {$chain != 1} {
+        lappend core_scan_in "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set ring_scan_in [get_ports {scan_in[1]}]
+set ring_scan_out [get_ports {scan_out[1]}]
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 4000 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 4000 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # With scan_en at 0 no flop selects its scan input, so scan_in feeds no
 # captured data and scan_out carries nothing the outside reads in func. Both

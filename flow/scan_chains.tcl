@@ -89,11 +89,21 @@ foreach clock [dict keys $by_clock] {
 }
 
 # A chain must not end on a synchronizer's first stage, whose output would
-# then reach scan_out through no other flop.
+# then reach scan_out through no other flop, nor on a word held for another
+# clock domain, whose output would then leave the block as well as cross.
+set end_patterns [concat [list $sync_first_stage] $chain_end_avoid]
+proc avoided_end {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 dict for {chain entry} $chains {
   lassign $entry clock order
   set position [expr {[llength $order] - 1}]
-  while {$position > 0 && [string match $sync_first_stage [lindex $order $position]]} {
+  while {$position > 0 && [avoided_end [lindex $order $position] $end_patterns]} {
     incr position -1
   }
   if {$position < [llength $order] - 1} {

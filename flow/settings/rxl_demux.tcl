@@ -79,6 +79,7 @@ set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_c
 set scan_max_flops 1000
 set scan_band 10.8
 set sync_first_stage {*sync*stage1*}
+set chain_end_avoid {}
 
 # Clock tree
 # A BUFx12-class LVT tree on M4 to M6, priced as M5 wire. The skew bound keeps the
