@@ -20,7 +20,7 @@ module rxl_demux_sched (
   output logic [6:0]      pick_slot,
   output logic [2:0]      pick_bank,
   output logic [5:0]      pick_length,
-  output logic [31:0]     free_desc,
+  output logic [39:0]     free_desc,
   output logic            err_credit
 );
 
@@ -85,12 +85,12 @@ module rxl_demux_sched (
     if (!rst_n) begin
       credit <= '0;
       ready <= 8'd0;
-      free_desc <= 32'd0;
+      free_desc <= 40'd0;
       err_credit <= 1'b0;
     end else begin
       for (int v = 0; v < 8; v++) begin
         credit[v] <= credit_left[v] + 6'(credit_in[v] && !overflow[v]);
-        free_desc[4*v +: 4] <= free_desc[4*v +: 4] + 4'(grant[v]);
+        free_desc[5*v +: 5] <= free_desc[5*v +: 5] + 5'(grant[v]);
       end
       for (int v = 0; v < 8; v++) begin
         if (grant[v]) begin

@@ -25,7 +25,7 @@ module rxl_demux_slots (
   output logic       take,
   output logic [6:0] write_slot,
   output logic       err_slot,
-  output logic [7:0] free_slot
+  output logic [8:0] free_slot
 );
 
   logic [127:0][2:0] pending;
@@ -137,10 +137,10 @@ module rxl_demux_slots (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_slot <= 8'd0;
+      free_slot <= 9'd0;
       err_slot <= 1'b0;
     end else begin
-      free_slot <= free_slot + 8'(first_freed) + 8'(second_freed) + 8'(settle_freed);
+      free_slot <= free_slot + 9'(first_freed) + 9'(second_freed) + 9'(settle_freed);
       err_slot <= accept & ~write_enable;
     end
   end

@@ -2,15 +2,15 @@
 // sequence number with both the expected number and expected + 1, because the
 // expected number is written one stage later at E11. E11 checks the CRC
 // remainder against the residue, accepts or drops the flit, raises and holds
-// the replay request and forwards the far end's ack and credit totals. A
-// request still waiting when replay wait ends is withdrawn, because the flit
-// it asks for has arrived.
+// the replay request and takes the far end's ack and credit totals where they
+// move forward from the held outputs. A request still waiting when replay wait
+// ends is withdrawn, because the flit it asks for has arrived.
 module rxl_flit_check (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        flit_valid,
-  input  logic [74:0] control,
+  input  logic [83:0] control,
   input  logic [31:0] remainder,
   input  logic [7:0]  replay_timeout,
   input  logic        training_done,
@@ -23,8 +23,8 @@ module rxl_flit_check (
   output logic        tx_ack_valid,
   output logic [9:0]  tx_ack_seq,
   output logic        tx_credit_valid,
-  output logic [7:0]  tx_slot_credit,
-  output logic [31:0] tx_desc_credit,
+  output logic [8:0]  tx_slot_credit,
+  output logic [39:0] tx_desc_credit,
   output logic [9:0]  tx_accept_seq,
   output logic        crc_error,
   output logic        seq_error,
@@ -44,8 +44,8 @@ module rxl_flit_check (
   logic        ack_present;
   logic [6:0]  hmask;
   logic [6:0]  vmask;
-  logic [7:0]  slot_credit;
-  logic [31:0] desc_credit;
+  logic [8:0]  slot_credit;
+  logic [39:0] desc_credit;
   logic        in_order;
   logic        in_order_plus_one;
   logic        ahead;
@@ -61,10 +61,19 @@ module rxl_flit_check (
   logic        flit_request;
   logic        timer_request;
   logic        request;
+  logic        ack_seen;
+  logic        credit_seen;
+  logic [9:0]  ack_step;
+  logic [8:0]  slot_step;
+  logic        ack_take;
+  logic        slot_take;
+  logic [7:0]  desc_take;
   logic        ack_load;
   logic        ack_clk;
-  logic        credit_load;
-  logic        credit_clk;
+  logic        slot_load;
+  logic        slot_clk;
+  logic [7:0]  desc_load;
+  logic [7:0]  desc_clk;
 
   // E10 sequence compares
   assign expected_plus_one = expected + 10'd1;
@@ -96,8 +105,8 @@ module rxl_flit_check (
     ahead_plus_one    <= distance_plus_one != 10'd0 && !distance_plus_one[9];
     ack               <= control[19:10];
     ack_present       <= control[20];
-    slot_credit       <= control[42:35];
-    desc_credit       <= control[74:43];
+    slot_credit       <= control[43:35];
+    desc_credit       <= control[83:44];
   end
 
   always_ff @(posedge field_clk) begin
@@ -169,9 +178,41 @@ module rxl_flit_check (
     end
   end
 
-  // Ack and credits of every good flit
-  assign ack_load    = (good && ack_present) || !rst_n;
-  assign credit_load = good || !rst_n;
+  // Stale totals. A resent flit can carry the totals of its first sending,
+  // which read as a step of more than half the field. A total is taken only on
+  // a forward step, or as it is when it is the first since the core reset.
+  assign ack_step = ack - tx_ack_seq;
+  assign ack_take = good && ack_present && (!ack_seen || (ack_step != 10'd0 && ack_step < 10'd512));
+
+  // A credit step of 0 loads the same value, so the credits need no zero test
+  assign slot_step = slot_credit - tx_slot_credit;
+  assign slot_take = good && (!credit_seen || slot_step < 9'd256);
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_desc_take
+    logic [4:0] desc_step;
+
+    assign desc_step          = desc_credit[5*channel +: 5] - tx_desc_credit[5*channel +: 5];
+    assign desc_take[channel] = good && (!credit_seen || desc_step < 5'd16);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_seen        <= 1'b0;
+      credit_seen     <= 1'b0;
+      tx_ack_valid    <= 1'b0;
+      tx_credit_valid <= 1'b0;
+    end else begin
+      ack_seen        <= ack_seen || (good && ack_present);
+      credit_seen     <= credit_seen || good;
+      tx_ack_valid    <= ack_take;
+      tx_credit_valid <= good;
+    end
+  end
+
+  // Held totals, one gate each
+  assign ack_load  = ack_take || !rst_n;
+  assign slot_load = slot_take || !rst_n;
+  assign desc_load = desc_take | {8{!rst_n}};
 
   rxl_clock_gate u_ack_gate (
     .clk       (clk),
@@ -180,22 +221,12 @@ module rxl_flit_check (
     .gated_clk (ack_clk)
   );
 
-  rxl_clock_gate u_credit_gate (
+  rxl_clock_gate u_slot_gate (
     .clk       (clk),
-    .enable    (credit_load),
+    .enable    (slot_load),
     .scan_en   (scan_en),
-    .gated_clk (credit_clk)
+    .gated_clk (slot_clk)
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tx_ack_valid    <= 1'b0;
-      tx_credit_valid <= 1'b0;
-    end else begin
-      tx_ack_valid    <= good && ack_present;
-      tx_credit_valid <= good;
-    end
-  end
 
   always_ff @(posedge ack_clk) begin
     if (!rst_n) begin
@@ -205,14 +236,33 @@ module rxl_flit_check (
     end
   end
 
-  always_ff @(posedge credit_clk) begin
+  always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
-      tx_slot_credit <= 8'd0;
-      tx_desc_credit <= 32'd0;
+      tx_slot_credit <= 9'd0;
     end else begin
       tx_slot_credit <= slot_credit;
-      tx_desc_credit <= desc_credit;
     end
+  end
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_desc
+    logic [4:0] desc_total;
+
+    rxl_clock_gate u_desc_gate (
+      .clk       (clk),
+      .enable    (desc_load[channel]),
+      .scan_en   (scan_en),
+      .gated_clk (desc_clk[channel])
+    );
+
+    always_ff @(posedge desc_clk[channel]) begin
+      if (!rst_n) begin
+        desc_total <= 5'd0;
+      end else begin
+        desc_total <= desc_credit[5*channel +: 5];
+      end
+    end
+
+    assign tx_desc_credit[5*channel +: 5] = desc_total;
   end
 
 endmodule

@@ -23,10 +23,10 @@ module rxl_top (
   output logic          tx_ack_valid,
   output logic [9:0]    tx_ack_seq,
   output logic          tx_credit_valid,
-  output logic [7:0]    tx_slot_credit,
-  output logic [31:0]   tx_desc_credit,
-  output logic [7:0]    tx_free_slot,
-  output logic [31:0]   tx_free_desc,
+  output logic [8:0]    tx_slot_credit,
+  output logic [39:0]   tx_desc_credit,
+  output logic [8:0]    tx_free_slot,
+  output logic [39:0]   tx_free_desc,
   output logic [9:0]    tx_accept_seq,
   input  logic          ring_clk,
   input  logic          ring_rst_n,
@@ -78,8 +78,8 @@ module rxl_top (
   logic                crc_error;
   logic                seq_error;
   logic                replay_request;
-  logic [7:0]          free_slot;
-  logic [31:0]         free_desc;
+  logic [8:0]          free_slot;
+  logic [39:0]         free_desc;
   logic                err_slot;
   logic                err_desc;
   logic                err_credit;
@@ -286,7 +286,7 @@ module rxl_top (
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .flit_valid      (flit_valid),
-    .control         (sublink_slice[3][202:128]),
+    .control         (sublink_slice[3][211:128]),
     .remainder       (remainder),
     .replay_timeout  (replay_timeout),
     .training_done   (training_done),
