@@ -49,8 +49,8 @@ def crc_vectors(rng):
     for _ in range(6):
         sectors = [rng.getrandbits(128) for _ in range(SECTORS)]
         control = Control(seq=rng.randrange(1024), ack=rng.randrange(1024), ackv=1,
-                          hmask=1, vmask=0x7F, scred=rng.randrange(256),
-                          dcred=rng.getrandbits(32))
+                          hmask=1, vmask=0x7F, scred=rng.randrange(512),
+                          dcred=rng.getrandbits(40))
         vectors.append(build_flit(sectors, control))
     base = vectors[-1]
     single = [0, 1, 63, 64, 255, 256, 511, 512, 767, 768, 895, 896, 991, 992, 1023]
@@ -87,6 +87,11 @@ class Stream:
         self.flits = []
         self.tag = 1
 
+        # Totals start close to their wrap, so that the stream crosses it
+        self.tx.ack = 1000
+        self.tx.slot_total = 500
+        self.tx.desc_totals = [24 + channel for channel in range(CHANNELS)]
+
     def packet(self, channel, length):
         packet = make_packet(channel, length, self.tag, self.rng)
         self.tag += 1
@@ -102,13 +107,13 @@ class Stream:
         for _ in range(count):
             self.send(self.tx.null_flit(ackv))
 
-    def resend(self, seq):
-        self.send(self.tx.resend(seq))
+    def resend(self, seq, first_totals=False):
+        self.send(self.tx.resend(seq, first_totals=first_totals))
 
-    def resend_from(self, first):
+    def resend_from(self, first, first_totals=False):
         seq = first
         while seq != self.tx.next_seq:
-            self.resend(seq)
+            self.resend(seq, first_totals)
             seq = (seq + 1) % 1024
 
 
@@ -171,6 +176,18 @@ def directed_stream(rng):
     s.resend(last)
     s.null(1)
 
+    # a replay that carries the totals of the first sending, all of them stale
+    for channel in (1, 3, 6):
+        s.packet(channel, 9)
+    stale = s.tx.next_seq
+    s.send(flip(s.tx.data_flit(), 400))
+    while s.tx.pending:
+        s.data()
+    s.null(1)
+    s.resend_from(stale, first_totals=True)
+    s.resend((stale + 1) % 1024, first_totals=True)
+    s.null(1)
+
     # bad null flit, and a good null flit in replay wait
     s.send(flip(s.tx.null_flit(), 1000))
     s.null(1)
@@ -202,7 +219,7 @@ def expected_outcome(flits):
             events.append((EVENT_ACK, outcome.ack))
         if outcome.credits is not None:
             scred, dcred = outcome.credits
-            events.append((EVENT_CREDIT, (scred << 32) | dcred))
+            events.append((EVENT_CREDIT, (scred << 40) | dcred))
         if outcome.kind == "accept":
             accepted.append(raw)
     counters = checker.counters

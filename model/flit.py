@@ -10,6 +10,9 @@ SECTOR_MASK = (1 << SECTOR_BITS) - 1
 CONTROL = 7
 CHANNELS = 8
 SEQ_MODULUS = 1024
+SLOT_MODULUS = 512
+DESC_MODULUS = 32
+DESC_BITS = 5
 MAX_PACKET = 64
 
 ALIGNMENT_MARKER = 0x4B1ED2C387A5F069
@@ -21,8 +24,8 @@ CONTROL_FIELDS = (
     ("ackv", 20, 1),
     ("hmask", 21, 7),
     ("vmask", 28, 7),
-    ("scred", 35, 8),
-    ("dcred", 43, 32),
+    ("scred", 35, 9),
+    ("dcred", 44, 40),
     ("crc", 96, 32),
 )
 
@@ -53,14 +56,18 @@ class Control:
         return cls(**values)
 
     def desc_credit(self, channel):
-        return (self.dcred >> (4 * channel)) & 0xF
+        return (self.dcred >> (DESC_BITS * channel)) % DESC_MODULUS
 
 
 def pack_desc_credits(totals):
     word = 0
     for channel, total in enumerate(totals):
-        word |= (total & 0xF) << (4 * channel)
+        word |= (total % DESC_MODULUS) << (DESC_BITS * channel)
     return word
+
+
+def unpack_desc_credits(word):
+    return [(word >> (DESC_BITS * channel)) % DESC_MODULUS for channel in range(CHANNELS)]
 
 
 def header_sector(channel, length, payload=0):

@@ -2,9 +2,16 @@
 
 from dataclasses import dataclass, field
 
-from .flit import Flit, SEQ_MODULUS
+from .flit import (DESC_MODULUS, SEQ_MODULUS, SLOT_MODULUS, Flit,
+                   pack_desc_credits, unpack_desc_credits)
 
 HALF = SEQ_MODULUS // 2
+
+
+def moves_forward(total, held, modulus):
+    """A running total is taken on a step of 1 to less than half its range."""
+    step = (total - held) % modulus
+    return 0 < step < modulus // 2
 
 
 @dataclass
@@ -12,8 +19,8 @@ class Outcome:
     good: bool
     kind: str
     request: int = None
-    ack: int = None
-    credits: tuple = None
+    ack: int = None  # the ack taken (tx_ack_valid), None when there is none or it is stale
+    credits: tuple = None  # (scred, dcred) held after a good flit (tx_credit_valid)
 
 
 @dataclass
@@ -44,6 +51,9 @@ class LinkChecker:
     requests: list = field(default_factory=list)
     waiting_request: int = None
     withdrawn: list = field(default_factory=list)
+    ack_total: int = None
+    slot_total: int = None
+    desc_totals: list = None
 
     @property
     def accept_seq(self):
@@ -78,6 +88,25 @@ class LinkChecker:
             return self.expected
         return None
 
+    def _take_totals(self, control):
+        """Takes the totals that move forward, or the first ones after a core reset."""
+        ack = None
+        if control.ackv:
+            if self.ack_total is None or moves_forward(control.ack, self.ack_total, SEQ_MODULUS):
+                self.ack_total = control.ack
+                ack = control.ack
+
+        desc = unpack_desc_credits(control.dcred)
+        if self.slot_total is None:
+            self.slot_total = control.scred
+            self.desc_totals = desc
+        else:
+            if moves_forward(control.scred, self.slot_total, SLOT_MODULUS):
+                self.slot_total = control.scred
+            self.desc_totals = [new if moves_forward(new, held, DESC_MODULUS) else held
+                                for new, held in zip(desc, self.desc_totals)]
+        return ack, (self.slot_total, pack_desc_credits(self.desc_totals))
+
     def check(self, raw):
         flit = Flit.parse(raw)
         control = flit.control
@@ -89,8 +118,7 @@ class LinkChecker:
             self._request()
             return Outcome(False, "bad", request=self.expected)
 
-        ack = control.ack if control.ackv else None
-        credits = (control.scred, control.dcred)
+        ack, credits = self._take_totals(control)
         if flit.null:
             return Outcome(True, "null", ack=ack, credits=credits)
 

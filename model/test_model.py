@@ -6,8 +6,9 @@ import unittest
 from . import crc
 from .cases import crc_vectors, directed_stream, expected_outcome, check_buffer
 from .flit import (SECTORS, Control, Flit, build_flit, flit_from_lanes,
-                   header_fields, header_sector, lane_words, make_packet)
-from .link import LinkChecker
+                   header_fields, header_sector, lane_words, make_packet,
+                   pack_desc_credits, unpack_desc_credits)
+from .link import LinkChecker, moves_forward
 from .switch import PacketBuffer, SwitchCredits, beats_by_channel, beats_of, packets_of
 from .transmitter import Transmitter
 
@@ -80,13 +81,23 @@ class SeenToFail(unittest.TestCase):
 class FlitTest(unittest.TestCase):
     def test_control_round_trip(self):
         control = Control(seq=513, ack=1022, ackv=1, hmask=0x41, vmask=0x7F,
-                          scred=200, dcred=0x89ABCDEF)
+                          scred=400, dcred=pack_desc_credits([3, 31, 0, 17, 8, 1, 30, 24]))
         flit = Flit.parse(build_flit([1, 2, 3, 4, 5, 6, 7], control))
         for name in ("seq", "ack", "ackv", "hmask", "vmask", "scred", "dcred"):
             self.assertEqual(getattr(flit.control, name), getattr(control, name))
         self.assertEqual(flit.sectors, [1, 2, 3, 4, 5, 6, 7])
         self.assertTrue(flit.good)
-        self.assertEqual(flit.control.desc_credit(7), 0x8)
+        self.assertEqual(flit.control.desc_credit(7), 24)
+        self.assertEqual(unpack_desc_credits(flit.control.dcred), [3, 31, 0, 17, 8, 1, 30, 24])
+
+    def test_credit_field_positions(self):
+        # scred on 43:35, dcred channel v on 44+5v+4 : 44+5v, reserved from 84
+        self.assertEqual(Control(scred=1 << 8).pack(), 1 << 43)
+        self.assertEqual(Control(scred=1).pack(), 1 << 35)
+        self.assertEqual(Control(dcred=pack_desc_credits([1] + [0] * 7)).pack(), 1 << 44)
+        self.assertEqual(Control(dcred=pack_desc_credits([0] * 7 + [16])).pack(), 1 << 83)
+        with self.assertRaises(ValueError):
+            Control(scred=512).pack()
 
     def test_field_overflow_is_refused(self):
         with self.assertRaises(ValueError):
@@ -194,6 +205,99 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(self.tx.oldest, 1)
 
 
+def control_flit(ack=None, scred=0, desc=(0,) * 8, seq=None):
+    """A null flit, or a data flit of one sector when seq is given, with the totals given."""
+    control = Control(ack=ack or 0, ackv=int(ack is not None), scred=scred,
+                      dcred=pack_desc_credits(desc))
+    if seq is None:
+        return build_flit([None] * SECTORS, control)
+    control.seq = seq
+    control.hmask = 1
+    control.vmask = 1
+    return build_flit([header_sector(0, 1)] + [None] * 6, control)
+
+
+class TotalFilterTest(unittest.TestCase):
+    """Ack and credit totals are taken only where they move forward."""
+
+    def setUp(self):
+        self.link = LinkChecker()
+
+    def test_forward_step_limits(self):
+        self.assertEqual([moves_forward(s, 0, 1024) for s in (0, 1, 511, 512, 1023)],
+                         [False, True, True, False, False])
+        self.assertEqual([moves_forward(s, 0, 512) for s in (0, 1, 255, 256, 511)],
+                         [False, True, True, False, False])
+        self.assertEqual([moves_forward(s, 0, 32) for s in (0, 1, 15, 16, 31)],
+                         [False, True, True, False, False])
+
+    def test_resent_flit_with_older_ack_is_ignored(self):
+        self.assertEqual(self.link.check(control_flit(ack=120)).ack, 120)
+        self.assertEqual(self.link.check(control_flit(ack=130, seq=0)).ack, 130)
+        outcome = self.link.check(control_flit(ack=100, seq=0))
+        self.assertEqual(outcome.kind, "duplicate")
+        self.assertIsNone(outcome.ack)
+        self.assertEqual(self.link.ack_total, 130)
+        self.assertEqual(self.link.check(control_flit(ack=131)).ack, 131)
+
+    def test_ack_wraps(self):
+        self.assertEqual(self.link.check(control_flit(ack=1020)).ack, 1020)
+        self.assertEqual(self.link.check(control_flit(ack=5)).ack, 5)
+        self.assertEqual(self.link.ack_total, 5)
+
+    def test_ack_step_of_half_the_range_is_ignored(self):
+        self.link.check(control_flit(ack=100))
+        self.assertIsNone(self.link.check(control_flit(ack=612)).ack)
+        self.assertEqual(self.link.check(control_flit(ack=611)).ack, 611)
+
+    def test_ack_step_of_zero_is_not_taken(self):
+        self.link.check(control_flit(ack=40))
+        self.assertIsNone(self.link.check(control_flit(ack=40)).ack)
+        self.assertEqual(self.link.ack_total, 40)
+
+    def test_first_totals_are_taken_as_they_are(self):
+        desc = (31, 20, 0, 5, 16, 9, 30, 1)
+        outcome = self.link.check(control_flit(ack=900, scred=500, desc=desc))
+        self.assertEqual(outcome.ack, 900)
+        self.assertEqual(outcome.credits, (500, pack_desc_credits(desc)))
+
+    def test_first_ack_after_a_flit_without_one(self):
+        self.assertIsNone(self.link.check(control_flit(scred=10)).ack)
+        self.assertEqual(self.link.check(control_flit(ack=700)).ack, 700)
+
+    def test_slot_total_wraps_and_ignores_a_step_back(self):
+        self.link.check(control_flit(scred=500))
+        self.assertEqual(self.link.check(control_flit(scred=243)).credits[0], 243)
+        self.assertEqual(self.link.check(control_flit(scred=499)).credits[0], 243)
+        self.assertEqual(self.link.check(control_flit(scred=242)).credits[0], 243)
+        self.assertEqual(self.link.check(control_flit(scred=498)).credits[0], 498)
+
+    def test_channels_are_taken_separately(self):
+        self.link.check(control_flit(desc=(10,) * 8))
+        desc = (25, 26, 9, 10, 11, 0, 31, 20)
+        outcome = self.link.check(control_flit(desc=desc))
+        self.assertEqual(unpack_desc_credits(outcome.credits[1]), [25, 10, 10, 10, 11, 10, 10, 20])
+
+    def test_credits_reported_for_every_good_flit_only(self):
+        self.link.check(control_flit(scred=50))
+        self.assertEqual(self.link.check(control_flit(scred=40)).credits, (50, 0))
+        self.assertIsNone(self.link.check(control_flit(scred=60) ^ 1).credits)
+        self.assertEqual(self.link.slot_total, 50)
+
+    def test_replay_with_first_totals(self):
+        tx = Transmitter(random.Random(16))
+        for _ in range(4):
+            tx.queue(make_packet(2, 7, 1, tx.rng))
+            self.link.check(tx.data_flit())
+        self.link.check(tx.null_flit())
+        held = (self.link.ack_total, self.link.slot_total, list(self.link.desc_totals))
+        for flit in tx.replay(1, first_totals=True):
+            outcome = self.link.check(flit)
+            self.assertEqual(outcome.kind, "duplicate")
+            self.assertIsNone(outcome.ack)
+        self.assertEqual((self.link.ack_total, self.link.slot_total, self.link.desc_totals), held)
+
+
 class TransmitterTest(unittest.TestCase):
     def setUp(self):
         self.tx = Transmitter(random.Random(13))
@@ -222,6 +326,13 @@ class TransmitterTest(unittest.TestCase):
         self.assertEqual(again.seq, first.seq)
         self.assertEqual(again.ack, (first.ack + 1) % 1024)
         self.assertNotEqual((again.scred, again.dcred), (0, 0))
+
+    def test_resent_flit_can_carry_its_first_totals(self):
+        first = Flit.parse(self.data()).control
+        self.data()
+        again = Flit.parse(self.tx.resend(0, first_totals=True)).control
+        self.assertEqual((again.seq, again.ack, again.scred, again.dcred, again.vmask),
+                         (first.seq, first.ack, first.scred, first.dcred, first.vmask))
 
 
 class SwitchTest(unittest.TestCase):

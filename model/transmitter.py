@@ -1,9 +1,10 @@
 """Far-end transmitter: packs packets into data flits and keeps them for go-back-N replay."""
 
 from collections import deque
+from dataclasses import replace
 
-from .flit import (CHANNELS, SECTORS, SEQ_MODULUS, Control, build_flit,
-                   pack_desc_credits)
+from .flit import (CHANNELS, DESC_MODULUS, SECTORS, SEQ_MODULUS, SLOT_MODULUS,
+                   Control, build_flit, pack_desc_credits)
 
 
 class Transmitter:
@@ -22,9 +23,9 @@ class Transmitter:
 
     def _control(self, ackv=True):
         self.ack = (self.ack + 1) % SEQ_MODULUS
-        self.slot_total = (self.slot_total + self.rng.randrange(3)) % 256
+        self.slot_total = (self.slot_total + self.rng.randrange(3)) % SLOT_MODULUS
         channel = self.rng.randrange(CHANNELS)
-        self.desc_totals[channel] = (self.desc_totals[channel] + 1) % 16
+        self.desc_totals[channel] = (self.desc_totals[channel] + 1) % DESC_MODULUS
         return Control(ack=self.ack, ackv=int(ackv), scred=self.slot_total,
                        dcred=pack_desc_credits(self.desc_totals))
 
@@ -51,16 +52,23 @@ class Transmitter:
             raise ValueError("a data flit needs at least one valid sector")
         seq = self.next_seq
         self.next_seq = (seq + 1) % SEQ_MODULUS
-        self.stored[seq] = (sectors, hmask, vmask)
-        return self.resend(seq, ackv)
-
-    def resend(self, seq, ackv=True):
-        """A stored flit again, with the current acknowledge and credit totals."""
-        sectors, hmask, vmask = self.stored[seq]
         control = self._control(ackv)
         control.seq = seq
         control.hmask = hmask
         control.vmask = vmask
+        self.stored[seq] = (sectors, control)
+        return build_flit(list(sectors), replace(control))
+
+    def resend(self, seq, ackv=True, first_totals=False):
+        """A stored flit again, with the current acknowledge and credit totals,
+        or with the totals of its first sending, which the receiver must ignore."""
+        sectors, first = self.stored[seq]
+        if first_totals:
+            return build_flit(list(sectors), replace(first))
+        control = self._control(ackv)
+        control.seq = seq
+        control.hmask = first.hmask
+        control.vmask = first.vmask
         return build_flit(list(sectors), control)
 
     def acknowledge(self, accept_seq):
@@ -71,12 +79,12 @@ class Transmitter:
             del self.stored[self.oldest]
             self.oldest = (self.oldest + 1) % SEQ_MODULUS
 
-    def replay(self, seq):
-        """Go back to seq: every flit from it to the newest, with fresh totals."""
+    def replay(self, seq, first_totals=False):
+        """Go back to seq: every flit from it to the newest."""
         count = self._outstanding(seq)
         if count is None:
             raise ValueError(f"replay request from {seq} outside the replay buffer")
-        return [self.resend((seq + i) % SEQ_MODULUS) for i in range(count)]
+        return [self.resend((seq + i) % SEQ_MODULUS, first_totals=first_totals) for i in range(count)]
 
     def _outstanding(self, seq):
         """Flits from seq to the newest, or None when seq is not in the buffer."""
