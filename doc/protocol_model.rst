@@ -25,7 +25,10 @@ unacknowledged flit, the next flit to send and the next new sequence number.
 A new data flit takes one slot credit and one descriptor credit for each
 packet it carries. A resent flit takes none, because credit is taken once per
 sequence number. The far end also sends null flits, and every flit carries
-the far end's acknowledge of our own flits as a running total.
+the far end's acknowledge of our own flits as a running total, a resent
+flit too, and the receiver takes a total only on a step of less than half
+its range. A known-bad copy (``STALE_RESEND``) lets a resent flit carry the
+total stored at its first sending instead.
 
 The link holds up to two flits in order. As a flit reaches the receiver it
 can arrive intact, corrupted (a CRC error) or not at all (lost in a
@@ -75,7 +78,7 @@ descriptor credits are conserved                          the same per channel, 
 unacknowledged flits stay within the slot grant           invariant
 no free slot, descriptor dropped at a full queue          asserted on every accept
 acknowledge or replay request outside the replay buffer   asserted at the far end
-forwarded acknowledge total stepped back                  asserted on every good flit
+taken acknowledge total is ahead of the far end's         asserted on every total taken
 link drains                                               liveness: from every state, a state is
                                                           reachable in which every flit sequenced is
                                                           delivered and acknowledged and every credit
@@ -170,10 +173,11 @@ The models take the choice given here.
   discarded in training leave no trace, and if the far end has nothing new to
   send no flit ever arrives ahead of the expected number, so nothing starts a
   replay (counterexample 2).
-* The far end writes its current acknowledge and credit totals into every
-  flit it sends, a resent flit included. Because we forward the totals of
-  every good flit, a resent flit with the totals of its first sending would
-  move ``tx_ack_seq`` and the credit totals backwards.
+* The far end writes its current totals into every flit, a resent one too.
+  The receiver also ignores a total that does not move forward, but that
+  guard is safe only while a stored total is less than half its range old
+  when the flit is resent. The known-bad copy with stored totals breaks it
+  at ``TOTAL_MOD`` = 4 (counterexample 9), so the rule stays.
 * ``REPLAY_TIMEOUT`` = 0 is not safe. With the timer off, a replay request
   lost on the way to the far end leaves the receiver in replay wait for good
   when the far end has nothing new to send.
@@ -243,7 +247,7 @@ variant                       change                                            
 link-withdraw                 waiting request kept when replay wait ends              replay request outside the replay buffer
 link-replay-credit            a resent flit takes a slot credit                       slot credits are conserved
 link-null-slot                a null flit takes a slot                                slot credits are conserved
-link-stale-total              a resent flit carries an older acknowledge total        forwarded acknowledge total stepped back
+link-stale-total              a resent flit carries the total of its first sending    taken acknowledge total is ahead of the far end's
 link-narrow-seq               1-bit sequence numbers against 2 slot credits           accepted flit is not the next one
 link-no-timer                 re-request timer never expires                          liveness, link drains
 link-no-training-request      no request after flits lost in training                 liveness, link drains
@@ -303,8 +307,16 @@ fault that the RTL could have.
    replay under load and then hold more than 128 idle cycles (review finding
    R3). ``tx_free_slot`` must return to ``SLOT_GRANT`` plus the slots freed,
    and ``SLOT_OVERFLOW`` must stay 0.
-7. Stale totals (link-stale-total). The far-end model writes fresh totals
-   into resent flits, and the bench checks that ``tx_ack_seq`` and the
-   credit totals never step back.
+7. Stale totals (link-stale-total). The bench's far end resends a flit with
+   the totals of its first sending in a directed run, and every run checks
+   that ``tx_ack_seq`` and the credit totals never step back.
 8. Skew beyond the FIFO (release-skew). The bench runs at 60 words of skew
    with no realignment, and at 63 words expects ``REALIGNS`` to count.
+9. Aged totals (link model, resends with the totals of their first sending).
+   Data flit 0 leaves with total 0 and is corrupted. A null flit, a new data
+   flit and another null flit each step the total, and the receiver takes
+   all three. The replay of flit 0 then carries 0, three behind, which reads
+   as one ahead, so it is taken and the receiver's total passes the far
+   end's. In the design this needs a move of half the field (512 acks, 256
+   slot credits, or 16 descriptor credits of one channel) while flit 0 waits
+   for its resend, so the far end must resend current totals.

@@ -27,8 +27,8 @@ link-null-slot.edit := /^  if !f.data then$$/a\    slot_pending[0] := 1;
 link-null-slot.expect := slot credits are conserved
 
 link-stale-total.model := link
-link-stale-total.edit := /rule "far end resends a flit"/,/^end;/ s/stamp(f, step);/f.returned := (returned + TOTAL_MOD - 1) % TOTAL_MOD;/
-link-stale-total.expect := forwarded acknowledge total stepped back
+link-stale-total.edit := s/^  STALE_RESEND : false;/  STALE_RESEND : true;/
+link-stale-total.expect := taken acknowledge total is ahead of the far end
 
 link-narrow-seq.model := link
 link-narrow-seq.edit := s/^  SEQ_MOD      : 4;/  SEQ_MOD      : 2;/

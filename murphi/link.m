@@ -10,6 +10,8 @@ const
   TOTAL_MOD    : 4;
   RETURN_LEAD  : 1;
   ERROR_BUDGET : 2;
+  -- a resend may carry the totals of its first sending
+  STALE_RESEND : false;
 
 type
   seq_t     : 0..SEQ_MOD-1;
@@ -46,6 +48,7 @@ var
   acked       : index_t;
   send        : index_t;
   buffer      : array [index_t] of mask_t;
+  first_total : array [index_t] of total_t;
   slot_credit : 0..SLOT_GRANT;
   desc_credit : array [channel_t] of depth_t;
   seen_slot   : total_t;
@@ -137,14 +140,20 @@ end;
 -- receiver actions
 
 -- The acknowledge totals of the far end are kept relative to the one we last
--- forwarded (tx_ack_seq), which is then always 0. That removes TOTAL_MOD
--- copies of every state that differ only by an offset.
-procedure shift_totals(forwarded : total_t);
+-- took (tx_ack_seq), which is then always 0. That removes TOTAL_MOD copies of
+-- every state that differ only by an offset. The totals stored with the flits
+-- of the replay buffer move with them.
+procedure shift_totals(taken : total_t);
 begin
-  returned := total_delta(forwarded, returned);
+  returned := total_delta(taken, returned);
   for i : link_t do
     if i < link_fill then
-      link[i].returned := total_delta(forwarded, link[i].returned);
+      link[i].returned := total_delta(taken, link[i].returned);
+    endif;
+  endfor;
+  for j : 0..WINDOW-1 do
+    if STALE_RESEND & j < distance(acked, next_new) then
+      first_total[advance(acked, j)] := total_delta(taken, first_total[advance(acked, j)]);
     endif;
   endfor;
 end;
@@ -196,6 +205,7 @@ begin
   acked := 0;
   send := 0;
   undefine buffer;
+  undefine first_total;
   slot_credit := SLOT_GRANT;
   for c : channel_t do
     desc_credit[c] := DESC_DEPTH;
@@ -255,6 +265,9 @@ ruleset packets : mask_t; step : boolean do
     f.index := next_new;
     f.packets := packets;
     stamp(f, step);
+    if STALE_RESEND then
+      first_total[next_new] := f.returned;
+    endif;
     link_push(f);
 
     next_new := advance(next_new, 1);
@@ -262,18 +275,23 @@ ruleset packets : mask_t; step : boolean do
   end;
 end;
 
--- far end: replayed flit, no new credit
+-- far end: replayed flit, no new credit, with the current total (or, in the
+-- known-bad copy, with the one of its first sending)
 
-ruleset step : boolean do
+ruleset step : boolean; first : boolean do
 rule "far end resends a flit"
-  send != next_new & link_fill < LINK_DEPTH
+  send != next_new & link_fill < LINK_DEPTH & (!first | (STALE_RESEND & !step))
 ==>
 var f : flit_t;
 begin
   f.data := true;
   f.index := send;
   f.packets := buffer[send];
-  stamp(f, step);
+  if first then
+    f.returned := first_total[send];
+  else
+    stamp(f, step);
+  endif;
   link_push(f);
   send := advance(send, 1);
 end;
@@ -324,8 +342,12 @@ begin
     return;
   endif;
 
-  assert f.returned < TOTAL_MOD / 2 "forwarded acknowledge total stepped back";
-  shift_totals(f.returned);
+  -- A total is taken on a step of less than half its range and is otherwise
+  -- stale. A taken total must be one that the far end has reached.
+  if f.returned < TOTAL_MOD / 2 then
+    assert f.returned <= returned "taken acknowledge total is ahead of the far end's";
+    shift_totals(f.returned);
+  endif;
 
   if !f.data then
     return;
@@ -408,6 +430,7 @@ ruleset take : boolean; lost : boolean do
     for j : 0..WINDOW-1 do
       if j < d then
         undefine buffer[advance(acked, j)];
+        undefine first_total[advance(acked, j)];
       endif;
     endfor;
     acked := advance(acked, d);
