@@ -4,10 +4,13 @@
 module rxl_tb;
   import rxl_tb_pkg::*;
 
-  // The far end uses tx_free_* as they stood this many cycles earlier. This is
-  // the credit loop stated for the design: from a change of tx_free_* to the
-  // far end's use of the credit.
+  // Return plus the latest sublink's forward flight, from a change of
+  // tx_free_* to the flit that spends the credit on our pins
   localparam int CREDIT_LOOP = 64;
+  localparam int CREDIT_LINE = 128;
+
+  // Far-end reservation of slots for each channel
+  localparam int CHANNEL_RESERVE = 10;
 
   // Cycles from a replay request taken on tx_ to the far end's first resend
   localparam int REPLAY_LOOP = 16;
@@ -58,10 +61,10 @@ module rxl_tb;
   wire tx_ack_valid;
   wire [9:0] tx_ack_seq;
   wire tx_credit_valid;
-  wire [7:0] tx_slot_credit;
-  wire [31:0] tx_desc_credit;
-  wire [7:0] tx_free_slot;
-  wire [31:0] tx_free_desc;
+  wire [8:0] tx_slot_credit;
+  wire [39:0] tx_desc_credit;
+  wire [8:0] tx_free_slot;
+  wire [39:0] tx_free_desc;
   wire [9:0] tx_accept_seq;
   wire ring_out_valid;
   wire [15:0] ring_out_data;
@@ -168,8 +171,8 @@ module rxl_tb;
     logic vector;
     logic [9:0] seq;
     logic [9:0] ack;
-    logic [7:0] scred;
-    logic [31:0] dcred;
+    logic [8:0] scred;
+    logic [39:0] dcred;
   } block_t;
 
   // cut: sectors that reach the switch, fewer than length for a packet cut
@@ -194,11 +197,50 @@ module rxl_tb;
   logic [9:0] next_seq = '0;
   logic [9:0] send_ptr = '0;
   bit replaying = 1'b0;
-  logic [909:0] store [1024];
+  logic [1023:0] store [1024];
+  block_t store_info [1024];
   int slot_used = 0;
   int desc_used [8];
-  logic [7:0] free_slot_line [CREDIT_LOOP];
-  logic [31:0] free_desc_line [CREDIT_LOOP];
+  logic [8:0] free_slot_line [CREDIT_LINE];
+  logic [39:0] free_desc_line [CREDIT_LINE];
+  logic [9:0] accept_line [CREDIT_LINE];
+
+  // Return delay in cycles; below zero it is whatever the latest sublink's
+  // flight leaves of CREDIT_LOOP
+  int return_delay = -1;
+  int replay_loop = REPLAY_LOOP;
+
+  // Replay buffer, freed from tx_accept_seq as the far end sees it
+  int replay_buffer = 128;
+  bit ignore_accept = 1'b0;
+  int buffer_full_cycles = 0;
+  int buffer_peak = 0;
+  int resent_flits = 0;
+  int replay_rises = 0;
+  bit replay_high_before = 1'b0;
+  logic [9:0] watched_request = '0;
+  bit watched_request_seen = 1'b0;
+  int training_spacing = TRAINING_AM_SPACING;
+  bit duplicates_ahead = 1'b0;
+  bit ignore_training_request = 1'b0;
+  bit no_reserve = 1'b0;
+  bit watch_marker = 1'b0;
+
+  // Blocks at which each sublink's deskewed stream stands, and the cycle in
+  // which it showed the watched marker
+  int sublink_next [4];
+  int watched_marker = -1;
+  longint watched_seen [4];
+  int data_limit = -1;
+
+  // Slots charged to each channel: a queue of the channel's packet counts at
+  // which each charged slot is released
+  bit reserve_on = 1'b1;
+  int charge_release [8][$];
+  int packets_started [8];
+  int desc_returned [8];
+  logic [4:0] desc_view [8];
+  logic [7:0] flit_channels = '0;
   bit packet_open = 1'b0;
   int packet_id;
   int packet_channel;
@@ -208,8 +250,13 @@ module rxl_tb;
   int new_flits = 0;
   int packets_new [8];
   logic [9:0] ack_counter = '0;
-  logic [7:0] scred_counter = '0;
-  logic [31:0] dcred_counter = '0;
+  logic [8:0] scred_counter = '0;
+  int totals_count = 0;
+  bit acks_off = 1'b0;
+  bit totals_fixed = 1'b0;
+  logic [8:0] fixed_scred = '0;
+  logic [39:0] fixed_dcred = '0;
+  logic [9:0] forced_acks [$];
   typedef struct {
     logic [9:0] seq;
     longint due;
@@ -299,13 +346,15 @@ module rxl_tb;
   int model_accepted = 0;
   logic [9:0] model_last_ack = '0;
   bit model_has_ack = 1'b0;
-  logic [39:0] model_last_credit = '0;
+  logic [48:0] model_last_credit = '0;
+  bit model_ack_taken = 1'b0;
+  bit model_credit_taken = 1'b0;
   bit model_has_credit = 1'b0;
   int model_next = 0;
   bit model_exact = 1'b1;
   typedef struct {
     int serial;
-    logic [39:0] value;
+    logic [48:0] value;
   } forwarded_t;
 
   request_t predicted_requests [$];
@@ -347,12 +396,13 @@ module rxl_tb;
   int requests_taken = 0;
   longint last_request_cycle = 0;
 
-  // Forwarded totals must never step back
-  bit totals_seen = 1'b0;
-  logic [9:0] last_forwarded_ack = '0;
-  bit last_forwarded_ack_valid = 1'b0;
-  logic [7:0] last_forwarded_slot = '0;
-  logic [31:0] last_forwarded_desc = '0;
+  // Taken totals must never step back
+  bit ack_armed = 1'b0;
+  bit credit_armed = 1'b0;
+  logic [9:0] ack_before = '0;
+  logic [8:0] slot_credit_before = '0;
+  logic [39:0] desc_credit_before = '0;
+  int step_back_errors = 0;
 
   // Switch model
 
@@ -457,6 +507,8 @@ module rxl_tb;
         end
       end
       emitted[k] = 0;
+      sublink_next[k] = 0;
+      watched_seen[k] = -1;
       stall[k] = 0;
       skip[k] = 0;
     end
@@ -478,10 +530,23 @@ module rxl_tb;
       packets_out[v] = 0;
       expected_packets[v].delete();
     end
-    for (int i = 0; i < CREDIT_LOOP; i++) begin
+    for (int i = 0; i < CREDIT_LINE; i++) begin
       free_slot_line[i] = '0;
       free_desc_line[i] = '0;
+      accept_line[i] = '0;
     end
+    for (int v = 0; v < 8; v++) begin
+      charge_release[v].delete();
+      packets_started[v] = 0;
+      desc_returned[v] = 0;
+      desc_view[v] = '0;
+    end
+    flit_channels = '0;
+    buffer_full_cycles = 0;
+    model_ack_taken = 1'b0;
+    model_credit_taken = 1'b0;
+    ack_armed = 1'b0;
+    credit_armed = 1'b0;
     // No marker until link_up starts the training, so that the markers
     // counted from there are the ones the training steps use
     am_countdown = 1 << 30;
@@ -512,34 +577,82 @@ module rxl_tb;
     training_request_early = 1'b0;
     accept_times.delete();
     accept_seen = '0;
-    totals_seen = 1'b0;
-    last_forwarded_ack_valid = 1'b0;
     replay_valid_before = 1'b0;
     replay_taken_before = 1'b0;
   endtask
 
   // Credits seen by the far end. A block takes far_end_lag cycles from its
-  // production to the pins, so the far end reads the totals that were on
-  // tx_free_* CREDIT_LOOP cycles before its next block reaches the pins.
+  // production to the pins. By default the far end reads the totals that were
+  // on tx_free_* CREDIT_LOOP cycles before its next block reaches the pins; a
+  // set return delay replaces that with a fixed age at the send.
 
   function automatic int credit_line_index();
-    return int'((cycle_count + CREDIT_LOOP + 1 + far_end_lag) % CREDIT_LOOP);
+    if (return_delay < 0) begin
+      return int'((cycle_count + CREDIT_LINE + 1 + far_end_lag - CREDIT_LOOP) % CREDIT_LINE);
+    end
+    return int'((cycle_count + CREDIT_LINE - return_delay) % CREDIT_LINE);
   endfunction
 
   function automatic int slot_available();
     int free_total;
     int available;
     free_total = int'(free_slot_line[credit_line_index()]);
-    available = (free_total - slot_used) & 255;
+    available = (free_total - slot_used) & 511;
     return (available > 128) ? 0 : available;
   endfunction
 
   function automatic int desc_available(input int channel);
     int free_total;
     int available;
-    free_total = int'(free_desc_line[credit_line_index()][4 * channel +: 4]);
-    available = (free_total - desc_used[channel]) & 15;
+    free_total = int'(free_desc_line[credit_line_index()][5 * channel +: 5]);
+    available = (free_total - desc_used[channel]) & 31;
     return (available > 12) ? 0 : available;
+  endfunction
+
+  function automatic bit replay_room();
+    logic [9:0] freed;
+    freed = ignore_accept ? 10'd0 : accept_line[credit_line_index()];
+    return int'(10'(next_seq - freed)) < replay_buffer;
+  endfunction
+
+  // Descriptor credits returned per channel, counted from the far end's view,
+  // release the slot charges
+  task automatic release_charges();
+    logic [4:0] view;
+    logic [4:0] step;
+    for (int v = 0; v < 8; v++) begin
+      view = free_desc_line[credit_line_index()][5 * v +: 5];
+      step = view - desc_view[v];
+      if (step <= 5'd12) begin
+        desc_returned[v] += int'(step);
+      end
+      desc_view[v] = view;
+      while (charge_release[v].size() > 0 && charge_release[v][0] <= desc_returned[v] - desc_grant_use) begin
+        void'(charge_release[v].pop_front());
+      end
+    end
+  endtask
+
+  // A packet may start only when every slot it can touch can be charged to
+  // its channel's reserve or to the shared part of SLOT_GRANT
+  function automatic bit reserve_allows(input int channel, input int length, input int position);
+    int charged;
+    int shared_used;
+    if (!reserve_on) begin
+      return 1'b1;
+    end
+    shared_used = 0;
+    for (int v = 0; v < 8; v++) begin
+      if (v == channel) begin
+        charged = charge_release[v].size() + (position + length + 6) / 7;
+      end else begin
+        charged = charge_release[v].size() + int'(flit_channels[v]);
+      end
+      if (charged > CHANNEL_RESERVE) begin
+        shared_used += charged - CHANNEL_RESERVE;
+      end
+    end
+    return shared_used <= slot_grant_use - 8 * CHANNEL_RESERVE;
   endfunction
 
   // Flit building
@@ -547,19 +660,33 @@ module rxl_tb;
   function automatic logic [127:0] next_control(input logic [9:0] seq, input logic [6:0] hmask,
                                                 input logic [6:0] vmask, output block_t info);
     logic ackv;
+    logic [39:0] dcred;
     ack_counter = ack_counter + 10'd1;
-    ackv = (random_word() % 4) != 0;
-    scred_counter = scred_counter + 8'd1;
-    dcred_counter = dcred_counter + 32'd1;
+    ackv = (random_word() % 4) != 0 && !acks_off;
+    if (forced_acks.size() > 0) begin
+      ack_counter = forced_acks.pop_front();
+      ackv = 1'b1;
+    end
+    scred_counter = scred_counter + 9'd1;
+
+    // each channel's total steps once in 32 to 128 flits, so that a resend
+    // within the replay buffer reads as stale
+    totals_count++;
+    for (int v = 0; v < 8; v++) begin
+      dcred[5 * v +: 5] = 5'((totals_count + 3 * v) >> (5 + v / 2));
+    end
+    if (totals_fixed) begin
+      dcred = fixed_dcred;
+    end
     info = '0;
     info.null_flit = (vmask == 0);
     info.good = 1'b1;
     info.ackv = ackv;
     info.seq = seq;
     info.ack = ack_counter;
-    info.scred = scred_counter;
-    info.dcred = dcred_counter;
-    return control_sector(seq, ack_counter, ackv, hmask, vmask, scred_counter, dcred_counter);
+    info.scred = totals_fixed ? fixed_scred : scred_counter;
+    info.dcred = dcred;
+    return control_sector(seq, ack_counter, ackv, hmask, vmask, info.scred, dcred);
   endfunction
 
   function automatic logic [1023:0] null_flit(output block_t info);
@@ -569,17 +696,13 @@ module rxl_tb;
     return with_crc(f);
   endfunction
 
+  // A resend is the flit as first sent, its totals included
   function automatic logic [1023:0] stored_flit(input logic [9:0] seq, output block_t info);
-    logic [1023:0] f;
-    logic [909:0] entry;
-    entry = store[seq];
-    f = '0;
-    f[895:0] = entry[895:0];
-    f[1023:896] = next_control(seq, entry[902:896], entry[909:903], info);
-    return with_crc(f);
+    info = store_info[seq];
+    return store[seq];
   endfunction
 
-  function automatic bit choose_packet(inout int available [8], input bit flit_dropped);
+  function automatic bit choose_packet(inout int available [8], input bit flit_dropped, input int position);
     int candidates [$];
     int channel;
     int pick;
@@ -588,17 +711,18 @@ module rxl_tb;
     overrun = 1'b0;
     if (planned_packets.size() > 0) begin
       channel = planned_packets[0].channel;
-      if (available[channel] == 0) begin
+      length = planned_packets[0].length;
+      if (available[channel] == 0 || !reserve_allows(channel, length, position)) begin
         return 1'b0;
       end
-      length = planned_packets[0].length;
       void'(planned_packets.pop_front());
     end else begin
       if (profile_idle_permille > 0 && int'(random_word() % 1000) < profile_idle_permille) begin
         return 1'b0;
       end
+      length = profile_min + profile_step * random_range(0, (profile_max - profile_min) / profile_step);
       for (int v = 0; v < 8; v++) begin
-        if (profile_channels[v] && available[v] > 0) begin
+        if (profile_channels[v] && available[v] > 0 && reserve_allows(v, length, position)) begin
           candidates.push_back(v);
         end
       end
@@ -612,7 +736,6 @@ module rxl_tb;
       end
       pick = int'(random_word() % 32'(candidates.size()));
       channel = candidates[pick];
-      length = profile_min + profile_step * random_range(0, (profile_max - profile_min) / profile_step);
     end
     packet_open = 1'b1;
     packet_id = next_id;
@@ -620,7 +743,7 @@ module rxl_tb;
     packet_channel = channel;
     packet_length = length;
     packet_position = 0;
-    desc_used[channel] = (desc_used[channel] + 1) & 15;
+    desc_used[channel] = (desc_used[channel] + 1) & 31;
     if (available[channel] > 0) begin
       available[channel]--;
     end
@@ -630,6 +753,7 @@ module rxl_tb;
     end
     packet_expected = !overrun && !flit_dropped;
     if (packet_expected) begin
+      packets_started[channel]++;
       expected_packets[channel].push_back('{packet_id, packet_length, packet_length, 1'b0});
     end else begin
       packets_lost[channel]++;
@@ -712,10 +836,11 @@ module rxl_tb;
       end
 
       if (!packet_open) begin
-        if (!traffic_on || !choose_packet(available, flit_dropped)) begin
+        if (!traffic_on || !choose_packet(available, flit_dropped, i)) begin
           break;
         end
       end
+      flit_channels[packet_channel] = 1'b1;
       sectors[128 * i +: 128] = packet_sector(packet_id, packet_channel, packet_length, packet_position);
       if (packet_position == 0) begin
         hmask[i] = 1'b1;
@@ -728,12 +853,23 @@ module rxl_tb;
     end
     data = (vmask != 0);
     if (!data) begin
+      flit_channels = '0;
       return null_flit(info);
     end
-    store[next_seq] = {vmask, hmask, sectors};
-    f = stored_flit(next_seq, info);
+    for (int v = 0; v < 8; v++) begin
+      if (flit_channels[v]) begin
+        charge_release[v].push_back(packets_started[v]);
+      end
+    end
+    flit_channels = '0;
+    f = '0;
+    f[895:0] = sectors;
+    f[1023:896] = next_control(next_seq, hmask, vmask, info);
+    f = with_crc(f);
+    store[next_seq] = f;
+    store_info[next_seq] = info;
     next_seq = next_seq + 10'd1;
-    slot_used = (slot_used + 1) & 255;
+    slot_used = (slot_used + 1) & 511;
     new_flits++;
     if (flit_dropped) begin
       flits_dropped++;
@@ -756,8 +892,8 @@ module rxl_tb;
     info.seq = f[896 + SEQ_LO +: 10];
     info.ack = f[896 + ACK_LO +: 10];
     info.ackv = f[896 + ACKV_BIT];
-    info.scred = f[896 + SCRED_LO +: 8];
-    info.dcred = f[896 + DCRED_LO +: 32];
+    info.scred = f[896 + SCRED_LO +: 9];
+    info.dcred = f[896 + DCRED_LO +: 40];
     return f;
   endfunction
 
@@ -788,11 +924,14 @@ module rxl_tb;
     end
 
     if (replaying) begin
+      resent_flits++;
       f = stored_flit(send_ptr, info);
       send_ptr = send_ptr + 10'd1;
       replaying = (send_ptr != next_seq);
       data = 1'b1;
-    end else if (ignore_slot_credit || slot_available() > 0) begin
+    end else if ((ignore_slot_credit || slot_available() > 0) && replay_room()
+                 && (data_limit < 0 || new_flits < data_limit)) begin
+      buffer_full_cycles = 0;
       f = new_flit(info, data);
       if (data && drop_pending) begin
         drop_pending = 1'b0;
@@ -800,6 +939,9 @@ module rxl_tb;
         data = 1'b0;
       end
     end else begin
+      if (traffic_on && !replay_room()) begin
+        buffer_full_cycles++;
+      end
       f = null_flit(info);
     end
     if (inject_pending && data) begin
@@ -824,6 +966,10 @@ module rxl_tb;
     block_t info;
     if (am_countdown <= 0) begin
       am_countdown = am_spacing - 1;
+      if (watch_marker) begin
+        watched_marker = produced;
+        watch_marker = 1'b0;
+      end
       info = '0;
       info.am = 1'b1;
       for (int lane = 0; lane < 16; lane++) begin
@@ -946,7 +1092,7 @@ module rxl_tb;
       if (model_exact) begin
         accept_times.push_back(cycle);
       end
-    end else if (distance < 10'd512) begin
+    end else if (distance < 10'd512 || duplicates_ahead) begin
       model_seq_errors++;
       if (!model_wait) begin
         model_wait = 1'b1;
@@ -954,21 +1100,33 @@ module rxl_tb;
       end
     end
 
-    // acknowledge and credit totals of every good flit, accepted or not
+    // Totals of every good flit, accepted or not, taken where they step
+    // forward by less than half their range. The first after a core reset
+    // is taken as it is.
     model_serial++;
-    if (b.ackv) begin
-      predicted_acks.push_back('{model_serial, 40'(b.ack)});
+    if (b.ackv && (!model_ack_taken || (10'(b.ack - model_last_ack) != 10'd0
+                                        && 10'(b.ack - model_last_ack) < 10'd512))) begin
+      predicted_acks.push_back('{model_serial, 49'(b.ack)});
       model_last_ack = b.ack;
       model_has_ack = 1'b1;
+      model_ack_taken = 1'b1;
       if (vectors_mode && b.vector) begin
         vector_model_events.push_back({8'd2, 46'd0, b.ack});
       end
     end
-    predicted_credits.push_back('{model_serial, {b.scred, b.dcred}});
-    model_last_credit = {b.scred, b.dcred};
+    if (!model_credit_taken || 9'(b.scred - model_last_credit[48:40]) < 9'd256) begin
+      model_last_credit[48:40] = b.scred;
+    end
+    for (int v = 0; v < 8; v++) begin
+      if (!model_credit_taken || 5'(b.dcred[5 * v +: 5] - model_last_credit[5 * v +: 5]) < 5'd16) begin
+        model_last_credit[5 * v +: 5] = b.dcred[5 * v +: 5];
+      end
+    end
+    model_credit_taken = 1'b1;
+    predicted_credits.push_back('{model_serial, model_last_credit});
     model_has_credit = 1'b1;
     if (vectors_mode && b.vector) begin
-      vector_model_events.push_back({8'd3, 16'd0, b.scred, b.dcred});
+      vector_model_events.push_back({8'd3, 7'd0, model_last_credit});
     end
   endtask
 
@@ -985,13 +1143,15 @@ module rxl_tb;
   endtask
 
   // The first forwarded credit totals name the first flit judged after
-  // alignment. Flits held before it were lost in training. The request at the
-  // end of training puts the receiver in replay wait ahead of that flit.
-  task automatic end_training(input logic [39:0] value);
+  // alignment. Where every flit carries the same totals, the check latency
+  // names it instead. Flits held before it were lost in training. The request
+  // at the end of training puts the receiver in replay wait ahead of that flit.
+  task automatic end_training(input logic [48:0] value);
     int first;
     first = -1;
     foreach (training_blocks[i]) begin
-      if (first < 0 && training_blocks[i].block.good && {training_blocks[i].block.scred, training_blocks[i].block.dcred} == value) begin
+      if (first < 0 && training_blocks[i].block.good && {training_blocks[i].block.scred, training_blocks[i].block.dcred} == value
+          && (!totals_fixed || training_blocks[i].cycle == cycle_count - 1 - CHECK_LATENCY)) begin
         first = i;
       end
     end
@@ -1046,10 +1206,13 @@ module rxl_tb;
     end
     requests_taken++;
     last_request_cycle = cycle_count;
-    if (!vectors_mode) begin
-      far_end_requests.push_back('{seq, cycle_count + REPLAY_LOOP});
+    if (seq == watched_request) begin
+      watched_request_seen = 1'b1;
     end
-    if (!vectors_mode && outstanding > 256) begin
+    if (!vectors_mode) begin
+      far_end_requests.push_back('{seq, cycle_count + replay_loop});
+    end
+    if (!vectors_mode && outstanding > 511) begin
       fail($sformatf("replay request from %0d, which the far end has not sent (next %0d)", seq, next_seq));
     end
     if (!model_exact) begin
@@ -1176,48 +1339,67 @@ module rxl_tb;
     end
   endtask
 
-  // The far end writes its current totals into every flit, a resend too, so
-  // what is forwarded never steps back. Runs with realignments are left out,
-  // because a training can lose more flits than half of a total's range.
-  task automatic check_totals(input logic [39:0] value, input bit with_ack, input logic [9:0] ack);
+  // Held totals step forward by less than half their range, or stay. They
+  // are judged from the first one taken after each core reset.
+  task automatic check_steps();
     logic [9:0] ack_step;
-    logic [7:0] slot_step;
-    logic [31:0] desc_step;
-    if (vectors_mode || !model_exact) begin
+    logic [8:0] slot_step;
+    logic [4:0] desc_step;
+    if (tx_ready !== 1'b1 || $isunknown({tx_ack_seq, tx_slot_credit, tx_desc_credit})) begin
       return;
     end
-    if (with_ack && last_forwarded_ack_valid) begin
-      ack_step = ack - last_forwarded_ack;
+    if (ack_armed) begin
+      ack_step = tx_ack_seq - ack_before;
       if (ack_step >= 10'd512) begin
-        fail($sformatf("tx_ack_seq stepped back from %0d to %0d", last_forwarded_ack, ack));
+        step_back_errors++;
+        fail($sformatf("tx_ack_seq stepped back from %0d to %0d", ack_before, tx_ack_seq));
       end
     end
-    if (totals_seen) begin
-      slot_step = value[39:32] - last_forwarded_slot;
-      desc_step = value[31:0] - last_forwarded_desc;
-      if (slot_step >= 8'd128 || desc_step >= 32'h8000_0000) begin
-        fail($sformatf("credit totals stepped back from %h to %h", {last_forwarded_slot, last_forwarded_desc}, value));
+    if (credit_armed) begin
+      slot_step = tx_slot_credit - slot_credit_before;
+      if (slot_step >= 9'd256) begin
+        step_back_errors++;
+        fail($sformatf("tx_slot_credit stepped back from %0d to %0d", slot_credit_before, tx_slot_credit));
+      end
+      for (int v = 0; v < 8; v++) begin
+        desc_step = tx_desc_credit[5 * v +: 5] - desc_credit_before[5 * v +: 5];
+        if (desc_step >= 5'd16) begin
+          step_back_errors++;
+          fail($sformatf("tx_desc_credit channel %0d stepped back from %0d to %0d", v,
+                         desc_credit_before[5 * v +: 5], tx_desc_credit[5 * v +: 5]));
+        end
       end
     end
-    if (with_ack) begin
-      last_forwarded_ack = ack;
-      last_forwarded_ack_valid = 1'b1;
-    end
-    {last_forwarded_slot, last_forwarded_desc} = value;
-    totals_seen = 1'b1;
+    ack_before = tx_ack_seq;
+    slot_credit_before = tx_slot_credit;
+    desc_credit_before = tx_desc_credit;
+    ack_armed = ack_armed || tx_ack_valid === 1'b1;
+    credit_armed = credit_armed || tx_credit_valid === 1'b1;
   endtask
 
-  // Every good flit forwards its credit totals, and those with ackv also their
-  // acknowledge in the same cycle. The credit totals never repeat, so they name
-  // the flit, and before the first one (or after a realignment) the flits that
-  // the receiver discarded are skipped.
-  task automatic observe_credit(input logic [39:0] value, input bit with_ack, input logic [9:0] ack);
+  // Every good flit shows the credit totals held after it, and an acknowledge
+  // that was taken shows in the same cycle. The first totals after a core
+  // reset are a flit's own and never repeat, so they name the flit that ends
+  // the training. Where the model does not follow the link, it takes the held
+  // totals from the outputs.
+  task automatic observe_credit(input logic [48:0] value, input bit with_ack, input logic [9:0] ack);
     link_seen = 1'b1;
-    check_totals(value, with_ack, ack);
     if (model_training) begin
       end_training(value);
     end
-    if (!credit_synced || !model_exact) begin
+    if (!model_exact) begin
+      model_last_credit = value;
+      model_credit_taken = 1'b1;
+      if (with_ack) begin
+        model_last_ack = ack;
+        model_ack_taken = 1'b1;
+      end
+      predicted_credits.delete();
+      predicted_acks.delete();
+      credit_synced = 1'b0;
+      return;
+    end
+    if (!credit_synced) begin
       while (predicted_credits.size() > 0 && predicted_credits[0].value != value) begin
         void'(predicted_credits.pop_front());
       end
@@ -1438,14 +1620,14 @@ module rxl_tb;
     if (!link_seen || credit_check_off || vectors_mode || $isunknown({tx_free_slot, tx_free_desc})) begin
       return;
     end
-    available = (int'(tx_free_slot) - slot_used) & 255;
-    if (available > slot_grant_use && available < 200) begin
+    available = (int'(tx_free_slot) - slot_used) & 511;
+    if (available > slot_grant_use && available < 400) begin
       fail($sformatf("tx_free_slot grants %0d slots beyond those in use, SLOT_GRANT is %0d", available, slot_grant_use));
       credit_check_off = 1'b1;
     end
     for (int v = 0; v < 8; v++) begin
-      available = (int'(tx_free_desc[4 * v +: 4]) - desc_used[v]) & 15;
-      if (available > desc_grant_use && available < 14) begin
+      available = (int'(tx_free_desc[5 * v +: 5]) - desc_used[v]) & 31;
+      if (available > desc_grant_use && available < 28) begin
         fail($sformatf("tx_free_desc channel %0d grants %0d, DESC_GRANT is %0d", v, available, desc_grant_use));
         credit_check_off = 1'b1;
       end
@@ -1482,6 +1664,12 @@ module rxl_tb;
     end else begin
       replay_valid_before = 1'b0;
     end
+    if (core_rst_n === 1'b0 || sw_ready !== 1'b1) begin
+      ack_armed = 1'b0;
+      credit_armed = 1'b0;
+    end else begin
+      check_steps();
+    end
     if (training_request_due && !model_training && cycle_count > training_end_cycle + 64) begin
       fail("no replay request at the end of training");
       training_request_due = 1'b0;
@@ -1509,13 +1697,34 @@ module rxl_tb;
       phy_valid <= '0;
     end
 
-    // credit delay line: the far end has just used the entry written CREDIT_LOOP cycles ago
-    if (tx_ready === 1'b1 && !$isunknown({tx_free_slot, tx_free_desc})) begin
-      free_slot_line[int'(cycle_count % CREDIT_LOOP)] = tx_free_slot;
-      free_desc_line[int'(cycle_count % CREDIT_LOOP)] = tx_free_desc;
+    // return delay line of tx_free_* and tx_accept_seq
+    if (tx_ready === 1'b1 && !$isunknown({tx_free_slot, tx_free_desc, tx_accept_seq})) begin
+      free_slot_line[int'(cycle_count % CREDIT_LINE)] = tx_free_slot;
+      free_desc_line[int'(cycle_count % CREDIT_LINE)] = tx_free_desc;
+      accept_line[int'(cycle_count % CREDIT_LINE)] = tx_accept_seq;
     end else begin
-      free_slot_line[int'(cycle_count % CREDIT_LOOP)] = '0;
-      free_desc_line[int'(cycle_count % CREDIT_LOOP)] = '0;
+      free_slot_line[int'(cycle_count % CREDIT_LINE)] = '0;
+      free_desc_line[int'(cycle_count % CREDIT_LINE)] = '0;
+      accept_line[int'(cycle_count % CREDIT_LINE)] = '0;
+    end
+    release_charges();
+    if (int'(10'(next_seq - accept_line[credit_line_index()])) > buffer_peak && tx_ready === 1'b1) begin
+      buffer_peak = int'(10'(next_seq - accept_line[credit_line_index()]));
+    end
+    replay_rises += int'(tx_replay_valid === 1'b1 && !replay_high_before);
+    replay_high_before = (tx_replay_valid === 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      while (sublink_next[k] < emitted[k] - lane_lag[k]) begin
+        if (sublink_next[k] == watched_marker) begin
+          watched_seen[k] = cycle_count;
+        end
+        sublink_next[k]++;
+      end
+    end
+    if (buffer_full_cycles == 2000) begin
+      fail($sformatf("the far end's replay buffer has held %0d flits for 2000 cycles, tx_accept_seq is %0d",
+                     replay_buffer, tx_accept_seq));
+      buffer_full_cycles++;
     end
 
     // a block is on the pins once the latest lane of every sublink has sent it
@@ -1704,13 +1913,13 @@ module rxl_tb;
         return;
       end
     end
-    if (tx_free_slot !== 8'(slot_grant_use)) begin
+    if (tx_free_slot !== 9'(slot_grant_use)) begin
       fail($sformatf("tx_free_slot %0d in the first cycle of tx_ready, SLOT_GRANT is %0d", tx_free_slot, slot_grant_use));
     end
     for (int v = 0; v < 8; v++) begin
-      if (tx_free_desc[4 * v +: 4] !== 4'(desc_grant_use)) begin
+      if (tx_free_desc[5 * v +: 5] !== 5'(desc_grant_use)) begin
         fail($sformatf("tx_free_desc channel %0d is %0d in the first cycle of tx_ready, DESC_GRANT is %0d", v,
-                       tx_free_desc[4 * v +: 4], desc_grant_use));
+                       tx_free_desc[5 * v +: 5], desc_grant_use));
         break;
       end
     end
@@ -1730,8 +1939,10 @@ module rxl_tb;
   // reached the far end
   task automatic link_up();
     int waited;
-    am_spacing = TRAINING_AM_SPACING;
-    am_countdown = 0;
+    am_spacing = training_spacing;
+    if (am_countdown > training_spacing) begin
+      am_countdown = 0;
+    end
     waited = 0;
     while (!link_seen) begin
       wait_cycles(1);
@@ -1799,7 +2010,7 @@ module rxl_tb;
     if (!drained()) begin
       fail($sformatf("packets still waiting %s", when));
     end
-    if (tx_free_slot !== 8'((slot_grant_use + new_flits - flits_dropped) & 255)) begin
+    if (tx_free_slot !== 9'((slot_grant_use + new_flits - flits_dropped) & 511)) begin
       fail($sformatf("tx_free_slot %0d %s, expected SLOT_GRANT %0d plus %0d stored flits", tx_free_slot, when,
                      slot_grant_use, new_flits - flits_dropped));
     end
@@ -1828,19 +2039,19 @@ module rxl_tb;
       fail($sformatf("%0d credit totals not forwarded", predicted_credits.size()));
     end
     if (!far_end_on && model_has_ack && tx_ack_seq !== model_last_ack) begin
-      fail($sformatf("tx_ack_seq %0d at the end, last acknowledge sent %0d", tx_ack_seq, model_last_ack));
+      fail($sformatf("tx_ack_seq %0d at the end, last acknowledge taken %0d", tx_ack_seq, model_last_ack));
     end
     if (!far_end_on && model_has_credit && {tx_slot_credit, tx_desc_credit} !== model_last_credit) begin
-      fail($sformatf("tx_slot_credit/tx_desc_credit %h at the end, last sent %h", {tx_slot_credit, tx_desc_credit}, model_last_credit));
+      fail($sformatf("tx_slot_credit/tx_desc_credit %h at the end, last taken %h", {tx_slot_credit, tx_desc_credit}, model_last_credit));
     end
-    if (tx_free_slot !== 8'((slot_grant_use + new_flits - flits_dropped) & 255)) begin
+    if (tx_free_slot !== 9'((slot_grant_use + new_flits - flits_dropped) & 511)) begin
       fail($sformatf("tx_free_slot %0d, expected SLOT_GRANT %0d plus %0d stored flits", tx_free_slot, slot_grant_use,
                      new_flits - flits_dropped));
     end
     for (int v = 0; v < 8; v++) begin
-      if (tx_free_desc[4 * v +: 4] !== 4'((desc_grant_use + packets_new[v] - packets_lost[v]) & 15)) begin
+      if (tx_free_desc[5 * v +: 5] !== 5'((desc_grant_use + packets_new[v] - packets_lost[v]) & 31)) begin
         fail($sformatf("tx_free_desc channel %0d is %0d, expected DESC_GRANT %0d plus %0d packets sent", v,
-                       tx_free_desc[4 * v +: 4], desc_grant_use, packets_new[v] - packets_lost[v]));
+                       tx_free_desc[5 * v +: 5], desc_grant_use, packets_new[v] - packets_lost[v]));
       end
     end
     if (counters) begin
@@ -1886,6 +2097,7 @@ module rxl_tb;
     end
     gbps = 1024.0 * window_flits / (WORKLOAD_WINDOW * core_period_ns);
     $display("workload: %0d data flits in %0d cycles, %0d packets", window_flits, WORKLOAD_WINDOW, delivered);
+    $display("far end's replay buffer: at most %0d of %0d flits held", buffer_peak, replay_buffer);
     $display("FIGURE rx_gbps %0.1f", gbps);
     if (gbps < RX_GBPS_GOAL) begin
       fail($sformatf("rx_gbps %0.1f below the goal of %0.0f", gbps, RX_GBPS_GOAL));
@@ -1983,7 +2195,7 @@ module rxl_tb;
     far_end_reset();
     model_exact = 1'b0;
     release_core();
-    am_spacing = TRAINING_AM_SPACING;
+    am_spacing = training_spacing;
     am_countdown = 0;
     wait_cycles(1500);
     repeat (16) @(posedge ring_clk);
@@ -2003,7 +2215,7 @@ module rxl_tb;
     set_lane_skew(13, 6);
     far_end_reset();
     release_core();
-    am_spacing = TRAINING_AM_SPACING;
+    am_spacing = training_spacing;
     am_countdown = 0;
     wait_cycles(1500);
     if (link_seen) begin
@@ -2043,6 +2255,8 @@ module rxl_tb;
     expect_register(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW");
     expect_register(REG_DESC_OVERFLOW, 0, "DESC_OVERFLOW");
     expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
+
+    marker_phase();
   endtask
 
   task automatic run_idle();
@@ -2054,9 +2268,12 @@ module rxl_tb;
     // no switch credit yet: long packets fill every granted slot, one data flit
     // and then a gap in phy_valid at a time. The last flit must still find a
     // free slot, and every slot must come back once the packets leave.
+    // Filling every slot with blocked channels is what the reservation
+    // prevents, so it is off until the buffer has drained.
     for (int v = 0; v < 8; v++) begin
       switch_full[v] = 0;
     end
+    reserve_on = 1'b0;
     release_core();
     link_up();
     profile_min = 62;
@@ -2103,6 +2320,7 @@ module rxl_tb;
     end
     drain(3000);
     expect_slots_returned("after the buffer filled with gaps between its flits");
+    reserve_on = 1'b1;
 
     profile_min = 1;
     profile_max = 63;
@@ -2185,6 +2403,9 @@ module rxl_tb;
     stop_far_end();
     end_checks(1'b1);
     expect_overflows(0, 0, 0, 0);
+
+    credit_loop_phase(loop_return, 1'b1);
+    credit_loop_phase(64, 1'b0);
   endtask
 
   task automatic run_replay();
@@ -2321,13 +2542,16 @@ module rxl_tb;
     expect_register(REG_CRC_ERRORS, model_crc_errors, "CRC_ERRORS");
     expect_register(REG_FLITS_ACCEPTED, new_flits, "FLITS_ACCEPTED");
     expect_overflows(0, 0, 0, 0);
+
+    stale_totals_phase();
+    duplicates_phase();
   endtask
 
   // Receive part of the credit loop: one seven-sector packet on an idle link,
   // from its flit on the pins to its slot and its descriptor on tx_free_*
   task automatic measure_receive_loop(output int slot_loop, output int desc_loop);
-    logic [7:0] slot_before;
-    logic [3:0] desc_before;
+    logic [8:0] slot_before;
+    logic [4:0] desc_before;
     int flits_before;
     int accepted_before;
     int waited;
@@ -2343,7 +2567,7 @@ module rxl_tb;
     for (int i = 0; i < 4; i++) begin
       wait_cycles(100);
       slot_before = tx_free_slot;
-      desc_before = tx_free_desc[3:0];
+      desc_before = tx_free_desc[4:0];
       flits_before = new_flits;
       accepted_before = model_accepted;
       traffic_on = 1'b1;
@@ -2365,7 +2589,7 @@ module rxl_tb;
           slot_seen = 1'b1;
           slot_loop = (loop > slot_loop) ? loop : slot_loop;
         end
-        if (!desc_seen && tx_free_desc[3:0] !== desc_before) begin
+        if (!desc_seen && tx_free_desc[4:0] !== desc_before) begin
           desc_seen = 1'b1;
           desc_loop = (loop > desc_loop) ? loop : desc_loop;
         end
@@ -2443,7 +2667,9 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 2);
 
     // two descriptors beyond DESC_GRANT in one flit, on a channel with no
-    // switch credit: one cycle counted, and their slot is freed at once
+    // switch credit: one cycle counted, and their slot is freed at once. The
+    // far end breaks its credits from here on, so it reserves no slots.
+    reserve_on = 1'b0;
     assert_core_reset(20);
     switch_full[4] = 0;
     release_core();
@@ -2471,7 +2697,7 @@ module rxl_tb;
     if (new_flits != flits_held + 1) begin
       fail($sformatf("the two extra descriptors took %0d flits, expected one", new_flits - flits_held));
     end
-    if (tx_free_slot !== 8'(slot_grant_use + new_flits - flits_held)) begin
+    if (tx_free_slot !== 9'(slot_grant_use + new_flits - flits_held)) begin
       fail($sformatf("tx_free_slot %0d, expected SLOT_GRANT %0d plus the one slot whose descriptors were dropped",
                      tx_free_slot, slot_grant_use));
     end
@@ -2555,6 +2781,8 @@ module rxl_tb;
     stop_far_end();
     end_checks(1'b1);
     slot_limit = -1;
+
+    blocked_channels_phase();
   endtask
 
   // Sixteen trainings in which lane j of sublink k arrives at bit offset
@@ -2630,6 +2858,8 @@ module rxl_tb;
     model_exact = 1'b1;
     offset_sweep();
     stop_far_end();
+
+    training_gap_phase();
   endtask
 
   task automatic run_core_reset();
@@ -2666,7 +2896,7 @@ module rxl_tb;
     expect_register(REG_SLOT_GRANT, 100, "SLOT_GRANT after core reset");
     expect_counters(0, 0, 0, 0);
     link_up();
-    if (tx_free_slot !== 8'd100) begin
+    if (tx_free_slot !== 9'd100) begin
       fail($sformatf("tx_free_slot %0d after training, SLOT_GRANT is 100", tx_free_slot));
     end
     start_traffic(1024);
@@ -2751,7 +2981,7 @@ module rxl_tb;
     desc_grant_use = desc_depth;
     release_core();
     link_up();
-    if (tx_free_slot !== 8'd128) begin
+    if (tx_free_slot !== 9'd128) begin
       fail($sformatf("tx_free_slot %0d after training, SLOT_GRANT is back to 128", tx_free_slot));
     end
     start_traffic(1024);
@@ -2915,6 +3145,19 @@ module rxl_tb;
     load_vectors();
     set_phy(3, 2, 1'b1);
     vectors_mode = 1'b1;
+
+    // The reference model takes the stream's first totals as they are. Our
+    // null flits ahead of it carry no ack and the same credit totals, so the
+    // receiver holds what the model starts from.
+    for (int i = 0; i < 1024 && vector_stream[i][1027:1024] == 4'h1; i++) begin
+      if (flit_remainder(vector_stream[i][1023:0]) == CRC_RESIDUE) begin
+        fixed_scred = vector_stream[i][896 + SCRED_LO +: 9];
+        fixed_dcred = vector_stream[i][896 + DCRED_LO +: 40];
+        break;
+      end
+    end
+    totals_fixed = 1'b1;
+    acks_off = 1'b1;
     bring_up();
     am_spacing = 2048;
     am_countdown = 2047;
@@ -2961,10 +3204,334 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 0);
   endtask
 
+
+  // Directed cases
+
+  // A core reset and a new training with the defaults of every knob
+  task automatic fresh_link(input int max_skew);
+    far_end_on = 1'b1;
+    traffic_on = 1'b0;
+    ring_write(REG_SLOT_GRANT, 16'd128);
+    ring_write(REG_DESC_GRANT, 16'(desc_depth));
+    ring_write(REG_REPLAY_TIMEOUT, 16'd16);
+    assert_core_reset(20);
+    slot_grant_use = 128;
+    desc_grant_use = desc_depth;
+    model_timeout = 16;
+    model_exact = 1'b1;
+    merge_requests = 1'b0;
+    credit_check_off = 1'b0;
+    reserve_on = !no_reserve;
+    ignore_slot_credit = 1'b0;
+    slot_limit = -1;
+    profile_min = 7;
+    profile_max = 63;
+    profile_step = 7;
+    profile_channels = 8'hFF;
+    pause_permille = 0;
+    gap_permille = 0;
+    data_pause = 0;
+    replay_loop = REPLAY_LOOP;
+    for (int v = 0; v < 8; v++) begin
+      switch_full[v] = 63;
+    end
+    set_phy(max_skew, 2, 1'b1);
+    far_end_reset();
+  endtask
+
+  // Channels 0 and 1 are blocked until a packet of channel 2 has reached the
+  // switch. At a grant of 100 their 63-sector packets would take every slot
+  // without the far end's reservation, because 12 of them need 108.
+  task automatic blocked_channels_phase();
+    int waited;
+    int held;
+    fresh_link(4);
+    ring_write(REG_SLOT_GRANT, 16'd100);
+    assert_core_reset(20);
+    slot_grant_use = 100;
+    switch_full[0] = 0;
+    switch_full[1] = 0;
+    far_end_reset();
+    release_core();
+    link_up();
+    profile_channels = 8'h03;
+    profile_min = 63;
+    profile_max = 63;
+    traffic_on = 1'b1;
+    held = -1;
+    for (waited = 0; waited < 3000 && new_flits != held; waited += 200) begin
+      held = new_flits;
+      wait_cycles(200);
+    end
+    planned_packets.push_back('{2, 63});
+    waited = 0;
+    while (packets_out[2] == 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("channel 2's packet not at the switch 3000 cycles after it was queued, %0d data flits held on channels 0 and 1",
+                       new_flits));
+        traffic_on = 1'b0;
+        return;
+      end
+    end
+    $display("blocked channels: %0d data flits held on channels 0 and 1, channel 2's packet out %0d cycles after it was queued",
+             held, waited);
+    switch_return[0] += 63;
+    switch_return[1] += 63;
+    drain(4000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  // Flit 20 carries ack 100 and is corrupted, a null flit with ack 130
+  // follows, and flit 20 is resent as first sent. No flit carries an ack
+  // before flit 20, so 100 is the first one taken.
+  task automatic stale_totals_phase();
+    int waited;
+    fresh_link(3);
+    acks_off = 1'b1;
+    release_core();
+    link_up();
+    profile_min = 7;
+    profile_max = 7;
+    data_limit = 20;
+    traffic_on = 1'b1;
+    for (waited = 0; waited < 2000 && model_accepted < 20; waited++) begin
+      wait_cycles(1);
+    end
+    wait_link_quiet();
+    forced_acks.push_back(10'd100);
+    forced_acks.push_back(10'd130);
+    inject_bit = 512;
+    inject_pending = 1'b1;
+    data_limit = 21;
+    for (waited = 0; waited < 2000 && model_accepted < 21; waited++) begin
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+    if (store_info[20].ack !== 10'd100 || !store_info[20].ackv) begin
+      fail($sformatf("flit 20 was sent with ack %0d, the case needs 100", store_info[20].ack));
+    end
+    if (model_accepted < 21 || resent_flits == 0) begin
+      fail("flit 20 was not resent and accepted");
+    end
+    if (tx_ack_seq !== 10'd130) begin
+      fail($sformatf("tx_ack_seq %0d after flit 20 was resent with ack 100, expected 130", tx_ack_seq));
+    end
+    $display("stale totals: flit 20 resent with ack 100, tx_ack_seq %0d, tx_slot_credit %0d", tx_ack_seq, tx_slot_credit);
+    acks_off = 1'b0;
+    data_limit = -1;
+    profile_max = 63;
+    wait_cycles(300);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+    if (step_back_errors > 0) begin
+      fail($sformatf("%0d held totals stepped back", step_back_errors));
+    end
+  endtask
+
+  // Expected 100, a bad null flit, flits 100 to 139 accepted, then the far
+  // end answers the request 60 cycles later with 100 to 139 again
+  task automatic duplicates_phase();
+    int waited;
+    int rises_before;
+    int resent_before;
+    fresh_link(3);
+    release_core();
+    link_up();
+    profile_min = 7;
+    profile_max = 7;
+    data_limit = 100;
+    traffic_on = 1'b1;
+    for (waited = 0; waited < 3000 && model_accepted < 100; waited++) begin
+      wait_cycles(1);
+    end
+    drain(3000);
+    rises_before = replay_rises;
+    resent_before = resent_flits;
+    replay_loop = 60;
+    for (int v = 0; v < 8; v++) begin
+      planned_packets.push_back('{v, 35});
+    end
+    data_limit = 140;
+    inject_bit = 900;
+    corrupt_null_pending = 1'b1;
+    traffic_on = 1'b1;
+    for (waited = 0; waited < 3000 && (resent_flits - resent_before < 40 || replaying); waited++) begin
+      wait_cycles(1);
+    end
+    data_limit = -1;
+    profile_max = 63;
+    wait_cycles(300);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+    $display("duplicates: %0d flits resent, %0d replay requests raised after the bad null flit, %0d sequence errors",
+             resent_flits - resent_before, replay_rises - rises_before, model_seq_errors);
+    if (resent_flits - resent_before != 40) begin
+      fail($sformatf("%0d flits resent, the case needs 100 to 139 again", resent_flits - resent_before));
+    end
+    if (replay_rises - rises_before != 1) begin
+      fail($sformatf("tx_replay_valid rose %0d times after the bad null flit, expected once", replay_rises - rises_before));
+    end
+    expect_register(REG_REPLAY_REQUESTS, 2, "REPLAY_REQUESTS (the training's and the bad null flit's)");
+    expect_register(REG_SEQ_ERRORS, 0, "SEQ_ERRORS");
+  endtask
+
+  // A data flit sent while the link trains again after a partial marker is
+  // lost, and only the request that ends the training brings it back: the
+  // re-request timer is off and the far end is idle after it.
+  task automatic training_gap_phase();
+    int waited;
+    logic [9:0] gap_seq;
+    logic [15:0] realigns;
+    fresh_link(8);
+    release_core();
+    link_up();
+    start_traffic(256);
+    wait_cycles(400);
+    drain(3000);
+    ring_write(REG_REPLAY_TIMEOUT, 16'd0);
+    model_exact = 1'b0;
+    gap_seq = next_seq;
+    watched_request = gap_seq;
+    watched_request_seen = 1'b0;
+    am_corrupt = 1;
+    while (am_corrupt != 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(100);
+    if (ignore_training_request) begin
+      ignore_requests = 1000;
+    end
+    planned_packets.push_back('{3, 7});
+    data_limit = new_flits + 1;
+    traffic_on = 1'b1;
+    while (new_flits < data_limit) begin
+      wait_cycles(1);
+    end
+    traffic_on = 1'b0;
+    data_limit = -1;
+    for (waited = 0; waited < 4000 && tx_accept_seq !== 10'(gap_seq + 1); waited++) begin
+      wait_cycles(1);
+    end
+    if (tx_accept_seq !== 10'(gap_seq + 1)) begin
+      fail($sformatf("flit %0d, sent while the link trained, not accepted 4000 cycles later (tx_accept_seq %0d)",
+                     gap_seq, tx_accept_seq));
+      return;
+    end
+    if (!watched_request_seen) begin
+      fail($sformatf("flit %0d was accepted with no replay request from it, so it was not lost in the training", gap_seq));
+    end
+    $display("training gap: flit %0d recovered by the request that ended the training, %0d cycles after it was sent", gap_seq,
+             waited);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_REALIGNS, realigns);
+    if (realigns != 16'd1) begin
+      fail($sformatf("REALIGNS %0d after one partial marker", realigns));
+    end
+    model_exact = 1'b1;
+  endtask
+
+  // Markers 128 words apart and 60 words of skew between the sublinks. The
+  // search starts at the end of the configuration pull (tx_ready), which is
+  // timed once and then placed between the earliest and the latest sublink's
+  // copy of one marker.
+  task automatic marker_phase();
+    longint released;
+    longint pull;
+    int earliest;
+    int latest;
+    fresh_link(60);
+    release_core_only();
+    released = cycle_count;
+    wait_tx_ready(400);
+    pull = cycle_count - released;
+    assert_core_reset(20);
+    far_end_reset();
+    release_core_only();
+    released = cycle_count;
+    am_spacing = training_spacing;
+    am_countdown = int'(pull) - 30;
+    watch_marker = 1'b1;
+    wait_tx_ready(400);
+    pull = cycle_count - released;
+    link_up();
+    earliest = 0;
+    latest = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (skew[k] < skew[earliest]) begin
+        earliest = k;
+      end
+      if (skew[k] > skew[latest]) begin
+        latest = k;
+      end
+    end
+    $display("marker spacing: search from cycle %0d, the marker on sublink %0d at %0d and on sublink %0d at %0d",
+             released + pull, earliest, watched_seen[earliest], latest, watched_seen[latest]);
+    if (!(watched_seen[earliest] >= 0 && watched_seen[earliest] < released + pull
+          && watched_seen[latest] > released + pull)) begin
+      fail("the training did not start between the early and the late sublinks' copies of one marker");
+    end
+    start_traffic(300);
+    wait_cycles(1500);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+    expect_counters(0, 0, 1, new_flits);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  // The workload at 60 words of skew: with the default return the loop
+  // stays at 64 cycles, and a return of 64 cycles shows the slower loop.
+  int loop_return = -1;
+
+  task automatic credit_loop_phase(input int delay, input bit judged);
+    int start_flits;
+    int window_flits;
+    int window;
+    real gbps;
+    fresh_link(60);
+    return_delay = delay;
+    release_core();
+    link_up();
+    window = WORKLOAD_WINDOW / 2;
+    start_flits = new_flits;
+    start_traffic(WINDOW_AM_SPACING);
+    wait_cycles(window);
+    window_flits = new_flits - start_flits;
+    gbps = 1024.0 * window_flits / (window * core_period_ns);
+    $display("credit loop: return %0d cycles, latest flight %0d cycles: %0d data flits in %0d cycles, %0.1f Gb/s",
+             (delay < 0) ? CREDIT_LOOP - 1 - far_end_lag : delay, far_end_lag, window_flits, window, gbps);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+    return_delay = -1;
+    if (judged) begin
+      $display("FIGURE rx_gbps_skew60 %0.1f", gbps);
+      if (gbps < RX_GBPS_GOAL) begin
+        fail($sformatf("%0.1f Gb/s at 60 words of skew, below the goal of %0.0f", gbps, RX_GBPS_GOAL));
+      end
+    end else begin
+      $display("note: at a return of %0d cycles the rate is %0.3f of full rate (128/157 = %0.3f)", delay,
+               window_flits * 4096.0 / (window * 4095.0), 128.0 / 157.0);
+    end
+  endtask
+
   // Main
 
-  localparam string RUN_NAMES [12] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
-                                       "credits", "realign", "core_reset", "ring_reset", "ring", "vectors"};
+  localparam string RUN_NAMES [18] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+                                       "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
+                                       "blocked_channels", "stale_totals", "duplicates", "training_gap",
+                                       "marker_spacing", "credit_loop"};
   bit run_started = 1'b0;
 
   task automatic finish_run();
@@ -2989,6 +3556,18 @@ module rxl_tb;
       $finish;
     end
     verbose = $test$plusargs("verbose");
+
+    // far-end rules broken on purpose, to see a directed run fail
+    no_reserve = $test$plusargs("no_reserve");
+    reserve_on = !no_reserve;
+    ignore_accept = $test$plusargs("ignore_accept");
+    duplicates_ahead = $test$plusargs("duplicates_ahead");
+    ignore_training_request = $test$plusargs("ignore_training_request");
+    void'($value$plusargs("training_spacing=%d", training_spacing));
+    void'($value$plusargs("return_delay=%d", loop_return));
+    if ($value$plusargs("replay_buffer=%d", replay_buffer) && (replay_buffer < 1 || replay_buffer > 511)) begin
+      fail($sformatf("+replay_buffer=%0d, the far end keeps 1 to 511 flits", replay_buffer));
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -3118,6 +3697,69 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "vectors") begin
       run_vectors();
+      finish_run();
+    end
+  end
+
+  // Each directed case alone, after its own core reset
+
+  initial begin : blocked_channels_run
+    wait (run_started);
+    if (test_name == "blocked_channels") begin
+      power_on();
+      read_depth();
+      blocked_channels_phase();
+      finish_run();
+    end
+  end
+
+  initial begin : stale_totals_run
+    wait (run_started);
+    if (test_name == "stale_totals") begin
+      power_on();
+      read_depth();
+      stale_totals_phase();
+      finish_run();
+    end
+  end
+
+  initial begin : duplicates_run
+    wait (run_started);
+    if (test_name == "duplicates") begin
+      power_on();
+      read_depth();
+      duplicates_phase();
+      finish_run();
+    end
+  end
+
+  initial begin : training_gap_run
+    wait (run_started);
+    if (test_name == "training_gap") begin
+      power_on();
+      read_depth();
+      training_gap_phase();
+      finish_run();
+    end
+  end
+
+  initial begin : marker_spacing_run
+    wait (run_started);
+    if (test_name == "marker_spacing") begin
+      power_on();
+      read_depth();
+      marker_phase();
+      finish_run();
+    end
+  end
+
+  initial begin : credit_loop_run
+    wait (run_started);
+    if (test_name == "credit_loop") begin
+      power_on();
+      read_depth();
+      credit_loop_phase(loop_return, 1'b1);
+      credit_loop_phase(64, 1'b0);
       finish_run();
     end
   end

@@ -17,7 +17,7 @@ package rxl_tb_pkg;
   localparam int HMASK_LO = 21;
   localparam int VMASK_LO = 28;
   localparam int SCRED_LO = 35;
-  localparam int DCRED_LO = 43;
+  localparam int DCRED_LO = 44;
   localparam int CRC_LO = 96;
 
   // Register map
@@ -72,8 +72,8 @@ package rxl_tb_pkg;
 
   function automatic logic [127:0] control_sector(input logic [9:0] seq, input logic [9:0] ack,
                                                   input logic ackv, input logic [6:0] hmask,
-                                                  input logic [6:0] vmask, input logic [7:0] scred,
-                                                  input logic [31:0] dcred);
+                                                  input logic [6:0] vmask, input logic [8:0] scred,
+                                                  input logic [39:0] dcred);
     logic [127:0] c;
     c = '0;
     c[SEQ_LO +: 10] = seq;
@@ -81,8 +81,8 @@ package rxl_tb_pkg;
     c[ACKV_BIT] = ackv;
     c[HMASK_LO +: 7] = hmask;
     c[VMASK_LO +: 7] = vmask;
-    c[SCRED_LO +: 8] = scred;
-    c[DCRED_LO +: 32] = dcred;
+    c[SCRED_LO +: 9] = scred;
+    c[DCRED_LO +: 40] = dcred;
     return c;
   endfunction
 
