@@ -247,19 +247,30 @@ also in replay wait, but only where they move forward. Each total (``ack``,
 ``scred`` and each channel of ``dcred``) is compared with the last value
 taken: a step of less than half the field's range (``ack`` 1 to 511,
 ``scred`` 1 to 255, a ``dcred`` channel 1 to 15) is taken, and any other
-value is ignored. An ignored total is a stale one. For example, a resent flit
-may carry the totals it had when it was first sent: with 130 already taken,
-a resent flit's ack of 100 is a step of 994 and is ignored, where forwarding
-it would free 994 of our flits that were never acknowledged. The first
-``ack`` and the first credit totals after a core reset are taken as they are.
-The fields are wide enough for every real step, because the far end keeps at
-most 511 flits unacknowledged, and a grant is at most 128 slots and 12
-descriptors a channel. A bad flit is dropped. Outside replay wait it raises a
+value is ignored as a stale one. The first ``ack`` and the first credit
+totals after a core reset are taken as they are. The fields are wide enough
+for every real step, however many flits are lost or a training takes. Our
+transmit layer spends only the credits and sends only the flits that the
+taken totals allow, so the far end's totals are never further ahead of the
+taken ones than our own window of 511 flits, a slot grant of at most 128 and
+a descriptor grant of at most 12 a channel.
+
+The far end must write its current totals into every flit it sends, a
+resent one too. The filter guards against a far end that resends a flit with
+the totals of its first sending: with 130 already taken, a resent flit's ack
+of 100 is a step of 994 and is ignored, where taking it would free 994 of
+our flits that were never acknowledged. The guard holds only while the
+stored totals are less than half a field's range old, so it does not lift
+the rule. A channel's descriptor total can move by 16 within one replay
+round trip of short packets, and the protocol model shows a stale total
+that old being taken as a step forward. A bad flit is dropped. Outside replay wait it raises a
 replay request from the expected number and enters replay wait. In replay wait
 a bad flit changes nothing.
 
 A replay request is ``tx_replay_valid`` with ``tx_replay_seq``, held until a
-cycle with ``tx_replay_ready`` high. A request that is still waiting when a new
+cycle with ``tx_replay_ready`` high. Our transmit layer carries requests and
+``tx_accept_seq`` to the far end in the order in which they change, so the
+far end still holds every flit that a request asks for. A request that is still waiting when a new
 one is raised takes the new number. A request that is still waiting when
 replay wait ends is withdrawn: ``tx_replay_valid`` falls without
 ``tx_replay_ready``, because the flit it asks for has arrived. In replay wait

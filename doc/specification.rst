@@ -236,8 +236,8 @@ next send that spends it again. It has three parts:
 The return and the latest sublink's forward flight together are the
 specification's 64 cycles, so the loop used below is ``L = 64 + 20 = 84``
 cycles, plus the time a slot waits for the rest of its packet or for the
-switch. A link whose sublinks are 60 words apart therefore leaves 4 cycles
-for the return, and one with a longer return runs below full rate in
+switch. A link whose sublinks are 60 words apart therefore leaves only a
+few cycles for the return, and one with a longer return runs below full rate in
 proportion: at a return of 64 cycles and 60 words of skew the loop is 148
 cycles plus the wait, and 128 slots carry at most ``128 / 157`` of full rate
 with 63-sector packets. The testbench's far-end model keeps the two delays
@@ -288,7 +288,10 @@ Blocked channels
   started always finishes. Two blocked channels then hold at most
   ``10 + 10 + 48 = 68`` slots, and every other channel can still send a
   packet of any length. ``SLOT_GRANT`` must be at least 80 for this rule.
-  The receiver needs no part in it, since it frees slots as before.
+  The receiver needs no part in it, since it frees slots as before. Without
+  the rule, two blocked channels at ``DESC_DEPTH`` = 6 can hold
+  ``2 x 6 x 10 = 120`` slots, which at the default grant of 128 leaves less
+  than one longest packet.
 
 Switch bus
   One packet leaves per cycle at most, and its beats carry up to seven
