@@ -44,7 +44,7 @@ set pin_rows {
   south 154.6 155.4 {core_rst_n core_clk}
   north 290.6 290.6 {sw_ready}
   west   90.0 120.0 {ring_clk ring_rst_n ring_in_valid ring_in_data[0:15] ring_out_valid ring_out_data[0:15] scan_en scan_in[0:25] scan_out[0:25]}
-  east   92.0 118.0 {tx_ready tx_replay_valid tx_replay_seq[0:9] tx_replay_ready tx_ack_valid tx_ack_seq[0:9] tx_accept_seq[0:9] tx_credit_valid tx_slot_credit[0:7] tx_desc_credit[0:31] tx_free_slot[0:7] tx_free_desc[0:31]}
+  east   92.0 118.0 {tx_ready tx_replay_valid tx_replay_seq[0:9] tx_replay_ready tx_ack_valid tx_ack_seq[0:9] tx_accept_seq[0:9] tx_credit_valid tx_slot_credit[0:8] tx_desc_credit[0:39] tx_free_slot[0:8] tx_free_desc[0:39]}
 }
 
 # Power grid
