@@ -241,3 +241,94 @@ check, the testbench or a layout run, each with the failing case shown.
        stays, because the sublink row sets the block's width.
      - Floorplan and scan target check, listed in ``signoff/pending``.
      - open
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements found the cases below.
+Each held for the plan as written. Rows R23 to R25 were already handled by
+the specification before this review, and each row now has a directed run.
+A run named in parentheses is a step of the larger run that CI calls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R21
+     - Slots are one pool for all channels. With the switch holding back
+       credit on channels 0 and 1 until a packet on channel 2 arrives, long
+       packets on 0 and 1 can take every slot, and the far end can never
+       send the packet that would unblock them.
+     - high
+     - The far end reserves 10 slots a channel (one longest packet), shares
+       the rest, charges a slot to every channel with a sector in it, and
+       starts a packet only when all its slots can be charged.
+     - ``blocked_channels`` (``credits``), with ``SLOT_GRANT`` 100. It hangs
+       with the reservation turned off (``+no_reserve``).
+     - closed
+   * - R22
+     - A flit resent with the totals of its first sending moved
+       ``tx_ack_seq`` back from 130 to 100, which the transmit layer reads as
+       994 flits acknowledged. The credit totals failed the same way.
+     - high
+     - A total is taken only on a forward step of less than half its range,
+       and ``scred`` and ``dcred`` widen to 9 and 5 bits so that every real
+       step fits. The far end still resends current totals, because the
+       protocol model shows a stored total half a range old being taken
+       (counterexample 9).
+     - ``stale_totals`` (``replay``), and a check on every cycle of every run
+       that no total steps back. It fails on the RTL before the change.
+     - closed
+   * - R23
+     - Without an output carrying our acknowledge, the far end could not free
+       its replay buffer on an error-free link and stopped once it was full.
+     - high
+     - Already handled by ``tx_accept_seq`` (R17). The far end frees its
+       replay buffer only from it.
+     - The bench's far end holds 128 flits and stalls without
+       ``tx_accept_seq`` (``+ignore_accept``). ``workload`` keeps full rate.
+     - closed
+   * - R24
+     - If a sequence mismatch always asked for a replay, each duplicate after
+       a replay would ask again and the link would lose half its rate for
+       good. If only a bad CRC asked, a flit lost in training would never be
+       asked for.
+     - high
+     - Already handled: a number behind the expected one is dropped without
+       a request, one ahead asks once, and every training ends with a
+       request (R15). The far end keeps at most 511 flits unacknowledged.
+     - ``duplicates`` (``replay``): one request for 40 duplicates.
+       ``training_gap`` (``realign``). Each fails on a plusarg that breaks
+       its rule.
+     - closed
+   * - R25
+     - With markers 100 words apart and 50 words of skew, the sublinks could
+       align on different markers, stay a whole marker period apart and fail
+       every CRC without an overflow to force realignment.
+     - high
+     - Already handled by R18: the far end spaces markers at least 128 words
+       apart while the link trains, and the search waits for a marker in all
+       four FIFOs within 64 cycles.
+     - ``marker_spacing`` (``skew``): 60 words of skew, markers 128 apart,
+       the search starting between the early and late copies of one marker.
+       It fails at a spacing of 64.
+     - closed
+   * - R26
+     - The credit loop was counted from a slot freed here to the far end's
+       next send, leaving out the forward flight, the skew and the time in
+       storage. With 60 words of skew added to a 100-cycle loop, 128 slots
+       carry about 815 Gb/s.
+     - high
+     - The loop is counted from send to send. The specification's 64 cycles
+       hold the return and the latest sublink's flight, so skew comes out of
+       the return, and a longer return lowers the rate in proportion.
+     - ``credit_loop`` (``short_packets``): 1,151.8 Gb/s at 60 words of skew
+       with a return of 1 cycle, and 952.4 Gb/s at a return of 64, as the
+       specification predicts.
+     - closed
