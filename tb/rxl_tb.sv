@@ -150,7 +150,9 @@ module rxl_tb;
   int lane_skew [16];
   int lane_lag [4];
   int bit_offset [16];
-  logic [7:0] lane_map [4];
+  // Straight maps until set_phy, so that a run that powers on first still
+  // feeds every lane
+  logic [7:0] lane_map [4] = '{default: 8'hE4};
   int pause_permille = 0;
   int data_pause = 0;
   int pause_left = 0;
@@ -293,6 +295,10 @@ module rxl_tb;
   } planned_flit_t;
   planned_packet_t planned_packets [$];
   planned_flit_t planned_flits [$];
+
+  // Descriptor entries reached by each channel's headers in each sector. A
+  // channel's headers fill its queue as a ring from entry 0 at a core reset.
+  bit entry_reached [8][7][16];
 
   bit echo_pending = 1'b0;
   bit echo_now = 1'b0;
@@ -753,6 +759,7 @@ module rxl_tb;
     end
     packet_expected = !overrun && !flit_dropped;
     if (packet_expected) begin
+      entry_reached[channel][position][packets_started[channel] % desc_depth] = 1'b1;
       packets_started[channel]++;
       expected_packets[channel].push_back('{packet_id, packet_length, packet_length, 1'b0});
     end else begin
@@ -2340,6 +2347,62 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 0);
   endtask
 
+  // Every sector at every descriptor entry, on every channel. A round of
+  // leads 0, 1 and 5 moves each channel's tail by 17 entries (14 of its own
+  // headers and 3 lead packets from the channel below), prime to the depth,
+  // so DESC_DEPTH rounds meet every tail. Even channels go first, because
+  // each flit spends a credit of the channel above.
+  task automatic queue_entries_step();
+    int leads [3];
+    int waited;
+    int missing;
+    string first_missing;
+    leads = '{0, 1, 5};
+    foreach (entry_reached[v, i, e]) begin
+      entry_reached[v][i][e] = 1'b0;
+    end
+    for (int round = 0; round < desc_depth; round++) begin
+      foreach (leads[k]) begin
+        for (int odd = 0; odd < 2; odd++) begin
+          for (int v = odd; v < 8; v += 2) begin
+            planned_flits.push_back('{v, leads[k]});
+          end
+        end
+      end
+    end
+    traffic_on = 1'b1;
+    waited = 0;
+    while (planned_flits.size() > 0 || planned_packets.size() > 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 6000) begin
+        fail($sformatf("%0d planned flits not sent after 6000 cycles", planned_flits.size()));
+        planned_flits.delete();
+        planned_packets.delete();
+      end
+    end
+    traffic_on = 1'b0;
+    missing = 0;
+    for (int v = 0; v < 8; v++) begin
+      for (int i = 0; i < 7; i++) begin
+        for (int e = 0; e < desc_depth; e++) begin
+          if (!entry_reached[v][i][e]) begin
+            if (missing == 0) begin
+              first_missing = $sformatf("channel %0d sector %0d entry %0d", v, i, e);
+            end
+            missing++;
+          end
+        end
+      end
+    end
+    $display("queue entries: %0d planned flits in %0d cycles, %0d pairs of sector and entry missed", 3 * 8 * desc_depth,
+             waited, missing);
+    if (missing > 0) begin
+      fail($sformatf("%0d pairs of header sector and descriptor entry not reached, the first %s", missing, first_missing));
+    end
+    drain(3000);
+  endtask
+
   task automatic run_short_packets();
     int waited;
     int slot_loop;
@@ -2400,6 +2463,7 @@ module rxl_tb;
     end
     traffic_on = 1'b0;
     drain(3000);
+    queue_entries_step();
     stop_far_end();
     end_checks(1'b1);
     expect_overflows(0, 0, 0, 0);
@@ -2926,6 +2990,51 @@ module rxl_tb;
                      training_request_cycle - training_end_cycle));
     end
     drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+
+    grant_bits_phase();
+  endtask
+
+  // Three trainings whose grants hold every bit both high and low, in the
+  // registers and in the values used. 0xAA and 0xA are above their maximums,
+  // so they read back as written and the core uses 128 and DESC_DEPTH.
+  // DESC_GRANT bit 3 is set only in the register, since DESC_DEPTH is 6.
+  task automatic grant_bits_phase();
+    logic [7:0] slot_written [3];
+    logic [3:0] desc_written [3];
+    slot_written = '{8'h7F, 8'hAA, 8'h55};
+    desc_written = '{4'h5, 4'hA, 4'h2};
+    fresh_link(4);
+    for (int i = 0; i < 3; i++) begin
+      ring_write(REG_SLOT_GRANT, 16'(slot_written[i]));
+      ring_write(REG_DESC_GRANT, 16'(desc_written[i]));
+      assert_core_reset(20);
+      slot_grant_use = (slot_written[i] > 8'd128) ? 128 : int'(slot_written[i]);
+      desc_grant_use = (int'(desc_written[i]) > desc_depth) ? desc_depth : int'(desc_written[i]);
+      far_end_reset();
+      release_core();
+      expect_register(REG_SLOT_GRANT, int'(slot_written[i]), "SLOT_GRANT as written");
+      expect_register(REG_DESC_GRANT, int'(desc_written[i]), "DESC_GRANT as written");
+      link_up();
+      if (tx_free_slot !== 9'(slot_grant_use)) begin
+        fail($sformatf("tx_free_slot %0d after training with SLOT_GRANT %h, expected %0d", tx_free_slot,
+                       slot_written[i], slot_grant_use));
+      end
+      for (int v = 0; v < 8; v++) begin
+        if (tx_free_desc[5 * v +: 5] !== 5'(desc_grant_use)) begin
+          fail($sformatf("tx_free_desc channel %0d is %0d after training with DESC_GRANT %h, expected %0d", v,
+                         tx_free_desc[5 * v +: 5], desc_written[i], desc_grant_use));
+        end
+      end
+
+      // the totals count up from those grants
+      start_traffic(1024);
+      wait_cycles(300);
+      drain(3000);
+      end_checks(1'b0);
+    end
     stop_far_end();
     end_checks(1'b1);
     expect_overflows(0, 0, 0, 0);
