@@ -60,7 +60,7 @@ $(1)_$(2)_7_fill_inputs := $$($(1)_$(2)_dir)/6_eco.odb flow/7_fill.tcl flow/chec
 $$(foreach stage,$(PNR_STAGES),$$(eval $$(call pnr_stage,$(1),$(2),$$(stage))))
 
 # Final layout, netlist and parasitics
-$$($(1)_$(2)_dir)/6_final.def: $$($(1)_$(2)_dir)/7_fill.odb flow/final.tcl flow/load.tcl
+$$($(1)_$(2)_dir)/6_final.def: $$($(1)_$(2)_dir)/7_fill.odb flow/final.tcl flow/load.tcl tools/pnr_options.tcl
 	@echo "final files of $(1) revision $(2), log in $$($(1)_$(2)_dir)/logs/final.log"
 	@$$($(1)_$(2)_env) $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/final.log flow/final.tcl >/dev/null \
 	  || { tail -20 $$($(1)_$(2)_dir)/logs/final.log; rm -f $$@; exit 1; }
@@ -77,7 +77,7 @@ $$($(1)_$(2)_dir)/6_final.gds: $$($(1)_$(2)_dir)/6_final.def flow/gds.py $(if $(
 	  || { tail -5 $$($(1)_$(2)_dir)/logs/gds.log; rm -f $$@; exit 1; }
 
 # Views of the routed partition for the top, one corner a session
-$$($(1)_$(2)_dir)/$(1).lef: $$($(1)_$(2)_dir)/6_final.def flow/views.tcl flow/load.tcl
+$$($(1)_$(2)_dir)/$(1).lef: $$($(1)_$(2)_dir)/6_final.def flow/views.tcl flow/load.tcl tools/pnr_options.tcl
 	@echo "views of $(1) revision $(2), logs in $$($(1)_$(2)_dir)/logs/views_*.log"
 	@$$(foreach corner,$(VIEW_CORNERS),$$($(1)_$(2)_env) CORNER=$$(corner) \
 	  $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/views_$$(corner).log flow/views.tcl >/dev/null &&) true
@@ -93,7 +93,7 @@ endef
 define pnr_stage
 $$($(1)_$(2)_dir)/.$(3).sum: $$($(1)_$(2)_$(3)_inputs) FORCE
 	@mkdir -p $$(@D)/logs
-	@{ sha256sum $$($(1)_$(2)_$(3)_inputs) flow/load.tcl flow/settings/$(1).tcl $(PLATFORM_DIR)/setRC.tcl; \
+	@{ sha256sum $$($(1)_$(2)_$(3)_inputs) flow/load.tcl tools/pnr_options.tcl flow/settings/$(1).tcl $(PLATFORM_DIR)/setRC.tcl; \
 	   echo "$(PNR_VERSION) threads $(PNR_THREADS)"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
