@@ -9,6 +9,6 @@ source $flow_dir/checks.tcl
 
 # The netlist stays as synthesis and the scan swap left it, because the
 # stitched netlist written next is the one that revision B starts from.
-global_placement -timing_driven -density $place_density -random_seed 1 -keep_resize_below_overflow 0
+global_placement -timing_driven -density $place_density {*}$place_options {*}$first_place_options
 
 save_checkpoint 3_gplace

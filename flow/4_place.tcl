@@ -2,13 +2,13 @@ source [file join [file dirname [info script]] load.tcl]
 
 open_checkpoint 3_stitch
 
-global_placement -incremental -timing_driven -density $place_density -random_seed 1
+global_placement -incremental -timing_driven -density $place_density {*}$place_options
 
 # Electrical repair
 # Ports under case analysis, scan_en above all, are repaired too: a mode
 # holds them still, but the limits on slew and load bind in every mode.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 global_connect
 detailed_placement
 improve_placement

@@ -47,8 +47,7 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 report_cts -out_file $reports/cts.rpt
 
 # Macro clock buffers
@@ -147,7 +146,9 @@ estimate_parasitics -placement
 # partition pin drives leaves through one. Repair leaves alone the ports that
 # it has no reason to touch, such as the scan inputs, which func mode does
 # not time, and the port options keep it from taking the buffers out again.
-set_opt_config {*}[dict_options $port_options]
+if {[llength $port_buffer_options]} {
+  set_opt_config {*}$port_buffer_options
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
@@ -202,7 +203,7 @@ repair_timing -setup -setup_margin $setup_margin
 # the band inputs have some 20 ps between setup and hold at the slow corner,
 # and padding kept in hand there is taken from setup.
 set_dont_use $slow_buffers
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 unset_dont_use $slow_buffers
 detailed_placement
 check_placement

@@ -72,7 +72,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Only new and resized cells may move, so that the wires of the rest stay.
   global_route -start_incremental
   repair_electrical
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$routed_repair_options
 
   # Inputs padded past their setup
   # An input from the band has a window of some 20 ps at the slow corner
@@ -137,7 +137,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts $report "hold buffers taken off padded inputs [llength [lsort -unique $removed]]"
 
   set_dont_use $slow_buffers
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options {*}$routed_repair_options
   unset_dont_use $slow_buffers
 
   # Hold ends that the repair passes over
@@ -205,7 +205,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
-  set open_nets [check_wiring]
+  set open_nets [wiring_faults]
   if {$open_nets > 0} {
     fail "$open_nets wiring faults after the ECO route"
   }

@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slow_buffers
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 unset_dont_use $slow_buffers
 global_route -start_incremental
 detailed_placement
@@ -34,7 +34,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_rou
   -top_routing_layer $max_routing_layer -verbose 1
 # The checkpoint is written before the check, so that a failed route can be looked at.
 save_checkpoint 6_route
-set open_nets [check_wiring]
+set open_nets [wiring_faults]
 if {$open_nets > 0} {
   fail "$open_nets wiring faults after the detailed route"
 }

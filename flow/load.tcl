@@ -9,6 +9,24 @@ set flow_dir [file dirname [file normalize [info script]]]
 file mkdir $reports
 source $flow_dir/settings/$level.tcl
 
+# Options of the place-and-route tool
+# OpenROAD's commands take none of these. Where the tool has options or
+# commands of its own, tools/pnr_options.tcl sets them.
+set place_options {}
+set first_place_options {}
+set repair_design_options {}
+set hold_repair_options {}
+set routed_repair_options {}
+set clock_tree_options {}
+set port_buffer_options {}
+proc wiring_faults {} {
+  fail "no check of the routed wiring for this tool"
+}
+set tool_options [file join [file dirname $flow_dir] tools pnr_options.tcl]
+if {[file exists $tool_options]} {
+  source $tool_options
+}
+
 # Physical views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -103,12 +121,13 @@ proc read_modes {} {
 # limits on slew and load, so scan_en is let go for the repair and then held
 # again at its value in each mode (0 in func, 1 in shift).
 proc repair_electrical {} {
+  global repair_design_options
   foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports scan_en]
   }
   set_mode func
-  repair_design -case_ports
+  repair_design {*}$repair_design_options
   foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     set_case_analysis $value [get_ports scan_en]

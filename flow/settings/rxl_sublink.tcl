@@ -81,9 +81,6 @@ set macro_clock_lead 2
 set setup_margin 15
 set hold_margin 4
 set port_buffer BUFx2_ASAP7_75t_SL
-# A partition output drives a wire of the top, so repair holds it to the slew
-# limit of its driver, which the timing view states.
-set port_options {limit_ports 1}
 set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 
 # Routing
