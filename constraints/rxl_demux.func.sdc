@@ -42,10 +42,14 @@ set_output_delay {*}$core -min 0 $north_out
 # Every other port is registered on both sides of the boundary. An input
 # reaches its register within 150 ps of the pin and an output leaves its
 # register within 150 ps of the clock, so 738.8 ps of the period lies outside.
+# An input changes no sooner than 20 ps after the clock at FF, because the
+# fastest register that can drive it, an SLVT scan flop with its output
+# inverter, takes 24 ps with the early derate. The top holds each band path
+# into the demux to that minimum.
 set band_in [get_ports {rst_n flit_data* flit_valid flit_accept flit_hmask* flit_vmask*}]
 set band_out [get_ports {free_slot* free_desc* err_slot err_desc err_credit}]
 set_input_delay {*}$core -max 738.8 $band_in
-set_input_delay {*}$core -min 0 $band_in
+set_input_delay {*}$core -min 20 $band_in
 set_output_delay {*}$core -max 738.8 $band_out
 set_output_delay {*}$core -min 0 $band_out
 

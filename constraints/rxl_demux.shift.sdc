@@ -44,10 +44,11 @@ set_output_delay {*}$core -max 5000 $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 
 # Top band
-# Registered on both sides as in func, with 150 ps inside the block
+# Registered on both sides as in func, with 150 ps inside the block and the
+# same 20 ps minimum from the driving register
 set band_in [get_ports {rst_n flit_data* flit_valid flit_accept flit_hmask* flit_vmask*}]
 set band_out [get_ports {free_slot* free_desc* err_slot err_desc err_credit}]
 set_input_delay {*}$core -max 9850 $band_in
-set_input_delay {*}$core -min 0 $band_in
+set_input_delay {*}$core -min 20 $band_in
 set_output_delay {*}$core -max 9850 $band_out
 set_output_delay {*}$core -min 0 $band_out

@@ -36,6 +36,18 @@ name = ["scan_*"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The band inputs leave a register of the top or of a sublink, which holds
+# them for at least 20 ps after the clock at the fast corner.
+[[timing.port]]
+name = ["rst_n", "flit_*"]
+modes = ["func"]
+input_ns = [0.02, 0.7388]
+
+[[timing.port]]
+name = ["rst_n", "flit_*"]
+modes = ["shift"]
+input_ns = [0.02, 9.85]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -53,7 +53,7 @@ foreach bank {0 1 2 3 4 5 6} {
   lappend pin_rows north [expr {$span + 1.0}] [expr {$span + 34.0}] [list "sw_data\[$low:$high\]"]
 }
 lappend pin_rows south 146.0 152.0 {flit_valid flit_accept flit_hmask[0:6] flit_vmask[0:6] core_clk rst_n scan_en scan_in[0:7] scan_out[0:7]}
-lappend pin_rows south 264.0 284.0 {free_slot[0:7] free_desc[0:31] err_slot err_desc err_credit}
+lappend pin_rows south 264.0 284.0 {free_slot[0:8] free_desc[0:39] err_slot err_desc err_credit}
 lappend pin_rows north 264.0 284.0 {sw_valid sw_vc[0:2] sw_sop sw_eop sw_count[0:2] sw_credit[0:7]}
 
 # Power grid
@@ -63,6 +63,9 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 # Seven pairs over each register file, centred on its 8.36 um width and 0.78 um
 # clear of both edges.
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.78 number_of_straps 7}
+# A row that runs on for more than half the strap pitch past its last strap
+# towards a halo gets a strap pair of its own there.
+set halo_strap_reach 2.7
 
 # Taps
 set tap_distance 25
@@ -101,9 +104,6 @@ set macro_clock_lead 1
 set setup_margin 15
 set hold_margin 4
 set port_buffer BUFx2_ASAP7_75t_SL
-# A partition output drives a wire of the top, so repair holds it to the slew
-# limit of its driver, which the timing view states.
-set port_options {limit_ports 1}
 set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 
 # Routing
@@ -111,8 +111,10 @@ set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 set route_adjustments {}
 
 # ECO on the routed design
+# The fast corner of the flow reads hold at the register files' data inputs
+# about 3 ps better than sign-off does, so the ECO pads those ends to 6 ps.
 set eco_setup_margin 0
-set eco_hold_margin 2
+set eco_hold_margin 6
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_reserve 15
 set eco_rounds 2
