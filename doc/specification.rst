@@ -602,6 +602,11 @@ leaves its register within 150 ps of the clock, and an input reaches its
 register within 150 ps of the pin. Between two partitions the top therefore
 has ``888.8 - 2 x 150 - 27 = 562`` ps, of which the 5% derate and the skew
 between partition clock pins take some 60 ps, leaving about 500 ps pin to pin.
+For hold, an input of the demux changes no sooner than 20 ps after its clock
+at FF, because the fastest register that can drive it (an SLVT scan flop
+with its output inverter) takes 24 ps there with the early derate. The demux
+is closed against that minimum, and the top's flat timing holds every band
+path into the demux to it.
 The tightest such path is the release. Its longest wire runs from a corner
 sublink's flag pins to the band's centre and back, about 230 um, or some
 250 ps of buffered wire and gates at SS (estimate), against some 460 ps left
@@ -703,6 +708,12 @@ the top and the drop inside a partition add on any path to a partition's
 cells, the limit is shared out as 1.0% inside each partition and 2.0% at the
 top. The macros count 3 mW each (64x64) and 4 mW each (128x64), which is
 12 mW per sublink, 56 mW in the demux and 104 mW in the block.
+
+The halos around the demux's register files cut some rows short between two
+M5 straps, and those rows were fed from one side only (1.44% at the first
+sign-off run). Wherever a row runs on for more than half the strap pitch
+past its last strap towards a halo, the grid adds a strap pair there, which
+brought the demux to 0.70% (run R-009).
 
 Only the M7 straps west of x = 316.8 are the block's supply pins, at the same
 offset and pitch in both revisions. No supply pin is then lost with the
