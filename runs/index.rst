@@ -19,4 +19,7 @@ R-005   top placement          a      placement    +66       0         -4       
 R-006   sublink sign-off       a      GDS          +6        0         +5        0          0      52.3%
 R-007   demux route            a      ECO, fill    -22       -5,600    +2        n/a        0      52.4%
 R-007   top route              a      ECO, fill    +3        0         +12       n/a        0      78.5%
+R-008   sublink sign-off       a      GDS          +8.2      0         +1.8      0          0      51.5%
+R-009   demux sign-off         a      GDS          +3.1      0         +3.3      0          0      52.2%
+R-012   bench, review runs     a      RTL          n/a       n/a       n/a       n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
