@@ -51,9 +51,10 @@ trunk rises. The port list, the flit format and the registers are in
 Power
 -----
 
-The block's supply pins are its M7 straps west of x = 316.8 um, at the same
-offset and pitch in both revisions, so no supply pin is lost when revision B
-gives up the east strip. The GPU's grid must feed every one of them. The
+The block's supply pins are its M7 straps west of x = 316.8 um, 39 pairs at
+an 8.1 um pitch from x = 7.2 um, at the same offset and pitch in both
+revisions, so no supply pin is lost when revision B gives up the east strip.
+The GPU's grid must feed every one of them. The
 static IR-drop limit of 3% is shared out as 2% in the top level and 1% in
 each partition, because the two drops add on any path. Signal routing uses M2
 to M7, so the GPU may route over the block only above M7.

@@ -716,7 +716,10 @@ past its last strap towards a halo, the grid adds a strap pair there, which
 brought the demux to 0.70% (run R-009).
 
 Only the M7 straps west of x = 316.8 are the block's supply pins, at the same
-offset and pitch in both revisions. No supply pin is then lost with the
+offset and pitch in both revisions. They stand every 8.1 um, because the
+demux draws up to 41 mA along each of its lowest M6 straps, and at 16.2 um the
+M6 spans between the top's vias dropped some 16 mV (2.3%). At 8.1 um they
+drop about 7 mV (run R-010). No supply pin is then lost with the
 strip.
 
 Clock trees
