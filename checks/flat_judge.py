@@ -7,7 +7,9 @@ import sys
 from pathlib import Path
 
 SESSIONS = (("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "SS", "setup"), ("shift", "FF", "hold"))
-CROSSINGS = ("release", "check", "sublink_to_demux", "flit_accept", "flit_valid")
+CROSSINGS = ("release", "check", "sublink_to_demux", "flit_accept", "flit_valid", "top_to_demux")
+# Hold sessions only: the demux band inputs' margin over the demux's minimum input delay
+HOLD_ONLY = ("demux_band_min",)
 
 
 def read_pending(path):
@@ -38,7 +40,7 @@ def main():
         print("flat timing on the routed netlists, with extracted parasitics and propagated clocks")
 
     print(f"{'path':<18} {'func setup':>11} {'func hold':>11} {'shift setup':>12} {'shift hold':>11}")
-    table = {name: [] for name in CROSSINGS + ("worst", "tns")}
+    table = {name: [] for name in CROSSINGS + HOLD_ONLY + ("worst", "tns")}
     items = []
     for mode, corner, check in SESSIONS:
         output = Path(args.dir) / f"{mode}_{corner}.out"
@@ -58,7 +60,10 @@ def main():
         slacks = [float(worst[0])]
         table["worst"].append(f"{float(worst[0]):.3f}")
         table["tns"].append(f"{float(worst[2]):.3f}")
-        for name in CROSSINGS:
+        for name in CROSSINGS + HOLD_ONLY:
+            if name in HOLD_ONLY and check != "hold":
+                table[name].append("n/a")
+                continue
             result = found.get(name, ["absent"])
             if re.fullmatch(r"-?\d+\.\d+", result[0]):
                 slacks.append(float(result[0]))

@@ -56,7 +56,8 @@ set crossings [dict create \
   check {-through {u_sublink*/crc*}} \
   sublink_to_demux {-through {u_demux/flit_data*}} \
   flit_accept {-through {u_demux/flit_accept}} \
-  flit_valid {-through {u_demux/flit_valid}}]
+  flit_valid {-through {u_demux/flit_valid}} \
+  top_to_demux {-through {u_demux/flit_valid u_demux/flit_accept u_demux/flit_hmask* u_demux/flit_vmask* u_demux/rst_n}}]
 
 set report [open $report_file w]
 puts $report "flat timing of rxl_top, $mode mode, $corner corner, [expr {$routed ? {routed, extracted parasitics, propagated clocks} : {placed, estimated parasitics, ideal clocks}}]"
@@ -91,3 +92,73 @@ set worst [expr {[sta::worst_slack_cmd $check] * 1e9}]
 set total [expr {[sta::total_negative_slack_cmd $check] * 1e9}]
 puts [format "FLAT %s %s %s worst %.4f tns %.4f" $mode $corner $check $worst $total]
 report_checks -path_delay $check -group_path_count 3 -digits 1 >> $report_file
+
+# Band inputs of the demux against its own minimum input delay
+# The demux is closed alone on the promise that a band input changes no
+# sooner than its SDC's -min delay after the mean clock arrival at its
+# registers. Here the earliest arrival at the first cell behind each band pin
+# is taken less that mean, on the whole design, and the margin over the
+# promise is reported as a slack. Only a hold session measures it.
+if {$check eq "min"} {
+  set demux_sdc [open $::env(SDC_DIR)/rxl_demux.$mode.sdc]
+  set promised {}
+  regexp -line {^set_input_delay \S+ -min ([0-9.]+) \$band_in} [read $demux_sdc] -> promised
+  close $demux_sdc
+  set band_pins [get_pins -quiet {u_demux/rst_n u_demux/flit_data* u_demux/flit_valid u_demux/flit_accept u_demux/flit_hmask* u_demux/flit_vmask*}]
+  # With ideal clocks every register is clocked at 0.
+  set demux_arrivals {}
+  if {!$routed} {
+    set demux_arrivals 0.0
+  } elseif {[info commands ::clock_arrival::sinks] ne ""} {
+    dict for {scene pins} [::clock_arrival::sinks core_clk] {
+      dict for {pin latency} $pins {
+        if {[string match u_demux/* [get_full_name $pin]]} {
+          lappend demux_arrivals $latency
+        }
+      }
+    }
+  }
+  if {$promised eq "" || [llength $band_pins] == 0 || [llength $demux_arrivals] == 0} {
+    puts "FLAT $mode $corner $check demux_band_min missing promise '$promised' pins [llength $band_pins] registers [llength $demux_arrivals]"
+  } else {
+    set mean [expr {[tcl::mathop::+ {*}$demux_arrivals] / [llength $demux_arrivals]}]
+    set earliest {}
+    set unread {}
+    foreach band_pin $band_pins {
+      set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $band_pin]] -filter "direction == input"]
+      foreach load $loads {
+        if {[string match u_demux/* [get_full_name $load]] && ![get_property $load is_hierarchical]} {
+          with_output_to_variable text [list report_arrival -digits 3 $load]
+          # Lines read "(core_clk ^) r early:late f early:late".
+          set arrival {}
+          foreach line [split $text \n] {
+            if {[string match "(core_clk *" [string trim $line]]} {
+              foreach {match early} [regexp -all -inline {[rf] (-?[0-9.]+):-?[0-9.]+} $line] {
+                lappend arrival $early
+              }
+            }
+          }
+          if {[llength $arrival] == 0} {
+            lappend unread [get_full_name $load]
+            continue
+          }
+          set value [expr {[tcl::mathfunc::min {*}$arrival] - $mean}]
+          if {$earliest eq "" || $value < [lindex $earliest 0]} {
+            set earliest [list $value [get_full_name $band_pin] [get_full_name $load]]
+          }
+        }
+      }
+    }
+    if {[llength $unread] > 0 || $earliest eq ""} {
+      puts "FLAT $mode $corner $check demux_band_min unread [llength $unread] [lrange $unread 0 4]"
+    } else {
+      lassign $earliest value band_pin load
+      set margin [expr {($value - $promised) * 1e-3}]
+      puts [format "FLAT %s %s %s demux_band_min %.4f %s %s" $mode $corner $check $margin $band_pin $load]
+      set report [open $report_file a]
+      puts $report [format "demux band inputs: earliest arrival %.1f ps after the mean clock arrival of %.1f ps at the demux registers (%d of them), at %s (%s), against the promised %s ps" \
+        $value $mean [llength $demux_arrivals] $band_pin $load $promised]
+      close $report
+    }
+  }
+}

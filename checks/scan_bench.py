@@ -63,13 +63,16 @@ def top_chains(top, modules, reports):
         index = bit_index(bit)
         net = bit
         inverted = 0
+        # A buffer's own output is on the net it drives, and is no load of it.
+        driver = None
         for _ in range(16):
-            found = loads.get(net, [])
+            found = [load for load in loads.get(net, []) if load[0] is not driver]
             if len(found) != 1:
                 fail(f"scan_in[{index}] reaches {len(found)} loads at net {net}, not one")
             cell, pin, position = found[0]
             kind = single_stage(cell)
             if kind and pin == "A":
+                driver = cell
                 net = cell.pins["Y"][0]
                 inverted ^= kind == "INV"
                 continue
