@@ -21,10 +21,21 @@ signoff-checks:
 	for step in "scan-shift LEVEL=rxl_sublink" "scan-shift LEVEL=rxl_demux" "scan-shift LEVEL=rxl_top" \
 	    reset-check reset-check-netlist \
 	    "targets LEVEL=rxl_sublink REV=a" "targets LEVEL=rxl_demux REV=a" "targets LEVEL=rxl_top REV=a" \
-	    "flat-timing REV=a"; do \
+	    "flat-timing REV=a" "top-ir REV=a"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
 	exit $$status
 
-.PHONY: signoff signoff-checks
+# The top's drop over the demux with the demux's current where its own run
+# draws it. It stands in for the command's figure, which puts the block's
+# whole current on three nodes of each strap. Each M6 strap meets an M7
+# strap through 3 x 2 V6 cuts.
+TOP_IR_CUTS := 6
+
+top-ir:
+	$(PYTHON) checks/top_ir.py --top build/signoff/rxl_top-$(REV) --demux build/signoff/rxl_demux-$(REV) \
+	  --top-def build/rxl_top/rev_$(REV)/6_final.def --demux-def build/rxl_demux/rev_$(REV)/6_final.def \
+	  --limits signoff/rxl_top.limits.toml --cuts $(TOP_IR_CUTS)
+
+.PHONY: signoff signoff-checks top-ir
