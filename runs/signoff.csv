@@ -33,3 +33,21 @@ rxl_sublink,setup_slack_ns,0.008194
 rxl_sublink,synth_cells,14211
 rxl_sublink,timed_endpoints,12502
 rxl_sublink,wire_length_um,97689.3
+rxl_top-a,bench_credit_loop_receive_cycles,20
+rxl_top-a,bench_replay_latency_cycles,11
+rxl_top-a,bench_rx_gbps,1151.8
+rxl_top-a,bench_rx_gbps_skew60,1151.8
+rxl_top-a,bench_single_channel_packets_per_cycle,0.076
+rxl_top-a,cell_area_um2,1028.25
+rxl_top-a,core_area_um2,57838.1
+rxl_top-a,die_area_um2,58278
+rxl_top-a,excepted_endpoints,828
+rxl_top-a,exceptions,20
+rxl_top-a,hold_slack_ns,0.00219
+rxl_top-a,max_delays_ns,10.8888
+rxl_top-a,period_ns,0.8888
+rxl_top-a,power_mw,367.567
+rxl_top-a,setup_slack_ns,0.07438
+rxl_top-a,synth_cells,3502
+rxl_top-a,timed_endpoints,9838
+rxl_top-a,wire_length_um,79121
