@@ -21,5 +21,7 @@ R-007   demux route            a      ECO, fill    -22       -5,600    +2       
 R-007   top route              a      ECO, fill    +3        0         +12       n/a        0      78.5%
 R-008   sublink sign-off       a      GDS          +8.2      0         +1.8      0          0      51.5%
 R-009   demux sign-off         a      GDS          +3.1      0         +3.3      0          0      52.2%
+R-010   top sign-off           a      GDS          +74.4     0         +2.2      0          0      78.6%
+R-011   flat timing, checks    a      GDS          +45.6     0         +1.9      n/a        n/a    n/a
 R-012   bench, review runs     a      RTL          n/a       n/a       n/a       n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

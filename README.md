@@ -13,33 +13,45 @@ hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 
 ## Targets and results
 
-Figures are from the runs named in the last column, listed in
-[runs/index.rst](runs/index.rst). Placed timing is at the slow corner with
-5% OCV, 27 ps uncertainty, scan flops and clock gates, before the clock tree.
+Revision A is laid out at every level. The sublink and the demux pass the
+sign-off command (SIGNOFF PASS), and the top's run is SIGNOFF OPEN on one
+item, the static IR drop, where the command's model of a hardened block does
+not serve this design (see below). Figures are from the runs named in the
+last column, listed in [runs/index.rst](runs/index.rst). Timing is the
+sign-off command's, with extracted parasitics, 5% OCV and 27 ps (setup) and
+8 ps (hold) of uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period, placed, SS | 0.8888 ns, WNS no worse than -44 ps | met at every level | R-004, R-005 |
-| sublink placed WNS / TNS (SS) | within 5% | +20 ps / 0 | R-005 |
-| demux placed WNS / TNS (SS) | within 5% | +29 ps / 0 | R-004 |
-| top placed WNS / TNS (SS) | within 5% | +66 ps / 0 | R-005 |
-| cells: sublink, demux, top own | 18,000, 24,000, 12,000 (plan) | 14,215, 28,167, 3,190 | R-004 |
-| sublink utilisation | 56% | 49.5% at placement | R-005 |
-| demux utilisation, rev A | 45% | 49.1% at placement, 52.4% routed (open) | R-007 |
-| SLVT share | at most 32% | 3.1% sublink, 2.0% demux, 0% top (placed) | R-004, R-005 |
-| rx_gbps | at least 1,150 | 1,151.8 | bench `workload`, R-004 |
-| replay_latency_cycles | at most 14 | 11 | bench `replay_latency`, R-004 |
-| testbench, coverage, mutants (top) | pass, 90%, 85% and 70% | pass, pass, 29 of 30 and 19 of 20 | R-004, R-005 |
-| sublink routed, sign-off timing | setup and hold met at SS, TT, FF | +6 ps setup (SS), +5 ps hold (FF) | R-006 |
-| sublink static IR drop | 1% | 0.98% | R-006 |
-| sublink DRC, LVS, router | clean | clean (0 violations) | R-006 |
-| demux routed, SS setup / FF hold | met | -19.6 ps / +0.7 ps (sign-off timing, open) | R-007 |
-| demux static IR drop | 1% | 1.57% (open) | R-007 |
-| top routed, SS setup / FF hold | met | +3 ps / +12 ps (flow's timing, against the partitions' views) | R-007 |
-| sign-off | SIGNOFF PASS at every level | sublink FAIL in its first run on mutants, gate simulation and record; mutants (28 of 30) and gate simulation pass in reruns, record not made; demux and top not run | R-006 |
+| sublink: setup (SS), hold (FF), func and shift | met | +8.2 ps, +1.8 ps | R-008 |
+| demux: setup (SS), hold (FF), func and shift | met | +3.1 ps, +3.3 ps | R-009 |
+| top: setup (SS), hold (FF), func | met | +74.4 ps, +2.2 ps | R-010 |
+| flat timing across the levels, setup (SS) and hold (FF) | met | +45.6 ps, +1.9 ps | R-011 |
+| sublink utilisation | 56% | 51.5% routed | R-008 |
+| demux utilisation, revision A | 45% | 49.0% placed, 52.2% routed (open) | R-009 |
+| cells: sublink, demux, top own | about 108,000 placed in all | 16,052, 37,335, 8,499 (110,042 with four sublinks) | R-008 to R-010 |
+| SLVT share | at most 32% | 15.5% sublink, 22.5% demux, 20.2% top | R-008 to R-010 |
+| channels between partitions | at most 12 um | 12.0 um | R-011 |
+| static IR drop, partitions | 1.0% | 0.87% sublink, 0.70% demux | R-008, R-009 |
+| static IR drop, top | 2.0% | 4.33% by the command (open, `tool:`), 1.03% by the own check | R-010 |
+| DRC, LVS, router | clean | clean at every level | R-008 to R-010 |
+| rx_gbps | at least 1,150 | 1,151.8, also at 60 words of skew | R-012 |
+| replay_latency_cycles | at most 14 | 11 | R-012 |
+| coverage, mutants (top) | 90%, 85% and 70% | pass, 29 of 30 and 19 of 20 | R-012 |
+| scan shift, four-state reset check | pass | pass at every level | R-011 |
+| sign-off | SIGNOFF PASS at every level | PASS, PASS, OPEN | R-008 to R-010 |
 
-The design is not signed off. What is open stands in `signoff/pending` and
-`tb/pending`.
+The design is not signed off. What is open stands in `signoff/pending`:
+the demux's utilisation above its targets, and the top's IR drop. The
+sign-off command puts a hardened block's whole power on three nodes of each
+of its supply straps, which reads 4.33% at the demux's middle nodes. The
+project's own check `make top-ir` stands in for it: it first rebuilds the
+command's figure from the command's own injections, then draws the demux's
+current where the demux's own run draws it, and reads 1.03%. Revision B has
+not been laid out yet.
+
+RTL freeze: the RTL was frozen at commit `c6c0cbd`. A later RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
 
 ## Using it
 
@@ -60,6 +72,10 @@ of the floorplan and scan targets. Other targets:
 | `make synth-LEVEL` | synthesis of one level |
 | `make place LEVEL=... REV=a` | floorplan to placement of one level |
 | `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
+| `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each, then `make signoff-checks` |
+| `make signoff-checks` | scan shift, reset check, targets, flat timing and the top's drop over the demux |
+| `make handoff REV=a` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the EDA tools named in [tools/README.rst](tools/README.rst), with the
