@@ -70,7 +70,7 @@ of the ``signoff`` command.
        block grows to 330 x 176.6 um with sublinks of 70 x 92.6 um.
      - Track count at a bank cut in the demux floorplan script. First global
        route of the demux, in both revisions, with no overflow.
-     - open: the track count gives 1,356 tracks against 1,096 wires and the first global route of revision A had no overflow (run R-002); revision B not yet routed
+     - open: the track count gives 1,356 tracks against 1,096 wires, and revision A's demux routed with no overflow and no router violation (runs R-002, R-009); revision B not yet routed
    * - R5
      - Under a core reset alone, credits that the switch returned during the
        reset were ignored, so the counters either overran the switch or hung a
@@ -106,7 +106,7 @@ of the ``signoff`` command.
      - Placed timing of the top and flat timing at SS and FF on the E10 and
        E11 paths. ``replay_latency`` (``FIGURE replay_latency_cycles`` at
        most 14).
-     - open: ``replay_latency`` gives 11 cycles and placed timing of the top meets at SS (run R-002); flat timing not yet run
+     - closed: ``replay_latency`` gives 11 cycles, and flat timing of the routed levels gives the check paths +128.7 ps at SS (run R-011)
    * - R8
      - Revision B would have stitched scan again by location in the new
        outline, changing the frozen scan-inserted netlists in a way that an
@@ -117,7 +117,7 @@ of the ``signoff`` command.
      - Sign-off frozen check of revision B against revision A's
        scan-inserted netlists. Scan shift simulation through every chain in
        both revisions, with the chains compared.
-     - open
+     - open: revision B not yet built
    * - R9
      - Revision A's M7 straps over the strip were supply pins, which revision
        B cannot have, so the pin comparison would show lost pins.
@@ -125,7 +125,7 @@ of the ``signoff`` command.
      - Only M7 straps west of x = 316.8 are supply pins, at the same offset
        and pitch in both revisions.
      - Pin comparison between the revisions, supply pins included.
-     - open
+     - open: revision B not yet built
    * - R10
      - The demux clock pin was left out of the top's clock balance. The
        sublink-to-demux and top-to-demux boundary registers then risked hold
@@ -137,7 +137,7 @@ of the ``signoff`` command.
      - Flat timing at SS and FF across the sublink, top and demux
        boundaries. Sign-off clocks check (skew at port registers) at every
        level.
-     - open
+     - closed: flat timing of the routed levels gives +31.6 ps (sublink to demux) and +34.6 ps (top to demux) of hold at FF and at least +455 ps of setup at SS, and sign-off's clock checks pass at every level (runs R-008 to R-011)
    * - R11
      - The macros' 50 ps hold (55 ps with the derate) at every input exceeds a
        flop's clock to output at FF, and some 2,400 hold delay cells were
@@ -148,7 +148,7 @@ of the ``signoff`` command.
        counted in the area.
      - Sign-off hold at FF at every level. Utilization from the floorplan
        and scan target check after hold repair.
-     - open
+     - closed: sign-off hold at FF is met at every level (+1.8, +3.3 and +2.2 ps) and utilisation is measured after repair (runs R-008 to R-010)
    * - R12
      - A short packet's read enabled all seven banks and hit the slot being
        written, so the wrapper assertion fired in ordinary traffic.
@@ -240,7 +240,7 @@ check, the testbench or a layout run, each with the failing case shown.
      - Descriptor depth 6, the low end of the accepted range. The outline
        stays, because the sublink row sets the block's width.
      - Floorplan and scan target check, listed in ``signoff/pending``.
-     - open
+     - open: 49.0% placed and 52.2% routed on the current RTL (run R-009)
 
 Second review of the plan
 -------------------------
