@@ -15,13 +15,14 @@ signoff:
 	signoff run signoff/rxl_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory signoff-checks
 
-# Each check runs even when one before it fails, and the target fails if any did
+# Each check runs even when one before it fails, and the target fails if any did.
+# The last two compare the tops of both revisions, so revision B must be laid out first.
 signoff-checks:
 	@status=0; \
 	for step in "scan-shift LEVEL=rxl_sublink" "scan-shift LEVEL=rxl_demux" "scan-shift LEVEL=rxl_top" \
 	    reset-check reset-check-netlist \
 	    "targets LEVEL=rxl_sublink REV=a" "targets LEVEL=rxl_demux REV=a" "targets LEVEL=rxl_top REV=a" \
-	    "flat-timing REV=a" "top-ir REV=a"; do \
+	    "flat-timing REV=a" "top-ir REV=a" pin-compare sublink-gds; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
@@ -38,4 +39,18 @@ top-ir:
 	  --top-def build/rxl_top/rev_$(REV)/6_final.def --demux-def build/rxl_demux/rev_$(REV)/6_final.def \
 	  --limits signoff/rxl_top.limits.toml --cuts $(TOP_IR_CUTS)
 
-.PHONY: signoff signoff-checks top-ir
+# Revision B against revision A, on both revisions' tops
+# Revision B gives up 13.2 um along the east edge. Every other pin, the M7
+# supply pins among them, keeps its shapes, and the east pins move with the edge.
+REV_B_EAST_SHIFT := 13.2
+
+pin-compare:
+	$(PYTHON) checks/pin_compare.py --old build/rxl_top/rev_a/6_final.def --new build/rxl_top/rev_b/6_final.def \
+	  --east-shift $(REV_B_EAST_SHIFT) --supply-layer M7
+
+# The sublink's layout in both tops against its own GDS, and its four places
+sublink-gds:
+	$(PYTHON) checks/gds_identity.py --cell rxl_sublink --own build/rxl_sublink/rev_a/6_final.gds \
+	  --top build/rxl_top/rev_a/6_final.gds --top build/rxl_top/rev_b/6_final.gds --copies 4
+
+.PHONY: signoff signoff-checks top-ir pin-compare sublink-gds
