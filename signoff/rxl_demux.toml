@@ -1,7 +1,7 @@
 # Demux partition, in revision A (rev = "a") or in the narrower outline of
 # revision B (rev = "b")
 
-include = "signoff/rxl_demux.limits.toml"
+include = ["signoff/rxl_demux.limits.toml", "signoff/rxl_demux.rev_$rev.toml"]
 name = "rxl_demux-$rev"
 design = "designs/rxl_demux.json"
 

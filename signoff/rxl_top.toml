@@ -2,7 +2,7 @@
 # revisions place the one sublink layout of revision A and the demux layout
 # of their own revision.
 
-include = "signoff/rxl_top.limits.toml"
+include = ["signoff/rxl_top.limits.toml", "signoff/rxl_top.rev_$rev.toml"]
 name = "rxl_top-$rev"
 design = "design.json"
 

@@ -1,0 +1,1 @@
+# Demux partition, revision A: synthesized, swapped and stitched in its own flow

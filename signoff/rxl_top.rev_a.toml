@@ -1,0 +1,1 @@
+# Top, revision A: synthesized, swapped and stitched in its own flow
