@@ -10,6 +10,9 @@ set first_place_options {-keep_resize_below_overflow 0}
 set repair_design_options {-case_ports}
 
 # Timing repair
+# Revision B keeps revision A's scan-inserted netlist, so its setup repair
+# sizes and buffers but rebuilds no cone of logic.
+set setup_repair_options [expr {$rev eq "b" ? {-skip_remap} : {}}]
 # Hold repair pads only the ends that miss its margin.
 set hold_repair_options {-hold_missed_only}
 # On a routed design the repair moves no cell it does not change.
