@@ -197,7 +197,7 @@ foreach bterm [$block getBTerms] {
 
 # Repair
 repair_electrical
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 # Hold buffers are SLVT alone, as those lose the least at the slow corner for
 # what they add at the fast one, and only ends that miss the margin get them:
 # the band inputs have some 20 ps between setup and hold at the slow corner,

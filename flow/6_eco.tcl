@@ -72,7 +72,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Only new and resized cells may move, so that the wires of the rest stay.
   global_route -start_incremental
   repair_electrical
-  repair_timing -setup -setup_margin $eco_setup_margin {*}$routed_repair_options
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options {*}$routed_repair_options
 
   # Inputs padded past their setup
   # An input from the band has a window of some 20 ps at the slow corner

@@ -19,7 +19,7 @@ report_wire_length -global_route -summary > $reports/global_route_length.rpt
 # Repair on the global routes
 estimate_parasitics -global_routing
 repair_electrical
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 set_dont_use $slow_buffers
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 unset_dont_use $slow_buffers

@@ -15,6 +15,7 @@ source $flow_dir/settings/$level.tcl
 set place_options {}
 set first_place_options {}
 set repair_design_options {}
+set setup_repair_options {}
 set hold_repair_options {}
 set routed_repair_options {}
 set clock_tree_options {}

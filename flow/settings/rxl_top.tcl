@@ -96,7 +96,11 @@ set route_adjustments {}
 
 # ECO on the routed design
 set eco_setup_margin 0
-set eco_hold_margin 2
+# Revision B's flat timing read -1.2 ps of hold at FF on PHY inputs into
+# u_sublink3 where the top's own timing read +4.4 ps, because the sublink's
+# view leaves out the spread of its own clock tree, so revision B pads those
+# ends further.
+set eco_hold_margin [dict get {a 2 b 8} $rev]
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_reserve 15
 set eco_rounds 2
