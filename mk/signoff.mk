@@ -1,28 +1,33 @@
-# Sign-off of revision A: every level rebuilt to GDS, the sign-off command on
-# each (partitions first, since the top's levels check reads their runs),
-# then the project's own checks
+# Sign-off of both revisions: every level rebuilt to GDS, the sign-off
+# command on each (partitions first, since the top's levels check reads
+# their runs), then the project's own checks. Revision B reads revision A's
+# stitched netlists, and the sublinks are revision A's in both.
 
 SIGNOFF_CORES ?= 8
 
 signoff:
-	$(MAKE) --no-print-directory gds LEVEL=rxl_sublink REV=a
-	$(MAKE) --no-print-directory views LEVEL=rxl_sublink REV=a
-	$(MAKE) --no-print-directory gds LEVEL=rxl_demux REV=a
-	$(MAKE) --no-print-directory views LEVEL=rxl_demux REV=a
+	$(MAKE) --no-print-directory gds views LEVEL=rxl_sublink REV=a
+	$(MAKE) --no-print-directory gds views LEVEL=rxl_demux REV=a
 	$(MAKE) --no-print-directory gds LEVEL=rxl_top REV=a
+	$(MAKE) --no-print-directory gds views LEVEL=rxl_demux REV=b
+	$(MAKE) --no-print-directory gds LEVEL=rxl_top REV=b
 	signoff run signoff/rxl_sublink.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/rxl_demux.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/rxl_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/rxl_demux.toml -D rev=b -j $(SIGNOFF_CORES)
+	signoff run signoff/rxl_top.toml -D rev=b -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory signoff-checks
 
 # Each check runs even when one before it fails, and the target fails if any did.
-# The last two compare the tops of both revisions, so revision B must be laid out first.
+# The last two compare the tops of both revisions.
 signoff-checks:
 	@status=0; \
 	for step in "scan-shift LEVEL=rxl_sublink" "scan-shift LEVEL=rxl_demux" "scan-shift LEVEL=rxl_top" \
 	    reset-check reset-check-netlist \
 	    "targets LEVEL=rxl_sublink REV=a" "targets LEVEL=rxl_demux REV=a" "targets LEVEL=rxl_top REV=a" \
-	    "flat-timing REV=a" "top-ir REV=a" pin-compare sublink-gds; do \
+	    "targets LEVEL=rxl_demux REV=b" "targets LEVEL=rxl_top REV=b" \
+	    "flat-timing REV=a" "top-ir REV=a" "flat-timing REV=b" "top-ir REV=b" \
+	    pin-compare sublink-gds; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
