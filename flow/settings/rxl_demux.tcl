@@ -113,7 +113,9 @@ set route_adjustments {}
 # ECO on the routed design
 # The fast corner of the flow reads hold at the register files' data inputs
 # about 3 ps better than sign-off does, so the ECO pads those ends to 6 ps.
-set eco_setup_margin 0
+# Revision B's ECO left a band input at +0.0 ps by the flow's timing, which
+# sign-off read as -0.015 ps, so revision B repairs setup to 5 ps there.
+set eco_setup_margin [dict get {a 0 b 5} $rev]
 set eco_hold_margin 6
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 set eco_hold_setup_reserve 15
