@@ -117,7 +117,7 @@ of the ``signoff`` command.
      - Sign-off frozen check of revision B against revision A's
        scan-inserted netlists. Scan shift simulation through every chain in
        both revisions, with the chains compared.
-     - open: revision B not yet built
+     - open: the demux's frozen check passes (ports and logic) once setup repair rebuilds no logic, and its routed netlist shifts through revision A's chains (runs R-013, R-014); the top's frozen check and its chain comparison wait for its run
    * - R9
      - Revision A's M7 straps over the strip were supply pins, which revision
        B cannot have, so the pin comparison would show lost pins.
@@ -125,7 +125,7 @@ of the ``signoff`` command.
      - Only M7 straps west of x = 316.8 are supply pins, at the same offset
        and pitch in both revisions.
      - Pin comparison between the revisions, supply pins included.
-     - open: revision B not yet built
+     - closed: ``make pin-compare`` passes with every M7 supply pin in place and the east pins 13.2 um west in order, and fails on seven bad copies (runs R-013, R-014)
    * - R10
      - The demux clock pin was left out of the top's clock balance. The
        sublink-to-demux and top-to-demux boundary registers then risked hold
