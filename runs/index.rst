@@ -24,4 +24,8 @@ R-009   demux sign-off         a      GDS          +3.1      0         +3.3     
 R-010   top sign-off           a      GDS          +74.4     0         +2.2      0          0      78.6%
 R-011   flat timing, checks    a      GDS          +45.6     0         +1.9      n/a        n/a    n/a
 R-012   bench, review runs     a      RTL          n/a       n/a       n/a       n/a        n/a    n/a
+R-013   demux revision B       b      GDS          +0.3      0         +4.8      0          0      56.1%
+R-013   top revision B         b      GDS          +106.7    0         +4.4      0          0      79.6%
+R-014   demux revision B       b      GDS          -0.016    -0.016    +3.9      0          0      56.1%
+R-014   top revision B         b      GDS          +128.4    0         +6.7      0          0      79.5%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

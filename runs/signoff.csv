@@ -21,18 +21,18 @@ rxl_demux-b,bench_replay_latency_cycles,11
 rxl_demux-b,bench_rx_gbps,1151.8
 rxl_demux-b,bench_rx_gbps_skew60,1151.8
 rxl_demux-b,bench_single_channel_packets_per_cycle,0.076
-rxl_demux-b,cell_area_um2,5368.78
+rxl_demux-b,cell_area_um2,5365.38
 rxl_demux-b,core_area_um2,16747.2
 rxl_demux-b,die_area_um2,17100
 rxl_demux-b,excepted_endpoints,16
 rxl_demux-b,exceptions,4
-rxl_demux-b,hold_slack_ns,0.004758
+rxl_demux-b,hold_slack_ns,0.003875
 rxl_demux-b,period_ns,0.8888
-rxl_demux-b,power_mw,167.757
-rxl_demux-b,setup_slack_ns,0.000325
+rxl_demux-b,power_mw,167.776
+rxl_demux-b,setup_slack_ns,-1.6e-05
 rxl_demux-b,synth_cells,28067
 rxl_demux-b,timed_endpoints,30680
-rxl_demux-b,wire_length_um,359897
+rxl_demux-b,wire_length_um,359526
 rxl_sublink,bench_credit_loop_receive_cycles,20
 rxl_sublink,bench_replay_latency_cycles,11
 rxl_sublink,bench_rx_gbps,1151.8
@@ -73,16 +73,16 @@ rxl_top-b,bench_replay_latency_cycles,11
 rxl_top-b,bench_rx_gbps,1151.8
 rxl_top-b,bench_rx_gbps_skew60,1151.8
 rxl_top-b,bench_single_channel_packets_per_cycle,0.076
-rxl_top-b,cell_area_um2,995.741
+rxl_top-b,cell_area_um2,963.199
 rxl_top-b,core_area_um2,55516.3
 rxl_top-b,die_area_um2,55946.9
 rxl_top-b,excepted_endpoints,828
 rxl_top-b,exceptions,20
-rxl_top-b,hold_slack_ns,0.004397
+rxl_top-b,hold_slack_ns,0.00665
 rxl_top-b,max_delays_ns,10.8888
 rxl_top-b,period_ns,0.8888
-rxl_top-b,power_mw,366.725
-rxl_top-b,setup_slack_ns,0.106665
+rxl_top-b,power_mw,366.591
+rxl_top-b,setup_slack_ns,0.12844
 rxl_top-b,synth_cells,3502
 rxl_top-b,timed_endpoints,9838
-rxl_top-b,wire_length_um,77397.7
+rxl_top-b,wire_length_um,77479.6

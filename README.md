@@ -47,8 +47,15 @@ sign-off command puts a hardened block's whole power on three nodes of each
 of its supply straps, which reads 4.33% at the demux's middle nodes. The
 project's own check `make top-ir` stands in for it: it first rebuilds the
 command's figure from the command's own injections, then draws the demux's
-current where the demux's own run draws it, and reads 1.03%. Revision B has
-not been laid out yet.
+current where the demux's own run draws it, and reads 1.03%.
+
+Revision B (the east strip of 13.2 um given up) is laid out at both of its
+levels from revision A's scan-inserted netlists, with revision A's logic
+kept (the frozen check passes) and the sublinks' layout unchanged. Its pin
+comparison with revision A and the sublink's layout identity pass
+(`make pin-compare`, `make sublink-gds`), and its flat timing is met. Its
+demux misses setup by 0.016 ps on one band input and runs at 56.1% against
+48% (run R-014).
 
 RTL freeze: the RTL was frozen at commit `c6c0cbd`. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
