@@ -26,9 +26,10 @@ worse and was taken back, so the second run missed by the same amount:
     fail setup/func/SS: -1.6e-05 ns (at least 0), flit_data[486] to flit_first[486]$_DFF_P_/D;
       1 of 14389 endpoints miss, by 1.6e-05 ns in all
 
-The register's clock arrives at 177 ps where the budget counts from the
-mean arrival of 150 ps, and two hold buffers stand on the path for the
-20 ps minimum, one of them an RVT ``BUFx4`` at 39 ps. A fix needs a targeted
+The input budget counts from the mean clock arrival, 177 ps, but this
+register's clock arrives at 154 ps, 23 ps earlier, and two hold buffers
+stand on the path for the 20 ps minimum, one of them an RVT ``BUFx4`` at
+39 ps. A fix needs a targeted
 change of that buffer, or of the port registers' clock, and was not tried.
 
 =========================  ==================  ==================
