@@ -527,7 +527,11 @@ Levels, ports and budgets
      - 2.0%
 
 The four sublinks are one RTL module with no parameter override and one GDS.
-SLVT cells are at most 32% of the cells at each level. The descriptor depth
+SLVT cells are at most 32% of the cells at each level. The partitions pad
+hold with SLVT buffers, because their band inputs have some 20 ps between
+setup and hold at SS. The top pads with RVT buffers, because most of its
+padding sits on PHY inputs into the sublinks, which have setup to spare.
+The descriptor depth
 is 6, the smallest accepted value (6 to 12). At depth 6 the routed levels
 already hold some 110,000 cells against the stated total of about 108,000,
 and the demux's die-area ceiling leaves no room for a deeper queue.
@@ -611,7 +615,21 @@ For hold, an input of the demux changes no sooner than 20 ps after its clock
 at FF, because the fastest register that can drive it (an SLVT scan flop
 with its output inverter) takes 24 ps there with the early derate. The demux
 is closed against that minimum, and the top's flat timing holds every band
-path into the demux to it.
+path into the demux to it. The demux's timing view leaves that minimum out,
+and a sublink may be clocked before the demux, so the top's ECO counts the
+earliest arrival at each band input from the clock at the demux's clock pin
+plus the mean arrival inside the demux, which the demux's fast view session
+writes, and pads every input under 20 ps plus a 2 ps margin with a hold
+buffer in front of its pin.
+
+The demux's north outputs go to the block's own ``sw_*`` ports 6 um away.
+The demux is closed against 480 ps outside it and the block against 440 ps,
+which leaves the top 40 ps for its port buffer and that wire. A weak driver
+deep in the demux with a slow edge at its pin does not fit that, so the
+demux's flow holds every output to a transition of 60 ps at its pin at SS
+from the clock tree on. The limit stands in the flow's settings and not in
+the demux's constraints, since it is a share of the top's budget rather
+than a limit of the demux's own.
 The tightest such path is the release. A sublink's flag and read-enable pins
 sit 30.5 to 39.5 um from its west edge, so its longest wire runs from
 ``u_sublink0``'s flags to the band's centre and out to ``u_sublink3``'s read

@@ -198,13 +198,15 @@ foreach bterm [$block getBTerms] {
 # Repair
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-# Hold buffers are SLVT alone, as those lose the least at the slow corner for
-# what they add at the fast one, and only ends that miss the margin get them:
-# the band inputs have some 20 ps between setup and hold at the slow corner,
-# and padding kept in hand there is taken from setup.
-set_dont_use $slow_buffers
+# Hold repair takes no buffer that the level's settings bar
+# (hold_barred_buffers), and only ends that miss the margin get one. The
+# partitions pad with SLVT alone, as those lose the least at the slow corner
+# for what they add at the fast one: their band inputs have some 20 ps
+# between setup and hold at the slow corner, and padding kept in hand there
+# is taken from setup. The top pads with RVT, on paths with setup to spare.
+set_dont_use $hold_barred_buffers
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-unset_dont_use $slow_buffers
+unset_dont_use $hold_barred_buffers
 detailed_placement
 check_placement
 global_connect

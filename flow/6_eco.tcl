@@ -25,9 +25,66 @@ read_spef $spef
 if {![info exists eco_hold_trigger]} {
   set eco_hold_trigger 0
 }
+
+# Promised earliest arrival at a partition's inputs
+# A partition closed against a minimum input delay counts on its inputs
+# changing no sooner than that after the mean clock arrival at its
+# registers, which its timing view leaves out. band_promise names the pins,
+# the partition's clock pin, the partition (whose fast view session wrote
+# that mean, from its clock pin) and its constraints (whose minimum input
+# delay on $band_in is the promise), and a margin in ps. band_short returns
+# {pin shortfall_ps} of each input under the promise and the margin, at FF.
+proc early_arrival {pin scene {midway 0}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set times {}
+  foreach {edge early late} [regexp -all -inline {\(core_clk \^\) [rf] ([-0-9.]+):([-0-9.]+)} $text] {
+    lappend times [expr {$midway ? ($early + $late) / 2 : $early}]
+  }
+  if {[llength $times] == 0} {
+    fail "no arrival of core_clk at $pin in scene $scene"
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+proc band_short {} {
+  global band_promise
+  if {![info exists band_promise]} {
+    return {}
+  }
+  set sdc [open [dict get $band_promise sdc]]
+  set promise {}
+  regexp -line {^set_input_delay \S+ -min ([0-9.]+) \$band_in} [read $sdc] -> promise
+  close $sdc
+  set partition [dict get $band_promise partition]
+  set clock_file {}
+  foreach lib $::env(PARTITION_LIBS) {
+    if {[string match ${partition}_* [file tail $lib]]} {
+      set clock_file [file join [file dirname $lib] ${partition}_clock_fast.txt]
+    }
+  }
+  if {$promise eq "" || $clock_file eq "" || ![file exists $clock_file]} {
+    fail "band promise: no minimum input delay in [dict get $band_promise sdc] or no file $clock_file"
+  }
+  set file [open $clock_file]
+  set inside [string trim [read $file]]
+  close $file
+  set clock [expr {[early_arrival [get_pins [dict get $band_promise clock_pin]] FF 1] + $inside}]
+  set pins [get_pins [dict get $band_promise pins]]
+  if {[llength $pins] == 0} {
+    fail "band promise: no pin matches [dict get $band_promise pins]"
+  }
+  set short {}
+  foreach pin $pins {
+    set gap [expr {$promise + [dict get $band_promise margin] - ([early_arrival $pin FF] - $clock)}]
+    if {$gap > 0} {
+      lappend short [list $pin $gap]
+    }
+  }
+  return $short
+}
+
 proc violations {} {
   global eco_hold_trigger
-  set count 0
+  set count [llength [band_short]]
   foreach scene [sta::scenes] {
     if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 1e-12 * $eco_hold_trigger} {
       incr count
@@ -180,15 +237,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts $report "hold buffers taken off padded inputs [llength [lsort -unique $removed]]"
   puts $report "hold buffers made smaller or SLVT on padded inputs [llength [lsort -unique $swapped]]"
 
-  set_dont_use $slow_buffers
+  set_dont_use $hold_barred_buffers
   repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options {*}$routed_repair_options
-  unset_dont_use $slow_buffers
+  unset_dont_use $hold_barred_buffers
 
   # Hold ends that the repair passes over
   # repair_timing -hold leaves a few ends (RSZ-0064), among them inputs whose
-  # window between setup and hold is narrow. Each gets one SLVT buffer in
-  # front of its pin where its setup slack pays for it: SLVT loses the least
-  # at the slow corner for what it adds at the fast one.
+  # window between setup and hold is narrow. Each gets one buffer of the
+  # level's eco_hold_buffer in front of its pin where its setup slack pays
+  # for it: SLVT in the partitions, as it loses the least at the slow corner
+  # for what it adds at the fast one, and RVT at the top.
   set mended 0
   set scenes [lmap scene [sta::scenes] {$scene name}]
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -scenes $scenes] {
@@ -204,6 +262,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   puts $report "hold ends mended by hand $mended"
+
+  # Band inputs under their promise get one hold buffer each in front of the
+  # pin, and another while still short, up to three. The new wires are
+  # estimated only at the next round's extraction.
+  set promised 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set short [band_short]
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach entry $short {
+      insert_buffer -buffer_cell $eco_hold_buffer -load_pins [lindex $entry 0] -buffer_name band_hold -net_name band_hold
+      incr promised
+    }
+  }
+  puts $report "band inputs padded to their promise $promised, still short [llength [band_short]]"
   set fixed {}
   foreach inst [$block getInsts] {
     if {![dict exists $before inst [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {

@@ -20,9 +20,9 @@ report_wire_length -global_route -summary > $reports/global_route_length.rpt
 estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-set_dont_use $slow_buffers
+set_dont_use $hold_barred_buffers
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-unset_dont_use $slow_buffers
+unset_dont_use $hold_barred_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

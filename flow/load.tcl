@@ -114,6 +114,15 @@ proc read_modes {} {
   foreach corner $corners {
     define_scene ${corner}_shift -mode shift -liberty [dict get $corner_libraries $corner]
   }
+  # A partition whose settings give output_max_transition delivers every
+  # output at its pin within that transition, in both modes, so that the
+  # top's share of a port budget needs no chain of repair buffers.
+  if {[info exists ::output_max_transition]} {
+    foreach mode {func shift} {
+      set_mode $mode
+      set_max_transition $::output_max_transition [all_outputs]
+    }
+  }
   set_mode func
 }
 

@@ -21,6 +21,12 @@ read_sdc $view_sdc_file
 read_spef $results/6_final.spef
 
 write_timing_model -library_name ${level}_$corner_role $results/${level}_$corner_role.lib
+
+# Mean clock arrival at the registers from the clock pin (ps), from which the
+# top counts the earliest arrival that a partition's inputs were promised
+set clock_file [open $results/${level}_clock_$corner_role.txt w]
+puts $clock_file [format "%.3f" [mean_clock_arrival core_clk]]
+close $clock_file
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/$level.lef
 }

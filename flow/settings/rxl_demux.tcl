@@ -108,7 +108,13 @@ set macro_clock_lead 1
 set setup_margin 15
 set hold_margin 4
 set port_buffer BUFx2_ASAP7_75t_SL
-set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+# Transition at every output pin (ps), from the clock tree on
+# The top's share of the north port budget is 40 ps (480 ps of the demux
+# against 440 ps of the top), which a chain of repair buffers behind a slow
+# edge does not meet: in run R-019 the demux of revision B drove sw_data[752]
+# with 153 ps at its pin, and the top strung five buffers (170 ps) over 6 um.
+set output_max_transition 60
+set hold_barred_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 
 # Routing
 # Global route capacity held back by layer

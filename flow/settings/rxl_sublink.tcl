@@ -89,7 +89,7 @@ set macro_clock_lead 2
 set setup_margin 15
 set hold_margin 4
 set port_buffer BUFx2_ASAP7_75t_SL
-set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+set hold_barred_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 
 # Routing
 # Global route capacity held back by layer

@@ -89,7 +89,11 @@ set macro_clock_masters {}
 set setup_margin 15
 set hold_margin 4
 set port_buffer BUFx2_ASAP7_75t_SL
-set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+# Hold buffers are RVT. Most of the top's hold padding sits on PHY inputs
+# into the sublinks, which have some 350 ps of setup to spare, and SLVT
+# buffers there count against the level's 32% SLVT share: with SLVT buffers
+# a trial build of revision A padded 926 PHY inputs and reached 37.4% SLVT.
+set hold_barred_buffers {BUF*_ASAP7_75t_SL BUF*_ASAP7_75t_L}
 
 # Routing
 # Global route capacity held back by layer
@@ -107,9 +111,20 @@ set eco_setup_margin 0
 # whenever hold falls under that.
 set eco_hold_margin 8
 set eco_hold_trigger $eco_hold_margin
-set eco_hold_buffer BUFx2_ASAP7_75t_SL
+set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_setup_reserve 15
 set eco_rounds 2
+# The demux was closed with its band inputs changing no sooner than 20 ps
+# after the mean clock arrival at its registers at FF (its constraints'
+# minimum input delay). The top's timing reads the demux's view, whose hold
+# arcs leave that promise out, and the promise held by 1.6 to 2.4 ps only by
+# the tree's chance (run R-019); a trial build read 17.4 ps (run R-021). The
+# ECO therefore pads each band input to the promise and a margin, counted
+# from the clock arrival at the demux's clock pin and the mean arrival inside
+# it that the demux's fast view session wrote.
+set band_promise [dict create \
+  pins {u_demux/rst_n u_demux/flit_data* u_demux/flit_valid u_demux/flit_accept u_demux/flit_hmask* u_demux/flit_vmask*} \
+  clock_pin u_demux/core_clk partition rxl_demux sdc constraints/rxl_demux.func.sdc margin 2]
 
 # Fill
 # Fillers of every threshold voltage, as the filler placer matches each gap to its neighbours
