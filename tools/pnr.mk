@@ -30,7 +30,7 @@ pnr_sdc = $(or $(PNR_SDC_$(1)),constraints/$(1).func.sdc)
 pnr_shift_sdc = $(or $(PNR_SHIFT_SDC_$(1)),constraints/$(1).shift.sdc)
 
 pnr_views = $(foreach part,rxl_sublink rxl_demux,$(call pnr_dir,$(part),$(1))/$(part).lef \
-  $(call pnr_dir,$(part),$(1))/$(part)_slow.lib)
+  $(call pnr_dir,$(part),$(1))/$(part)_slow.lib $(call pnr_dir,$(part),$(1))/$(part)_clock_fast.txt)
 
 pnr_gds = $(foreach part,rxl_sublink rxl_demux,$(call pnr_dir,$(part),$(1))/6_final.gds)
 
@@ -103,7 +103,7 @@ $$($(1)_$(2)_dir)/$(1).lef: $$($(1)_$(2)_dir)/6_final.def flow/views.tcl flow/lo
 	@$$(foreach corner,$(VIEW_CORNERS),$$($(1)_$(2)_env) CORNER=$$(corner) \
 	  $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/views_$$(corner).log flow/views.tcl >/dev/null &&) true
 
-$$($(1)_$(2)_dir)/$(1)_slow.lib: $$($(1)_$(2)_dir)/$(1).lef
+$$($(1)_$(2)_dir)/$(1)_slow.lib $$($(1)_$(2)_dir)/$(1)_clock_fast.txt: $$($(1)_$(2)_dir)/$(1).lef
 
 $(if $(filter a,$(2)),$$($(1)_$(2)_dir)/$(1).scan.v: $$($(1)_$(2)_dir)/3_stitch.odb ; @test -f $$$$@)
 endef
