@@ -4,6 +4,8 @@
 # stitched netlists, and the sublinks are revision A's in both.
 
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory gds views LEVEL=rxl_sublink REV=a
@@ -11,11 +13,11 @@ signoff:
 	$(MAKE) --no-print-directory gds LEVEL=rxl_top REV=a
 	$(MAKE) --no-print-directory gds views LEVEL=rxl_demux REV=b
 	$(MAKE) --no-print-directory gds LEVEL=rxl_top REV=b
-	signoff run signoff/rxl_sublink.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/rxl_demux.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/rxl_top.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/rxl_demux.toml -D rev=b -j $(SIGNOFF_CORES)
-	signoff run signoff/rxl_top.toml -D rev=b -j $(SIGNOFF_CORES)
+	signoff run signoff/rxl_sublink.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/rxl_demux.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/rxl_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/rxl_demux.toml -D rev=b -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/rxl_top.toml -D rev=b -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-checks
 
 # Each check runs even when one before it fails, and the target fails if any did.
