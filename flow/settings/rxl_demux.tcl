@@ -67,9 +67,11 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 # Seven pairs over each register file, centred on its 8.36 um width and 0.78 um
 # clear of both edges.
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.78 number_of_straps 7}
-# A row that runs on for more than half the strap pitch past its last strap
-# towards a halo gets a strap pair of its own there.
-set halo_strap_reach 2.7
+# A row that runs on for more than 2 um past its last strap towards a halo
+# gets a strap pair of its own there. Half the strap pitch (2.7 um) left a
+# 2.56 um stub beside bank 3's macros where a leaf clock buffer and a macro
+# clock buffer came to stand side by side, 1.20% on VSS (run R-021).
+set halo_strap_reach 2.0
 
 # Taps
 set tap_distance 25
