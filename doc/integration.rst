@@ -4,13 +4,19 @@ Unity-RXL integration notes
 These notes are for the team that places Unity-RXL in the GPU, twelve times,
 one for each scale-up port. The block is ``rxl_top``. Its partitions
 (``rxl_sublink`` four times and ``rxl_demux``) are already inside its GDS and
-netlist, so the GPU sees one hard macro.
+netlist, so the GPU sees one hard macro. Both revisions are handed off:
+revision A on the full outline and revision B on an outline 13.2 um
+narrower, which leaves a strip at the east edge for the transmit layer.
+Figures here name the run that made them. The sign-off state of each level
+and revision is in the README.
 
 Views
 -----
 
-``make handoff REV=a`` (or ``REV=b``) gathers the views of every level in
-``build/handoff/rev_REV``:
+``make handoff REV=a`` (or ``REV=b``) builds the views of every level of
+that revision and gathers them in ``build/handoff/rev_REV``, one folder per
+level. Nothing of it is committed. The run records list each view with its
+size and checksum (runs R-020 and R-023).
 
 ===================  ==============================================================
 view                 content
@@ -23,78 +29,267 @@ view                 content
 ``L.M.C.sdc``        constraints of level L in mode M (func, shift) at corner C (SS,
                      TT, FF), with the clock arrival that the port delays count
                      from written in as numbers
-``reports/``         the sign-off run's worst paths per mode and corner, and the
-                     static drop per supply net
+``reports/``         the sign-off run's worst setup and hold paths per mode and
+                     corner, and the static drop per supply net
 ===================  ==============================================================
 
-Each Liberty view is written with one corner loaded and from constraints
-without a driving cell, so that its clock-to-output is the block's own. Every
-figure that rests on the register files is an estimate, because the kit has
-only a typical view of them (see "Unity-RXL specification", section
-"Memories").
+Each Liberty view is written in a session with one corner loaded and from
+constraints without a driving cell, so that its clock-to-output is the
+block's own and no view takes the slow corner's delays. The views of
+revision B's sublink are revision A's: the sublink is frozen and its GDS is
+the same, byte for byte. The stand-alone SDCs are timed again beside the
+project's own constraints and must give every port the same slack (within
+0.001 ps in run R-020).
 
-Outline and pins
-----------------
+The GPU uses the top's views alone. A partition's views are what the top
+was closed against, for a team that re-runs the top.
 
-=========  ================  ================================================
-revision   outline (um)      pins
-=========  ================  ================================================
-A          330 x 171.69      PHY and ``core_clk`` south, switch bus north,
-                             transmit-layer sideband east, ring and scan west
-B          316.8 x 171.69    the same, with the east pins moved west with the
-                             edge, in the same order
-=========  ================  ================================================
+Outline and pin plan
+--------------------
 
-The north, south and west pins keep their coordinates in both revisions, and
-the switch-bus pins lie between x = 6 and x = 291 um. ``core_clk`` enters on
-the south edge between the second and third sublink, where the block's clock
-trunk rises. The port list, the flit format and the registers are in
-"Unity-RXL interface".
+=================  ================  ================  ==============================
+level              revision A (um)   revision B (um)   placed at (lower left, um)
+=================  ================  ================  ==============================
+``rxl_top``        330 x 171.69      316.8 x 171.69    in the GPU
+``rxl_sublink``    70 x 82.35        the same GDS      x = 6, 81.984, 158.016, 234;
+                                                       y = 6
+``rxl_demux``      306 x 65.34       285 x 65.34       6, 100.35
+=================  ================  ================  ==============================
 
-Power
------
+The sublinks stand in a row along the south edge, the top's own logic in a
+12 um band from y = 88.35 to 100.35, and the demux above it. The outlines
+and their sizing are in "Unity-RXL specification", section "Floorplan,
+revision A".
 
-The block's supply pins are its M7 straps west of x = 316.8 um, 39 pairs at
-an 8.1 um pitch from x = 7.2 um, at the same offset and pitch in both
-revisions, so no supply pin is lost when revision B gives up the east strip.
-The GPU's grid must feed every one of them. The
-static IR-drop limit of 3% is shared out as 2% in the top level and 1% in
-each partition, because the two drops add on any path. Signal routing uses M2
-to M7, so the GPU may route over the block only above M7.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 34 48
 
-Timing at the ports
--------------------
+   * - Edge
+     - Layer
+     - Pins
+     - Where
+   * - south
+     - M5
+     - ``phy_data``, ``phy_valid``, ``core_clk``, ``core_rst_n``
+     - ``phy_*`` straight under their sublink pins; ``core_clk`` and
+       ``core_rst_n`` at x = 154.6 to 155.4, between the second and third
+       sublink
+   * - north
+     - M5
+     - ``sw_*``
+     - straight over their demux pins, x = 6 to 291; ``sw_ready`` at
+       x = 290.6
+   * - west
+     - M4
+     - ``ring_*``, ``scan_*``
+     - y = 80.3 to 110.3, facing the ring at the band's west end
+   * - east
+     - M4
+     - ``tx_*``
+     - y = 82.3 to 108.3, facing the transmit-layer logic
 
-The block was closed against these budgets outside it, counted from the
-mean clock arrival at its port registers. Every input is taken as driven by
-``BUFx2_ASAP7_75t_R`` and every output as loaded with 5 fF.
+What moves with the strip in revision B:
 
-=================================  =====================  =================
-ports                              func (core_clk)        shift (100 MHz)
-=================================  =====================  =================
-``phy_*``                          360 ps                 4 ns
-``sw_*``                           440 ps                 4 ns
-``tx_*``                           400 ps                 4 ns
-``ring_*`` (on ring_clk)           4 ns                   4 ns
-``scan_*``                         not used               4 ns
-=================================  =====================  =================
+* the east edge, from x = 330 to x = 316.8, and with it every ``tx_*`` pin,
+  13.2 um west, at the same y and in the same order;
+* the transmit-layer logic and the E11 registers at the east end of the band;
+* the demux's east edge, from 312 to 291 um, as the demux is re-placed at
+  285 um wide.
 
-``core_clk`` runs at 1.125 GHz in func and 100 MHz in shift. ``ring_clk``
-runs at 100 MHz and is asynchronous to ``core_clk``. The clock insertion
-delay to use when balancing the GPU's tree is in the block's Liberty views.
+What does not move: every south, north and west pin (same coordinates and
+shapes), every supply pin, and the four sublinks (same GDS, same places).
+``make pin-compare`` compares every pin of both revisions' tops, supply
+pins included, and ``make sublink-gds`` finds the sublink's layout the same
+in both tops and in its own GDS, placed four times alike. Both pass in the
+release run (R-022).
+
+Supply pins and IR drop
+-----------------------
+
+The block's supply pins are VDD and VSS straps on M7, 39 pairs at an 8.1 um
+pitch from x = 7.2 um, 0.544 um wide, running the full height. The last
+pair stands at x = 314.9 to 316.1 um, so both revisions have the same 78
+straps and no supply pin is lost with the strip. The GPU's grid must feed
+every one of them from above M7. Signals use M2 to M7 in the top and M2 to
+M6 in the partitions, so the GPU may route over the block only above M7.
+
+Each partition's supply pins are its M6 straps, at a 5.4 um pitch, which
+the top joins to its M7 straps. The specification allows a static drop of
+3% of the 0.7 V supply on each rail. The drop at the top and the drop inside
+a partition add on any path to a partition's cells, so the limit is shared
+out as 1.0% inside each partition and 2.0% in the top, counted with the
+top's M7 straps as ideal sources ("Unity-RXL specification", section "Power
+grid and IR drop"). The GPU's own drop down to the M7 straps comes on top
+of these 3%.
+
+The sign-off command's figure for the top is open: it puts each partition's
+whole current on three nodes of each of its M6 straps, where the demux
+draws it along the straps, and reads 4% or so. The project's own check
+(``make top-ir``) puts the current where the demux's own run draws it and
+stands in for it. The figures of both and the partitions' own drops are in
+the README's table, from the release run.
+
+Clocks
+------
+
+========  =====  =========================  ====================================
+clock     pin    period                     clocks
+========  =====  =========================  ====================================
+core_clk  south  888.8 ps (1.125 GHz) in    everything but the register ring
+                 func, 10 ns in shift
+ring_clk  west   10 ns, asynchronous to     the register ring and its side of
+                 core_clk                   the two crossings
+========  =====  =========================  ====================================
+
+Each clock has one tree inside the block, with no generated clock. The
+core_clk tree runs a trunk up the channel between the second and third
+sublink into the band and balances the four sublinks' clock pins, the
+demux's clock pin and the top's own registers against each other, allowing
+for the insertion delay that each partition's view reports. The insertion
+delay to balance the GPU's tree against is in the top's Liberty views. The
+clock gates are ASAP7 integrated clock gates whose test pin is ``scan_en``,
+so every gated register is clocked in shift.
+
+Setup between the clocks is held to one core_clk period (888.8 ps, clock
+latency left out) and their hold is not checked, since an asynchronous
+capture has no hold edge. The two domains meet only in the configuration
+pull and the counter snapshot, each a handshake through a two-stage
+synchroniser with its held data loaded behind a clock gate.
 
 Resets and modes
 ----------------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted at any
-time, each alone. The block synchronises their release itself. A core reset
-alone is a link reset for the far end, which must restart its sequence
-numbers at 0 once ``tx_ready`` rises. ``scan_en`` must be 0 in func. In shift
-the 26 scan chains run from ``scan_in`` to ``scan_out`` on the west edge, one
-clock domain to a chain (chain 1 is the only ``ring_clk`` chain). The scan
-flops have only an inverted output, so a chain inverts the data where it
-passes an odd number of them. The chain lengths are in the flow's
-``scan_chains.rpt`` of each level.
+time, each alone. The block synchronises their release itself, and each
+pin reaches only the two flops of its own synchroniser; their timing from
+the pin is one period of their clock, with no hold. A core reset alone is a
+link reset for the far end, which must restart its sequence numbers at 0
+once ``tx_ready`` rises. The cycles are in "Unity-RXL interface", section
+"Resets".
+
+There are two modes. In func, ``scan_en`` is 0 and core_clk runs at
+1.125 GHz. In shift, ``scan_en`` is 1 and both clocks run at 100 MHz, with
+every port held to 4 ns. A capture cycle at 100 MHz needs no mode of its
+own, since func is tighter for setup and hold does not depend on the
+period. Each timing exception is scoped to the mode whose held value
+justifies it.
+
+Port budgets and what they count from
+-------------------------------------
+
+Every port delay counts from the mean clock arrival at the level's own
+registers, midway between early and late, at each corner. The project's
+constraints find that mean on the built tree and name the register nearest
+it as the delay's reference. The stand-alone SDCs of the hand-off write the
+same arrival in as a number for each corner, so a tool that cannot run the
+project's constraints reads the same budgets. Every input is taken as
+driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 5 fF, and
+every path carries a 5% derate, 27 ps of setup and 8 ps of hold
+uncertainty.
+
+The top's budgets outside the block, in func:
+
+=================================  =====================  =================
+ports                              func (core_clk)        shift (100 MHz)
+=================================  =====================  =================
+``phy_*`` inputs                   360 ps                 4 ns
+``sw_*`` outputs, ``sw_credit``    440 ps                 4 ns
+``tx_*`` both ways                 400 ps                 4 ns
+``ring_*`` (on ring_clk)           4 ns                   4 ns
+``scan_*``                         not timed              4 ns
+=================================  =====================  =================
+
+Minimum delays outside are 0 ps. What is left inside follows from the
+period and the setup uncertainty: 502 ps for the PHY inputs, 422 ps for the
+switch bus and 462 ps for the sideband.
+
+The partitions were closed against these budgets, each from its own mean
+register arrival:
+
+==============  ==================================  ==================  ===========
+partition       ports                               outside, max        min
+==============  ==================================  ==================  ===========
+sublink         ``phy_*``                           400 ps              0 ps
+sublink         band inputs and outputs             738.8 ps            0 ps
+demux           ``sw_*`` outputs, ``sw_credit``     480 ps              0 ps
+demux           band inputs                         738.8 ps            20 ps
+demux           band outputs                        738.8 ps            0 ps
+==============  ==================================  ==================  ===========
+
+A partition's band port is registered on both sides, so each side has 150 ps
+inside. The top spends the 40 ps between a partition's PHY or switch budget
+and its own on its port buffer and the 6 um of wire to the edge. Two further
+shares bind the top, and neither is in the partitions' views:
+
+* every demux output leaves its pin within 60 ps of transition at SS, which
+  the demux's flow holds from its clock tree on (at most 37.6 ps in run
+  R-021);
+* every band input of the demux changes no sooner than 20 ps after the
+  demux's mean register arrival at FF. The top's ECO pads every band input
+  to that and a 2 ps margin, counted from the clock at the demux's clock pin
+  and the mean arrival inside the demux that the demux's fast view session
+  writes (``rxl_demux_clock_fast.txt`` beside its views). Flat timing reads
+  the earliest band input at 21.4 ps (revision A) and 20.6 ps (revision B)
+  in run R-021.
+
+The register ring and the scan chains
+-------------------------------------
+
+The ring carries 16-bit words on ``ring_in_data`` and ``ring_out_data``
+(with ``ring_in_valid`` and ``ring_out_valid``) on ring_clk, at the west
+edge. A frame is a command word and a data word in consecutive cycles;
+the block serves node 0 and passes every word on two ring_clk cycles after
+it arrived. The registers, their addresses and resets are in "Unity-RXL
+interface", section "Register ring". The core takes the lane maps, grants
+and replay timeout only at a link training, through the configuration
+pull, and the error counters reach the ring through a snapshot within 12
+ring cycles.
+
+Scan is full, with 26 chains from ``scan_in[i]`` to ``scan_out[i]`` on the
+west edge and one clock domain to a chain. The reset synchronisers are the
+only flops outside the chains. The chains are stitched in revision A and
+kept, in the same order, in revision B. The flop counts, from the flow's
+``scan_chains.rpt`` of each level in the release run:
+
+==========  ==========================================  ==========  ===============
+chains      level                                       clock       flops a chain
+==========  ==========================================  ==========  ===============
+0           top's own                                   core_clk    637
+1           top's own (the ring)                        ring_clk    273
+2 to 17     ``u_sublink0`` to ``u_sublink3`` (sublink   core_clk    704 or 705
+            ``k`` on chains ``4k+2`` to ``4k+5``)
+18 to 25    ``u_demux``                                 core_clk    823 or 824
+==========  ==========================================  ==========  ===============
+
+A load or unload therefore takes 824 shift cycles. The scan flops
+(``SDFH``) have only an inverted output, so a chain inverts the data
+wherever it passes an odd number of them: the shift simulation (``make
+scan-shift``) predicts each chain's output from its flops and checks it,
+for every level and both revisions.
+
+What in the views is estimated
+------------------------------
+
+The register files (``fakeregfile_64x64``, four in each sublink, and
+``fakeregfile_128x64``, fourteen in the demux) have only a typical timing
+view in the kit. Their delays at SS and FF are that view derated by 10%
+(late) and 10% (early), where the cells take 5%. So every figure that rests
+on them is an estimate:
+
+* in each partition's Liberty views at SS and FF, every arc whose path
+  runs through a register file: the sublink's deskew FIFO reads and what
+  follows them, and the demux's packet-buffer reads onto ``sw_data``;
+* the hold padding in front of every register-file input (one delay cell
+  each, 312 in a sublink and 1,120 in the demux), sized against the view's
+  50 ps hold derated to 55 ps;
+* at the top, the same arcs as the top's views give them, and so the
+  slack of every path through a partition's register file;
+* the register files' power (3 mW each for 64x64, 4 mW each for 128x64),
+  which the IR-drop figures count as given, not as measured.
+
+The sign-off command notes each such path as an estimate. Nothing else in
+the views rests on a typical-only model.
 
 What the far end must do
 ------------------------

@@ -39,4 +39,10 @@ R-018   top sign-off, checks   a      GDS          +74.5     0         +7.4     
 R-019   demux revision B       b      GDS          +6.9      0         +4.5      0          0      51.3%
 R-019   top revision B         b      GDS          +32.6     0         +6.6      0          0      79.6%
 R-020   hand-off views         a      GDS          n/a       n/a       n/a       n/a        n/a    n/a
+R-021   demux, output edges    a      GDS          +1.1      0         +2.6      n/a        n/a    48.3%
+R-021   demux, output edges    b      GDS          +6.8      0         +1.4      n/a        n/a    51.7%
+R-021   top, hold, promise     a      GDS          +143.2    0         +6.9      n/a        n/a    78.7%
+R-021   top, hold, promise     b      GDS          +114.5    0         +7.9      n/a        n/a    79.4%
+R-021   demux, strap pairs     a      GDS          +5.5      0         +0.8      n/a        n/a    48.3%
+R-021   demux, strap pairs     b      GDS          +16.5     0         +3.0      n/a        n/a    51.3%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
