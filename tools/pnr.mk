@@ -162,8 +162,8 @@ congestion: $(this_dir)/4_place.odb
 # laypnr draws no picture, so OpenROAD reads the DEF for it.
 placed-image: $(this_dir)/4_place.def
 	@mkdir -p runs/img
-	@echo "picture of $(LEVEL) revision $(REV) in runs/img/$(LEVEL)_placed.png"
-	@$(this_env) DEF_FILE=$(this_dir)/4_place.def IMAGE_FILE=runs/img/$(LEVEL)_placed.png \
+	@echo "picture of $(LEVEL) revision $(REV) in runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_placed.png"
+	@$(this_env) DEF_FILE=$(this_dir)/4_place.def IMAGE_FILE=runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_placed.png \
 	  IMAGE_RESOLUTION=$(if $(filter rxl_sublink,$(LEVEL)),0.16,0.5) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit -threads $(PNR_THREADS) -log $(this_dir)/logs/image.log flow/image.tcl >/dev/null
 
@@ -172,8 +172,8 @@ $(this_dir)/4_place.def: $(this_dir)/4_place.odb
 # Wires make a picture several times larger than cells, so the routed one is drawn coarser.
 routed-image: $(this_dir)/6_final.def
 	@mkdir -p runs/img
-	@echo "picture of $(LEVEL) revision $(REV) in runs/img/$(LEVEL)_routed.png"
-	@$(this_env) DEF_FILE=$(this_dir)/6_final.def IMAGE_FILE=runs/img/$(LEVEL)_routed.png \
+	@echo "picture of $(LEVEL) revision $(REV) in runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_routed.png"
+	@$(this_env) DEF_FILE=$(this_dir)/6_final.def IMAGE_FILE=runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_routed.png \
 	  IMAGE_RESOLUTION=$(if $(filter rxl_sublink,$(LEVEL)),0.25,0.6) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit -threads $(PNR_THREADS) -log $(this_dir)/logs/image.log flow/image.tcl >/dev/null
 
