@@ -223,15 +223,16 @@ and its own on its port buffer and the 6 um of wire to the edge. Two further
 shares bind the top, and neither is in the partitions' views:
 
 * every demux output leaves its pin within 60 ps of transition at SS, which
-  the demux's flow holds from its clock tree on (at most 37.6 ps in run
-  R-021);
+  the demux's flow holds from its clock tree on (at most 39.1 ps in
+  revision A and 47.7 ps in revision B, timed alone on the layouts of run
+  R-021's last step);
 * every band input of the demux changes no sooner than 20 ps after the
   demux's mean register arrival at FF. The top's ECO pads every band input
   to that and a 2 ps margin, counted from the clock at the demux's clock pin
   and the mean arrival inside the demux that the demux's fast view session
   writes (``rxl_demux_clock_fast.txt`` beside its views). Flat timing reads
-  the earliest band input at 21.4 ps (revision A) and 20.6 ps (revision B)
-  in run R-021.
+  the earliest band input at 26.0 ps (revision A) and 22.2 ps (revision B)
+  on the layouts of run R-021's last step.
 
 The register ring and the scan chains
 -------------------------------------
