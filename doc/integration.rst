@@ -16,7 +16,7 @@ Views
 ``make handoff REV=a`` (or ``REV=b``) builds the views of every level of
 that revision and gathers them in ``build/handoff/rev_REV``, one folder per
 level. Nothing of it is committed. The run records list each view with its
-size and checksum (runs R-020 and R-023).
+size and checksum (run R-023, from the release run's build).
 
 ===================  ==============================================================
 view                 content
@@ -39,7 +39,7 @@ block's own and no view takes the slow corner's delays. The views of
 revision B's sublink are revision A's: the sublink is frozen and its GDS is
 the same, byte for byte. The stand-alone SDCs are timed again beside the
 project's own constraints and must give every port the same slack (within
-0.001 ps in run R-020).
+0.001 ps in run R-023).
 
 The GPU uses the top's views alone. A partition's views are what the top
 was closed against, for a team that re-runs the top.
@@ -107,11 +107,14 @@ release run (R-022).
 Supply pins and IR drop
 -----------------------
 
-The block's supply pins are VDD and VSS straps on M7, 39 pairs at an 8.1 um
-pitch from x = 7.2 um, 0.544 um wide, running the full height. The last
-pair stands at x = 314.9 to 316.1 um, so both revisions have the same 78
-straps and no supply pin is lost with the strip. The GPU's grid must feed
-every one of them from above M7. Signals use M2 to M7 in the top and M2 to
+The block's supply pins are VDD and VSS shapes on M7, 120 of each net: 39
+straps of each net, 0.544 um wide and at an 8.1 um pitch from x = 7.2 um,
+over the block's height, and shorter M7 pieces of the top's own grid at
+the west edge (x = 2.4 to 3.6 um) and beside the fourth sublink (x = 230.4
+to 231.6 um, up to y = 89.8 um). The last strap pair stands at x = 314.9 to
+316.1 um, so both revisions have the same supply pins and none is lost with
+the strip (``make pin-compare``). The GPU's grid must feed every strap from
+above M7. Signals use M2 to M7 in the top and M2 to
 M6 in the partitions, so the GPU may route over the block only above M7.
 
 Each partition's supply pins are its M6 straps, at a 5.4 um pitch, which
@@ -125,10 +128,12 @@ of these 3%.
 
 The sign-off command's figure for the top is open: it puts each partition's
 whole current on three nodes of each of its M6 straps, where the demux
-draws it along the straps, and reads 4% or so. The project's own check
-(``make top-ir``) puts the current where the demux's own run draws it and
-stands in for it. The figures of both and the partitions' own drops are in
-the README's table, from the release run.
+draws it along the straps, and reads 3.97% (revision A) and 4.25%
+(revision B) on VDD in the release run (R-022). The project's own check
+(``make top-ir``) puts the current where the demux's own run draws it,
+stands in for it, and reads 1.03% and 1.04%. Inside the partitions the
+command reads 0.47% (sublink), 0.54% (demux A) and 0.53% (demux B), each
+against its 1%.
 
 Clocks
 ------
@@ -224,15 +229,15 @@ shares bind the top, and neither is in the partitions' views:
 
 * every demux output leaves its pin within 60 ps of transition at SS, which
   the demux's flow holds from its clock tree on (at most 39.1 ps in
-  revision A and 47.7 ps in revision B, timed alone on the layouts of run
-  R-021's last step);
+  revision A and 47.7 ps in revision B, timed alone on the release
+  layouts, which are those of run R-021's last step);
 * every band input of the demux changes no sooner than 20 ps after the
   demux's mean register arrival at FF. The top's ECO pads every band input
   to that and a 2 ps margin, counted from the clock at the demux's clock pin
   and the mean arrival inside the demux that the demux's fast view session
   writes (``rxl_demux_clock_fast.txt`` beside its views). Flat timing reads
   the earliest band input at 26.0 ps (revision A) and 22.2 ps (revision B)
-  on the layouts of run R-021's last step.
+  in the release run (R-022).
 
 The register ring and the scan chains
 -------------------------------------

@@ -45,4 +45,10 @@ R-021   top, hold, promise     a      GDS          +143.2    0         +6.9     
 R-021   top, hold, promise     b      GDS          +114.5    0         +7.9      n/a        n/a    79.4%
 R-021   demux, strap pairs     a      GDS          +5.5      0         +0.8      n/a        n/a    48.3%
 R-021   demux, strap pairs     b      GDS          +16.5     0         +3.0      n/a        n/a    51.3%
+R-022   release 1.0 sublink    a      GDS          +4.7      0         +1.1      0          0      58.1%
+R-022   release 1.0 demux      a      GDS          +5.5      0         +0.8      0          0      48.3%
+R-022   release 1.0 top        a      GDS          +133.9    0         +5.7      0          0      78.9%
+R-022   release 1.0 demux      b      GDS          +16.5     0         +3.0      0          0      51.3%
+R-022   release 1.0 top        b      GDS          +100.9    0         +6.4      0          0      79.4%
+R-023   hand-off views         a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

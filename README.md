@@ -11,53 +11,72 @@ hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 
 ![rxl_top, revision A, routed](runs/img/rxl_top_routed.png)
 
-## Targets and results
+## Release 1.0
 
-Revision A is laid out at every level on outlines derived from the placed
-areas at RTL freeze. The sublink and the demux pass the sign-off command
-(SIGNOFF PASS), and the top's run is SIGNOFF OPEN on one item, the static
-IR drop, where the command's model of a hardened block does not serve this
-design (see below). Figures are from the runs named in the last column,
-listed in [runs/index.rst](runs/index.rst). Every layout of these runs is
-rebuilt to the same bytes from commit `e13752c`. Timing is the sign-off
-command's, with extracted parasitics, 5% OCV and 27 ps (setup) and 8 ps
-(hold) of uncertainty.
+Release 1.0 is the run R-022: `make signoff` once from a clean checkout of
+commit `aae13c7`, which rebuilt both revisions to GDS, ran the sign-off
+command on every level and then the project's own checks (exit 0). Every
+figure in the tables below is from that run, as their last column says. Timing is the
+sign-off command's, with extracted parasitics, 5% OCV and 27 ps (setup) and
+8 ps (hold) of uncertainty.
 
-| target | specification | measured, revision A | run |
-|---|---|---|---|
-| sublink: setup (SS), hold (FF), func and shift | met | +4.7 ps, +1.1 ps | R-016 |
-| demux: setup (SS), hold (FF), func and shift | met | +4.9 ps, +3.8 ps | R-017 |
-| top: setup (SS), hold (FF), func | met | +74.5 ps, +7.4 ps | R-018 |
-| flat timing across the levels, setup (SS) and hold (FF) | met | +35 ps, +2 ps | R-018 |
-| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994 and 56,658 um2 | R-016 to R-018 |
-| utilisation at placement: sublink, demux | 56% and 45%, within a point | 55.9% and 44.9% (58.1% and 48.2% routed) | R-015 to R-017 |
-| cells: sublink, demux, top own | about 108,000 placed in all | 16,250, 38,497, 8,889 routed (112,386 with four sublinks) | R-016 to R-018 |
-| SLVT share | at most 32% | 14.4% sublink, 28.5% demux, 24.5% top | R-016 to R-018 |
-| channels between partitions | at most 12 um | 12.0 um | R-018 |
-| static IR drop, partitions | 1.0% | 0.47% sublink, 0.76% demux | R-016, R-017 |
-| static IR drop, top | 2.0% | 3.97% by the command (open, `tool:`), 1.03% by the own check | R-018 |
-| DRC, LVS, router | clean | clean at every level | R-016 to R-018 |
-| rx_gbps | at least 1,150 | 1,151.8, also at 60 words of skew | R-012, sign-off benches of R-016 to R-018 |
-| replay_latency_cycles | at most 14 | 11 | R-012, R-018 |
-| coverage, mutants (top) | 90%, 85% and 70% | pass, 29 of 30 and 19 of 20 | R-018 |
-| scan shift, four-state reset check | pass | pass at every level | R-018 |
-| sign-off | SIGNOFF PASS at every level | PASS, PASS, OPEN | R-016 to R-018 |
+| level | revision A | revision B |
+|---|---|---|
+| `rxl_sublink` | SIGNOFF PASS | the same layout (SIGNOFF PASS) |
+| `rxl_demux` | SIGNOFF PASS | SIGNOFF PASS |
+| `rxl_top` | SIGNOFF OPEN: static IR drop, a `tool:` row | SIGNOFF OPEN: static IR drop, a `tool:` row |
 
-The design is not signed off while a `tool:` row stands in
-`signoff/pending`. The one for revision A is the top's IR drop. The sign-off
-command puts a hardened block's whole power on three nodes of each of its
-supply straps, which reads 3.97% at the demux's middle nodes. The project's
-own check `make top-ir` stands in for it: it first rebuilds the command's
-figure from the command's own injections, then draws the demux's current
-where the demux's own run draws it, and reads 1.03%.
+**The design is not signed off while a `tool:` row stands in
+`signoff/pending`.** Two stand there, one for each top: the sign-off
+command reads the top's static drop as 3.97% on VDD and 3.57% on VSS in
+revision A and 4.25% and 2.63% in revision B, against 2%, because it puts
+the demux's whole current (168 mW) on three nodes of each of the demux's M6
+supply straps, where the demux draws it all along them. The project's own
+check `make top-ir` first rebuilds the command's figure from the command's
+own injections (27.9 mV against 27.8 mV), then draws the demux's current
+where the demux's own run draws it, and reads 1.03% (A) and 1.04% (B). It
+stands in for the command's figure until the command can model a hardened
+block's current along its straps. Every other check of every level passes.
 
-Revision B (the east strip of 13.2 um given up) is laid out at both of its
-levels from revision A's scan-inserted netlists, with revision A's logic
-kept and the sublinks' layout unchanged (run R-019). Its demux passes
-sign-off (setup +6.9 ps, hold +4.5 ps, 48.2% placed), its pins and the
-sublink's GDS match revision A's, and its scan chains shift. Flat timing
-misses setup by 0.2 ps on one top output, listed in `signoff/pending`, and
-its hand-off views are not built yet.
+| target | specification | revision A | revision B | run, commit |
+|---|---|---|---|---|
+| setup (SS), hold (FF), func and shift: sublink | met | +4.7 ps, +1.1 ps | same layout | R-022, `aae13c7` |
+| the same, demux | met | +5.5 ps, +0.8 ps | +16.5 ps, +3.0 ps | R-022, `aae13c7` |
+| the same, top (func) | met | +133.9 ps, +5.7 ps | +100.9 ps, +6.4 ps | R-022, `aae13c7` |
+| flat timing across the levels, setup (SS) and hold (FF) | met | +59 ps, +2 ps | +59 ps, +2 ps | R-022, `aae13c7` |
+| demux band inputs, earliest arrival (FF) | at least 20 ps | 26.0 ps | 22.2 ps | R-022, `aae13c7` |
+| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-022, `aae13c7` |
+| utilisation at placement: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 55.88%, 44.87% | 55.88%, 48.17% | R-022, `aae13c7` |
+| routed cells: sublink, demux, top own | about 108,000 in all | 16,250, 38,289, 9,075 (112,364 with four sublinks) | 16,250, 37,373, 7,838 (110,211) | R-022, `aae13c7` |
+| SLVT share: sublink, demux, top | at most 32% | 14.4%, 23.1%, 10.6% | 14.4%, 21.4%, 21.5% | R-022, `aae13c7` |
+| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-022, `aae13c7` |
+| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.54% demux | 0.53% demux | R-022, `aae13c7` |
+| static IR drop at the top | at most 2% | 3.97% by the command (`tool:` row), 1.03% by `make top-ir` | 4.25% by the command (`tool:` row), 1.04% by `make top-ir` | R-022, `aae13c7` |
+| DRC, router faults | none | 0 at every level | 0 at every level | R-022, `aae13c7` |
+| rx_gbps | at least 1,150 | 1,151.8, also at 60 words of skew | 1,151.8 | R-022, `aae13c7` |
+| replay_latency_cycles | at most 14 | 11 | 11 | R-022, `aae13c7` |
+| coverage (lines, branches), mutants caught (all, control), top's bench | at least 90%, 90%, 85% and 70% | 100%, 100%, 29 of 30, 19 of 20 | 100%, 100%, 29 of 30, 19 of 20 | R-022, `aae13c7` |
+| scan shift through every chain, four-state reset check | pass | pass | pass, through revision A's chains | R-022, `aae13c7` |
+| pins against revision A | only the east pins move, by 13.2 um | n/a | pass: 89 west, 914 north, 1,030 south in place, 133 east moved, supply pins in place | R-022, `aae13c7` |
+| sublink GDS in both tops | the same | the same bytes in both tops and in its own GDS, four places alike | the same | R-022, `aae13c7` |
+
+Thin margins, all met: the demux's hold at FF (+0.8 ps, revision A), the
+sublink's hold at FF (+1.1 ps) and flat hold (+2 ps). A weakness found by
+reasoning and not mended: in shift mode OpenSTA passes no rising edge
+through a clock gate whose SE is held at 1, so the mean clock arrival that
+the shift-mode port budgets count from leaves out the registers behind
+clock gates; shift setup has some 5 ns to spare.
+
+The hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, a stand-alone SDC of each mode and corner, and the sign-off
+command's timing and IR reports) come from `make handoff REV=a` and
+`make handoff REV=b` on the release run's build folder (run R-023), and are
+not committed. [doc/integration.rst](doc/integration.rst) describes them
+for chip integration.
+
+How each revision closed is in [runs/index.rst](runs/index.rst): revision B
+on the new outlines in R-019, its flat-timing miss traced to the demux's
+output edges in R-021, and both revisions' final whole runs in R-022.
 
 RTL freeze: the RTL was frozen at commit `c6c0cbd`. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
@@ -83,11 +102,11 @@ must catch. Other targets:
 | `make place LEVEL=... REV=a` | floorplan to placement of one level |
 | `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
 | `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on each, then `make signoff-checks` |
-| `make signoff-checks` | scan shift, reset check, targets, flat timing and the top's drop over the demux |
+| `make signoff` | both revisions rebuilt to GDS, the sign-off command on every level, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff-checks` | scan shift, reset check, targets, flat timing, the top's drop over the demux, the pin comparison between the revisions and the sublink's GDS in both tops |
 | `make target-faults LEVEL=...` | copies of a placement with faults that the targets check must catch |
 | `make congestion-image LEVEL=...` | the global route's congestion of a placement as a picture |
-| `make handoff REV=a` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, a stand-alone SDC of each mode and corner) and the sign-off's timing and IR reports |
+| `make handoff REV=a`, `REV=b` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, a stand-alone SDC of each mode and corner) and the sign-off's timing and IR reports |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the EDA tools named in [tools/README.rst](tools/README.rst), with the
