@@ -1,9 +1,3 @@
-# Top, revision B: laid out again from revision A's stitched netlist
-
-# The layout starts from the netlist that revision A wrote after its scan
-# stitch, with no flop swap and no stitch of its own. Placement may size and
-# buffer, but every register, and every chain in revision A's order, stays.
-[frozen]
-start = "build/rxl_top/rev_a/rxl_top.scan.v"
-keep = ["ports", "logic"]
-reason = "revision B is re-placed and rerouted only; its scan-inserted netlist is revision A's, chains included"
+# Top, revision B: laid out again from revision A's stitched netlist. Its
+# frozen start is in rxl_top.rev_b.frozen.toml, which the ECO's configuration
+# leaves out.
