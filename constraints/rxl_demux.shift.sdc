@@ -6,11 +6,48 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# scan_en is held at 1 for the whole of a shift, so every flop takes its scan
-# input and every clock gate is open (the reference document
-# "A violation removed by a false path must keep its exclusion reason",
-# written in Korean, section "Tying the exclusion reason to its mode").
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is 1 for the whole of a shift, so every flop takes its scan input
+# and every clock gate is open. It is held at its loads behind the port's
+# buffers and inverters, but not at the clock gates' SE pins. Held there, it
+# makes the condition (ENA + !ENA SE) of the gate's conditional falling arc
+# true, and the timer then drops the gate's unconditional arc, the only one
+# that passes a rising edge, so that no register behind a gate would have a
+# shift check. The gate is open in shift either way (the reference document "A violation
+# removed by a false path must keep its exclusion reason", written in Korean,
+# section "Tying the exclusion reason to its mode").
+set scan_enable_high {}
+set scan_enable_low {}
+set scan_enable_nets [list [get_nets scan_en] 1]
+while {[llength $scan_enable_nets]} {
+  set next_nets {}
+  foreach {net value} $scan_enable_nets {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_hierarchical]} {
+        lappend next_nets [get_nets [get_full_name $pin]] $value
+        continue
+      }
+      set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      switch -glob [get_property $cell ref_name] {
+        BUF* - HB* {
+          lappend next_nets $output $value
+        }
+        INV* {
+          lappend next_nets $output [expr {!$value}]
+        }
+        ICG* {}
+        default {
+          lappend [expr {$value ? "scan_enable_high" : "scan_enable_low"}] $pin
+        }
+      }
+    }
+  }
+  set scan_enable_nets $next_nets
+}
+set_case_analysis 1 $scan_enable_high
+if {[llength $scan_enable_low]} {
+  set_case_analysis 0 $scan_enable_low
+}
 
 # Drive, load and derates
 # The register files have only a typical view, so they take 10% where cells

@@ -23,7 +23,7 @@ handoff:
 # timed again and must give every port the slack that the project's SDC
 # gives it. OpenSTA times both, as in sign-off, because the router takes
 # another arrival at an output delay's reference pin.
-handoff_mode_sdc = $(if $(filter shift,$(1)),$(call pnr_shift_sdc,$(2)),$(call pnr_sdc,$(2)))
+handoff_mode_sdc = $(if $(filter shift,$(1)),constraints/$(2).shift.sdc,$(call pnr_sdc,$(2)))
 handoff_role = $(word 2,$(subst :, ,$(filter $(1):%,SS:slow TT:typical FF:fast)))
 
 # $(1) level, $(2) revision, $(3) mode, $(4) corner

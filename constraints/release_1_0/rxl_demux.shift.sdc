@@ -1,0 +1,54 @@
+# rxl_demux, scan shift mode as release 1.0 was laid out with (ps, fF)
+
+# Clock
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# scan_en is held at 1 for the whole of a shift, so every flop takes its scan
+# input and every clock gate is open (the reference document
+# "A violation removed by a false path must keep its exclusion reason",
+# written in Korean, section "Tying the exclusion reason to its mode").
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive, load and derates
+# The register files have only a typical view, so they take 10% where cells
+# take 5%.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Ports of the block
+# The top gives its own ports 4 ns in shift. Switch pins lose 40 ps more to
+# the top's port buffer and wire, and the scan pins up to 1 ns to the wire
+# from the west edge.
+set north_in [get_ports sw_credit*]
+set north_out [get_ports {sw_valid sw_vc* sw_sop sw_eop sw_count* sw_data*}]
+set scan_in [get_ports {scan_en scan_in*}]
+set scan_out [get_ports scan_out*]
+set_input_delay {*}$core -max 4040 $north_in
+set_input_delay {*}$core -min 0 $north_in
+set_output_delay {*}$core -max 4040 $north_out
+set_output_delay {*}$core -min 0 $north_out
+set_input_delay {*}$core -max 5000 $scan_in
+set_input_delay {*}$core -min 0 $scan_in
+set_output_delay {*}$core -max 5000 $scan_out
+set_output_delay {*}$core -min 0 $scan_out
+
+# Top band
+# Registered on both sides as in func, with 150 ps inside the block and the
+# same 20 ps minimum from the driving register
+set band_in [get_ports {rst_n flit_data* flit_valid flit_accept flit_hmask* flit_vmask*}]
+set band_out [get_ports {free_slot* free_desc* err_slot err_desc err_credit}]
+set_input_delay {*}$core -max 9850 $band_in
+set_input_delay {*}$core -min 20 $band_in
+set_output_delay {*}$core -max 9850 $band_out
+set_output_delay {*}$core -min 0 $band_out
