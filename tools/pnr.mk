@@ -27,7 +27,11 @@ pnr_dir = build/$(1)/rev_$(if $(filter rxl_sublink,$(1)),a,$(2))
 pnr_netlist = $(if $(filter b,$(2)),build/$(1)/rev_a/$(1).scan.v,$(or $(PNR_NETLIST_$(1)),build/$(1)/synth/$(1).v))
 
 pnr_sdc = $(or $(PNR_SDC_$(1)),constraints/$(1).func.sdc)
-pnr_shift_sdc = $(or $(PNR_SHIFT_SDC_$(1)),constraints/$(1).shift.sdc)
+# The layouts are timed in shift with the constraints that laid out release
+# 1.0, so that make rebuilds its databases. The router's timer passes the
+# rising edge through a clock gate whose SE is held, so those constraints hid
+# no chain link from its repair.
+pnr_shift_sdc = $(or $(PNR_SHIFT_SDC_$(1)),constraints/release_1_0/$(1).shift.sdc)
 
 pnr_views = $(foreach part,rxl_sublink rxl_demux,$(call pnr_dir,$(part),$(1))/$(part).lef \
   $(call pnr_dir,$(part),$(1))/$(part)_slow.lib $(call pnr_dir,$(part),$(1))/$(part)_clock_fast.txt)
