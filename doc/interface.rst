@@ -236,8 +236,9 @@ case                                      outcome
 null flit                                 ack and credits forwarded, nothing else
 data flit, seq equals expected            accepted: written to the packet buffer, expected + 1,
                                           replay wait ends
-data flit, seq ahead of expected          not in replay wait: dropped, replay request from
-(``seq - expected`` mod 1024 in 1..511)   expected, replay wait entered. In replay wait: dropped
+data flit, seq ahead of expected          not in replay wait: dropped, counted in ``SEQ_ERRORS``,
+(``seq - expected`` mod 1024 in 1..511)   replay request from expected, replay wait entered. In
+                                          replay wait: dropped, not counted
 data flit, seq behind expected            dropped (a duplicate)
 (``seq - expected`` mod 1024 >= 512)
 ========================================  ========================================================
@@ -355,7 +356,7 @@ address  name             access  reset     meaning
 0x05     DESC_GRANT       rw      DEPTH     bits 3:0, descriptor credits granted per channel
 0x06     REPLAY_TIMEOUT   rw      0x0010    bits 7:0, replay re-request after this many times 16 cycles
 0x10     CRC_ERRORS       ro      0         bad flits
-0x11     SEQ_ERRORS       ro      0         good data flits ahead of the expected number, also in replay wait
+0x11     SEQ_ERRORS       ro      0         sequence gaps: good data flits ahead of the expected number outside replay wait
 0x12     REPLAY_REQUESTS  ro      0         replay requests raised
 0x13     REALIGNS         ro      0         realignment events
 0x14     SLOT_OVERFLOW    ro      0         accepted data flits that found no free slot
@@ -372,6 +373,12 @@ grant above its maximum is stored as written and used as the maximum. The
 counters count in the core, saturate at 0xFFFF and clear at a core reset. The
 ring reads a snapshot, which is taken again and again through a four-phase
 handshake, so a counter value reaches the ring within 12 ring cycles.
+
+Release 1.0 counted in ``SEQ_ERRORS`` every good data flit ahead of the
+expected number, also those that arrive in replay wait behind a bad or lost
+flit, so each CRC error added about as many counts as there were flits in
+flight. Release 1.1 counts only the gaps outside replay wait, each of which
+raises a replay request.
 
 Configuration pull: at each training the core raises a request, the ring
 copies its register values into a held copy and raises the acknowledge, and

@@ -169,6 +169,18 @@ combination of CRC, sequence and replay wait is tabled in "Unity-RXL
 interface", section "Release and check". The model of the release and check
 pipeline covers the bypass and the replay-wait state.
 
+A good data flit ahead of the expected number outside replay wait is a
+sequence gap: a flit was lost on the way, so the check asks for a replay
+from the expected number and counts the gap in ``SEQ_ERRORS``. The data
+flits that arrive behind it, or behind a bad flit, while the request is on
+its way are dropped by go-back-N and come again with the replay. They are
+not counted, so the counter tells lost flits from CRC errors. For example, a
+CRC error with five data flits in flight behind it adds 1 to ``CRC_ERRORS``
+and nothing to ``SEQ_ERRORS``. Release 1.0 counted every good data flit
+ahead of the expected number, also in replay wait, and read 5 there. Release
+1.1 changes this one event in the top (``rxl_flit_check``), and the replay
+request, the replay wait and the other counters are as before.
+
 Packet buffer and switch bus
 ----------------------------
 
@@ -865,6 +877,9 @@ runs that close each review finding are named in "Unity-RXL design review".
        the receive part of the loop
    * - ``credits``
      - receive part of the credit loop ``r`` at most 20 cycles
+   * - ``seq_errors``, also the last phase of ``replay``
+     - ``SEQ_ERRORS`` reads 0 after a CRC error followed by five data flits in
+       flight, and 1 after a lost flit followed by four
 
 What the protocol models found, and what had to be decided to write them, is
 in "Protocol model check". ``make model`` runs them.
