@@ -30,7 +30,9 @@ signoff-checks:
 	    "targets LEVEL=rxl_sublink REV=a" "targets LEVEL=rxl_demux REV=a" "targets LEVEL=rxl_top REV=a" \
 	    "targets LEVEL=rxl_demux REV=b" "targets LEVEL=rxl_top REV=b" \
 	    "flat-timing REV=a" "top-ir REV=a" "flat-timing REV=b" "top-ir REV=b" \
-	    pin-compare sublink-gds; do \
+	    pin-compare sublink-gds \
+	    "equiv-final LEVEL=rxl_sublink REV=a" "equiv-final LEVEL=rxl_demux REV=a" "equiv-final LEVEL=rxl_demux REV=b" \
+	    "equiv-final LEVEL=rxl_top REV=a" "equiv-final LEVEL=rxl_top REV=b" "equiv-eco REV=a" "equiv-eco REV=b"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \

@@ -103,7 +103,10 @@ must catch. Other targets:
 | `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
 | `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
 | `make signoff` | both revisions rebuilt to GDS, the sign-off command on every level, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff-checks` | scan shift, reset check, targets, flat timing, the top's drop over the demux, the pin comparison between the revisions and the sublink's GDS in both tops |
+| `make signoff-checks` | scan shift, reset check, targets, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, and the equivalence proofs below |
+| `make equiv-final LEVEL=... REV=a` | proof of a level's routed netlist against its RTL, with every compare point decided |
+| `make equiv-eco REV=a` | the top's release 1.1 ECO netlist proved against its patched RTL, and against release 1.0's netlist, from which it may differ only at the registers in `EQUIV_ECO_POINTS` |
+| `make equiv-faults` | copies of release 1.0's netlists with one gate changed, which the proofs must catch |
 | `make target-faults LEVEL=...` | copies of a placement with faults that the targets check must catch |
 | `make congestion-image LEVEL=...` | the global route's congestion of a placement as a picture |
 | `make handoff REV=a`, `REV=b` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, a stand-alone SDC of each mode and corner) and the sign-off's timing and IR reports |
