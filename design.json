@@ -58,7 +58,8 @@
     "top": "rxl_tb",
     "files": [
       "tb/rxl_tb_pkg.sv",
-      "tb/rxl_tb.sv"
+      "tb/rxl_tb.sv",
+      "tb/rxl_crossing_checks.sv"
     ],
     "inc": [],
     "data": [
