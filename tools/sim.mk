@@ -4,7 +4,7 @@ SIM_FILE_LIST ?= rtl/top.f
 SIM_RUNS ?= workload replay_latency skew idle short_packets replay credits realign core_reset ring_reset ring vectors
 SIM_PERIOD_NS := 0.8888
 SIM_DIR := build/bench
-SIM_TB_FILES := $(sort $(wildcard tb/cells/*.sv)) tb/rxl_tb_pkg.sv tb/rxl_tb.sv
+SIM_TB_FILES := $(sort $(wildcard tb/cells/*.sv)) tb/rxl_tb_pkg.sv tb/rxl_tb.sv tb/rxl_crossing_checks.sv
 SIM_RTL_FILES = $(shell cat $(SIM_FILE_LIST))
 SIM_BIN := $(SIM_DIR)/verilator/Vrxl_tb
 
