@@ -92,15 +92,16 @@ def undecided(report):
 
 def verdict(args):
     report = read_report(args.report)
-    candidate = report["designs"][1]["compare_points"]
+    golden = report["designs"][0]["compare_points"]
+    compared = report["comparison"]["compare_points_compared"]
     resources = report["resources"]
     open_points = undecided(report)
-    passed = args.exit == 0 and report["verdict"] == "EQUIVALENT" and not open_points
+    passed = args.exit == 0 and report["verdict"] == "EQUIVALENT" and not open_points and compared == golden["collected"]
     print(f"{args.name}: {report['verdict']} (exit {args.exit}), "
-          f"{candidate['collected'] if passed else 0} of {candidate['collected']} compare points proved "
-          f"({candidate['top_outputs']} outputs, {candidate['sequential_inputs']} register pins, "
-          f"{candidate['other']} block pins), {open_points} undecided, "
-          f"{report['counted']['stores'][1]} registers, {resources['wall_s']:.1f} s, {resources['peak_rss_mb']} MB")
+          f"{compared if passed else 0} of {golden['collected']} compare points proved "
+          f"({golden['top_outputs']} outputs, {golden['other']} block pins, {golden['sequential_inputs']} register inputs), "
+          f"{open_points} undecided, {report['counted']['stores'][1]} registers in the netlist, "
+          f"{resources['wall_s']:.1f} s, {resources['peak_rss_mb']} MB")
     if not passed:
         print(f"{args.name}: {report.get('why') or 'no pass'}")
         sys.exit(1)
