@@ -92,13 +92,15 @@ target-faults:
 # Flat timing of rxl_top across its partitions
 # It reads every level's routed netlist and parasitics once all are newer
 # than the placement, and until then the placed DEFs with parasitics
-# estimated from placement. FLAT_SDC_DIR names other constraints.
+# estimated from placement. FLAT_SDC_DIR names other constraints, and
+# FLAT_TOP_DIR another routed top, such as the functional ECO's.
 flat_dir = $(CHECKS_DIR)/flat/rev_$(REV)
 flat_dirs = $(foreach level,rxl_sublink rxl_demux rxl_top,$(call pnr_dir,$(level),$(REV)))
 flat_routed = $(if $(strip $(foreach dir,$(flat_dirs),$(if $(and $(call check_current,$(dir)/6_final.v,$(dir)/4_place.def),$(wildcard $(dir)/6_final.spef)),,no))),,yes)
 FLAT_STAGE ?= $(if $(flat_routed),routed,placed)
 FLAT_SDC_DIR ?= constraints
-flat_file = $(if $(filter routed,$(FLAT_STAGE)),$(call pnr_dir,$(1),$(REV))/6_final.$(2),$(flat_dir)/$(1).$(2))
+flat_level_dir = $(if $(and $(filter rxl_top,$(1)),$(FLAT_TOP_DIR)),$(FLAT_TOP_DIR),$(call pnr_dir,$(1),$(REV)))
+flat_file = $(if $(filter routed,$(FLAT_STAGE)),$(call flat_level_dir,$(1))/6_final.$(2),$(flat_dir)/$(1).$(2))
 flat_spefs = rxl_top $(call flat_file,rxl_top,spef) $(foreach index,0 1 2 3,u_sublink$(index) $(call flat_file,rxl_sublink,spef)) u_demux $(call flat_file,rxl_demux,spef)
 
 flat-timing:
