@@ -13,9 +13,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # makes the condition (ENA + !ENA SE) of the gate's conditional falling arc
 # true, and the timer then drops the gate's unconditional arc, the only one
 # that passes a rising edge, so that no register behind a gate would have a
-# shift check. The gate is open in shift either way (the reference document "A violation
-# removed by a false path must keep its exclusion reason", written in Korean,
-# section "Tying the exclusion reason to its mode").
+# shift check. The gate is open in shift either way (the reference
+# document "A violation removed by a false path must keep its exclusion
+# reason", written in Korean, section "Tying the exclusion reason to its
+# mode").
 set scan_enable_high {}
 set scan_enable_low {}
 set scan_enable_nets [list [get_nets scan_en] 1]

@@ -12,7 +12,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_sublink REV=a
 	$(MAKE) --no-print-directory gds views LEVEL=rxl_demux REV=$(REV)
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_demux REV=$(REV)
-	$(MAKE) --no-print-directory gds views LEVEL=rxl_top REV=$(REV)
+	$(MAKE) --no-print-directory function-eco function-eco-views REV=$(REV)
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_top REV=$(REV)
 	$(MAKE) --no-print-directory handoff-files REV=$(REV)
 
@@ -26,18 +26,21 @@ handoff:
 handoff_mode_sdc = $(if $(filter shift,$(1)),constraints/$(2).shift.sdc,$(call pnr_sdc,$(2)))
 handoff_role = $(word 2,$(subst :, ,$(filter $(1):%,SS:slow TT:typical FF:fast)))
 
+# Release 1.1 hands off the tops after the functional ECO.
+handoff_dir = $(if $(filter rxl_top,$(1)),$(call function_eco_dir,$(2)),$(call pnr_dir,$(1),$(2)))
+
 # $(1) level, $(2) revision, $(3) mode, $(4) corner
 define handoff_sdc
-$(call pnr_dir,$(1),$(2))/handoff/$(1).$(3).$(4).sdc: $(call pnr_dir,$(1),$(2))/6_final.def $(call handoff_mode_sdc,$(3),$(1)) \
+$(call handoff_dir,$(1),$(2))/handoff/$(1).$(3).$(4).sdc: $(call handoff_dir,$(1),$(2))/6_final.def $(call handoff_mode_sdc,$(3),$(1)) \
   flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl flow/load.tcl
 	@mkdir -p $$(@D)
 	@echo "stand-alone $(3) SDC of $(1) revision $(2) at $(4), logs in $$(@D)"
 	@$(if $(filter rxl_top,$(1)),$(call pnr_need,$(filter %.lef,$(call pnr_views,$(2))) \
 	  $(patsubst %_slow.lib,%_$(call handoff_role,$(4)).lib,$(filter %.lib,$(call pnr_views,$(2))))),true)
-	@$$($(1)_$(2)_env) SDC_FILE=$(call handoff_mode_sdc,$(3),$(1)) CORNER=$(4) HANDOFF_SDC=$$@.new PORT_SLACK=$$(@:.sdc=.slack) \
+	@$$($(1)_$(2)_env) RESULTS_DIR=$(call handoff_dir,$(1),$(2)) SDC_FILE=$(call handoff_mode_sdc,$(3),$(1)) CORNER=$(4) HANDOFF_SDC=$$@.new PORT_SLACK=$$(@:.sdc=.slack) \
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/handoff_sdc.tcl >$$(@:.sdc=.write.log) 2>&1 \
 	  || { tail -3 $$(@:.sdc=.write.log); rm -f $$@.new; exit 1; }
-	@$$($(1)_$(2)_env) CORNER=$(4) HANDOFF_SDC=$$@.new PORT_SLACK=$$(@:.sdc=.slack) \
+	@$$($(1)_$(2)_env) RESULTS_DIR=$(call handoff_dir,$(1),$(2)) CORNER=$(4) HANDOFF_SDC=$$@.new PORT_SLACK=$$(@:.sdc=.slack) \
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/handoff_sdc_check.tcl >$$(@:.sdc=.check.log) 2>&1 \
 	  || { tail -12 $$(@:.sdc=.check.log); rm -f $$@.new; exit 1; }
 	@grep '^slack of' $$(@:.sdc=.check.log)
@@ -48,7 +51,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach rev,a $(if $(filter rxl_sublink,$(le
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_sdc,$(level),$(rev),$(mode),$(corner)))))))
 
-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(this_dir)/handoff/$(LEVEL).$(mode).$(corner).sdc))
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(LEVEL),$(REV))/handoff/$(LEVEL).$(mode).$(corner).sdc))
 
 # Files of every level
 # The folder is emptied first, so that no SDC of an earlier hand-off that
@@ -56,14 +59,14 @@ handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS)
 # its configuration, and revision B's sublinks are revision A's.
 handoff_views = 6_final.gds 6_final.v 6_final.spef $(1).lef $(foreach role,slow typical fast,$(1)_$(role).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff/$(1).$(mode).$(corner).sdc))
-handoff_run = build/signoff/$(if $(filter rxl_sublink,$(1)),rxl_sublink,$(1)-$(REV))
-handoff_again = signoff run signoff/$(1).toml$(if $(filter rxl_sublink,$(1)),, -D rev=$(REV))
+handoff_run = build/signoff/$(if $(filter rxl_sublink,$(1)),rxl_sublink,$(1)$(if $(filter rxl_top,$(1)),-eco)-$(REV))
+handoff_again = signoff run signoff/$(1)$(if $(filter rxl_top,$(1)),_eco).toml$(if $(filter rxl_sublink,$(1)),, -D rev=$(REV))
 
 # $(1) level
 define handoff_level
 	@mkdir -p $(HANDOFF_DIR)/$(1)/reports
 	@for file in $(call handoff_views,$(1)); do \
-	  from=$(call pnr_dir,$(1),$(REV))/$$file; \
+	  from=$(call handoff_dir,$(1),$(REV))/$$file; \
 	  [ -s $$from ] || { echo "$$from is missing, so run make handoff REV=$(REV)"; exit 1; }; \
 	  cp $$from $(HANDOFF_DIR)/$(1)/$$(basename $$file | sed s/^6_final/$(1)/); \
 	done
