@@ -43,10 +43,17 @@ $(call function_eco_dir,$(1))/6_final.gds: $(call function_eco_dir,$(1))/6_final
 	  --own $$(call pnr_dir,$$(part),$(1))/6_final.gds --top $$@ --copies $$(if $$(filter rxl_sublink,$$(part)),4,1) \
 	  >>$(call function_eco_dir,$(1))/logs/gds.log 2>&1 &&) true \
 	  || { grep -E '^ |^FAIL' $(call function_eco_dir,$(1))/logs/gds.log; rm -f $$@; exit 1; }
+
+# Views of the top after the ECO for the hand-off, one corner a session
+$(call function_eco_dir,$(1))/rxl_top.lef: $(call function_eco_dir,$(1))/6_final.def flow/views.tcl
+	@echo "views of rxl_top revision $(1) after the functional ECO"
+	@$$(foreach corner,$(VIEW_CORNERS),$$($(call function_eco_dir,$(1))_env) CORNER=$$(corner) \
+	  $(LAYPNR) -log $(call function_eco_dir,$(1))/logs/views_$$(corner).log flow/views.tcl >/dev/null &&) true
 endef
 
 $(foreach rev,a b,$(eval $(call function_eco,$(rev))))
 
 function-eco: $(call function_eco_dir,$(REV))/6_final.gds
+function-eco-views: $(call function_eco_dir,$(REV))/rxl_top.lef
 
-.PHONY: function-eco
+.PHONY: function-eco function-eco-views
