@@ -33,9 +33,8 @@ endmodule
 
 // Destination side: the qualifying signal rose before the edge at which the
 // synchronizer's first stage took it, two edges before the copy, and the word
-// was loaded with it. Any change from that edge on, the copy edge included,
-// is an error. The check waits for the falling edge after the copy, so that a
-// change in the copy edge's own time step is seen too.
+// was loaded with it. A change from that edge up to the copy, the copy's own
+// time step included, is an error.
 module rxl_copy_check #(
   parameter string NAME  = "",
   parameter int    WIDTH = 1
@@ -45,11 +44,10 @@ module rxl_copy_check #(
   input logic [WIDTH-1:0] word
 );
 
-  realtime changed = 0.0;
+  realtime changed = -1.0;
+  realtime copied = -1.0;
   realtime first_stage_edge = 0.0;
   realtime edge_before = 0.0;
-  realtime limit = 0.0;
-  bit      copy_pending = 1'b0;
   bit      copy_next = 1'b0;
   bit      judged = 1'b0;
 
@@ -58,26 +56,27 @@ module rxl_copy_check #(
   always begin
     @(word);
     changed = $realtime;
+    if (changed == copied) begin
+      $error("%s changed at %0.3f ns, in the time step of its copy", NAME, changed);
+    end
   end
 
   // Enable as it stands before the rising edge
   always @(negedge clk) begin
-    if (copy_pending && changed >= limit) begin
-      $error("%s changed at %0.3f ns, after the synchronizer took its qualifier at %0.3f ns, up to the copy",
-             NAME, changed, limit);
-    end
-    if (copy_pending && !judged) begin
-      $display("crossing check: %s still at its first copy, %0.3f ns", NAME, $realtime);
-      judged = 1'b1;
-    end
-    copy_pending = 1'b0;
     copy_next = (copy === 1'b1);
   end
 
   always @(posedge clk) begin
     if (copy_next) begin
-      copy_pending = 1'b1;
-      limit = first_stage_edge;
+      if (changed >= first_stage_edge) begin
+        $error("%s changed at %0.3f ns, after the synchronizer took its qualifier at %0.3f ns and before the copy at %0.3f ns",
+               NAME, changed, first_stage_edge, $realtime);
+      end
+      if (!judged) begin
+        $display("crossing check: %s still at its first copy, %0.3f ns", NAME, $realtime);
+        judged = 1'b1;
+      end
+      copied = $realtime;
     end
     first_stage_edge = edge_before;
     edge_before = $realtime;
