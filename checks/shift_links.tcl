@@ -64,7 +64,7 @@ set worst_link ""
 set untimed_levels {}
 foreach link $links {
   set name [get_full_name $link]
-  set ends [find_timing_paths -path_delay min -rise_to $link -group_path_count 1 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay min -to $link -group_path_count 1 -endpoint_path_count 1]
   set ok 0
   if {[llength $ends]} {
     set end [lindex $ends 0]
