@@ -120,7 +120,7 @@ equiv-final:
 # names its sources from the copy's folder, which EQUIV_ECO_ROOT then gives.
 EQUIV_ECO_RTL ?= build/eco/design.json
 EQUIV_ECO_ROOT ?= .
-EQUIV_ECO_HINTS ?= build/rxl_top/synth/stages
+EQUIV_ECO_HINTS ?= build/eco/rxl_top/synth/stages
 EQUIV_ECO_NETLIST ?= build/rxl_top/rev_$(REV)/eco/6_final.v
 EQUIV_ECO_RELEASE ?= build/rxl_top/rev_$(REV)/6_final.v
 EQUIV_ECO_DIR ?= build/equiv/eco-$(REV)
