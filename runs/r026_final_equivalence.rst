@@ -131,18 +131,44 @@ proved (6,834 of 6,834 points, 1.1 s)::
     1 compare points differ, 1 expected, 0 not decided
     ECO rev a against release 1.0 with the listed registers cut: EQUIVALENT (exit 0), 6834 of 6834 compare points proved (1055 outputs, 2027 block pins, 3752 register inputs), 0 undecided, 942 registers in the netlist, 1.1 s, 306 MB
 
-The ECO had not been laid out at this run, so ``make equiv-eco`` failed in
-both revisions, as it must, with ``no netlist build/rxl_top/rev_a/eco/6_final.v``
-(and ``rev_b``) from each of its two steps.
+At 23:19 UTC the ECO had not been laid out, so ``make equiv-eco`` failed in
+both revisions, as it must, with ``no netlist
+build/rxl_top/rev_a/eco/6_final.v`` (and ``rev_b``) from each of its two
+steps. The ECO's layouts (one AND gate before ``event_seen[1]``, from the
+patch of commit 4a7024b) were written shortly after, and at 23:28 UTC, at
+commit acb15d4, both revisions passed. Their netlists are
+``d500f343d16311b1`` (A) and ``adc5b2b30c22752a`` (B)::
+
+    ECO rev a: EQUIVALENT (exit 0), 3130 of 3130 compare points proved (1055 outputs, 2027 block pins, 48 register inputs), 0 undecided, 942 registers in the netlist, 2.6 s, 415 MB
+    differs: u_error_counters.event_seen[1]
+    1 compare points differ, 1 expected, 0 not decided
+    ECO rev a against release 1.0 with the listed registers cut: EQUIVALENT (exit 0), 6834 of 6834 compare points proved (1055 outputs, 2027 block pins, 3752 register inputs), 0 undecided, 942 registers in the netlist, 1.0 s, 312 MB
+    ECO rev b: EQUIVALENT (exit 0), 3130 of 3130 compare points proved (1055 outputs, 2027 block pins, 48 register inputs), 0 undecided, 942 registers in the netlist, 2.0 s, 396 MB
+    differs: u_error_counters.event_seen[1]
+    1 compare points differ, 1 expected, 0 not decided
+    ECO rev b against release 1.0 with the listed registers cut: EQUIVALENT (exit 0), 6834 of 6834 compare points proved (1055 outputs, 2027 block pins, 3752 register inputs), 0 undecided, 942 registers in the netlist, 1.1 s, 325 MB
+
+=========  ===============================  ======================================  ============
+revision   against the patched RTL          against release 1.0's netlist           proof times
+=========  ===============================  ======================================  ============
+A          3,130 of 3,130, 0 undecided      differs at ``event_seen[1]`` alone,     2.6 s, 1.0 s
+                                            6,834 of 6,834 proved after the cut
+B          3,130 of 3,130, 0 undecided      the same                                2.0 s, 1.1 s
+=========  ===============================  ======================================  ============
+
+The proof against the patched RTL takes the patched synthesis's stages as
+hints. With release 1.0's it passed as well, in 32 s. The same ECO netlist
+of revision A against release 1.0's RTL fails, as it must: the outputs
+differ at ``ring_out_data[0]`` in cycle 56.
 
 Sign-off checks
 ---------------
 
 ``make signoff-checks`` now runs the five ``equiv-final`` proofs and both
 ``equiv-eco`` runs after its other checks, and fails if any of them fails.
-It will fail on the ECO's two runs until the ECO's netlists exist. The
-whole target was not run here: its seven new steps were run one by one
-with the same commands.
+The ECO's two runs fail wherever the ECO's netlists and the patched
+synthesis do not exist yet. The whole target was not run here: its seven
+new steps were run one by one with the same commands.
 
 Not checked
 -----------
