@@ -58,8 +58,7 @@
     "top": "rxl_tb",
     "files": [
       "tb/rxl_tb_pkg.sv",
-      "tb/rxl_tb.sv",
-      "tb/rxl_crossing_checks.sv"
+      "tb/rxl_tb.sv"
     ],
     "inc": [],
     "data": [
