@@ -495,3 +495,36 @@ review and R33 to R41 came from it.
        measured on and gives revision B's band.
      - None needed.
      - closed: specification corrected
+
+Release review
+--------------
+
+Release 1.0's records were read again before release 1.1 for what its
+sign-off had actually checked. Each finding below has a failing case and a
+test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R42
+     - In shift, ``scan_en`` held at 1 on its port makes the condition of
+       each clock gate's conditional falling arc true, and OpenSTA then drops
+       the gate's unconditional arc, the only one with a rising edge. With
+       the kit's Liberty, 13,509 of the 18,777 scan flops had no rising edge
+       and 14,369 chain links no shift hold check, so a hold miss on such a
+       link would break the chain on silicon unseen.
+     - high
+     - The shift constraints hold ``scan_en`` at its loads, not at the
+       gates' SE pins. Every link is timed, and the worst link hold at FF is
+       +1.84 ps (demux, revision A). The router and the sign-off command had
+       timed every link already, so no layout changes.
+     - ``make shift-links`` in ``make signoff-checks``, failing on release
+       1.0's constraints (run R-027)
+     - closed
