@@ -461,7 +461,14 @@ values justify it, and carries its reason in the constraints, as the
 reference document "A violation removed by a false path must keep its
 exclusion reason" (written in Korean) explains in its section "Tying the
 exclusion reason to its mode". We state a held value by case analysis on
-``scan_en`` rather than by a false path. Setup between the two clocks is
+``scan_en`` rather than by a false path. In func it is held at the port. In
+shift it is held at each of its loads behind the port's buffers, but not at
+the clock gates' SE pins: held there, it makes the condition of the gate's
+conditional falling arc true, OpenSTA then drops the gate's only arc with a
+rising edge, and no register behind a gate would have a shift check. The
+gates are open in shift either way. The layouts of releases 1.0 and 1.1
+were built with the port held (``constraints/release_1_0``), which the
+router's timer reads without that loss. Setup between the two clocks is
 not cut. Paths between them carry a maximum delay of one core_clk period,
 ignoring clock latency, because a path between clocks must keep a bounded
 delay. Only their hold check is removed, since an asynchronous capture has
