@@ -528,3 +528,21 @@ test or run.
      - ``make shift-links`` in ``make signoff-checks``, failing on release
        1.0's constraints (run R-027)
      - closed
+   * - R43
+     - No test judged whether a held word of a crossing holds still during
+       its handshake. With ``!snapshot_request`` held at 1 in
+       ``snapshot_take`` (a surviving mutant since R-005), the snapshot is
+       loaded on every core cycle until the acknowledge is back, so the
+       ring's copy on ring_clk can take bits of two counts, and a read can
+       return 0x01FF between 0x00FF and 0x0100.
+     - medium
+     - Checks bound into the RTL: every held word of both crossings stays
+       still while its handshake is up, and from the synchronizer's first
+       stage up to the copy. R-005's reason for leaving the mutant was
+       corrected.
+     - Every run of ``make sim`` and ``make sim-poppy``. All twelve runs
+       fail in both simulators on a copy of the RTL with the mutant (run
+       R-024).
+     - open: the sign-off command's design check forbids a bench that binds
+       into the design, so CI's bench and the mutant check run without the
+       checks, and the mutant still survives there (29 of 30, R-024)

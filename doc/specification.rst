@@ -888,5 +888,12 @@ runs that close each review finding are named in "Unity-RXL design review".
      - ``SEQ_ERRORS`` reads 0 after a CRC error followed by five data flits in
        flight, and 1 after a lost flit followed by four
 
+The simulator targets (``make sim``, ``make sim-poppy``) also check the held
+words of both crossings in every run. A word may not change while its
+handshake is up, nor from the edge at which the synchronizer's first stage
+takes the qualifying signal up to the copy. These checks are bound into the
+RTL's modules, so the sign-off command's bench, which may not reach inside
+the design, and every gate-level run go without them.
+
 What the protocol models found, and what had to be decided to write them, is
 in "Protocol model check". ``make model`` runs them.

@@ -24,17 +24,26 @@ The mutant check had five survivors on that RTL, though it met its bars
 bit of a lane deskewed by one word. The check then caught 29 of 30 and 19
 of 20 in 496 s.
 
-Two survivors remain, each with the reason why no test at the ports can
-catch it within what the interface bounds:
+Two survivors remain, and no test at the ports can catch either within
+what the interface bounds:
 
-* ``rtl/rxl_error_counters.sv:50``, the snapshot request held at 1: the
-  ring then reads a counter copy that is a few cycles newer. The interface
-  bounds only the age of a snapshot (12 ring cycles), not a minimum age, so
-  both values are right.
+* ``rtl/rxl_error_counters.sv:50``, ``!snapshot_request`` held at 1 in
+  ``snapshot_take``. This record first said that the ring then reads a
+  counter copy a few cycles newer, and that both values are right because
+  the interface bounds only the age of a snapshot. That was wrong. With the
+  mutant the snapshot is loaded again on every core cycle from the request
+  until the acknowledge is back, so it changes while the ring copies it on
+  ring_clk. A zero-delay simulation always hands the ring a whole word, but
+  in silicon the copy can take some bits from one count and the rest from
+  the next, and a read can return a value that no counter ever held (0x01FF
+  or 0x0000 between 0x00FF and 0x0100). The crossing is qualified only
+  because the word holds still while the handshake is up, so this mutant is
+  a broken crossing, not a harmless change of age. Run R-024 adds checks of
+  the held words that fail on it.
 * ``rtl/rxl_sublink_deskew.sv:72``, the deskew clear condition held at 0:
   a clear always lasts at least two cycles and a skew error is followed
   within about three cycles by the retrain clear, so the delay returns to 0
   before any slice is accepted.
 
-These two stay listed here as weaknesses of the testbench against the RTL's
-structure, not as faults.
+The second stays listed here as a weakness of the testbench against the
+RTL's structure, not as a fault.
