@@ -52,6 +52,7 @@ R-022   release 1.0 demux      b      GDS          +16.5     0         +3.0     
 R-022   release 1.0 top        b      GDS          +100.9    0         +6.4      0          0      79.4%
 R-023   hand-off views         a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 R-024   crossing stability     a      RTL          n/a       n/a       n/a       n/a        n/a    n/a
+R-025   ECO 1.1, SEQ_ERRORS    a, b   RTL          n/a       n/a       n/a       n/a        n/a    n/a
 R-026   final netlists proved  a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 R-027   shift links timed      a, b   GDS          n/a       n/a       +1.84     n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

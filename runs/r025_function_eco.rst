@@ -1,0 +1,199 @@
+R-025 Functional ECO of release 1.1: SEQ_ERRORS outside replay wait
+===================================================================
+
+In release 1.0 the counter ``SEQ_ERRORS`` (0x11) counts every good data
+flit ahead of the expected number, also in replay wait. In replay wait those
+are the flits that were already in flight behind a bad one, which go-back-N
+drops by design, so each CRC error adds about as many counts as there were
+flits in flight, and the counters cannot tell a lost flit from a CRC error.
+From release 1.1 the counter counts such a flit only outside replay wait,
+which is exactly a sequence gap that raises a replay request. Nothing else
+changes.
+
+Release 1.0 stays buildable from ``rtl/``, ``tb/``, ``model/`` and
+``tests/``, which are not edited. The change to RTL, bench, reference model
+and vector cases is the patch ``eco/seq_errors.patch``, which
+``make eco-copy`` applies to a copy of those folders in ``build/eco``.
+
+Scope
+-----
+
+The scope was set before the RTL was touched, as "Lessons from a third-year
+engineer's project, part 1: a first functional ECO" asks in its section 2:
+the signals that the change reaches, whether it needs a new register, and
+the width of each bus on the way.
+
+======================================  =====  ==========================================
+signal, from the event to the ring      width  change
+======================================  =====  ==========================================
+``u_flit_check.seq_error``              1      now also qualified by ``!waiting``
+``events`` of ``u_error_counters``      8      bit 1 only
+``u_error_counters.event_seen``         8      next state of bit 1 only
+``u_error_counters.count[1]``           16     none (counts what bit 1 gives it)
+``u_error_counters.snapshot[31:16]``    128    none
+``u_ring.counters[1]``, read at 0x11    16     none
+======================================  =====  ==========================================
+
+* No new register: the replay wait is the existing ``u_flit_check.waiting``.
+* Only the top changes. The sublink and demux partitions, their layouts and
+  views are those of release 1.0.
+* The replay request (``flit_request``) already holds ``!waiting``, so it
+  keeps its function, and with it the replay wait, the timer, every port and
+  the other counters.
+
+RTL change
+----------
+
+One term in ``rtl/rxl_flit_check.sv``, where the replay wait lives::
+
+    assign seq_error      = good && data_flit && sequence_ahead && !waiting;
+    assign flit_request   = !waiting && (crc_error || seq_error);
+
+``seq_error`` leaves the module only for ``events[1]`` of the counters, and
+inside it feeds only ``flit_request``. With the term,
+``flit_request = !waiting && (crc_error || x && !waiting)``, which is
+``!waiting && (crc_error || x)`` as before. So the synthesized function
+differs from release 1.0 only in the next state of
+``u_error_counters.event_seen[1]``: with ``core_reset_n`` and ``seq_error``
+as before, it is the old next state AND ``!u_flit_check.waiting``. That is
+the hand change planned on the routed top: an AND of the present input of
+``event_seen[1]``'s D pin with the QN of ``u_flit_check.waiting``.
+
+``make eco-synth`` synthesizes the patched top with the frozen synthesis
+script, settings and libraries. The script names its sources, constraints
+and output from the folder it runs in, so it runs inside the copy. As a
+control, the unpatched sources synthesized the same way gave release 1.0's
+netlist byte for byte (SHA-256 ``6df19605f3cc9c8b``). The registers keep
+their names (``eco/compare_registers.py``, seen to fail on a netlist with
+``u_flit_check.waiting`` renamed):
+
+====================================  ================  ================
+``make eco-synth``                    release 1.0       release 1.1
+====================================  ================  ================
+cells                                 3,507             3,394
+registers                             926               926
+area (um2)                            532.1             527.3
+worst slack, synthesis estimate (ps)  +109.8            +76.7
+registers and clock gates             942               942, same names
+====================================  ================  ================
+
+The netlist is a new synthesis, so its logic is not release 1.0's apart
+from the one term. It serves as the reference of the equivalence check, not
+as a layout.
+
+Directed test
+-------------
+
+The bench's run ``seq_errors`` (``+test=seq_errors``, also the last phase
+of the ``replay`` run) starts a fresh link and sends 7-sector packets, one
+per flit:
+
+1. Flits 0 to 19 are accepted. Flit 20 is corrupted (bit 700) and flits 21
+   to 25 follow it back to back, so five good data flits ahead of the
+   expected number arrive in replay wait. After the replay the registers
+   must read ``CRC_ERRORS`` 1, ``SEQ_ERRORS`` 0, ``REPLAY_REQUESTS`` 2 (the
+   training's and flit 20's) and ``FLITS_ACCEPTED`` 26.
+2. Flits 26 to 39 are accepted. Flit 40 is lost (the far end sends a null
+   flit in its place) and flits 41 to 44 follow. Flit 41 raises the request
+   outside replay wait and 42 to 44 arrive in it. The registers must then
+   read 1, 1, 3 and 45.
+
+The bench also checks that exactly five and then three flits arrived in
+replay wait, so that the case cannot pass without happening. The bench's
+receiver model (``model_judge``) and the reference model (``model/link.py``)
+count ``SEQ_ERRORS`` in the same way, so every other run checks the new
+count too.
+
+The design.json of the copy keeps its twelve runs, because the sign-off
+command takes at most twelve (its design check failed on thirteen, item
+``bench/runs``). That is why the case is also the last phase of the
+``replay`` run, as the stale totals and duplicates cases are. ``make
+eco-sim`` runs the twelve and ``seq_errors`` on its own.
+
+``make eco-frozen`` runs the patched bench's ``seq_errors`` on the frozen
+RTL. It passes only when the run fails there, on ``SEQ_ERRORS`` alone::
+
+    ERROR: cycle 1087: SEQ_ERRORS reads 5 (0005), expected 0
+    ERROR: cycle 1503: SEQ_ERRORS reads 9 (0009), expected 1
+    ERROR: cycle 2021: SEQ_ERRORS reads 9 (0009), expected 1
+    BENCH FAIL
+    eco-frozen: pass, the run seq_errors fails on the frozen RTL, on SEQ_ERRORS alone
+
+The target itself was seen to fail twice: on the patched RTL, where the run
+passes, and with the ``vectors`` run, which fails on the frozen RTL on
+another message.
+
+Model change
+------------
+
+``LinkChecker.check`` in ``model/link.py`` counts a flit ahead of the
+expected number only when it raises the request. ``model/test_model.py``
+gets three cases: five flits in flight behind a bad flit count nothing, a
+lost flit followed by four counts once, and the directed stream of
+``model.cases`` counts its one sequence gap. All three fail on the frozen
+model. The directed stream's expected ``SEQ_ERRORS`` in
+``tests/cases/vectors_events.hex`` drops from 8 to 1, and the patch carries
+the regenerated file. The bench reads its vector files from ``+cases=``,
+so that the copy's runs read the copy's cases, and the copy's design.json
+gives each run ``+cases=build/eco/tests/cases``.
+
+The protocol model check (``murphi/``) models the replay and the counts of
+credits, but no error counter, so it does not change.
+
+Figures
+-------
+
+=================================  ===================  ==================
+check                              release 1.0 (R-022)  release 1.1 copy
+=================================  ===================  ==================
+bench runs (sign-off command)      12 of 12             12 of 12
+coverage, lines                    100%                 100% (853 of 853)
+coverage, branches                 100%                 100% (249 of 249)
+mutants caught, all                29 of 30             29 of 30
+mutants caught, control            19 of 20             19 of 20
+=================================  ===================  ==================
+
+Commands, on the copy made by ``make eco-copy``:
+
+======================  ======================================================
+command                 result
+======================  ======================================================
+``make eco-model``      54 tests, OK (2 expected failures), cases equal
+``make eco-sim``        13 of 13 runs pass in Verilator, 22.1 s
+``make eco-sim-poppy``  13 of 13 runs pass in the four-state simulator, 11.1 s
+``make eco-frozen``     pass: the run fails on 1.0, on SEQ_ERRORS alone
+``make eco-synth``      the synthesis table above
+sign-off command        SIGNOFF PARTIAL: bench, coverage and mutants pass
+======================  ======================================================
+
+The sign-off command ran as::
+
+    signoff run signoff/rxl_top_eco.toml --only bench,coverage,mutants -j 4 --out DIR
+
+with a folder of its own, so that it left the release run's reports in
+``build/signoff`` as they were. It took 8 min 34 s. Every figure in this
+section is from the copy of commit c1905b7's sources and ``eco/``, made
+after the bench's crossing checks left the sign-off bench list, and the
+same figures came from an earlier copy that still held them.
+
+The mutant draw is release 1.0's, with the same verdict for each mutant
+(three of them moved by three lines in ``rxl_flit_check.sv``). The two
+survivors are also release 1.0's: ``!snapshot_request`` stuck at 1 in
+``u_error_counters.snapshot_take`` and ``clear || skew_error`` stuck at 0 in
+``u_sublink3.u_deskew.delay``. Neither is in the changed logic. The new
+term is covered from both sides: without it the RTL is release 1.0's, which
+``make eco-frozen`` sees fail, and stuck at 0 it would stop every request on
+a sequence gap, which the ``replay`` run checks.
+
+Not run here: the sign-off command for revision B (its bench, coverage and
+mutants read the same design.json and RTL as revision A's), and its other
+groups, which need the ECO's layouts.
+
+Change on the routed databases
+------------------------------
+
+Equivalence
+-----------
+
+Checklist
+---------
