@@ -50,9 +50,9 @@ One term in ``rtl/rxl_flit_check.sv``, where the replay wait lives::
     assign flit_request   = !waiting && (crc_error || seq_error);
 
 ``seq_error`` leaves the module only for ``events[1]`` of the counters, and
-inside it feeds only ``flit_request``. With the term,
-``flit_request = !waiting && (crc_error || x && !waiting)``, which is
-``!waiting && (crc_error || x)`` as before. So the synthesized function
+inside it feeds only ``flit_request``. Writing ``x`` for release 1.0's
+``seq_error``, the request is now ``!waiting && (crc_error || x && !waiting)``,
+which is ``!waiting && (crc_error || x)`` as before. So the synthesized function
 differs from release 1.0 only in the next state of
 ``u_error_counters.event_seen[1]``: with ``core_reset_n`` and ``seq_error``
 as before, it is the old next state AND ``!u_flit_check.waiting``. That is
@@ -62,8 +62,8 @@ the hand change planned on the routed top: an AND of the present input of
 ``make eco-synth`` synthesizes the patched top with the frozen synthesis
 script, settings and libraries. The script names its sources, constraints
 and output from the folder it runs in, so it runs inside the copy. As a
-control, the unpatched sources synthesized the same way gave release 1.0's
-netlist byte for byte (SHA-256 ``6df19605f3cc9c8b``). The registers keep
+control, the unpatched sources, synthesized once in the same way outside
+make, gave release 1.0's netlist byte for byte (SHA-256 ``6df19605f3cc9c8b``). The registers keep
 their names (``eco/compare_registers.py``, seen to fail on a netlist with
 ``u_flit_check.waiting`` renamed):
 
@@ -77,9 +77,9 @@ worst slack, synthesis estimate (ps)  +109.8            +76.7
 registers and clock gates             942               942, same names
 ====================================  ================  ================
 
-The netlist is a new synthesis, so its logic is not release 1.0's apart
-from the one term. It serves as the reference of the equivalence check, not
-as a layout.
+The netlist is a new synthesis, so its gates are not release 1.0's apart
+from the one term. It is the netlist that the ECO's sign-off configuration
+names (``files.synth``), and no layout is built from it.
 
 Directed test
 -------------
@@ -182,8 +182,9 @@ survivors are also release 1.0's: ``!snapshot_request`` stuck at 1 in
 ``u_error_counters.snapshot_take`` and ``clear || skew_error`` stuck at 0 in
 ``u_sublink3.u_deskew.delay``. Neither is in the changed logic. The new
 term is covered from both sides: without it the RTL is release 1.0's, which
-``make eco-frozen`` sees fail, and stuck at 0 it would stop every request on
-a sequence gap, which the ``replay`` run checks.
+``make eco-frozen`` sees fail, and, by reasoning (no such mutant was drawn),
+stuck at 0 it would stop the request on a sequence gap, which the ``replay``
+run's gap case predicts.
 
 Not run here: the sign-off command for revision B (its bench, coverage and
 mutants read the same design.json and RTL as revision A's), and its other
