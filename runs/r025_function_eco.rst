@@ -140,6 +140,29 @@ gives each run ``+cases=build/eco/tests/cases``.
 The protocol model check (``murphi/``) models the replay and the counts of
 credits, but no error counter, so it does not change.
 
+Sign-off configuration
+----------------------
+
+``signoff/rxl_top_eco.toml`` (``-D rev=a`` or ``b``, name
+``rxl_top-eco-$rev``) takes the top's limits, the revision's own file and
+``signoff/rxl_top.common.toml``, which now holds the modes, partitions,
+crossings and scan settings that ``signoff/rxl_top.toml`` had. Revision B's
+``[frozen]`` table, the start of its layout from revision A's netlist, moved
+from ``rxl_top.rev_b.toml`` to ``rxl_top.rev_b.frozen.toml``, which only
+``rxl_top.toml`` includes (with an empty one for revision A). The ECO's own
+``[frozen]`` table and goals go where its file marks a place for them.
+
+``signoff validate`` passes on both files and for both revisions (revision B
+through a copy with ``rev = "b"``, because validate takes no ``-D``). It
+prints only a verdict, so ``eco/effective_config.py`` prints a
+configuration with its includes read in, in the order in which the command
+lists the entries of an array of tables (includes first). Its printout of
+``rxl_top.toml`` at commit 1956c65 and after the split is the same, 296
+lines for revision A and 304 for revision B. The ECO's differs from the
+release's only in ``design``, ``files``, ``name`` and, in revision B, the
+missing ``[frozen]``. The printer was seen to fail on a ``[frozen]`` table
+given twice, and its diff to show one changed budget.
+
 Figures
 -------
 
