@@ -3,7 +3,7 @@
 CI_LEVEL := rxl_demux
 CI_DIR := build/$(CI_LEVEL)/rev_a
 
-ci: ci-model ci-bench ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults
+ci: ci-model ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults
 	@echo "ci: every step passed"
 
 # Reference model and its vector cases
@@ -15,6 +15,10 @@ ci-model:
 # Configuration, lock, testbench, mutants and coverage on the RTL
 ci-bench:
 	signoff run signoff/rxl_top.toml --only lock,design,bench,mutants,coverage -j 8
+
+# Every bench run in the simulator, with the crossing stability checks that
+# the sign-off command's bench leaves out, since they bind inside the design
+ci-sim: sim
 
 ci-synth: synth
 
@@ -39,4 +43,4 @@ ci-targets:
 ci-target-faults:
 	$(MAKE) --no-print-directory target-faults LEVEL=$(CI_LEVEL) REV=a TARGET_FAULTS_SKIP=channel
 
-.PHONY: ci ci-model ci-bench ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults
+.PHONY: ci ci-model ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults
