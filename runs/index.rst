@@ -55,4 +55,5 @@ R-024   crossing stability     a      RTL          n/a       n/a       n/a      
 R-025   ECO 1.1, SEQ_ERRORS    a, b   RTL          n/a       n/a       n/a       n/a        n/a    n/a
 R-026   final netlists proved  a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 R-027   shift links timed      a, b   GDS          n/a       n/a       +1.84     n/a        n/a    n/a
+R-028   ECO top, trial         a      GDS          +133.6    0         +5.7      0          0      78.9%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

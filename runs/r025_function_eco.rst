@@ -216,8 +216,146 @@ groups, which need the ECO's layouts.
 Change on the routed databases
 ------------------------------
 
+The top is not synthesised or placed again. ``make function-eco REV=a``
+(and ``REV=b``) first lets make rebuild release 1.0's routed top from the
+committed files, then runs ``flow/8_function_eco.tcl`` on its
+``7_fill.odb`` and writes the result, its final files and its GDS in
+``build/rxl_top/rev_REV/eco``. Release 1.0 has no spare cells, so this is
+an all-layer ECO: the gate is a new cell, and its wires may use any layer.
+
+The stage works as follows:
+
+1. It finds ``u_error_counters.event_seen[1]`` and ``u_flit_check.waiting``
+   by name. Synthesis keeps every register's name and polarity, and both
+   are scan flops with QN alone, so QN of ``waiting`` is ``!waiting``. It
+   stops unless each name matches exactly one scan flop.
+2. The fillers within two sites and one row of the event register make
+   way (10 in revision A, 40 in revision B, where the register sits between
+   two rows of fillers).
+3. ``eco_seq_error_gate`` (``AND2x2_ASAP7_75t_R``) goes in with A on the
+   net that drove the register's D pin, B on QN of ``waiting`` and Y on a
+   new net ``eco_seq_error_event`` to D. Every other instance is LOCKED
+   around ``detailed_placement``, so only the gate moves, then the gaps are
+   filled again.
+4. The wires of the three nets whose pins changed are removed, the global
+   route is finished incrementally, and the detailed router routes them.
+   It ended with no violation and ``check_wiring`` found no fault.
+5. The unconstrained-endpoint and supply checks of every stage run on the
+   result, and its timing is reported on extracted wires.
+
+What it changed, from ``make eco-layout`` (``checks/def_compare.py``,
+release 1.0's DEF against the ECO's) and the stage's report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - revision A
+     - revision B
+   * - cells added
+     - 1, the gate at (143.532, 93.150) um
+     - 1, the gate at (148.986, 93.150) um
+   * - cells removed, resized, moved
+     - 0, 0, 0
+     - 0, 0, 0
+   * - fillers taken out, put back
+     - 10, 7
+     - 40, 37
+   * - nets with other pins or wires
+     - ``net9400`` (the old D input), ``_00889_`` (QN of ``waiting``) and
+       the new net
+     - ``net8203`` (the old D input), ``_00889_`` and the new net
+   * - outline, pins, supply wiring
+     - unchanged
+     - unchanged
+   * - event register D, setup at SS
+     - +216.6 ps
+     - +332.7 ps
+   * - event register D, hold at FF
+     - +84.1 ps, from ``waiting``
+     - +68.3 ps, from ``waiting``
+
+The comparison fails when more than one cell is added, more than three
+nets change, or any cell is removed, resized or moved (seen to fail with
+``--max-added 0``). The netlist differs from release 1.0's by the gate, its
+net and the D pin's connection alone.
+
+The sign-off configuration ``signoff/rxl_top_eco.toml`` is release 1.1's for
+both tops. Its ``[frozen]`` table starts from each revision's own routed top
+of release 1.0 and keeps ports, pins, pin order, outline, placement and
+clock tree. Revision B's start was itself laid out again from revision A's
+stitched netlist, and both take the same change. The goals were set from the
+scope before the stage ran: one cell added, none resized or moved, and
+three nets rerouted. The sign-off command's comparison leaves fillers out,
+so they need no exception. In run R-028 the command gave
+``cells_added`` 1, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved``
+0 and ``nets_rerouted`` 3 for revision A. The sublink's and the demux's GDS
+stay byte for byte release 1.0's (``make partition-gds``).
+
 Equivalence
 -----------
 
+Every proof is eqcheck's, full, with no point left undecided (run R-026 and
+the commands below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - proof
+     - result
+   * - patched RTL against its synthesis, before layout (``make
+       equiv-eco-rtl REV=a
+       EQUIV_ECO_NETLIST=build/eco/rxl_top/synth/rxl_top.v``)
+     - EQUIVALENT, 3,130 of 3,130 points, 0 undecided
+   * - patched RTL against the ECO's routed netlist (``make equiv-eco-rtl``)
+     - EQUIVALENT, 3,130 of 3,130, both revisions
+   * - ECO netlist against release 1.0's routed netlist (``make
+       equiv-eco-net``)
+     - differs at ``u_error_counters.event_seen[1]`` alone, and the other
+       6,834 points are proved
+   * - release 1.0's RTL against the ECO netlist
+     - not equivalent, as it must be
+
+The sign-off command's own ``equiv`` (the routed netlist against
+``files.synth``, the patched synthesis) and ``rtl`` (against the patched
+RTL) passed in run R-028.
+
 Checklist
 ---------
+
+The checklist of "Lessons from a third-year engineer's project, part 1: a
+first functional ECO", section 7, with the run that answered each item:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - answer
+   * - A test in RTL simulation reproduces the request.
+     - ``seq_errors``, failing on release 1.0 (``make eco-frozen``) and
+       passing on the patched copy (``make eco-sim``), R-025
+   * - The affected outputs and bus widths (whole bus or some bits) are
+       written down.
+     - the scope table above: one bit of ``events``, no bus changes, R-025
+   * - A new flip-flop is needed, and spare cells were agreed.
+     - no new flip-flop; release 1.0 has no spare cells, so one new cell on
+       all layers, R-025
+   * - Both RTL and netlist were changed.
+     - ``eco/seq_errors.patch`` and ``flow/8_function_eco.tcl``
+   * - The change point was traced from a preserved name, such as a
+       flip-flop output.
+     - from ``event_seen[1]`` and ``waiting``, found by name in the routed
+       database
+   * - RTL against the pre-layout netlist passed.
+     - EQUIVALENT, 3,130 points (above)
+   * - Net-to-net equivalence after layout passed.
+     - only ``event_seen[1]`` differs, R-026
+   * - The function was simulated again, at gate level if possible.
+     - the sign-off command's gatesim on the ECO netlist: every run, the
+       ``replay`` run's ``seq_errors`` phase among them, 24 of 24 (R-028)
+   * - Each round's changes are recorded.
+     - this record, and "Unity-RXL integration notes", section "ECO
+       history"
