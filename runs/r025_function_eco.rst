@@ -285,9 +285,10 @@ The sign-off configuration ``signoff/rxl_top_eco.toml`` is release 1.1's for
 both tops. Its ``[frozen]`` table starts from each revision's own routed top
 of release 1.0 and keeps ports, pins, pin order, outline, placement and
 clock tree. Revision B's start was itself laid out again from revision A's
-stitched netlist, and both take the same change. The goals were set from the
-scope before the stage ran: one cell added, none resized or moved, and
-three nets rerouted. The sign-off command's comparison leaves fillers out,
+stitched netlist, and both take the same change. The goals follow from the
+scope (one cell added, none resized or moved, three nets rerouted). They
+were written after the stage's first trial runs and before the sign-off
+command first judged the ECO. The sign-off command's comparison leaves fillers out,
 so they need no exception. In run R-028 the command gave
 ``cells_added`` 1, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved``
 0 and ``nets_rerouted`` 3 for revision A. The sublink's and the demux's GDS
