@@ -544,5 +544,6 @@ test or run.
        fail in both simulators on a copy of the RTL with the mutant (run
        R-024).
      - open: the sign-off command's design check forbids a bench that binds
-       into the design, so CI's bench and the mutant check run without the
-       checks, and the mutant still survives there (29 of 30, R-024)
+       into the design, so its bench and mutant check run without the
+       checks, and the mutant still survives there (29 of 30, R-024). CI
+       runs them through ``make sim``.
