@@ -30,10 +30,17 @@ def paths(report):
         arrival = next((i for i, line in enumerate(lines) if "data arrival time" in line), None)
         if arrival is None:
             sys.exit(f"FAIL {report}: a path without its data arrival")
-        launch = max((i for i in range(arrival) if "input external delay" in lines[i]
-                      or re.search(r"/(CLK|clk)\b", lines[i])), default=0)
+        # The data path starts at the start point's own output (a register's
+        # or block's output pin, or the input port), whose delay is counted.
+        def pin(line):
+            match = STAGE.match(line)
+            return match.group(3) if match else None
+        launch = [i for i in range(arrival) if pin(lines[i]) and
+                  (pin(lines[i]) == start or pin(lines[i]).startswith(start + "/"))]
+        if not launch:
+            sys.exit(f"FAIL {report}: no launch of {start}")
         stages = []
-        for line in lines[launch + 1:arrival]:
+        for line in lines[launch[-1]:arrival]:
             match = STAGE.match(line)
             if match:
                 delay, _, pin, cell = match.groups()
@@ -57,7 +64,9 @@ def main():
             report = Path(folder) / "timing" / mode / corner / f"{check}.rpt"
             if not report.is_file():
                 sys.exit(f"FAIL {report} is missing")
-            found = paths(report)
+            # A report holds the worst paths of each path group, so the five
+            # worst of all are taken by slack.
+            found = sorted(paths(report), key=lambda path: path[2])
             if len(found) < 5:
                 sys.exit(f"FAIL {report} holds {len(found)} paths, not 5")
             text += [f"{title} ({report.relative_to(Path(folder).parent.parent)})", "", "::", ""]

@@ -56,4 +56,9 @@ R-025   ECO 1.1, SEQ_ERRORS    a, b   RTL          n/a       n/a       n/a      
 R-026   final netlists proved  a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 R-027   shift links timed      a, b   GDS          n/a       n/a       +1.84     n/a        n/a    n/a
 R-028   ECO top, trial         a      GDS          +133.6    0         +5.7      0          0      78.9%
+R-029   release 1.1 sublink    a      GDS          +4.7      0         +1.1      0          0      58.1%
+R-029   release 1.1 demux      a      GDS          +5.5      0         +0.8      0          0      48.3%
+R-029   release 1.1 top (ECO)  a      GDS          +133.6    0         +5.7      0          0      78.9%
+R-029   release 1.1 demux      b      GDS          +16.5     0         +3.0      0          0      51.3%
+R-029   release 1.1 top (ECO)  b      GDS          +100.8    0         +6.4      0          0      79.4%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

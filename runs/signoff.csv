@@ -14,7 +14,7 @@ rxl_demux-a,period_ns,0.8888
 rxl_demux-a,power_mw,168.649
 rxl_demux-a,setup_slack_ns,0.005539
 rxl_demux-a,synth_cells,28067
-rxl_demux-a,timed_endpoints,30680
+rxl_demux-a,timed_endpoints,30797
 rxl_demux-a,wire_length_um,361257
 rxl_demux-b,bench_credit_loop_receive_cycles,20
 rxl_demux-b,bench_replay_latency_cycles,11
@@ -31,7 +31,7 @@ rxl_demux-b,period_ns,0.8888
 rxl_demux-b,power_mw,167.915
 rxl_demux-b,setup_slack_ns,0.016459
 rxl_demux-b,synth_cells,28067
-rxl_demux-b,timed_endpoints,30680
+rxl_demux-b,timed_endpoints,30797
 rxl_demux-b,wire_length_um,353312
 rxl_sublink,bench_credit_loop_receive_cycles,20
 rxl_sublink,bench_replay_latency_cycles,11
@@ -48,7 +48,7 @@ rxl_sublink,period_ns,0.8888
 rxl_sublink,power_mw,48.8763
 rxl_sublink,setup_slack_ns,0.004719
 rxl_sublink,synth_cells,14211
-rxl_sublink,timed_endpoints,12502
+rxl_sublink,timed_endpoints,12514
 rxl_sublink,wire_length_um,96161.1
 rxl_top-a,bench_credit_loop_receive_cycles,20
 rxl_top-a,bench_replay_latency_cycles,11
@@ -86,3 +86,39 @@ rxl_top-b,setup_slack_ns,0.100882
 rxl_top-b,synth_cells,3502
 rxl_top-b,timed_endpoints,9838
 rxl_top-b,wire_length_um,77341.6
+rxl_top-eco-a,bench_credit_loop_receive_cycles,20
+rxl_top-eco-a,bench_replay_latency_cycles,11
+rxl_top-eco-a,bench_rx_gbps,1151.8
+rxl_top-eco-a,bench_rx_gbps_skew60,1151.8
+rxl_top-eco-a,bench_single_channel_packets_per_cycle,0.076
+rxl_top-eco-a,cell_area_um2,1079.94
+rxl_top-eco-a,core_area_um2,56147.5
+rxl_top-eco-a,die_area_um2,56657.7
+rxl_top-eco-a,excepted_endpoints,832
+rxl_top-eco-a,exceptions,20
+rxl_top-eco-a,hold_slack_ns,0.005723
+rxl_top-eco-a,max_delays_ns,10.8888
+rxl_top-eco-a,period_ns,0.8888
+rxl_top-eco-a,power_mw,367.908
+rxl_top-eco-a,setup_slack_ns,0.133592
+rxl_top-eco-a,synth_cells,3389
+rxl_top-eco-a,timed_endpoints,9854
+rxl_top-eco-a,wire_length_um,80007.1
+rxl_top-eco-b,bench_credit_loop_receive_cycles,20
+rxl_top-eco-b,bench_replay_latency_cycles,11
+rxl_top-eco-b,bench_rx_gbps,1151.8
+rxl_top-eco-b,bench_rx_gbps_skew60,1151.8
+rxl_top-eco-b,bench_single_channel_packets_per_cycle,0.076
+rxl_top-eco-b,cell_area_um2,989.413
+rxl_top-eco-b,core_area_um2,53893.5
+rxl_top-eco-b,die_area_um2,54391.4
+rxl_top-eco-b,excepted_endpoints,832
+rxl_top-eco-b,exceptions,20
+rxl_top-eco-b,hold_slack_ns,0.00639
+rxl_top-eco-b,max_delays_ns,10.8888
+rxl_top-eco-b,period_ns,0.8888
+rxl_top-eco-b,power_mw,366.968
+rxl_top-eco-b,setup_slack_ns,0.100844
+rxl_top-eco-b,synth_cells,3389
+rxl_top-eco-b,timed_endpoints,9854
+rxl_top-eco-b,wire_length_um,77402.5
