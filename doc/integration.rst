@@ -7,7 +7,9 @@ one for each scale-up port. The block is ``rxl_top``. Its partitions
 netlist, so the GPU sees one hard macro. Both revisions are handed off:
 revision A on the full outline and revision B on an outline 13.2 um
 narrower, which leaves a strip at the east edge for the transmit layer.
-Figures here name the run that made them. The sign-off state of each level
+Release 1.1 hands off both tops after one functional ECO on their routed
+layouts (section "ECO history"), with the partitions of release 1.0
+unchanged. Figures here name the run that made them. The sign-off state of each level
 and revision is in the README.
 
 Views
@@ -15,8 +17,11 @@ Views
 
 ``make handoff REV=a`` (or ``REV=b``) builds the views of every level of
 that revision and gathers them in ``build/handoff/rev_REV``, one folder per
-level. Nothing of it is committed. The run records list each view with its
-size and checksum (run R-023, from the release run's build).
+level. The top's views come from its layout after the functional ECO
+(``build/rxl_top/rev_REV/eco``) and its sign-off reports from the ECO's
+sign-off run. Nothing of it is committed. The run records list each view
+with its size and checksum (run R-030 for release 1.1 and run R-023 for
+release 1.0, each from its release run's build).
 
 ===================  ==============================================================
 view                 content
@@ -180,6 +185,14 @@ own, since func is tighter for setup and hold does not depend on the
 period. Each timing exception is scoped to the mode whose held value
 justifies it.
 
+The shift SDCs hold ``scan_en`` at 1 on each of its loads behind the
+port's buffers and inverters, not on the port, and leave the clock gates'
+SE pins free. A timer that reads the kit's own Liberty and sees SE held at
+1 takes the gate's conditional falling arc and drops its only arc with a
+rising edge, so no register behind a gate would be timed in shift (run
+R-027). A team that writes its own shift constraints for the block must
+keep SE free in the same way.
+
 Port budgets and what they count from
 -------------------------------------
 
@@ -308,3 +321,32 @@ from "Unity-RXL interface":
   one too;
 * never send a slice whose four lanes all equal the marker pattern as data;
 * keep its own replay timer when ``REPLAY_TIMEOUT`` is set to 0.
+
+ECO history
+-----------
+
+Each round changes the routed layouts of the frozen design. The RTL, tests
+and scripts of the release before it stay as they were, so that make still
+builds that release's databases, and the round's own RTL and test changes
+are a patch in ``eco/`` applied to a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 36 24 24
+
+   * - round
+     - release
+     - reason
+     - cells and nets
+     - runs
+   * - 1
+     - 1.1
+     - ``SEQ_ERRORS`` (0x11) counts a good data flit ahead of the expected
+       number only outside replay wait, so that a CRC error no longer adds
+       the flits in flight behind it ("Unity-RXL interface", register
+       table).
+     - in each top, one AND gate before ``u_error_counters.event_seen[1]``
+       and three nets routed again; nothing moved, no partition changed
+     - R-025 (change and checklist), R-026 (equivalence), R-028 (trial
+       sign-off), R-029 (release), R-030 (hand-off)
+
