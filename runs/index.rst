@@ -61,4 +61,5 @@ R-029   release 1.1 demux      a      GDS          +5.5      0         +0.8     
 R-029   release 1.1 top (ECO)  a      GDS          +133.6    0         +5.7      0          0      78.9%
 R-029   release 1.1 demux      b      GDS          +16.5     0         +3.0      0          0      51.3%
 R-029   release 1.1 top (ECO)  b      GDS          +100.8    0         +6.4      0          0      79.4%
+R-030   hand-off views 1.1     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
