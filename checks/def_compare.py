@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--fill", default="FILLER", help="prefix of the filler cells' masters")
     parser.add_argument("--max-added", type=int, required=True, help="logic cells that may be added")
     parser.add_argument("--max-nets", type=int, required=True, help="nets whose pins or wires may change")
+    parser.add_argument("--supply", action="store_true",
+                        help="a grid change: supply wiring and supply pins may change, fillers may not")
     arguments = parser.parse_args()
 
     old_die, old_pins, old_cells, old_special, old_nets = sections(arguments.old)
@@ -98,9 +100,25 @@ def main():
     print(f"nets removed {len(nets_removed)}: {' '.join(nets_removed)}")
     print(f"nets with other pins {len(repinned)}: {' '.join(repinned)}")
     print(f"nets with other wires {len(rerouted)}: {' '.join(rerouted)}")
-    same = {"die area": old_die == new_die, "pins": old_pins == new_pins, "supply wiring": old_special == new_special}
+    def supply(pin):
+        return re.search(r"\+ USE (POWER|GROUND)", pin) is not None
+
+    same = {"die area": old_die == new_die,
+            "signal pins": [p for p in old_pins if not supply(p)] == [p for p in new_pins if not supply(p)],
+            "supply pins": [p for p in old_pins if supply(p)] == [p for p in new_pins if supply(p)],
+            "supply wiring": old_special == new_special}
     for what, equal in same.items():
         print(f"{what} {'unchanged' if equal else 'CHANGED'}")
+    if arguments.supply:
+        for old, new in zip(old_special, new_special):
+            straps = [len(re.findall(r"M7 \d+ \+ SHAPE STRIPE \( \S+ \S+ \) \( ", text)) for text in (old, new)]
+            vias = [len(re.findall(r"\) (via6_7_\w+|grid_eco_via6_7_\w+)", text)) for text in (old, new)]
+            print(f"supply net {new.split()[1]}: M7 strap pieces {straps[0]} before, {straps[1]} after; "
+                  f"V6 arrays {vias[0]} before, {vias[1]} after")
+        del same["supply pins"], same["supply wiring"]
+        if fill_added or fill_removed or fill_changed:
+            print("FAIL fillers changed in a grid change")
+            sys.exit(1)
 
     changed_nets = set(nets_added) | set(repinned) | set(rerouted) | set(nets_removed)
     faults = []
@@ -111,7 +129,7 @@ def main():
     if len(changed_nets) > arguments.max_nets:
         faults.append(f"{len(changed_nets)} nets changed, allowed {arguments.max_nets}")
     if not all(same.values()):
-        faults.append("outline, pins or supply wiring changed")
+        faults.append("outline, pins or supply wiring changed" if not arguments.supply else "outline or signal pins changed")
     if faults:
         print("FAIL " + "; ".join(faults))
         sys.exit(1)

@@ -144,6 +144,9 @@ def main():
     parser.add_argument("--new", required=True, type=Path, help="revision B's DEF")
     parser.add_argument("--east-shift", required=True, type=float, help="um the east edge moves west")
     parser.add_argument("--supply-layer", required=True)
+    parser.add_argument("--own-straps-from", type=float,
+                        help="um: supply shapes that start at or above it follow each revision's demux, "
+                             "and are listed but not compared")
     args = parser.parse_args()
 
     units, old_die, old_pins = read_def(args.old)
@@ -192,6 +195,18 @@ def main():
         faults.append(f"east pins change order at position {first}: {old_order[first]} and {new_order[first]}")
 
     # Supply pins
+    # Straps that follow each revision's own demux are set aside first.
+    if args.own_straps_from is not None:
+        low = round(args.own_straps_from * units)
+        for pins, label in ((old_pins, "A"), (new_pins, "B")):
+            for name, pin in pins.items():
+                if pin.use not in ("POWER", "GROUND"):
+                    continue
+                own = [shape for shape in pin.shapes if shape[2] >= low and shape[4] - shape[2] > units]
+                pin.shapes = [shape for shape in pin.shapes if shape not in own]
+                for shape in own:
+                    print(f"revision {label} {name}: own strap x = {shape[1] / units} to {shape[3] / units} um, "
+                          f"y = {shape[2] / units} to {shape[4] / units} um")
     supplies = 0
     for name, old in sorted(old_pins.items()):
         if old.use not in ("POWER", "GROUND"):

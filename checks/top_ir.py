@@ -72,9 +72,29 @@ def strap_width(demux_def):
     return int(max(set(widths), key=widths.count)) / units
 
 
-def solve(length, sheet, width, via, crossings, sinks):
+def v6_arrays(top_def, net):
+    """Cuts of each V6 array of a supply net, by its place in um."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", top_def).group(1))
+    vias = top_def.partition("\nVIAS ")[2].partition("\nEND VIAS")[0]
+    cuts = {}
+    for name, body in re.findall(r"- (\S+)(.*?);", vias, re.S):
+        if "LAYERS M6 V6 M7" in body:
+            rows, columns = re.search(r"ROWCOL (\d+) (\d+)", body).groups()
+            cuts[name] = int(rows) * int(columns)
+    special = top_def.partition("\nSPECIALNETS ")[2].partition("\nEND SPECIALNETS")[0]
+    wiring = re.search(rf"- {net} (.*?);", special, re.S)
+    if not cuts or not wiring:
+        fail(f"no V6 arrays or no wiring of {net} in the top's layout")
+    arrays = {}
+    for x, y, name in re.findall(r"\( (-?\d+) (-?\d+) \) (\S+)", wiring.group(1)):
+        if name in cuts:
+            arrays[(int(x), int(y))] = cuts[name]
+    return arrays, units
+
+
+def solve(length, sheet, width, crossings, sinks):
     # One strap as a resistor ladder, held at the supply at each crossing
-    # with the top's M7 through its via
+    # with the top's M7 through its via (place, resistance)
     count = int(round(length / STEP_UM)) + 1
     conductance = width / (sheet * STEP_UM)
     matrix = np.zeros((count, count))
@@ -83,7 +103,7 @@ def solve(length, sheet, width, via, crossings, sinks):
     matrix[index + 1, index + 1] += conductance
     matrix[index, index + 1] -= conductance
     matrix[index + 1, index] -= conductance
-    for x in crossings:
+    for x, via in crossings:
         node = min(count - 1, max(0, int(round(x / STEP_UM))))
         matrix[node, node] += 1.0 / via
     currents = np.zeros(count)
@@ -98,7 +118,7 @@ def check_net(net, args, origin, size, width, limit):
     top_ir = args.top / "ir"
     ohms = layer_ohms(top_ir / f"{net}.tcl")
     sheet = ohms["M6"]
-    via = ohms["V6"] / args.cuts
+    arrays, units = v6_arrays(args.top_def.read_text(), net)
 
     report = json.loads((args.top / "report.json").read_text())
     item = next((i for i in report["checks"]["ir"]["items"] if i["name"] == f"drop/{net}"), None)
@@ -121,7 +141,11 @@ def check_net(net, args, origin, size, width, limit):
             continue
         y = round(y0 - origin[1], 3)
         if {layer0, layer1} == {"M6", "M7"}:
-            crossings[y].add(round(x0 - origin[0], 3))
+            place = (x0, y0) if layer0 == "M6" else (x1, y1)
+            cut_count = arrays.get((round(place[0] * units), round(place[1] * units)))
+            if cut_count is None:
+                fail(f"{net}: no V6 array in the layout at the crossing ({place[0]}, {place[1]})")
+            crossings[y].add((round(place[0] - origin[0], 3), ohms["V6"] / cut_count))
         elif layer0 == layer1 == "M6" and y0 == y1:
             lumped[y][round(x0 - origin[0], 3)] += amps
             lumped[y][round(x1 - origin[0], 3)] += amps
@@ -135,7 +159,7 @@ def check_net(net, args, origin, size, width, limit):
         sinks = [(x, amps) for x, amps in lumped[y].items()
                  if min(abs(x - end) for end in ends) <= LUMP_TOLERANCE_UM]
         if sinks:
-            model_worst = max(model_worst, solve(size[0], sheet, width, via, sorted(crossings[y]), sinks).max())
+            model_worst = max(model_worst, solve(size[0], sheet, width, sorted(crossings[y]), sinks).max())
     model_mv = model_worst * 1e3
     print(f"{net}: the command's injections give {model_mv:.1f} mV in this model, the command reads {command_mv:.1f} mV")
     if abs(model_mv - command_mv) > MODEL_TOLERANCE * command_mv:
@@ -154,7 +178,7 @@ def check_net(net, args, origin, size, width, limit):
     worst = (0.0, None)
     for y in straps:
         if spread[y]:
-            drop = solve(size[0], sheet, width, via, sorted(crossings[y]), spread[y])
+            drop = solve(size[0], sheet, width, sorted(crossings[y]), spread[y])
             node = int(np.argmax(drop))
             if drop[node] > worst[0]:
                 worst = (drop[node], (origin[0] + node * STEP_UM, origin[1] + y))
@@ -173,7 +197,6 @@ def main():
     parser.add_argument("--top-def", type=Path, required=True)
     parser.add_argument("--demux-def", type=Path, required=True)
     parser.add_argument("--limits", type=Path, required=True)
-    parser.add_argument("--cuts", type=int, required=True, help="V6 cuts at each crossing of an M6 and an M7 strap")
     args = parser.parse_args()
 
     for path in (args.top_def, args.demux_def, args.limits, args.top / "report.json"):

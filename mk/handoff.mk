@@ -12,7 +12,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_sublink REV=a
 	$(MAKE) --no-print-directory gds views LEVEL=rxl_demux REV=$(REV)
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_demux REV=$(REV)
-	$(MAKE) --no-print-directory function-eco function-eco-views REV=$(REV)
+	$(MAKE) --no-print-directory grid-eco grid-eco-views REV=$(REV)
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_top REV=$(REV)
 	$(MAKE) --no-print-directory handoff-files REV=$(REV)
 
@@ -26,8 +26,8 @@ handoff:
 handoff_mode_sdc = $(if $(filter shift,$(1)),constraints/$(2).shift.sdc,$(call pnr_sdc,$(2)))
 handoff_role = $(word 2,$(subst :, ,$(filter $(1):%,SS:slow TT:typical FF:fast)))
 
-# Release 1.1 hands off the tops after the functional ECO.
-handoff_dir = $(if $(filter rxl_top,$(1)),$(call function_eco_dir,$(2)),$(call pnr_dir,$(1),$(2)))
+# Release 1.2 hands off the tops after the power grid ECO.
+handoff_dir = $(if $(filter rxl_top,$(1)),$(call grid_eco_dir,$(2)),$(call pnr_dir,$(1),$(2)))
 
 # $(1) level, $(2) revision, $(3) mode, $(4) corner
 define handoff_sdc
