@@ -14,8 +14,11 @@ from pathlib import Path
 import numpy as np
 
 STEP_UM = 0.05
-# The lumped nodes sit on the strap's end points and its middle
-LUMP_TOLERANCE_UM = 0.05
+# The injection nodes sit on the strap's end points and its middle, or on an
+# array's node beside them
+INJECTION_REACH_UM = 0.3
+# Half the widest V6 array
+ARRAY_REACH_UM = 0.272
 # The model must give the command's own figure from the command's own
 # injections before its figure for the spread current is believed.
 MODEL_TOLERANCE = 0.05
@@ -127,42 +130,77 @@ def check_net(net, args, origin, size, width, limit):
     figure = re.match(r"([\d.]+) % .*?, ([\d.]+) mV", item["text"])
     if not figure:
         fail(f"unread drop/{net}: {item['text']}")
-    command_pct, command_mv = float(figure.group(1)), float(figure.group(2))
-    volts = command_mv / command_pct / 10.0
+    command_mv = float(figure.group(2))
+    supply = re.search(r'set ::so::volts "([\d.]+)"', (top_ir / f"{net}.tcl").read_text())
+    if not supply:
+        fail(f"{net}.tcl gives no supply voltage")
+    volts = float(supply.group(1))
 
     def inside(x, y):
         return origin[0] <= x <= origin[0] + size[0] and origin[1] <= y <= origin[1] + size[1]
 
-    # Crossings with the top's M7 and the command's own injections
+    # The command's own figure at the demux, its worst node there
+    demux_mv = None
+    with (top_ir / f"{net}.voltage.csv").open() as handle:
+        for row in csv.reader(handle):
+            if row and row[0] == "u_demux":
+                try:
+                    demux_mv = abs((volts if net == "VDD" else 0.0) - float(row[5])) * 1e3
+                except (IndexError, ValueError):
+                    fail(f"unread u_demux row in {net}.voltage.csv: {row}")
+    if demux_mv is None:
+        fail(f"no u_demux row in {net}.voltage.csv")
+
+    # Crossings with the top's M7, and every M6 node's current
     crossings = defaultdict(set)
-    lumped = defaultdict(lambda: defaultdict(float))
+    incident = defaultdict(lambda: defaultdict(float))
+    via_nodes = defaultdict(set)
     for layer0, x0, y0, layer1, x1, y1, amps in read_segments(top_ir / f"{net}.current.csv"):
         if not inside(x0, y0):
             continue
         y = round(y0 - origin[1], 3)
         if {layer0, layer1} == {"M6", "M7"}:
             place = (x0, y0) if layer0 == "M6" else (x1, y1)
-            cut_count = arrays.get((round(place[0] * units), round(place[1] * units)))
+            # The analysis may put an array's node on the strap's end point
+            # rather than on the array's centre, within the array.
+            x = round(place[0] * units)
+            y_place = round(place[1] * units)
+            near = [(abs(ax - x), count) for (ax, ay), count in arrays.items()
+                    if ay == y_place and abs(ax - x) <= ARRAY_REACH_UM * units]
+            cut_count = min(near)[1] if near else None
             if cut_count is None:
                 fail(f"{net}: no V6 array in the layout at the crossing ({place[0]}, {place[1]})")
-            crossings[y].add((round(place[0] - origin[0], 3), ohms["V6"] / cut_count))
+            node = round(place[0] - origin[0], 3)
+            crossings[y].add((node, ohms["V6"] / cut_count))
+            via_nodes[y].add(node)
+            incident[y][node] += amps
         elif layer0 == layer1 == "M6" and y0 == y1:
-            lumped[y][round(x0 - origin[0], 3)] += amps
-            lumped[y][round(x1 - origin[0], 3)] += amps
+            incident[y][round(x0 - origin[0], 3)] += amps
+            incident[y][round(x1 - origin[0], 3)] += amps
     straps = sorted(crossings)
     if not straps:
         fail(f"no crossing of the top's M7 with the demux's M6 on {net}")
 
+    # The command's injections
+    # Each injection node is the lowest point of its net around it, so every
+    # segment at it carries current into it. The node is the strap's end or
+    # middle, or the array node that the analysis merged it into.
     ends = (0.0, size[0] / 2, size[0])
     model_worst = 0.0
     for y in straps:
-        sinks = [(x, amps) for x, amps in lumped[y].items()
-                 if min(abs(x - end) for end in ends) <= LUMP_TOLERANCE_UM]
+        sinks = []
+        for end in ends:
+            near = [x for x in incident[y] if abs(x - end) <= INJECTION_REACH_UM]
+            plain = [x for x in near if x not in via_nodes[y]]
+            chosen = min(plain or near, key=lambda x: abs(x - end), default=None)
+            if chosen is not None:
+                sinks.append((chosen, incident[y][chosen]))
         if sinks:
             model_worst = max(model_worst, solve(size[0], sheet, width, sorted(crossings[y]), sinks).max())
     model_mv = model_worst * 1e3
-    print(f"{net}: the command's injections give {model_mv:.1f} mV in this model, the command reads {command_mv:.1f} mV")
-    if abs(model_mv - command_mv) > MODEL_TOLERANCE * command_mv:
+    print(f"{net}: the command's injections give {model_mv:.2f} mV in this model, the command reads {demux_mv:.2f} mV "
+          f"at the demux ({command_mv:.1f} mV over the whole top)")
+    if abs(model_mv - demux_mv) > MODEL_TOLERANCE * demux_mv:
         fail(f"{net}: the model does not reproduce the command's figure")
 
     # The demux's own current, from its M5 to M6 vias
