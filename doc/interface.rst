@@ -162,7 +162,8 @@ core reset    ``sw_ready`` and ``tx_ready`` are low from the assertion on. ``sw_
               its registers. After release the core trains the link again, which
               starts with a configuration pull from the ring.
 ring reset    ``ring_out_valid`` is low, ring words are ignored and the registers
-              return to their defaults. The core sees nothing. A configuration pull
+              return to their defaults. The counters read 0 until the ring's first
+              copy after the reset. The core sees nothing. A configuration pull
               that is waiting is answered once the ring is out of reset. The core
               takes the new values only at its next link training.
 ============  ==========================================================================
@@ -370,9 +371,9 @@ DEPTH stands for DESC_DEPTH, the descriptor queue depth of the demux
 partition. A REPLAY_TIMEOUT of 0 turns the re-request timer off. Only the
 listed bits of a register are stored. The others read 0. A write of a
 grant above its maximum is stored as written and used as the maximum. The
-counters count in the core, saturate at 0xFFFF and clear at a core reset. The
-ring reads a snapshot, which is taken again and again through a four-phase
-handshake, so a counter value reaches the ring within 12 ring cycles.
+counters count in the core, saturate at 0xFFFF and clear at a core reset. A
+read returns the ring's copy of a snapshot of them (see "Counter reads"
+below).
 
 Release 1.0 counted in ``SEQ_ERRORS`` every good data flit ahead of the
 expected number, also those that arrive in replay wait behind a bad or lost
@@ -385,6 +386,55 @@ copies its register values into a held copy and raises the acknowledge, and
 the core takes the held values when it sees the acknowledge. The core takes
 the lane maps, grants and timeout only at this point. A write to the ring
 registers during a pull is stored, and the core takes it at the next pull.
+
+Counter reads
+^^^^^^^^^^^^^
+
+The ring never reads the counters themselves. The core loads all eight into
+a held snapshot, and the ring copies the snapshot into its counter
+registers, through a four-phase handshake that runs all the time, whether
+the ring is read or not. The ring's acknowledge is its idle flag inverted.
+One round has four steps:
+
+====  =============================================  ============================================
+step  edge                                           action
+====  =============================================  ============================================
+1     third ``core_clk`` edge after the acknowledge  snapshot edge: the core loads the snapshot
+      falls                                          and raises the request
+2     third ``ring_clk`` edge after the snapshot     the ring copies the snapshot into its
+      edge                                           counter registers and raises the acknowledge
+3     third ``core_clk`` edge after that             the core lowers the request
+4     third ``ring_clk`` edge after that             the ring lowers the acknowledge
+====  =============================================  ============================================
+
+The first two edges of each step are a two-stage synchronizer, which can
+take one edge more on silicon, so any third edge may be a fourth. A round
+takes 6 ring cycles in simulation and at most 8, and the copy comes 20 to
+30 ns after its snapshot edge (up to 40 ns).
+
+A read of a counter returns the count as it stood just before the snapshot
+edge of the copy that the ring holds when the read's data word arrives (one
+``ring_clk`` edge after its command word). A copy made at that same edge is
+the one read. A count that steps
+at the snapshot edge or later is not in that copy, however long the ring
+takes to copy it, and shows only in the next round's. A step therefore
+reaches every read whose data word arrives 12 ring cycles or more after it
+(9 in simulation).
+
+A ring reset holds the acknowledge low from its first ``ring_clk`` edge.
+The core then raises its request or keeps it high, so the snapshot edge is
+no later than the third ``core_clk`` edge (or the fourth) after that ring
+edge, and the snapshot holds still until the ring copies it after the
+reset. The counter registers read 0 until then. Counted in ``ring_clk`` edges after
+``ring_rst_n`` is released, the reset ends at the third, the first copy is
+made at the fifth and the next at the eleventh at the earliest. Where the
+reset's or the request's synchronizer takes an edge more, the first copy
+is made at the sixth or seventh. A read whose data word arrives at the
+seventh to the tenth edge therefore returns the count at the snapshot edge,
+and none of the steps counted during the reset. For example, with
+``CRC_ERRORS`` at 2 and a bad flit counted during a ring reset, a read whose
+data word arrives at the eighth edge after the release returns 2, and a read
+12 ring cycles later returns 3.
 
 rxl_sublink ports
 -----------------

@@ -408,9 +408,11 @@ Configuration pull
   the ring is out of reset.
 
 Counter snapshot
-  The error counters count in the core. A like four-phase handshake copies
-  them into a held snapshot that the ring reads. The delay is given in
-  "Unity-RXL interface", section "Register ring".
+  The error counters count in the core. A like four-phase handshake, which
+  runs all the time, loads them into a held snapshot at one core_clk edge of
+  each round, and the ring copies that snapshot into its counter registers.
+  A read returns the count at that edge, never a later one. The edges and
+  their bounds are given in "Unity-RXL interface", section "Counter reads".
 
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously at
 the pin and released through a synchronizer in their domain. All
