@@ -889,13 +889,21 @@ runs that close each review finding are named in "Unity-RXL design review".
    * - ``seq_errors``, also the last phase of ``replay``
      - ``SEQ_ERRORS`` reads 0 after a CRC error followed by five data flits in
        flight, and 1 after a lost flit followed by four
+   * - ``ring``, its last phase
+     - a bad flit counted during a ring reset, at least 20 ns after the
+       reset's first ``ring_clk`` edge, is not in ``CRC_ERRORS`` as read with
+       the data word at the eighth ``ring_clk`` edge after the release, and
+       is in it 12 ring cycles later
 
 The simulator targets (``make sim``, ``make sim-poppy``) also check the held
 words of both crossings in every run. A word may not change while its
 handshake is up, nor from the edge at which the synchronizer's first stage
 takes the qualifying signal up to the copy. These checks are bound into the
 RTL's modules, so the sign-off command's bench, which may not reach inside
-the design, and every gate-level run go without them.
+the design, and every gate-level run go without them. The last phase of
+``ring`` checks at the ports that a read returns the count at the snapshot
+edge. The sign-off command's bench runs it as well, and fails where the
+snapshot follows the counts while a ring reset holds the request up.
 
 What the protocol models found, and what had to be decided to write them, is
 in "Protocol model check". ``make model`` runs them.

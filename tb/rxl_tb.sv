@@ -3121,6 +3121,70 @@ module rxl_tb;
     end_checks(1'b1);
   endtask
 
+  // A read returns the count at the snapshot edge, not a step that lands
+  // before the ring copies it. A ring reset holds the acknowledge low, so the
+  // snapshot that the ring copies first after the reset was taken by the
+  // fourth core edge after the reset's first ring edge, and a bad flit
+  // counted well inside the reset must show in the second copy only.
+  task automatic snapshot_read_phase();
+    logic [15:0] value;
+    int crc_errors;
+    int requests;
+    int waited;
+    realtime first_reset_edge;
+    realtime step_time;
+
+    // settled counts
+    repeat (16) @(posedge ring_clk);
+    crc_errors = model_crc_errors;
+    requests = model_requests;
+    expect_register(REG_CRC_ERRORS, crc_errors, "CRC_ERRORS before the ring reset");
+
+    // Bad flit inside the ring reset. The replay request rises at the pins
+    // within two cycles of the count's step.
+    @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    first_reset_edge = $realtime;
+    repeat (2) @(posedge ring_clk);
+    inject_bit = 333;
+    inject_pending = 1'b1;
+    waited = 0;
+    while (tx_replay_valid !== 1'b1 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    step_time = $realtime;
+    if (tx_replay_valid !== 1'b1) begin
+      fail("no replay request 400 cycles after the bad flit was queued, inside the ring reset");
+    end else if (step_time - first_reset_edge < 20.0) begin
+      fail($sformatf("the bad flit was counted %0.1f ns after the ring reset's first edge, the case needs 20 ns",
+                     step_time - first_reset_edge));
+    end
+
+    // The first copy is at the fifth ring edge after release, or up to two
+    // later where a synchronizer takes an edge more, and the next one at the
+    // eleventh at the earliest. The read's data word arrives at the eighth.
+    repeat (3) @(posedge ring_clk);
+    #2.2;
+    ring_rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    ring_read(REG_CRC_ERRORS, value);
+    if (value !== 16'(crc_errors)) begin
+      fail($sformatf("CRC_ERRORS reads %0d in the first copy after the ring reset, the count at the snapshot was %0d; the bad flit was counted %0.1f ns into the reset",
+                     value, crc_errors, step_time - first_reset_edge));
+    end
+    $display("snapshot read: CRC_ERRORS %0d in the first copy after the ring reset, the bad flit counted %0.1f ns into it",
+             value, step_time - first_reset_edge);
+
+    // the step reaches the ring with the next copy
+    repeat (12) @(posedge ring_clk);
+    expect_register(REG_CRC_ERRORS, crc_errors + 1, "CRC_ERRORS in the second copy after the ring reset");
+    expect_register(REG_REPLAY_REQUESTS, requests + 1, "REPLAY_REQUESTS in the second copy after the ring reset");
+    wait_link_quiet();
+  endtask
+
   task automatic run_ring();
     logic [15:0] value;
     logic [15:0] passed;
@@ -3192,6 +3256,7 @@ module rxl_tb;
     inject_pending = 1'b1;
     wait_cycles(300);
     wait_link_quiet();
+    snapshot_read_phase();
     drain(3000);
     stop_far_end();
     end_checks(1'b1);
