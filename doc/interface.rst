@@ -409,32 +409,31 @@ step  edge                                           action
 
 The first two edges of each step are a two-stage synchronizer, which can
 take one edge more on silicon, so any third edge may be a fourth. A round
-takes 6 ring cycles in simulation and at most 8, and the copy comes 20 to
-30 ns after its snapshot edge (up to 40 ns).
+takes 6 ring cycles in simulation and up to 8 on silicon, and the copy
+comes 20 to 30 ns after its snapshot edge (up to 40 ns).
 
 A read of a counter returns the count as it stood just before the snapshot
 edge of the copy that the ring holds when the read's data word arrives (one
 ``ring_clk`` edge after its command word). A copy made at that same edge is
-the one read. A count that steps
-at the snapshot edge or later is not in that copy, however long the ring
-takes to copy it, and shows only in the next round's. A step therefore
-reaches every read whose data word arrives 12 ring cycles or more after it
-(9 in simulation).
+the one read. A count that steps at the snapshot edge or later is not in
+that copy, however long the ring takes to copy it, and shows only in the
+next round's. A step therefore reaches every read whose data word arrives 12
+ring cycles or more after it (9 in simulation).
 
-A ring reset holds the acknowledge low from its first ``ring_clk`` edge.
-The core then raises its request or keeps it high, so the snapshot edge is
-no later than the third ``core_clk`` edge (or the fourth) after that ring
-edge, and the snapshot holds still until the ring copies it after the
-reset. The counter registers read 0 until then. Counted in ``ring_clk`` edges after
+A ring reset holds the acknowledge low from its first ``ring_clk`` edge. The
+core then raises its request or keeps it high, so the snapshot edge is no
+later than the third ``core_clk`` edge (or the fourth) after that ring edge,
+and the snapshot holds still until the ring copies it after the reset. The
+counter registers read 0 until then. Counted in ``ring_clk`` edges after
 ``ring_rst_n`` is released, the reset ends at the third, the first copy is
 made at the fifth and the next at the eleventh at the earliest. Where the
-reset's or the request's synchronizer takes an edge more, the first copy
-is made at the sixth or seventh. A read whose data word arrives at the
-seventh to the tenth edge therefore returns the count at the snapshot edge,
-and none of the steps counted during the reset. For example, with
-``CRC_ERRORS`` at 2 and a bad flit counted during a ring reset, a read whose
-data word arrives at the eighth edge after the release returns 2, and a read
-12 ring cycles later returns 3.
+reset's or the request's synchronizer takes an edge more, the first copy is
+made at the sixth or seventh. A read whose data word arrives at the seventh
+to the tenth edge therefore returns the count at that snapshot edge, without
+any step counted later in the reset. For example, with ``CRC_ERRORS`` at 2
+and a bad flit counted during a ring reset, a read whose data word arrives
+at the eighth edge after the release returns 2, and a read 12 ring cycles
+later returns 3.
 
 rxl_sublink ports
 -----------------
