@@ -539,11 +539,16 @@ test or run.
      - Checks bound into the RTL: every held word of both crossings stays
        still while its handshake is up, and from the synchronizer's first
        stage up to the copy. R-005's reason for leaving the mutant was
-       corrected.
+       corrected. The sign-off command's bench may not bind into the design,
+       so the interface now states which count a counter read returns
+       (section "Counter reads"), and the last phase of ``ring`` checks it
+       at the pins: a bad flit counted during a ring reset is not in the
+       first copy after it.
      - Every run of ``make sim`` and ``make sim-poppy``. All twelve runs
        fail in both simulators on a copy of the RTL with the mutant (run
-       R-024).
-     - open: the sign-off command's design check forbids a bench that binds
-       into the design, so its bench and mutant check run without the
-       checks, and the mutant still survives there (29 of 30, R-024). CI
-       runs them through ``make sim``.
+       R-024). ``ring`` fails on that copy without the bound checks, in
+       both simulators, and catches the mutant in the sign-off command's
+       mutant check (run R-031).
+     - closed: 30 of 30 and 19 of 20 on the patched copy, mutant 23 caught
+       by ``ring`` (R-031). The phase has not yet run at gate level, which
+       needs the layouts.

@@ -62,4 +62,5 @@ R-029   release 1.1 top (ECO)  a      GDS          +133.6    0         +5.7     
 R-029   release 1.1 demux      b      GDS          +16.5     0         +3.0      0          0      51.3%
 R-029   release 1.1 top (ECO)  b      GDS          +100.8    0         +6.4      0          0      79.4%
 R-030   hand-off views 1.1     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
+R-031   counter read, mutant   a      RTL          n/a       n/a       n/a       n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
