@@ -540,8 +540,8 @@ test or run.
        still while its handshake is up, and from the synchronizer's first
        stage up to the copy. R-005's reason for leaving the mutant was
        corrected. The sign-off command's bench may not bind into the design,
-       so the interface now states which count a counter read returns
-       (section "Counter reads"), and the last phase of ``ring`` checks it
+       so "Unity-RXL interface" now states which count a counter read
+       returns (section "Counter reads"), and the last phase of ``ring`` checks it
        at the pins: a bad flit counted during a ring reset is not in the
        first copy after it.
      - Every run of ``make sim`` and ``make sim-poppy``. All twelve runs

@@ -7,9 +7,10 @@ line 50). The snapshot is then loaded on every core cycle while the request
 is up, so the ring copies the count at its copy edge instead of the count
 at the snapshot edge. R-024's crossing checks catch it in ``make sim``, but
 they are bound into the RTL, and the command's bench may not reach inside
-the design, so the mutant survived there (29 of 30 on the patched copy,
-R-024 and R-025). The bench read the counters only after they had been
-still for 16 ring cycles, where both designs give the same value.
+the design, so the mutant survived there (29 of 30 in R-024, and on the
+patched copy in R-025). No read of the bench fell where the two designs
+differ, which needs a counter step between a snapshot edge and its copy
+followed by a read of that copy.
 
 We read the handshake again before writing a test. It runs all the time,
 one round every 6 ring cycles in simulation, and a read does not start it,
@@ -23,8 +24,8 @@ holds still all that time, while the mutant's follows the counts.
 Fix
 ---
 
-The interface now states which count a read returns (section "Counter
-reads"): the count just before the snapshot edge, which is the third
+"Unity-RXL interface" now states which count a read returns, in its section
+"Counter reads": the count just before the snapshot edge, which is the third
 ``core_clk`` edge after the acknowledge falls, of the copy that the ring
 holds when the read's data word arrives. The section gives the four steps
 of a round with their edges and bounds, and the ring reset case: the first
@@ -61,7 +62,7 @@ next copy, eleventh edge                    3,195.0       probe
 ==========================================  ============  ==================
 
 The probe lines come from a module bound into the RTL for this run alone,
-outside the repository, in the four-state simulator. They confirm the
+kept in the build folder and not committed, in the four-state simulator. They confirm the
 edge counts of the interface, with the request already up at the reset.
 
 Results
