@@ -59,8 +59,8 @@ handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS)
 # its configuration, and revision B's sublinks are revision A's.
 handoff_views = 6_final.gds 6_final.v 6_final.spef $(1).lef $(foreach role,slow typical fast,$(1)_$(role).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff/$(1).$(mode).$(corner).sdc))
-handoff_run = build/signoff/$(if $(filter rxl_sublink,$(1)),rxl_sublink,$(1)$(if $(filter rxl_top,$(1)),-eco)-$(REV))
-handoff_again = signoff run signoff/$(1)$(if $(filter rxl_top,$(1)),_eco).toml$(if $(filter rxl_sublink,$(1)),, -D rev=$(REV))
+handoff_run = build/signoff/$(if $(filter rxl_sublink,$(1)),rxl_sublink,$(1)$(if $(filter rxl_top,$(1)),-grid)-$(REV))
+handoff_again = signoff run signoff/$(1)$(if $(filter rxl_top,$(1)),_grid).toml$(if $(filter rxl_sublink,$(1)),, -D rev=$(REV))
 
 # $(1) level
 define handoff_level

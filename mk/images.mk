@@ -8,3 +8,18 @@ congestion-image: $(this_dir)/4_place.def
 	  openroad -no_splash -exit -threads $(PNR_THREADS) -log $(this_dir)/logs/congestion_image.log flow/congestion_image.tcl >/dev/null
 
 .PHONY: congestion-image
+
+# The sign-off command's static drop over a top, one picture a net, drawn red
+# at the drop that the release 1.1 tops reached
+IR_RUN ?= rxl_top-grid-$(REV)
+IR_TOP_DEF ?= $(call top_release_dir,$(REV))/6_final.def
+IR_FULL_SCALE_MV := 28
+
+ir-image:
+	@mkdir -p runs/img
+	@$(foreach net,VDD VSS,$(PYTHON) flow/ir_image.py --voltage build/signoff/$(IR_RUN)/ir/$(net).voltage.csv \
+	  --def $(IR_TOP_DEF) --supply $(if $(filter VDD,$(net)),0.7,0) --full-scale-mv $(IR_FULL_SCALE_MV) \
+	  --lef build/rxl_sublink/rev_a/rxl_sublink.lef --lef build/rxl_demux/rev_$(REV)/rxl_demux.lef \
+	  --out runs/img/$(subst -,_,$(IR_RUN))_ir_$(net).png &&) true
+
+.PHONY: ir-image

@@ -28,12 +28,16 @@ start = "build/rxl_top/rev_$rev/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO of release 1.1: one AND gate before u_error_counters.event_seen[1] on every layer it needs, placed in sites that fillers made way for"
 
-# Goals, from the scope of the change: one gate, no cell moved or resized,
-# and only the event register's input net, the replay wait register's output
-# net and the gate's own net routed again
+# Goals, from the scope of the change: one gate, no cell removed, moved or
+# resized, and only the event register's input net, the replay wait
+# register's output net and the gate's own net routed again
 [[goal]]
 figure = "cells_added"
 max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_resized"

@@ -3,7 +3,8 @@
 # of release 1.1's functional ECO (make eco-copy, make eco-synth), and the
 # layout is each revision's top after that ECO with the grid added on it.
 
-include = ["signoff/rxl_top.limits.toml", "signoff/rxl_top.rev_$rev.toml", "signoff/rxl_top.common.toml"]
+include = ["signoff/rxl_top.limits.toml", "signoff/rxl_top.rev_$rev.toml", "signoff/rxl_top.common.toml",
+           "signoff/rxl_top_grid.rev_$rev.toml"]
 name = "rxl_top-grid-$rev"
 design = "build/eco/design.json"
 
@@ -25,9 +26,7 @@ keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement", "clock_
 reason = "power grid ECO of release 1.2: M7 straps over the demux's supply nodes and dense V6 arrays on the partitions' straps"
 
 # Goals, from the scope of the change: no cell added, removed, resized or
-# moved, and no more nets routed again than the new straps displace. Those
-# are four in revision A, and in revision B two, with a third beside them
-# that the router moved (run R-032).
+# moved. The nets routed again are in each revision's file.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -43,7 +42,3 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 4
