@@ -63,4 +63,6 @@ R-029   release 1.1 demux      b      GDS          +16.5     0         +3.0     
 R-029   release 1.1 top (ECO)  b      GDS          +100.8    0         +6.4      0          0      79.4%
 R-030   hand-off views 1.1     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 R-031   counter read, mutant   a      RTL          n/a       n/a       n/a       n/a        n/a    n/a
+R-032   grid ECO top, trial    a      GDS          +133.6    0         +5.7      0          0      78.9%
+R-032   grid ECO top, trial    b      GDS          +100.8    0         +6.4      0          0      79.4%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
