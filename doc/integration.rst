@@ -7,21 +7,22 @@ one for each scale-up port. The block is ``rxl_top``. Its partitions
 netlist, so the GPU sees one hard macro. Both revisions are handed off:
 revision A on the full outline and revision B on an outline 13.2 um
 narrower, which leaves a strip at the east edge for the transmit layer.
-Release 1.1 hands off both tops after one functional ECO on their routed
-layouts (section "ECO history"), with the partitions of release 1.0
-unchanged. Figures here name the run that made them. The sign-off state of each level
-and revision is in the README.
+Release 1.2 hands off both tops after two ECO rounds on their routed
+layouts, a functional change in release 1.1 and a stronger supply grid in
+release 1.2 (section "ECO history"), with the partitions of release 1.0
+unchanged. Figures here name the run that made them. The sign-off state of
+each level and revision is in the README.
 
 Views
 -----
 
 ``make handoff REV=a`` (or ``REV=b``) builds the views of every level of
 that revision and gathers them in ``build/handoff/rev_REV``, one folder per
-level. The top's views come from its layout after the functional ECO
-(``build/rxl_top/rev_REV/eco``) and its sign-off reports from the ECO's
-sign-off run. Nothing of it is committed. The run records list each view
-with its size and checksum (run R-030 for release 1.1 and run R-023 for
-release 1.0, each from its release run's build).
+level. The top's views come from its layout after the power grid ECO
+(``build/rxl_top/rev_REV/grid``) and its sign-off reports from that
+layout's sign-off run. Nothing of it is committed. The run records list
+each view with its size and checksum (run R-034 for release 1.2, R-030 for
+release 1.1 and R-023 for release 1.0, each from its release run's build).
 
 ===================  ==============================================================
 view                 content
@@ -103,23 +104,37 @@ What moves with the strip in revision B:
   285 um wide.
 
 What does not move: every south, north and west pin (same coordinates and
-shapes), every supply pin, and the four sublinks (same GDS, same places).
-``make pin-compare`` compares every pin of both revisions' tops, supply
-pins included, and ``make sublink-gds`` finds the sublink's layout the same
-in both tops and in its own GDS, placed four times alike. Both pass in the
-release run (R-022).
+shapes), every supply pin of the uniform grid, and the four sublinks (same
+GDS, same places). The supply straps over the demux's nodes follow each
+revision's demux (section "Supply pins and IR drop"). ``make pin-compare``
+compares every pin of both revisions' tops, supply pins included, and lists
+those straps apart, and ``make sublink-gds`` finds the sublink's layout the
+same in both tops and in its own GDS, placed four times alike. Both pass in
+the release run (R-033).
 
 Supply pins and IR drop
 -----------------------
 
-The block's supply pins are VDD and VSS shapes on M7, 120 of each net: 39
-straps of each net, 0.544 um wide and at an 8.1 um pitch from x = 7.2 um,
-over the block's height, and shorter M7 pieces of the top's own grid at
-the west edge (x = 2.4 to 3.6 um) and beside the fourth sublink (x = 230.4
-to 231.6 um, up to y = 89.8 um). The last strap pair stands at x = 314.9 to
-316.1 um, so both revisions have the same supply pins and none is lost with
-the strip (``make pin-compare``). The GPU's grid must feed every strap from
-above M7. Signals use M2 to M7 in the top and M2 to
+The block's supply pins are VDD and VSS shapes on M7. The uniform grid
+gives 120 of each net: 39 straps of each net, 0.544 um wide and at an
+8.1 um pitch from x = 7.2 um, over the block's height, and shorter M7
+pieces of the top's own grid at the west edge (x = 2.4 to 3.6 um) and
+beside the fourth sublink (x = 230.4 to 231.6 um, up to y = 89.8 um). The
+last strap pair stands at x = 314.9 to 316.1 um, so both revisions have
+these pins alike and none is lost with the strip (``make pin-compare``).
+
+Release 1.2 adds straps over the ends and the middle of the demux, from
+y = 99.81 um to the north edge, where they are pins too:
+
+========  ====================================================  ====================================================
+revision  VDD (x, um)                                           VSS (x, um)
+========  ====================================================  ====================================================
+A         6.000-6.288, 158.728-159.272, 311.712-312.000         6.360-6.904, 158.112-158.656, 159.344-159.888,
+                                                                311.096-311.640
+B         6.000-6.288, 148.228-148.772, 290.028-290.572         6.360-6.904, 147.612-148.156, 148.844-149.388
+========  ====================================================  ====================================================
+
+The GPU's grid must feed every strap from above M7, the new ones too. Signals use M2 to M7 in the top and M2 to
 M6 in the partitions, so the GPU may route over the block only above M7.
 
 Each partition's supply pins are its M6 straps, at a 5.4 um pitch, which
@@ -131,14 +146,19 @@ top's M7 straps as ideal sources ("Unity-RXL specification", section "Power
 grid and IR drop"). The GPU's own drop down to the M7 straps comes on top
 of these 3%.
 
-The sign-off command's figure for the top is open: it puts each partition's
-whole current on three nodes of each of its M6 straps, where the demux
-draws it along the straps, and reads 3.97% (revision A) and 4.25%
-(revision B) on VDD in the release run (R-022). The project's own check
-(``make top-ir``) puts the current where the demux's own run draws it,
-stands in for it, and reads 1.03% and 1.04%. Inside the partitions the
-command reads 0.47% (sublink), 0.54% (demux A) and 0.53% (demux B), each
-against its 1%.
+The sign-off command puts each partition's whole current on three nodes of
+each of its M6 straps, both ends and the middle. On the uniform grid the
+demux's middle node lay up to 5 um of M6 from an M7 strap, behind a 6-cut
+V6 array, and the command read 3.97% (revision A) and 4.25% (revision B)
+on VDD in releases 1.0 and 1.1 (R-022, R-029). Release 1.2's straps lie on
+those nodes, and every V6 array on a partition's straps has 21 cuts (9 on
+the narrow straps at the demux's west and east edge). The command now reads
+1.16% on VDD and 1.17% on VSS in both revisions, at the middle of the
+second sublink, and 0.51% to 0.83% at the demux (R-033). The project's own
+check (``make top-ir``), which puts the demux's current where the demux's
+own run draws it, reads 0.79% to 0.80%. Inside the partitions the command
+reads 0.47% (sublink), 0.54% (demux A) and 0.53% (demux B), each against
+its 1%.
 
 Clocks
 ------
@@ -349,4 +369,14 @@ are a patch in ``eco/`` applied to a copy.
        and three nets routed again; nothing moved, no partition changed
      - R-025 (change and checklist), R-026 (equivalence), R-028 (trial
        sign-off), R-029 (release), R-030 (hand-off)
+   * - 2
+     - 1.2
+     - The sign-off command's static drop at the top was 4% at the demux's
+       supply nodes. M7 straps are added on those nodes and every V6 array
+       on a partition's straps gets 21 cuts.
+     - in each top, no cell; 7 (A) or 6 (B) new M7 straps, which are
+       supply pins too, and 4 (A) or 3 (B) signal nets routed again;
+       netlist unchanged
+     - R-032 (budget, design, trial sign-offs), R-033 (release), R-034
+       (hand-off)
 
