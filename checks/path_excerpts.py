@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Short excerpts of the sign-off command's path reports: for each run, the
-five worst setup paths at SS and hold paths at FF in func, and the five
-worst hold paths in shift at FF, each with its start, end, slack and the
+five worst setup paths at SS and hold paths at FF in func and in shift,
+each with its start, end, slack and the
 three largest delay stages of its data path. Writes reStructuredText."""
 
 import argparse
@@ -12,6 +12,7 @@ from pathlib import Path
 REPORTS = [
     ("func", "SS", "setup", "setup at SS, func"),
     ("func", "FF", "hold", "hold at FF, func"),
+    ("shift", "SS", "setup", "setup at SS, shift"),
     ("shift", "FF", "hold", "hold at FF, shift"),
 ]
 STAGE = re.compile(r"^\s*(?:\d+\s+[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)(?:\s+\((\S+)\))?")
