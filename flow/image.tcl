@@ -35,5 +35,17 @@ set view {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
 }
+# The supply grid alone: M7 straps and V6 arrays over the partitions
+if {[info exists ::env(GRID_VIEW)]} {
+  append view {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/M7" visible true
+    gui::set_display_controls "Layers/V6" visible true
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+  }
+}
 append view "save_image -resolution $::env(IMAGE_RESOLUTION) [file normalize $::env(IMAGE_FILE)]"
 gui::show $view false

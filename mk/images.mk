@@ -23,3 +23,13 @@ ir-image:
 	  --out runs/img/$(subst -,_,$(IR_RUN))_ir_$(net).png &&) true
 
 .PHONY: ir-image
+
+# The top's M7 supply straps and V6 arrays after the power grid ECO
+grid-image: $(call grid_eco_dir,$(REV))/6_final.def
+	@mkdir -p runs/img
+	@echo "supply grid of rxl_top revision $(REV) in runs/img/rxl_top$(if $(filter b,$(REV)),_b)_grid.png"
+	@$(rxl_top_$(REV)_env) DEF_FILE=$(call grid_eco_dir,$(REV))/6_final.def GRID_VIEW=1 \
+	  IMAGE_FILE=runs/img/rxl_top$(if $(filter b,$(REV)),_b)_grid.png IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads $(PNR_THREADS) -log build/rxl_top/rev_$(REV)/grid/logs/grid_image.log flow/image.tcl >/dev/null
+
+.PHONY: grid-image
