@@ -65,4 +65,9 @@ R-030   hand-off views 1.1     a, b   GDS          n/a       n/a       n/a      
 R-031   counter read, mutant   a      RTL          n/a       n/a       n/a       n/a        n/a    n/a
 R-032   grid ECO top, trial    a      GDS          +133.6    0         +5.7      0          0      78.9%
 R-032   grid ECO top, trial    b      GDS          +100.8    0         +6.4      0          0      79.4%
+R-033   release 1.2 sublink    a      GDS          +4.7      0         +1.1      0          0      58.1%
+R-033   release 1.2 demux      a      GDS          +5.5      0         +0.8      0          0      48.3%
+R-033   release 1.2 top, grid  a      GDS          +133.6    0         +5.7      0          0      78.9%
+R-033   release 1.2 demux      b      GDS          +16.5     0         +3.0      0          0      51.3%
+R-033   release 1.2 top, grid  b      GDS          +100.8    0         +6.4      0          0      79.4%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

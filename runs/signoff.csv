@@ -122,3 +122,39 @@ rxl_top-eco-b,setup_slack_ns,0.100844
 rxl_top-eco-b,synth_cells,3389
 rxl_top-eco-b,timed_endpoints,9854
 rxl_top-eco-b,wire_length_um,77402.5
+rxl_top-grid-a,bench_credit_loop_receive_cycles,20
+rxl_top-grid-a,bench_replay_latency_cycles,11
+rxl_top-grid-a,bench_rx_gbps,1151.8
+rxl_top-grid-a,bench_rx_gbps_skew60,1151.8
+rxl_top-grid-a,bench_single_channel_packets_per_cycle,0.076
+rxl_top-grid-a,cell_area_um2,1079.94
+rxl_top-grid-a,core_area_um2,56147.5
+rxl_top-grid-a,die_area_um2,56657.7
+rxl_top-grid-a,excepted_endpoints,832
+rxl_top-grid-a,exceptions,20
+rxl_top-grid-a,hold_slack_ns,0.005723
+rxl_top-grid-a,max_delays_ns,10.8888
+rxl_top-grid-a,period_ns,0.8888
+rxl_top-grid-a,power_mw,367.908
+rxl_top-grid-a,setup_slack_ns,0.133572
+rxl_top-grid-a,synth_cells,3389
+rxl_top-grid-a,timed_endpoints,9854
+rxl_top-grid-a,wire_length_um,80007.3
+rxl_top-grid-b,bench_credit_loop_receive_cycles,20
+rxl_top-grid-b,bench_replay_latency_cycles,11
+rxl_top-grid-b,bench_rx_gbps,1151.8
+rxl_top-grid-b,bench_rx_gbps_skew60,1151.8
+rxl_top-grid-b,bench_single_channel_packets_per_cycle,0.076
+rxl_top-grid-b,cell_area_um2,989.413
+rxl_top-grid-b,core_area_um2,53893.5
+rxl_top-grid-b,die_area_um2,54391.4
+rxl_top-grid-b,excepted_endpoints,832
+rxl_top-grid-b,exceptions,20
+rxl_top-grid-b,hold_slack_ns,0.00639
+rxl_top-grid-b,max_delays_ns,10.8888
+rxl_top-grid-b,period_ns,0.8888
+rxl_top-grid-b,power_mw,366.968
+rxl_top-grid-b,setup_slack_ns,0.100844
+rxl_top-grid-b,synth_cells,3389
+rxl_top-grid-b,timed_endpoints,9854
+rxl_top-grid-b,wire_length_um,77402.4
