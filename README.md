@@ -9,105 +9,109 @@ bus in eight virtual channels. It is built in the ASAP7 PDK as three
 hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 `rxl_top`.
 
-![rxl_top, revision A, routed (release 1.1 adds one gate)](runs/img/rxl_top_routed.png)
+![rxl_top, revision A, as routed in release 1.0 (release 1.1 adds one gate, release 1.2 supply straps)](runs/img/rxl_top_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the run R-029: `make signoff` once from a clean checkout of
-commit `b953c89`. It rebuilt release 1.0's layouts of both revisions, ran a
-functional ECO on both routed tops, ran the sign-off command on every level
-(the tops through their ECO configuration `signoff/rxl_top_eco.toml`) and
-then the project's own checks (exit 0). Timing is the sign-off command's,
-with extracted parasitics, 5% OCV and 27 ps (setup) and 8 ps (hold) of
-uncertainty.
+Release 1.2 is the run R-033: `make signoff` once from a clean checkout of
+commit `df44fbd`, with an empty build folder. It rebuilt release 1.0's
+layouts of both revisions, ran release 1.1's functional ECO and release
+1.2's power grid ECO on both routed tops, ran the sign-off command on every
+level (the tops through `signoff/rxl_top_grid.toml`) and then the project's
+own checks (exit 0). Timing is the sign-off command's, with extracted
+parasitics, 5% OCV and 27 ps (setup) and 8 ps (hold) of uncertainty.
 
-What changed since release 1.0:
+What changed since release 1.1:
 
-- **SEQ_ERRORS (0x11)** counts a good data flit ahead of the expected number
-  only outside replay wait, so a CRC error no longer adds the flits in
-  flight behind it. The change is one AND gate in front of
-  `u_error_counters.event_seen[1]` on each routed top, placed beside it with
-  every other cell locked and three nets routed again (run R-025). The RTL,
-  bench and model change is `eco/seq_errors.patch`, which make applies to a
-  copy. The sublink and the demux are release 1.0's, byte for byte.
-- **Shift timing behind the clock gates.** The shift constraints hold
-  `scan_en` at its loads and not at the clock gates' SE pins, so OpenSTA
-  times every scan chain link. With release 1.0's constraints it left
-  14,369 of 18,777 links without a hold check (run R-027).
-- **Equivalence.** Every level's routed netlist is proved against its RTL
-  by full proof in `make signoff-checks`, the CRC registers that the
-  sign-off command's check left to random cycles among them (run R-026).
-- **Crossings.** The bench checks that every held word of both crossings
-  holds still through its handshake (run R-024).
+- **Power grid at the top.** The sign-off command puts the demux's current
+  on the two ends and the middle of each of its M6 straps, and on the
+  uniform M7 grid those nodes lay up to 5 um of M6 from an M7 strap behind
+  6 V6 cuts, which dropped 4%. A scripted stage on each routed top
+  (`make grid-eco`) adds M7 straps on those nodes, from the demux's halo to
+  the north edge, and gives every V6 array on a partition's straps 21 cuts.
+  No cell is added or moved, and only the signal nets that the new straps
+  displace are routed again, 4 in revision A and 2 in revision B, with one
+  more beside them that the router moved in revision B (run R-032).
+  The netlist, placement and clock tree are release 1.1's, and the
+  partitions release 1.0's, byte for byte. The new grid is drawn in
+  [runs/img/rxl_top_grid.png](runs/img/rxl_top_grid.png).
+- **Counter reads.** "Unity-RXL interface" states which count a ring read
+  of an error counter returns, and the `ring` run checks it at the pins
+  through a ring reset, so the sign-off command's mutant check now catches
+  the snapshot mutant (30 of 30, run R-031).
+- **ECO goals.** Release 1.1's ECO configuration now has the goal on
+  `cells_removed` that its table listed.
 
 | level | revision A | revision B |
 |---|---|---|
 | `rxl_sublink` | SIGNOFF PASS | the same layout (SIGNOFF PASS) |
 | `rxl_demux` | SIGNOFF PASS | SIGNOFF PASS |
-| `rxl_top` after the ECO | SIGNOFF OPEN: static IR drop, a `tool:` row | SIGNOFF OPEN: static IR drop, a `tool:` row |
+| `rxl_top` after the power grid ECO | SIGNOFF PASS | SIGNOFF PASS |
 
-**The design is not signed off while a `tool:` row stands in
-`signoff/pending`.** Two stand there, one for each top: the sign-off
-command reads the top's static drop as 3.97% on VDD and 3.57% on VSS in
-revision A and 4.25% and 2.63% in revision B, against 2%, because it puts
-the demux's whole current (168 mW) on three nodes of each of the demux's M6
-supply straps, where the demux draws it all along them. The project's own
-check `make top-ir` first rebuilds the command's figure from the command's
-own injections (27.9 mV against 27.8 mV), then draws the demux's current
-where the demux's own run draws it, and reads 1.03% (A) and 1.04% (B). It
-stands in for the command's figure until the command can model a hardened
-block's current along its straps. The rows were tried again with signoff
-1.6d (runs R-028 and R-029) and gave the same figures. Every other check of
-every level passes.
+Every level of both revisions is signed off. `signoff/pending` keeps the IR
+`tool:` rows of release 1.0's and 1.1's top configurations
+(`signoff/rxl_top.toml`, `signoff/rxl_top_eco.toml`), marked as theirs. The
+release run does not use those configurations.
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| setup (SS), hold (FF), func and shift: sublink | met | +4.7 ps, +1.1 ps | same layout | R-029, `b953c89` |
-| the same, demux | met | +5.5 ps, +0.8 ps | +16.5 ps, +3.0 ps | R-029, `b953c89` |
-| the same, top after the ECO (func; shift setup about 5 ns) | met | +133.6 ps, +5.7 ps | +100.8 ps, +6.4 ps | R-029, `b953c89` |
-| hold of the scan chain links in shift (FF): sublink, demux, top | met, every link timed | +4.48, +1.84, +6.76 ps | +4.48, +4.44, +6.39 ps | R-029, `b953c89` |
-| flat timing across the levels, setup (SS) and hold (FF) | met | +59 ps, +2 ps | +59 ps, +2 ps | R-029, `b953c89` |
-| demux band inputs, earliest arrival (FF) | at least 20 ps | 26 ps | 22 ps | R-029, `b953c89` |
-| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-029, `b953c89` |
-| utilisation at placement: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 55.88%, 44.87% | 55.88%, 48.17% | R-029, `b953c89` |
-| routed cells: sublink, demux, top own | about 108,000 in all | 16,250, 38,289, 9,076 (112,365 with four sublinks) | 16,250, 37,373, 7,839 (110,212) | R-029, `b953c89` |
-| SLVT share: sublink, demux, top | at most 32% | 14.4%, 23.1%, 10.6% | 14.4%, 21.4%, 21.5% | R-029, `b953c89` |
-| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-029, `b953c89` |
-| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.54% demux | 0.53% demux | R-029, `b953c89` |
-| static IR drop at the top | at most 2% | 3.97% by the command (`tool:` row), 1.03% by `make top-ir` | 4.25% by the command (`tool:` row), 1.04% by `make top-ir` | R-029, `b953c89` |
-| DRC, router faults | none | 0 at every level | 0 at every level | R-029, `b953c89` |
-| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-029, `b953c89` |
-| replay_latency_cycles | at most 14 | 11 | 11 | R-029, `b953c89` |
-| coverage (lines, branches), mutants caught (all, control), top's bench on the patched copy | at least 90%, 90%, 85% and 70% | 100%, 100%, 29 of 30, 19 of 20 | 100%, 100%, 29 of 30, 19 of 20 | R-029, `b953c89` |
-| ECO: cells added, removed, resized, moved; nets rerouted | at most 1, 0, 0, 0; 3 (goals) | 1, 0, 0, 0; 3 | 1, 0, 0, 0; 3 | R-029, `b953c89` |
-| equivalence, full proof, no point undecided | every level | sublink, demux, ECO top against the patched RTL; ECO against 1.0 differs at `event_seen[1]` alone | the same | R-029, `b953c89` |
-| partitions' GDS against release 1.0 | the same bytes | sublink `19130c8f4e351618`, demux `8fb8fbaab8337ff7` | demux `0b142be2afdac260` | R-029, `b953c89` |
-| scan shift through every chain, four-state reset check | pass | pass | pass, through revision A's chains | R-029, `b953c89` |
-| pins against revision A | only the east pins move, by 13.2 um | n/a | pass | R-029, `b953c89` |
+| setup (SS), hold (FF), func and shift: sublink | met | +4.7 ps, +1.1 ps | same layout | R-033, `df44fbd` |
+| the same, demux | met | +5.5 ps, +0.8 ps | +16.5 ps, +3.0 ps | R-033, `df44fbd` |
+| the same, top (func; shift setup about 5 ns) | met | +133.6 ps, +5.7 ps | +100.8 ps, +6.4 ps | R-033, `df44fbd` |
+| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +1.84 ps, 18,777 of 18,777 | +4.42 ps, 18,777 of 18,777 | R-033, `df44fbd` |
+| flat timing across the levels, setup (SS) and hold (FF) | met | +59 ps, +2 ps | +59 ps, +2 ps | R-033, `df44fbd` |
+| demux band inputs, earliest arrival (FF) | at least 20 ps | 26 ps | 22 ps | R-033, `df44fbd` |
+| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-033, `df44fbd` |
+| utilisation at placement: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 55.88%, 44.87% | 55.88%, 48.17% | R-033, `df44fbd` |
+| routed cells: sublink, demux, top own | about 108,000 in all | 16,250, 38,289, 9,076 (112,365 with four sublinks) | 16,250, 37,373, 7,839 (110,212) | R-033, `df44fbd` |
+| SLVT share: sublink, demux, top | at most 32% | 14.4%, 23.1%, 10.6% | 14.4%, 21.4%, 21.5% | R-033, `df44fbd` |
+| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-033, `df44fbd` |
+| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.54% demux | 0.53% demux | R-033, `df44fbd` |
+| static IR drop at the top (command), VDD, VSS | at most 2% | 1.16%, 1.17% | 1.16%, 1.17% | R-033, `df44fbd` |
+| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.79%, 0.80% | 0.80%, 0.80% | R-033, `df44fbd` |
+| DRC, router faults | none | 0 at every level | 0 at every level | R-033, `df44fbd` |
+| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-033, `df44fbd` |
+| replay_latency_cycles | at most 14 | 11 | 11 | R-033, `df44fbd` |
+| coverage (lines, branches), mutants caught (all, control), top's bench | at least 90%, 90%, 85% and 70% | 100%, 100%, 30 of 30, 19 of 20 | 100%, 100%, 30 of 30, 19 of 20 | R-033, `df44fbd` |
+| grid ECO: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 6 (A) and 5 (B), supply nets included (goals) | 0, 0, 0, 0; 6 | 0, 0, 0, 0; 5 | R-033, `df44fbd` |
+| equivalence, full proof, no point undecided | every level | sublink, demux, top against the patched RTL; top against 1.0 differs at `event_seen[1]` alone | the same | R-033, `df44fbd` |
+| partitions' GDS against release 1.0 | the same bytes | sublink `19130c8f4e351618`, demux `8fb8fbaab8337ff7` | demux `0b142be2afdac260` | R-033, `df44fbd` |
+| scan shift through every chain, four-state reset check | pass | pass | pass, through revision A's chains | R-033, `df44fbd` |
+| pins against revision A | only the east pins move, by 13.2 um, and each revision's straps over its demux | n/a | pass | R-033, `df44fbd` |
 
-Open, with cause: the two IR `tool:` rows above; review row R43, since the
-sign-off command's mutant check can't see the bench's crossing checks, so
-the snapshot mutant still survives there (29 of 30, run R-024). Thin
-margins, all met: the demux's hold at FF (+0.8 ps, revision A), its
-shortest chain link (+1.84 ps), the sublink's hold (+1.1 ps) and flat hold
-(+2 ps).
+Open, with cause: nothing fails. Thin margins, all met: the demux's hold at
+FF (+0.8 ps, revision A), its shortest chain link (+1.84 ps), the sublink's
+hold (+1.1 ps) and flat hold (+2 ps). Control mutant 109 of the top (the
+deskew clear held at 0) survives, listed since run R-005 as a weakness of
+the bench: a clear lasts at least two cycles, so the pins show no
+difference. The four-state reset check runs
+on release 1.0's synthesized netlists, since neither ECO adds a register
+or a reset. Two make calls started together for revisions A and B of one
+level race on revision A's checksum files ([tools/README.rst](tools/README.rst)).
 
 The hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, a stand-alone SDC of each mode and corner, and the sign-off
 command's timing and IR reports) come from `make handoff REV=a` and
-`make handoff REV=b` on the release run's build folder (run R-030), the
-tops from their layouts after the ECO, and are not committed.
+`make handoff REV=b` on the release run's build folder (run R-034), the
+tops from their layouts after the power grid ECO, and are not committed.
 [doc/integration.rst](doc/integration.rst) describes them for chip
 integration, with the ECO history.
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is the run R-022, from commit `aae13c7`. `git checkout aae13c7`
-and `make signoff` rebuild it and its sign-off. At this commit, `make gds`
-and `make views` still build release 1.0's layouts of every level, byte for
-byte (the layout flow reads the shift constraints they were built with, in
-`constraints/release_1_0`), and `make function-eco REV=a` (or `b`) then
-makes release 1.1's top from them.
+Each release is rebuilt, with its sign-off, by `git checkout` of its
+release commit and `make signoff` in an empty build folder:
+
+| release | run | commit | what it was |
+|---|---|---|---|
+| 1.1 | R-029 | `b953c89` | release 1.0's layouts with the functional ECO on both tops (`SEQ_ERRORS`), shift constraints that time every chain link, full equivalence proofs; tops SIGNOFF OPEN on the IR `tool:` rows |
+| 1.0 | R-022 | `aae13c7` | both revisions laid out from RTL; tops SIGNOFF OPEN on the IR `tool:` rows |
+
+At this commit, make still builds each earlier release's layouts byte for
+byte: `make gds` and `make views` give release 1.0's (the layout flow reads
+the shift constraints they were built with, in `constraints/release_1_0`),
+`make function-eco REV=a` (or `b`) release 1.1's tops from them, and
+`make grid-eco REV=a` (or `b`) release 1.2's from those.
 
 RTL freeze: the RTL was frozen at commit `c6c0cbd`. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
@@ -133,12 +137,16 @@ must catch. Other targets:
 | `make place LEVEL=... REV=a` | floorplan to placement of one level |
 | `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
 | `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
-| `make signoff` | both revisions rebuilt to GDS, the functional ECO on both tops, the sign-off command on every level, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff-checks` | scan shift, the chain links' shift timing, reset check, targets, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, the partitions' GDS against release 1.0, the ECO's DEF comparison and directed run, and the equivalence proofs below |
+| `make signoff` | both revisions rebuilt to GDS, the functional and power grid ECOs on both tops, the sign-off command on every level, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff-checks` | scan shift, the chain links' shift timing, reset check, targets, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, the partitions' GDS against release 1.0, both ECOs' DEF comparisons, the functional ECO's directed run, and the equivalence proofs below |
 | `make eco-copy`, `eco-sim`, `eco-sim-poppy`, `eco-model`, `eco-synth` | release 1.1's patch applied to a copy of the sources, its bench, model tests and synthesis |
 | `make eco-frozen` | the ECO's directed run on release 1.0's RTL, which must fail on `SEQ_ERRORS` alone |
 | `make function-eco REV=a` | the functional ECO on the routed top, with its final files and GDS in `build/rxl_top/rev_a/eco` |
-| `make eco-layout REV=a` | what the ECO changed in the top's DEF against release 1.0's |
+| `make eco-layout REV=a` | what the functional ECO changed in the top's DEF against release 1.0's |
+| `make grid-eco REV=a` | the power grid ECO on the functional ECO's top, with its final files and GDS in `build/rxl_top/rev_a/grid` |
+| `make grid-layout REV=a` | what the power grid ECO changed in the top's DEF against release 1.1's, and that its netlist is the same |
+| `make top-ir REV=a` | the top's drop over the demux with the demux's current where its own run draws it, a cross-check of the command's figure |
+| `make ir-image REV=a` | the sign-off command's drop over a top as a picture, one a net |
 | `make shift-links LEVEL=... REV=a` | every scan flop's clock edge and every chain link's hold in shift, in OpenSTA |
 | `make partition-gds` | the partitions' GDS against release 1.0's checksums |
 | `make equiv-final LEVEL=... REV=a` | proof of a level's routed netlist against its RTL, with every compare point decided |
