@@ -44,6 +44,8 @@ checksums with R-022's)::
     rxl_sublink/rev_a/6_final.gds      19130c8f4e351618
     rxl_demux/rev_a/6_final.gds        8fb8fbaab8337ff7
     rxl_demux/rev_b/6_final.gds        0b142be2afdac260
+    rxl_top/rev_a/6_final.gds          5c1b1ec7f52ba6bc   (release 1.0's top)
+    rxl_top/rev_b/6_final.gds          3acbd8c0b858cc9a   (release 1.0's top)
     rxl_top/rev_a/eco/6_final.gds      02eb71a547ec5212   (release 1.1's top)
     rxl_top/rev_b/eco/6_final.gds      13880cad33eefde8   (release 1.1's top)
     rxl_top/rev_a/grid/6_final.gds     9de9bd01a3aaee5d   (release 1.2's top)
