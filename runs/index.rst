@@ -70,4 +70,5 @@ R-033   release 1.2 demux      a      GDS          +5.5      0         +0.8     
 R-033   release 1.2 top, grid  a      GDS          +133.6    0         +5.7      0          0      78.9%
 R-033   release 1.2 demux      b      GDS          +16.5     0         +3.0      0          0      51.3%
 R-033   release 1.2 top, grid  b      GDS          +100.8    0         +6.4      0          0      79.4%
+R-034   hand-off views 1.2     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
