@@ -550,5 +550,6 @@ test or run.
        both simulators, and catches the mutant in the sign-off command's
        mutant check (run R-031).
      - closed: 30 of 30 and 19 of 20 on the patched copy, mutant 23 caught
-       by ``ring`` (R-031). The phase has not yet run at gate level, which
-       needs the layouts.
+       by ``ring`` (R-031). The phase passed at gate level on both tops'
+       netlists in the release run (R-033, gatesim 24 of 24), with 30 of
+       30 and 19 of 20 there too.
