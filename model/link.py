@@ -133,9 +133,11 @@ class LinkChecker:
                 self.waiting_request = None
             return Outcome(True, "accept", ack=ack, credits=credits)
         if distance < HALF:
-            self.counters.seq_errors += 1
+            # In replay wait this is a flit that was in flight behind the one
+            # asked for, so it is no sequence error
             if self.waiting:
                 return Outcome(True, "ahead", ack=ack, credits=credits)
+            self.counters.seq_errors += 1
             self.waiting = True
             self._request()
             return Outcome(True, "ahead", request=self.expected, ack=ack, credits=credits)

@@ -4,7 +4,8 @@ import random
 import unittest
 
 from . import crc
-from .cases import crc_vectors, directed_stream, expected_outcome, check_buffer
+from .cases import (EVENT_COUNTER, REG_SEQ_ERRORS, crc_vectors, directed_stream,
+                    expected_outcome, check_buffer)
 from .flit import (SECTORS, Control, Flit, build_flit, flit_from_lanes,
                    header_fields, header_sector, lane_words, make_packet,
                    pack_desc_credits, unpack_desc_credits)
@@ -194,6 +195,24 @@ class LinkTest(unittest.TestCase):
         for flit in self.tx.replay(taken):
             self.assertEqual(self.link.check(flit).kind, "accept")
         self.assertEqual(self.link.accept_seq, 2)
+
+    def test_flits_in_flight_behind_a_bad_flit_count_no_sequence_error(self):
+        self.link.check(self.data() ^ 1)
+        for _ in range(5):
+            self.assertEqual(self.link.check(self.data()).kind, "ahead")
+        counters = self.link.counters
+        self.assertEqual((counters.crc_errors, counters.seq_errors, counters.replay_requests), (1, 0, 1))
+        for seq in range(6):
+            self.assertEqual(self.link.check(self.tx.resend(seq)).kind, "accept")
+        self.assertEqual(self.link.counters.seq_errors, 0)
+
+    def test_lost_flit_counts_one_sequence_error(self):
+        self.data()
+        outcomes = [self.link.check(self.data()) for _ in range(4)]
+        self.assertEqual([o.kind for o in outcomes], ["ahead"] * 4)
+        self.assertEqual([o.request for o in outcomes], [0, None, None, None])
+        counters = self.link.counters
+        self.assertEqual((counters.crc_errors, counters.seq_errors, counters.replay_requests), (0, 1, 1))
 
     def test_waiting_request_is_withdrawn(self):
         # "Protocol model check", counterexample 1: a bad null flit, then data flit 0
@@ -466,6 +485,12 @@ class CasesTest(unittest.TestCase):
         self.assertIsNone(open_packet)
         tags = [sectors[0] >> 41 for _, sectors in packets]
         self.assertEqual(len(tags), len(set(tags)))
+
+    def test_directed_stream_counts_its_one_sequence_gap(self):
+        # The other flits ahead of the expected number arrive in replay wait
+        _, events = expected_outcome(directed_stream(random.Random(12)))
+        counters = {value >> 16: value & 0xFFFF for kind, value in events if kind == EVENT_COUNTER}
+        self.assertEqual(counters[REG_SEQ_ERRORS], 1)
 
 
 if __name__ == "__main__":

@@ -127,8 +127,11 @@ module rxl_flit_check (
   assign sequence_ahead = flit_accept ? ahead_plus_one : ahead;
   assign accept         = good && data_flit && sequence_match;
 
+  // A data flit ahead in replay wait is one that was in flight behind the
+  // flit asked for, so it counts as no sequence error. The request already
+  // holds !waiting, so the term changes the counter's event alone.
   assign crc_error      = checked_valid && !good;
-  assign seq_error      = good && data_flit && sequence_ahead;
+  assign seq_error      = good && data_flit && sequence_ahead && !waiting;
   assign flit_request   = !waiting && (crc_error || seq_error);
 
   // The timer holds the number of cycles since the last request, this one
