@@ -1,6 +1,7 @@
 {
   "top": "rxl_top",
   "files": [
+    "rtl/rxl_spare_group.sv",
     "rtl/rxl_clock_gate.sv",
     "rtl/rxl_rf64x64.sv",
     "rtl/rxl_sublink_aligner.sv",

@@ -1,6 +1,7 @@
 {
   "top": "rxl_demux",
   "files": [
+    "rtl/rxl_spare_group.sv",
     "rtl/rxl_clock_gate.sv",
     "rtl/rxl_rf128x64.sv",
     "rtl/rxl_demux_bank.sv",

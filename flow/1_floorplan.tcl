@@ -142,6 +142,9 @@ source $flow_dir/pins.tcl
 # Power grid
 source $flow_dir/pdn.tcl
 
+# Spare cell groups
+source $flow_dir/spares.tcl
+
 # Track count at the bank cut
 if {[info exists track_cut_x]} {
   source $flow_dir/track_count.tcl

@@ -348,4 +348,11 @@ module rxl_demux #(
     .sw_count          (sw_count)
   );
 
+  // Spare cells for a metal-only fix: 38 groups of ten cells, one core_clk
+  // flop each (specification, section "Spare cells")
+  localparam int SPARE_GROUPS = 38;
+  for (genvar g = 0; g < SPARE_GROUPS; g++) begin : g_spare
+    rxl_spare_group #(.CLOCKS(1), .XORS(1), .AO221S(1)) u_group (.clk(core_clk));
+  end
+
 endmodule

@@ -123,4 +123,11 @@ module rxl_sublink (
   // The chains are stitched after synthesis
   assign scan_out = 4'b0;
 
+  // Spare cells for a metal-only fix: 16 groups of ten cells, one core_clk
+  // flop each (specification, section "Spare cells")
+  localparam int SPARE_GROUPS = 16;
+  for (genvar g = 0; g < SPARE_GROUPS; g++) begin : g_spare
+    rxl_spare_group #(.CLOCKS(1), .XORS(2), .AO221S(0)) u_group (.clk(core_clk));
+  end
+
 endmodule

@@ -379,4 +379,12 @@ module rxl_top (
   // The top's own chains are stitched after placement
   assign scan_out[1:0] = 2'b00;
 
+  // Spare cells for a metal-only fix in the top's own area: 9 groups of ten
+  // cells, each with one core_clk and one ring_clk flop (specification,
+  // section "Spare cells")
+  localparam int SPARE_GROUPS = 9;
+  for (genvar g = 0; g < SPARE_GROUPS; g++) begin : g_spare
+    rxl_spare_group #(.CLOCKS(2), .XORS(1), .AO221S(0)) u_group (.clk({ring_clk, core_clk}));
+  end
+
 endmodule
