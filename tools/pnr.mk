@@ -59,7 +59,7 @@ $(1)_$(2)_env := LEVEL=$(1) REV=$(2) RESULTS_DIR=$$($(1)_$(2)_dir) PLATFORM_DIR=
   $(if $(filter rxl_top,$(1)),PARTITION_LEFS="$(filter %.lef,$(call pnr_views,$(2)))" PARTITION_LIBS="$(filter %.lib,$(call pnr_views,$(2)))")
 
 $(1)_$(2)_1_floorplan_inputs := $(call pnr_netlist,$(1),$(2)) $(call pnr_sdc,$(1)) \
-  flow/1_floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/track_count.tcl $(if $(filter rxl_top,$(1)),$(call pnr_views,$(2)) flow/top_pins.tcl)
+  flow/1_floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/spares.tcl flow/track_count.tcl $(if $(filter rxl_top,$(1)),$(call pnr_views,$(2)) flow/top_pins.tcl)
 $(1)_$(2)_2_scan_swap_inputs := $$($(1)_$(2)_dir)/1_floorplan.odb flow/2_scan_swap.tcl
 $(1)_$(2)_3_gplace_inputs := $$($(1)_$(2)_dir)/2_scan_swap.odb flow/3_gplace.tcl flow/checks.tcl
 $(1)_$(2)_3_stitch_inputs := $$($(1)_$(2)_dir)/3_gplace.odb flow/3_stitch.tcl flow/scan_chains.tcl flow/checks.tcl
