@@ -11,8 +11,8 @@ congestion-image: $(this_dir)/4_place.def
 
 # The sign-off command's static drop over a top, one picture a net, drawn red
 # at the drop that the release 1.1 tops reached
-IR_RUN ?= rxl_top-grid-$(REV)
-IR_TOP_DEF ?= $(call top_release_dir,$(REV))/6_final.def
+IR_RUN ?= rxl_top-$(REV)
+IR_TOP_DEF ?= build/rxl_top/rev_$(REV)/6_final.def
 IR_FULL_SCALE_MV := 28
 
 ir-image:
@@ -24,12 +24,12 @@ ir-image:
 
 .PHONY: ir-image
 
-# The top's M7 supply straps and V6 arrays after the power grid ECO
-grid-image: $(call grid_eco_dir,$(REV))/6_final.def
+# The top's M7 supply straps and V6 arrays
+grid-image: build/rxl_top/rev_$(REV)/6_final.def
 	@mkdir -p runs/img
 	@echo "supply grid of rxl_top revision $(REV) in runs/img/rxl_top$(if $(filter b,$(REV)),_b)_grid.png"
-	@$(rxl_top_$(REV)_env) DEF_FILE=$(call grid_eco_dir,$(REV))/6_final.def GRID_VIEW=1 \
+	@$(rxl_top_$(REV)_env) DEF_FILE=build/rxl_top/rev_$(REV)/6_final.def GRID_VIEW=1 \
 	  IMAGE_FILE=runs/img/rxl_top$(if $(filter b,$(REV)),_b)_grid.png IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit -threads $(PNR_THREADS) -log build/rxl_top/rev_$(REV)/grid/logs/grid_image.log flow/image.tcl >/dev/null
+	  openroad -no_splash -exit -threads $(PNR_THREADS) -log build/rxl_top/rev_$(REV)/logs/grid_image.log flow/image.tcl >/dev/null
 
 .PHONY: grid-image

@@ -2,10 +2,10 @@
 # kit's own Liberty and the sign-off run's parasitics. The partitions are
 # timed alone, and the top with both partitions' netlists as hierarchy, so
 # that the links across their edges meet real flops. SHIFT_LINKS_TOP names
-# the top's result folder (grid for release 1.2, eco for release 1.1, empty for
-# the routed top of release 1.0) and SHIFT_LINKS_SDC the constraints.
+# a folder under the top's results that holds another routed top, and
+# SHIFT_LINKS_SDC the constraints.
 
-SHIFT_LINKS_TOP ?= grid
+SHIFT_LINKS_TOP ?=
 SHIFT_LINKS_SDC ?= constraints
 shift_links_dir = $(CHECKS_DIR)/shift_links
 shift_links_spef = build/signoff/$(1)/parasitics/FF.spef

@@ -1,5 +1,4 @@
-# Top level: modes, partitions, crossings and scan, shared by the release's
-# configuration (rxl_top.toml) and the ECO's (rxl_top_eco.toml)
+# Top level: modes, partitions, crossings and scan
 
 # The scan ports have no budget in func. They keep the 4 ns that the limits
 # give every port in shift, and false paths take them out once the chains
