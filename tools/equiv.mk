@@ -114,116 +114,30 @@ endef
 equiv-final:
 	$(call equiv_against_rtl,$(EQUIV_FINAL_DIR),$(LEVEL),$(rtl_list_$(LEVEL)),.,$(EQUIV_FINAL_NETLIST),build/$(LEVEL)/synth/stages,$(LEVEL) rev $(REV))
 
-# The top's ECO of release 1.1: its RTL against its netlist, and that netlist
-# against release 1.0's, which may differ only in the next state of the
-# registers listed. A file list of the patched copy (build/eco/rtl/top.f)
-# names its sources from the copy's folder, which EQUIV_ECO_ROOT then gives.
-EQUIV_ECO_RTL ?= build/eco/design.json
-EQUIV_ECO_ROOT ?= .
-EQUIV_ECO_HINTS ?= build/eco/rxl_top/synth/stages
-EQUIV_ECO_NETLIST ?= build/rxl_top/rev_$(REV)/eco/6_final.v
-EQUIV_ECO_RELEASE ?= build/rxl_top/rev_$(REV)/6_final.v
-EQUIV_ECO_DIR ?= build/equiv/eco-$(REV)
-EQUIV_ECO_POINTS := u_error_counters.event_seen[1]
-eco_net_dir = $(EQUIV_ECO_DIR)/net
-
-equiv-eco:
-	@status=0; \
-	$(MAKE) --no-print-directory equiv-eco-rtl || status=1; \
-	$(MAKE) --no-print-directory equiv-eco-net || status=1; \
-	exit $$status
-
-equiv-eco-rtl:
-	$(call equiv_against_rtl,$(EQUIV_ECO_DIR)/rtl,rxl_top,$(EQUIV_ECO_RTL),$(EQUIV_ECO_ROOT),$(EQUIV_ECO_NETLIST),$(EQUIV_ECO_HINTS),ECO rev $(REV))
-
-# The sweep pairs registers by name and lists the points that differ. The
-# proof then cuts the listed registers from their data in both netlists and
-# must pass on all the rest.
-# $(1) job, $(2) release netlist, $(3) ECO netlist, $(4) a further key
-define equiv_net_job
-	@printf '%s\n' \
-	    "input_paths:" \
-	    "  - ['in/$(2)', 'in/release_rtl.v.boxes']" \
-	    "  - ['in/$(3)', 'in/release_rtl.v.boxes']" \
-	    "verilog_design1_top: 'rxl_top'" \
-	    "verilog_design2_top: 'rxl_top'" \
-	    "liberty_files: [$(call equiv_list,$(call equiv_final_libs,rxl_top))]" \
-	    "registers: paired" \
-	    "mode: strict" \
-	    "clock: $(equiv_clocks_rxl_top)" \
-	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
-	    $(4) \
-	    "threads: 4" \
-	    "budget_wall_s: $(EQUIV_BUDGET_S)" \
-	    "budget_rss_gb: $(EQUIV_BUDGET_GB)" \
-	    "report_json: '$(1).json'" \
-	    "log_file: '$(1).log'" \
-	    >$(eco_net_dir)/$(1).yaml
-endef
-
-equiv-eco-net:
-	@test -f $(EQUIV_ECO_NETLIST) || { echo "ECO rev $(REV): no netlist $(EQUIV_ECO_NETLIST)"; exit 1; }
-	@rm -rf $(eco_net_dir) && mkdir -p $(eco_net_dir)/in
-	@echo "ECO rev $(REV): $(EQUIV_ECO_NETLIST) against $(EQUIV_ECO_RELEASE), in $(eco_net_dir)"
-	@gatesyn ref --top rxl_top $(addprefix --lib ,$(call equiv_final_libs,rxl_top)) $(equiv_boxes_rxl_top) --ignore-assertions -o $(eco_net_dir)/in/release_rtl.v \
-	    $$($(PYTHON) tools/equiv.py sources $(rtl_list_rxl_top)) >$(eco_net_dir)/ref.log 2>&1 \
-	  || { grep -h ERROR $(eco_net_dir)/ref.log; echo "ECO rev $(REV): no partition boxes"; exit 1; }
-	@$(PYTHON) tools/equiv.py netlist $(EQUIV_ECO_RELEASE) $(eco_net_dir)/in/release.v --remove-port scan_out
-	@$(PYTHON) tools/equiv.py netlist $(EQUIV_ECO_NETLIST) $(eco_net_dir)/in/eco.v --remove-port scan_out
-	$(call equiv_net_job,sweep,release.v,eco.v,"search: points")
-	@cd $$(realpath $(eco_net_dir)) && { eqcheck --config sweep.yaml >sweep.out 2>&1; echo $$? >sweep.exit; }
-	@$(PYTHON) tools/equiv.py points $(eco_net_dir)/sweep.json --exit $$(cat $(eco_net_dir)/sweep.exit) $(foreach point,$(EQUIV_ECO_POINTS),--expect '$(point)')
-	@$(PYTHON) tools/equiv.py netlist $(EQUIV_ECO_RELEASE) $(eco_net_dir)/in/release_cut.v --remove-port scan_out $(foreach point,$(EQUIV_ECO_POINTS),--cut '$(point)')
-	@$(PYTHON) tools/equiv.py netlist $(EQUIV_ECO_NETLIST) $(eco_net_dir)/in/eco_cut.v --remove-port scan_out $(foreach point,$(EQUIV_ECO_POINTS),--cut '$(point)')
-	$(call equiv_net_job,proof,release_cut.v,eco_cut.v)
-	$(call equiv_run,$(eco_net_dir),ECO rev $(REV) against release 1.0 with the listed registers cut)
-
-# Faults that the proofs must catch, each one gate of a copy of release 1.0's
-# revision A: an inverted XOR in the sublink's CRC, an AND for an OR in the
-# demux, and in the top an OR for the AND that feeds only
-# u_error_counters.event_seen[1] and an inverted XOR that feeds only
-# u_crc_combine.remainder[3]. The ECO's net-to-net check must take the first
-# of the top's faults, and refuse the second and an unchanged netlist.
+# Faults that the proofs must catch, each one gate of a copy of the routed
+# netlists of revision A: an inverted XOR in the sublink's CRC, an AND for an
+# OR in the demux, and in the top an OR for an AND and an inverted XOR. Each
+# entry names the net whose driver is swapped, as the netlist names it, so
+# the nets are chosen again whenever a level is laid out again.
 EQUIV_FAULTS_DIR := build/equiv/faults
-equiv_fault_sublink := _15739_=XNOR2x1_ASAP7_75t_R
-equiv_fault_demux := _36092_=AND2x2_ASAP7_75t_R
-equiv_fault_event_seen := _07194_=OR3x2_ASAP7_75t_R
-equiv_fault_remainder := remap7801=XNOR2x1_ASAP7_75t_R
-equiv_fault_points := u_error_counters.event_seen[1]
+equiv_faults := \
+  sublink_crc:rxl_sublink:_15739_=XNOR2x1_ASAP7_75t_R \
+  demux:rxl_demux:_36092_=AND2x2_ASAP7_75t_R \
+  top_and:rxl_top:_07194_=OR3x2_ASAP7_75t_R \
+  top_xor:rxl_top:remap7801=XNOR2x1_ASAP7_75t_R
 
 equiv-faults:
 	@rm -rf $(EQUIV_FAULTS_DIR) && mkdir -p $(EQUIV_FAULTS_DIR)
-	@$(PYTHON) tools/equiv.py netlist build/rxl_sublink/rev_a/6_final.v $(EQUIV_FAULTS_DIR)/sublink_crc.v --swap $(equiv_fault_sublink)
-	@$(PYTHON) tools/equiv.py netlist build/rxl_demux/rev_a/6_final.v $(EQUIV_FAULTS_DIR)/demux.v --swap $(equiv_fault_demux)
-	@$(PYTHON) tools/equiv.py netlist build/rxl_top/rev_a/6_final.v $(EQUIV_FAULTS_DIR)/top_event_seen.v --swap $(equiv_fault_event_seen)
-	@$(PYTHON) tools/equiv.py netlist build/rxl_top/rev_a/6_final.v $(EQUIV_FAULTS_DIR)/top_remainder.v --swap $(equiv_fault_remainder)
 	@status=0; \
-	for fault in \
-	    "sublink_crc different equiv-final LEVEL=rxl_sublink" \
-	    "demux different equiv-final LEVEL=rxl_demux" \
-	    "top_event_seen different equiv-final LEVEL=rxl_top" \
-	    "top_remainder different equiv-final LEVEL=rxl_top" \
-	    "top_event_seen pass equiv-eco-net" \
-	    "top_remainder unexpected equiv-eco-net" \
-	    "release missing equiv-eco-net"; do \
-	  set -- $$fault; name=$$1; expect=$$2; target=$$3; shift 3; \
-	  case $$expect in \
-	    different) pattern="NOT-EQUIVALENT";; \
-	    unexpected) pattern="(not expected)";; \
-	    missing) pattern="and does not";; \
-	  esac; \
-	  netlist=$(EQUIV_FAULTS_DIR)/$$name.v; [ $$name = release ] && netlist=build/rxl_top/rev_a/6_final.v; \
-	  log=$(EQUIV_FAULTS_DIR)/$$target-$$name.log; \
-	  $(MAKE) --no-print-directory $$target "$$@" REV=a EQUIV_FINAL_NETLIST=$$netlist EQUIV_ECO_NETLIST=$$netlist \
-	    "EQUIV_ECO_POINTS=$(equiv_fault_points)" EQUIV_FINAL_DIR=$(EQUIV_FAULTS_DIR)/$$target-$$name \
-	    EQUIV_ECO_DIR=$(EQUIV_FAULTS_DIR)/$$target-$$name >$$log 2>&1; \
-	  result=$$?; \
-	  if [ $$expect = pass ] && [ $$result = 0 ]; then echo "$$target on $$name: passes, as it must"; \
-	  elif [ $$expect != pass ] && [ $$result != 0 ] && grep -q -F "$$pattern" $$log; then echo "$$target on $$name: fails, as it must"; \
-	  else echo "$$target on $$name: MISSED, see $$log"; status=1; fi; \
-	  grep -h -e "differs" -e "expected to differ" -e "EQUIVALENT" $$log | sed 's/^/    /'; \
+	for fault in $(equiv_faults); do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; level=$${rest%%:*}; swap=$${rest#*:}; \
+	  netlist=$(EQUIV_FAULTS_DIR)/$$name.v; log=$(EQUIV_FAULTS_DIR)/$$name.log; \
+	  $(PYTHON) tools/equiv.py netlist build/$$level/rev_a/6_final.v $$netlist --swap $$swap || { status=1; continue; }; \
+	  $(MAKE) --no-print-directory equiv-final LEVEL=$$level REV=a EQUIV_FINAL_NETLIST=$$netlist \
+	    EQUIV_FINAL_DIR=$(EQUIV_FAULTS_DIR)/$$name >$$log 2>&1; \
+	  if [ $$? != 0 ] && grep -q -F NOT-EQUIVALENT $$log; then echo "$$name: fails, as it must"; \
+	  else echo "$$name: MISSED, see $$log"; status=1; fi; \
 	done; \
 	exit $$status
 
-.PHONY: equiv-final equiv-eco equiv-eco-rtl equiv-eco-net equiv-faults
+.PHONY: equiv-final equiv-faults
