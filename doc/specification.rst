@@ -511,6 +511,97 @@ The chain count per level follows from the flop count at about 1,000 flops a
 chain and is to be checked against the first scan-inserted netlists. A scan
 shift simulation loads and unloads all 26 chains.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a late fix can be made in
+the metal layers alone once the base layers are frozen. A group is ten kit
+cells side by side in one row: one or two spare flops, seven or eight gates
+and two tie cells. Every gate input and each flop's D pin is tied to the
+group's one tie-low cell, and the gate outputs are left open. The tie-high
+cell is there as a constant 1 for a fix. A fix disconnects the tie at the
+gate inputs it needs and wires them and the output to the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 40 34
+
+   * - Level
+     - Groups
+     - One group
+     - Read from the level's netlist
+   * - ``rxl_sublink``
+     - 16
+     - flop (core_clk), 2 XOR2x2, AO22x1, NAND2x1, NOR2x1, INVx1, BUFx2,
+       TIELOx1, TIEHIx1
+     - CRC trees (536 XOR2 and XNOR2) and slice selects (AO32, OA22, OA331)
+   * - ``rxl_demux``
+     - 38
+     - flop (core_clk), XOR2x2, AO22x1, AO221x1, NAND2x1, NOR2x1, INVx1,
+       BUFx2, TIELOx1, TIEHIx1
+     - wide selects (AO332, AO221, OA332) and AND/OR control
+   * - ``rxl_top``
+     - 9
+     - flop (core_clk), flop (ring_clk), XOR2x2, AO22x1, NAND2x1, NOR2x1,
+       INVx1, BUFx2, TIELOx1, TIEHIx1
+     - CRC combine and check (285 XOR2 and XNOR2) in core_clk, the ring's
+       registers in ring_clk
+
+The groups are instantiated in the RTL as kit cells (``rxl_spare_group``,
+instances ``g_spare[N].u_group``), with the keep attribute so that synthesis
+leaves them as written. Revision B reads revision A's stitched netlists and
+signs them off with their logic frozen, so spares added by layout in one
+revision would be new logic in the other. In the RTL they are in the one
+netlist that both revisions share, and the equivalence and RTL checks see each
+spare flop as a register on both sides, paired by name with its kit cell in
+the RTL. Spares created in revision A's stitch stage would be registers of the
+netlist alone.
+
+Each spare flop is written in the RTL as the kit's plain flop
+``DFFHQNx1_ASAP7_75t_R``, clocked by its domain's clock pin ahead of every
+clock gate. The layout then treats it like any other register. The scan swap
+turns it into ``SDFHx1_ASAP7_75t_R``, the levels' own scan flop, with SE on
+``scan_en``, the stitch puts it on one of its domain's chains by location, and
+the clock tree builder balances it with the other sinks of the ungated tree.
+So only D is tied, a metal-only fix adds no clock-tree sink, and full scan
+stays whole. The spare flops are 16 of the sublink's 2,835 core_clk
+registers, 38 of the demux's 6,629, and 9 of each of the top's two domains,
+one sink each on the tree. The kit's scan flops have no reset pin, and the
+functional registers use a synchronous reset, so a used spare gets its reset
+in metal from a spare gate in front of D, as synthesis builds it for the RTL
+(D is the data ANDed with ``reset_n``, or with ``core_reset_n`` or
+``ring_reset_n`` at the top, from the group's NAND2 and INV).
+
+The number of groups comes from each level's utilisation window. The
+sublink placed at 55.88% in release 1.2 and may go to 57%, which leaves about
+63 um2, and revision B's demux may go from 48.17% to 49%, about 150 um2. One
+group takes 1.20 um2 in the sublink and 1.18 um2 in the demux, ties included.
+About 1% of the cells then fits every window: 160 of the sublink's 16,250
+routed cells (19.1 um2, a third of a point) and 380 of the demux's 38,289
+(44.9 um2, a quarter of a point). The top has no window and takes 90 cells,
+1% of its 9,075.
+
+The groups stand on a regular grid over each revision's rows, placed and
+fixed after the power grid and before global placement, so that placement,
+the clock tree and routing work round them. The grid is the coarsest square
+one with at least as many cells as groups that hold a free spot, clear of
+macros, halos and taps, and each group takes the free spot nearest its cell's
+centre. Where more cells than groups hold one, an even choice of them in
+raster order is taken. At the top the grid covers the channel band alone,
+because the top's own registers lie there and at its east end, so the groups
+stand in one row along the band. Each revision places the same instances on
+its own grid, so the narrower demux and top of revision B get their own
+pattern.
+
+A fix that routes out to a spare gate and back adds the gate and twice the
+distance of wire. An x1 gate at SS drives about 6.4 ps/fF and a signal wire
+holds 0.173 fF/um, so the detour costs about 2.2 ps for each um of reach, on
+top of some 15 ps in the gate and 10 ps of wire resistance at 30 um. With a
+tenth of the period (89 ps) for a fix, the reach budget is 30 um at every
+level. The reach is measured from every register of the level's own logic
+to the nearest spare group and to the nearest spare flop (``make
+spare-reach``).
+
 Levels, ports and budgets
 -------------------------
 

@@ -1,21 +1,9 @@
-# Spare cell groups on a regular pattern, fixed before global placement
-#
-# The RTL instantiates each level's spare groups as kit cells (g_spare[N].
-# u_group.*), so both revisions hold the same instances; each revision places
-# them here on its own pattern. The pattern is the coarsest square grid over
-# the core whose points, in rows free of macros, their halos, taps and
-# blockages, number at least as many as the groups; the groups take every
-# point of it in raster order, or an even choice of them where there are more
-# points than groups. A group's cells stand side by side in the row nearest
-# its point, left to right as spare_order lists them, and are FIRM, so that
-# placement, the clock tree and routing work round them. The spare gates and
-# tie cells are dont_touch, so that no repair sizes or removes them; the
-# flops are left free, as the tree builder needs (they are sinks of their
-# domain's tree).
-#
-# Written to reports/spares.rpt: one line per cell with group, instance,
-# master and place, and the pattern's pitch.
+# Spare cell groups on a regular grid, fixed before global placement
 
+# Both revisions hold the same groups (g_spare[N].u_group.*) from the RTL,
+# and each places them on its own grid. Gates and ties are dont_touch so that
+# no repair sizes or removes them. The flops stay free, because the tree
+# builder stops on a dont_touch sink.
 set spare_order {g_ff g_xor u_ao22 u_tie_lo u_tie_hi g_ao221 u_nand2 u_nor2 u_inv u_buf}
 
 proc spare_rank {suffix} {
@@ -67,33 +55,11 @@ foreach group $group_ids {
   set group_width [expr {max($group_width, $width)}]
 }
 
-# Blocked boxes: placed instances (macros with their halo, taps) and blockages
-lassign [expr {[info exists macro_halo] ? $macro_halo : {0 0}}] spare_halo_x spare_halo_y
-set blocked {}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set hx [expr {round($spare_halo_x * $dbu)}]
-    set hy [expr {round($spare_halo_y * $dbu)}]
-  } else {
-    set hx 0
-    set hy 0
-  }
-  lappend blocked [list [expr {[$box xMin] - $hx}] [expr {[$box yMin] - $hy}] [expr {[$box xMax] + $hx}] [expr {[$box yMax] + $hy}]]
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
 # Rows by their lower edge
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing] $row]
+  lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
 }
 set rows [lsort -integer -index 0 $rows]
 if {![llength $rows]} {
@@ -101,69 +67,123 @@ if {![llength $rows]} {
 }
 set site_width [lindex $rows 0 5]
 
-proc spare_free {x0 y0 x1 y1} {
-  global blocked
-  foreach box $blocked {
+# Blocked spans of each row: placed instances (macros with their halo, taps)
+# and blockages
+lassign [expr {[info exists macro_halo] ? $macro_halo : {0 0}}] spare_halo_x spare_halo_y
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set hx 0
+  set hy 0
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set hx [expr {round($spare_halo_x * $dbu)}]
+    set hy [expr {round($spare_halo_y * $dbu)}]
+  }
+  lappend boxes [list [expr {[$box xMin] - $hx}] [expr {[$box yMin] - $hy}] [expr {[$box xMax] + $hx}] [expr {[$box yMax] + $hy}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set row_blocked [dict create]
+set index 0
+foreach row $rows {
+  lassign $row ry0 ry1
+  set spans {}
+  foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
-    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
-      return 0
+    if {$by0 < $ry1 && $ry0 < $by1} {
+      lappend spans [list $bx0 $bx1]
     }
   }
-  return 1
+  dict set row_blocked $index $spans
+  incr index
 }
 
-# A free span of the group's width in the row nearest (x, y), searched
-# outward from the point by sites up to a quarter pitch
-proc spare_spot {x y reach} {
-  global rows group_width site_width
+# The free spot for a group nearest to (x, y), within reach_x and reach_y of
+# it, at the lower left of the group
+proc spare_spot {x y reach_x reach_y} {
+  global rows row_blocked group_width site_width
   set best {}
+  set index 0
   foreach row $rows {
     lassign $row ry0 ry1 rx0 rx1
-    set distance [expr {abs(($ry0 + $ry1) / 2 - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $row]
-    }
-  }
-  set row [lindex $best 1]
-  lassign $row ry0 ry1 rx0 rx1
-  # Try this row, then the rows next to it
-  set index [lsearch -exact $rows $row]
-  foreach step {0 1 -1 2 -2 3 -3} {
-    set candidate [lindex $rows [expr {$index + $step}]]
-    if {$candidate eq "" || $index + $step < 0} {
+    set dy [expr {abs(($ry0 + $ry1) / 2 - $y)}]
+    if {$dy > $reach_y || ($best ne "" && $dy >= [lindex $best 0])} {
+      incr index
       continue
     }
-    lassign $candidate ry0 ry1 rx0 rx1
-    set start [expr {$rx0 + (($x - $group_width / 2 - $rx0) / $site_width) * $site_width}]
-    for {set offset 0} {$offset <= $reach} {incr offset $site_width} {
-      foreach sign {1 -1} {
-        set x0 [expr {$start + $sign * $offset}]
-        set x1 [expr {$x0 + $group_width}]
-        if {$x0 >= $rx0 && $x1 <= $rx1 && [spare_free $x0 $ry0 $x1 $ry1]} {
-          return [list $x0 $candidate]
+    # Free spans of the row
+    set free [list [list $rx0 $rx1]]
+    foreach span [lsort -integer -index 0 [dict get $row_blocked $index]] {
+      lassign $span bx0 bx1
+      set next {}
+      foreach piece $free {
+        lassign $piece fx0 fx1
+        if {$bx1 <= $fx0 || $bx0 >= $fx1} {
+          lappend next $piece
+          continue
+        }
+        if {$bx0 > $fx0} {
+          lappend next [list $fx0 $bx0]
+        }
+        if {$bx1 < $fx1} {
+          lappend next [list $bx1 $fx1]
         }
       }
+      set free $next
     }
+    foreach piece $free {
+      lassign $piece fx0 fx1
+      # Site-aligned span that holds the group
+      set lo [expr {$rx0 + (($fx0 - $rx0 + $site_width - 1) / $site_width) * $site_width}]
+      set hi [expr {$rx0 + (($fx1 - $group_width - $rx0) / $site_width) * $site_width}]
+      if {$hi < $lo} {
+        continue
+      }
+      set want [expr {$rx0 + (($x - $group_width / 2 - $rx0) / $site_width) * $site_width}]
+      set x0 [expr {min(max($want, $lo), $hi)}]
+      set dx [expr {abs($x0 + $group_width / 2 - $x)}]
+      if {$dx > $reach_x} {
+        continue
+      }
+      if {$best eq "" || $dx + $dy < [lindex $best 0]} {
+        set best [list [expr {$dx + $dy}] $x0 $index]
+      }
+    }
+    incr index
   }
-  return {}
+  return [lrange $best 1 end]
 }
 
-# The coarsest square grid with enough free points
-set core_width [expr {[$core xMax] - [$core xMin]}]
-set core_height [expr {[$core yMax] - [$core yMin]}]
-set pitch [expr {sqrt(double($core_width) * $core_height / $group_count)}]
+# The coarsest square grid with a free spot in as many cells as there are
+# groups. A spot may lie anywhere in its cell, so that the channels between
+# macros get groups too.
+# A level may keep its groups to the region of its own logic, such as the
+# top's channel band
+if {[info exists spare_region]} {
+  lassign [lmap value $spare_region { expr {round($value * $dbu)} }] area_x0 area_y0 area_x1 area_y1
+} else {
+  lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] area_x0 area_y0 area_x1 area_y1
+}
+set area_width [expr {$area_x1 - $area_x0}]
+set area_height [expr {$area_y1 - $area_y0}]
+set pitch [expr {2 * sqrt(double($area_width) * $area_height / $group_count)}]
 set points {}
 while {1} {
-  set nx [expr {max(1, int($core_width / $pitch))}]
-  set ny [expr {max(1, int($core_height / $pitch))}]
-  set px [expr {double($core_width) / $nx}]
-  set py [expr {double($core_height) / $ny}]
+  set nx [expr {max(1, int($area_width / $pitch))}]
+  set ny [expr {max(1, int($area_height / $pitch))}]
+  set px [expr {double($area_width) / $nx}]
+  set py [expr {double($area_height) / $ny}]
   set points {}
   for {set j 0} {$j < $ny} {incr j} {
     for {set i 0} {$i < $nx} {incr i} {
-      set x [expr {round([$core xMin] + ($i + 0.5) * $px)}]
-      set y [expr {round([$core yMin] + ($j + 0.5) * $py)}]
-      set spot [spare_spot $x $y [expr {round(min($px, $py) / 4)}]]
+      set x [expr {round($area_x0 + ($i + 0.5) * $px)}]
+      set y [expr {round($area_y0 + ($j + 0.5) * $py)}]
+      set spot [spare_spot $x $y [expr {round($px / 2)}] [expr {round($py / 2)}]]
       if {$spot ne ""} {
         lappend points [list $x $y {*}$spot]
       }
@@ -178,7 +198,7 @@ while {1} {
   }
 }
 
-# An even choice of the points, in raster order
+# An even choice of the points, in raster order, where there are more
 set chosen {}
 set total [llength $points]
 for {set k 0} {$k < $group_count} {incr k} {
@@ -190,10 +210,15 @@ puts $report [format "pattern %d x %d points, pitch %.2f x %.2f um, %d free, %d 
   $nx $ny [expr {$px / $dbu}] [expr {$py / $dbu}] $total $group_count [expr {double($group_width) / $dbu}]]
 set placed 0
 foreach group $group_ids point $chosen {
-  lassign $point px_point py_point x0 row
-  lassign $row ry0 ry1 rx0 rx1 orientation
-  # Taken, so that the next group's search sees it
-  lappend blocked [list $x0 $ry0 [expr {$x0 + $group_width}] $ry1]
+  # The spot again, clear of the groups placed so far
+  lassign $point x_point y_point
+  lassign [spare_spot $x_point $y_point [expr {round($px / 2)}] [expr {round($py / 2)}]] x0 index
+  if {$x0 eq ""} {
+    fail "spare group $group has no free spot left near [expr {$x_point / $dbu}] [expr {$y_point / $dbu}]"
+  }
+  lassign [lindex $rows $index] ry0 ry1 rx0 rx1 orientation
+  # Taken, so that no later group overlaps it
+  dict lappend row_blocked $index [list $x0 [expr {$x0 + $group_width}]]
   set x $x0
   foreach inst [dict get $spare_groups $group] {
     $inst setOrient $orientation

@@ -63,6 +63,11 @@ set strap_m7 {width 0.544 spacing 0.096 pitch 8.1 offset 7.2 number_of_straps 39
 # Taps
 set tap_distance 25
 
+# Spare cells
+# The top's own registers lie in the band and at its east end, so the groups
+# stand in a row along the band.
+set spare_region [list 0 88.35 $width 100.35]
+
 # Placement
 set place_density 0.6
 
