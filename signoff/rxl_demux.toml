@@ -1,6 +1,13 @@
 # Demux partition, in revision A (rev = "a") or in the narrower outline of
 # revision B (rev = "b")
 
+# Spare cells (g_spare*): every input of a spare gate and each spare flop's D
+# is tied to its group's TIELOx1, and the gates' outputs and the TIEHIx1 are
+# left open for a metal-only fix. The structure check finds none of them
+# (an open output and a tie are no constant output, unread input or undriven
+# net to it), and an [[allow]] entry that matches no finding fails, so they
+# are listed here and nowhere else.
+
 include = ["signoff/rxl_demux.limits.toml", "signoff/rxl_demux.rev_$rev.toml"]
 name = "rxl_demux-$rev"
 design = "designs/rxl_demux.json"

@@ -9,6 +9,13 @@ synth = "build/rxl_sublink/synth/rxl_sublink.v"
 def = "build/rxl_sublink/rev_a/6_final.def"
 gds = "build/rxl_sublink/rev_a/6_final.gds"
 
+# Spare cells (g_spare*): every input of a spare gate and each spare flop's D
+# is tied to its group's TIELOx1, and the gates' outputs and the TIEHIx1 are
+# left open for a metal-only fix. The structure check finds none of them
+# (an open output and a tie are no constant output, unread input or undriven
+# net to it), and an [[allow]] entry that matches no finding fails, so they
+# are listed here and nowhere else.
+
 # Port budgets. The PHY pins are ports of the top as well, and take the top's
 # budget and 40 ps for its port buffer and wire. The scan pins take the top's
 # 4 ns and up to 1 ns of wire from the west edge. Every other port is

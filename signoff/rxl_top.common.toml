@@ -1,5 +1,12 @@
 # Top level: modes, partitions, crossings and scan
 
+# Spare cells (g_spare*): every input of a spare gate and each spare flop's D
+# is tied to its group's TIELOx1, and the gates' outputs and the TIEHIx1 are
+# left open for a metal-only fix. The structure check finds none of them
+# (an open output and a tie are no constant output, unread input or undriven
+# net to it), and an [[allow]] entry that matches no finding fails, so they
+# are listed here and nowhere else.
+
 # The scan ports have no budget in func. They keep the 4 ns that the limits
 # give every port in shift, and false paths take them out once the chains
 # exist.
