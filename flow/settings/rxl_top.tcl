@@ -59,6 +59,22 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 set strap_m7 {width 0.544 spacing 0.096 pitch 8.1 offset 7.2 number_of_straps 39}
+# The sign-off analysis puts the demux's current on both ends and the middle
+# of each of its M6 straps, up to 11 mA a node. On the uniform grid alone such
+# a node lay up to 5 um of 0.288 um M6 (1.32 ohm/um) from an M7 strap behind
+# 6 V6 cuts (1.37 ohm) and dropped 28 mV, 4% (run R-032). So every node gets
+# an M7 strap of its own net as close as the spacing allows, from the
+# demux's halo to the north edge, where the straps become supply pins: the
+# VDD strap on the middle node with a VSS strap either side, and at each end
+# a narrow VDD strap flush with the edge and a VSS strap beside it. The end
+# node lies 16 nm inside the edge. M7 takes 0.544 um at most, and wide straps
+# stand 0.072 um apart.
+set node_straps {partition rxl_demux width 0.544 end_width 0.288 spacing 0.072 node_inset 0.016}
+# The V6 arrays on the partitions' straps have their cuts at 0.08 um both
+# ways: 21 cuts on a 0.544 um strap and 9 on a 0.288 um one, against 6 at the
+# core's pitch. With the straps on the nodes that brings every node of the
+# demux under 8 mV (run R-032).
+set partition_cut_pitch {0.08 0.08}
 
 # Taps
 set tap_distance 25
