@@ -342,6 +342,54 @@ from "Unity-RXL interface":
 * never send a slice whose four lanes all equal the marker pattern as data;
 * keep its own replay timer when ``REPLAY_TIMEOUT`` is set to 0.
 
+Spare cells
+-----------
+
+Every level holds groups of spare cells for a fix in the metal layers alone
+(see "Unity-RXL specification", section "Spare cells"). The hand-off gives
+each level's list as ``LEVEL.spares.csv``: every spare instance with its
+cell type and place, the net and tie cell that hold each input, and for each
+spare flop its chain, its position along the chain from ``scan_in`` and its
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Level
+     - Groups
+     - One group
+   * - ``rxl_sublink``
+     - 16
+     - flop, 2 XOR2x2, AO22x1, NAND2x1, NOR2x1, INVx1, BUFx2, ties
+   * - ``rxl_demux``
+     - 38
+     - flop, XOR2x2, AO22x1, AO221x1, NAND2x1, NOR2x1, INVx1, BUFx2, ties
+   * - ``rxl_top``
+     - 9
+     - core_clk flop, ring_clk flop, XOR2x2, AO22x1, NAND2x1, NOR2x1, INVx1,
+       BUFx2, ties
+
+A fix is mapped onto the nearest group that holds the cells it needs:
+
+- A gate in a path. Cut the tie at the inputs the fix uses, wire them and
+  the output into the path, and leave the other inputs on the tie. A 2:1
+  select is the AO22 with one select inverted by the group's INV, an AND is
+  the NAND2 and INV, an OR is the NOR2 and INV.
+- A new register. Take the group's flop of the right clock. Its clock, scan
+  enable and chain are wired already, so only D changes. For a register with
+  the RTL's synchronous reset, D is the data ANDed with the level's
+  registered reset (``reset_n`` in a partition, ``core_reset_n`` or
+  ``ring_reset_n`` at the top) through the group's NAND2 and INV. The flop's
+  output is QN, so the logic it feeds takes the inverse or the group's INV.
+- A constant. The group's TIEHIx1 gives a 1, and its TIELOx1 a 0.
+
+The flop stays on its chain, so the scan patterns after a fix must be made
+again from the new netlist. Such a fix moves no cell and adds no clock-tree
+sink, so it is signed off with the base layers, placement, clock tree, ports,
+pins, pin order and outline frozen. The reach figures in the README bound
+the wire that a fix adds.
+
 ECO history
 -----------
 

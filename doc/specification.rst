@@ -597,10 +597,13 @@ A fix that routes out to a spare gate and back adds the gate and twice the
 distance of wire. An x1 gate at SS drives about 6.4 ps/fF and a signal wire
 holds 0.173 fF/um, so the detour costs about 2.2 ps for each um of reach, on
 top of some 15 ps in the gate and 10 ps of wire resistance at 30 um. With a
-tenth of the period (89 ps) for a fix, the reach budget is 30 um at every
-level. The reach is measured from every register of the level's own logic
-to the nearest spare group and to the nearest spare flop (``make
-spare-reach``).
+tenth of the period (89 ps) for a fix, a spare gate may lie 30 um from the
+register it serves, at every level. A used spare flop starts and ends paths
+of its own, each with the period less the flop's setup and clock-to-output,
+and only the gate in front of its D adds to the path that feeds it, so a
+spare flop may lie 40 um away (about 120 ps of detour and gate). The reach
+is measured from every register of the level's own logic to the nearest
+spare group and to the nearest spare flop (``make spare-reach``).
 
 Levels, ports and budgets
 -------------------------
