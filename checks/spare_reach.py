@@ -102,7 +102,7 @@ def main():
                  + (f" extra {', '.join(extra)}" if extra else ""))
     gaps = sorted(set(range(max(groups) + 1)) - set(groups))
     if gaps:
-        fail(f"groups {', '.join(map(str, gaps))} are missing from 0 to {max(groups)}")
+        fail(f"missing groups {', '.join(map(str, gaps))} of those numbered 0 to {max(groups)}")
 
     # Counts, with each spare flop's clock traced to its port
     cell_count = sum(len(cells) for cells in groups.values())
