@@ -3,7 +3,7 @@
 CI_LEVEL := rxl_demux
 CI_DIR := build/$(CI_LEVEL)/rev_a
 
-ci: ci-model ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults
+ci: ci-model ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults ci-spares
 	@echo "ci: every step passed"
 
 # Reference model and its vector cases
@@ -43,4 +43,7 @@ ci-targets:
 ci-target-faults:
 	$(MAKE) --no-print-directory target-faults LEVEL=$(CI_LEVEL) REV=a TARGET_FAULTS_SKIP=channel
 
-.PHONY: ci ci-model ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults
+# The spare cell checks on their sample level and its faults
+ci-spares: spare-tests
+
+.PHONY: ci ci-model ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults ci-spares
