@@ -142,7 +142,7 @@ def main():
 
 def verdict(out, rows):
     if failures:
-        print(f"SPARE LIST FAIL, {len(failures)} faults, no list written")
+        print("SPARE LIST FAIL, no list written")
         return 1
     print(f"SPARE LIST PASS, {rows} rows in {out}")
     return 0
