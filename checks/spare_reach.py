@@ -28,14 +28,16 @@ def point_distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
-def farthest(registers, targets, distance):
-    # The register whose nearest target is farthest, with that target
+def farthest(registers, targets, distance, budget):
+    # The register whose nearest target is farthest, that target, and how many are over budget
     worst = (-1.0, None, None)
+    over = 0
     for name, point in registers:
         nearest = min((distance(point, where), target) for target, where in targets)
+        over += nearest[0] > budget
         if nearest[0] > worst[0]:
             worst = (nearest[0], name, nearest[1])
-    return worst
+    return (*worst, over)
 
 
 def main():
@@ -134,11 +136,12 @@ def main():
     for label, figure, targets, distance, budget in (
             ("group", "spare group", boxes, box_distance, args.max_group_um),
             ("flop", "spare flop", centres, point_distance, args.max_flop_um)):
-        reach, register, target = farthest(registers, targets, distance)
+        reach, register, target, over = farthest(registers, targets, distance, budget)
         x, y = where[register]
         print(f"farthest register from a {figure}: {reach:.3f} um, {register} at ({x:.3f}, {y:.3f}) to {target}")
         if reach > budget:
-            fail(f"{label} reach {reach:.3f} um is over the budget of {budget:g} um")
+            fail(f"{label} reach {reach:.3f} um is over the budget of {budget:g} um, "
+                 f"for {over} of {len(registers)} registers")
         else:
             print(f"PASS  {label} reach {reach:.3f} um, at most {budget:g} um")
     return verdict()
