@@ -1,6 +1,6 @@
 # Hand-off views of every level and revision, gathered in build/handoff/REV:
 # GDS, LEF, Liberty by corner, netlist, SPEF, a stand-alone SDC of each mode
-# and corner, and the sign-off's timing and IR reports
+# and corner, the spare cell list, and the sign-off's timing and IR reports
 
 HANDOFF_DIR = build/handoff/rev_$(REV)
 HANDOFF_LEVELS := rxl_sublink rxl_demux rxl_top
@@ -14,6 +14,9 @@ handoff:
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_demux REV=$(REV)
 	$(MAKE) --no-print-directory gds LEVEL=rxl_top REV=$(REV)
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_top REV=$(REV)
+	$(MAKE) --no-print-directory spare-list LEVEL=rxl_sublink REV=a
+	$(MAKE) --no-print-directory spare-list LEVEL=rxl_demux REV=$(REV)
+	$(MAKE) --no-print-directory spare-list LEVEL=rxl_top REV=$(REV)
 	$(MAKE) --no-print-directory handoff-files REV=$(REV)
 
 # Stand-alone SDC
@@ -57,7 +60,7 @@ handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS)
 # sources those procedures stays behind. Each level's sign-off run is named as in
 # its configuration, and revision B's sublinks are revision A's.
 handoff_views = 6_final.gds 6_final.v 6_final.spef $(1).lef $(foreach role,slow typical fast,$(1)_$(role).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff/$(1).$(mode).$(corner).sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff/$(1).$(mode).$(corner).sdc)) handoff/$(1).spares.csv
 handoff_run = build/signoff/$(if $(filter rxl_sublink,$(1)),rxl_sublink,$(1)-$(REV))
 handoff_again = signoff run signoff/$(1).toml$(if $(filter rxl_sublink,$(1)),, -D rev=$(REV))
 

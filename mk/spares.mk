@@ -5,13 +5,14 @@ PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Reach budgets in um, from a register's centre to the nearest point of a
-# spare group and to the centre of the nearest spare flop
+# spare group and to the centre of the nearest spare flop ("Unity-RXL
+# specification", section "Spare cells")
 SPARE_REACH_GROUP_UM_rxl_sublink ?= 30
-SPARE_REACH_FLOP_UM_rxl_sublink ?= 30
+SPARE_REACH_FLOP_UM_rxl_sublink ?= 40
 SPARE_REACH_GROUP_UM_rxl_demux ?= 30
-SPARE_REACH_FLOP_UM_rxl_demux ?= 30
-SPARE_REACH_GROUP_UM_rxl_top ?= 60
-SPARE_REACH_FLOP_UM_rxl_top ?= 60
+SPARE_REACH_FLOP_UM_rxl_demux ?= 40
+SPARE_REACH_GROUP_UM_rxl_top ?= 30
+SPARE_REACH_FLOP_UM_rxl_top ?= 40
 
 # The sublink has one layout for both revisions
 spare_rev = $(if $(filter rxl_sublink,$(LEVEL)),a,$(REV))
