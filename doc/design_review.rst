@@ -553,3 +553,84 @@ test or run.
        by ``ring`` (R-031). The phase passed at gate level on both tops'
        netlists in the release run (R-033, gatesim 24 of 24), with 30 of
        30 and 19 of 20 there too.
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0 (a new base layout with spare cells at every level,
+release 1.1's change in the RTL and release 1.2's straps in the top's grid)
+was reviewed before its layouts were made. Each finding has a failing case
+and a run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - The release run still applied release 1.1's patch, which no longer
+       applies once the change is in the RTL. It also ran the grid ECO on a
+       grid that already had the straps, signed off the tops through the
+       grid ECO's configuration, and compared the partitions with release
+       1.0's checksums.
+     - high
+     - ``make signoff`` lays out every level from the RTL and signs off the
+       tops through ``signoff/rxl_top.toml``. The patch copy, both ECO
+       stages, their DEF comparisons and the checksum comparison left the
+       project, since releases 1.0 to 1.2 rebuild from their own commits.
+       ``seq_errors`` is an ordinary bench run.
+     - Release 2.0's ``make signoff`` from a clean checkout (R-036).
+     - see R-036
+   * - S2
+     - Spare flops with every input tied fail the shift-link check (no clock
+       edge, an untimed scan input). Connected to the clock only by a later
+       fix, a flop adds a clock-tree sink, which fails a frozen clock tree,
+       moves the clock beside registers with +0.8 and +1.1 ps of hold, and
+       sits outside the chains.
+     - high
+     - Spare flops are the levels' scan flop, clocked from their domain's
+       ungated tree and balanced with it, stitched into that domain's chains
+       with SE on ``scan_en``. Only D is tied.
+     - Scan shift through every chain and the chain links' shift timing at
+       every level, and the clock checks of the sign-off command (R-035,
+       R-036).
+     - see R-036
+   * - S3
+     - Revision B signs off revision A's stitched netlists with their logic
+       frozen. Spares added per revision after the netlist is written are
+       new logic in B, and B-only spare flops break A's chain table.
+     - high
+     - The spares are kit cells in the RTL, so they and their chain links
+       are in the netlist that both revisions share. Each revision places
+       the same instances on its own grid.
+     - Revision B's frozen logic check and scan shift through A's chains
+       (R-036).
+     - see R-036
+   * - S4
+     - Spare flops "with a reset" would take the kit's only flop with a reset
+       pin, which the scan swap leaves out of the chains. That breaks full
+       scan and the crossing entry's reason that only the reset
+       synchronizers are unscanned.
+     - medium
+     - Spare flops are plain scan flops. A used spare's synchronous reset is
+       built in metal from a spare gate in front of D ("Unity-RXL
+       integration notes", section "Spare cells").
+     - Scan shift through every chain, the targets check that no plain flop
+       stands outside the reset synchronizers, and the crossings check
+       (R-035, R-036).
+     - see R-036
+   * - S5
+     - Spares at 2% of cells with a tie cell on each input take the sublink
+       to about 57.4% and demux B to about 49.3%, out of their windows. The
+       outlines can't grow.
+     - medium
+     - The outlines stay. Each level takes about 1% of its cells in groups
+       of ten with one shared tie-low cell: 160 cells in the sublink, 380 in
+       the demux and 90 at the top.
+     - The targets check at placement in both revisions (R-035, R-036).
+     - see R-036
