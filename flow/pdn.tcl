@@ -340,6 +340,25 @@ if {[info exists node_straps]} {
     }
   }
 
+  # pdngen adds a short pin box where a strap meets the die's edge. On the
+  # middle straps those boxes are dropped, as every strap over a node is a
+  # pin over its whole length, and they would move with the demux between
+  # the revisions.
+  foreach net_name {VDD VSS} {
+    foreach bpin [[lindex [[$block findNet $net_name] getBTerms] 0] getBPins] {
+      foreach box [$bpin getBoxes] {
+        foreach new $node_planned {
+          lassign $new strap_net new_left new_right
+          if {$strap_net eq $net_name && [$box getTechLayer] eq $m7 && [$box xMin] == $new_left &&
+              [$box xMax] == $new_right && [$box yMin] > $node_bottom} {
+            odb::dbBox_destroy $box
+            break
+          }
+        }
+      }
+    }
+  }
+
   # Every strap where it was planned, and the uniform grid whole
   foreach new $node_planned {
     lassign $new net_name new_left new_right
