@@ -12,6 +12,52 @@ equiv_clocks_rxl_top := [core_clk, ring_clk]
 equiv_clocks_rxl_sublink := [core_clk]
 equiv_clocks_rxl_demux := [core_clk]
 
+# Spare flops at ports of their own
+# Nothing reads a spare flop's QN, so no compare point reaches it, and a
+# netlist with a spare flop's D tied high or its clock tied low still passes.
+# Each spare flop's QN therefore leaves both designs at a port named after
+# the flop, which makes its D and clock part of the proof. Both designs must
+# hold the same spare flops, and at least one.
+define EQUIV_SPARE_PORTS
+import re, sys
+
+flop = re.compile(r"^(\s*\S+\s+\\?(g_spare\[(\d+)\]\.u_group\.g_ff\[(\d+)\]\.u_ff)\s+\()(.*?)(\);)", re.M | re.S)
+found = []
+for path in sys.argv[1:]:
+    text = open(path).read()
+    head, body = text.split(");", 1)
+    ports = {}
+    assigns = []
+
+    def observe(match):
+        port = "spare_qn_%s_%s" % (match.group(3), match.group(4))
+        pins = match.group(5)
+        qn = re.findall(r"\.QN\(\s*([^()]*?)\s*\)", pins)
+        if len(qn) != 1:
+            sys.exit("spare flop %s has no single QN pin in %s" % (match.group(2), path))
+        if qn[0]:
+            assigns.append("  assign %s = %s;\n" % (port, qn[0]))
+        else:
+            pins = re.sub(r"\.QN\(\s*\)", ".QN(%s)" % port, pins)
+        ports[match.group(2)] = port
+        return match.group(1) + pins + match.group(6)
+
+    body = flop.sub(observe, body)
+    if not ports:
+        sys.exit("no spare flop in " + path)
+    names = sorted(ports.values())
+    head += "".join(", " + port for port in names)
+    body = "".join("\n  output %s;" % port for port in names) + body
+    body, end = body.rsplit("endmodule", 1)
+    open(path, "w").write(head + ");" + body + "".join(assigns) + "endmodule" + end)
+    found.append(sorted(ports))
+
+if found[0] != found[1]:
+    sys.exit("the spare flops of %s and %s differ" % tuple(sys.argv[1:]))
+print("spare flops compared at their own ports: %d" % len(found[0]))
+endef
+export EQUIV_SPARE_PORTS
+
 # eqcheck refuses links and inputs in its own folder, so it runs in the real
 # folder of build/LEVEL with the reference in equiv/ and the netlist in synth/.
 # The scan outputs leave both designs and scan_en is held at 0, because the
@@ -29,6 +75,8 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	    body, declared = re.subn(r"\boutput(\s*\[[^]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", body, count=1); \
 	    found and declared or sys.exit("no scan_out port in " + sys.argv[1]); \
 	    open(sys.argv[2], "w").write(head + ");" + body)' build/$(1)/$(EQUIV_NETLIST) build/$(1)/equiv/net.v
+	@python3 -c "$$$$EQUIV_SPARE_PORTS" build/$(1)/equiv/ref.v build/$(1)/equiv/net.v >build/$(1)/equiv/spares.txt \
+	    || { echo "equivalence of $(1) failed"; exit 1; }
 	@printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['equiv/ref.v', 'equiv/ref.v.boxes']" \
@@ -51,6 +99,7 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	@cd $$$$(realpath build/$(1)) && eqcheck --config equiv/job.yaml >equiv/eqcheck.out 2>&1 \
 	    || { tail -5 equiv/eqcheck.out; echo "equivalence of $(1) failed"; exit 1; }
 	@grep -o "Verdict: [A-Z]*[^:]*" build/$(1)/equiv/eqcheck.out
+	@cat build/$(1)/equiv/spares.txt
 
 .PHONY: equiv-$(1)
 endef
