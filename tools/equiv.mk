@@ -136,6 +136,7 @@ define equiv_against_rtl
 	    --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $$sources >$(1)/ref.log 2>&1 \
 	  || { grep -h ERROR $(1)/ref.log; echo "$(7): no reference"; exit 1; }
 	@$(PYTHON) tools/equiv.py netlist $(5) $(1)/in/net.v --remove-port scan_out
+	@python3 -c "$$EQUIV_SPARE_PORTS" $(1)/in/ref.v $(1)/in/net.v >$(1)/spares.txt || { echo "$(7): spare flops"; exit 1; }
 	@cp -r $(6) $(1)/in/stages
 	@printf '%s\n' \
 	    "input_paths:" \
@@ -158,6 +159,7 @@ define equiv_against_rtl
 	    "log_file: 'proof.log'" \
 	    >$(1)/proof.yaml
 	$(call equiv_run,$(1),$(7))
+	@cat $(1)/spares.txt
 endef
 
 equiv-final:
