@@ -894,15 +894,17 @@ strip.
 The sign-off analysis draws a partition's whole current at three nodes of
 each of its M6 straps, both ends and the middle, 3 to 11 mA a node for the
 demux. On the uniform straps those nodes lay up to 5 um of M6 (1.32 ohm/um)
-from an M7 strap behind 6 V6 cuts, and dropped 28 mV (4%). Since release 1.2
-the top puts an M7 strap of each net on or beside each of the demux's nodes,
+from an M7 strap behind 6 V6 cuts, and dropped 28 mV (4%). The top's grid
+therefore puts an M7 strap of each net on or beside each of the demux's nodes,
 from the demux's halo to the north edge (VDD on the node and VSS either
 side in the middle, a narrow VDD strap flush with each edge and VSS beside
 it), and every V6 array on a partition's straps holds 21 cuts at a 0.08 um
-pitch. The worst node is then 8.2 mV (1.17%), in the second sublink, and
-the demux's nodes stay under 6 mV (runs R-032 and R-033). These straps
-follow each revision's demux, so they are the only supply pins that differ
-between the revisions.
+pitch. Release 1.2 added them by an ECO stage on its routed tops, where the
+worst node was then 8.2 mV (1.17%), in the second sublink, and the demux's
+nodes stayed under 6 mV (runs R-032 and R-033). From release 2.0 the power
+grid of the floorplan builds them, finding the demux's straps in each
+revision. These straps follow each revision's demux, so they are the only
+supply pins that differ between the revisions.
 
 Clock trees
 -----------
