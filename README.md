@@ -127,7 +127,7 @@ and testbench checks on the RTL, synthesis of every level, the demux
 partition through placement with its scan chains, the equivalence check of
 that netlist against the RTL, early sign-off of every level and the check
 of the floorplan and scan targets, with the faults that the targets check
-must catch. Other targets:
+and the spare cell checks must catch. Other targets:
 
 | target | what it does |
 |---|---|
@@ -137,24 +137,19 @@ must catch. Other targets:
 | `make place LEVEL=... REV=a` | floorplan to placement of one level |
 | `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
 | `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
-| `make signoff` | both revisions rebuilt to GDS, the functional and power grid ECOs on both tops, the sign-off command on every level, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff-checks` | scan shift, the chain links' shift timing, reset check, targets, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, the partitions' GDS against release 1.0, both ECOs' DEF comparisons, the functional ECO's directed run, and the equivalence proofs below |
-| `make eco-copy`, `eco-sim`, `eco-sim-poppy`, `eco-model`, `eco-synth` | release 1.1's patch applied to a copy of the sources, its bench, model tests and synthesis |
-| `make eco-frozen` | the ECO's directed run on release 1.0's RTL, which must fail on `SEQ_ERRORS` alone |
-| `make function-eco REV=a` | the functional ECO on the routed top, with its final files and GDS in `build/rxl_top/rev_a/eco` |
-| `make eco-layout REV=a` | what the functional ECO changed in the top's DEF against release 1.0's |
-| `make grid-eco REV=a` | the power grid ECO on the functional ECO's top, with its final files and GDS in `build/rxl_top/rev_a/grid` |
-| `make grid-layout REV=a` | what the power grid ECO changed in the top's DEF against release 1.1's, and that its netlist is the same |
+| `make signoff` | both revisions laid out from the RTL to GDS, the sign-off command on every level, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff-checks` | scan shift, the chain links' shift timing, reset check, targets, the spare cells' reach and their checks' own tests, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, and the equivalence proofs of the final netlists |
+| `make spare-reach LEVEL=... REV=a` | spare count, area share, and the largest distance from a register of the level to a spare group and to a spare flop, against the budgets |
+| `make spare-list LEVEL=... REV=a` | the hand-off list of spare cells: type, place, the tie of each input, the chain and clock of each flop |
+| `make spare-tests` | bad copies of a small level that the two spare checks must fail on |
 | `make top-ir REV=a` | the top's drop over the demux with the demux's current where its own run draws it, a cross-check of the command's figure |
 | `make ir-image REV=a` | the sign-off command's drop over a top as a picture, one a net |
 | `make shift-links LEVEL=... REV=a` | every scan flop's clock edge and every chain link's hold in shift, in OpenSTA |
-| `make partition-gds` | the partitions' GDS against release 1.0's checksums |
 | `make equiv-final LEVEL=... REV=a` | proof of a level's routed netlist against its RTL, with every compare point decided |
-| `make equiv-eco REV=a` | the top's release 1.1 ECO netlist proved against its patched RTL, and against release 1.0's netlist, from which it may differ only at the registers in `EQUIV_ECO_POINTS` |
-| `make equiv-faults` | copies of release 1.0's netlists with one gate changed, which the proofs must catch |
+| `make equiv-faults` | copies of the routed netlists with one gate changed, which the proofs must catch (its gate names are release 1.0's) |
 | `make target-faults LEVEL=...` | copies of a placement with faults that the targets check must catch |
 | `make congestion-image LEVEL=...` | the global route's congestion of a placement as a picture |
-| `make handoff REV=a`, `REV=b` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, a stand-alone SDC of each mode and corner) and the sign-off's timing and IR reports |
+| `make handoff REV=a`, `REV=b` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, a stand-alone SDC of each mode and corner, the spare cell list) and the sign-off's timing and IR reports |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the EDA tools named in [tools/README.rst](tools/README.rst), with the
