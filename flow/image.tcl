@@ -47,5 +47,18 @@ if {[info exists ::env(GRID_VIEW)]} {
     gui::set_display_controls "Nets/Ground" visible true
   }
 }
+# Spare cell groups, marked in the first highlight colour, over the cells
+# alone where SPARE_VIEW asks for it
+append view {
+  select -type Inst -name "g_spare*" -highlight 0
+}
+if {[info exists ::env(SPARE_VIEW)]} {
+  append view {
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible true
+  }
+}
 append view "save_image -resolution $::env(IMAGE_RESOLUTION) [file normalize $::env(IMAGE_FILE)]"
 gui::show $view false

@@ -33,3 +33,13 @@ grid-image: build/rxl_top/rev_$(REV)/6_final.def
 	  openroad -no_splash -exit -threads $(PNR_THREADS) -log build/rxl_top/rev_$(REV)/logs/grid_image.log flow/image.tcl >/dev/null
 
 .PHONY: grid-image
+
+# Every cell of a routed level with the spare groups marked
+spares-image: $(this_dir)/6_final.def
+	@mkdir -p runs/img
+	@echo "spare groups of $(LEVEL) revision $(REV) in runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_spares.png"
+	@$(this_env) DEF_FILE=$(this_dir)/6_final.def SPARE_VIEW=1 \
+	  IMAGE_FILE=runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_spares.png IMAGE_RESOLUTION=$(if $(filter rxl_sublink,$(LEVEL)),0.12,0.4) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(PNR_THREADS) -log $(this_dir)/logs/spares_image.log flow/image.tcl >/dev/null
+
+.PHONY: spares-image
