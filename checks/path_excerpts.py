@@ -1,20 +1,16 @@
 #!/usr/bin/env python3
 """Short excerpts of the sign-off command's path reports: for each run, the
-five worst setup paths at SS and hold paths at FF in func and in shift,
-each with its start, end, slack and the
-three largest delay stages of its data path. Writes reStructuredText."""
+five worst setup and hold paths of each mode and corner, each with its
+start, end, slack and the three largest delay stages of its data path.
+Writes reStructuredText."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
-REPORTS = [
-    ("func", "SS", "setup", "setup at SS, func"),
-    ("func", "FF", "hold", "hold at FF, func"),
-    ("shift", "SS", "setup", "setup at SS, shift"),
-    ("shift", "FF", "hold", "hold at FF, shift"),
-]
+REPORTS = [(mode, corner, check, f"{check} at {corner}, {mode}")
+           for mode in ("func", "shift") for corner in ("SS", "TT", "FF") for check in ("setup", "hold")]
 STAGE = re.compile(r"^\s*(?:\d+\s+[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)(?:\s+\((\S+)\))?")
 
 
