@@ -37,11 +37,12 @@ if {[info exists strap_m7]} {
 }
 
 # Straps over the demux's middle nodes
-# VSS, VDD and VSS side by side, centred on the demux, come from one call,
-# because pdngen keeps the straps of separate calls further apart than the
-# spacing. A core strap runs the whole height of the block, so an M7
-# blockage under the demux's halo stops the three there while the grid is
-# built, and is removed after.
+# VSS, VDD and VSS side by side, centred on the demux, come from one call
+# whose -nets gives that order, because pdngen keeps the straps of separate
+# calls further apart than the spacing. A core strap runs the whole height
+# of the block, so an M7 blockage under the demux's halo stops the three
+# while the grid is built, and is removed after. pdngen keeps the spacing
+# from a blockage, so it ends that far below the halo.
 if {[info exists node_straps]} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
