@@ -46,7 +46,7 @@ signoff-checks:
 # whole current on three nodes of each strap. The V6 arrays' cuts are read
 # from the layout.
 top-ir:
-	$(PYTHON) checks/top_ir.py --top build/signoff/rxl_top-$(REV) --demux build/signoff/rxl_demux-$(REV) \
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(PYTHON) checks/top_ir.py --top build/signoff/rxl_top-$(REV) --demux build/signoff/rxl_demux-$(REV) \
 	  --top-def build/rxl_top/rev_$(REV)/6_final.def --demux-def build/rxl_demux/rev_$(REV)/6_final.def \
 	  --limits signoff/rxl_top.limits.toml
 
