@@ -71,4 +71,14 @@ R-033   release 1.2 top, grid  a      GDS          +133.6    0         +5.7     
 R-033   release 1.2 demux      b      GDS          +16.5     0         +3.0      0          0      51.3%
 R-033   release 1.2 top, grid  b      GDS          +100.8    0         +6.4      0          0      79.4%
 R-034   hand-off views 1.2     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
+R-035   spare cells, sublink   a      GDS          +3.6      0         +1.1      0          0      58.7%
+R-035   spare cells, demux     a      GDS          +5.3      0         +2.4      0          0      48.2%
+R-035   spare cells, demux     b      GDS          +6.5      0         +3.7      0          0      52.1%
+R-035   spare cells, top       a      GDS          +113.6    0         +9.0      0          0      78.7%
+R-036   release 2.0 sublink    a      GDS          +3.6      0         +1.1      0          0      58.7%
+R-036   release 2.0 demux      a      GDS          +5.3      0         +2.4      0          0      48.2%
+R-036   release 2.0 top        a      GDS          +113.6    0         +9.0      0          0      78.7%
+R-036   release 2.0 demux      b      GDS          +6.5      0         +3.7      0          0      52.1%
+R-036   release 2.0 top        b      GDS          +126.1    0         +8.2      0          0      79.5%
+R-037   hand-off views 2.0     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
