@@ -585,7 +585,8 @@ and a run that covers it.
        project, since releases 1.0 to 1.2 rebuild from their own commits.
        ``seq_errors`` is an ordinary bench run.
      - Release 2.0's ``make signoff`` from a clean checkout (R-036).
-     - see R-036
+     - closed: R-036 laid out every level from the RTL and passed, with no
+       ECO stage and nothing pending
    * - S2
      - Spare flops with every input tied fail the shift-link check (no clock
        edge, an untimed scan input). Connected to the clock only by a later
@@ -599,7 +600,8 @@ and a run that covers it.
      - Scan shift through every chain and the chain links' shift timing at
        every level, and the clock checks of the sign-off command (R-035,
        R-036).
-     - see R-036
+     - closed: every spare flop on its domain's chains, scan shift passed,
+       18,897 of 18,897 links timed in each flat top (R-036)
    * - S3
      - Revision B signs off revision A's stitched netlists with their logic
        frozen. Spares added per revision after the netlist is written are
@@ -610,7 +612,7 @@ and a run that covers it.
        the same instances on its own grid.
      - Revision B's frozen logic check and scan shift through A's chains
        (R-036).
-     - see R-036
+     - closed: both passed in revision B's demux and top (R-036)
    * - S4
      - Spare flops "with a reset" would take the kit's only flop with a reset
        pin, which the scan swap leaves out of the chains. That breaks full
@@ -623,7 +625,7 @@ and a run that covers it.
      - Scan shift through every chain, the targets check that no plain flop
        stands outside the reset synchronizers, and the crossings check
        (R-035, R-036).
-     - see R-036
+     - closed: all three passed at every level (R-036)
    * - S5
      - Spares at 2% of cells with a tie cell on each input take the sublink
        to about 57.4% and demux B to about 49.3%, out of their windows. The
@@ -633,4 +635,5 @@ and a run that covers it.
        of ten with one shared tie-low cell: 160 cells in the sublink, 380 in
        the demux and 90 at the top.
      - The targets check at placement in both revisions (R-035, R-036).
-     - see R-036
+     - closed: 56.17% (sublink), 45.17% (demux A), 48.55% (demux B)
+       at placement (R-036)

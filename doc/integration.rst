@@ -7,10 +7,10 @@ one for each scale-up port. The block is ``rxl_top``. Its partitions
 netlist, so the GPU sees one hard macro. Both revisions are handed off:
 revision A on the full outline and revision B on an outline 13.2 um
 narrower, which leaves a strip at the east edge for the transmit layer.
-Release 1.2 hands off both tops after two ECO rounds on their routed
-layouts, a functional change in release 1.1 and a stronger supply grid in
-release 1.2 (section "ECO history"), with the partitions of release 1.0
-unchanged. Figures here name the run that made them. The sign-off state of
+Release 2.0 hands off a new base of every level, laid out from the RTL
+with spare cells for later metal-only fixes (section "Spare cells"). It
+holds the changes of the two ECO rounds before it (section "ECO history")
+in its RTL and its grid. Figures here name the run that made them. The sign-off state of
 each level and revision is in the README.
 
 Views
@@ -18,26 +18,27 @@ Views
 
 ``make handoff REV=a`` (or ``REV=b``) builds the views of every level of
 that revision and gathers them in ``build/handoff/rev_REV``, one folder per
-level. The top's views come from its layout after the power grid ECO
-(``build/rxl_top/rev_REV/grid``) and its sign-off reports from that
-layout's sign-off run. Nothing of it is committed. The run records list
-each view with its size and checksum (run R-034 for release 1.2, R-030 for
-release 1.1 and R-023 for release 1.0, each from its release run's build).
+level. Nothing of it is committed. The run records list each view with its
+size and checksum (run R-037 for release 2.0, R-034 for release 1.2, R-030
+for release 1.1 and R-023 for release 1.0, each from its release run's
+build).
 
-===================  ==============================================================
-view                 content
-===================  ==============================================================
-``LEVEL.gds``        layout, the kit's cells and the partitions merged in
-``LEVEL.lef``        abstract with pins and obstructions
-``LEVEL_slow.lib``   timing at SS, 0.63 V, 100 C (also ``_typical`` and ``_fast``)
-``LEVEL.v``          final netlist, with the scan chains stitched
-``LEVEL.spef``       parasitics extracted from the final layout
-``L.M.C.sdc``        constraints of level L in mode M (func, shift) at corner C (SS,
-                     TT, FF), with the clock arrival that the port delays count
-                     from written in as numbers
-``reports/``         the sign-off run's worst setup and hold paths per mode and
-                     corner, and the static drop per supply net
-===================  ==============================================================
+=====================  ==============================================================
+view                   content
+=====================  ==============================================================
+``LEVEL.gds``          layout, the kit's cells and the partitions merged in
+``LEVEL.lef``          abstract with pins and obstructions
+``LEVEL_slow.lib``     timing at SS, 0.63 V, 100 C (also ``_typical`` and ``_fast``)
+``LEVEL.v``            final netlist, with the scan chains stitched
+``LEVEL.spef``         parasitics extracted from the final layout
+``L.M.C.sdc``          constraints of level L in mode M (func, shift) at corner C (SS,
+                       TT, FF), with the clock arrival that the port delays count
+                       from written in as numbers
+``LEVEL.spares.csv``   the spare cells: type, place, the tie of each input, the
+                       chain and clock of each flop
+``reports/``           the sign-off run's worst setup and hold paths per mode and
+                       corner, and the static drop per supply net
+=====================  ==============================================================
 
 Each Liberty view is written in a session with one corner loaded and from
 constraints without a driving cell, so that its clock-to-output is the
@@ -123,8 +124,10 @@ beside the fourth sublink (x = 230.4 to 231.6 um, up to y = 89.8 um). The
 last strap pair stands at x = 314.9 to 316.1 um, so both revisions have
 these pins alike and none is lost with the strip (``make pin-compare``).
 
-Release 1.2 adds straps over the ends and the middle of the demux, from
-y = 99.81 um to the north edge, where they are pins too:
+The top's grid adds straps over the ends and the middle of the demux, from
+y = 99.81 um to the north edge, where they are pins too. Release 1.2 added
+them by an ECO stage, and from release 2.0 the floorplan's grid builds them
+at the same places:
 
 ========  ====================================================  ====================================================
 revision  VDD (x, um)                                           VSS (x, um)
@@ -150,15 +153,15 @@ The sign-off command puts each partition's whole current on three nodes of
 each of its M6 straps, both ends and the middle. On the uniform grid the
 demux's middle node lay up to 5 um of M6 from an M7 strap, behind a 6-cut
 V6 array, and the command read 3.97% (revision A) and 4.25% (revision B)
-on VDD in releases 1.0 and 1.1 (R-022, R-029). Release 1.2's straps lie on
+on VDD in releases 1.0 and 1.1 (R-022, R-029). The added straps lie on
 those nodes, and every V6 array on a partition's straps has 21 cuts (9 on
-the narrow straps at the demux's west and east edge). The command now reads
+the narrow straps at the demux's west and east edge). The command reads
 1.16% on VDD and 1.17% on VSS in both revisions, at the middle of the
-second sublink, and 0.51% to 0.83% at the demux (R-033). The project's own
-check (``make top-ir``), which puts the demux's current where the demux's
-own run draws it, reads 0.79% to 0.80%. Inside the partitions the command
-reads 0.47% (sublink), 0.54% (demux A) and 0.53% (demux B), each against
-its 1%.
+second sublink (R-033 for release 1.2, R-036 for release 2.0). The
+project's own check (``make top-ir``), which puts the demux's current where
+the demux's own run draws it, reads 0.79% to 0.80%. Inside the partitions
+the command reads 0.47% (sublink), 0.55% (demux A) and 0.50% (demux B) in
+release 2.0, each against its 1%.
 
 Clocks
 ------
@@ -393,10 +396,11 @@ the wire that a fix adds.
 ECO history
 -----------
 
-Each round changes the routed layouts of the frozen design. The RTL, tests
-and scripts of the release before it stay as they were, so that make still
-builds that release's databases, and the round's own RTL and test changes
-are a patch in ``eco/`` applied to a copy.
+Each round changed the routed layouts of the frozen design, and its RTL and
+test changes were a patch applied to a copy. Release 2.0 carries both
+rounds in its RTL and in the top's floorplan grid and lays every level out
+again, so the rounds below rebuild only from their own release commits. The
+next round is meant to use the spare cells alone.
 
 .. list-table::
    :header-rows: 1

@@ -9,93 +9,99 @@ bus in eight virtual channels. It is built in the ASAP7 PDK as three
 hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 `rxl_top`.
 
-![rxl_top, revision A, as routed in release 1.0 (release 1.1 adds one gate, release 1.2 supply straps)](runs/img/rxl_top_routed.png)
+![rxl_top, revision A, as routed in release 2.0, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is the run R-033: `make signoff` once from a clean checkout of
-commit `df44fbd`, with an empty build folder. It rebuilt release 1.0's
-layouts of both revisions, ran release 1.1's functional ECO and release
-1.2's power grid ECO on both routed tops, ran the sign-off command on every
-level (the tops through `signoff/rxl_top_grid.toml`) and then the project's
-own checks (exit 0). Timing is the sign-off command's, with extracted
-parasitics, 5% OCV and 27 ps (setup) and 8 ps (hold) of uncertainty.
+Release 2.0 is the run R-036: `make signoff` once from a clean checkout of
+commit `9be2e56`, with an empty build folder. It laid out every level of
+both revisions from the RTL, ran the sign-off command on every level (the
+tops through `signoff/rxl_top.toml`) and then the project's own checks
+(exit 0). Timing is the sign-off command's, with extracted parasitics, 5%
+OCV and 27 ps (setup) and 8 ps (hold) of uncertainty.
 
-What changed since release 1.1:
+What changed since release 1.2:
 
-- **Power grid at the top.** The sign-off command puts the demux's current
-  on the two ends and the middle of each of its M6 straps, and on the
-  uniform M7 grid those nodes lay up to 5 um of M6 from an M7 strap behind
-  6 V6 cuts, which dropped 4%. A scripted stage on each routed top
-  (`make grid-eco`) adds M7 straps on those nodes, from the demux's halo to
-  the north edge, and gives every V6 array on a partition's straps 21 cuts.
-  No cell is added or moved, and only the signal nets that the new straps
-  displace are routed again, 4 in revision A and 2 in revision B, with one
-  more beside them that the router moved in revision B (run R-032).
-  The netlist, placement and clock tree are release 1.1's, and the
-  partitions release 1.0's, byte for byte. The new grid is drawn in
-  [runs/img/rxl_top_grid.png](runs/img/rxl_top_grid.png).
-- **Counter reads.** "Unity-RXL interface" states which count a ring read
-  of an error counter returns, and the `ring` run checks it at the pins
-  through a ring reset, so the sign-off command's mutant check now catches
-  the snapshot mutant (30 of 30, run R-031).
-- **ECO goals.** Release 1.1's ECO configuration now has the goal on
-  `cells_removed` that its table listed.
+- **A new base.** Every level is laid out again from the RTL, and no ECO
+  stage runs. Release 1.1's `SEQ_ERRORS` change is in the RTL, model and
+  bench, and release 1.2's M7 straps over the demux's supply nodes and its
+  dense V6 arrays are built by the top's floorplan grid in each revision.
+- **Spare cells at every level**, for a later fix in metal alone. Groups of
+  ten kit cells (a scan flop, XOR2, AO22, NAND2, NOR2, INV, BUF and two tie
+  cells, with a second XOR2 in the sublink, an AO221 in the demux and a
+  ring_clk flop at the top) are instantiated in the RTL, so both revisions
+  share them, and placed on a regular grid before global placement. Every
+  gate input and each flop's D is tied to the group's tie-low cell. The
+  flops are on their domain's ungated clock tree and scan chains. The
+  design is in "Unity-RXL specification", section "Spare cells", and how a
+  fix maps onto them in [doc/integration.rst](doc/integration.rst).
+- **The release run** lays out, signs off and checks the new base alone.
+  The patch copy, both ECO stages, their DEF comparisons and the comparison
+  with release 1.0's checksums left it, and the IR `tool:` rows of releases
+  1.0 and 1.1 left `signoff/pending`, which is empty.
 
 | level | revision A | revision B |
 |---|---|---|
 | `rxl_sublink` | SIGNOFF PASS | the same layout (SIGNOFF PASS) |
 | `rxl_demux` | SIGNOFF PASS | SIGNOFF PASS |
-| `rxl_top` after the power grid ECO | SIGNOFF PASS | SIGNOFF PASS |
+| `rxl_top` | SIGNOFF PASS | SIGNOFF PASS |
 
-Every level of both revisions is signed off. `signoff/pending` keeps the IR
-`tool:` rows of release 1.0's and 1.1's top configurations
-(`signoff/rxl_top.toml`, `signoff/rxl_top_eco.toml`), marked as theirs. The
-release run does not use those configurations.
+Every level of both revisions is signed off, with nothing pending.
+
+| spare cells | groups, cells | share of routed cells | spare flops | reach to a group, to a flop (budget 30 and 40 um), A / B | run, commit |
+|---|---|---|---|---|---|
+| `rxl_sublink` | 16, 160 | 0.97% | 16 core_clk | 15.9 um, 18.2 um | R-036, `9be2e56` |
+| `rxl_demux` | 38, 380 | 0.99% (A), 0.97% (B) | 38 core_clk | 25.3 / 25.3 um, 29.1 / 26.6 um | R-036, `9be2e56` |
+| `rxl_top` | 9, 90 | 1.11% (A), 1.09% (B) | 9 core_clk, 9 ring_clk | 27.2 / 27.0 um, 30.5 / 30.3 um | R-036, `9be2e56` |
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| setup (SS), hold (FF), func and shift: sublink | met | +4.7 ps, +1.1 ps | same layout | R-033, `df44fbd` |
-| the same, demux | met | +5.5 ps, +0.8 ps | +16.5 ps, +3.0 ps | R-033, `df44fbd` |
-| the same, top (func; shift setup about 5 ns) | met | +133.6 ps, +5.7 ps | +100.8 ps, +6.4 ps | R-033, `df44fbd` |
-| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +1.84 ps, 18,777 of 18,777 | +4.42 ps, 18,777 of 18,777 | R-033, `df44fbd` |
-| flat timing across the levels, setup (SS) and hold (FF) | met | +59 ps, +2 ps | +59 ps, +2 ps | R-033, `df44fbd` |
-| demux band inputs, earliest arrival (FF) | at least 20 ps | 26 ps | 22 ps | R-033, `df44fbd` |
-| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-033, `df44fbd` |
-| utilisation at placement: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 55.88%, 44.87% | 55.88%, 48.17% | R-033, `df44fbd` |
-| routed cells: sublink, demux, top own | about 108,000 in all | 16,250, 38,289, 9,076 (112,365 with four sublinks) | 16,250, 37,373, 7,839 (110,212) | R-033, `df44fbd` |
-| SLVT share: sublink, demux, top | at most 32% | 14.4%, 23.1%, 10.6% | 14.4%, 21.4%, 21.5% | R-033, `df44fbd` |
-| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-033, `df44fbd` |
-| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.54% demux | 0.53% demux | R-033, `df44fbd` |
-| static IR drop at the top (command), VDD, VSS | at most 2% | 1.16%, 1.17% | 1.16%, 1.17% | R-033, `df44fbd` |
-| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.79%, 0.80% | 0.80%, 0.80% | R-033, `df44fbd` |
-| DRC, router faults | none | 0 at every level | 0 at every level | R-033, `df44fbd` |
-| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-033, `df44fbd` |
-| replay_latency_cycles | at most 14 | 11 | 11 | R-033, `df44fbd` |
-| coverage (lines, branches), mutants caught (all, control), top's bench | at least 90%, 90%, 85% and 70% | 100%, 100%, 30 of 30, 19 of 20 | 100%, 100%, 30 of 30, 19 of 20 | R-033, `df44fbd` |
-| grid ECO: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 6 (A) and 5 (B), supply nets included (goals) | 0, 0, 0, 0; 6 | 0, 0, 0, 0; 5 | R-033, `df44fbd` |
-| equivalence, full proof, no point undecided | every level | sublink, demux, top against the patched RTL; top against 1.0 differs at `event_seen[1]` alone | the same | R-033, `df44fbd` |
-| partitions' GDS against release 1.0 | the same bytes | sublink `19130c8f4e351618`, demux `8fb8fbaab8337ff7` | demux `0b142be2afdac260` | R-033, `df44fbd` |
-| scan shift through every chain, four-state reset check | pass | pass | pass, through revision A's chains | R-033, `df44fbd` |
-| pins against revision A | only the east pins move, by 13.2 um, and each revision's straps over its demux | n/a | pass | R-033, `df44fbd` |
+| setup (SS), hold (FF), func and shift: sublink | met | +3.55 ps, +1.14 ps (1.2: +4.7, +1.1) | same layout | R-036, `9be2e56` |
+| the same, demux | met | +5.29 ps, +2.43 ps (1.2: +5.5, +0.8) | +6.52 ps, +3.67 ps (1.2: +16.5, +3.0) | R-036, `9be2e56` |
+| the same, top (func; shift setup about 5 ns) | met | +113.6 ps, +8.97 ps (1.2: +133.6, +5.7) | +126.1 ps, +8.18 ps (1.2: +100.8, +6.4) | R-036, `9be2e56` |
+| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +5.11 ps, 18,897 of 18,897 (1.2: +1.84) | +5.11 ps, 18,897 of 18,897 (1.2: +4.42) | R-036, `9be2e56` |
+| flat timing across the levels, setup (SS) and hold (FF) | met | +53.0 ps, +2.2 ps (1.2: +59, +2) | +53.0 ps, +2.2 ps (1.2: +59, +2) | R-036, `9be2e56` |
+| demux band inputs, earliest arrival (FF) | at least 20 ps | 20.8 ps (1.2: 26) | 23.8 ps (1.2: 22) | R-036, `9be2e56` |
+| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-036, `9be2e56` |
+| utilisation at placement, spares included: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 56.17%, 45.17% | 56.17%, 48.55% | R-036, `9be2e56` |
+| routed cells: sublink, demux, top own | about 108,000 in all | 16,566, 38,289, 8,107 (112,660 with four sublinks) | 16,566, 39,281, 8,269 (113,814) | R-036, `9be2e56` |
+| SLVT share: sublink, demux, top | at most 32% | 15.2%, 21.8%, 12.7% | 15.2%, 24.1%, 12.8% | R-036, `9be2e56` |
+| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-036, `9be2e56` |
+| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.55% demux | 0.50% demux | R-036, `9be2e56` |
+| static IR drop at the top (command), VDD, VSS | at most 2% | 1.16%, 1.17% | 1.16%, 1.17% | R-036, `9be2e56` |
+| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.80%, 0.80% | 0.80%, 0.80% | R-036, `9be2e56` |
+| DRC, LVS, router | clean | clean at every level | clean at every level | R-036, `9be2e56` |
+| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-036, `9be2e56` |
+| replay_latency_cycles | at most 14 | 11 | 11 | R-036, `9be2e56` |
+| coverage (lines, branches), mutants caught (all, control), top's bench | at least 90%, 90%, 85% and 70% | 100%, 100%, 30 of 30, 19 of 20 | the same | R-036, `9be2e56` |
+| equivalence of the final netlists, full proof, spare flops compared | every level | sublink 953 of 953 points, demux 3,466 of 3,466, top 3,184 of 3,184; 16, 38 and 18 spare flops | demux 3,466 of 3,466, top 3,184 of 3,184 | R-036, `9be2e56` |
+| scan shift through every chain, four-state reset check | pass | pass | pass, through revision A's chains | R-036, `9be2e56` |
+| pins against revision A | only the east pins move, by 13.2 um, and each revision's straps over its demux | n/a | pass | R-036, `9be2e56` |
 
-Open, with cause: nothing fails. Thin margins, all met: the demux's hold at
-FF (+0.8 ps, revision A), its shortest chain link (+1.84 ps), the sublink's
-hold (+1.1 ps) and flat hold (+2 ps). Control mutant 109 of the top (the
-deskew clear held at 0) survives, listed since run R-005 as a weakness of
-the bench: a clear lasts at least two cycles, so the pins show no
-difference. The four-state reset check runs
-on release 1.0's synthesized netlists, since neither ECO adds a register
-or a reset. Two make calls started together for revisions A and B of one
-level race on revision A's checksum files ([tools/README.rst](tools/README.rst)).
+Open, with cause: nothing fails. Thinner than release 1.2, all met: the
+sublink's setup (+3.55 ps) and the demux's in revision B (+6.52 ps), both on
+band or PHY port paths whose margin the port budget and the clock tree's
+arrival at the port register set, the top's setup in revision A
+(+113.6 ps) on a path along the whole band, flat setup (+53.0 ps, was +59)
+and the earliest arrival at the demux's band inputs in revision A (20.8 ps
+against the 20 ps that the demux's constraints promise, was 26 ps). The thin margins of release 1.2
+grew or held: demux A hold +2.43 ps (was +0.8), the shortest chain link
++5.11 ps (was +1.84), the sublink's hold +1.14 ps (was +1.1). Control
+mutant 109 of the top (the deskew clear held at 0) survives, listed since
+run R-005 as a weakness of the bench: a clear lasts at least two cycles, so
+the pins show no difference. The sign-off command's structure check finds
+nothing among the spare cells, and an allow entry that names them fails as
+matching nothing, so each configuration lists them in a note. Two make
+calls started together for revisions A and B of one level race on revision
+A's checksum files ([tools/README.rst](tools/README.rst)).
 
 The hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF, a stand-alone SDC of each mode and corner, and the sign-off
-command's timing and IR reports) come from `make handoff REV=a` and
-`make handoff REV=b` on the release run's build folder (run R-034), the
-tops from their layouts after the power grid ECO, and are not committed.
+netlist, SPEF, a stand-alone SDC of each mode and corner, the spare cell
+list, and the sign-off command's timing and IR reports) come from
+`make handoff REV=a` and `make handoff REV=b` on the release run's build
+folder (run R-037), and are not committed.
 [doc/integration.rst](doc/integration.rst) describes them for chip
-integration, with the ECO history.
+integration, with the spare cells and the ECO history.
 
 ## Earlier releases
 
@@ -104,17 +110,17 @@ release commit and `make signoff` in an empty build folder:
 
 | release | run | commit | what it was |
 |---|---|---|---|
+| 1.2 | R-033 | `df44fbd` | release 1.1's tops with a power grid ECO that closed the command's IR check; every level SIGNOFF PASS |
 | 1.1 | R-029 | `b953c89` | release 1.0's layouts with the functional ECO on both tops (`SEQ_ERRORS`), shift constraints that time every chain link, full equivalence proofs; tops SIGNOFF OPEN on the IR `tool:` rows |
 | 1.0 | R-022 | `aae13c7` | both revisions laid out from RTL; tops SIGNOFF OPEN on the IR `tool:` rows |
 
-At this commit, make still builds each earlier release's layouts byte for
-byte: `make gds` and `make views` give release 1.0's (the layout flow reads
-the shift constraints they were built with, in `constraints/release_1_0`),
-`make function-eco REV=a` (or `b`) release 1.1's tops from them, and
-`make grid-eco REV=a` (or `b`) release 1.2's from those.
+Release 1.2's `make signoff` also rebuilds releases 1.0's and 1.1's layouts
+on the way, byte for byte. This commit holds none of their ECO stages.
 
 RTL freeze: the RTL was frozen at commit `c6c0cbd`. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
+Release 2.0 changed it twice: release 1.1's functional ECO (runs R-025 and
+R-029) and the spare cell groups.
 
 ## Using it
 
