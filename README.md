@@ -78,28 +78,34 @@ Every level of both revisions is signed off, with nothing pending.
 | scan shift through every chain, four-state reset check | pass | pass | pass, through revision A's chains | R-036, `9be2e56` |
 | pins against revision A | only the east pins move, by 13.2 um, and each revision's straps over its demux | n/a | pass | R-036, `9be2e56` |
 
-Open, with cause: nothing fails. Thinner than release 1.2, all met: the
-sublink's setup (+3.55 ps) and the demux's in revision B (+6.52 ps), both on
-band or PHY port paths whose margin the port budget and the clock tree's
-arrival at the port register set, the top's setup in revision A
-(+113.6 ps) on a path along the whole band, flat setup (+53.0 ps, was +59)
-and the earliest arrival at the demux's band inputs in revision A (20.8 ps
-against the 20 ps that the demux's constraints promise, was 26 ps). The thin margins of release 1.2
-grew or held: demux A hold +2.43 ps (was +0.8), the shortest chain link
-+5.11 ps (was +1.84), the sublink's hold +1.14 ps (was +1.1). Control
-mutant 109 of the top (the deskew clear held at 0) survives, listed since
-run R-005 as a weakness of the bench: a clear lasts at least two cycles, so
-the pins show no difference. The sign-off command's structure check finds
-nothing among the spare cells, and an allow entry that names them fails as
-matching nothing, so each configuration lists them in a note. Two make
-calls started together for revisions A and B of one level race on revision
-A's checksum files ([tools/README.rst](tools/README.rst)).
+Open, with cause: nothing fails. Thinner than release 1.2, all met:
+
+- the sublink's setup (+3.55 ps) and the demux's in revision B (+6.52 ps),
+  both on PHY or band port paths, whose margin the port budget and the
+  clock tree's arrival at the port register set;
+- the top's setup in revision A (+113.6 ps), on a path along the whole band,
+  and flat setup (+53.0 ps, was +59);
+- the earliest arrival at the demux's band inputs in revision A, 20.8 ps
+  against the 20 ps that the demux's constraints promise (was 26 ps).
+
+The thin margins of release 1.2 grew or held: demux A hold +2.43 ps (was
++0.8), the shortest chain link +5.11 ps (was +1.84), the sublink's hold
++1.14 ps (was +1.1). Control mutant 109 of the top (the deskew clear held at
+0) survives, listed since run R-005 as a weakness of the bench: a clear
+lasts at least two cycles, so the pins show no difference. The sign-off
+command's structure check finds nothing among the spare cells, and an
+allow entry that names them fails as matching nothing, so each
+configuration lists them in a note. `make equiv-faults` still names release
+1.0's nets and was not run on these layouts. Two make calls started
+together for revisions A and B of one level race on revision A's checksum
+files ([tools/README.rst](tools/README.rst)).
 
 The hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, a stand-alone SDC of each mode and corner, the spare cell
 list, and the sign-off command's timing and IR reports) come from
 `make handoff REV=a` and `make handoff REV=b` on the release run's build
-folder (run R-037), and are not committed.
+folder (run R-037, with the hand-off's own fix of commit `ddabfe4`), and are
+not committed.
 [doc/integration.rst](doc/integration.rst) describes them for chip
 integration, with the spare cells and the ECO history.
 
