@@ -280,13 +280,31 @@ The register ring and the scan chains
 
 The ring carries 16-bit words on ``ring_in_data`` and ``ring_out_data``
 (with ``ring_in_valid`` and ``ring_out_valid``) on ring_clk, at the west
-edge. A frame is a command word and a data word in consecutive cycles;
-the block serves node 0 and passes every word on two ring_clk cycles after
-it arrived. The registers, their addresses and resets are in "Unity-RXL
-interface", section "Register ring". The core takes the lane maps, grants
-and replay timeout only at a link training, through the configuration
-pull, and the error counters reach the ring through a snapshot within 12
-ring cycles.
+edge. A frame is a command word and a data word in consecutive cycles, and
+the block passes every word on two ring_clk cycles after it arrived. The
+registers, their addresses and resets are in "Unity-RXL interface", section
+"Register ring". The core takes the lane maps, grants and replay timeout
+only at a link training, through the configuration pull, and the error
+counters reach the ring through a snapshot within 12 ring cycles.
+
+From release 2.1 the twelve ports can share one ring. Chain them from the
+controller's output through each port's ``ring_in_*`` and ``ring_out_*`` in
+turn and back to the controller's input. A port serves the frames that
+reach it with node 0 and lowers the node field of every command word by
+one. The port ``k``-th along the ring, counting from 0 at the controller,
+therefore answers to node ``k``, and the order of the ports along the ring
+is their node numbering. A ring can hold up to 128 ports. A word spends two
+ring cycles in each port, 24 on a ring of twelve.
+
+After any ring reset the controller must leave at least one idle ring cycle
+before its next frame, because a port frames from the first valid word
+after its reset. A ring reset of one port alone loses or misframes the
+frames in flight and must reach the controller, which then treats it as a
+ring reset. The node field of a returned frame is the sent one less the
+number of ports it passed, modulo 128 (a frame for node 2 comes back with
+118 on a ring of twelve), and the controller can check the port count with
+it on any frame. In release 2.0 and earlier every port serves node 0, and
+each port needs a ring of its own.
 
 Scan is full, with 26 chains from ``scan_in[i]`` to ``scan_out[i]`` on the
 west edge and one clock domain to a chain. The reset synchronisers are the

@@ -339,12 +339,41 @@ Register ring
 
 The ring carries frames of two 16-bit words in consecutive cycles with
 ``ring_in_valid`` high: a command word, then a data word. A command word is
-``{write, node[6:0], address[7:0]}``. The block serves node 0 only. Each
-word leaves on ``ring_out`` two ``ring_clk`` cycles after it arrived. For a
-read of a register, the data word is replaced by the register's value. A write
-takes the data word and passes it on. Frames for other nodes or for addresses
-not listed pass unchanged. A command word that is not followed by a data word
-in the next cycle is passed on and serves nothing.
+``{write, node[6:0], address[7:0]}``. Each word leaves on ``ring_out_data``
+two ``ring_clk`` cycles after it arrived. The ports on one ring are addressed
+by their place along it.
+
+A block serves a frame whose command word arrives on ``ring_in_data`` with
+node field 0. Every command word leaves with its node field one less, modulo
+128. This holds for the command word of a frame that the block serves, of a
+frame for another node and of a frame for an address that is not listed, and
+for a command word that is not followed by a data word in the next cycle,
+which serves nothing. Data words leave unchanged, except that in a served
+read the data word is replaced by the register's value. A served write takes
+the data word and passes it on.
+
+The port that is ``k``-th along the ring from the controller, counting from
+0, therefore serves node ``k``. A frame comes back to the controller with its
+node field less by the number of ports it passed, modulo 128, so the
+controller can count the ports on its ring from any frame. For example, a
+frame for node 2 on a ring of twelve ports is served by the third port and
+returns with node 118. A read of ``ID`` at node 2 (command word 0x021F)
+passes the first four ports as follows:
+
+====  ==========  ===========  ======  =============
+port  node in     node out     served  data word out
+====  ==========  ===========  ======  =============
+0     2           1            no      as sent
+1     1           0            no      as sent
+2     0           127          yes     0x5258
+3     127         126          no      0x5258
+====  ==========  ===========  ======  =============
+
+Release 2.0 and earlier served node 0 in every block and passed every other
+frame unchanged. Every port of a ring then served the same frames, so the
+ports of one ring could not be addressed apart. A write at node 0 set the
+register in all of them, a read at node 0 returned the last port's value,
+and nodes 1 to 127 reached no port. Release 2.1 adds the decrement.
 
 =======  ===============  ======  ========  =========================================================
 address  name             access  reset     meaning
@@ -386,6 +415,33 @@ copies its register values into a held copy and raises the acknowledge, and
 the core takes the held values when it sees the acknowledge. The core takes
 the lane maps, grants and timeout only at this point. A write to the ring
 registers during a pull is stored, and the core takes it at the next pull.
+
+Framing
+^^^^^^^
+
+A block frames from the first valid word after its ring reset or after an
+idle ring cycle (``ring_in_valid`` low). That word is a command word, the
+valid word in the next cycle is its data word, and an unbroken run of valid
+words alternates in the same way. A port that leaves its reset in the middle
+of a frame would therefore take the frame's data word as a command word. To
+avoid this, the ring's controller must leave at least one idle ring cycle
+after the end of any ring reset (section "Resets") before its next frame.
+
+When one port alone is reset in mid-traffic, frames are already in flight
+and the idle cycle cannot come ahead of them. Every word inside the port
+when the reset is asserted, and every word that arrives while it lasts, is
+lost, because the port's outputs are not valid during the reset. A command
+word that had already left without its data word serves nothing downstream.
+When the port leaves its reset, the first word that it receives is framed as
+a command word. If that is the data word of a frame in flight, it leaves
+with its node field one less and is served by a port downstream, which takes
+the next word on the ring as its data word. The ports after the reset one
+frame in step with it, because its output was idle during the reset, and the
+words stay misframed up to the next idle cycle. For example, a counter read
+served upstream that returns the value 0x8406 becomes a write of
+``REPLAY_TIMEOUT`` for node 4, and the fourth port after the reset one
+serves it. A port's ring reset must therefore reach the controller, which
+then treats it as a ring reset.
 
 Counter reads
 ^^^^^^^^^^^^^

@@ -374,6 +374,30 @@ the free list. The macro wrappers assert this in func mode. In shift the
 chains load arbitrary enables and addresses, and the wrappers also hold
 both macro enables low while ``scan_en`` is high.
 
+Register ring
+-------------
+
+The ring node sits at the west end of the band, on ring_clk. Every word
+passes an input register and an output register, so it leaves two ring_clk
+cycles after it arrived. The input register also frames the words. The first
+valid word after the node's reset or after an idle cycle is a command word,
+and a valid word in the cycle after a command word is its data word. A
+command word leaves with its node field one less, modulo 128, whatever
+happens to its frame. While the data word is in the input register its
+command word is in the output register, already lowered, and the frame is
+served when that word shows node 127, which means it arrived with node 0. A
+served read then loads the register's value into the output register in
+place of the data word, and a served write takes the data word into the
+register.
+
+The decrement is release 2.1's change. Up to release 2.0 the node passed
+command words unchanged and served node 0, so every port on a shared ring
+served the same frames. With the decrement the ``k``-th port along the ring
+serves node ``k``, and the twelve instances of the block stay alike, with no
+new port and no strap. The addressing rule, its example, the controller's
+idle cycle after a ring reset and what a port reset alone loses are given in
+"Unity-RXL interface", section "Register ring".
+
 Clocks, resets and modes
 ------------------------
 
