@@ -147,6 +147,7 @@ foreach {signal group cell inputs} $spare_gates {
 }
 
 # Spare gates onto the new nets
+set removed_nets {}
 puts $report "spare gate mapping"
 foreach {signal group cell inputs} $spare_gates {
   set gate [inst "g_spare\[$group\].u_group.$cell"]
@@ -170,6 +171,7 @@ foreach {signal group cell inputs} $spare_gates {
   set unused [$output getNet]
   $output disconnect
   if {$unused ne "NULL"} {
+    lappend removed_nets [$unused getName]
     odb::dbNet_destroy $unused
   }
   $output connect [dict get $nets $signal]
@@ -234,6 +236,7 @@ foreach bit {0 1 2 3 4 5 6} {
 set changed_nets [lsort -unique $changed_nets]
 puts $report "nets with changed pins [llength $changed_nets]: [join [lmap net $changed_nets {$net getName}] { }]"
 puts $report "new nets [llength $new_nets]"
+puts $report "spare output nets removed [llength $removed_nets]: [join $removed_nets { }]"
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
