@@ -50,11 +50,12 @@ RESET_FILES ?= rtl/top.f
 reset_dir := $(CHECKS_DIR)/reset
 reset_netlists := $(foreach level,rxl_top rxl_sublink rxl_demux,build/$(level)/synth/$(level).v)
 
-# $(1) name, $(2) sources, $(3) simulator options
+# $(1) name, $(2) sources, $(3) simulator options, $(4) the check's bench
+# when not checks/reset_check_tb.sv
 define reset_run
 	@mkdir -p $(reset_dir)
 	@echo "four-state reset check of rxl_top, $(1), log in $(reset_dir)/$(1).log"
-	@poppy sim $(2) checks/reset_check_tb.sv --top reset_check_tb --threads $(CHECK_THREADS) --timescale 1ns/1ps $(3) \
+	@poppy sim $(2) $(or $(4),checks/reset_check_tb.sv) --top reset_check_tb --threads $(CHECK_THREADS) --timescale 1ns/1ps $(3) \
 	  --cache $(reset_dir)/cache >$(reset_dir)/$(1).log 2>&1; code=$$?; \
 	  grep -m 10 -i '^error' $(reset_dir)/$(1).log; grep -E '^(ring read|after reset|RESET)' $(reset_dir)/$(1).log; \
 	  if [ $$code -ne 0 ] || [ "$$(tail -n 1 $(reset_dir)/$(1).log)" != "RESET PASS" ]; then \

@@ -165,6 +165,25 @@ endef
 equiv-final:
 	$(call equiv_against_rtl,$(EQUIV_FINAL_DIR),$(LEVEL),$(rtl_list_$(LEVEL)),.,$(EQUIV_FINAL_NETLIST),build/$(LEVEL)/synth/stages,$(LEVEL) rev $(REV))
 
+# Fixed tops against the patched copy
+# Each revision's top after the ring ECO is proved against the copy's RTL,
+# with the patched synthesis's stages as hints, and so is that synthesis.
+# The copy's file list names its sources from the copy's folder. The ECO
+# takes spare gates into the ring's logic, which the proof reads like any
+# other gate, and leaves the spare flops alone, so that each keeps its own
+# port as in equiv-final.
+EQUIV_ECO_RTL ?= build/eco/rtl/top.f
+EQUIV_ECO_ROOT ?= build/eco
+EQUIV_ECO_HINTS ?= build/eco/rxl_top/synth/stages
+EQUIV_ECO_NETLIST ?= build/rxl_top/rev_$(REV)/ring/6_final.v
+EQUIV_ECO_DIR ?= build/equiv/ring-$(REV)
+
+equiv-eco: build/eco/rxl_top/synth/rxl_top.v
+	$(call equiv_against_rtl,$(EQUIV_ECO_DIR),rxl_top,$(EQUIV_ECO_RTL),$(EQUIV_ECO_ROOT),$(EQUIV_ECO_NETLIST),$(EQUIV_ECO_HINTS),fixed rxl_top rev $(REV))
+
+equiv-eco-synth: build/eco/rxl_top/synth/rxl_top.v
+	$(call equiv_against_rtl,build/equiv/ring-synth,rxl_top,$(EQUIV_ECO_RTL),$(EQUIV_ECO_ROOT),build/eco/rxl_top/synth/rxl_top.v,$(EQUIV_ECO_HINTS),patched synthesis of rxl_top)
+
 # Faults that the proofs must catch, each one gate of a copy of the routed
 # netlists of revision A: an inverted XOR in the sublink's CRC, an AND for an
 # OR in the demux, and in the top an OR for an AND and an inverted XOR. Each
@@ -191,4 +210,4 @@ equiv-faults:
 	done; \
 	exit $$status
 
-.PHONY: equiv-final equiv-faults
+.PHONY: equiv-final equiv-eco equiv-eco-synth equiv-faults
