@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--start", required=True, help="start DEF")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--report", required=True, help="the ECO stage's report")
+    parser.add_argument("--pushed", action="append", default=[],
+                        help="a net that the router is known to push aside, wires only (repeatable)")
     args = parser.parse_args()
 
     named = set()
@@ -106,13 +108,21 @@ def main():
         layers = sorted({layer for layer, _ in difference})
         rerouted[name] = (before[0] != after[0], layers)
 
-    unnamed = [name for name in list(rerouted) + removed if name not in named]
+    unnamed = [name for name in list(rerouted) + removed if name not in named and name not in args.pushed]
+    for name in args.pushed:
+        if name not in rerouted:
+            print(f"FAIL: {name} is listed as pushed aside, but its wiring is unchanged")
+            status = 1
+        elif rerouted[name][0]:
+            print(f"FAIL: {name} is listed as pushed aside, but its pins changed")
+            status = 1
     all_layers = sorted({layer for _, layers in rerouted.values() for layer in layers})
     print(f"nets rerouted {len(rerouted)}: {sum(1 for pins, _ in rerouted.values() if pins)} with changed pins, "
           f"{len(unnamed)} not named by the ECO")
     print(f"layers changed: {' '.join(all_layers)}")
     for name, (pins, layers) in sorted(rerouted.items()):
-        print(f"  {name:32s} {'pins' if pins else 'wires'}  {' '.join(layers)}")
+        kind = "pins" if pins else "pushed aside" if name in args.pushed else "wires"
+        print(f"  {name:32s} {kind:12s} {' '.join(layers)}")
     print(f"nets removed {len(removed)}: {' '.join(removed)}")
     missing = sorted(named - set(rerouted) - set(removed))
     if missing:

@@ -4,7 +4,8 @@
 # revision's routed top of release 2.0 with the change made in metal on its
 # spare gates (make ring-eco).
 
-include = ["signoff/rxl_top.limits.toml", "signoff/rxl_top.rev_$rev.toml", "signoff/rxl_top.common.toml"]
+include = ["signoff/rxl_top.limits.toml", "signoff/rxl_top.rev_$rev.toml", "signoff/rxl_top.common.toml",
+           "signoff/rxl_top_ring.rev_$rev.toml"]
 name = "rxl_top-ring-$rev"
 design = "build/eco/design.json"
 
@@ -28,8 +29,7 @@ reason = "metal-only ECO of release 2.1 on the spare gates of groups 0 to 3: pos
 
 # Goals
 # No cell is added, removed, resized or moved. The bound on rerouted nets is
-# the trial's count: the 23 new nets, the 33 nets whose pins changed and the
-# neighbours that the router pushed aside, each named in the run record.
+# in each revision's file.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -45,7 +45,3 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 56

@@ -8,6 +8,9 @@ include = ["signoff/rxl_top.limits.toml", "signoff/rxl_top.rev_b.toml", "signoff
 name = "rxl_top-ring-b-logic"
 design = "build/eco/design.json"
 
+[vars]
+rev = "b"
+
 [files]
 synth = "build/eco/rxl_top/synth/rxl_top.v"
 def = "build/rxl_top/rev_b/ring/6_final.def"
