@@ -12,13 +12,20 @@ ECO_COPIED := $(ECO_DIR)/copied
 ECO_CELLS = $(sort $(wildcard $(ECO_DIR)/tb/cells/*.sv))
 
 # Runs that the patch adds to rxl_tb, each of which must fail on release
-# 2.0's RTL
-ECO_RUNS :=
+# 2.0's RTL. ring_address is the addressing part of the ring run, which
+# design.json already holds (its twelve runs are the most it may list).
+ECO_RUNS := ring_address
 
 # Bench tops that the patch adds beside rxl_tb: ECO_TOP_FILES_<top> names
 # its files in the copy, and ECO_TOP_RUNS_<top> its runs (one run without
 # +test= when empty). Every run of such a top counts as new.
-ECO_TOPS :=
+ECO_TOPS := rxl_ring_chain_tb
+ECO_TOP_FILES_rxl_ring_chain_tb := tb/rxl_tb_pkg.sv tb/rxl_ring_chain_tb.sv
+
+# On release 2.0's RTL each new run must fail for the fault it is written
+# for: every ERROR line must match its pattern here, and one must exist.
+ECO_FROZEN_ERRORS_ring_address := (ring command [0-9a-f]+ \(node [0-9]+\) left as .* expected [0-9a-f]+ \(node [0-9]+\)|for node [0-9]+ returned with node [0-9]+, expected [0-9]+)$$
+ECO_FROZEN_ERRORS_rxl_ring_chain_tb := (came back as [0-9a-f]+, expected node [0-9]+|changed node [0-9]+:|of node [0-9]+ is [0-9a-f]+, expected [0-9a-f]+)
 
 # Copy and patch
 # A patch must apply with its full context (no fuzz), and may touch the
@@ -131,8 +138,12 @@ eco-frozen: eco-frozen-runs $(eco_patched_builds) $(eco_frozen_builds)
 	    log=$(ECO_SIM_DIR)/frozen/$$top/$$run.verilator.log; \
 	    $(call eco_verilator_run,$(ECO_SIM_DIR)/frozen/$$top,$$top); \
 	    last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -n 1); \
-	    if [ "$$last" = "BENCH FAIL" ]; then \
+	    case $$run in ring_address) pattern='$(ECO_FROZEN_ERRORS_ring_address)';; rxl_ring_chain_tb) pattern='$(ECO_FROZEN_ERRORS_rxl_ring_chain_tb)';; esac; \
+	    other=$$(grep -e '^ERROR' -e '%Error' -e 'Assertion failed' $$log | grep -v -E "$$pattern" | head -n 1); \
+	    if [ "$$last" = "BENCH FAIL" ] && [ -z "$$other" ] && grep -q -E "$$pattern" $$log; then \
 	        echo "FAILS $$run on release 2.0's RTL, as it must: $$(grep -m 1 -e ERROR -e '%Error' $$log || echo 'no error line')"; \
+	    elif [ "$$last" = "BENCH FAIL" ]; then \
+	        echo "MISSED $$run on release 2.0's RTL: it fails, but not on its own fault: $${other:-no matching line}"; status=1; \
 	    else \
 	        echo "MISSED $$run on release 2.0's RTL: it ends with '$$last', see $$log"; status=1; \
 	    fi; \
