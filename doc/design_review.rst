@@ -637,3 +637,84 @@ and a run that covers it.
      - The targets check at placement in both revisions (R-035, R-036).
      - closed: 56.17% (sublink), 45.17% (demux A), 48.55% (demux B)
        at placement (R-036)
+
+Release 2.1 plan
+----------------
+
+Release 2.0 was read against the block's use, and one fault was found (N1).
+The plan for release 2.1, positional ring addressing as a metal-only ECO on
+release 2.0's tops with spare cells alone, was then reviewed before the ECO
+was made. The review found the addressing sound for reads, writes, unlisted
+addresses, lone command words and a ring of twelve, and the spare count
+sufficient, and showed T1 to T5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - N1
+     - The GPU chains the register ring through its twelve ports, and every
+       block served node 0 and passed other frames unchanged. A write to
+       LANE_MAP0 at node 0 set all twelve lane maps, a read returned the last
+       port's value, and nodes 1 to 127 reached no port.
+     - high
+     - A block serves a frame whose command word arrives with node 0, and
+       every command word leaves with its node field one less, so the
+       ``k``-th port serves node ``k``. It needs no port and no difference
+       between instances, so it is made in metal on the spare gates.
+     - The ``ring`` run's addressing phases on the patched RTL and both fixed
+       tops, the ring of twelve on the patched RTL, release 2.1's ``make
+       signoff`` (R-038, R-039).
+     - closed by R-039
+   * - T1
+     - The four-state reset check waited for LANE_MAP0's command word to come
+       back unchanged, which it no longer does, and ran on release 2.0's RTL
+       and synthesis alone.
+     - high
+     - Its expectation (node 127) is in the patch, and it runs on the patched
+       file list and on each fixed top with the final partition netlists.
+     - ``make eco-reset-check`` and ``eco-reset-check-netlist`` for both
+       revisions (R-039).
+     - closed by R-039
+   * - T2
+     - A port leaving its ring reset in mid-frame frames a data word as a
+       command, which is now served downstream (a returned 0x8406 becomes a
+       REPLAY_TIMEOUT write four ports on).
+     - medium
+     - The interface gives the controller's idle cycle after any ring reset
+       and what a port reset alone loses, and says that a port's reset must
+       reach the controller.
+     - Phase 4 of the ``ring`` run on one block and the lone reset in the ring
+       of twelve, each against a reference of the node (R-038, R-039).
+     - closed by R-039
+   * - T3
+     - One configuration holds one ``[frozen]`` table, so nothing showed that
+       revision B's fixed netlist is still revision A's.
+     - medium
+     - ``signoff/rxl_top_ring_b_logic.toml`` starts from revision A's fixed
+       netlist and keeps ports and logic, and the release runs it.
+     - Its frozen check (R-038, R-039).
+     - closed by R-039
+   * - T4
+     - Were a spare flop used, a patch that wrote the new register elsewhere
+       would leave the reference's spare flop tied and fail the proof.
+     - medium
+     - The fix needs no register and uses gates alone, so no spare flop
+       changes and the spare-flop ports of the proofs stay as in 2.0.
+     - ``equiv-eco`` and ``equiv-faults`` on both fixed tops (R-039).
+     - closed by R-039
+   * - T5
+     - The command counts a neighbour that the router pushes aside, so a
+       bound taken from the mapping alone can fail.
+     - medium
+     - The bounds (56 in A, 57 in B) come from trials of the stage, and
+       ``make ring-eco-nets`` names every rerouted net, the one pushed net in
+       B included.
+     - The ECO configurations' ``nets_rerouted`` goal (R-038, R-039).
+     - closed by R-039

@@ -7,11 +7,13 @@ one for each scale-up port. The block is ``rxl_top``. Its partitions
 netlist, so the GPU sees one hard macro. Both revisions are handed off:
 revision A on the full outline and revision B on an outline 13.2 um
 narrower, which leaves a strip at the east edge for the transmit layer.
-Release 2.0 hands off a new base of every level, laid out from the RTL
-with spare cells for later metal-only fixes (section "Spare cells"). It
-holds the changes of the two ECO rounds before it (section "ECO history")
-in its RTL and its grid. Figures here name the run that made them. The sign-off state of
-each level and revision is in the README.
+Release 2.1 hands off release 2.0's base of every level, laid out from the
+RTL with spare cells for metal-only fixes (section "Spare cells"), and a
+top changed in metal alone on its spare gates so that the ports on one
+register ring are addressed by their place on it (section "ECO history").
+Release 2.0 holds the two ECO rounds before it in its RTL and its grid.
+Figures here name the run that made them. The sign-off state of each level
+and revision is in the README.
 
 Views
 -----
@@ -19,7 +21,7 @@ Views
 ``make handoff REV=a`` (or ``REV=b``) builds the views of every level of
 that revision and gathers them in ``build/handoff/rev_REV``, one folder per
 level. Nothing of it is committed. The run records list each view with its
-size and checksum (run R-037 for release 2.0, R-034 for release 1.2, R-030
+size and checksum (run R-040 for release 2.1, R-037 for release 2.0, R-034 for release 1.2, R-030
 for release 1.1 and R-023 for release 1.0, each from its release run's
 build).
 
@@ -405,6 +407,28 @@ A fix is mapped onto the nearest group that holds the cells it needs:
   output is QN, so the logic it feeds takes the inverse or the group's INV.
 - A constant. The group's TIEHIx1 gives a 1, and its TIELOx1 a 0.
 
+Release 2.1's ring ECO used every gate of the top's groups 0 to 3, which lie
+nearest the ring at the band's west end. Their flops and TIEHI, and groups 4
+to 8 whole, are left. The partitions' spares are all free. The hand-off's
+spare lists mark each spare as used or free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Level
+     - Used in release 2.1
+     - Left
+   * - ``rxl_sublink``
+     - none
+     - 16 groups whole
+   * - ``rxl_demux``
+     - none
+     - 38 groups whole
+   * - ``rxl_top``
+     - groups 0 to 3: XOR2x2, AO22x1, NAND2x1, NOR2x1, INVx1, BUFx2
+     - groups 0 to 3: both flops and the TIEHI; groups 4 to 8 whole
+
 The flop stays on its chain, so the scan patterns after a fix must be made
 again from the new netlist. Such a fix moves no cell and adds no clock-tree
 sink, so it is signed off with the base layers, placement, clock tree, ports,
@@ -415,10 +439,12 @@ ECO history
 -----------
 
 Each round changed the routed layouts of the frozen design, and its RTL and
-test changes were a patch applied to a copy. Release 2.0 carries both
-rounds in its RTL and in the top's floorplan grid and lays every level out
-again, so the rounds below rebuild only from their own release commits. The
-next round is meant to use the spare cells alone.
+test changes were a patch applied to a copy. Release 2.0 carries rounds 1
+and 2 in its RTL and in the top's floorplan grid and lays every level out
+again, so those rounds rebuild only from their own release commits. Round 3
+is made on release 2.0's routed tops with the spare gates alone, and
+release 2.1's ``make signoff`` rebuilds release 2.0, checks its GDS against
+run R-036's checksums and then makes the round.
 
 .. list-table::
    :header-rows: 1
@@ -449,4 +475,15 @@ next round is meant to use the spare cells alone.
        netlist unchanged
      - R-032 (budget, design, trial sign-offs), R-033 (release), R-034
        (hand-off)
+   * - 3
+     - 2.1
+     - Every command word leaves with its node field one less, and a block
+       serves a frame that arrives for node 0, so that the twelve ports on
+       one register ring serve nodes 0 to 11 by their place on it
+       ("Unity-RXL interface", section "Register ring").
+     - in each top, the XOR, AO22, NAND2, NOR2, INV and BUF of spare groups
+       0 to 3 (23 gates), seven compare inputs moved to the other polarity,
+       no cell added, moved or resized; 56 (A) or 57 (B) nets routed again
+       on M2 to M7; no partition changed
+     - R-038 (mapping, trials), R-039 (release), R-040 (hand-off)
 
