@@ -25,7 +25,7 @@ ECO_TOP_FILES_rxl_ring_chain_tb := tb/rxl_tb_pkg.sv tb/rxl_ring_chain_tb.sv
 # On release 2.0's RTL each new run must fail for the fault it is written
 # for: every ERROR line must match its pattern here, and one must exist.
 ECO_FROZEN_ERRORS_ring_address := (ring command [0-9a-f]+ \(node [0-9]+\) left as .* expected [0-9a-f]+ \(node [0-9]+\)|for node [0-9]+ returned with node [0-9]+, expected [0-9]+)$$
-ECO_FROZEN_ERRORS_rxl_ring_chain_tb := (came back as [0-9a-f]+, expected node [0-9]+|changed node [0-9]+:|of node [0-9]+ is [0-9a-f]+, expected [0-9a-f]+)
+ECO_FROZEN_ERRORS_rxl_ring_chain_tb := (came back as [0-9a-f]+, expected node [0-9]+|ring end shows [0-9a-f]+ after edge [0-9]+, expected [0-9a-f]+|changed node [0-9]+:|of node [0-9]+ is [0-9a-f]+, expected [0-9a-f]+)
 
 # Copy and patch
 # A patch must apply with its full context (no fuzz), and may touch the
