@@ -105,6 +105,7 @@ equiv-$(1): build/$(1)/synth/$(1).v
 endef
 
 comma := ,
+rparen := )
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
 
 # Final netlists against their RTL
@@ -118,6 +119,9 @@ EQUIV_BUDGET_S ?= 3600
 EQUIV_BUDGET_GB ?= 12
 EQUIV_FINAL_NETLIST ?= build/$(LEVEL)/rev_$(REV)/6_final.v
 EQUIV_FINAL_DIR ?= build/equiv/$(LEVEL)-$(REV)
+EQUIV_FINAL_RTL ?= $(rtl_list_$(LEVEL))
+EQUIV_FINAL_ROOT ?= .
+EQUIV_FINAL_STAGES ?= build/$(LEVEL)/synth/stages
 
 # $(1) folder, $(2) name in the messages
 define equiv_run
@@ -163,32 +167,75 @@ define equiv_against_rtl
 endef
 
 equiv-final:
-	$(call equiv_against_rtl,$(EQUIV_FINAL_DIR),$(LEVEL),$(rtl_list_$(LEVEL)),.,$(EQUIV_FINAL_NETLIST),build/$(LEVEL)/synth/stages,$(LEVEL) rev $(REV))
+	$(call equiv_against_rtl,$(EQUIV_FINAL_DIR),$(LEVEL),$(EQUIV_FINAL_RTL),$(EQUIV_FINAL_ROOT),$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_STAGES),$(LEVEL) rev $(REV))
 
-# Faults that the proofs must catch, each one gate of a copy of the routed
-# netlists of revision A: an inverted XOR in the sublink's CRC, an AND for an
-# OR in the demux, and in the top an OR for an AND and an inverted XOR. Each
-# entry names the net whose driver is swapped, as the netlist names it, so
-# the nets are chosen again whenever a level is laid out again.
+# Faults that the proofs must catch
+# Each fault changes one gate in a copy of a final netlist. The gate is found
+# in that netlist when the target runs, as the nearest gate of one family in
+# the input cone of a named register, so a new layout needs no new names. A
+# query that finds nothing stops the target. The sublink is revision A's, the
+# demux and the top are REV's. EQUIV_FAULTS_STAGE=ring takes the top after
+# the metal ECO of release 2.1, against the patched copy's RTL and synthesis
+# (release 1.1's layout of build/eco). Each netlist must pass unchanged first.
 EQUIV_FAULTS_DIR := build/equiv/faults
-equiv_faults := \
-  sublink_crc:rxl_sublink:_15739_=XNOR2x1_ASAP7_75t_R \
-  demux:rxl_demux:_36092_=AND2x2_ASAP7_75t_R \
-  top_and:rxl_top:_07194_=OR3x2_ASAP7_75t_R \
-  top_xor:rxl_top:remap7801=XNOR2x1_ASAP7_75t_R
+EQUIV_FAULTS_STAGE ?=
+EQUIV_FAULTS_TOP ?= build/rxl_top/rev_$(REV)/$(if $(EQUIV_FAULTS_STAGE),$(EQUIV_FAULTS_STAGE)/)6_final.v
+EQUIV_FAULTS_TOP_RTL ?= $(if $(EQUIV_FAULTS_STAGE),build/eco/design.json,$(rtl_list_rxl_top))
+EQUIV_FAULTS_TOP_ROOT ?= .
+EQUIV_FAULTS_TOP_STAGES ?= $(if $(EQUIV_FAULTS_STAGE),build/eco/rxl_top/synth/stages,build/rxl_top/synth/stages)
+
+# The spare fault moves one input of a spare cell in use to its group's
+# tie-low net: any (the first spare gate in use), an instance name, or none.
+# Release 2.0's top uses no spare cell, so there it is none unless named.
+EQUIV_FAULTS_SPARE ?= $(if $(EQUIV_FAULTS_STAGE),any,none)
+
+equiv_faults_netlist_rxl_sublink = build/rxl_sublink/rev_a/6_final.v
+equiv_faults_netlist_rxl_demux = build/rxl_demux/rev_$(REV)/6_final.v
+equiv_faults_netlist_rxl_top = $(EQUIV_FAULTS_TOP)
+equiv_faults_rev_rxl_sublink = a
+equiv_faults_rev_rxl_demux = $(REV)
+equiv_faults_rev_rxl_top = $(REV)
+equiv_faults_reference_rxl_top = EQUIV_FINAL_RTL='$(EQUIV_FAULTS_TOP_RTL)' EQUIV_FINAL_ROOT='$(EQUIV_FAULTS_TOP_ROOT)' \
+  EQUIV_FINAL_STAGES='$(EQUIV_FAULTS_TOP_STAGES)'
+
+# name, level and query: an inverted XOR in the sublink's FIFO flags, an AND
+# for an OR in a demux bank's write slot, an OR for an AND in the ring's
+# output and an inverted XOR in the top's CRC, and the spare fault. The
+# sublink's CRC and FIFO pointers are no place for a fault: their data starts
+# unknown, and a changed gate there ended the proof with no answer after
+# about 380 s.
+equiv_faults = \
+  "sublink_flags rxl_sublink --cone u_fifo\.flags\[ --swap-cell XOR2=XNOR2" \
+  "demux_write_slot rxl_demux --cone u_bank\.write_slot\[ --swap-cell OR2=AND2" \
+  "top_ring_out rxl_top --cone u_ring\.ring_out_data\[ --swap-cell AND3=OR3" \
+  "top_crc rxl_top --cone u_crc_combine\.remainder\[ --swap-cell XOR2=XNOR2" \
+  $(if $(filter-out none,$(EQUIV_FAULTS_SPARE)),"top_spare rxl_top --spare $(filter-out any,$(EQUIV_FAULTS_SPARE))")
+
+# $(1) level, $(2) netlist, $(3) folder: shell lines of one proof, its log in $(3).log
+equiv_faults_proof = $(MAKE) --no-print-directory equiv-final LEVEL=$(1) REV=$(equiv_faults_rev_$(1)) \
+  EQUIV_FINAL_NETLIST=$(2) EQUIV_FINAL_DIR=$(3) $(equiv_faults_reference_$(1)) >$(3).log 2>&1
 
 equiv-faults:
 	@rm -rf $(EQUIV_FAULTS_DIR) && mkdir -p $(EQUIV_FAULTS_DIR)
 	@status=0; \
+	$(foreach level,$(LEVELS), \
+	if $(call equiv_faults_proof,$(level),$(equiv_faults_netlist_$(level)),$(EQUIV_FAULTS_DIR)/$(level)); then \
+	  echo "$(level): $(equiv_faults_netlist_$(level)) passes unchanged"; \
+	else tail -3 $(EQUIV_FAULTS_DIR)/$(level).log; echo "$(level): $(equiv_faults_netlist_$(level)) FAILS unchanged"; status=1; fi;) \
 	for fault in $(equiv_faults); do \
-	  name=$${fault%%:*}; rest=$${fault#*:}; level=$${rest%%:*}; swap=$${rest#*:}; \
-	  netlist=$(EQUIV_FAULTS_DIR)/$$name.v; log=$(EQUIV_FAULTS_DIR)/$$name.log; \
-	  $(PYTHON) tools/equiv.py netlist build/$$level/rev_a/6_final.v $$netlist --swap $$swap || { status=1; continue; }; \
-	  $(MAKE) --no-print-directory equiv-final LEVEL=$$level REV=a EQUIV_FINAL_NETLIST=$$netlist \
-	    EQUIV_FINAL_DIR=$(EQUIV_FAULTS_DIR)/$$name >$$log 2>&1; \
-	  if [ $$? != 0 ] && grep -q -F NOT-EQUIVALENT $$log; then echo "$$name: fails, as it must"; \
-	  else echo "$$name: MISSED, see $$log"; status=1; fi; \
+	  set -f; set -- $$fault; set +f; name=$$1; level=$$2; shift 2; \
+	  case $$level in $(foreach level,$(LEVELS),$(level)$(rparen) netlist=$(equiv_faults_netlist_$(level));;) esac; \
+	  if ! $(PYTHON) tools/equiv.py fault $$netlist $(EQUIV_FAULTS_DIR)/$$name.v --name $$name "$$@" \
+	      $(addprefix --lib ,$(call equiv_final_libs,rxl_top)); then \
+	    echo "$$name: no fault made in $$netlist"; status=1; continue; fi; \
+	  case $$level in \
+	  $(foreach level,$(LEVELS),$(level)$(rparen) $(call equiv_faults_proof,$(level),$(EQUIV_FAULTS_DIR)/$$name.v,$(EQUIV_FAULTS_DIR)/$$name);;) \
+	  esac; \
+	  if [ $$? != 0 ] && grep -q -F NOT-EQUIVALENT $(EQUIV_FAULTS_DIR)/$$name.log; then echo "$$name: fails, as it must"; \
+	    sed -n 's/^.*: \(the designs differ\)/  \1/p' $(EQUIV_FAULTS_DIR)/$$name.log; \
+	  else echo "$$name: MISSED, see $(EQUIV_FAULTS_DIR)/$$name.log"; status=1; fi; \
 	done; \
+	$(if $(filter none,$(EQUIV_FAULTS_SPARE)),echo "top_spare: not run$(comma) as EQUIV_FAULTS_SPARE is none";) \
 	exit $$status
 
 .PHONY: equiv-final equiv-faults

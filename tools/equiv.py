@@ -1,6 +1,7 @@
 """Inputs and verdicts of eqcheck's runs"""
 
 import argparse
+import gzip
 import json
 import re
 import sys
@@ -34,13 +35,111 @@ def sources(args):
     print(" ".join(files))
 
 
-# Netlist copies: a port taken off, registers cut from their data, a cell swapped
+# Cells and nets of a flat netlist, and edits to a copy of its text
+KIT_CELL = re.compile(r"^([A-Z][A-Z0-9]*?)(x(?:p?\d+)f?_ASAP7_75t_(?:R|L|SL))$")
+OUTPUT_PINS = {"Y", "Q", "QN", "H", "L", "CON", "SN", "GCLK"}
+STATEMENT = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+SPARE = re.compile(r"^g_spare\[(\d+)\]\.u_group\.(\S+)$")
+
+
+class Cell:
+    def __init__(self, match):
+        self.cell = match.group(1)
+        self.name = match.group(2).lstrip("\\")
+        self.type_span = match.span(1)
+        self.body = match.span(3)
+        self.pins = dict(PIN.findall(match.group(3)))
+
+    def family(self):
+        kit = KIT_CELL.match(self.cell)
+        return kit.group(1) if kit else None
+
+    def is_register(self):
+        return "CLK" in self.pins and "D" in self.pins
+
+
+class Structure:
+    def __init__(self, text, path):
+        self.text = text
+        self.path = path
+        self.cells = {}
+        self.driver = {}
+        self.loads = {}
+        for match in STATEMENT.finditer(text):
+            if match.group(1) == "module":
+                continue
+            cell = Cell(match)
+            self.cells[cell.name] = cell
+            kit = cell.family() is not None
+            for pin, net in cell.pins.items():
+                if kit and pin in OUTPUT_PINS:
+                    self.driver[net] = cell
+                else:
+                    self.loads.setdefault(net, []).append((cell, pin))
+        self.ports = set()
+        for names in re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?([^;]*);", text, re.M):
+            self.ports.update(name.strip() for name in names.split(","))
+        self.edits = []
+
+    def reconnect(self, cell, pin, net):
+        start, end = cell.body
+        spaced = net + " " if net.startswith("\\") else net
+        body, found = re.subn(r"\." + pin + r"\(\s*[^()]*?\s*\)", lambda _: f".{pin}({spaced})", self.text[start:end])
+        if found != 1:
+            fail(f"{cell.name} has no single pin {pin} in {self.path}")
+        self.edits.append((start, end, body))
+
+    def change_cell(self, cell, name):
+        self.edits.append((*cell.type_span, name))
+
+    def render(self):
+        text = self.text
+        for start, end, replacement in sorted(self.edits, reverse=True):
+            text = text[:start] + replacement + text[end:]
+        return text
+
+    def spare_nets(self, group):
+        nets = {}
+        for kind, pin in (("u_tie_lo", "L"), ("u_tie_hi", "H")):
+            tie = self.cells.get(f"g_spare[{group}].u_group.{kind}")
+            if tie is None or pin not in tie.pins:
+                fail(f"spare group {group} has no {kind} in {self.path}")
+            nets[kind] = tie.pins[pin]
+        return nets["u_tie_lo"], nets["u_tie_hi"]
+
+    def drives_logic(self, cell):
+        nets = [net for pin, net in cell.pins.items() if pin in OUTPUT_PINS]
+        return any(self.loads.get(net) or re.sub(r"\[\d+\]$", "", net) in self.ports for net in nets)
+
+
+# Netlist copies: a port taken off, registers cut from their data, a cell swapped,
+# a spare buffer put in use
 def instance_pattern(name):
     return re.compile(r"^(\s*)(\S+)(\s+)(\\?" + re.escape(name) + r")(\s)", re.M)
 
 
 def netlist(args):
+    if not Path(args.input).is_file():
+        fail(f"no netlist {args.input}")
     text = Path(args.input).read_text()
+
+    # A spare buffer put in front of a register's D, which keeps the function
+    # and puts the spare in use, as a stand-in for a netlist after a spare ECO
+    if args.buffer_d:
+        structure = Structure(text, args.input)
+        for entry in args.buffer_d:
+            spare, register = entry.split("=")
+            buffer, flop = structure.cells.get(spare), structure.cells.get(register)
+            if buffer is None or not SPARE.match(spare) or buffer.family() != "BUF":
+                fail(f"no spare buffer {spare} in {args.input}")
+            if flop is None or not flop.is_register():
+                fail(f"no register {register} in {args.input}")
+            if structure.drives_logic(buffer):
+                fail(f"spare buffer {spare} already drives logic in {args.input}")
+            structure.reconnect(buffer, "A", flop.pins["D"])
+            structure.reconnect(flop, "D", buffer.pins["Y"])
+        text = structure.render()
 
     if args.remove_port:
         port = re.escape(args.remove_port)
@@ -71,6 +170,79 @@ def netlist(args):
         text = pattern.sub(lambda m: m.group(1) + cell + m.group(3) + m.group(4) + m.group(5), text)
 
     Path(args.output).write_text(text)
+
+
+# Fault copies, their targets found by query in the netlist itself
+def library_cells(paths):
+    cells = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            cells.update(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", handle.read(), re.M))
+    return cells
+
+
+# The gate of one family nearest to the D pin of a register that the pattern
+# names, through the combinational cone, and that gate changed to another family
+def cone_fault(structure, pattern, swap, libraries):
+    old, new = swap.split("=")
+    registers = sorted(name for name, cell in structure.cells.items() if cell.is_register() and re.search(pattern, name))
+    if not registers:
+        fail(f"no register matches {pattern} in {structure.path}")
+    for register in registers:
+        seen = set()
+        level = [structure.cells[register].pins["D"]]
+        while level:
+            following = []
+            for net in level:
+                cell = structure.driver.get(net)
+                if cell is None or cell.name in seen or cell.is_register():
+                    continue
+                seen.add(cell.name)
+                if cell.family() == old:
+                    changed = new + KIT_CELL.match(cell.cell).group(2)
+                    if changed not in libraries:
+                        fail(f"{changed}, for {cell.name} ({cell.cell}), is in no library given")
+                    structure.change_cell(cell, changed)
+                    return f"{cell.name} ({cell.cell}) in the cone of {register} made {changed}"
+                following += [net for pin, net in sorted(cell.pins.items()) if pin not in OUTPUT_PINS]
+            level = following
+    fail(f"no {old} gate in the cones of the {len(registers)} registers that match {pattern} in {structure.path}")
+
+
+# A used spare cell loses one input: the first on logic, else the first on its
+# group's tie-high net, goes to the group's tie-low net. A flop loses its D.
+def spare_fault(structure, instance):
+    if instance:
+        if instance not in structure.cells or not SPARE.match(instance):
+            fail(f"no spare cell {instance} in {structure.path}")
+        candidates = [structure.cells[instance]]
+    else:
+        candidates = [cell for name, cell in sorted(structure.cells.items())
+                      if SPARE.match(name) and cell.family() not in ("TIEHI", "TIELO") and not cell.is_register()]
+    for cell in candidates:
+        low, high = structure.spare_nets(SPARE.match(cell.name).group(1))
+        inputs = ["D"] if cell.is_register() else sorted(pin for pin in cell.pins if pin not in OUTPUT_PINS)
+        moved = [pin for pin in inputs if cell.pins[pin] not in (low, high)] + [pin for pin in inputs if cell.pins[pin] == high]
+        if moved and (cell.is_register() or structure.drives_logic(cell)):
+            structure.reconnect(cell, moved[0], low)
+            return f"{cell.name} ({cell.cell}) pin {moved[0]} moved from {cell.pins[moved[0]]} to its group's tie-low net {low}"
+        if instance:
+            fail(f"spare cell {instance} is not in use in {structure.path}: "
+                 + ("its output drives nothing" if moved else "every input is on its group's tie-low net"))
+    fail(f"no spare gate in use in {structure.path}")
+
+
+def fault(args):
+    if not Path(args.input).is_file():
+        fail(f"no netlist {args.input}")
+    structure = Structure(Path(args.input).read_text(), args.input)
+    if args.cone:
+        found = cone_fault(structure, args.cone, args.swap_cell, library_cells(args.lib))
+    else:
+        found = spare_fault(structure, args.spare)
+    Path(args.output).write_text(structure.render())
+    print(f"{args.name}: {found}")
 
 
 # Report
@@ -163,7 +335,19 @@ def main():
     command.add_argument("--remove-port")
     command.add_argument("--cut", action="append", default=[])
     command.add_argument("--swap", action="append", default=[])
+    command.add_argument("--buffer-d", action="append", default=[], help="SPARE=REGISTER")
     command.set_defaults(run=netlist)
+
+    command = commands.add_parser("fault")
+    command.add_argument("input")
+    command.add_argument("output")
+    command.add_argument("--name", required=True)
+    target = command.add_mutually_exclusive_group(required=True)
+    target.add_argument("--cone", help="pattern of the registers whose D cone holds the gate")
+    target.add_argument("--spare", nargs="?", const="", help="a spare cell in use, or the first found")
+    command.add_argument("--swap-cell", help="FAMILY=FAMILY, the gate's family and the one it becomes")
+    command.add_argument("--lib", action="append", default=[])
+    command.set_defaults(run=fault)
 
     command = commands.add_parser("verdict")
     command.add_argument("report")
