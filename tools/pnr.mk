@@ -46,6 +46,12 @@ pnr_parts = $(call pnr_views,$(1)) $(call pnr_gds,$(1))
 pnr_need = $(foreach file,$(1),test -f $(file) || { echo "$(file) is missing, so run make gds views \
   LEVEL=$(word 2,$(subst /, ,$(file))) REV=$(patsubst rev_%,%,$(word 3,$(subst /, ,$(file)))) first"; exit 1; };) true
 
+# Every recipe that reads or writes a layout folder's checkpoints or
+# checksums holds that folder's lock, so that two make calls (revision B
+# reads revision A's stitched netlist) take turns there. A call that finds
+# the lock taken says so and waits.
+pnr_lock = exec 9>$(1)/.lock; flock -n 9 || { echo "waiting for $(1), which another make call is using"; flock 9; }
+
 PNR_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach master,fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
@@ -73,8 +79,8 @@ $$(foreach stage,$(PNR_STAGES),$$(eval $$(call pnr_stage,$(1),$(2),$$(stage))))
 
 # Final layout, netlist and parasitics
 $$($(1)_$(2)_dir)/6_final.def: $$($(1)_$(2)_dir)/7_fill.odb flow/final.tcl flow/load.tcl tools/pnr_options.tcl
-	@echo "final files of $(1) revision $(2), log in $$($(1)_$(2)_dir)/logs/final.log"
-	@$$($(1)_$(2)_env) $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/final.log flow/final.tcl >/dev/null \
+	@$$(call pnr_lock,$$(@D)); echo "final files of $(1) revision $(2), log in $$($(1)_$(2)_dir)/logs/final.log"; \
+	  $$($(1)_$(2)_env) $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/final.log flow/final.tcl >/dev/null 9>&- \
 	  || { tail -20 $$($(1)_$(2)_dir)/logs/final.log; rm -f $$@; exit 1; }
 
 $$($(1)_$(2)_dir)/6_final.v $$($(1)_$(2)_dir)/6_final.spef: $$($(1)_$(2)_dir)/6_final.def
@@ -88,12 +94,13 @@ $(1)_$(2)_gds_inputs := $$($(1)_$(2)_dir)/6_final.def flow/gds.py $(PLATFORM_DIR
 
 $$($(1)_$(2)_dir)/.gds.sum: $$(filter-out $(call pnr_parts,$(2)),$$($(1)_$(2)_gds_inputs)) FORCE
 	@$$(call pnr_need,$$(filter $(call pnr_parts,$(2)),$$($(1)_$(2)_gds_inputs)))
-	@sha256sum $$($(1)_$(2)_gds_inputs) >$$@.new || { rm -f $$@.new; exit 1; }
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@$$(call pnr_lock,$$(@D)); new=$$@.$$$$$$$$.new; \
+	  sha256sum $$($(1)_$(2)_gds_inputs) >$$$$new || { rm -f $$$$new; exit 1; }; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $$($(1)_$(2)_dir)/6_final.gds: $$($(1)_$(2)_dir)/.gds.sum
-	@echo "GDS of $(1) revision $(2)"
-	@$(PYTHON) flow/gds.py --def $$($(1)_$(2)_dir)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$$(call pnr_lock,$$(@D)); echo "GDS of $(1) revision $(2)"; \
+	  $(PYTHON) flow/gds.py --def $$($(1)_$(2)_dir)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $$(addprefix --lef ,$$($(1)_$(2)_gds_lefs)) $$(addprefix --gds ,$$($(1)_$(2)_gds_files)) \
 	  --allow-empty 'fakeregfile_.*' --out $$@ >$$($(1)_$(2)_dir)/logs/gds.log 2>&1 \
 	  || { tail -5 $$($(1)_$(2)_dir)/logs/gds.log; rm -f $$@; exit 1; }
@@ -103,9 +110,9 @@ $$($(1)_$(2)_dir)/6_final.gds: $$($(1)_$(2)_dir)/.gds.sum
 
 # Views of the routed partition for the top, one corner a session
 $$($(1)_$(2)_dir)/$(1).lef: $$($(1)_$(2)_dir)/6_final.def flow/views.tcl flow/load.tcl tools/pnr_options.tcl
-	@echo "views of $(1) revision $(2), logs in $$($(1)_$(2)_dir)/logs/views_*.log"
-	@$$(foreach corner,$(VIEW_CORNERS),$$($(1)_$(2)_env) CORNER=$$(corner) \
-	  $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/views_$$(corner).log flow/views.tcl >/dev/null &&) true
+	@$$(call pnr_lock,$$(@D)); echo "views of $(1) revision $(2), logs in $$($(1)_$(2)_dir)/logs/views_*.log"; \
+	  $$(foreach corner,$(VIEW_CORNERS),$$($(1)_$(2)_env) CORNER=$$(corner) \
+	  $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/views_$$(corner).log flow/views.tcl >/dev/null 9>&- &&) true
 
 $$($(1)_$(2)_dir)/$(1)_slow.lib $$($(1)_$(2)_dir)/$(1)_clock_fast.txt: $$($(1)_$(2)_dir)/$(1).lef
 
@@ -115,25 +122,31 @@ endef
 # A stage runs again when the content of one of its inputs changes, not its
 # time stamp: its list of checksums is rewritten only when it differs.
 # Every stage of the top hashes the partitions' views, as each reads their
-# timing.
+# timing. A stage that ends well keeps the checksums it was made from in
+# .STAGE.done, so that a call that waited for the folder's lock while
+# another call made the same stage from the same inputs does not make it again.
 # $(1) level, $(2) revision, $(3) stage
 define pnr_stage
 $$($(1)_$(2)_dir)/.$(3).sum: $$(filter-out $(call pnr_parts,$(2)),$$($(1)_$(2)_$(3)_inputs)) FORCE
 	@mkdir -p $$(@D)/logs
 	@$$(call pnr_need,$$(filter $(call pnr_parts,$(2)),$$($(1)_$(2)_$(3)_inputs)))
-	@sha256sum $$($(1)_$(2)_$(3)_inputs) $(if $(filter rxl_top,$(1)),$(call pnr_views,$(2))) \
+	@$$(call pnr_lock,$$(@D)); new=$$@.$$$$$$$$.new; \
+	  sha256sum $$($(1)_$(2)_$(3)_inputs) $(if $(filter rxl_top,$(1)),$(call pnr_views,$(2))) \
 	  flow/load.tcl tools/pnr_options.tcl flow/settings/$(1).tcl $(PLATFORM_DIR)/setRC.tcl \
-	  >$$@.new || { rm -f $$@.new; exit 1; }
-	@echo "$(PNR_VERSION) threads $(PNR_THREADS)" >>$$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	  >$$$$new || { rm -f $$$$new; exit 1; }; \
+	  echo "$(PNR_VERSION) threads $(PNR_THREADS)" >>$$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $$($(1)_$(2)_dir)/$(3).odb: $$($(1)_$(2)_dir)/.$(3).sum
-	@echo "$(3) of $(1) revision $(2), log in $$($(1)_$(2)_dir)/logs/$(3).log"
-	@$$($(1)_$(2)_env) $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/$(3).log flow/$(3).tcl >/dev/null \
-	  || { tail -20 $$($(1)_$(2)_dir)/logs/$(3).log; rm -f $$@; exit 1; }
-	@if grep -E '$(PNR_SDC_MISS)' $$($(1)_$(2)_dir)/logs/$(3).log; then \
-	  echo "a constraint of $(1) matches nothing"; rm -f $$@; exit 1; fi
-	@test -f $$@
+	@$$(call pnr_lock,$$(@D)); \
+	  if [ -f $$@ ] && cmp -s $$< $$(@D)/.$(3).done; then echo "$(3) of $(1) revision $(2) is made already"; exit 0; fi; \
+	  rm -f $$(@D)/.$(3).done; \
+	  echo "$(3) of $(1) revision $(2), log in $$($(1)_$(2)_dir)/logs/$(3).log"; \
+	  $$($(1)_$(2)_env) $(LAYPNR) -log $$($(1)_$(2)_dir)/logs/$(3).log flow/$(3).tcl >/dev/null 9>&- \
+	    || { tail -20 $$($(1)_$(2)_dir)/logs/$(3).log; rm -f $$@; exit 1; }; \
+	  if grep -E '$(PNR_SDC_MISS)' $$($(1)_$(2)_dir)/logs/$(3).log; then \
+	    echo "a constraint of $(1) matches nothing"; rm -f $$@; exit 1; fi; \
+	  test -f $$@ && cp $$< $$(@D)/.$(3).done
 endef
 
 $(foreach level,$(LEVELS),$(foreach rev,a $(if $(filter rxl_sublink,$(level)),,b),$(eval $(call pnr_level,$(level),$(rev)))))
