@@ -9,6 +9,7 @@ import netlist
 KIT_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")
 KIT_CELL = re.compile(r".+_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"^(DFF|SDF)")
+TIE = re.compile(r"^TIE(HI|LO)")
 SPARE = re.compile(r"^g_spare\[(\d+)\]\.u_group\.(.+)$")
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 PLACED = {"PLACED", "FIXED", "FIRM", "COVER"}
@@ -68,6 +69,10 @@ def plain(name):
 def spare_name(name):
     match = SPARE.match(name)
     return (int(match.group(1)), match.group(2)) if match else None
+
+
+def tie_cell(group, kind="lo"):
+    return f"g_spare[{group}].u_group.u_tie_{kind}"
 
 
 class Component:
@@ -327,3 +332,56 @@ def read_netlist(path, top=None):
                 for index, bit in enumerate(reversed(bits)):
                     connectivity.connect(instance.name, f"{pin}[{index}]", bit)
     return connectivity
+
+
+def chain_only(connectivity, masters, net, driver, limit=50):
+    """Whether a net goes only to scan inputs of flops and to scan outputs, through buffers and inverters."""
+    if limit == 0:
+        return False
+    if any(not re.fullmatch(r"scan_out(\[\d+\])?", port) for port in connectivity.ports.get(net, [])):
+        return False
+    for cell, pin in connectivity.members.get(net, []):
+        if cell == driver:
+            continue
+        master = masters.get(connectivity.cells.get(cell))
+        if master is None:
+            return False
+        if FLOP.match(master.name):
+            if pin != "SI":
+                return False
+        elif follow_pin(master) == pin and not master.name.startswith("ICG"):
+            for output in master.outputs():
+                onward = connectivity.pin_net.get((cell, output))
+                if onward is not None and not chain_only(connectivity, masters, onward, cell, limit - 1):
+                    return False
+        else:
+            return False
+    return True
+
+
+def spare_use(connectivity, masters, name, group):
+    """Whether a spare cell is in use: ("tie" | "used" | "free", reasons).
+
+    A gate is in use when an input has left its group's tie-low net or its
+    output drives a net, a flop when its D has left that net or its QN goes
+    beyond its scan chain. Tie cells serve their group and are neither."""
+    master = masters[connectivity.cells[name]]
+    if TIE.match(master.name):
+        return "tie", []
+    tie = connectivity.pin_net.get((tie_cell(group), "L"))
+    flop = FLOP.match(master.name) is not None
+    reasons = []
+    for pin in ("D",) if flop else master.inputs():
+        net = connectivity.pin_net.get((name, pin))
+        if net is not None and net != tie:
+            reasons.append(f"{pin} on {net}")
+    for pin in master.outputs():
+        net = connectivity.pin_net.get((name, pin))
+        if net is None:
+            continue
+        if flop:
+            if not chain_only(connectivity, masters, net, name):
+                reasons.append(f"{pin} beyond its scan chain")
+        elif any(cell != name for cell, _ in connectivity.members.get(net, [])) or connectivity.ports.get(net):
+            reasons.append(f"{pin} drives {net}")
+    return ("used" if reasons else "free"), reasons

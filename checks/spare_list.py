@@ -11,9 +11,9 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
 import spare_cells  # noqa: E402
-from spare_cells import FLOP, ReadError  # noqa: E402
+from spare_cells import FLOP, TIE, ReadError  # noqa: E402
 
-COLUMNS = ("group", "instance", "cell", "x_um", "y_um", "orientation", "pin", "net", "tie_cell",
+COLUMNS = ("group", "instance", "cell", "use", "x_um", "y_um", "orientation", "pin", "net", "tie_cell",
            "scan_in", "chain_position", "clock", "clock_net")
 CHAIN_PINS = ("SI", "SE", "CLK")
 
@@ -25,7 +25,8 @@ def fail(message):
     failures.append(message)
 
 
-def tie_driver(connectivity, masters, net):
+# An input's tie cell, or None for logic, which only a spare in use may have
+def input_driver(connectivity, masters, net, used):
     if net is None:
         return None, "unconnected"
     if re.fullmatch(r"\d*'[bB][01xXzZ]", net):
@@ -33,10 +34,12 @@ def tie_driver(connectivity, masters, net):
     drivers = connectivity.drivers(net, masters)
     if len(drivers) != 1:
         return None, f"on net {net} with {len(drivers)} drivers"
-    cell, pin, _ = drivers[0]
-    if cell == "PORT":
-        return None, f"on net {net} from port {pin}"
-    return cell, None
+    cell, pin, master = drivers[0]
+    if master is not None and TIE.match(master.name):
+        return cell, None
+    if not used:
+        return None, f"on net {net} from {'port ' + pin if cell == 'PORT' else cell}"
+    return None, None
 
 
 def main():
@@ -72,6 +75,7 @@ def main():
         fail(f"{name} is in the DEF but not in the netlist")
 
     rows = []
+    uses = defaultdict(Counter)
     chains = Counter()
     clocks = Counter()
     for name, (group, cell) in sorted(spares.items(), key=lambda item: (item[1][0], item[0])):
@@ -86,7 +90,12 @@ def main():
         if component.master != cell:
             fail(f"{name} is a {cell} in the netlist but a {component.master} in the DEF")
             continue
-        place = {"group": group, "instance": name, "cell": cell, "x_um": f"{component.x:.3f}",
+        state, reasons = spare_cells.spare_use(connectivity, masters, name, group)
+        if state != "tie":
+            uses[group][state] += 1
+        if state == "used":
+            print(f"in use: {name} ({cell}), {', '.join(reasons)}")
+        place = {"group": group, "instance": name, "cell": cell, "use": state, "x_um": f"{component.x:.3f}",
                  "y_um": f"{component.y:.3f}", "orientation": component.orientation}
 
         chain = {}
@@ -112,17 +121,18 @@ def main():
         inputs = master.inputs()
         if not inputs:
             rows.append(place)
-        own_tie = f"g_spare[{group}].u_group.u_tie_lo"
+        # A spare in use may also take its group's tie-high cell, or logic
+        own_ties = [spare_cells.tie_cell(group)] + ([spare_cells.tie_cell(group, "hi")] if state == "used" else [])
         for pin in inputs:
             net = connectivity.pin_net.get((name, pin))
             if chain and pin in CHAIN_PINS:
                 rows.append({**place, "pin": pin, "net": net or "", **chain})
                 continue
-            driver, reason = tie_driver(connectivity, masters, net)
+            driver, reason = input_driver(connectivity, masters, net, state == "used")
             if reason:
-                fail(f"{name} pin {pin} is {reason}, not tied to {own_tie}")
-            elif driver != own_tie:
-                fail(f"{name} pin {pin} is tied to {driver}, not to its own group's {own_tie}")
+                fail(f"{name} pin {pin} is {reason}, not tied to {own_ties[0]}")
+            elif driver and driver not in own_ties:
+                fail(f"{name} pin {pin} is tied to {driver}, not to its own group's {' or '.join(own_ties)}")
             rows.append({**place, "pin": pin, "net": net or "", "tie_cell": driver or ""})
 
     if failures:
@@ -131,7 +141,13 @@ def main():
     print(f"spares: {len(spares)} cells in {groups} groups, {sum(chains.values())} flops")
     print("flops by chain: " + ", ".join(f"{port} {count}" for port, count in sorted(chains.items())))
     print("flops by clock: " + ", ".join(f"{port} {count}" for port, count in sorted(clocks.items())))
-    print("PASS  every spare input tied to its own group's tie cell, every spare flop on a chain from scan_en and its clock port")
+    total = sum(uses.values(), Counter())
+    print(f"gates and flops by group, tie cells not counted: {total['used']} used, {total['free']} free")
+    print("  group  used  free")
+    for group, count in sorted(uses.items()):
+        print(f"  {group:5d}  {count['used']:4d}  {count['free']:4d}")
+    print("PASS  every spare input tied to its own group's tie cell or, in a spare in use, on logic, "
+          "every spare flop on a chain from scan_en and its clock port")
     out.parent.mkdir(parents=True, exist_ok=True)
     with out.open("w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=COLUMNS, restval="")

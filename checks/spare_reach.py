@@ -115,6 +115,25 @@ def main():
         clocks[port or "untraced"] += 1
     by_clock = ", ".join(f"{clock} {count}" for clock, count in sorted(clocks.items()))
     print(f"spares: {cell_count} cells in {len(groups)} groups, {len(flops)} flops ({by_clock})")
+
+    # Spares in use leave the count and the reach
+    free = defaultdict(list)
+    ties = defaultdict(list)
+    used = []
+    for group, cells in sorted(groups.items()):
+        for name in sorted(cells.values()):
+            state, reasons = spare_cells.spare_use(connectivity, masters, name, group)
+            if state == "free":
+                free[group].append(name)
+            elif state == "tie":
+                ties[group].append(name)
+            elif state == "used":
+                used.append(name)
+                print(f"in use: {name} ({components[name].master}), {', '.join(reasons)}")
+    free_flops = [name for name in flops if name in free.get(spare_cells.spare_name(name)[0], [])]
+    free_count = sum(len(cells) for cells in free.values())
+    print(f"spares in use: {len(used)}; free: {free_count} gates and flops, {len(free_flops)} of them flops, "
+          f"in {len(free)} of {len(groups)} groups (tie cells not counted)")
     ignored = ", ".join(f"{count} {kind}" for kind, count in sorted(left_out.items())) or "none"
     print(f"spare area: {area['spare']:.3f} um2 of {area['logic']:.3f} um2 of standard cells, "
           f"{100.0 * area['spare'] / area['logic']:.2f}% (taps, fill and decap not counted: {ignored})")
@@ -122,20 +141,23 @@ def main():
         print("macros not counted: " + ", ".join(f"{count} {master}" for master, count in sorted(macros.items())))
     print(f"registers of the level's own logic: {len(registers)}")
 
-    # Reach, from each register's centre
+    # Reach, from each register's centre, to each group's free cells and its ties
     boxes = []
-    for group, cells in groups.items():
-        corners = [components[name].box(masters) for name in cells.values()]
+    for group, cells in free.items():
+        corners = [components[name].box(masters) for name in cells + ties[group]]
         boxes.append((f"group {group}", (min(c[0] for c in corners), min(c[1] for c in corners),
                                           max(c[2] for c in corners), max(c[3] for c in corners))))
-    centres = [(name, components[name].centre(masters)) for name in flops]
+    centres = [(name, components[name].centre(masters)) for name in free_flops]
+    if not boxes:
+        fail("no spare group has a free cell")
+        return verdict()
     if not centres:
-        fail("the spare groups hold no flop")
+        fail("the spare groups hold no free flop")
         return verdict()
     where = dict(registers)
     for label, figure, targets, distance, budget in (
-            ("group", "spare group", boxes, box_distance, args.max_group_um),
-            ("flop", "spare flop", centres, point_distance, args.max_flop_um)):
+            ("group", "free spare group", boxes, box_distance, args.max_group_um),
+            ("flop", "free spare flop", centres, point_distance, args.max_flop_um)):
         reach, register, target, over = farthest(registers, targets, distance, budget)
         x, y = where[register]
         print(f"farthest register from a {figure}: {reach:.3f} um, {register} at ({x:.3f}, {y:.3f}) to {target}")

@@ -42,6 +42,72 @@ def drop(text, pattern):
     return re.sub(rf"\( {pattern} \S+ \) ?", "", text)
 
 
+def reconnect_def(text, cell, pin, net):
+    # Moves one pin to another net, or off every net when net is None
+    escaped = re.sub(r"([][])", r"\\\1", cell)
+    member = f"( {escaped} {pin} )"
+    if text.count(member) != 1:
+        raise SystemExit(f"FAIL  the sample's DEF needs exactly one '{member}'")
+    text = text.replace(" " + member, "")
+    if net is None:
+        return text
+    changed, count = re.subn(rf"^(    - {re.escape(net)} .*?)( \+ USE)", lambda m: f"{m.group(1)} {member}{m.group(2)}",
+                             text, count=1, flags=re.M | re.S)
+    if count != 1:
+        raise SystemExit(f"FAIL  no net {net} in the sample's DEF")
+    return changed
+
+
+def reconnect_verilog(text, cell, pin, net):
+    pattern = re.compile(r"^(\s*\S+\s+\\?" + re.escape(cell) + r"\s+\()(.*?)(\);)", re.M | re.S)
+    match = pattern.search(text)
+    pins, count = re.subn(rf"\.{pin}\([^()]*\)", f".{pin}({net or ''})", match.group(2)) if match else ("", 0)
+    if count != 1:
+        raise SystemExit(f"FAIL  no single pin {pin} of {cell} in the sample's netlist")
+    return text[:match.start(2)] + pins + text[match.end(2):]
+
+
+def in_use(moves):
+    # DEF and netlist edits that put spares in use, the same in both
+    def def_edit(text):
+        for cell, pin, net in moves:
+            text = reconnect_def(text, cell, pin, net)
+        return text
+
+    def verilog_edit(text):
+        for cell, pin, net in moves:
+            text = reconnect_verilog(text, cell, pin, net)
+        return text
+    return def_edit, verilog_edit
+
+
+INV_0 = "g_spare[0].u_group.u_inv"
+NAND2_0 = "g_spare[0].u_group.u_nand2"
+FLOP_0 = "g_spare[0].u_group.g_ff[0].u_ff"
+INV_1 = "g_spare[1].u_group.u_inv"
+NAND2_1 = "g_spare[1].u_group.u_nand2"
+FLOP_1 = "g_spare[1].u_group.g_ff[0].u_ff"
+
+# name: (check, DEF and netlist edits, texts that the check must print, its exit code)
+IN_USE = {
+    "used_gate_list": ("list", in_use([(INV_0, "A", "net_first"), ("u_logic", "B", "net_inv_0")]),
+                       ("in use: g_spare[0].u_group.u_inv (INVx1_ASAP7_75t_R), A on net_first, Y drives net_inv_0",
+                        "1 used, 5 free", "SPARE LIST PASS"), 0),
+    "used_gate_reach": ("reach", in_use([(INV_0, "A", "net_first"), ("u_logic", "B", "net_inv_0")]),
+                        ("spares in use: 1; free: 5 gates and flops", "SPARE REACH PASS"), 0),
+    "used_tie_high": ("list", in_use([(NAND2_0, "A", "net_first"), (NAND2_0, "B", "net_tie_hi_0"), ("u_logic", "B", "net_nand2_0")]),
+                      ("in use: g_spare[0].u_group.u_nand2", "SPARE LIST PASS"), 0),
+    "used_flop_output": ("list", in_use([("u_logic", "B", "net_spare_0")]),
+                         ("in use: g_spare[0].u_group.g_ff[0].u_ff (SDFHx1_ASAP7_75t_R), QN beyond its scan chain",
+                          "SPARE LIST PASS"), 0),
+    "used_group": ("reach", in_use([(INV_1, "A", "net_middle"), (NAND2_1, "A", "net_middle"), (FLOP_1, "D", "net_middle")]),
+                   ("free: 3 gates and flops, 1 of them flops, in 1 of 2 groups", "FAIL  group reach", "FAIL  flop reach"), 1),
+    "half_used_group": ("reach", in_use([(FLOP_1, "D", "net_middle")]),
+                        ("spares in use: 1;", "PASS  group reach", "FAIL  flop reach"), 1),
+    "used_input_open": ("list", in_use([(NAND2_0, "A", "net_first"), (NAND2_0, "B", None), ("u_logic", "B", "net_nand2_0")]),
+                        ("FAIL  g_spare[0].u_group.u_nand2 pin B is unconnected",), 1),
+}
+
 GROUP_0 = r"g_spare\\\[0\\\]\.u_group\.\S+"
 GROUP_1 = r"g_spare\\\[1\\\]\.u_group\.\S+"
 
@@ -139,11 +205,27 @@ def main():
             print(f"FAIL    {name}, {check}: exit {code}, no line with '{expected}', log in {out / f'{name}.log'}")
             failed.append(name)
 
-    cases = len(FAULTS) + 2
+    # Spares in use, on both checks
+    for name, (check, (def_edit, verilog_edit), expected, exit_code) in IN_USE.items():
+        def_file, verilog = out / f"{name}.def", out / f"{name}.v"
+        def_file.write_text(def_edit(sample_def))
+        verilog.write_text(verilog_edit(sample_v))
+        code, log = run(check, def_file, verilog, args.platform, out / f"{name}.csv")
+        (out / f"{name}.log").write_text(log)
+        missing = [text for text in expected if text not in log]
+        if code == exit_code and not missing and "Traceback" not in log:
+            print(f"{'pass' if exit_code == 0 else 'caught':7s} {name}, {check}: {expected[-1]}")
+        else:
+            print(f"FAIL    {name}, {check}: exit {code}, not {exit_code}, or no line with '{(missing or expected)[0]}', "
+                  f"log in {out / f'{name}.log'}")
+            failed.append(name)
+
+    cases = len(FAULTS) + len(IN_USE) + 2
     if failed:
         print(f"SPARE TESTS FAIL, {len(failed)} of {cases} cases: {', '.join(failed)}")
         return 1
-    print(f"SPARE TESTS PASS, the sample passes both checks and {len(FAULTS)} faults are caught")
+    print(f"SPARE TESTS PASS, the sample passes both checks, {len(FAULTS)} faults are caught "
+          f"and {len(IN_USE)} copies with spares in use end as they must")
     return 0
 
 
