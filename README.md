@@ -151,14 +151,15 @@ and the spare cell checks must catch. Other targets:
 | `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
 | `make signoff` | both revisions laid out from the RTL to GDS, the sign-off command on every level, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make signoff-checks` | scan shift, the chain links' shift timing, reset check, targets, the spare cells' reach and their checks' own tests, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, and the equivalence proofs of the final netlists |
-| `make spare-reach LEVEL=... REV=a` | spare count, area share, and the largest distance from a register of the level to a spare group and to a spare flop, against the budgets |
-| `make spare-list LEVEL=... REV=a` | the hand-off list of spare cells: type, place, the tie of each input, the chain and clock of each flop |
+| `make spare-reach LEVEL=... REV=a` | spare count, the spares in use, area share, and the largest distance from a register of the level to a free spare group and to a free spare flop, against the budgets (`SPARE_STAGE=ring` for a top after the metal ECO) |
+| `make spare-list LEVEL=... REV=a` | the hand-off list of spare cells: type, place, used or free, the tie of each input, the chain and clock of each flop, and the used and free cells of each group |
 | `make spare-tests` | bad copies of a small level that the two spare checks must fail on |
 | `make top-ir REV=a` | the top's drop over the demux with the demux's current where its own run draws it, a cross-check of the command's figure |
 | `make ir-image REV=a` | the sign-off command's drop over a top as a picture, one a net |
 | `make shift-links LEVEL=... REV=a` | every scan flop's clock edge and every chain link's hold in shift, in OpenSTA |
 | `make equiv-final LEVEL=... REV=a` | proof of a level's routed netlist against its RTL, with every compare point decided |
-| `make equiv-faults` | copies of the routed netlists with one gate changed, which the proofs must catch (its gate names are release 1.0's) |
+| `make equiv-faults REV=a` | copies of the final netlists with one gate changed, found by a query in each netlist, which the proofs must catch; `EQUIV_FAULTS_STAGE=ring` takes the top after the metal ECO, with a fault on a spare gate in use |
+| `make base-gds` | the five GDS files of release 2.0 against run R-036's checksums |
 | `make target-faults LEVEL=...` | copies of a placement with faults that the targets check must catch |
 | `make congestion-image LEVEL=...` | the global route's congestion of a placement as a picture |
 | `make handoff REV=a`, `REV=b` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, a stand-alone SDC of each mode and corner, the spare cell list) and the sign-off's timing and IR reports |
