@@ -176,12 +176,12 @@ equiv-final:
 # query that finds nothing stops the target. The sublink is revision A's, the
 # demux and the top are REV's. EQUIV_FAULTS_STAGE=ring takes the top after
 # the metal ECO of release 2.1, against the patched copy's RTL and synthesis
-# (release 1.1's layout of build/eco). Each netlist must pass unchanged first.
+# in build/eco. Each netlist must pass unchanged first.
 EQUIV_FAULTS_DIR := build/equiv/faults
 EQUIV_FAULTS_STAGE ?=
 EQUIV_FAULTS_TOP ?= build/rxl_top/rev_$(REV)/$(if $(EQUIV_FAULTS_STAGE),$(EQUIV_FAULTS_STAGE)/)6_final.v
-EQUIV_FAULTS_TOP_RTL ?= $(if $(EQUIV_FAULTS_STAGE),build/eco/design.json,$(rtl_list_rxl_top))
-EQUIV_FAULTS_TOP_ROOT ?= .
+EQUIV_FAULTS_TOP_RTL ?= $(if $(EQUIV_FAULTS_STAGE),build/eco/rtl/top.f,$(rtl_list_rxl_top))
+EQUIV_FAULTS_TOP_ROOT ?= $(if $(EQUIV_FAULTS_STAGE),build/eco,.)
 EQUIV_FAULTS_TOP_STAGES ?= $(if $(EQUIV_FAULTS_STAGE),build/eco/rxl_top/synth/stages,build/rxl_top/synth/stages)
 
 # The spare fault moves one input of a spare cell in use to its group's
