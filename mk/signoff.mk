@@ -46,7 +46,7 @@ signoff-checks:
 	    "flat-timing REV=b FLAT_TOP_DIR=$(call ring_eco_dir,b)" "top-ir REV=b" \
 	    pin-compare sublink-gds \
 	    "equiv-final LEVEL=rxl_sublink REV=a" "equiv-final LEVEL=rxl_demux REV=a" "equiv-final LEVEL=rxl_demux REV=b" \
-	    "equiv-eco REV=a" "equiv-eco REV=b" equiv-faults; do \
+	    "equiv-eco REV=a" "equiv-eco REV=b" "equiv-faults REV=a EQUIV_FAULTS_STAGE=ring" "equiv-faults REV=b EQUIV_FAULTS_STAGE=ring"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
