@@ -371,9 +371,10 @@ Spare cells
 Every level holds groups of spare cells for a fix in the metal layers alone
 (see "Unity-RXL specification", section "Spare cells"). The hand-off gives
 each level's list as ``LEVEL.spares.csv``: every spare instance with its
-cell type and place, the net and tie cell that hold each input, and for each
+cell type and place, the net and tie cell that hold each input, for each
 spare flop its chain, its position along the chain from ``scan_in`` and its
-clock.
+clock, and whether the spare is used or free, with the count of each per
+group.
 
 .. list-table::
    :header-rows: 1
