@@ -9,7 +9,19 @@
    localparam logic [15:0] LANE_MAP0_DEFAULT = 16'h00E4;
  
    logic core_clk = 1'b0;
-@@ -196,13 +198,16 @@
+@@ -135,7 +137,10 @@
+       if (tx_ready === 1'b1 && $isunknown({tx_free_slot, tx_free_desc})) begin
+         complain($sformatf("tx_free_slot %h or tx_free_desc %h unknown while tx_ready is high", tx_free_slot, tx_free_desc));
+       end
+-      if ($isunknown(scan_out)) begin
++      // In a netlist with its chains stitched, scan_out shows the last flop
++      // of each chain, which may be a data flop that no reset sets. It is
++      // read only in shift, so +stitched leaves it out.
++      if (!$test$plusargs("stitched") && $isunknown(scan_out)) begin
+         complain($sformatf("scan_out %b unknown", scan_out));
+       end
+     end
+@@ -196,13 +201,16 @@
      read_register(READ_LANE_MAP0);
      read_value = 'x;
      for (int i = 0; i < 5; i++) begin

@@ -171,9 +171,9 @@ eco-synth: $(ECO_SYNTH_DIR)/rxl_top.v
 # Four-state reset check on the patched copy
 # The RTL form reads the copy's sources and cell models. The netlist form
 # reads a fixed top's final netlist with its revision's final partition
-# netlists. Both take the copy's reset check bench. Note that in the final
-# netlists scan_out shows the last flop of each chain, and the demux's
-# chains end in data flops that no reset sets.
+# netlists. Both take the copy's reset check bench. In the final netlists
+# scan_out shows the last flop of each chain, and the demux's chains end in
+# data flops that no reset sets, so +stitched leaves scan_out out there.
 ECO_RESET_NETLIST ?= build/rxl_top/rev_$(REV)/ring/6_final.v
 ECO_RESET_PARTITIONS ?= $(foreach level,rxl_sublink rxl_demux,$(call pnr_dir,$(level),$(REV))/6_final.v)
 
@@ -185,6 +185,6 @@ eco-reset-check-netlist: $(CHECKS_DIR)/cells/asap7_models.v $(ECO_COPIED)
 	@for file in $(ECO_RESET_NETLIST) $(ECO_RESET_PARTITIONS); do \
 	    test -f $$file || { echo "no netlist $$file for the reset check of the fixed top"; exit 1; }; done
 	@echo "fixed top $(ECO_RESET_NETLIST), partitions $(ECO_RESET_PARTITIONS)"
-	$(call reset_run,patched_netlist_rev_$(REV),$(CHECK_MODELS) $(ECO_RESET_NETLIST) $(ECO_RESET_PARTITIONS),-nospecify,$(ECO_DIR)/checks/reset_check_tb.sv)
+	$(call reset_run,patched_netlist_rev_$(REV),$(CHECK_MODELS) $(ECO_RESET_NETLIST) $(ECO_RESET_PARTITIONS),-nospecify +stitched,$(ECO_DIR)/checks/reset_check_tb.sv)
 
 .PHONY: eco-copy eco-model eco-sim eco-frozen eco-synth eco-reset-check eco-reset-check-netlist eco-frozen-runs eco-patches-changed
