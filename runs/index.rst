@@ -81,4 +81,11 @@ R-036   release 2.0 top        a      GDS          +113.6    0         +9.0     
 R-036   release 2.0 demux      b      GDS          +6.5      0         +3.7      0          0      52.1%
 R-036   release 2.0 top        b      GDS          +126.1    0         +8.2      0          0      79.5%
 R-037   hand-off views 2.0     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
+R-038   ring ECO trial, top    a      ECO, GDS     +100.6    0         +8.2      n/a        0      78.7%
+R-038   ring ECO trial, top    b      ECO, GDS     +99.0     0         +8.6      n/a        0      79.5%
+R-039   release 2.1 sublink    a      GDS          +3.6      0         +1.1      0          0      58.7%
+R-039   release 2.1 demux      a      GDS          +5.3      0         +2.4      0          0      48.2%
+R-039   release 2.1 top, ECO   a      GDS          +113.6    0         +9.0      0          0      78.7%
+R-039   release 2.1 demux      b      GDS          +6.5      0         +3.7      0          0      52.1%
+R-039   release 2.1 top, ECO   b      GDS          +126.1    0         +8.2      0          0      79.5%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

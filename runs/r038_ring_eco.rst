@@ -141,3 +141,35 @@ rtl check against the patched copy, frozen, structure, crossings, routing,
 slack in both modes, electrical, clocks and port budgets. Power and IR
 stopped, as they must, because the release 2.0 bench's workload rejected the
 decremented node field (``ring command 0005 left as 17f05``).
+
+Tests of the patch
+------------------
+
+``eco/ring_address_bench.patch`` makes the bench's ring master expect every
+returned command word with its node one less, adds addressing phases at the
+start of the ``ring`` run (nodes 0, 1, 2, 11, 126 and 127, reads and writes,
+listed and unlisted addresses, lone command words, frames in the first cycle
+after a ring reset, back-to-back frames through a core reset, and a ring
+reset alone in mid-traffic followed by the controller's idle cycle), and a
+ring of twelve ``rxl_ring`` nodes (``tb/rxl_ring_chain_tb.sv``). The
+addressing phases also run alone as ``ring_address``, since design.json
+already lists the twelve runs that the sign-off command allows. The
+four-state reset check expects LANE_MAP0's command word back as node 127.
+
+``make eco-frozen`` runs the new runs on release 2.0's RTL with the patched
+bench. Each must fail, and only on the fault it is written for::
+
+    FAILS ring_address on release 2.0's RTL, as it must: ERROR: cycle 130: ring command 0005 (node 0) left as 10005 two ring cycles later, expected 7f05 (node 127)
+    FAILS rxl_ring_chain_tb on release 2.0's RTL, as it must: ERROR: ring cycle 39: write for node 0: ring end shows 18000 after edge 23, expected 1f400
+
+In the ring of twelve on release 2.0's RTL a write for node 0 changed nodes
+1 to 11 alike. The reset check on release 2.0's RTL with the patched bench
+ended ``RESET FAIL``: ``command word 0000 did not come back as 7f00``.
+
+The reset check's netlist form first failed on revision A's fixed top with
+the final partition netlists, on 673 lines of ``scan_out`` unknown. With the
+chains stitched, ``scan_out`` shows the last flop of each chain, and seven of
+the demux's eight chains end in data flops that no reset sets. Until now the
+check read synthesised netlists, where ``scan_out`` is tied low. The netlist
+form now passes ``+stitched``, which leaves ``scan_out`` out, and every
+control output is still checked.

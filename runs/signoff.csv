@@ -86,3 +86,39 @@ rxl_top-b,setup_slack_ns,0.12606
 rxl_top-b,synth_cells,3501
 rxl_top-b,timed_endpoints,9890
 rxl_top-b,wire_length_um,78531.7
+rxl_top-ring-a,bench_credit_loop_receive_cycles,20
+rxl_top-ring-a,bench_replay_latency_cycles,11
+rxl_top-ring-a,bench_rx_gbps,1151.8
+rxl_top-ring-a,bench_rx_gbps_skew60,1151.8
+rxl_top-ring-a,bench_single_channel_packets_per_cycle,0.076
+rxl_top-ring-a,cell_area_um2,1016.4
+rxl_top-ring-a,core_area_um2,56147.5
+rxl_top-ring-a,die_area_um2,56657.7
+rxl_top-ring-a,excepted_endpoints,832
+rxl_top-ring-a,exceptions,20
+rxl_top-ring-a,hold_slack_ns,0.00897
+rxl_top-ring-a,max_delays_ns,10.8888
+rxl_top-ring-a,period_ns,0.8888
+rxl_top-ring-a,power_mw,367.59
+rxl_top-ring-a,setup_slack_ns,0.113609
+rxl_top-ring-a,synth_cells,3523
+rxl_top-ring-a,timed_endpoints,9890
+rxl_top-ring-a,wire_length_um,82473.3
+rxl_top-ring-b,bench_credit_loop_receive_cycles,20
+rxl_top-ring-b,bench_replay_latency_cycles,11
+rxl_top-ring-b,bench_rx_gbps,1151.8
+rxl_top-ring-b,bench_rx_gbps_skew60,1151.8
+rxl_top-ring-b,bench_single_channel_packets_per_cycle,0.076
+rxl_top-ring-b,cell_area_um2,1020.22
+rxl_top-ring-b,core_area_um2,53893.5
+rxl_top-ring-b,die_area_um2,54391.4
+rxl_top-ring-b,excepted_endpoints,832
+rxl_top-ring-b,exceptions,20
+rxl_top-ring-b,hold_slack_ns,0.008206
+rxl_top-ring-b,max_delays_ns,10.8888
+rxl_top-ring-b,period_ns,0.8888
+rxl_top-ring-b,power_mw,368.104
+rxl_top-ring-b,setup_slack_ns,0.12606
+rxl_top-ring-b,synth_cells,3523
+rxl_top-ring-b,timed_endpoints,9890
+rxl_top-ring-b,wire_length_um,80381.9

@@ -9,105 +9,124 @@ bus in eight virtual channels. It is built in the ASAP7 PDK as three
 hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 `rxl_top`.
 
-![rxl_top, revision A, as routed in release 2.0, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
+![rxl_top, revision A, as routed in release 2.0, the base that release 2.1 changes in metal alone, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the run R-036: `make signoff` once from a clean checkout of
-commit `9be2e56`, with an empty build folder. It laid out every level of
-both revisions from the RTL, ran the sign-off command on every level (the
-tops through `signoff/rxl_top.toml`) and then the project's own checks
-(exit 0). Timing is the sign-off command's, with extracted parasitics, 5%
-OCV and 27 ps (setup) and 8 ps (hold) of uncertainty.
+Release 2.1 is the run R-039: `make signoff` once from a clean checkout of
+commit `749dacd`, with an empty build folder (exit 0, no failed check). It
+rebuilt release 2.0's five layouts and found their GDS equal to run R-036's,
+applied the patches in `eco/` to a copy, ran the ring ECO on both tops, ran
+the sign-off command on every level (the tops through
+`signoff/rxl_top_ring.toml`, and revision B's second frozen check) and then
+the project's own checks on the fixed tops. Timing is the sign-off
+command's, with extracted parasitics, 5% OCV and 27 ps (setup) and 8 ps
+(hold) of uncertainty.
 
-What changed since release 1.2:
+What changed since release 2.0:
 
-- **A new base.** Every level is laid out again from the RTL, and no ECO
-  stage runs. Release 1.1's `SEQ_ERRORS` change is in the RTL, model and
-  bench, and release 1.2's M7 straps over the demux's supply nodes and its
-  dense V6 arrays are built by the top's floorplan grid in each revision.
-- **Spare cells at every level**, for a later fix in metal alone. Groups of
-  ten kit cells (a scan flop, XOR2, AO22, NAND2, NOR2, INV, BUF and two tie
-  cells, with a second XOR2 in the sublink, an AO221 in the demux and a
-  ring_clk flop at the top) are instantiated in the RTL, so both revisions
-  share them, and placed on a regular grid before global placement. Every
-  gate input and each flop's D is tied to the group's tie-low cell. The
-  flops are on their domain's ungated clock tree and scan chains. The
-  design is in "Unity-RXL specification", section "Spare cells", and how a
-  fix maps onto them in [doc/integration.rst](doc/integration.rst).
-- **The release run** lays out, signs off and checks the new base alone.
-  The patch copy, both ECO stages, their DEF comparisons and the comparison
-  with release 1.0's checksums left it, and the IR `tool:` rows of releases
-  1.0 and 1.1 left `signoff/pending`, which is empty.
+- **Ports on one register ring are addressed by their place on it.** A
+  block serves a frame whose command word arrives with node 0, and every
+  command word leaves with its node field one less, so that the twelve
+  ports of a GPU on one ring serve nodes 0 to 11 ("Unity-RXL interface",
+  section "Register ring"). Up to release 2.0 every port served node 0. The
+  ring's controller leaves an idle ring cycle after any ring reset.
+- **A metal-only ECO on the spare gates.** Release 2.0's base layers are
+  kept. In each top, 23 spare gates of groups 0 to 3 make the decrement,
+  seven inputs of the frame compare move to the other polarity of their
+  flop, and 56 (A) or 57 (B) nets are routed again on M2 to M7. No cell is
+  added, removed, resized or moved, the partitions' GDS are release 2.0's,
+  and both revisions take the same change on the same instances. The
+  mapping, gate by gate, is in run R-038.
+- **RTL and bench as patches.** `rtl/`, the bench, the model and the
+  vectors stay release 2.0's. The change is `eco/ring_address_rtl.patch`
+  and `eco/ring_address_bench.patch`, which `make eco-copy` applies to a
+  copy, with new ring tests, a ring of twelve nodes and the reset check's
+  new expectation. Each new test fails on release 2.0's RTL
+  (`make eco-frozen`).
+- **Checks.** `make equiv-faults` finds its faults by query and runs on the
+  fixed tops, with a fault on a used spare gate. A layout recipe holds its
+  folder's lock, so two make calls for revisions A and B of one level take
+  turns. The spare checks tell used spares from free ones.
 
 | level | revision A | revision B |
 |---|---|---|
-| `rxl_sublink` | SIGNOFF PASS | the same layout (SIGNOFF PASS) |
-| `rxl_demux` | SIGNOFF PASS | SIGNOFF PASS |
-| `rxl_top` | SIGNOFF PASS | SIGNOFF PASS |
+| `rxl_sublink` (release 2.0's layout) | SIGNOFF PASS | the same layout (SIGNOFF PASS) |
+| `rxl_demux` (release 2.0's layout) | SIGNOFF PASS | SIGNOFF PASS |
+| `rxl_top` after the ring ECO | SIGNOFF PASS | SIGNOFF PASS, and its netlist is revision A's |
 
 Every level of both revisions is signed off, with nothing pending.
 
-| spare cells | groups, cells | share of routed cells | spare flops | reach to a group, to a flop (budget 30 and 40 um), A / B | run, commit |
+| spare cells | groups, cells | used by release 2.1 | free (gates and flops, ties not counted) | reach to a free group, to a free flop (budget 30 and 40 um), A / B | run, commit |
 |---|---|---|---|---|---|
-| `rxl_sublink` | 16, 160 | 0.97% | 16 core_clk | 15.9 um, 18.2 um | R-036, `9be2e56` |
-| `rxl_demux` | 38, 380 | 0.99% (A), 0.97% (B) | 38 core_clk | 25.3 / 25.3 um, 29.1 / 26.6 um | R-036, `9be2e56` |
-| `rxl_top` | 9, 90 | 1.11% (A), 1.09% (B) | 9 core_clk, 9 ring_clk | 27.2 / 27.0 um, 30.5 / 30.3 um | R-036, `9be2e56` |
+| `rxl_sublink` | 16, 160 | none | all | 15.9 um, 18.2 um | R-039, `749dacd` |
+| `rxl_demux` | 38, 380 | none | all | 25.3 / 25.3 um, 29.1 / 26.6 um | R-039, `749dacd` |
+| `rxl_top` | 9, 90 | 23 gates of groups 0 to 3 (every XOR2, AO22, NAND2, NOR2, INV and BUF there) | 49: groups 0 to 3's flops, groups 4 to 8 whole | 27.2 / 27.0 um, 30.5 / 30.3 um | R-039, `749dacd` |
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| setup (SS), hold (FF), func and shift: sublink | met | +3.55 ps, +1.14 ps (1.2: +4.7, +1.1) | same layout | R-036, `9be2e56` |
-| the same, demux | met | +5.29 ps, +2.43 ps (1.2: +5.5, +0.8) | +6.52 ps, +3.67 ps (1.2: +16.5, +3.0) | R-036, `9be2e56` |
-| the same, top (func; shift setup about 5 ns) | met | +113.6 ps, +8.97 ps (1.2: +133.6, +5.7) | +126.1 ps, +8.18 ps (1.2: +100.8, +6.4) | R-036, `9be2e56` |
-| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +5.11 ps, 18,897 of 18,897 (1.2: +1.84) | +5.11 ps, 18,897 of 18,897 (1.2: +4.42) | R-036, `9be2e56` |
-| flat timing across the levels, setup (SS) and hold (FF) | met | +53.0 ps, +2.2 ps (1.2: +59, +2) | +53.0 ps, +2.2 ps (1.2: +59, +2) | R-036, `9be2e56` |
-| demux band inputs, earliest arrival (FF) | at least 20 ps | 20.8 ps (1.2: 26) | 23.8 ps (1.2: 22) | R-036, `9be2e56` |
-| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-036, `9be2e56` |
-| utilisation at placement, spares included: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 56.17%, 45.17% | 56.17%, 48.55% | R-036, `9be2e56` |
-| routed cells: sublink, demux, top own | about 108,000 in all | 16,566, 38,289, 8,107 (112,660 with four sublinks) | 16,566, 39,281, 8,269 (113,814) | R-036, `9be2e56` |
-| SLVT share: sublink, demux, top | at most 32% | 15.2%, 21.8%, 12.7% | 15.2%, 24.1%, 12.8% | R-036, `9be2e56` |
-| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-036, `9be2e56` |
-| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.55% demux | 0.50% demux | R-036, `9be2e56` |
-| static IR drop at the top (command), VDD, VSS | at most 2% | 1.16%, 1.17% | 1.16%, 1.17% | R-036, `9be2e56` |
-| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.80%, 0.80% | 0.80%, 0.80% | R-036, `9be2e56` |
-| DRC, LVS, router | clean | clean at every level | clean at every level | R-036, `9be2e56` |
-| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-036, `9be2e56` |
-| replay_latency_cycles | at most 14 | 11 | 11 | R-036, `9be2e56` |
-| coverage (lines, branches), mutants caught (all, control), top's bench | at least 90%, 90%, 85% and 70% | 100%, 100%, 30 of 30, 19 of 20 | the same | R-036, `9be2e56` |
-| equivalence of the final netlists, full proof, spare flops compared | every level | sublink 953 of 953 points, demux 3,466 of 3,466, top 3,184 of 3,184; 16, 38 and 18 spare flops | demux 3,466 of 3,466, top 3,184 of 3,184 | R-036, `9be2e56` |
-| scan shift through every chain, four-state reset check | pass | pass | pass, through revision A's chains | R-036, `9be2e56` |
-| pins against revision A | only the east pins move, by 13.2 um, and each revision's straps over its demux | n/a | pass | R-036, `9be2e56` |
+| setup (SS), hold (FF), func and shift: sublink | met | +3.55 ps, +1.14 ps (2.0: the same layout) | same layout | R-039, `749dacd` |
+| the same, demux | met | +5.29 ps, +2.43 ps (2.0: the same layout) | +6.52 ps, +3.67 ps (the same layout) | R-039, `749dacd` |
+| the same, top after the ECO (func; shift setup about 4.7 ns) | met | +113.6 ps, +8.97 ps (2.0: +113.6, +8.97) | +126.1 ps, +8.21 ps (2.0: +126.1, +8.18) | R-039, `749dacd` |
+| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +5.11 ps, 18,897 of 18,897 (2.0: +5.11) | +5.11 ps, 18,897 of 18,897 (2.0: +5.11) | R-039, `749dacd` |
+| flat timing across the levels, setup (SS) and hold (FF) | met | +53.0 ps, +2.2 ps (2.0: the same) | +53.0 ps, +2.2 ps (2.0: the same) | R-039, `749dacd` |
+| demux band inputs, earliest arrival (FF) | at least 20 ps | 20.9 ps (2.0: 20.8) | 23.8 ps (2.0: 23.8) | R-039, `749dacd` |
+| ECO frozen: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; the trial's count | 0, 0, 0, 0; 56 (bound 56) | 0, 0, 0, 0; 57 (bound 57) | R-039, `749dacd` |
+| ECO: longest new net, worst slew on a new net | slew at most 320 ps | 130.0 um, 209.4 ps | 124.7 um, 211.2 ps | R-039, `749dacd` |
+| revision B's fixed netlist against revision A's (ports, logic) | unchanged | n/a | 0 changes | R-039, `749dacd` |
+| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-039, `749dacd` |
+| utilisation at placement, spares included: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 56.17%, 45.17% | 56.17%, 48.55% | R-039, `749dacd` |
+| routed cells: sublink, demux, top own | about 108,000 in all | 16,566, 38,289, 8,107 (112,660 with four sublinks) | 16,566, 39,281, 8,269 (113,814) | R-039, `749dacd` |
+| SLVT share: sublink, demux, top | at most 32% | 15.2%, 21.8%, 12.7% | 15.2%, 24.1%, 12.8% | R-039, `749dacd` |
+| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-039, `749dacd` |
+| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.55% demux | 0.50% demux | R-039, `749dacd` |
+| static IR drop at the top (command), VDD, VSS | at most 2% | 1.16%, 1.17% | 1.16%, 1.17% | R-039, `749dacd` |
+| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.80%, 0.80% | 0.80%, 0.80% | R-039, `749dacd` |
+| DRC, LVS, router | clean | clean at every level | clean at every level | R-039, `749dacd` |
+| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-039, `749dacd` |
+| replay_latency_cycles | at most 14 | 11 | 11 | R-039, `749dacd` |
+| coverage (lines, branches), mutants caught (all, control), top's bench on the patched copy | at least 90%, 90%, 85% and 70% | 100%, 100%, 30 of 30, 19 of 20 | the same | R-039, `749dacd` |
+| equivalence of the final netlists, full proof, spare flops compared | every level | sublink 953 of 953 points, demux 3,466 of 3,466, fixed top against the patched RTL 3,184 of 3,184; 16, 38 and 18 spare flops | demux 3,466 of 3,466, fixed top 3,184 of 3,184 | R-039, `749dacd` |
+| faults the proofs must catch (`make equiv-faults`), a used spare gate among them | every fault fails the proof | 5 of 5 | 5 of 5 | R-039, `749dacd` |
+| new ring tests on release 2.0's RTL (`make eco-frozen`) | each fails on its own fault | the addressing run and the ring of twelve fail | the same RTL | R-039, `749dacd` |
+| scan shift through every chain, four-state reset check on the patched RTL and the fixed top | pass | pass | pass, through revision A's chains | R-039, `749dacd` |
+| pins against revision A | only the east pins move, by 13.2 um, and each revision's straps over its demux | n/a | pass | R-039, `749dacd` |
 
-Open, with cause: nothing fails. Thinner than release 1.2, all met:
+Open, with cause: nothing fails. These are listed as weaknesses or thin
+figures, all met:
 
-- the sublink's setup (+3.55 ps) and the demux's in revision B (+6.52 ps),
-  both on PHY or band port paths, whose margin the port budget and the
-  clock tree's arrival at the port register set;
-- the top's setup in revision A (+113.6 ps), on a path along the whole band,
-  and flat setup (+53.0 ps, was +59);
-- the earliest arrival at the demux's band inputs in revision A, 20.8 ps
-  against the 20 ps that the demux's constraints promise (was 26 ps).
-
-The thin margins of release 1.2 grew or held: demux A hold +2.43 ps (was
-+0.8), the shortest chain link +5.11 ps (was +1.84), the sublink's hold
-+1.14 ps (was +1.1). Control mutant 109 of the top (the deskew clear held at
-0) survives, listed since run R-005 as a weakness of the bench: a clear
-lasts at least two cycles, so the pins show no difference. The sign-off
-command's structure check finds nothing among the spare cells, and an
-allow entry that names them fails as matching nothing, so each
-configuration lists them in a note. `make equiv-faults` still names release
-1.0's nets and was not run on these layouts. Two make calls started
-together for revisions A and B of one level race on revision A's checksum
-files ([tools/README.rst](tools/README.rst)).
+- **Thin margins, unchanged from release 2.0.** The sublink's setup
+  (+3.55 ps) and revision B's demux setup (+6.52 ps) are on PHY or band port
+  paths, whose margin the port budget and the clock tree's arrival at the
+  port register set. The demux A band-input arrival is 20.9 ps against the
+  20 ps promise. At the top the sign-off command's minimum-period check on
+  revision B's demux clock pin reads +0.004 ps at SS, as in release 2.0; it
+  comes from the demux view, not from a path, and was not analysed further.
+- **The spares near the ring are spent.** Groups 0 to 3, nearest the ring at
+  the band's west end, have no gate left; the next fix there must reach
+  group 4, 165 um east. That is a finding for the next base's spare plan.
+- **Tests.** No mutant of the draw falls in the ring's new logic, which the
+  addressing phases cover. The ring of twelve runs on the RTL only.
+  Control mutant 109 (the deskew clear held at 0) survives, listed since
+  run R-005: a clear lasts at least two cycles, so the pins show no
+  difference. The counter read rule is checked at the pins only through a
+  ring reset, and the synchronizers' extra-edge margins are derived.
+- **Spares in the sign-off configurations.** The command's structure check
+  finds nothing among the spare cells, and an allow entry that names them
+  fails as matching nothing, so each configuration lists them in a note.
+- **A ring reset of one port alone.** A port reset alone in mid-traffic
+  misframes the ring until the controller's next idle cycle, and a port
+  downstream can take a data word as a write. The interface requires a
+  port's ring reset to reach the controller.
 
 The hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, a stand-alone SDC of each mode and corner, the spare cell
-list, and the sign-off command's timing and IR reports) come from
-`make handoff REV=a` and `make handoff REV=b` on the release run's build
-folder (run R-037, with the hand-off's own fix of commit `ddabfe4`), and are
-not committed.
-[doc/integration.rst](doc/integration.rst) describes them for chip
-integration, with the spare cells and the ECO history.
+list with each spare used or free, and the sign-off command's timing and IR
+reports) come from `make handoff REV=a` and `make handoff REV=b` on the
+release run's build folder (run R-040), and are not committed. The top's
+views are the fixed top's. [doc/integration.rst](doc/integration.rst)
+describes them for chip integration, with the ring's addressing for a
+chain of ports, the spare cells and the ECO history.
 
 ## Earlier releases
 
@@ -116,17 +135,21 @@ release commit and `make signoff` in an empty build folder:
 
 | release | run | commit | what it was |
 |---|---|---|---|
+| 2.0 | R-036 | `9be2e56` | a new base of every level laid out from the RTL with spare cells, release 1.1's change in the RTL and release 1.2's straps in the top's grid; every level SIGNOFF PASS |
 | 1.2 | R-033 | `df44fbd` | release 1.1's tops with a power grid ECO that closed the command's IR check; every level SIGNOFF PASS |
 | 1.1 | R-029 | `b953c89` | release 1.0's layouts with the functional ECO on both tops (`SEQ_ERRORS`), shift constraints that time every chain link, full equivalence proofs; tops SIGNOFF OPEN on the IR `tool:` rows |
 | 1.0 | R-022 | `aae13c7` | both revisions laid out from RTL; tops SIGNOFF OPEN on the IR `tool:` rows |
 
 Release 1.2's `make signoff` also rebuilds releases 1.0's and 1.1's layouts
-on the way, byte for byte. This commit holds none of their ECO stages.
+on the way, byte for byte, and release 2.1's rebuilds release 2.0's and
+checks it against run R-036's checksums. This commit holds none of the ECO
+stages of releases 1.1 and 1.2.
 
 RTL freeze: the RTL was frozen at commit `c6c0cbd`. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 Release 2.0 changed it twice: release 1.1's functional ECO (runs R-025 and
-R-029) and the spare cell groups.
+R-029) and the spare cell groups. Release 2.1's change is a patch in `eco/`,
+so `rtl/` is release 2.0's.
 
 ## Using it
 
@@ -149,8 +172,16 @@ and the spare cell checks must catch. Other targets:
 | `make place LEVEL=... REV=a` | floorplan to placement of one level |
 | `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
 | `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
-| `make signoff` | both revisions laid out from the RTL to GDS, the sign-off command on every level, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff-checks` | scan shift, the chain links' shift timing, reset check, targets, the spare cells' reach and their checks' own tests, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, and the equivalence proofs of the final netlists |
+| `make signoff` | release 2.0's layouts of both revisions from the RTL to GDS, held to run R-036's checksums, the patched copy's synthesis, the ring ECO on both tops, the sign-off command on every level (the tops through the ECO's configurations, and revision B's second frozen check), then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff-checks` | on the fixed tops: scan shift, the chain links' shift timing, the reset check on the patched RTL and netlists, the patched bench and its new runs on release 2.0's RTL, targets, the spare cells' reach and their checks' own tests, the ECO's rerouted nets, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, and the equivalence proofs and their faults |
+| `make eco-copy`, `eco-model`, `eco-sim`, `eco-sim-poppy` | the patches in `eco/` applied to a copy in `build/eco`, and the patched model and bench on it |
+| `make eco-frozen` | the patch's new runs on release 2.0's RTL, each of which must fail on its own fault |
+| `make eco-synth` | synthesis of the patched top, whose registers must keep release 2.0's names |
+| `make eco-reset-check`, `eco-reset-check-netlist REV=a` | the four-state reset check on the patched RTL, and on a fixed top with the final partitions |
+| `make ring-eco REV=a`, `ring-eco-views` | the ring ECO on a routed top of release 2.0, to GDS, and its views |
+| `make ring-eco-nets REV=a` | every net that the ECO rerouted or removed, with its layers; fails on one that neither the ECO nor the list of pushed neighbours names |
+| `make ring-eco-image REV=a` | the fixed top with the ECO's new nets and used spare gates marked |
+| `make equiv-eco REV=a` | proof of a fixed top against the patched RTL |
 | `make spare-reach LEVEL=... REV=a` | spare count, the spares in use, area share, and the largest distance from a register of the level to a free spare group and to a free spare flop, against the budgets (`SPARE_STAGE=ring` for a top after the metal ECO) |
 | `make spare-list LEVEL=... REV=a` | the hand-off list of spare cells: type, place, used or free, the tie of each input, the chain and clock of each flop, and the used and free cells of each group |
 | `make spare-tests` | bad copies of a small level that the two spare checks must fail on |
