@@ -30,9 +30,10 @@ What changed since release 2.0:
   command word leaves with its node field one less, so that the twelve
   ports of a GPU on one ring serve nodes 0 to 11 ("Unity-RXL interface",
   section "Register ring"). Up to release 2.0 every port served node 0. The
-  ring's controller leaves an idle ring cycle after any ring reset.
+  ring's controller must leave an idle ring cycle after any ring reset.
 - **A metal-only ECO on the spare gates.** Release 2.0's base layers are
-  kept. In each top, 23 spare gates of groups 0 to 3 make the decrement,
+  kept. In each top, 23 spare gates of groups 0 to 3 (20 in the logic and
+  three buffers as repeaters) make the decrement,
   seven inputs of the frame compare move to the other polarity of their
   flop, and 56 (A) or 57 (B) nets are routed again on M2 to M7. No cell is
   added, removed, resized or moved, the partitions' GDS are release 2.0's,
