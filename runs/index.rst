@@ -88,4 +88,5 @@ R-039   release 2.1 demux      a      GDS          +5.3      0         +2.4     
 R-039   release 2.1 top, ECO   a      GDS          +113.6    0         +9.0      0          0      78.7%
 R-039   release 2.1 demux      b      GDS          +6.5      0         +3.7      0          0      52.1%
 R-039   release 2.1 top, ECO   b      GDS          +126.1    0         +8.2      0          0      79.5%
+R-040   hand-off views 2.1     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
