@@ -10,6 +10,8 @@ module reset_check_tb;
   localparam int SETTLE_RING_CYCLES = 16;
   localparam int WATCH_CORE_CYCLES = 400;
   localparam logic [15:0] READ_LANE_MAP0 = 16'h0000;
+  // The command word leaves with its node field one less: node 127
+  localparam logic [15:0] READ_LANE_MAP0_RETURNED = 16'h7F00;
   localparam logic [15:0] LANE_MAP0_DEFAULT = 16'h00E4;
 
   logic core_clk = 1'b0;
@@ -135,7 +137,10 @@ module reset_check_tb;
       if (tx_ready === 1'b1 && $isunknown({tx_free_slot, tx_free_desc})) begin
         complain($sformatf("tx_free_slot %h or tx_free_desc %h unknown while tx_ready is high", tx_free_slot, tx_free_desc));
       end
-      if ($isunknown(scan_out)) begin
+      // In a netlist with its chains stitched, scan_out shows the last flop
+      // of each chain, which may be a data flop that no reset sets. It is
+      // read only in shift, so +stitched leaves it out.
+      if (!$test$plusargs("stitched") && $isunknown(scan_out)) begin
         complain($sformatf("scan_out %b unknown", scan_out));
       end
     end
@@ -196,13 +201,16 @@ module reset_check_tb;
     read_register(READ_LANE_MAP0);
     read_value = 'x;
     for (int i = 0; i < 5; i++) begin
-      if (ring_out_words[i] === {1'b1, READ_LANE_MAP0} && $isunknown(read_value)) begin
+      if (ring_out_words[i] === {1'b1, READ_LANE_MAP0_RETURNED} && $isunknown(read_value)) begin
         read_value = ring_out_words[i + 1];
       end
     end
     $display("ring read of LANE_MAP0: words %h %h %h %h %h %h", ring_out_words[0], ring_out_words[1],
              ring_out_words[2], ring_out_words[3], ring_out_words[4], ring_out_words[5]);
-    if (read_value !== {1'b1, LANE_MAP0_DEFAULT}) begin
+    if ($isunknown(read_value)) begin
+      complain($sformatf("ring read of LANE_MAP0: command word %h did not come back as %h", READ_LANE_MAP0,
+                         READ_LANE_MAP0_RETURNED));
+    end else if (read_value !== {1'b1, LANE_MAP0_DEFAULT}) begin
       complain($sformatf("ring read of LANE_MAP0 gave %h, not its default %h", read_value[15:0], LANE_MAP0_DEFAULT));
     end
 

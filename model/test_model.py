@@ -10,6 +10,7 @@ from .flit import (SECTORS, Control, Flit, build_flit, flit_from_lanes,
                    header_fields, header_sector, lane_words, make_packet,
                    pack_desc_credits, unpack_desc_credits)
 from .link import LinkChecker, moves_forward
+from .ring import BLOCK_ID, Ring, RingNode, command_word, node_of, passed_command
 from .switch import PacketBuffer, SwitchCredits, beats_by_channel, beats_of, packets_of
 from .transmitter import Transmitter
 
@@ -491,6 +492,60 @@ class CasesTest(unittest.TestCase):
         _, events = expected_outcome(directed_stream(random.Random(12)))
         counters = {value >> 16: value & 0xFFFF for kind, value in events if kind == EVENT_COUNTER}
         self.assertEqual(counters[REG_SEQ_ERRORS], 1)
+
+
+class RingTest(unittest.TestCase):
+    def test_node_zero_is_served_and_leaves_as_node_127(self):
+        node = RingNode()
+        command = command_word(0, 0, 0x1F)
+        self.assertEqual([node.pass_word(w) for w in (command, 0xA5A5, None)], [0x7F1F, BLOCK_ID, None])
+        self.assertEqual(node.pass_word(command_word(1, 0, 0x05)), 0xFF05)
+        self.assertEqual(node.pass_word(0xFFFF), 0xFFFF)
+        self.assertEqual(node.registers[0x05], 0x0F)
+
+    def test_other_nodes_unlisted_addresses_and_lone_commands_pass(self):
+        node = RingNode()
+        for write, number, address in [(1, 1, 0x04), (0, 127, 0x04), (1, 0, 0x20), (0, 0, 0x07)]:
+            command = command_word(write, number, address)
+            self.assertEqual(node.pass_word(command), passed_command(command))
+            self.assertEqual(node.pass_word(0x1234), 0x1234)
+            node.pass_word(None)
+        self.assertEqual(node.pass_word(command_word(1, 0, 0x04)), command_word(1, 127, 0x04))
+        self.assertIsNone(node.pass_word(None))
+        self.assertEqual(node.registers[0x04], 0x80)
+
+    def test_ring_of_twelve_serves_node_k_at_the_kth_node(self):
+        ring = Ring(12)
+        for k in range(12):
+            ring.frame(1, k, 0x00, 0x10 + k)
+        self.assertEqual([n.registers[0x00] for n in ring.nodes], [0x10 + k for k in range(12)])
+        for k in range(12):
+            command, data = ring.frame(0, k, 0x00, 0xA5A5)
+            self.assertEqual((node_of(command), data), ((k - 12) % 128, 0x10 + k))
+        command, data = ring.frame(0, 2, 0x1F, 0)
+        self.assertEqual(node_of(command), 118)
+        for k in (12, 126, 127):
+            command, data = ring.frame(1, k, 0x00, 0x77)
+            self.assertEqual(node_of(command), (k - 12) % 128)
+        self.assertEqual([n.registers[0x00] for n in ring.nodes], [0x10 + k for k in range(12)])
+
+    def test_node_reset_in_mid_traffic_misframes_until_an_idle_cycle(self):
+        # Node 5 takes a data word first after its reset. The data word reads
+        # as a write of REPLAY_TIMEOUT for node 3, which node 8 serves with
+        # the next command word as its data.
+        ring = Ring(12)
+        stream = [command_word(1, 6, 0x04), command_word(1, 3, 0x06), command_word(0, 9, 0x1F), 0x0000,
+                  command_word(0, 1, 0x02), 0x2468, None]
+        for node in ring.nodes[:5]:
+            stream = [node.pass_word(word) for word in stream]
+        ring.nodes[5].reset()
+        returned = stream[1:]
+        for node in ring.nodes[5:]:
+            returned = [node.pass_word(word) for word in returned]
+        self.assertEqual(ring.nodes[8].registers[0x06], 0x1F)
+        self.assertEqual(returned[0], command_word(1, (3 - 7) % 128, 0x06))
+        self.assertEqual(ring.frame(0, 8, 0x06, 0), (command_word(0, 124, 0x06), 0x1F))
+        self.assertEqual(ring.frame(0, 5, 0x04, 0), (command_word(0, 121, 0x04), 0x80))
 
 
 if __name__ == "__main__":

@@ -1781,6 +1781,8 @@ module rxl_tb;
   logic [15:0] ring_commands [$];
   logic [15:0] ring_words [$];
   logic [15:0] ring_results [int];
+  logic [15:0] ring_returned [int];
+  logic [15:0] ring_last_returned;
   int ring_issued = 0;
   int ring_done = 0;
 
@@ -1800,13 +1802,16 @@ module rxl_tb;
       ring_in_valid = 1'b0;
       ring_in_data = 16'h0;
       wait (ring_cycle >= start + 4);
-      if (ring_out_words[(start + 2) % 64] !== {1'b1, command}) begin
-        fail($sformatf("ring command %h left as %h, two ring cycles later", command, ring_out_words[(start + 2) % 64]));
+      if (ring_out_words[(start + 2) % 64] !== {1'b1, command_after(command, 1)}) begin
+        fail($sformatf("ring command %h (node %0d) left as %h two ring cycles later, expected %h (node %0d)", command,
+                       command[14:8], ring_out_words[(start + 2) % 64], command_after(command, 1),
+                       command_after(command, 1) >> 8 & 16'h7F));
       end
       if (ring_out_words[(start + 3) % 64][16] !== 1'b1) begin
         fail($sformatf("ring data word of command %h did not leave", command));
       end
       ring_results[ring_done] = ring_out_words[(start + 3) % 64][15:0];
+      ring_returned[ring_done] = ring_out_words[(start + 2) % 64][15:0];
       ring_done++;
     end
   end
@@ -1820,7 +1825,9 @@ module rxl_tb;
     ring_words.push_back(data);
     wait (ring_done > ticket);
     result = ring_results[ticket];
+    ring_last_returned = ring_returned[ticket];
     ring_results.delete(ticket);
+    ring_returned.delete(ticket);
   endtask
 
   task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
@@ -3271,6 +3278,352 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 0);
   endtask
 
+  // Positional ring addressing
+
+  ring_node_model ring_reference = new();
+  int stream_lost [$];
+  int stream_misframed [$];
+
+  function automatic void add_frame(ref logic [17:0] words [$], input bit write, input logic [6:0] node,
+                                    input logic [7:0] address, input logic [15:0] data);
+    words.push_back({2'b11, write, node, address});
+    words.push_back({2'b01, data});
+  endfunction
+
+  // Words as the controller sends them: {command, valid, word}. They go out
+  // back to back from the next falling edge and every word that leaves is
+  // checked against the block's reference. With reset_at set, ring_rst_n
+  // falls 3.1 ns after the edge that takes word reset_at - 1 and rises three
+  // edges later, so the block is in reset at the five edges from the one that
+  // would take word reset_at.
+  task automatic ring_stream(input logic [17:0] words [$], input int reset_at, input string name);
+    int first;
+    int count;
+    int matched;
+    bit in_reset;
+    logic [16:0] word;
+    logic [16:0] expected;
+    logic [16:0] actual;
+    bit framed [$];
+    count = words.size();
+    stream_lost.delete();
+    stream_misframed.delete();
+    if (count > 56) begin
+      fail($sformatf("%s: %0d ring words, the bench keeps 64 cycles", name, count));
+      return;
+    end
+    @(negedge ring_clk);
+    first = ring_cycle;
+    fork
+      begin
+        for (int i = 0; i < count; i++) begin
+          if (i > 0) begin
+            @(negedge ring_clk);
+          end
+          ring_in_valid = words[i][16];
+          ring_in_data = words[i][15:0];
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = 16'h0;
+      end
+      if (reset_at > 0) begin
+        wait (ring_cycle == first + reset_at);
+        #3.1;
+        ring_rst_n = 1'b0;
+        repeat (3) @(posedge ring_clk);
+        #2.2;
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait (ring_cycle >= first + count + 3);
+
+    matched = 0;
+    for (int e = 0; e < count + 2; e++) begin
+      in_reset = reset_at > 0 && e >= reset_at && e < reset_at + 5;
+      word = (e < count) ? words[e][16:0] : 17'h0;
+      expected = ring_reference.step(in_reset, word);
+      framed.push_back(ring_reference.framed_command);
+      actual = ring_out_words[(first + e + 1) % 64];
+      if (actual[16] !== expected[16] || (expected[16] && actual[15:0] !== expected[15:0])) begin
+        fail($sformatf("%s: after word %0d, ring_out is %h, expected %h", name, e - 1, actual, expected));
+      end else begin
+        matched++;
+      end
+    end
+
+    // words that never left, and words framed otherwise than sent
+    for (int i = 0; i < count; i++) begin
+      if (words[i][16] && ring_out_words[(first + i + 2) % 64][16] !== 1'b1) begin
+        stream_lost.push_back(i);
+      end else if (words[i][16] && framed[i] != words[i][17]) begin
+        stream_misframed.push_back(i);
+      end
+    end
+    $display("%s: %0d ring words, %0d of %0d output cycles as expected, %0d lost, %0d misframed", name, count,
+             matched, count + 2, stream_lost.size(), stream_misframed.size());
+  endtask
+
+  // Ring reset with the ring idle. It returns at the edge before the first
+  // ring cycle whose word the block takes.
+  task automatic ring_reset_idle();
+    @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #2.2;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_reference.reset();
+  endtask
+
+  task automatic expect_returned(input logic [6:0] node, input string what);
+    if (ring_last_returned[14:8] !== node - 7'd1) begin
+      fail($sformatf("%s for node %0d returned with node %0d, expected %0d", what, node, ring_last_returned[14:8],
+                     7'(node - 7'd1)));
+    end
+  endtask
+
+  task automatic expect_passed(input logic [15:0] passed, input logic [15:0] expected, input logic [6:0] node,
+                               input string what);
+    if (passed !== expected) begin
+      fail($sformatf("%s for node %0d left with data word %h, expected %h", what, node, passed, expected));
+    end
+  endtask
+
+  // The registers that the reference holds, read at node 0
+  task automatic expect_reference_registers(input string when);
+    logic [7:0] addresses [8];
+    addresses = '{REG_LANE_MAP0, 8'h01, 8'h02, 8'h03, REG_SLOT_GRANT, REG_DESC_GRANT, REG_REPLAY_TIMEOUT, REG_ID};
+    foreach (addresses[i]) begin
+      expect_register(addresses[i], int'(ring_reference.value(addresses[i])),
+                      $sformatf("register %h %s", addresses[i], when));
+    end
+  endtask
+
+  // A command word with no data word, the data bus busy while invalid
+  task automatic lone_command(input logic [15:0] command);
+    int start;
+    @(negedge ring_clk);
+    start = ring_cycle;
+    ring_in_valid = 1'b1;
+    ring_in_data = command;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'd9;
+    @(negedge ring_clk);
+    ring_in_data = 16'h0;
+    wait (ring_cycle >= start + 4);
+    if (ring_out_words[(start + 2) % 64] !== {1'b1, command_after(command, 1)}) begin
+      fail($sformatf("lone command word %h left as %h, expected %h", command, ring_out_words[(start + 2) % 64],
+                     {1'b1, command_after(command, 1)}));
+    end
+    if (ring_out_words[(start + 3) % 64][16] !== 1'b0) begin
+      fail($sformatf("a valid word followed lone command word %h", command));
+    end
+  endtask
+
+  // One frame at a time for nodes 0, 1, 2, 11, 126 and 127. This block is
+  // the first on its ring, so only node 0 is served.
+  task automatic node_frames_phase();
+    logic [6:0] nodes [6];
+    logic [15:0] passed;
+    logic [15:0] timeout;
+    logic [15:0] data;
+    bit served;
+    nodes = '{7'd0, 7'd1, 7'd2, 7'd11, 7'd126, 7'd127};
+    timeout = 16'h0010;
+    foreach (nodes[i]) begin
+      served = nodes[i] == 7'd0;
+      data = 16'h0040 + 16'(i);
+
+      // listed registers
+      ring_frame(1'b1, nodes[i], REG_REPLAY_TIMEOUT, data, passed);
+      expect_returned(nodes[i], "a write of REPLAY_TIMEOUT");
+      expect_passed(passed, data, nodes[i], "a write of REPLAY_TIMEOUT");
+      if (served) begin
+        timeout = data;
+      end
+      ring_frame(1'b0, nodes[i], REG_REPLAY_TIMEOUT, 16'hA5A5, passed);
+      expect_returned(nodes[i], "a read of REPLAY_TIMEOUT");
+      expect_passed(passed, served ? timeout : 16'hA5A5, nodes[i], "a read of REPLAY_TIMEOUT");
+      ring_frame(1'b0, nodes[i], REG_ID, 16'h0F0F, passed);
+      expect_returned(nodes[i], "a read of ID");
+      expect_passed(passed, served ? 16'h5258 : 16'h0F0F, nodes[i], "a read of ID");
+      expect_register(REG_REPLAY_TIMEOUT, int'(timeout), $sformatf("REPLAY_TIMEOUT after frames for node %0d", nodes[i]));
+
+      // unlisted address
+      ring_frame(1'b0, nodes[i], 8'h20, 16'hCAFE, passed);
+      expect_returned(nodes[i], "a read of address 20");
+      expect_passed(passed, 16'hCAFE, nodes[i], "a read of address 20");
+      ring_frame(1'b1, nodes[i], 8'h07, 16'h0033, passed);
+      expect_returned(nodes[i], "a write of address 07");
+      expect_passed(passed, 16'h0033, nodes[i], "a write of address 07");
+
+      // command word alone
+      lone_command({1'b1, nodes[i], REG_REPLAY_TIMEOUT});
+      lone_command({1'b0, nodes[i], REG_ID});
+      expect_register(REG_REPLAY_TIMEOUT, int'(timeout),
+                      $sformatf("REPLAY_TIMEOUT after a lone command word for node %0d", nodes[i]));
+    end
+    $display("ring address: frames for nodes 0, 1, 2, 11, 126 and 127 returned one node less, node 0 alone served");
+  endtask
+
+  // Frames in the first ring cycle that the block takes after a ring reset
+  task automatic reset_edge_phase();
+    logic [17:0] words [$];
+    logic [15:0] passed;
+
+    ring_reset_idle();
+    add_frame(words, 1'b1, 7'd0, REG_REPLAY_TIMEOUT, 16'h0022);
+    add_frame(words, 1'b0, 7'd0, REG_REPLAY_TIMEOUT, 16'hA5A5);
+    add_frame(words, 1'b0, 7'd1, REG_ID, 16'h1111);
+    add_frame(words, 1'b1, 7'd1, REG_SLOT_GRANT, 16'h0011);
+    add_frame(words, 1'b0, 7'd0, REG_SLOT_GRANT, 16'hA5A5);
+    add_frame(words, 1'b1, 7'd127, REG_SLOT_GRANT, 16'h0012);
+    ring_stream(words, 0, "frames from the first cycle after a ring reset");
+    expect_reference_registers("after frames from the first cycle after a ring reset");
+    expect_register(REG_REPLAY_TIMEOUT, 16'h0022, "REPLAY_TIMEOUT written in the first cycle after a ring reset");
+
+    ring_reset_idle();
+    ring_frame(1'b0, 7'd0, REG_REPLAY_TIMEOUT, 16'hA5A5, passed);
+    expect_returned(7'd0, "a read in the first cycle after a ring reset");
+    expect_passed(passed, 16'h0010, 7'd0, "a read in the first cycle after a ring reset");
+
+    ring_reset_idle();
+    ring_frame(1'b1, 7'd127, REG_REPLAY_TIMEOUT, 16'h0033, passed);
+    expect_returned(7'd127, "a write in the first cycle after a ring reset");
+    expect_passed(passed, 16'h0033, 7'd127, "a write in the first cycle after a ring reset");
+    expect_reference_registers("after a write for node 127 in the first cycle after a ring reset");
+  endtask
+
+  // Back-to-back frames while the core goes into reset with traffic on. The
+  // core takes SLOT_GRANT 100 at the training that follows. LANE_MAP0 0x1B
+  // for node 1 would break that training if node 0 took it.
+  task automatic core_reset_frames_phase();
+    logic [17:0] words [$];
+    int start;
+    add_frame(words, 1'b0, 7'd0, REG_ID, 16'h0000);
+    add_frame(words, 1'b1, 7'd0, REG_SLOT_GRANT, 16'd90);
+    add_frame(words, 1'b1, 7'd1, REG_LANE_MAP0, 16'h001B);
+    add_frame(words, 1'b1, 7'd2, REG_SLOT_GRANT, 16'd20);
+    add_frame(words, 1'b0, 7'd0, REG_SLOT_GRANT, 16'h0000);
+    add_frame(words, 1'b1, 7'd11, REG_REPLAY_TIMEOUT, 16'h0001);
+    add_frame(words, 1'b0, 7'd126, REG_SLOT_GRANT, 16'h1234);
+    add_frame(words, 1'b1, 7'd127, REG_LANE_MAP0, 16'h004E);
+    add_frame(words, 1'b1, 7'd0, REG_SLOT_GRANT, 16'd100);
+    add_frame(words, 1'b0, 7'd0, REG_LANE_MAP0, 16'h0000);
+    add_frame(words, 1'b0, 7'd1, REG_LANE_MAP0, 16'h5555);
+    add_frame(words, 1'b0, 7'd0, 8'h30, 16'h7777);
+    add_frame(words, 1'b1, 7'd0, 8'h08, 16'h0099);
+    add_frame(words, 1'b0, 7'd0, REG_SLOT_GRANT, 16'h0000);
+    add_frame(words, 1'b0, 7'd0, REG_REPLAY_TIMEOUT, 16'h0000);
+    add_frame(words, 1'b0, 7'd127, REG_ID, 16'h2222);
+    add_frame(words, 1'b0, 7'd0, REG_ID, 16'h0000);
+    add_frame(words, 1'b0, 7'd2, REG_ID, 16'h3333);
+    start = ring_cycle;
+    fork
+      ring_stream(words, 0, "frames during a core reset");
+      begin
+        wait_cycles(120);
+        assert_core_reset(20);
+        $display("frames during a core reset: core_rst_n low from ring cycle %0d of %0d", ring_cycle - start,
+                 words.size());
+      end
+    join
+    if (core_rst_n !== 1'b0) begin
+      fail("the core reset ended before the frames");
+    end
+    expect_reference_registers("after frames during a core reset");
+  endtask
+
+  // A ring reset alone in mid-traffic. The reset ends with the data word of
+  // a frame, which the block frames as a command word, and every frame sent
+  // back to back after it is misframed until the controller's idle cycle.
+  // The first misframed word reads ID at node 0, so the block serves it.
+  task automatic ring_reset_frames_phase();
+    logic [17:0] words [$];
+    int lost_first;
+    int lost_last;
+    int idle_word;
+    int after_idle;
+    add_frame(words, 1'b1, 7'd0, 8'h03, 16'h0093);
+    add_frame(words, 1'b0, 7'd0, 8'h03, 16'h0000);
+    add_frame(words, 1'b0, 7'd2, REG_ID, 16'h4444);
+    add_frame(words, 1'b1, 7'd126, REG_SLOT_GRANT, 16'h0020);
+    add_frame(words, 1'b1, 7'd0, REG_REPLAY_TIMEOUT, 16'h0005);
+    add_frame(words, 1'b0, 7'd0, REG_SLOT_GRANT, 16'h0000);
+    add_frame(words, 1'b0, 7'd1, REG_ID, {1'b0, 7'd0, REG_ID});
+    add_frame(words, 1'b1, 7'd0, REG_SLOT_GRANT, 16'h0064);
+    add_frame(words, 1'b0, 7'd3, REG_ID, 16'h85A5);
+    add_frame(words, 1'b0, 7'd0, REG_ID, 16'h0A00);
+    idle_word = words.size();
+    words.push_back(18'h0);
+    after_idle = words.size();
+    add_frame(words, 1'b0, 7'd0, 8'h03, 16'h0000);
+    add_frame(words, 1'b0, 7'd0, REG_SLOT_GRANT, 16'h0000);
+    add_frame(words, 1'b0, 7'd0, REG_REPLAY_TIMEOUT, 16'h0000);
+    add_frame(words, 1'b1, 7'd0, REG_REPLAY_TIMEOUT, 16'h0021);
+    add_frame(words, 1'b1, 7'd1, REG_REPLAY_TIMEOUT, 16'h0031);
+    add_frame(words, 1'b1, 7'd127, REG_REPLAY_TIMEOUT, 16'h0041);
+    add_frame(words, 1'b0, 7'd0, REG_REPLAY_TIMEOUT, 16'h0000);
+    add_frame(words, 1'b0, 7'd11, REG_REPLAY_TIMEOUT, 16'h5A5A);
+    add_frame(words, 1'b0, 7'd0, REG_ID, 16'h0000);
+    add_frame(words, 1'b0, 7'd0, 8'h20, 16'h6666);
+    add_frame(words, 1'b1, 7'd0, 8'h02, 16'h00B1);
+    add_frame(words, 1'b0, 7'd0, 8'h02, 16'h0000);
+    add_frame(words, 1'b0, 7'd126, 8'h02, 16'h7878);
+    ring_stream(words, 8, "ring reset in mid-traffic");
+
+    // what the interface says is lost: the word in the block and those that
+    // arrive until the reset ends
+    lost_first = stream_lost.size() > 0 ? stream_lost[0] : -1;
+    lost_last = stream_lost.size() > 0 ? stream_lost[$] : -1;
+    if (stream_lost.size() != 6 || lost_first != 7 || lost_last != 12) begin
+      fail($sformatf("ring reset in mid-traffic lost %0d words, %0d to %0d, expected the 6 words 7 to 12",
+                     stream_lost.size(), lost_first, lost_last));
+    end
+    if (stream_misframed.size() == 0 || stream_misframed[0] != 13 || stream_misframed[$] >= idle_word) begin
+      fail($sformatf("ring reset in mid-traffic misframed %0d words, from %0d to %0d; expected from word 13 up to the idle cycle at %0d",
+                     stream_misframed.size(), stream_misframed.size() > 0 ? stream_misframed[0] : -1,
+                     stream_misframed.size() > 0 ? stream_misframed[$] : -1, idle_word));
+    end else begin
+      $display("ring reset in mid-traffic: words %0d to %0d lost, words %0d to %0d misframed, the idle cycle at word %0d, every frame from word %0d served",
+               lost_first, lost_last, stream_misframed[0], stream_misframed[$], idle_word, after_idle);
+    end
+    expect_reference_registers("after a ring reset in mid-traffic");
+    expect_register(REG_REPLAY_TIMEOUT, 16'h0021, "REPLAY_TIMEOUT written after the idle cycle");
+    expect_register(8'h02, 16'h00B1, "LANE_MAP2 written after the idle cycle");
+  endtask
+
+  task automatic run_ring_address();
+    set_phy(4, 2, 1'b1);
+    power_on();
+    ring_reference.reset();
+    read_depth();
+    node_frames_phase();
+    reset_edge_phase();
+
+    // traffic, then a core reset in mid-traffic with frames on the ring
+    release_core();
+    link_up();
+    start_traffic(1024);
+    wait_cycles(300);
+    core_reset_frames_phase();
+    slot_grant_use = 100;
+    release_core();
+    link_up();
+    start_traffic(1024);
+    wait_cycles(300);
+
+    ring_reset_frames_phase();
+    wait_cycles(300);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
   task automatic load_vectors();
     logic [1191:0] crc_vectors [0:63];
     logic [1023:0] f;
@@ -3773,10 +4126,10 @@ module rxl_tb;
 
   // Main
 
-  localparam string RUN_NAMES [19] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [20] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
                                        "blocked_channels", "stale_totals", "duplicates", "training_gap",
-                                       "marker_spacing", "credit_loop", "seq_errors"};
+                                       "marker_spacing", "credit_loop", "seq_errors", "ring_address"};
   bit run_started = 1'b0;
 
   task automatic finish_run();
@@ -3934,6 +4287,7 @@ module rxl_tb;
   initial begin : ring_run
     wait (run_started);
     if (test_name == "ring") begin
+      run_ring_address();
       run_ring();
       finish_run();
     end
@@ -3943,6 +4297,15 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "vectors") begin
       run_vectors();
+      finish_run();
+    end
+  end
+
+  // The ring run's addressing phases alone
+  initial begin : ring_address_run
+    wait (run_started);
+    if (test_name == "ring_address") begin
+      run_ring_address();
       finish_run();
     end
   end

@@ -35,6 +35,110 @@ package rxl_tb_pkg;
   localparam logic [7:0] REG_FLITS_ACCEPTED = 8'h17;
   localparam logic [7:0] REG_ID = 8'h1F;
 
+  // A command word leaves each block with its node field one less, modulo 128
+  function automatic logic [15:0] command_after(input logic [15:0] command, input int blocks);
+    return {command[15], 7'(command[14:8] - 7'(blocks)), command[7:0]};
+  endfunction
+
+  // Reference of one block's ring node, stepped at each ring_clk edge. A word
+  // leaves two edges after it arrives. A block in reset ignores words and
+  // holds its registers at their defaults, and framing starts again from the
+  // first valid word after a reset or an idle cycle. The counters are taken
+  // as 0, so a bench that reads them must know they are.
+  class ring_node_model;
+    logic [7:0] lane_map [4];
+    logic [7:0] slot_grant;
+    logic [3:0] desc_grant;
+    logic [7:0] replay_timeout;
+    bit command_next;
+    bit framed_command;
+    logic [15:0] command;
+    logic [16:0] pending;
+    logic [16:0] out;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int k = 0; k < 4; k++) begin
+        lane_map[k] = 8'hE4;
+      end
+      slot_grant = 8'h80;
+      desc_grant = 4'(DESC_DEPTH);
+      replay_timeout = 8'h10;
+      command_next = 1'b1;
+      framed_command = 1'b0;
+      command = '0;
+      pending = '0;
+      out = '0;
+    endfunction
+
+    function bit listed(input logic [7:0] address);
+      return address <= 8'h06 || (address >= 8'h10 && address <= 8'h17) || address == REG_ID;
+    endfunction
+
+    function logic [15:0] value(input logic [7:0] address);
+      if (address <= 8'h03) begin
+        return {8'd0, lane_map[address[1:0]]};
+      end
+      case (address)
+        8'h04: return {8'd0, slot_grant};
+        8'h05: return {12'd0, desc_grant};
+        8'h06: return {8'd0, replay_timeout};
+        REG_ID: return 16'h5258;
+        default: return 16'h0000;
+      endcase
+    endfunction
+
+    function void write(input logic [7:0] address, input logic [15:0] data);
+      if (address <= 8'h03) begin
+        lane_map[address[1:0]] = data[7:0];
+      end else if (address == 8'h04) begin
+        slot_grant = data[7:0];
+      end else if (address == 8'h05) begin
+        desc_grant = data[3:0];
+      end else if (address == 8'h06) begin
+        replay_timeout = data[7:0];
+      end
+    endfunction
+
+    // The word that leaves for one that arrives
+    function logic [16:0] pass(input logic [16:0] word);
+      framed_command = 1'b0;
+      if (!word[16]) begin
+        command_next = 1'b1;
+        return word;
+      end
+      if (command_next) begin
+        command_next = 1'b0;
+        framed_command = 1'b1;
+        command = word[15:0];
+        return {1'b1, command_after(command, 1)};
+      end
+      command_next = 1'b1;
+      if (command[14:8] != 7'd0) begin
+        return word;
+      end
+      if (command[15]) begin
+        write(command[7:0], word[15:0]);
+        return word;
+      end
+      return listed(command[7:0]) ? {1'b1, value(command[7:0])} : word;
+    endfunction
+
+    // One edge: the word on ring_in before it, and ring_out after it
+    function logic [16:0] step(input bit in_reset, input logic [16:0] word);
+      if (in_reset) begin
+        reset();
+        return out;
+      end
+      out = pending;
+      pending = pass(word);
+      return out;
+    endfunction
+  endclass
+
   // Remainder of (preset * x^n + message) mod G, message bit f[first] first.
   // The flit CRC uses the preset in this augmented form, which is what the
   // residue 0x46A0EABC implies.
