@@ -169,44 +169,22 @@ endef
 equiv-final:
 	$(call equiv_against_rtl,$(EQUIV_FINAL_DIR),$(LEVEL),$(EQUIV_FINAL_RTL),$(EQUIV_FINAL_ROOT),$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_STAGES),$(LEVEL) rev $(REV))
 
-# Fixed tops against the patched copy
-# Each revision's top after the ring ECO is proved against the copy's RTL,
-# with the patched synthesis's stages as hints, and so is that synthesis.
-# The copy's file list names its sources from the copy's folder. The ECO
-# takes spare gates into the ring's logic, which the proof reads like any
-# other gate, and leaves the spare flops alone, so that each keeps its own
-# port as in equiv-final.
-EQUIV_ECO_RTL ?= build/eco/rtl/top.f
-EQUIV_ECO_ROOT ?= build/eco
-EQUIV_ECO_HINTS ?= build/eco/rxl_top/synth/stages
-EQUIV_ECO_NETLIST ?= build/rxl_top/rev_$(REV)/ring/6_final.v
-EQUIV_ECO_DIR ?= build/equiv/ring-$(REV)
-
-equiv-eco: build/eco/rxl_top/synth/rxl_top.v
-	$(call equiv_against_rtl,$(EQUIV_ECO_DIR),rxl_top,$(EQUIV_ECO_RTL),$(EQUIV_ECO_ROOT),$(EQUIV_ECO_NETLIST),$(EQUIV_ECO_HINTS),fixed rxl_top rev $(REV))
-
-equiv-eco-synth: build/eco/rxl_top/synth/rxl_top.v
-	$(call equiv_against_rtl,build/equiv/ring-synth,rxl_top,$(EQUIV_ECO_RTL),$(EQUIV_ECO_ROOT),build/eco/rxl_top/synth/rxl_top.v,$(EQUIV_ECO_HINTS),patched synthesis of rxl_top)
-
 # Faults that the proofs must catch
 # Each fault changes one gate in a copy of a final netlist. The gate is found
 # in that netlist when the target runs, as the nearest gate of one family in
 # the input cone of a named register, so a new layout needs no new names. A
 # query that finds nothing stops the target. The sublink is revision A's, the
-# demux and the top are REV's. EQUIV_FAULTS_STAGE=ring takes the top after
-# the metal ECO of release 2.1, against the patched copy's RTL and synthesis
-# in build/eco. Each netlist must pass unchanged first.
+# demux and the top are REV's. Each netlist must pass unchanged first.
 EQUIV_FAULTS_DIR := build/equiv/faults
-EQUIV_FAULTS_STAGE ?=
-EQUIV_FAULTS_TOP ?= build/rxl_top/rev_$(REV)/$(if $(EQUIV_FAULTS_STAGE),$(EQUIV_FAULTS_STAGE)/)6_final.v
-EQUIV_FAULTS_TOP_RTL ?= $(if $(EQUIV_FAULTS_STAGE),build/eco/rtl/top.f,$(rtl_list_rxl_top))
-EQUIV_FAULTS_TOP_ROOT ?= $(if $(EQUIV_FAULTS_STAGE),build/eco,.)
-EQUIV_FAULTS_TOP_STAGES ?= $(if $(EQUIV_FAULTS_STAGE),build/eco/rxl_top/synth/stages,build/rxl_top/synth/stages)
+EQUIV_FAULTS_TOP ?= build/rxl_top/rev_$(REV)/6_final.v
+EQUIV_FAULTS_TOP_RTL ?= $(rtl_list_rxl_top)
+EQUIV_FAULTS_TOP_ROOT ?= .
+EQUIV_FAULTS_TOP_STAGES ?= build/rxl_top/synth/stages
 
 # The spare fault moves one input of a spare cell in use to its group's
 # tie-low net: any (the first spare gate in use), an instance name, or none.
-# Release 2.0's top uses no spare cell, so there it is none unless named.
-EQUIV_FAULTS_SPARE ?= $(if $(EQUIV_FAULTS_STAGE),any,none)
+# A layout from the RTL uses no spare cell, so it is none unless named.
+EQUIV_FAULTS_SPARE ?= none
 
 equiv_faults_netlist_rxl_sublink = build/rxl_sublink/rev_a/6_final.v
 equiv_faults_netlist_rxl_demux = build/rxl_demux/rev_$(REV)/6_final.v
@@ -257,4 +235,4 @@ equiv-faults:
 	$(if $(filter none,$(EQUIV_FAULTS_SPARE)),echo "top_spare: not run$(comma) as EQUIV_FAULTS_SPARE is none";) \
 	exit $$status
 
-.PHONY: equiv-final equiv-eco equiv-eco-synth equiv-faults
+.PHONY: equiv-final equiv-faults
