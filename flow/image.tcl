@@ -60,32 +60,5 @@ if {[info exists ::env(SPARE_VIEW)]} {
     gui::set_display_controls "Instances/StdCells/*" visible true
   }
 }
-# Release 2.1's ring ECO: its new nets and the spare gates that drive them,
-# in the second and third highlight colours, over the cells alone, and
-# where ECO_AREA gives a box in um, zoomed to it
-if {[info exists ::env(ECO_VIEW)]} {
-  append view {
-    gui::set_display_controls "Heat Maps/Placement Density" visible false
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Instances/StdCells/*" visible true
-    select -type Net -name "ring_eco_*" -highlight 1
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {![string match ring_eco_* [$net getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set name [string map {\\ {} [ \\[ ] \\]} [[$iterm getInst] getName]]
-        append view "\nselect -type Inst -name {$name} -highlight 2"
-      }
-    }
-  }
-  append view \n
-}
-set image_area {}
-if {[info exists ::env(ECO_AREA)]} {
-  set image_area "-area {$::env(ECO_AREA)}"
-}
-append view "save_image $image_area -resolution $::env(IMAGE_RESOLUTION) [file normalize $::env(IMAGE_FILE)]"
+append view "save_image -resolution $::env(IMAGE_RESOLUTION) [file normalize $::env(IMAGE_FILE)]"
 gui::show $view false

@@ -1,10 +1,10 @@
-# Release 2.0's five GDS files against run R-036's checksums, before the
-# metal ECO of release 2.1 starts from them
+# The partitions' GDS files against run R-036's checksums: release 2.1's
+# ring change lives in the top alone, so the partitions laid out from the
+# RTL must still be release 2.0's, byte for byte
 
 BASE_GDS_SUMS ?= runs/r036_gds.sha256
 BASE_GDS_DIR ?= build
-BASE_GDS_FILES := rxl_sublink/rev_a/6_final.gds rxl_demux/rev_a/6_final.gds rxl_demux/rev_b/6_final.gds \
-  rxl_top/rev_a/6_final.gds rxl_top/rev_b/6_final.gds
+BASE_GDS_FILES := rxl_sublink/rev_a/6_final.gds rxl_demux/rev_a/6_final.gds rxl_demux/rev_b/6_final.gds
 
 base-gds:
 	@test -f $(BASE_GDS_SUMS) || { echo "FAIL  no checksum file $(BASE_GDS_SUMS)"; exit 1; }

@@ -3,7 +3,7 @@
 CI_LEVEL := rxl_demux
 CI_DIR := build/$(CI_LEVEL)/rev_a
 
-ci: ci-model ci-eco ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults ci-spares
+ci: ci-model ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults ci-spares
 	@echo "ci: every step passed"
 
 # Reference model and its vector cases
@@ -11,13 +11,6 @@ ci-model:
 	python3 -m unittest discover -s model -t .
 	python3 -m model.cases --out build/ci/cases >/dev/null
 	diff -r build/ci/cases tests/cases
-
-# The patches in eco/ applied to a copy, the patched reference model with
-# its vector cases, and every bench run on the copy in the four-state
-# simulator, which needs no build. The two-state runs (make eco-sim) stay
-# out, because their own simulator build adds three to five minutes.
-ci-eco:
-	$(MAKE) --no-print-directory eco-copy eco-model eco-sim-poppy
 
 # Configuration, lock, testbench, mutants and coverage on the RTL
 ci-bench:
@@ -53,4 +46,4 @@ ci-target-faults:
 # The spare cell checks on their sample level and its faults
 ci-spares: spare-tests
 
-.PHONY: ci ci-model ci-eco ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults ci-spares
+.PHONY: ci ci-model ci-bench ci-sim ci-synth ci-place ci-equiv ci-early ci-targets ci-target-faults ci-spares

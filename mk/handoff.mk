@@ -12,11 +12,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_sublink REV=a
 	$(MAKE) --no-print-directory gds views LEVEL=rxl_demux REV=$(REV)
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_demux REV=$(REV)
-	$(MAKE) --no-print-directory ring-eco ring-eco-views REV=$(REV)
+	$(MAKE) --no-print-directory gds LEVEL=rxl_top REV=$(REV)
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_top REV=$(REV)
 	$(MAKE) --no-print-directory spare-list LEVEL=rxl_sublink REV=a
 	$(MAKE) --no-print-directory spare-list LEVEL=rxl_demux REV=$(REV)
-	$(MAKE) --no-print-directory spare-list LEVEL=rxl_top REV=$(REV) SPARE_STAGE=ring
+	$(MAKE) --no-print-directory spare-list LEVEL=rxl_top REV=$(REV)
 	$(MAKE) --no-print-directory handoff-files REV=$(REV)
 
 # Stand-alone SDC
@@ -29,8 +29,7 @@ handoff:
 handoff_mode_sdc = $(if $(filter shift,$(1)),constraints/$(2).shift.sdc,$(call pnr_sdc,$(2)))
 handoff_role = $(word 2,$(subst :, ,$(filter $(1):%,SS:slow TT:typical FF:fast)))
 
-# The top is release 2.1's, after the ring ECO.
-handoff_dir = $(if $(filter rxl_top,$(1)),$(call ring_eco_dir,$(2)),$(call pnr_dir,$(1),$(2)))
+handoff_dir = $(call pnr_dir,$(1),$(2))
 
 # $(1) level, $(2) revision, $(3) mode, $(4) corner
 define handoff_sdc
@@ -62,8 +61,8 @@ handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS)
 # its configuration, and revision B's sublinks are revision A's.
 handoff_views = 6_final.gds 6_final.v 6_final.spef $(1).lef $(foreach role,slow typical fast,$(1)_$(role).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff/$(1).$(mode).$(corner).sdc)) handoff/$(1).spares.csv
-handoff_run = build/signoff/$(if $(filter rxl_sublink,$(1)),rxl_sublink,$(if $(filter rxl_top,$(1)),rxl_top-ring,$(1))-$(REV))
-handoff_again = signoff run signoff/$(if $(filter rxl_top,$(1)),rxl_top_ring,$(1)).toml$(if $(filter rxl_sublink,$(1)),, -D rev=$(REV))
+handoff_run = build/signoff/$(if $(filter rxl_sublink,$(1)),rxl_sublink,$(1)-$(REV))
+handoff_again = signoff run signoff/$(1).toml$(if $(filter rxl_sublink,$(1)),, -D rev=$(REV))
 
 # $(1) level
 define handoff_level

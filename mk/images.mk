@@ -43,19 +43,3 @@ spares-image: $(this_dir)/6_final.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(PNR_THREADS) -log $(this_dir)/logs/spares_image.log flow/image.tcl >/dev/null
 
 .PHONY: spares-image
-
-# The fixed top of release 2.1, whole and at the band's west end, with the
-# ring ECO's new nets and used spare gates marked
-ECO_IMAGE_AREA := 0 78 140 108
-
-ring-eco-image: $(call ring_eco_dir,$(REV))/6_final.def
-	@mkdir -p runs/img
-	@echo "ring ECO of rxl_top revision $(REV) in runs/img/rxl_top$(if $(filter b,$(REV)),_b)_ring_eco{,_west}.png"
-	@$(rxl_top_$(REV)_env) DEF_FILE=$(call ring_eco_dir,$(REV))/6_final.def ECO_VIEW=1 \
-	  IMAGE_FILE=runs/img/rxl_top$(if $(filter b,$(REV)),_b)_ring_eco.png IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit -threads $(PNR_THREADS) -log $(call ring_eco_dir,$(REV))/logs/eco_image.log flow/image.tcl >/dev/null
-	@$(rxl_top_$(REV)_env) DEF_FILE=$(call ring_eco_dir,$(REV))/6_final.def ECO_VIEW=1 ECO_AREA="$(ECO_IMAGE_AREA)" \
-	  IMAGE_FILE=runs/img/rxl_top$(if $(filter b,$(REV)),_b)_ring_eco_west.png IMAGE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit -threads $(PNR_THREADS) -log $(call ring_eco_dir,$(REV))/logs/eco_image_west.log flow/image.tcl >/dev/null
-
-.PHONY: ring-eco-image

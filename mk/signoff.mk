@@ -1,10 +1,9 @@
-# Sign-off of both revisions of release 2.1: release 2.0's layouts rebuilt to
-# GDS and held to its checksums, the patched copy synthesized, the ring ECO
-# on each top, the sign-off command on every level (partitions first, since
-# the top's levels check reads their runs) with the tops through the ECO's
-# configurations, then the project's own checks on the fixed tops. Revision B
-# reads revision A's stitched netlists, and the sublinks are revision A's in
-# both.
+# Sign-off of both revisions: every level laid out from the RTL to GDS, the
+# partitions' GDS held to release 2.0's checksums, the sign-off command on
+# each level (partitions first, since the top's levels check reads their
+# runs), the power runs at each load, then the project's own checks.
+# Revision B reads revision A's stitched netlists, and the sublinks are
+# revision A's in both.
 
 SIGNOFF_CORES ?= 8
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
@@ -17,36 +16,58 @@ signoff:
 	$(MAKE) --no-print-directory gds views LEVEL=rxl_demux REV=b
 	$(MAKE) --no-print-directory gds LEVEL=rxl_top REV=b
 	$(MAKE) --no-print-directory base-gds
-	$(MAKE) --no-print-directory eco-copy eco-synth
-	$(MAKE) --no-print-directory ring-eco REV=a
-	$(MAKE) --no-print-directory ring-eco REV=b
 	signoff run signoff/rxl_sublink.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/rxl_demux.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/rxl_top_ring.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/rxl_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/rxl_demux.toml -D rev=b -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/rxl_top_ring.toml -D rev=b -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/rxl_top_ring_b_logic.toml --only frozen --out build/signoff/rxl_top-ring-b-logic -j $(SIGNOFF_CORES)
+	signoff run signoff/rxl_top.toml -D rev=b -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j $(POWER_JOBS) power-loads
+	$(MAKE) --no-print-directory power-breakdowns
 	$(MAKE) --no-print-directory signoff-checks
+
+# Power at each load
+# Every level runs the power check alone in each load's configuration, whose
+# other checks are the whole configuration's. A top counts each partition at
+# the partition's run of the same load, so those runs come first.
+POWER_LOADS := sustained light idle
+POWER_JOBS ?= 3
+POWER_CORES ?= 4
+power_runs := $(foreach load,$(POWER_LOADS),rxl_sublink-$(load) $(foreach rev,a b,rxl_demux-$(rev)-$(load) rxl_top-$(rev)-$(load)))
+
+power-loads: $(addprefix power-run-,$(power_runs))
+
+power-run-rxl_sublink-%:
+	signoff run signoff/rxl_sublink_load.toml -D load=$* --only power -j $(POWER_CORES)
+$(foreach rev,a b,$(eval power-run-rxl_demux-$(rev)-%: ; \
+	signoff run signoff/rxl_demux_load.toml -D rev=$(rev) -D load=$$* --only power -j $(POWER_CORES)))
+$(foreach rev,a b,$(eval power-run-rxl_top-$(rev)-%: power-run-rxl_sublink-% power-run-rxl_demux-$(rev)-% ; \
+	signoff run signoff/rxl_top_load.toml -D rev=$(rev) -D load=$$* --only power -j $(POWER_CORES)))
+
+# Revision A's breakdown at every level and load
+power-breakdowns:
+	@status=0; \
+	for run in $(filter rxl_sublink-% %-a-%,$(power_runs)); do \
+	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/$$run || status=1; \
+	done; \
+	exit $$status
 
 # Each check runs even when one before it fails, and the target fails if any did.
 signoff-checks:
 	@status=0; \
-	for step in "scan-shift LEVEL=rxl_sublink" "scan-shift LEVEL=rxl_demux" "scan-shift LEVEL=rxl_demux REV=b" \
-	    "scan-shift LEVEL=rxl_top SCAN_NETLIST=$(call ring_eco_dir,a)/6_final.v" \
-	    "scan-shift LEVEL=rxl_top REV=b SCAN_NETLIST=$(call ring_eco_dir,b)/6_final.v" \
-	    "shift-links LEVEL=rxl_sublink REV=a" "shift-links LEVEL=rxl_demux REV=a" "shift-links LEVEL=rxl_demux REV=b" \
-	    "shift-links LEVEL=rxl_top REV=a SHIFT_LINKS_TOP=ring" "shift-links LEVEL=rxl_top REV=b SHIFT_LINKS_TOP=ring" \
-	    eco-reset-check "eco-reset-check-netlist REV=a" "eco-reset-check-netlist REV=b" eco-sim eco-frozen \
+	for step in "scan-shift LEVEL=rxl_sublink" "scan-shift LEVEL=rxl_demux" "scan-shift LEVEL=rxl_top" \
+	    "scan-shift LEVEL=rxl_demux REV=b" "scan-shift LEVEL=rxl_top REV=b" \
+	    "shift-links LEVEL=rxl_sublink REV=a" "shift-links LEVEL=rxl_demux REV=a" "shift-links LEVEL=rxl_top REV=a" \
+	    "shift-links LEVEL=rxl_demux REV=b" "shift-links LEVEL=rxl_top REV=b" \
+	    reset-check reset-check-netlist \
 	    "targets LEVEL=rxl_sublink REV=a" "targets LEVEL=rxl_demux REV=a" "targets LEVEL=rxl_top REV=a" \
 	    "targets LEVEL=rxl_demux REV=b" "targets LEVEL=rxl_top REV=b" \
-	    "spare-reach LEVEL=rxl_sublink REV=a" "spare-reach LEVEL=rxl_demux REV=a" "spare-reach LEVEL=rxl_demux REV=b" \
-	    "spare-reach LEVEL=rxl_top REV=a SPARE_STAGE=ring" "spare-reach LEVEL=rxl_top REV=b SPARE_STAGE=ring" spare-tests \
-	    "ring-eco-nets REV=a" "ring-eco-nets REV=b" \
-	    "flat-timing REV=a FLAT_TOP_DIR=$(call ring_eco_dir,a)" "top-ir REV=a" \
-	    "flat-timing REV=b FLAT_TOP_DIR=$(call ring_eco_dir,b)" "top-ir REV=b" \
+	    "spare-reach LEVEL=rxl_sublink REV=a" "spare-reach LEVEL=rxl_demux REV=a" "spare-reach LEVEL=rxl_top REV=a" \
+	    "spare-reach LEVEL=rxl_demux REV=b" "spare-reach LEVEL=rxl_top REV=b" spare-tests \
+	    "flat-timing REV=a" "top-ir REV=a" "flat-timing REV=b" "top-ir REV=b" \
 	    pin-compare sublink-gds \
 	    "equiv-final LEVEL=rxl_sublink REV=a" "equiv-final LEVEL=rxl_demux REV=a" "equiv-final LEVEL=rxl_demux REV=b" \
-	    "equiv-eco REV=a" "equiv-eco REV=b" "equiv-faults REV=a EQUIV_FAULTS_STAGE=ring" "equiv-faults REV=b EQUIV_FAULTS_STAGE=ring"; do \
+	    "equiv-final LEVEL=rxl_top REV=a" "equiv-final LEVEL=rxl_top REV=b" "equiv-faults REV=a" "equiv-faults REV=b" \
+	    "spare-list LEVEL=rxl_top REV=a" "spare-list LEVEL=rxl_top REV=b"; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
@@ -57,8 +78,8 @@ signoff-checks:
 # whole current on three nodes of each strap. The V6 arrays' cuts are read
 # from the layout.
 top-ir:
-	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(PYTHON) checks/top_ir.py --top build/signoff/rxl_top-ring-$(REV) --demux build/signoff/rxl_demux-$(REV) \
-	  --top-def $(call ring_eco_dir,$(REV))/6_final.def --demux-def build/rxl_demux/rev_$(REV)/6_final.def \
+	$(PYTHON) checks/top_ir.py --top build/signoff/rxl_top-$(REV) --demux build/signoff/rxl_demux-$(REV) \
+	  --top-def build/rxl_top/rev_$(REV)/6_final.def --demux-def build/rxl_demux/rev_$(REV)/6_final.def \
 	  --limits signoff/rxl_top.limits.toml
 
 # Revision B against revision A, on both revisions' tops
@@ -70,12 +91,12 @@ REV_B_EAST_SHIFT := 13.2
 OWN_STRAPS_FROM := 99.81
 
 pin-compare:
-	$(PYTHON) checks/pin_compare.py --old $(call ring_eco_dir,a)/6_final.def --new $(call ring_eco_dir,b)/6_final.def \
+	$(PYTHON) checks/pin_compare.py --old build/rxl_top/rev_a/6_final.def --new build/rxl_top/rev_b/6_final.def \
 	  --east-shift $(REV_B_EAST_SHIFT) --supply-layer M7 --own-straps-from $(OWN_STRAPS_FROM)
 
 # The sublink's layout in both tops against its own GDS, and its four places
 sublink-gds:
 	$(PYTHON) checks/gds_identity.py --cell rxl_sublink --own build/rxl_sublink/rev_a/6_final.gds \
-	  --top $(call ring_eco_dir,a)/6_final.gds --top $(call ring_eco_dir,b)/6_final.gds --copies 4
+	  --top build/rxl_top/rev_a/6_final.gds --top build/rxl_top/rev_b/6_final.gds --copies 4
 
-.PHONY: signoff signoff-checks top-ir pin-compare sublink-gds
+.PHONY: signoff signoff-checks top-ir pin-compare sublink-gds power-loads power-breakdowns

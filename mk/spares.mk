@@ -15,8 +15,8 @@ SPARE_REACH_GROUP_UM_rxl_top ?= 30
 SPARE_REACH_FLOP_UM_rxl_top ?= 40
 
 # The sublink has one layout for both revisions. SPARE_STAGE names a
-# layout's later folder inside the revision's (ring for a top after the
-# metal ECO of release 2.1), and SPARE_DEF and SPARE_NETLIST name any other.
+# layout's later folder inside the revision's, such as an ECO's, and
+# SPARE_DEF and SPARE_NETLIST name any other.
 SPARE_STAGE ?=
 spare_rev = $(if $(filter rxl_sublink,$(LEVEL)),a,$(REV))
 spare_dir = build/$(LEVEL)/rev_$(spare_rev)$(if $(SPARE_STAGE),/$(SPARE_STAGE))

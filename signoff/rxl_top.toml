@@ -9,6 +9,7 @@ design = "design.json"
 
 [vars]
 rev = "a"
+runs = ""
 
 [files]
 synth = "build/rxl_top/synth/rxl_top.v"
