@@ -18,7 +18,7 @@ base-gds:
 	  if [ "$$found" = "$$expected" ]; then echo "PASS  $(BASE_GDS_DIR)/$$file $$(echo $$found | cut -c1-16)"; \
 	  else echo "FAIL  $(BASE_GDS_DIR)/$$file is $$(echo $$found | cut -c1-16), run R-036's is $$(echo $$expected | cut -c1-16)"; status=1; fi; \
 	done; \
-	if [ $$status = 0 ]; then echo "BASE GDS PASS, the five GDS files are run R-036's"; else echo "BASE GDS FAIL"; fi; \
+	if [ $$status = 0 ]; then echo "BASE GDS PASS, the partitions' GDS files are run R-036's"; else echo "BASE GDS FAIL"; fi; \
 	exit $$status
 
 .PHONY: base-gds
