@@ -394,12 +394,13 @@ The decrement is release 2.1's change. Up to release 2.0 the node passed
 command words unchanged and served node 0, so every port on a shared ring
 served the same frames. With the decrement the ``k``-th port along the ring
 serves node ``k``, and the twelve instances of the block stay alike, with no
-new port and no strap. It is made in metal on release 2.0's tops with the
-top's spare gates, and its RTL is a patch that the build applies to a copy
-("Unity-RXL integration notes", section "ECO history"). The addressing
-rule, its example, the controller's
-idle cycle after a ring reset and what a port reset alone loses are given in
-"Unity-RXL interface", section "Register ring".
+new port and no strap. Release 2.1 made it in metal on release 2.0's tops
+with the top's spare gates ("Unity-RXL integration notes", section "ECO
+history"). The RTL has carried it since, so a layout from the RTL builds it
+from ordinary cells and leaves every spare group free. The addressing rule,
+its example, the controller's idle cycle after a ring reset and what a port
+reset alone loses are given in "Unity-RXL interface", section "Register
+ring".
 
 Clocks, resets and modes
 ------------------------

@@ -28,7 +28,8 @@ signoff:
 # Power at each load
 # Every level runs the power check alone in each load's configuration, whose
 # other checks are the whole configuration's. A top counts each partition at
-# the partition's run of the same load, so those runs come first.
+# the partition's run of the same load, so those runs come first, and
+# checks/partition_power.py hands their figures to the top's configuration.
 POWER_LOADS := sustained light idle
 POWER_JOBS ?= 3
 POWER_CORES ?= 4
@@ -41,6 +42,7 @@ power-run-rxl_sublink-%:
 $(foreach rev,a b,$(eval power-run-rxl_demux-$(rev)-%: ; \
 	signoff run signoff/rxl_demux_load.toml -D rev=$(rev) -D load=$$* --only power -j $(POWER_CORES)))
 $(foreach rev,a b,$(eval power-run-rxl_top-$(rev)-%: power-run-rxl_sublink-% power-run-rxl_demux-$(rev)-% ; \
+	$(PYTHON) checks/partition_power.py --load $$* --rev $(rev) --out build/power/rxl_top-$(rev)-$$*.partitions.toml && \
 	signoff run signoff/rxl_top_load.toml -D rev=$(rev) -D load=$$* --only power -j $(POWER_CORES)))
 
 # Revision A's breakdown at every level and load

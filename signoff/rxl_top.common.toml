@@ -28,14 +28,12 @@ sdc = ["constraints/rxl_top.shift.sdc"]
 [[macro]]
 name = "rxl_sublink"
 lef = "build/rxl_sublink/rev_a/rxl_sublink.lef"
-report = "build/signoff/rxl_sublink$runs/report.json"
 gds = "build/rxl_sublink/rev_a/6_final.gds"
 lib = { slow = "build/rxl_sublink/rev_a/rxl_sublink_slow.lib", typical = "build/rxl_sublink/rev_a/rxl_sublink_typical.lib", fast = "build/rxl_sublink/rev_a/rxl_sublink_fast.lib" }
 
 [[macro]]
 name = "rxl_demux"
 lef = "build/rxl_demux/rev_$rev/rxl_demux.lef"
-report = "build/signoff/rxl_demux-$rev$runs/report.json"
 gds = "build/rxl_demux/rev_$rev/6_final.gds"
 lib = { slow = "build/rxl_demux/rev_$rev/rxl_demux_slow.lib", typical = "build/rxl_demux/rev_$rev/rxl_demux_typical.lib", fast = "build/rxl_demux/rev_$rev/rxl_demux_fast.lib" }
 

@@ -9,7 +9,6 @@ design = "design.json"
 
 [vars]
 rev = "a"
-runs = ""
 
 [files]
 synth = "build/rxl_top/synth/rxl_top.v"

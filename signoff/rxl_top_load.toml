@@ -1,16 +1,18 @@
 # Top of revision rev at one load (load = "sustained", "light" or "idle").
-# Each partition counts with its own run of the same load, so that the
-# top's figure is the block's at that load.
+# The top's power check counts a partition at its own whole run, so each
+# partition's figure at this load comes from the generated include, which
+# make power-loads writes from the partition's run of the same load. The
+# top's figure is then the block's at that load.
 
 include = ["signoff/rxl_top.limits.toml", "signoff/rxl_top.rev_$rev.toml", "signoff/rxl_top.rev_$rev.frozen.toml",
-           "signoff/rxl_top.common.toml", "signoff/load.$load.toml"]
+           "signoff/rxl_top.common.toml", "signoff/load.$load.toml",
+           "build/power/rxl_top-$rev-$load.partitions.toml"]
 name = "rxl_top-$rev-$load"
 design = "design.json"
 
 [vars]
 rev = "a"
 load = "sustained"
-runs = "-$load"
 
 [files]
 synth = "build/rxl_top/synth/rxl_top.v"
