@@ -50,6 +50,14 @@ the same, byte for byte. The stand-alone SDCs are timed again beside the
 project's own constraints and must give every port the same slack (within
 0.001 ps in run R-023).
 
+The least period of each clock pin in a Liberty view is the larger of two
+figures: what the block's own register paths need, and the least period of
+any partition or register file inside it. A path that reads an output's net
+inside the block is timed at the constraints' port load. The views of
+release 2.1 (run R-040) were written before this rule. There revision B's
+demux and both tops give the clock period itself at SS, and the tops' figure
+at FF lies below the demux's own.
+
 The GPU uses the top's views alone. A partition's views are what the top
 was closed against, for a team that re-runs the top.
 
