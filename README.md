@@ -194,6 +194,7 @@ and the spare cell checks must catch. Other targets:
 | `make base-gds` | the five GDS files of release 2.0 against run R-036's checksums |
 | `make target-faults LEVEL=...` | copies of a placement with faults that the targets check must catch |
 | `make congestion-image LEVEL=...` | the global route's congestion of a placement as a picture |
+| `make power-breakdown POWER_RUN=build/signoff/NAME` | one level's sign-off power by part (clock network, registers' clock pins, registers, logic, register files, fixed share, partitions) with its largest instances and nets, in `build/power/NAME`; fails when the parts miss the command's power_mw by more than 0.5% |
 | `make handoff REV=a`, `REV=b` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, a stand-alone SDC of each mode and corner, the spare cell list) and the sign-off's timing and IR reports |
 
 The project needs the installed `signoff` command, which is its sign-off,
