@@ -58,15 +58,15 @@
       "+test=workload",
       "+test=replay_latency",
       "+test=skew",
-      "+test=idle",
       "+test=short_packets",
       "+test=replay",
       "+test=credits",
       "+test=realign",
       "+test=core_reset",
-      "+test=ring_reset",
       "+test=ring",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=light_load",
+      "+test=idle_link"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,9 @@ module rxl_tb;
   localparam int CHECK_LATENCY = 11;
 
   localparam int WORKLOAD_WINDOW = 8192;
+  localparam int LIGHT_WINDOW = 8192;
+  localparam int LIGHT_SETTLE = 256;
+  localparam int IDLE_WINDOW = 4096;
   localparam int WINDOW_AM_SPACING = 4096;
   localparam int TRAINING_AM_SPACING = 128;
   localparam real RX_GBPS_GOAL = 1150.0;
@@ -284,6 +287,14 @@ module rxl_tb;
   protocol_error_t protocol_error = PROTOCOL_OK;
   int packets_broken = 0;
 
+  // Light load: one data flit in each group of four flit slots, at a random
+  // place in the group. A slot that cannot take its data flit passes it on.
+  bit light_on = 1'b0;
+  int light_place = 0;
+  int light_pick = 0;
+  int light_due = 0;
+  bit reorder_pending = 1'b0;
+
   // Packets sent next, ahead of the profile, and whole flits of header ranks
   typedef struct {
     int channel;
@@ -431,6 +442,21 @@ module rxl_tb;
   int monitor_position;
   int packets_out [8];
   int delivered = 0;
+
+  // Power window, counted in core_clk rising edges. It opens at the edge
+  // that puts block window_block on the pins (or at the next edge, with
+  // window_now) and closes window_length edges later.
+  int window_block = -1;
+  bit window_now = 1'b0;
+  int window_length = 0;
+  int window_left = 0;
+  bit window_open = 1'b0;
+  bit window_closed = 1'b0;
+  realtime window_start_ns = 0.0;
+  realtime window_end_ns = 0.0;
+  int window_blocks = 0;
+  int window_markers = 0;
+  int window_data = 0;
 
   // Output and reset monitoring
   int core_reset_edges = 0;
@@ -765,6 +791,13 @@ module rxl_tb;
       entry_reached[channel][position][packets_started[channel] % desc_depth] = 1'b1;
       packets_started[channel]++;
       expected_packets[channel].push_back('{packet_id, packet_length, packet_length, 1'b0});
+
+      // +light_fault=reorder swaps the channel's last two expected packets
+      if (reorder_pending && expected_packets[channel].size() >= 2) begin
+        expected_packets[channel].push_back(expected_packets[channel][$ - 1]);
+        expected_packets[channel].delete(expected_packets[channel].size() - 3);
+        reorder_pending = 1'b0;
+      end
     end else begin
       packets_lost[channel]++;
     end
@@ -933,6 +966,16 @@ module rxl_tb;
       return f;
     end
 
+    if (light_on) begin
+      if (light_place == 0) begin
+        light_pick = random_range(0, 3);
+      end
+      if (light_place == light_pick) begin
+        light_due++;
+      end
+      light_place = (light_place + 1) % 4;
+    end
+
     if (replaying) begin
       resent_flits++;
       f = stored_flit(send_ptr, info);
@@ -940,9 +983,12 @@ module rxl_tb;
       replaying = (send_ptr != next_seq);
       data = 1'b1;
     end else if ((ignore_slot_credit || slot_available() > 0) && replay_room()
-                 && (data_limit < 0 || new_flits < data_limit)) begin
+                 && (data_limit < 0 || new_flits < data_limit) && (!light_on || light_due > 0)) begin
       buffer_full_cycles = 0;
       f = new_flit(info, data);
+      if (data && light_on) begin
+        light_due--;
+      end
       if (data && drop_pending) begin
         drop_pending = 1'b0;
         f = null_flit(info);
@@ -1607,6 +1653,49 @@ module rxl_tb;
     switch_credit_arm <= arm;
   endtask
 
+  // Power windows
+
+  function automatic void open_window();
+    window_open = 1'b1;
+    window_now = 1'b0;
+    window_left = window_length;
+    window_start_ns = $realtime;
+    window_blocks = 0;
+    window_markers = 0;
+    window_data = 0;
+  endfunction
+
+  // The window opens at the edge that puts block `first` on the pins
+  function automatic void arm_window(input int first, input int length);
+    window_block = first;
+    window_length = length;
+    window_open = 1'b0;
+    window_closed = 1'b0;
+  endfunction
+
+  task automatic wait_window_closed(input string name);
+    int waited;
+    waited = 0;
+    while (!window_closed) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > window_length + 4000) begin
+        fail($sformatf("the %s window did not close", name));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void print_window(input string name);
+    if (!window_closed) begin
+      fail($sformatf("no %s window to print", name));
+      return;
+    end
+    $display("FIGURE %s_window_start_ns %0.3f", name, window_start_ns);
+    $display("FIGURE %s_window_end_ns %0.3f", name, window_end_ns);
+    $display("FIGURE %s_window_cycles %0d", name, window_length);
+  endfunction
+
   // Core-clock process
 
   task automatic check_reset_outputs();
@@ -1741,9 +1830,30 @@ module rxl_tb;
       buffer_full_cycles++;
     end
 
+    // power window
+    if (window_open) begin
+      window_left--;
+      if (window_left == 0) begin
+        window_open = 1'b0;
+        window_closed = 1'b1;
+        window_end_ns = $realtime;
+      end
+    end
+    if (window_now && !window_open && !window_closed) begin
+      open_window();
+    end
+
     // a block is on the pins once the latest lane of every sublink has sent it
     while (model_next < emitted[0] - lane_lag[0] && model_next < emitted[1] - lane_lag[1]
            && model_next < emitted[2] - lane_lag[2] && model_next < emitted[3] - lane_lag[3]) begin
+      if (model_next == window_block && !window_open && !window_closed) begin
+        open_window();
+      end
+      if (window_open) begin
+        window_blocks++;
+        window_markers += int'(blocks[model_next % BLOCKS].am);
+        window_data += int'(!blocks[model_next % BLOCKS].am && !blocks[model_next % BLOCKS].null_flit);
+      end
       model_flit(blocks[model_next % BLOCKS]);
       far_end_lag = int'(cycle_count - produced_at[model_next % BLOCKS]);
       if (far_end_lag > CREDIT_LOOP - 2) begin
@@ -2106,10 +2216,15 @@ module rxl_tb;
     set_phy(6, 3, 1'b1);
     bring_up();
     start_flits = new_flits;
+
+    // The power window is the traffic phase as it reaches the pins, from the
+    // first block of the phase on for the same number of cycles
+    arm_window(produced, WORKLOAD_WINDOW);
     start_traffic(WINDOW_AM_SPACING);
     wait_cycles(WORKLOAD_WINDOW);
     window_flits = new_flits - start_flits;
     drain(2000);
+    wait_window_closed("workload");
     stop_far_end();
     end_checks(1'b1);
     expect_overflows(0, 0, 0, 0);
@@ -2120,9 +2235,142 @@ module rxl_tb;
     $display("workload: %0d data flits in %0d cycles, %0d packets", window_flits, WORKLOAD_WINDOW, delivered);
     $display("far end's replay buffer: at most %0d of %0d flits held", buffer_peak, replay_buffer);
     $display("FIGURE rx_gbps %0.1f", gbps);
+    $display("power window: %0d blocks on the pins, %0d data flits and %0d markers", window_blocks, window_data,
+             window_markers);
+    print_window("workload");
     if (gbps < RX_GBPS_GOAL) begin
       fail($sformatf("rx_gbps %0.1f below the goal of %0.0f", gbps, RX_GBPS_GOAL));
     end
+  endtask
+
+  // A quarter of the flit slots carry data, in the workload's packet mix.
+  // The window opens LIGHT_SETTLE blocks after the first one at that load
+  // reached the pins, and the load runs on until it has closed.
+  task automatic run_light_load(input string fault);
+    real gbps;
+    int slots;
+    int waited;
+    if (fault != "" && fault != "drop" && fault != "reorder") begin
+      fail($sformatf("+light_fault=%s, the faults are drop and reorder", fault));
+    end
+    set_phy(6, 3, 1'b1);
+    bring_up();
+    light_on = 1'b1;
+    light_place = 0;
+    light_due = 0;
+    arm_window(produced + LIGHT_SETTLE, LIGHT_WINDOW);
+    start_traffic(WINDOW_AM_SPACING);
+    waited = 0;
+    while (!window_open) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > LIGHT_SETTLE + 200) begin
+        fail("the light load's window did not open");
+        return;
+      end
+    end
+
+    // faults from +light_fault
+    wait_cycles(LIGHT_WINDOW / 2);
+    drop_pending = (fault == "drop");
+    reorder_pending = (fault == "reorder");
+    wait_window_closed("light load");
+    drain(2000);
+    light_on = 1'b0;
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+    if (model_requests != training_requests || model_crc_errors != 0 || model_seq_errors != 0) begin
+      fail($sformatf("%0d replay requests in the light load besides the one that ends training, %0d CRC errors, %0d sequence errors",
+                     model_requests - training_requests, model_crc_errors, model_seq_errors));
+    end
+    if (resent_flits != 0) begin
+      fail($sformatf("the far end resent %0d flits in the light load", resent_flits));
+    end
+
+    // a quarter of the flit slots, give or take the two groups cut by the window
+    slots = window_blocks - window_markers;
+    if (window_blocks != LIGHT_WINDOW || 4 * window_data < slots - 8 || 4 * window_data > slots + 8) begin
+      fail($sformatf("the light window held %0d blocks in %0d cycles, %0d data flits in %0d flit slots",
+                     window_blocks, LIGHT_WINDOW, window_data, slots));
+    end
+    gbps = 1024.0 * window_data / (LIGHT_WINDOW * core_period_ns);
+    $display("light load: %0d data flits in %0d flit slots and %0d markers over %0d cycles, %0d packets", window_data,
+             slots, window_markers, LIGHT_WINDOW, delivered);
+    $display("FIGURE light_gbps %0.1f", gbps);
+    print_window("light");
+  endtask
+
+  // The link is up, the switch holds credits and the far end sends nothing:
+  // phy_valid is low and phy_data holds its last word. The interface names
+  // no idle pattern, and this is the form with the least activity at the pins.
+  task automatic run_idle_link(input string fault);
+    if (fault != "" && fault != "data" && fault != "bad") begin
+      fail($sformatf("+idle_fault=%s, the faults are data and bad", fault));
+    end
+    set_phy(6, 3, 1'b1);
+    bring_up();
+
+    // a first burst ends the replay wait of the training, whose timer would
+    // otherwise ask for a replay every REPLAY_TIMEOUT x 16 cycles
+    start_traffic(WINDOW_AM_SPACING);
+    wait_cycles(300);
+    drain(2000);
+    stop_far_end();
+    if (sw_ready !== 1'b1 || tx_ready !== 1'b1) begin
+      fail("sw_ready or tx_ready low before the idle window");
+    end
+    for (int v = 0; v < 8; v++) begin
+      if (switch_held[v] == 0) begin
+        fail($sformatf("channel %0d holds no switch credit before the idle window", v));
+      end
+    end
+
+    window_length = IDLE_WINDOW;
+    window_open = 1'b0;
+    window_closed = 1'b0;
+    window_now = 1'b1;
+    wait_cycles(1);
+    while (window_open) begin
+      if (sw_valid !== 1'b0) begin
+        fail("a beat left on the switch bus in the idle window");
+      end
+      if (tx_replay_valid !== 1'b0) begin
+        fail($sformatf("replay request from %0d in the idle window", tx_replay_seq));
+      end
+
+      // faults from +idle_fault, a data flit or a bad null flit in mid-window
+      if (window_left == IDLE_WINDOW / 2 && fault != "") begin
+        far_end_on = 1'b1;
+        traffic_on = 1'b1;
+        if (fault == "data") begin
+          planned_packets.push_back('{0, 7});
+        end else begin
+          inject_bit = 960;
+          corrupt_null_pending = 1'b1;
+        end
+      end else if (traffic_on && planned_packets.size() == 0 && !packet_open && !corrupt_null_pending) begin
+        traffic_on = 1'b0;
+      end
+      wait_cycles(1);
+    end
+    if (far_end_on) begin
+      stop_far_end();
+    end
+    $display("idle link: %0d cycles with phy_valid low, no beat on the switch bus and no replay request", IDLE_WINDOW);
+
+    // link still up after the window
+    far_end_on = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    drain(2000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+    if (model_requests != training_requests) begin
+      fail($sformatf("%0d replay requests besides the one that ends training", model_requests - training_requests));
+    end
+    print_window("idle");
   endtask
 
   task automatic wait_link_quiet();
@@ -4126,10 +4374,13 @@ module rxl_tb;
 
   // Main
 
-  localparam string RUN_NAMES [20] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [22] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
-                                       "blocked_channels", "stale_totals", "duplicates", "training_gap",
-                                       "marker_spacing", "credit_loop", "seq_errors", "ring_address"};
+                                       "light_load", "idle_link", "blocked_channels", "stale_totals",
+                                       "duplicates", "training_gap", "marker_spacing", "credit_loop",
+                                       "seq_errors", "ring_address"};
+  string light_fault = "";
+  string idle_fault = "";
   bit run_started = 1'b0;
 
   task automatic finish_run();
@@ -4161,6 +4412,8 @@ module rxl_tb;
     ignore_accept = $test$plusargs("ignore_accept");
     duplicates_ahead = $test$plusargs("duplicates_ahead");
     ignore_training_request = $test$plusargs("ignore_training_request");
+    void'($value$plusargs("light_fault=%s", light_fault));
+    void'($value$plusargs("idle_fault=%s", idle_fault));
     void'($value$plusargs("training_spacing=%d", training_spacing));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("return_delay=%d", loop_return));
@@ -4252,9 +4505,12 @@ module rxl_tb;
     end
   end
 
+  // The credits run takes the idle run's phases first, both holding switch
+  // credits back
   initial begin : credits_run
     wait (run_started);
     if (test_name == "credits") begin
+      run_idle();
       run_credits();
       finish_run();
     end
@@ -4287,6 +4543,7 @@ module rxl_tb;
   initial begin : ring_run
     wait (run_started);
     if (test_name == "ring") begin
+      run_ring_reset();
       run_ring_address();
       run_ring();
       finish_run();
@@ -4297,6 +4554,22 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "vectors") begin
       run_vectors();
+      finish_run();
+    end
+  end
+
+  initial begin : light_load_run
+    wait (run_started);
+    if (test_name == "light_load") begin
+      run_light_load(light_fault);
+      finish_run();
+    end
+  end
+
+  initial begin : idle_link_run
+    wait (run_started);
+    if (test_name == "idle_link") begin
+      run_idle_link(idle_fault);
       finish_run();
     end
   end
