@@ -1,7 +1,7 @@
 # Top-level testbench in Verilator (make sim) and in Poppy, four-state (make sim-poppy)
 
 SIM_FILE_LIST ?= rtl/top.f
-SIM_RUNS ?= workload replay_latency skew idle short_packets replay credits realign core_reset ring_reset ring vectors seq_errors ring_address
+SIM_RUNS ?= workload replay_latency skew short_packets replay credits realign core_reset ring vectors light_load idle_link idle ring_reset seq_errors ring_address
 SIM_PERIOD_NS := 0.8888
 SIM_DIR := build/bench
 SIM_TB_FILES := $(sort $(wildcard tb/cells/*.sv)) tb/rxl_tb_pkg.sv tb/rxl_tb.sv tb/rxl_crossing_checks.sv
