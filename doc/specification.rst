@@ -1031,6 +1031,17 @@ runs that close each review finding are named in "Unity-RXL design review".
        the data word at the eighth ``ring_clk`` edge after the release, and
        is in it 12 ring cycles later
 
+Power is taken at three loads, over a window that each of three runs prints
+as ``FIGURE NAME_window_start_ns``, ``NAME_window_end_ns`` and
+``NAME_window_cycles``. The times are those of the window's first and last
+``core_clk`` rising edges in simulation. ``workload`` frames its traffic phase
+as it reaches the pins, ``light_load`` frames 8,192 cycles in which a quarter
+of the flit slots carry data, and ``idle_link`` frames 4,096 cycles of a
+trained link on which the far end sends nothing. The interface names no idle
+pattern, so the idle run holds ``phy_valid`` low and ``phy_data`` still, the
+legal form with the least activity at the pins. These runs judge the block at
+its ports alone, so they stay valid when clock gating is added inside it.
+
 The simulator targets (``make sim``, ``make sim-poppy``) also check the held
 words of both crossings in every run. A word may not change while its
 handshake is up, nor from the edge at which the synchronizer's first stage

@@ -201,6 +201,61 @@ and the EDA tools named in [tools/README.rst](tools/README.rst), with the
 ASAP7 platform under `$FLOW_HOME`. `build/` holds every generated file and
 is never committed.
 
+## Testbench
+
+The self-checking testbench `rxl_tb` drives the block from a far-end model
+and checks every output against the bench's own receiver and switch models.
+A run is chosen with `+test=NAME`. The sign-off command runs the twelve runs
+of `design.json`, which is the most it takes, and `make sim` and
+`make sim-poppy` run those and the four further runs below.
+
+| run | load | window figures | what it checks |
+|---|---|---|---|
+| `workload` | full rate, packets of 7 to 63 sectors on all eight channels | `workload_window_start_ns`, `workload_window_end_ns`, `workload_window_cycles` (8,192) | `rx_gbps` at least 1,150, every packet delivered in order, no replay but the training's |
+| `light_load` | a quarter of the flit slots, in the workload's packet mix | `light_window_start_ns`, `light_window_end_ns`, `light_window_cycles` (8,192), and `light_gbps` | every packet delivered in order, no error and no replay, a quarter of the window's flit slots carry data |
+| `idle_link` | none, `phy_valid` low with the link up and the switch credits held | `idle_window_start_ns`, `idle_window_end_ns`, `idle_window_cycles` (4,096) | no beat on the switch bus and no replay request in the window, and a burst after it still gets through |
+| `replay_latency` | full rate with eight CRC errors at zero skew | none | `replay_latency_cycles` at most 14 |
+| `skew` | full rate at up to 60 words of skew, and beyond | none | trainings at every lane skew, skew errors, realignment |
+| `short_packets` | one- and two-sector packets, then one channel | none | no loss, the single-channel rate, every header rank at every queue entry, the credit loop at 60 words of skew |
+| `replay` | full rate with lost, repeated and bad flits | none | replay requests, withdrawal, the timer, stale totals, `SEQ_ERRORS` |
+| `credits` | the `idle` run's phases, then credit-limited traffic | none | slots filled with no switch credit, the receive part of the credit loop, switch credit, descriptor and slot overflows, blocked channels |
+| `realign` | full rate with broken markers and a FIFO overflow | none | `REALIGNS`, every bit offset on every lane, a flit lost in training |
+| `core_reset` | full rate across core resets | none | a reset in mid-packet, grants taken at the next training, a burst lost in training, every grant bit |
+| `ring` | the `ring_reset` run's phases, then ring frames | none | ring resets, positional addressing, registers, counter snapshots |
+| `vectors` | the reference model's flit stream | none | the switch bus and events against the model |
+
+The further runs are `idle` and `ring_reset`, whose phases open `credits` and
+`ring`, and `seq_errors` and `ring_address`, which are phases of `replay` and
+`ring`. The ring of twelve is a bench top of its own (`rxl_ring_chain_tb`).
+The directed phases `blocked_channels`, `stale_totals`, `duplicates`,
+`training_gap`, `marker_spacing` and `credit_loop` can also be run alone.
+
+The three power runs print their windows in ns of simulation time, at the
+first and last `core_clk` rising edge of the window, so that the sign-off
+command's power check can be framed by name (for example
+`from_ns = "light_window_start_ns"`). Each half period is rounded to whole
+picoseconds, so the simulated period is 0.888 ns and a window of 8,192 cycles
+spans 7,274.5 ns. The windows are taken at the pins, because the bench does
+not look inside the design.
+
+- The workload's window starts at the edge that puts the first block of its
+  traffic phase on `phy_data` and runs for the 8,192 cycles of `rx_gbps`.
+- The light load places one data flit at a random slot in every group of four
+  flit slots, from the bench's fixed seed. Its window opens 256 blocks after
+  the first block at that load reached the pins, and the load goes on until
+  the window has closed. `light_gbps` is counted as `rx_gbps` is, from the
+  data flits on the pins in the window.
+- The interface names no idle pattern, so the idle link holds `phy_valid`
+  low on all four sublinks and `phy_data` at its last word. A short burst
+  comes first, because after a training the receiver waits for a replay and
+  its timer would otherwise ask for one every 256 cycles.
+
+Each new run has a fault that it must fail on, set by a plusarg that the
+list does not use: `+light_fault=drop` loses a data flit and
+`+light_fault=reorder` swaps two packets of one channel in mid-window, and
+`+idle_fault=data` or `+idle_fault=bad` sends a data flit or a bad null flit
+in mid-window.
+
 ## Documents
 
 The specification, the interface, the review table and the protocol model
