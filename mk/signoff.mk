@@ -22,7 +22,7 @@ signoff:
 	signoff run signoff/rxl_demux.toml -D rev=b -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/rxl_top.toml -D rev=b -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -j $(POWER_JOBS) power-loads
-	$(MAKE) --no-print-directory power-breakdowns
+	$(MAKE) --no-print-directory power-breakdowns power-levers
 	$(MAKE) --no-print-directory signoff-checks
 
 # Power at each load
@@ -52,6 +52,11 @@ power-breakdowns:
 	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/$$run || status=1; \
 	done; \
 	exit $$status
+
+# What each lever could save at each level and load of revision A, estimated
+# from the measured activity and the breakdowns' clock-pin pass
+power-levers:
+	$(PYTHON) checks/power_levers.py --rev a --out build/power/levers.csv
 
 # Each check runs even when one before it fails, and the target fails if any did.
 signoff-checks:
@@ -101,4 +106,4 @@ sublink-gds:
 	$(PYTHON) checks/gds_identity.py --cell rxl_sublink --own build/rxl_sublink/rev_a/6_final.gds \
 	  --top build/rxl_top/rev_a/6_final.gds --top build/rxl_top/rev_b/6_final.gds --copies 4
 
-.PHONY: signoff signoff-checks top-ir pin-compare sublink-gds power-loads power-breakdowns
+.PHONY: signoff signoff-checks top-ir pin-compare sublink-gds power-loads power-breakdowns power-levers
