@@ -96,6 +96,13 @@ are not aligned to words. A lane locked at offset ``o`` (0 to 63) outputs the
 ``{cur[63-o:0], prev[63:64-o]}`` (``cur`` for ``o = 0``), where ``prev`` is
 the lane's previous valid word.
 
+An idle link is a trained and aligned link whose far end has nothing to send.
+The far end then holds ``phy_valid`` low on all four sublinks and sends no
+marker, and ``phy_data`` is not read. The link stays aligned, and data may
+start again in any cycle with the next word of each lane. The bench's
+``idle_link`` run holds ``phy_data`` at its last word, which is the least
+activity the pins allow.
+
 rxl_top ports
 -------------
 
