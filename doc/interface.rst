@@ -98,8 +98,9 @@ the lane's previous valid word.
 
 An idle link is a trained and aligned link whose far end has nothing to send.
 The far end then holds ``phy_valid`` low on all four sublinks and sends no
-marker, and the value on ``phy_data`` does not matter. The link stays aligned, and data may
-start again in any cycle with the next word of each lane. The bench's
+marker, and the value on ``phy_data`` does not matter. The link stays
+aligned, and data may start again in any cycle with the next word of each
+lane. The bench's
 ``idle_link`` run holds ``phy_data`` at its last word, which is the least
 activity the pins allow.
 
