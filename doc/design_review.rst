@@ -718,3 +718,101 @@ sufficient, and showed T1 to T5.
        B included.
      - The ECO configurations' ``nets_rerouted`` goal (R-038, R-039).
      - closed by R-039
+
+Release 3.0 plan
+----------------
+
+Release 3.0 recovers power on a new base of both revisions. Its first plan
+set the top at no more than 331 mW on the bench's workload, 10% below
+release 2.1, by clock gating, clock-tree work and sizing, with the bench kept
+as release 2.1's. The plan was reviewed against the project at release 2.1.
+The review found no failing case in the revision B derivation, the
+crossings, scan shift, the one-cycle release budget, the IR budget or the
+SLVT share, and showed P1 to P6. Part 1 measures, and part 2 recovers power
+against targets set from part 1's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - The plan put 104 mW in the register files and 264 mW in the standard
+       cells. The command adds the specification's 3 or 4 mW to each register
+       file's Liberty power, and that Liberty charges about 1.35 pJ on each
+       edge of both clock pins, enabled or not. The register files take about
+       290 mW and the standard cells about 75 mW, so the 10% cut was half of
+       the standard cells' power in a window where every register file is read
+       and written in nearly every cycle.
+     - high
+     - The target is withdrawn. Part 1 breaks the power down at every level
+       and load, with the register files' Liberty power and the fixed share
+       apart, and marks what rests on the register files' model as an
+       estimate. Part 2's targets come from those figures.
+     - The breakdown of run R-041 (``make power-breakdown`` on each of
+       revision A's load runs).
+     - closed by R-041
+   * - P2
+     - The check averaged the whole workload run, about 10,300 cycles, of
+       which about 1,300 have every register file idle (set-up, training,
+       drain and the end checks with ``phy_valid`` low). Gating the register
+       files' clocks would take about 30 mW off that figure while the
+       traffic's power stayed the same.
+     - high
+     - Each power run prints the start and end of its window, and every
+       level's configuration frames the same window by those figures. The
+       sustained figure covers the traffic phase alone. The baseline is
+       measured on those windows.
+     - The load runs of R-041 (``signoff/load.*.toml``).
+     - closed by R-041
+   * - P3
+     - A top configuration with a quiet workload still counts each partition
+       at its own run's figure, which comes from the sustained workload, so
+       about 364 of 367 mW would not move.
+     - medium
+     - Every level has a configuration per power run. The top's load
+       configuration counts each partition at its run of the same load,
+       through an include that ``checks/partition_power.py`` writes from that
+       run.
+     - The load runs and breakdown of R-041.
+     - closed by R-041
+   * - P4
+     - New clock gates enabled from valid or write signals alone stay closed
+       through a core reset in mid-traffic when no credit or grant arrives.
+       The functional flops reset synchronously, so a switch credit counter
+       holding 40 keeps 40, then overflows when the switch returns 63
+       credits, and from power-up it stays unknown through reset.
+     - medium
+     - Every new gate's enable includes its level's reset, as the existing
+       gates do.
+     - The bench's core reset in mid-traffic and the four-state reset check
+       on part 2's RTL and netlists.
+     - open, part 2
+   * - P5
+     - A gate that changes no port value in any cycle gives mutants (its
+       enable stuck at 1) that no bench run can catch. With the bench locked,
+       a survivor cannot get a better test there, and each one takes margin
+       from 30 of 30 and 19 of 20.
+     - medium
+     - Each new enable stays local to its register, and the mutant check runs
+       on each lever's RTL before layout. A survivor is listed with its cause,
+       and a better test can go into a bench of its own outside the locked
+       files.
+     - Part 2's mutant runs.
+     - open, part 2
+   * - P6
+     - The plan moved the top's spare groups near the ring because release
+       2.1 used groups 0 to 3. The ring change is now synthesized from the
+       RTL, so those groups are free again, and the move would shift spares
+       without cause.
+     - low
+     - The spare plan stays release 2.0's, and the spare list shows every
+       group free.
+     - Part 2's spare list and reach. The baseline of R-041 already lists
+       every top spare as free.
+     - open, part 2
