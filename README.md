@@ -246,8 +246,9 @@ not look inside the design.
   the first block at that load reached the pins, and the load goes on until
   the window has closed. `light_gbps` is counted as `rx_gbps` is, from the
   data flits on the pins in the window.
-- The interface names no idle pattern, so the idle link holds `phy_valid`
-  low on all four sublinks and `phy_data` at its last word. A short burst
+- The idle link is the interface's ("Unity-RXL interface", section
+  "Alignment marker"): `phy_valid` low on all four sublinks, no marker, and `phy_data`
+  held at its last word. A short burst
   comes first, because after a training the receiver waits for a replay and
   its timer would otherwise ask for one every 256 cycles.
 
