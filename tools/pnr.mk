@@ -187,10 +187,13 @@ placed-image: $(this_dir)/4_place.def
 $(this_dir)/4_place.def: $(this_dir)/4_place.odb
 
 # Wires make a picture several times larger than cells, so the routed one is drawn coarser.
+# IMAGE_SUFFIX names a picture apart from the README's, such as a run's
+IMAGE_SUFFIX ?=
+
 routed-image: $(this_dir)/6_final.def
 	@mkdir -p runs/img
-	@echo "picture of $(LEVEL) revision $(REV) in runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_routed.png"
-	@$(this_env) DEF_FILE=$(this_dir)/6_final.def IMAGE_FILE=runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_routed.png \
+	@echo "picture of $(LEVEL) revision $(REV) in runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_routed$(IMAGE_SUFFIX).png"
+	@$(this_env) DEF_FILE=$(this_dir)/6_final.def IMAGE_FILE=runs/img/$(LEVEL)$(if $(filter b,$(REV)),_b)_routed$(IMAGE_SUFFIX).png \
 	  IMAGE_RESOLUTION=$(if $(filter rxl_sublink,$(LEVEL)),0.25,0.6) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit -threads $(PNR_THREADS) -log $(this_dir)/logs/image.log flow/image.tcl >/dev/null
 
