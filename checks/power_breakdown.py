@@ -97,6 +97,25 @@ def partition_figures(notes):
     return figures
 
 
+# A top's load run counts each partition at the figure of the include that
+# checks/partition_power.py wrote, which the command states in a note
+def partition_include(notes, include):
+    blocks = set()
+    for note in notes:
+        match = re.fullmatch(r"the power of (.+) is only what Liberty and power\.macro_mw state, .*", note)
+        if match:
+            blocks |= {name for name in match.group(1).split(", ") if not name.startswith("fakeregfile_")}
+    if not blocks:
+        return {}
+    if include is None:
+        raise Failure(f"the run counts {', '.join(sorted(blocks))} by macro_mw, and no --partitions include is named")
+    with open(need(include), "rb") as file:
+        figures = tomllib.load(file).get("power", {}).get("macro_mw", {})
+    if set(figures) != blocks or not all(isinstance(value, (int, float)) for value in figures.values()):
+        raise Failure(f"{include} does not give a figure for each of {', '.join(sorted(blocks))}")
+    return {name: float(value) for name, value in figures.items()}
+
+
 def read_libraries(run):
     script = need(run / "power" / "power.tcl").read_text()
     libraries = re.search(r"set ::so::libs \[list ([^\]]*)\]", script)
@@ -232,7 +251,7 @@ def place(name, row, full, clock_cells, partitions):
 
 
 # Rows of the parts table: part, item, source, estimate, internal, switching, leakage, total
-def part_rows(command, clock_pass, places, fixed_share, partitions):
+def part_rows(command, clock_pass, places, fixed_share, partitions, partition_source):
     groups = defaultdict(lambda: [0.0, 0.0, 0.0])
     clock_pins = defaultdict(float)
     counts = defaultdict(int)
@@ -273,7 +292,7 @@ def part_rows(command, clock_pass, places, fixed_share, partitions):
     for block, figure in sorted(partitions.items()):
         if not masters[block]:
             raise Failure(f"report.json counts {block}, of which the level has no instance")
-        share(7, f"{block}, {masters[block]} x {figure:g} mW", "command's notes", masters[block] * figure)
+        share(7, f"{block}, {masters[block]} x {figure:g} mW", partition_source, masters[block] * figure)
     return rows
 
 
@@ -324,6 +343,7 @@ def main():
     parser.add_argument("--run", required=True, type=Path, help="folder of one sign-off run")
     parser.add_argument("--flow", required=True, type=Path, help="folder of the timer's two passes")
     parser.add_argument("--limits-dir", default=Path("signoff"), type=Path)
+    parser.add_argument("--partitions", type=Path, help="a top load run's partition include")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -332,7 +352,12 @@ def main():
         report = read_report(run / "report.json")
         level = report["top"]
         power_mw = report["figures"]["power_mw"]
-        partitions = partition_figures(report["checks"]["power"]["notes"])
+        notes = report["checks"]["power"]["notes"]
+        partitions = partition_figures(notes)
+        partition_source = "command's notes"
+        if not partitions:
+            partitions = partition_include(notes, args.partitions)
+            partition_source = "partition include"
         limits = need(args.limits_dir / f"{level}.limits.toml")
         with open(limits, "rb") as file:
             fixed_share = tomllib.load(file).get("power", {}).get("macro_mw", {})
@@ -346,7 +371,7 @@ def main():
         clock_cells = {row["instance"] for row in read_table(args.flow / "clock_cells.tsv", ("instance", "clocks"))}
         places = {name: place(name, row, full, clock_cells, partitions) for name, row in command.items()}
 
-        parts = part_rows(command, clock_pass, places, fixed_share, partitions)
+        parts = part_rows(command, clock_pass, places, fixed_share, partitions, partition_source)
         parts_total = sum(row[7] for row in parts)
         difference = (parts_total - power_mw) / power_mw
         if abs(difference) > TOLERANCE:
@@ -362,7 +387,7 @@ def main():
         return 1
 
     text, rows = write_report(run, report, limits, parts, totals, leakage_by_vt(command, places), command, places,
-                              nets, volts, volts_library)
+                              nets, volts, volts_library, partition_source)
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "breakdown.rst").write_text(text)
     with open(args.out / "breakdown.csv", "w", newline="") as file:
@@ -398,7 +423,8 @@ def yes(flag):
     return "yes" if flag else ""
 
 
-def write_report(run, report, limits, parts, totals, vt_sums, command, places, nets, volts, volts_library):
+def write_report(run, report, limits, parts, totals, vt_sums, command, places, nets, volts, volts_library,
+                 partition_source):
     figures = report["figures"]
     power_mw = figures["power_mw"]
     command_total, flow_total, partition_flow = totals
@@ -451,7 +477,11 @@ def write_report(run, report, limits, parts, totals, vt_sums, command, places, n
     if has_files:
         out.append(f"The fixed share of each register file is the macro_mw of {limits.name}.")
     if has_partitions:
-        out.append("A partition counts with the figure of the command's note, which has four digits.")
+        if partition_source == "command's notes":
+            out.append("A partition counts with the figure of the command's note, which has four digits.")
+        else:
+            out.append("A partition counts with its figure in the include that checks/partition_power.py wrote "
+                       "from the partition's run of the same load, which the command adds as macro_mw.")
 
     out += ["", "Leakage by threshold voltage", "----------------------------", ""]
     columns = VT_NAMES + (None,)
