@@ -28,6 +28,7 @@ power-breakdown:
 	       echo "POWER BREAKDOWN FAIL: the timer's $$pass pass failed"; exit 1; }; \
 	done
 	@$(PYTHON) checks/power_breakdown.py --run $(POWER_RUN) --flow $(power_dir)/flow \
-	  --limits-dir $(POWER_LIMITS_DIR) --out $(power_dir)
+	  --limits-dir $(POWER_LIMITS_DIR) --out $(power_dir) \
+	  $(addprefix --partitions ,$(wildcard build/power/$(notdir $(patsubst %/,%,$(POWER_RUN))).partitions.toml))
 
 .PHONY: power-breakdown
