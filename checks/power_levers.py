@@ -153,6 +153,32 @@ def estimate(signoff_run, breakdown_run):
     }
 
 
+# The block's power by part at one load: each level's breakdown, counted with
+# its copies, the top's partition rows left out
+def block_parts(power_dir, rev, load):
+    parts = {}
+    for level in LEVELS:
+        path = need(power_dir / run_name(level, rev, load) / "breakdown.csv")
+        with open(path, newline="") as file:
+            rows = [row for row in csv.DictReader(file) if row.get("table") == "parts"]
+        if not rows:
+            raise Failure(f"{path} has no parts rows")
+        for row in rows:
+            if row["name"] in ("sum", "power_mw", "partitions"):
+                continue
+            try:
+                values = [float(row[column] or 0.0) for column in ("internal_mw", "switching_mw", "leakage_mw", "total_mw")]
+            except (KeyError, ValueError):
+                raise Failure(f"{path}: can't read the row {row.get('detail')}") from None
+            key = row["name"]
+            if key == "register files":
+                key = "register files' clock pins" if row["detail"].startswith("clock pins") else "register files, the rest"
+            total = parts.setdefault(key, [0.0, 0.0, 0.0, 0.0])
+            for index, value in enumerate(values):
+                total[index] += COPIES[level] * value
+    return parts
+
+
 def run_name(level, rev, load):
     return f"rxl_sublink-{load}" if level == "rxl_sublink" else f"{level}-{rev}-{load}"
 
@@ -176,7 +202,29 @@ def main():
         print(f"POWER LEVERS FAIL: {failure}")
         sys.exit(1)
 
+    try:
+        blocks = {load: block_parts(args.power_dir, args.rev, load) for load in LOADS}
+    except Failure as failure:
+        print(f"POWER LEVERS FAIL: {failure}")
+        sys.exit(1)
+
     args.out.parent.mkdir(parents=True, exist_ok=True)
+    block_file = args.out.with_name("block_parts.csv")
+    with open(block_file, "w", newline="") as file:
+        writer = csv.writer(file)
+        writer.writerow(("load", "part", "internal_mw", "switching_mw", "leakage_mw", "total_mw", "share_pct"))
+        for load, parts in blocks.items():
+            total = sum(values[3] for values in parts.values())
+            top = next(row for row in rows if row["load"] == load and row["level"] == "rxl_top")
+            if abs(total - top["power_mw"]) > 0.005 * top["power_mw"]:
+                print(f"POWER LEVERS FAIL: the block's parts at the {load} load add up to {total:.3f} mW, "
+                      f"the top's power_mw is {top['power_mw']:.3f} mW")
+                sys.exit(1)
+            print(f"block at the {load} load: {total:.2f} mW, the top's power_mw {top['power_mw']:.2f} mW")
+            for part, values in parts.items():
+                writer.writerow((load, part, *(f"{value:.3f}" for value in values), f"{100 * values[3] / total:.1f}"))
+                print(f"  {part:28} {values[3]:8.3f} mW {100 * values[3] / total:5.1f} %")
+
     with open(args.out, "w", newline="") as file:
         writer = csv.DictWriter(file, fieldnames=list(rows[0]))
         writer.writeheader()
@@ -188,6 +236,15 @@ def main():
               f"{row['files_clock_mw']:7.2f} {row['files_saving_mw']:7.2f} {row['files_cost_mw']:5.2f}   "
               f"{row['quiet_registers']:5}/{row['registers']:<5} {row['quiet_clock_mw']:6.3f} {row['quiet_saving_mw']:6.3f}   "
               f"{row['tree_internal_mw']:6.3f} {row['hold_mw']:6.3f} ({row['hold_buffers']:4})   {row['fast_leakage_mw']:.4f}")
+    print("block, every copy counted: load, register-file gates less their cost, quiet registers, tree buffers' "
+          "internal power, hold buffers, LVT and SLVT leakage (mW)")
+    for load in LOADS:
+        level_rows = [row for row in rows if row["load"] == load]
+        def block(key):
+            return sum(row["copies"] * row[key] for row in level_rows)
+        print(f"  {load:10} {block('files_saving_mw') - block('files_cost_mw'):8.2f} {block('quiet_saving_mw'):7.2f} "
+              f"{block('tree_internal_mw'):6.2f} {block('hold_mw'):6.2f} ({sum(row['copies'] * row['hold_buffers'] for row in level_rows)}) "
+              f"{block('fast_leakage_mw'):6.3f}")
     print(f"POWER LEVERS written to {args.out}")
 
 
