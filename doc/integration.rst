@@ -12,7 +12,9 @@ RTL with spare cells for metal-only fixes (section "Spare cells"), and a
 top changed in metal alone on its spare gates so that the ports on one
 register ring are addressed by their place on it (section "ECO history").
 Release 2.0 holds the two ECO rounds before it in its RTL and its grid.
-Figures here name the run that made them. The sign-off state of each level
+The ring change is now in the RTL too, for the next base, which will hand
+off a top with every spare group free. Until that release the hand-off
+stays release 2.1's. Figures here name the run that made them. The sign-off state of each level
 and revision is in the README.
 
 Views

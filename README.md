@@ -11,10 +11,12 @@ hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 
 ![rxl_top, revision A, as routed in release 2.0, the base that release 2.1 changes in metal alone, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
 
-## Release 2.1
+## Release 2.1, the signed-off release
 
-Release 2.1 is the run R-039: `make signoff` once from a clean checkout of
-commit `749dacd`, with an empty build folder (exit 0, no failed check). It
+Release 2.1 is the signed-off release. It is the run R-039: `make signoff`
+once from a clean checkout of commit `749dacd`, with an empty build folder
+(exit 0, no failed check). Main has moved on since (section "Main since
+release 2.1" below), and release 2.1 rebuilds from its own commit. It
 rebuilt release 2.0's five layouts and found their GDS equal to run R-036's,
 applied the patches in `eco/` to a copy, ran the ring ECO on both tops, ran
 the sign-off command on every level (the tops through
@@ -39,12 +41,13 @@ What changed since release 2.0:
   added, removed, resized or moved, the partitions' GDS are release 2.0's,
   and both revisions take the same change on the same instances. The
   mapping, gate by gate, is in run R-038.
-- **RTL and bench as patches.** `rtl/`, the bench, the model and the
-  vectors stay release 2.0's. The change is `eco/ring_address_rtl.patch`
-  and `eco/ring_address_bench.patch`, which `make eco-copy` applies to a
-  copy, with new ring tests, a ring of twelve nodes and the reset check's
-  new expectation. Each new test fails on release 2.0's RTL
-  (`make eco-frozen`).
+- **RTL and bench as patches.** In release 2.1's commit, `rtl/`, the
+  bench, the model and the vectors stay release 2.0's. The change is
+  `eco/ring_address_rtl.patch` and `eco/ring_address_bench.patch`, which
+  `make eco-copy` applies to a copy, with new ring tests, a ring of twelve
+  nodes and the reset check's new expectation. Each new test fails on
+  release 2.0's RTL (`make eco-frozen`). Main has since folded both
+  patches into its sources.
 - **Checks.** `make equiv-faults` finds its faults by query and runs on the
   fixed tops, with a fault on a used spare gate. A layout recipe holds its
   folder's lock, so two make calls for revisions A and B of one level take
@@ -101,8 +104,11 @@ figures, all met:
   paths, whose margin the port budget and the clock tree's arrival at the
   port register set. The demux A band-input arrival is 20.9 ps against the
   20 ps promise. At the top the sign-off command's minimum-period check on
-  revision B's demux clock pin reads +0.004 ps at SS, as in release 2.0; it
-  comes from the demux view, not from a path, and was not analysed further.
+  revision B's demux clock pin reads +0.004 ps at SS, as in release 2.0.
+  Run R-041 found it an artefact of how the demux view was written (its
+  register paths need 793.9 ps), and main's views are written another way.
+  Release 2.1's hand-off views keep the artefact, so its tops' views state
+  the clock period as their least period at SS.
 - **The spares near the ring are spent.** Groups 0 to 3, nearest the ring at
   the band's west end, have no gate left; the next fix there must reach
   group 4, 165 um east. That is a finding for the next base's spare plan.
@@ -129,6 +135,45 @@ views are the fixed top's. [doc/integration.rst](doc/integration.rst)
 describes them for chip integration, with the ring's addressing for a
 chain of ports, the spare cells and the ECO history.
 
+## Main since release 2.1
+
+Main carries three things beyond release 2.1, for the first part of release
+3.0, a power recovery on a new base. None of them is a release.
+
+- **Release 2.1's function in the sources** (commit `9d5b881`). The two
+  patches are applied to `rtl/`, `tb/`, `model/` and `checks/`, which equal
+  release 2.1's patched copy file for file. The ring's runs and the ring of
+  twelve are ordinary runs of `make sim`. The top now synthesizes the
+  decrement from the RTL, so every spare group is free again.
+- **Power runs in the bench** (commits `104533d` to `8953da1`). The
+  workload prints the window of its traffic phase, and two runs load the
+  link as a quiet GPU does: `light_load` and `idle_link` (section
+  "Testbench" below).
+- **A configuration for each load, and the baseline** (run R-041). Every
+  level of both revisions has a sign-off configuration for each power run
+  (`signoff/rxl_*_load.toml` with `signoff/load.*.toml`). The baseline is
+  every level laid out from main's RTL with release 2.0's flow and settings.
+  Every level of both revisions is SIGNOFF PASS there. The sublink and demux
+  are release 2.0's layouts, and the tops are new (setup +86.0 ps and
+  +103.5 ps, hold +7.76 ps and +7.33 ps, all met).
+
+The block's power in the baseline (run R-041, sign-off command, TT). Every
+figure holds the register files' Liberty model and is an estimate:
+
+| level, revision | whole run | sustained | light | idle |
+|---|---|---|---|---|
+| `rxl_sublink` | 48.99 mW | 51.01 mW | 46.80 mW | 38.10 mW |
+| `rxl_demux`, A / B | 168.13 / 168.59 mW | 171.91 / 172.46 mW | 160.46 / 160.67 mW | 150.16 / 150.22 mW |
+| `rxl_top` (the block), A / B | 367.45 / 367.89 mW | 379.81 / 380.33 mW | 350.10 / 350.31 mW | 303.55 / 303.63 mW |
+
+At every load, 181.8 mW goes to the register files' clock pins (their
+Liberty model charges them whether a file is enabled or not) and 104 mW to
+the specification's fixed share. The standard cells draw 86.8 mW sustained,
+59.5 mW at the light load and 13.9 mW at idle. Clock gates on the register
+files' clock pins could save about 32 mW at the light load and 182 mW at
+idle, and nothing sustained. R-041 gives the breakdown at every level and
+load and the table of levers that part 2's targets will come from.
+
 ## Earlier releases
 
 Each release is rebuilt, with its sign-off, by `git checkout` of its
@@ -136,6 +181,7 @@ release commit and `make signoff` in an empty build folder:
 
 | release | run | commit | what it was |
 |---|---|---|---|
+| 2.1 | R-039 | `749dacd` | release 2.0's layouts with the ring's positional addressing made in metal on both tops' spare gates; every level SIGNOFF PASS (section "Release 2.1" above) |
 | 2.0 | R-036 | `9be2e56` | a new base of every level laid out from the RTL with spare cells, release 1.1's change in the RTL and release 1.2's straps in the top's grid; every level SIGNOFF PASS |
 | 1.2 | R-033 | `df44fbd` | release 1.1's tops with a power grid ECO that closed the command's IR check; every level SIGNOFF PASS |
 | 1.1 | R-029 | `b953c89` | release 1.0's layouts with the functional ECO on both tops (`SEQ_ERRORS`), shift constraints that time every chain link, full equivalence proofs; tops SIGNOFF OPEN on the IR `tool:` rows |
@@ -143,14 +189,14 @@ release commit and `make signoff` in an empty build folder:
 
 Release 1.2's `make signoff` also rebuilds releases 1.0's and 1.1's layouts
 on the way, byte for byte, and release 2.1's rebuilds release 2.0's and
-checks it against run R-036's checksums. This commit holds none of the ECO
-stages of releases 1.1 and 1.2.
+checks it against run R-036's checksums. Main holds none of the ECO stages
+of releases 1.1, 1.2 and 2.1.
 
 RTL freeze: the RTL was frozen at commit `c6c0cbd`. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 Release 2.0 changed it twice: release 1.1's functional ECO (runs R-025 and
-R-029) and the spare cell groups. Release 2.1's change is a patch in `eco/`,
-so `rtl/` is release 2.0's.
+R-029) and the spare cell groups. Main changed it once more, with release
+2.1's ring addressing, which release 2.1 made as a patch and a metal ECO.
 
 ## Using it
 
@@ -173,28 +219,23 @@ and the spare cell checks must catch. Other targets:
 | `make place LEVEL=... REV=a` | floorplan to placement of one level |
 | `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
 | `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
-| `make signoff` | release 2.0's layouts of both revisions from the RTL to GDS, held to run R-036's checksums, the patched copy's synthesis, the ring ECO on both tops, the sign-off command on every level (the tops through the ECO's configurations, and revision B's second frozen check), then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff-checks` | on the fixed tops: scan shift, the chain links' shift timing, the reset check on the patched RTL and netlists, the patched bench and its new runs on release 2.0's RTL, targets, the spare cells' reach and their checks' own tests, the ECO's rerouted nets, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, and the equivalence proofs and their faults |
-| `make eco-copy`, `eco-model`, `eco-sim`, `eco-sim-poppy` | the patches in `eco/` applied to a copy in `build/eco`, and the patched model and bench on it |
-| `make eco-frozen` | the patch's new runs on release 2.0's RTL, each of which must fail on its own fault |
-| `make eco-synth` | synthesis of the patched top, whose registers must keep release 2.0's names |
-| `make eco-reset-check`, `eco-reset-check-netlist REV=a` | the four-state reset check on the patched RTL, and on a fixed top with the final partitions |
-| `make ring-eco REV=a`, `ring-eco-views` | the ring ECO on a routed top of release 2.0, to GDS, and its views |
-| `make ring-eco-nets REV=a` | every net that the ECO rerouted or removed, with its layers; fails on one that neither the ECO nor the list of pushed neighbours names |
-| `make ring-eco-image REV=a` | the fixed top with the ECO's new nets and used spare gates marked |
-| `make equiv-eco REV=a` | proof of a fixed top against the patched RTL |
-| `make spare-reach LEVEL=... REV=a` | spare count, the spares in use, area share, and the largest distance from a register of the level to a free spare group and to a free spare flop, against the budgets (`SPARE_STAGE=ring` for a top after the metal ECO) |
+| `make signoff` | every level of both revisions from the RTL to GDS, the partitions' GDS against run R-036's checksums, the sign-off command on every level, the power check of every level at each load (`make power-loads`), revision A's breakdowns, their excerpts and the levers, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff-checks` | scan shift, the chain links' shift timing, the reset check on the RTL and the synthesized netlists, targets, the spare cells' reach and their checks' own tests, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, the equivalence proofs and their faults, and the tops' spare lists |
+| `make spare-reach LEVEL=... REV=a` | spare count, the spares in use, area share, and the largest distance from a register of the level to a free spare group and to a free spare flop, against the budgets |
 | `make spare-list LEVEL=... REV=a` | the hand-off list of spare cells: type, place, used or free, the tie of each input, the chain and clock of each flop, and the used and free cells of each group |
 | `make spare-tests` | bad copies of a small level that the two spare checks must fail on |
 | `make top-ir REV=a` | the top's drop over the demux with the demux's current where its own run draws it, a cross-check of the command's figure |
 | `make ir-image REV=a` | the sign-off command's drop over a top as a picture, one a net |
 | `make shift-links LEVEL=... REV=a` | every scan flop's clock edge and every chain link's hold in shift, in OpenSTA |
 | `make equiv-final LEVEL=... REV=a` | proof of a level's routed netlist against its RTL, with every compare point decided |
-| `make equiv-faults REV=a` | copies of the final netlists with one gate changed, found by a query in each netlist, which the proofs must catch; `EQUIV_FAULTS_STAGE=ring` takes the top after the metal ECO, with a fault on a spare gate in use |
-| `make base-gds` | the five GDS files of release 2.0 against run R-036's checksums |
+| `make equiv-faults REV=a` | copies of the final netlists with one gate changed, found by a query in each netlist, which the proofs must catch (`EQUIV_FAULTS_SPARE` names a used spare gate for a fault of its own) |
+| `make base-gds` | the partitions' GDS files against run R-036's checksums |
 | `make target-faults LEVEL=...` | copies of a placement with faults that the targets check must catch |
 | `make congestion-image LEVEL=...` | the global route's congestion of a placement as a picture |
+| `make power-loads` | the power check of every level and revision at the sustained, light and idle loads, partitions first, each top with its partitions' figures of the same load (`checks/partition_power.py`) |
 | `make power-breakdown POWER_RUN=build/signoff/NAME` | one level's sign-off power by part (clock network, registers' clock pins, registers, logic, register files, fixed share, partitions) with its largest instances and nets, in `build/power/NAME`; fails when the parts miss the command's power_mw by more than 0.5% |
+| `make power-breakdowns`, `power-excerpts` | the breakdown of revision A's nine load runs, and their copies in `runs/power` |
+| `make power-levers` | the block's power by part at each load, and what each lever could save, estimated from the measured activity |
 | `make handoff REV=a`, `REV=b` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, a stand-alone SDC of each mode and corner, the spare cell list) and the sign-off's timing and IR reports |
 
 The project needs the installed `signoff` command, which is its sign-off,
