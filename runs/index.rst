@@ -89,4 +89,9 @@ R-039   release 2.1 top, ECO   a      GDS          +113.6    0         +9.0     
 R-039   release 2.1 demux      b      GDS          +6.5      0         +3.7      0          0      52.1%
 R-039   release 2.1 top, ECO   b      GDS          +126.1    0         +8.2      0          0      79.5%
 R-040   hand-off views 2.1     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
+R-041   baseline 3.0 sublink   a      GDS          +3.6      0         +1.1      0          0      58.7%
+R-041   baseline 3.0 demux     a      GDS          +5.3      0         +2.4      0          0      48.2%
+R-041   baseline 3.0 top       a      GDS          +86.0     0         +7.8      0          0      78.7%
+R-041   baseline 3.0 demux     b      GDS          +6.5      0         +3.7      0          0      52.1%
+R-041   baseline 3.0 top       b      GDS          +103.5    0         +7.3      0          0      79.4%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
