@@ -204,8 +204,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design
-and testbench checks on the RTL, synthesis of every level, the demux
+It runs the reference model's tests, the sign-off command's lock, design,
+testbench, mutant and coverage checks on the RTL, every bench run and the
+ring of twelve in the simulator, synthesis of every level, the demux
 partition through placement with its scan chains, the equivalence check of
 that netlist against the RTL, early sign-off of every level and the check
 of the floorplan and scan targets, with the faults that the targets check
