@@ -1038,9 +1038,10 @@ as ``FIGURE NAME_window_start_ns``, ``NAME_window_end_ns`` and
 ``core_clk`` rising edges in simulation. ``workload`` frames its traffic phase
 as it reaches the pins, ``light_load`` frames 8,192 cycles in which a quarter
 of the flit slots carry data, and ``idle_link`` frames 4,096 cycles of a
-trained link on which the far end sends nothing. The interface names no idle
-pattern, so the idle run holds ``phy_valid`` low and ``phy_data`` still, the
-legal form with the least activity at the pins. These runs judge the block at
+trained link on which the far end sends nothing. The idle run follows the
+idle link of "Unity-RXL interface", section "Alignment marker", with
+``phy_valid`` low and ``phy_data`` still, the least activity that the pins
+allow. These runs judge the block at
 its ports alone, so they stay valid when clock gating is added inside it.
 
 The simulator targets (``make sim``, ``make sim-poppy``) also check the held
