@@ -78,7 +78,11 @@ Each level has a load configuration (``rxl_sublink_load.toml``,
 ``-D rev=``). Each takes the level's whole configuration, its locked limits
 included, and one of ``signoff/load.sustained.toml``, ``load.light.toml`` or
 ``load.idle.toml``, whose ``[power]`` table names the run and its window.
-``make power-loads`` runs the power check alone in each of the fifteen.
+``make power-loads`` runs the power check alone in each of the fifteen. The
+figures below come from those fifteen runs started one by one. Then
+``make -j 3 power-loads``, as ``make signoff`` calls it, ran all fifteen
+again, and ``make power-breakdowns power-levers power-excerpts`` after it.
+Every figure and the nine excerpts came out the same.
 
 A trial showed how the top counts a partition. With ``--only power`` the top
 counted its partitions at 0 mW (3.36 mW in all), and with ``levels`` added,
