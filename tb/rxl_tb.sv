@@ -44,6 +44,7 @@ module rxl_tb;
   logic [1023:0] phy_data = '0;
   logic [3:0] phy_valid = '0;
   logic [7:0] switch_credit_arm = '0;
+  logic [7:0] credit_pulse = '0;
   logic [7:0] sw_credit;
   logic tx_replay_ready = 1'b1;
   logic ring_in_valid = 1'b0;
@@ -73,8 +74,9 @@ module rxl_tb;
   wire [15:0] ring_out_data;
   wire [25:0] scan_out;
 
-  // A credit armed while sw_ready is low goes out in the first cycle of sw_ready
-  assign sw_credit = switch_credit_arm & {8{sw_ready === 1'b1}};
+  // A credit armed while sw_ready is low goes out in the first cycle of
+  // sw_ready. A credit pulse goes out as it is driven, sw_ready or not.
+  assign sw_credit = (switch_credit_arm & {8{sw_ready === 1'b1}}) | credit_pulse;
 
   rxl_top dut (
     .core_clk        (core_clk),
@@ -120,6 +122,12 @@ module rxl_tb;
   longint cycle_count = 0;
   int ring_cycle = 0;
   logic [31:0] random_state = 32'h1234_5679;
+
+  // Demux reset release moved by this many core_clk edges (-1 or 1) at the
+  // next core reset release. Only the simulator's own bench files can move it,
+  // and they count each move here.
+  int demux_reset_shift = 0;
+  int demux_reset_moves = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -1640,6 +1648,9 @@ module rxl_tb;
         end else begin
           switch_held[v]++;
         end
+      end
+      if (sw_ready === 1'b1 && credit_pulse[v]) begin
+        switch_held[v]++;
       end
       while (switch_due[v].size() > 0 && switch_due[v][0] <= cycle_count) begin
         void'(switch_due[v].pop_front());
@@ -4372,13 +4383,98 @@ module rxl_tb;
     end
   endtask
 
+  // Switch credit around the rise of sw_ready
+
+  // Channel v takes one sw_credit pulse in the cycle that ends at edge v + 1
+  // after core_rst_n is released, and no switch credit besides, so its packet
+  // may leave only if that cycle was one of sw_ready. With shift set, the
+  // demux partition's reset is released one edge before or after the top's.
+  task automatic ready_credit_phase(input int shift);
+    int first_ready;
+    int moves;
+    int waited;
+    int top_up;
+    string variant;
+    if (shift < 0) begin
+      variant = "one edge early";
+    end else if (shift > 0) begin
+      variant = "one edge late";
+    end else begin
+      variant = "with the top's";
+    end
+    assert_core_reset(20);
+    for (int v = 0; v < 8; v++) begin
+      switch_full[v] = 0;
+    end
+    far_end_reset();
+    demux_reset_shift = shift;
+    moves = demux_reset_moves;
+
+    // edge 1 is the first rising edge after the release
+    first_ready = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+      credit_pulse = 8'(1 << (edge_number - 1));
+      if (first_ready == 0 && sw_ready === 1'b1) begin
+        first_ready = edge_number;
+      end
+      @(negedge core_clk);
+    end
+    credit_pulse = '0;
+    demux_reset_shift = 0;
+    if (shift != 0 && demux_reset_moves != moves + 1) begin
+      fail($sformatf("the demux reset was not released %s: the run needs the simulator's bench files, which move it", variant));
+    end
+    if (first_ready == 0) begin
+      fail("sw_ready not high in the 8 cycles after core_rst_n was released");
+    end
+    $display("ready credit, demux reset %s: sw_ready first high in the cycle that ends at edge %0d", variant, first_ready);
+    wait_tx_ready(400);
+    link_up();
+
+    // one packet on every channel
+    profile_channels = 8'h00;
+    for (int v = 0; v < 8; v++) begin
+      planned_packets.push_back('{v, 7});
+    end
+    traffic_on = 1'b1;
+    waited = 0;
+    while ((planned_packets.size() > 0 || packet_open || model_accepted < new_flits) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    traffic_on = 1'b0;
+    wait_cycles(200);
+    for (int v = 0; v < 8; v++) begin
+      if (first_ready > 0 && v + 1 >= first_ready && packets_out[v] != 1) begin
+        fail($sformatf("channel %0d: the credit in the cycle that ends at edge %0d, with sw_ready high, was not counted (%0d packets out)",
+                       v, v + 1, packets_out[v]));
+      end else if ((first_ready == 0 || v + 1 < first_ready) && packets_out[v] != 0) begin
+        fail($sformatf("channel %0d: a packet left on the credit given in the cycle that ends at edge %0d, with sw_ready low",
+                       v, v + 1));
+      end
+    end
+
+    // the switch returns its full count
+    profile_channels = 8'hFF;
+    for (int v = 0; v < 8; v++) begin
+      switch_full[v] = 63;
+      top_up = 63 - switch_held[v] - switch_return[v] - switch_due[v].size();
+      switch_return[v] += (top_up > 0) ? top_up : 0;
+    end
+    drain(3000);
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
   // Main
 
-  localparam string RUN_NAMES [22] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [24] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
                                        "light_load", "idle_link", "blocked_channels", "stale_totals",
                                        "duplicates", "training_gap", "marker_spacing", "credit_loop",
-                                       "seq_errors", "ring_address"};
+                                       "seq_errors", "ring_address", "ready_credit", "ready_credit_skew"};
   string light_fault = "";
   string idle_fault = "";
   bit run_started = 1'b0;
@@ -4579,6 +4675,33 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "ring_address") begin
       run_ring_address();
+      finish_run();
+    end
+  end
+
+  initial begin : ready_credit_run
+    wait (run_started);
+    if (test_name == "ready_credit") begin
+      set_phy(2, 1, 1'b1);
+      power_on();
+      read_depth();
+      ready_credit_phase(0);
+      stop_far_end();
+      finish_run();
+    end
+  end
+
+  // The demux reset moved by the simulator's bench files, so this run
+  // stays out of the sign-off command's list
+  initial begin : ready_credit_skew_run
+    wait (run_started);
+    if (test_name == "ready_credit_skew") begin
+      set_phy(2, 1, 1'b1);
+      power_on();
+      read_depth();
+      ready_credit_phase(-1);
+      ready_credit_phase(1);
+      stop_far_end();
       finish_run();
     end
   end
