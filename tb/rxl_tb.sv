@@ -295,6 +295,17 @@ module rxl_tb;
   protocol_error_t protocol_error = PROTOCOL_OK;
   int packets_broken = 0;
 
+  // Marker pattern in the data of an aligned link: the next data flit whose
+  // sectors on the chosen lanes of plant_sublink are all valid and none a
+  // header carries the pattern on those lanes. The packet sectors that took
+  // it are kept, by packet id and sector index, for the switch bus checks.
+  bit plant_pending = 1'b0;
+  int plant_sublink = 0;
+  logic [3:0] plant_lanes = '0;
+  logic [9:0] planted_seq;
+  int planted_flits = 0;
+  logic [1:0] planted_halves [int];
+
   // Light load: one data flit in each group of four flit slots, at a random
   // place in the group. A slot that cannot take its data flit passes it on.
   bit light_on = 1'b0;
@@ -841,6 +852,35 @@ module rxl_tb;
     return 1'b1;
   endfunction
 
+  // The lanes to plant must sit in valid sectors that are not headers
+  function automatic bit plant_fits(input logic [6:0] hmask, input logic [6:0] vmask);
+    int sector;
+    for (int j = 0; j < 4; j++) begin
+      sector = 2 * plant_sublink + j / 2;
+      if (plant_lanes[j] && (sector > 6 || !vmask[sector] || hmask[sector])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A packet sector as sent, with any marker pattern planted in it
+  function automatic logic [127:0] sent_sector(input int id, input int channel, input int length, input int index);
+    logic [127:0] sector;
+    logic [1:0] halves;
+    sector = packet_sector(id, channel, length, index);
+    if (planted_halves.exists(64 * id + index)) begin
+      halves = planted_halves[64 * id + index];
+      if (halves[0]) begin
+        sector[63:0] = ALIGNMENT_MARKER;
+      end
+      if (halves[1]) begin
+        sector[127:64] = ALIGNMENT_MARKER;
+      end
+    end
+    return sector;
+  endfunction
+
   // A new data flit from the packet stream, or a null flit when no sector is ready
   function automatic logic [1023:0] new_flit(output block_t info, output bit data);
     logic [895:0] sectors;
@@ -850,6 +890,8 @@ module rxl_tb;
     bit flit_dropped;
     int last;
     logic [1023:0] f;
+    int sector_packet [7];
+    int sector_index [7];
     sectors = '0;
     hmask = '0;
     vmask = '0;
@@ -893,6 +935,8 @@ module rxl_tb;
       end
       flit_channels[packet_channel] = 1'b1;
       sectors[128 * i +: 128] = packet_sector(packet_id, packet_channel, packet_length, packet_position);
+      sector_packet[i] = packet_id;
+      sector_index[i] = packet_position;
       if (packet_position == 0) begin
         hmask[i] = 1'b1;
       end
@@ -913,6 +957,17 @@ module rxl_tb;
       end
     end
     flit_channels = '0;
+    if (plant_pending && plant_fits(hmask, vmask)) begin
+      for (int j = 0; j < 4; j++) begin
+        if (plant_lanes[j]) begin
+          sectors[256 * plant_sublink + 64 * j +: 64] = ALIGNMENT_MARKER;
+          planted_halves[64 * sector_packet[2 * plant_sublink + j / 2] + sector_index[2 * plant_sublink + j / 2]][j % 2] = 1'b1;
+        end
+      end
+      plant_pending = 1'b0;
+      planted_seq = next_seq;
+      planted_flits++;
+    end
     f = '0;
     f[895:0] = sectors;
     f[1023:896] = next_control(next_seq, hmask, vmask, info);
@@ -1612,7 +1667,7 @@ module rxl_tb;
     end
     if (monitor_contents) begin
       for (int j = 0; j < expected_count && j < count; j++) begin
-        if (sw_data[128 * j +: 128] !== packet_sector(monitor_id, channel, monitor_full_length, monitor_position + j)) begin
+        if (sw_data[128 * j +: 128] !== sent_sector(monitor_id, channel, monitor_full_length, monitor_position + j)) begin
           fail($sformatf("channel %0d packet %0d sector %0d differs", channel, monitor_id, monitor_position + j));
           break;
         end
@@ -4468,13 +4523,114 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 0);
   endtask
 
+  // Marker pattern in the data of an aligned link
+
+  function automatic string lane_list(input logic [3:0] lanes);
+    string text;
+    text = "";
+    for (int j = 0; j < 4; j++) begin
+      if (lanes[j]) begin
+        text = (text == "") ? $sformatf("%0d", j) : $sformatf("%s, %0d", text, j);
+      end
+    end
+    return text;
+  endfunction
+
+  // One flit with the pattern on the given lanes of one sublink. Each flit
+  // must be accepted within the check latency's limit, which the exact model
+  // checks at the next edge. Once one is late the model can no longer follow
+  // the link, so it is let go and the counters are read.
+  task automatic plant_step(input int sublink, input logic [3:0] lanes, output bit accepted);
+    int waited;
+    logic [15:0] realigns;
+    logic [15:0] flits;
+    accepted = 1'b0;
+    plant_sublink = sublink;
+    plant_lanes = lanes;
+    plant_pending = 1'b1;
+    waited = 0;
+    while (plant_pending || 10'(tx_accept_seq - planted_seq) == 10'd0 || 10'(tx_accept_seq - planted_seq) >= 10'd512) begin
+      if (accept_times.size() > 0 && cycle_count >= accept_times[0] + REPLAY_LATENCY_LIMIT + 1) begin
+        fail($sformatf("flit %0d not accepted %0d cycles after it was on the pins; the marker pattern is on lanes %s of sublink %0d in flit %0d",
+                       tx_accept_seq, cycle_count - accept_times[0], lane_list(lanes), sublink, planted_seq));
+        break;
+      end
+      if (waited > 3000) begin
+        fail($sformatf("the flit with the marker pattern on lanes %s of sublink %0d not accepted 3000 cycles after it was queued",
+                       lane_list(lanes), sublink));
+        break;
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    if (!plant_pending && 10'(tx_accept_seq - planted_seq) != 10'd0 && 10'(tx_accept_seq - planted_seq) < 10'd512) begin
+      accepted = 1'b1;
+      return;
+    end
+    plant_pending = 1'b0;
+    model_exact = 1'b0;
+    traffic_on = 1'b0;
+    wait_cycles(8000);
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_REALIGNS, realigns);
+    ring_read(REG_FLITS_ACCEPTED, flits);
+    fail($sformatf("8000 cycles later: REALIGNS %0d, FLITS_ACCEPTED %0d of %0d data flits sent, tx_accept_seq %0d",
+                   realigns, flits, new_flits, tx_accept_seq));
+  endtask
+
+  // Every set of one to three lanes in sublinks 0 to 2, and lanes 0 and 1 of
+  // sublink 3 (its lanes 2 and 3 carry the control sector), with permuted
+  // lane maps, lane skew and bit offsets
+  task automatic run_marker_data();
+    bit accepted;
+    int planted;
+    set_phy(6, 3, 1'b1);
+    power_on();
+    read_depth();
+    lane_map[0] = 8'h1B;
+    lane_map[1] = 8'h4E;
+    lane_map[2] = 8'hB1;
+    lane_map[3] = 8'h93;
+    for (int k = 0; k < 4; k++) begin
+      ring_write(8'(k), 16'(lane_map[k]));
+    end
+    release_core();
+    link_up();
+    start_traffic(1024);
+    wait_cycles(300);
+    planted = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int lanes = 1; lanes < 15; lanes++) begin
+        if (k == 3 && lanes > 3) begin
+          break;
+        end
+        plant_step(k, 4'(lanes), accepted);
+        if (!accepted) begin
+          return;
+        end
+        planted++;
+      end
+    end
+    wait_cycles(200);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b1);
+    expect_overflows(0, 0, 0, 0);
+    $display("marker pattern in data: %0d flits with the pattern on one to three lanes of a sublink, all accepted, %0d packets delivered",
+             planted, delivered);
+    if (planted != 45 || planted_flits != 45) begin
+      fail($sformatf("%0d flits planted, the run needs 45", planted_flits));
+    end
+  endtask
+
   // Main
 
-  localparam string RUN_NAMES [24] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [25] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
                                        "light_load", "idle_link", "blocked_channels", "stale_totals",
                                        "duplicates", "training_gap", "marker_spacing", "credit_loop",
-                                       "seq_errors", "ring_address", "ready_credit", "ready_credit_skew"};
+                                       "seq_errors", "ring_address", "ready_credit", "ready_credit_skew",
+                                       "marker_data"};
   string light_fault = "";
   string idle_fault = "";
   bit run_started = 1'b0;
@@ -4702,6 +4858,14 @@ module rxl_tb;
       ready_credit_phase(-1);
       ready_credit_phase(1);
       stop_far_end();
+      finish_run();
+    end
+  end
+
+  initial begin : marker_data_run
+    wait (run_started);
+    if (test_name == "marker_data") begin
+      run_marker_data();
       finish_run();
     end
   end
