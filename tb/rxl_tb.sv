@@ -306,6 +306,16 @@ module rxl_tb;
   int planted_flits = 0;
   logic [1:0] planted_halves [int];
 
+  // Marker pattern on one lane while the link trains, in null flits only.
+  // With a shift of 1 to 63 it runs across two flits from that bit on; with
+  // a shift of 0 it fills the lane's block in the flit pattern_near flits
+  // from a marker (below zero: ahead of it).
+  int pattern_lane = -1;
+  int pattern_shift = 0;
+  int pattern_near = 0;
+  bit pattern_second = 1'b0;
+  int patterns_sent = 0;
+
   // Light load: one data flit in each group of four flit slots, at a random
   // place in the group. A slot that cannot take its data flit passes it on.
   bit light_on = 1'b0;
@@ -1078,13 +1088,38 @@ module rxl_tb;
     return f;
   endfunction
 
+  function automatic logic [1023:0] with_pattern(input logic [1023:0] f, input int countdown);
+    logic [63:0] word;
+    logic [63:0] low;
+    word = f[64 * pattern_lane +: 64];
+    low = (64'd1 << pattern_shift) - 64'd1;
+    if (pattern_shift == 0) begin
+      if ((pattern_near < 0 && countdown == -pattern_near) || (pattern_near > 0 && countdown == am_spacing - pattern_near)) begin
+        word = ALIGNMENT_MARKER;
+        patterns_sent++;
+      end
+    end else if (pattern_second) begin
+      word = (word & ~low) | (ALIGNMENT_MARKER >> (64 - pattern_shift));
+      pattern_second = 1'b0;
+      patterns_sent++;
+    end else begin
+      word = (word & low) | (ALIGNMENT_MARKER << pattern_shift);
+      pattern_second = 1'b1;
+    end
+    f[64 * pattern_lane +: 64] = word;
+    return with_crc(f);
+  endfunction
+
   // One block period of the transmitter: a flit or an alignment marker on all lanes
   task automatic produce_block();
     logic [63:0] words [16];
     logic [1023:0] f;
     block_t info;
+    int countdown;
+    countdown = am_countdown;
     if (am_countdown <= 0) begin
       am_countdown = am_spacing - 1;
+      pattern_second = 1'b0;
       if (watch_marker) begin
         watched_marker = produced;
         watch_marker = 1'b0;
@@ -1109,6 +1144,11 @@ module rxl_tb;
     end else begin
       am_countdown--;
       f = next_flit(info);
+      if (pattern_lane >= 0 && info.null_flit && !info.vector) begin
+        f = with_pattern(f, countdown);
+      end else begin
+        pattern_second = 1'b0;
+      end
       for (int lane = 0; lane < 16; lane++) begin
         words[lane] = f[64 * lane +: 64];
       end
@@ -4623,14 +4663,146 @@ module rxl_tb;
     end
   endtask
 
+  // Marker pattern in the data while the link trains
+
+  // One training after a core reset with the pattern on one lane, or with
+  // one lane slipping by a bit at the middle of a marker interval. The link
+  // must align within 16 marker intervals of the search and then carry data.
+  task automatic pattern_case(input int lane, input int shift, input int near, input int lane_skew, input bit offsets,
+                              input int spacing, input int slip_interval);
+    string what;
+    int waited;
+    int limit;
+    logic [15:0] realigns;
+    if (slip_interval >= 0) begin
+      what = $sformatf("lane %0d slips a bit in marker interval %0d", lane, slip_interval);
+    end else if (shift > 0) begin
+      what = $sformatf("pattern on lane %0d from bit %0d", lane, shift);
+    end else if (near < 0) begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d before each marker", lane, -near);
+    end else begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d after each marker", lane, near);
+    end
+    if (offsets) begin
+      what = $sformatf("%s, lane skew up to %0d and bit offsets, markers %0d apart", what, lane_skew, spacing);
+    end else begin
+      what = $sformatf("%s, lane skew up to %0d at offset 0, markers %0d apart", what, lane_skew, spacing);
+    end
+    assert_core_reset(20);
+    set_phy(0, lane_skew, offsets);
+    if (slip_interval >= 0 && bit_offset[lane] == 63) begin
+      bit_offset[lane] = 62;
+    end
+    far_end_reset();
+    pattern_lane = (slip_interval >= 0) ? -1 : lane;
+    pattern_shift = shift;
+    pattern_near = near;
+    pattern_second = 1'b0;
+    patterns_sent = 0;
+    release_core();
+
+    // the search starts with the first marker
+    am_spacing = spacing;
+    am_countdown = 0;
+    limit = 16 * spacing;
+    waited = 0;
+    while (!link_seen && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      if (slip_interval >= 0 && waited == spacing * slip_interval + spacing / 2) begin
+        bit_offset[lane]++;
+      end
+    end
+    if (!link_seen) begin
+      pattern_lane = -1;
+      repeat (16) @(posedge ring_clk);
+      ring_read(REG_REALIGNS, realigns);
+      fail($sformatf("%s: link not aligned %0d cycles after the search started, REALIGNS %0d", what, limit, realigns));
+      return;
+    end
+    link_up();
+    pattern_lane = -1;
+    if (slip_interval < 0 && patterns_sent == 0) begin
+      fail($sformatf("%s: no pattern was sent while the link trained", what));
+    end
+    start_traffic(spacing);
+    wait_cycles(300);
+    drain(3000);
+    end_checks(1'b0);
+    expect_counters(0, 0, 1, new_flits);
+    ring_read(REG_REALIGNS, realigns);
+    $display("%s: aligned %0d cycles after the search started, %0d patterns sent, REALIGNS %0d", what, waited,
+             patterns_sent, realigns);
+    if (slip_interval < 0 && realigns != 0) begin
+      fail($sformatf("%s: REALIGNS %0d, the pattern in data is no realignment event", what, realigns));
+    end
+  endtask
+
+  task automatic run_marker_training();
+    int lane;
+    int shift;
+    int near;
+    int lane_skew;
+    int offsets;
+    int slip;
+    int spacing;
+    power_on();
+    read_depth();
+
+    // one case from the plusargs alone
+    if ($value$plusargs("pattern_lane=%d", lane)) begin
+      shift = 1;
+      near = 0;
+      lane_skew = 0;
+      offsets = 0;
+      slip = -1;
+      spacing = 300;
+      void'($value$plusargs("pattern_shift=%d", shift));
+      void'($value$plusargs("pattern_near=%d", near));
+      void'($value$plusargs("pattern_lane_skew=%d", lane_skew));
+      void'($value$plusargs("pattern_offsets=%d", offsets));
+      void'($value$plusargs("slip_interval=%d", slip));
+      void'($value$plusargs("pattern_spacing=%d", spacing));
+      pattern_case(lane, shift, near, lane_skew, offsets != 0, spacing, slip);
+      stop_far_end();
+      return;
+    end
+
+    // lane 0 of sublink 0 at offset 0 with no skew, across two words
+    pattern_case(0, 1, 0, 0, 1'b0, 300, -1);
+    pattern_case(0, 13, 0, 0, 1'b0, 200, -1);
+    pattern_case(0, 32, 0, 0, 1'b0, 256, -1);
+    pattern_case(0, 51, 0, 0, 1'b0, 350, -1);
+    pattern_case(0, 63, 0, 0, 1'b0, 400, -1);
+
+    // other lanes, with lane skew and bit offsets
+    pattern_case(0, 7, 0, 3, 1'b1, 256, -1);
+    pattern_case(5, 29, 0, 3, 1'b1, 300, -1);
+    pattern_case(10, 44, 0, 3, 1'b1, 256, -1);
+    pattern_case(13, 60, 0, 3, 1'b1, 300, -1);
+
+    // at the block boundary, in the flit next to a marker or near it
+    pattern_case(0, 0, -1, 0, 1'b0, 256, -1);
+    pattern_case(6, 0, 1, 3, 1'b1, 256, -1);
+    pattern_case(9, 0, -2, 3, 1'b1, 300, -1);
+    pattern_case(12, 0, 3, 3, 1'b1, 256, -1);
+
+    // A lane that slips before its sublink's first marker slice leaves a
+    // slice with the marker on three lanes, which must restart the training
+    pattern_case(9, 0, 0, 3, 1'b1, 256, 0);
+    pattern_case(2, 0, 0, 3, 1'b1, 256, 1);
+    stop_far_end();
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
   // Main
 
-  localparam string RUN_NAMES [25] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [26] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
                                        "light_load", "idle_link", "blocked_channels", "stale_totals",
                                        "duplicates", "training_gap", "marker_spacing", "credit_loop",
                                        "seq_errors", "ring_address", "ready_credit", "ready_credit_skew",
-                                       "marker_data"};
+                                       "marker_data", "marker_training"};
   string light_fault = "";
   string idle_fault = "";
   bit run_started = 1'b0;
@@ -4668,6 +4840,9 @@ module rxl_tb;
     void'($value$plusargs("idle_fault=%s", idle_fault));
     void'($value$plusargs("training_spacing=%d", training_spacing));
     void'($value$plusargs("cases=%s", cases_dir));
+    if ($value$plusargs("seed=%d", random_state) && random_state == 0) begin
+      fail("+seed=0, the generator needs a seed other than 0");
+    end
     void'($value$plusargs("return_delay=%d", loop_return));
     if ($value$plusargs("replay_buffer=%d", replay_buffer) && (replay_buffer < 1 || replay_buffer > 511)) begin
       fail($sformatf("+replay_buffer=%0d, the far end keeps 1 to 511 flits", replay_buffer));
@@ -4684,7 +4859,7 @@ module rxl_tb;
       forever #5.0 ring_clk = ~ring_clk;
     join_none
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = (test_name == "marker_training") ? 120000 : 40000;
     fork
       begin
         wait (cycle_count >= watchdog_cycles);
@@ -4866,6 +5041,14 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "marker_data") begin
       run_marker_data();
+      finish_run();
+    end
+  end
+
+  initial begin : marker_training_run
+    wait (run_started);
+    if (test_name == "marker_training") begin
+      run_marker_training();
       finish_run();
     end
   end
