@@ -443,6 +443,7 @@ module rxl_tb;
   int withdrawn = 0;
   int requests_taken = 0;
   longint last_request_cycle = 0;
+  logic [9:0] last_request_seq = '0;
 
   // Taken totals must never step back
   bit ack_armed = 1'b0;
@@ -1369,6 +1370,7 @@ module rxl_tb;
     end
     requests_taken++;
     last_request_cycle = cycle_count;
+    last_request_seq = seq;
     if (seq == watched_request) begin
       watched_request_seen = 1'b1;
     end
@@ -4795,14 +4797,216 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 0);
   endtask
 
+  // Configuration writes while the link is aligned
+
+  // A training on an aligned link shows at the pins as the replay request
+  // that ends it, from the expected number. One data flit then ends the
+  // replay wait, so that no timed request follows.
+  task automatic expect_write_training(input string what);
+    int requests_before;
+    int waited;
+    requests_before = requests_taken;
+    waited = 0;
+    while (requests_taken == requests_before && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (requests_taken == requests_before) begin
+      fail($sformatf("no training after %s while the link was aligned: no replay request in 3000 cycles", what));
+    end else if (last_request_seq !== tx_accept_seq) begin
+      fail($sformatf("replay request from %0d after %s, the expected number is %0d", last_request_seq, what, tx_accept_seq));
+    end else begin
+      $display("%s: training ended %0d cycles later with a request from %0d", what, waited, last_request_seq);
+    end
+    planned_packets.push_back('{0, 1});
+    traffic_on = 1'b1;
+    waited = 0;
+    while ((planned_packets.size() > 0 || tx_accept_seq !== 10'(new_flits)) && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    traffic_on = 1'b0;
+    if (tx_accept_seq !== 10'(new_flits)) begin
+      fail($sformatf("a data flit after %s not accepted in 3000 cycles", what));
+    end
+    wait_cycles(50);
+  endtask
+
+  task automatic run_config_write();
+    logic [7:0] addresses [7];
+    logic [15:0] values [7];
+    string names [7];
+    int waited;
+    logic [15:0] errors_read;
+    addresses = '{REG_LANE_MAP0, 8'h01, 8'h02, 8'h03, REG_SLOT_GRANT, REG_DESC_GRANT, REG_REPLAY_TIMEOUT};
+    values = '{16'h00B1, 16'h00B1, 16'h00B1, 16'h00B1, 16'd120, 16'd5, 16'd20};
+    names = '{"a write of LANE_MAP0", "a write of LANE_MAP1", "a write of LANE_MAP2", "a write of LANE_MAP3",
+              "a write of SLOT_GRANT", "a write of DESC_GRANT", "a write of REPLAY_TIMEOUT"};
+    set_phy(4, 2, 1'b1);
+    power_on();
+    read_depth();
+
+    // The far end swaps the lanes in pairs and the ring holds 0xE4. The maps
+    // are written while the link trains, and the training that follows its
+    // alignment takes them.
+    for (int k = 0; k < 4; k++) begin
+      lane_map[k] = 8'hB1;
+    end
+    model_exact = 1'b0;
+    release_core();
+    am_spacing = training_spacing;
+    am_countdown = 0;
+    for (int k = 0; k < 4; k++) begin
+      ring_write(8'(k), 16'h00B1);
+    end
+    training_request_due = 1'b0;
+    if (requests_taken != 0) begin
+      fail("the link aligned before the lane maps were written, the case needs the writes inside the training");
+    end
+    waited = 0;
+    while (!link_seen && waited < 6000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!link_seen) begin
+      repeat (16) @(posedge ring_clk);
+      ring_read(REG_CRC_ERRORS, errors_read);
+      fail($sformatf("no good flit 6000 cycles after LANE_MAP0 to LANE_MAP3 were written in the training, CRC_ERRORS %0d",
+                     errors_read));
+
+      // a core reset takes the maps, so the writes on an aligned link can follow
+      assert_core_reset(20);
+      far_end_reset();
+      training_request_due = 1'b0;
+      release_core();
+      link_up();
+    end else begin
+      $display("lane maps written in the training: a good flit %0d cycles after the writes", waited);
+      link_up();
+    end
+    start_traffic(1024);
+    wait_cycles(300);
+    drain(3000);
+    am_spacing = training_spacing;
+    profile_channels = 8'h00;
+
+    // each register written on an aligned, idle link
+    foreach (addresses[i]) begin
+      ring_write(addresses[i], values[i]);
+      expect_write_training(names[i]);
+      if (addresses[i] == REG_SLOT_GRANT) begin
+        slot_grant_use = 120;
+        if (tx_free_slot !== 9'((slot_grant_use + new_flits - flits_dropped) & 511)) begin
+          fail($sformatf("tx_free_slot %0d after SLOT_GRANT 120 was taken, expected %0d", tx_free_slot,
+                         (slot_grant_use + new_flits - flits_dropped) & 511));
+        end
+      end else if (addresses[i] == REG_DESC_GRANT) begin
+        desc_grant_use = 5;
+        if (tx_free_desc[4:0] !== 5'((desc_grant_use + packets_new[0] - packets_lost[0]) & 31)) begin
+          fail($sformatf("tx_free_desc channel 0 is %0d after DESC_GRANT 5 was taken, expected %0d", tx_free_desc[4:0],
+                         (desc_grant_use + packets_new[0] - packets_lost[0]) & 31));
+        end
+      end
+    end
+    expect_overflows(0, 0, 0, 0);
+    profile_channels = 8'hFF;
+    start_traffic(1024);
+    wait_cycles(600);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+    expect_overflows(0, 0, 0, 0);
+  endtask
+
+  // The fault report's case: maps of 0xB1, a ring reset alone, a partial
+  // marker before the controller writes the maps again, then the writes
+  task automatic run_ring_reset_realign();
+    int requests_before;
+    int waited;
+    logic [15:0] crc_before;
+    logic [15:0] crc_after;
+    logic [15:0] realigns;
+    set_phy(4, 2, 1'b1);
+    power_on();
+    read_depth();
+    for (int k = 0; k < 4; k++) begin
+      lane_map[k] = 8'hB1;
+      ring_write(8'(k), 16'h00B1);
+    end
+    release_core();
+    link_up();
+    start_traffic(256);
+    wait_cycles(400);
+
+    // ring reset alone in mid-traffic
+    ring_reset_pulse();
+    expect_register(REG_LANE_MAP0, 16'h00E4, "LANE_MAP0 after ring reset");
+    wait_cycles(200);
+    drain(3000);
+
+    // the training after the partial marker takes the defaults
+    model_exact = 1'b0;
+    requests_before = requests_taken;
+    am_corrupt = 1;
+    waited = 0;
+    while ((am_corrupt != 0 || requests_taken == requests_before) && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (requests_taken == requests_before) begin
+      fail("no training ended 4000 cycles after the partial marker was queued");
+    end
+    wait_cycles(300);
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_CRC_ERRORS, crc_before);
+    if (crc_before == 0) begin
+      fail("no CRC error after the training that took the default lane maps, the case needs the link on the wrong maps");
+    end
+
+    // the controller writes the maps again, and a few data flits follow
+    for (int k = 0; k < 4; k++) begin
+      ring_write(8'(k), 16'h00B1);
+    end
+    profile_channels = 8'h00;
+    planned_packets.push_back('{2, 7});
+    planned_packets.push_back('{5, 7});
+    traffic_on = 1'b1;
+    while (planned_packets.size() > 0 || packet_open) begin
+      wait_cycles(1);
+    end
+    traffic_on = 1'b0;
+    profile_channels = 8'hFF;
+    waited = 0;
+    while (tx_accept_seq !== 10'(new_flits) && waited < 8000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_CRC_ERRORS, crc_after);
+    ring_read(REG_REALIGNS, realigns);
+    if (tx_accept_seq !== 10'(new_flits)) begin
+      fail($sformatf("no flit accepted 8000 cycles after LANE_MAP0 to LANE_MAP3 were written again (tx_accept_seq %0d of %0d); CRC_ERRORS went from %0d to %0d, REALIGNS %0d",
+                     tx_accept_seq, new_flits, crc_before, crc_after, realigns));
+      return;
+    end
+    $display("ring reset and realignment: flits accepted again %0d cycles after the maps were written, CRC_ERRORS %0d, REALIGNS %0d",
+             waited, crc_after, realigns);
+    start_traffic(256);
+    wait_cycles(600);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+    expect_register(REG_REALIGNS, 1, "REALIGNS (the partial marker alone)");
+  endtask
+
   // Main
 
-  localparam string RUN_NAMES [26] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [28] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
                                        "light_load", "idle_link", "blocked_channels", "stale_totals",
                                        "duplicates", "training_gap", "marker_spacing", "credit_loop",
                                        "seq_errors", "ring_address", "ready_credit", "ready_credit_skew",
-                                       "marker_data", "marker_training"};
+                                       "marker_data", "marker_training", "config_write", "ring_reset_realign"};
   string light_fault = "";
   string idle_fault = "";
   bit run_started = 1'b0;
@@ -5049,6 +5253,22 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "marker_training") begin
       run_marker_training();
+      finish_run();
+    end
+  end
+
+  initial begin : config_write_run
+    wait (run_started);
+    if (test_name == "config_write") begin
+      run_config_write();
+      finish_run();
+    end
+  end
+
+  initial begin : ring_reset_realign_run
+    wait (run_started);
+    if (test_name == "ring_reset_realign") begin
+      run_ring_reset_realign();
       finish_run();
     end
   end
