@@ -1,10 +1,13 @@
 # Top-level testbench in Verilator (make sim) and in Poppy, four-state (make sim-poppy)
 
 SIM_FILE_LIST ?= rtl/top.f
-SIM_RUNS ?= workload replay_latency skew short_packets replay credits realign core_reset ring vectors light_load idle_link idle ring_reset seq_errors ring_address
+SIM_RUNS ?= workload replay_latency skew short_packets replay credits realign core_reset ring vectors light_load idle_link idle ring_reset seq_errors ring_address \
+    ready_credit ready_credit_skew marker_data marker_training config_write ring_reset_realign
 SIM_PERIOD_NS := 0.8888
 SIM_DIR := build/bench
-SIM_TB_FILES := $(sort $(wildcard tb/cells/*.sv)) tb/rxl_tb_pkg.sv tb/rxl_tb.sv tb/rxl_crossing_checks.sv
+# rxl_reset_skew.sv forces a net inside the design, so it stays out of the
+# sign-off command's bench, which also runs on netlists
+SIM_TB_FILES := $(sort $(wildcard tb/cells/*.sv)) tb/rxl_tb_pkg.sv tb/rxl_tb.sv tb/rxl_crossing_checks.sv tb/rxl_reset_skew.sv
 SIM_RTL_FILES = $(shell cat $(SIM_FILE_LIST))
 SIM_BIN := $(SIM_DIR)/verilator/Vrxl_tb
 
