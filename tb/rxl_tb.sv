@@ -1220,11 +1220,11 @@ module rxl_tb;
       first = 0;
     end
 
-    // The lanes lock on one marker and the sublinks measure their lane skew on
-    // the next. The FIFOs hold the third, which ends the search, and the link
-    // aligns on a later one.
-    if (first < training_blocks.size() && training_blocks[first].markers < 4) begin
-      fail($sformatf("link aligned after %0d markers of the training, it needs at least 4", training_blocks[first].markers));
+    // The sublinks lock their lanes and take the lane skew on one marker. The
+    // FIFOs hold the next, which ends the search, and the link aligns on a
+    // later one.
+    if (first < training_blocks.size() && training_blocks[first].markers < 3) begin
+      fail($sformatf("link aligned after %0d markers of the training, it needs at least 3", training_blocks[first].markers));
     end
     if (verbose && first < training_blocks.size()) begin
       $display("cycle %0d: aligned after %0d markers", cycle_count, training_blocks[first].markers);
