@@ -3,12 +3,14 @@
 // sublinks in their search state. The core takes the held values on the
 // acknowledge, releases the sublinks and waits for the release to align the
 // FIFOs. Every training ends with a replay request from the check, and a
-// realignment event in any later cycle starts the next training.
+// realignment event in any later cycle starts the next training. So does a
+// configuration write that the last pull missed, once the link is aligned.
 module rxl_link_train (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        ring_idle,
+  input  logic        config_written,
   input  logic [31:0] held_lane_map,
   input  logic [7:0]  held_slot_grant,
   input  logic [3:0]  held_desc_grant,
@@ -30,6 +32,8 @@ module rxl_link_train (
 );
 
   logic ring_idle_sync;
+  logic config_written_sync;
+  logic config_event;
   logic acknowledged;
   logic take;
   logic event_now;
@@ -45,9 +49,19 @@ module rxl_link_train (
     .sync_out (ring_idle_sync)
   );
 
+  // Only an aligned link looks at the write flag. The pull before it has
+  // long settled, so the flag's own synchronizer can't lag the acknowledge.
+  rxl_sync u_written_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (config_written),
+    .sync_out (config_written_sync)
+  );
+
   assign acknowledged = !ring_idle_sync;
   assign take         = config_request && acknowledged;
   assign event_now    = !retrain && ((|sublink_realign) || mixed_markers);
+  assign config_event = aligned && config_written_sync;
 
   // Training state
   always_ff @(posedge clk) begin
@@ -60,9 +74,9 @@ module rxl_link_train (
       training_done  <= 1'b0;
       configured     <= 1'b0;
     end else begin
-      retrain        <= event_now || (retrain && !take);
+      retrain        <= event_now || config_event || (retrain && !take);
       aligning       <= !event_now && (take || (aligning && !align_done));
-      aligned        <= !event_now && (aligned || (aligning && align_done));
+      aligned        <= !event_now && !config_event && (aligned || (aligning && align_done));
       config_request <= retrain && !take && (config_request || !acknowledged);
       realign_event  <= event_now;
       training_done  <= !event_now && aligning && align_done;

@@ -19,6 +19,7 @@ module rxl_ring (
   output logic [7:0]   held_slot_grant,
   output logic [3:0]   held_desc_grant,
   output logic [7:0]   held_replay_timeout,
+  output logic         config_written,
   input  logic         snapshot_request,
   input  logic [127:0] snapshot,
   output logic         snapshot_idle
@@ -44,6 +45,7 @@ module rxl_ring (
   logic [3:0]       desc_grant;
   logic [7:0]       replay_timeout;
   logic [7:0][15:0] counters;
+  logic             config_write;
   logic             config_request_sync;
   logic             config_copy;
   logic             config_clk;
@@ -132,6 +134,20 @@ module rxl_ring (
         8'h06: replay_timeout <= word[7:0];
         default: ;
       endcase
+    end
+  end
+
+  // A configuration write that no pull has copied yet. The core trains again
+  // to take it, so that a write after a ring reset is never left unused.
+  assign config_write = frame_hit && command_write && command_address <= 8'h06;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_written <= 1'b0;
+    end else if (config_write) begin
+      config_written <= 1'b1;
+    end else if (config_copy) begin
+      config_written <= 1'b0;
     end
   end
 

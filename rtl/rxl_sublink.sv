@@ -24,8 +24,11 @@ module rxl_sublink (
   logic         word_valid;
   logic [7:0]   lane_map_held;
   logic         link_clear;
+  logic [3:0]   hit;
+  logic [23:0]  hit_offset;
+  logic         load;
+  logic [23:0]  load_offset;
   logic [255:0] block;
-  logic [3:0]   block_locked;
   logic         block_valid;
   logic [255:0] deskewed_slice;
   logic         deskewed_marker;
@@ -49,14 +52,16 @@ module rxl_sublink (
   // Block alignment (E1, E2)
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     rxl_sublink_aligner u_aligner (
-      .clk          (core_clk),
-      .reset_n      (reset_n),
-      .clear        (link_clear),
-      .scan_en      (scan_en),
-      .lane_data    (phy_data[64*lane +: 64]),
-      .word_valid   (word_valid),
-      .block        (block[64*lane +: 64]),
-      .block_locked (block_locked[lane])
+      .clk         (core_clk),
+      .reset_n     (reset_n),
+      .scan_en     (scan_en),
+      .lane_data   (phy_data[64*lane +: 64]),
+      .word_valid  (word_valid),
+      .load        (load),
+      .load_offset (load_offset[6*lane +: 6]),
+      .hit         (hit[lane]),
+      .hit_offset  (hit_offset[6*lane +: 6]),
+      .block       (block[64*lane +: 64])
     );
   end
 
@@ -68,13 +73,17 @@ module rxl_sublink (
     end
   end
 
-  // Lane deskew and lane map (E3)
+  // Lane lock, deskew and lane map (E3)
   rxl_sublink_deskew u_deskew (
     .clk            (core_clk),
     .clear          (link_clear),
     .scan_en        (scan_en),
+    .word_valid     (word_valid),
+    .hit            (hit),
+    .hit_offset     (hit_offset),
+    .load           (load),
+    .load_offset    (load_offset),
     .block          (block),
-    .block_locked   (block_locked),
     .block_valid    (block_valid),
     .lane_map       (lane_map_held),
     .slice          (deskewed_slice),

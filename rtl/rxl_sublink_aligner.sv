@@ -1,16 +1,19 @@
-// Block aligner of one lane. While unlocked it compares the alignment marker
+// Block aligner of one lane. Every valid word it compares the alignment marker
 // against the window of the current and previous valid words at all 64 bit
-// offsets, and locks at the lowest offset that matches. Once locked it presents
-// every valid word realigned to that offset. Only cycles with word_valid count.
+// offsets and reports the lowest offset that matches. The sublink's lock
+// decides which of those hits is the lane's marker and loads its offset here.
+// Once loaded, every valid word is presented realigned to that offset.
 module rxl_sublink_aligner (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        clear,
   input  logic        scan_en,
   input  logic [63:0] lane_data,
   input  logic        word_valid,
-  output logic [63:0] block,
-  output logic        block_locked
+  input  logic        load,
+  input  logic [5:0]  load_offset,
+  output logic        hit,
+  output logic [5:0]  hit_offset,
+  output logic [63:0] block
 );
 
   localparam logic [63:0] MARKER = 64'h4B1E_D2C3_87A5_F069;
@@ -21,9 +24,6 @@ module rxl_sublink_aligner (
   logic [126:0] window;
   logic [63:0]  match;
   logic         found;
-  logic [5:0]   found_offset;
-  logic         search_hit;
-  logic         locked;
   logic [5:0]   offset;
   logic [63:0]  realigned;
   logic         word_clk;
@@ -60,8 +60,8 @@ module rxl_sublink_aligner (
     end
   end
 
-  assign {found, found_offset} = lowest_set(match);
-  assign search_hit = word_valid && previous_seen && !locked && found;
+  assign {found, hit_offset} = lowest_set(match);
+  assign hit = word_valid && previous_seen && found;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -72,16 +72,8 @@ module rxl_sublink_aligner (
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      locked <= 1'b0;
-    end else if (search_hit) begin
-      locked <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (search_hit) begin
-      offset <= found_offset;
+    if (load) begin
+      offset <= load_offset;
     end
   end
 
@@ -98,15 +90,6 @@ module rxl_sublink_aligner (
   always_ff @(posedge word_clk) begin
     previous_word <= word[63:1];
     block         <= realigned;
-  end
-
-  // A block counts for deskew only if its offset was locked when it was formed
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      block_locked <= 1'b0;
-    end else begin
-      block_locked <= locked;
-    end
   end
 
 endmodule

@@ -86,6 +86,7 @@ module rxl_top (
 
   logic                config_request;
   logic                config_idle;
+  logic                config_written;
   logic [31:0]         held_lane_map;
   logic [7:0]          held_slot_grant;
   logic [3:0]          held_desc_grant;
@@ -132,9 +133,11 @@ module rxl_top (
     .rst_out_n (demux_rst_n)
   );
 
-  // Port ready. Each partition registers rst_n once more at its boundary, so
-  // sw_ready rises one cycle after that inner reset has ended. tx_ready waits
-  // for the first configuration pull, whose grants tx_free_* count from.
+  // Port ready. sw_ready rises two cycles after the demux's inner reset has
+  // ended, and the switch credits pass to the demux only while it is high, so
+  // the first one counted is the one in its first cycle whichever of the two
+  // synchronizers releases first. tx_ready waits for the first configuration
+  // pull, whose grants tx_free_* count from.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       ready_delay   <= 2'd0;
@@ -234,6 +237,7 @@ module rxl_top (
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
     .ring_idle           (config_idle),
+    .config_written      (config_written),
     .held_lane_map       (held_lane_map),
     .held_slot_grant     (held_slot_grant),
     .held_desc_grant     (held_desc_grant),
@@ -316,7 +320,7 @@ module rxl_top (
     .flit_accept (flit_accept),
     .flit_hmask  (flit_hmask),
     .flit_vmask  (flit_vmask),
-    .sw_credit   (sw_credit),
+    .sw_credit   (sw_credit & {8{sw_ready}}),
     .sw_valid    (sw_valid),
     .sw_vc       (sw_vc),
     .sw_sop      (sw_sop),
@@ -371,6 +375,7 @@ module rxl_top (
     .held_slot_grant     (held_slot_grant),
     .held_desc_grant     (held_desc_grant),
     .held_replay_timeout (held_replay_timeout),
+    .config_written      (config_written),
     .snapshot_request    (snapshot_request),
     .snapshot            (snapshot),
     .snapshot_idle       (snapshot_idle)
