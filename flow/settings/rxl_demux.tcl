@@ -91,7 +91,7 @@ set sync_first_stage {*sync*stage1*}
 set chain_end_avoid {}
 
 # Clock tree
-# A BUFx12-class LVT tree on M4 to M6, priced as M5 wire. The skew bound keeps the
+# A BUFx12-class SLVT tree on M4 to M6, priced as M5 wire. The skew bound keeps the
 # port registers near the mean arrival that the port budgets count from.
 set clock_wire_layer M5
 set clock_routing_layers M4-M6
