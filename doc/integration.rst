@@ -276,16 +276,14 @@ and its own on its port buffer and the 6 um of wire to the edge. Two further
 shares bind the top, and neither is in the partitions' views:
 
 * every demux output leaves its pin within 60 ps of transition at SS, which
-  the demux's flow holds from its clock tree on (at most 39.1 ps in
-  revision A and 47.7 ps in revision B, timed alone on the release
-  layouts, which are those of run R-021's last step);
+  the demux's flow holds from its clock tree on;
 * every band input of the demux changes no sooner than 20 ps after the
   demux's mean register arrival at FF. The top's ECO pads every band input
   to that and a 2 ps margin, counted from the clock at the demux's clock pin
   and the mean arrival inside the demux that the demux's fast view session
   writes (``rxl_demux_clock_fast.txt`` beside its views). Flat timing reads
-  the earliest band input at 26.0 ps (revision A) and 22.2 ps (revision B)
-  in the release run (R-022).
+  the earliest band input at 20.9 ps (revision A) and 23.8 ps (revision B)
+  in the release run (R-039).
 
 The register ring and the scan chains
 -------------------------------------
@@ -369,7 +367,8 @@ What the far end must do
 These rules bind the transmitter at the other end of the cable, and come
 from "Unity-RXL interface":
 
-* send alignment markers at least 128 words apart while the link trains;
+* send alignment markers at least 128 words apart at all times;
+* send four null flits before it holds ``phy_valid`` low;
 * write its current acknowledge and credit totals into every flit, a resent
   one too;
 * never send a slice whose four lanes all equal the marker pattern as data;

@@ -84,10 +84,11 @@ Alignment marker
 
 An alignment marker (AM) is the 64-bit block ``0x4B1E_D2C3_87A5_F069`` sent on
 all sixteen lanes in the same block period. It carries no flit. The far end
-never sends a slice whose four lanes all equal the AM pattern as data. While
-the link trains, the far end must send markers at least 128 words apart, so
-that the search of step 4 below sees one marker group at a time. Once the
-link is aligned, any spacing works.
+never sends a slice whose four lanes all equal the AM pattern as data. It
+sends markers at least 128 words apart at all times, so that the search of
+step 4 below sees one marker group at a time. A realignment event can start
+a training in any cycle, and the far end learns of it only from the replay
+request, so the spacing cannot be relaxed once the link is aligned.
 
 Each lane delivers one 64-bit word per cycle in which its sublink's
 ``phy_valid`` bit is high. Bit 0 of a word is the earliest on the wire. Blocks
@@ -100,7 +101,11 @@ An idle link is a trained and aligned link whose far end has nothing to send.
 The far end then holds ``phy_valid`` low on all four sublinks and sends no
 marker, and the value on ``phy_data`` does not matter. The link stays
 aligned, and data may start again in any cycle with the next word of each
-lane. The bench's
+lane. With a bit offset a block ends in the next word of its lane, and an
+early lane's block waits up to three words for the late lanes. The last flit
+before an idle period therefore reaches the check only after every lane has
+delivered up to four more words, so the far end sends four null flits before
+it holds ``phy_valid`` low. The bench's
 ``idle_link`` run holds ``phy_data`` at its last word, which is the least
 activity the pins allow.
 
@@ -190,7 +195,8 @@ the transmit layer and the far end restart the sequence numbers at 0 and
 their view of our credits at the totals on ``tx_free_slot`` and
 ``tx_free_desc``. The ring reset
 ends at the third ``ring_clk`` rising edge after ``ring_rst_n`` is released.
-A frame whose command word is presented in the next ring cycle is served.
+The word taken at that edge is the first one the block frames, so a frame
+whose command word is presented in that ring cycle is served.
 
 Receive operation
 -----------------
@@ -223,10 +229,14 @@ restarts training at step 1. Several events in one cycle are counted once.
 The expected sequence number is kept.
 
 Every training ends with a replay request from the expected number, and the
-top enters replay wait. Flits that the far end sent during training are lost,
+top enters replay wait. The request is on ``tx_replay_valid`` 7 cycles after
+the last slice of the aligning markers is on ``phy_data`` (cycle 7 for a
+slice in cycle 0), and every flit after those markers is judged. Flits that
+the far end sent during training are lost,
 and this request recovers them even when the far end then goes idle or has no
 credit left to send a flit that would show the gap. After a core reset the
-request asks for flit 0.
+request asks for flit 0. Replay wait and its timer carry on through a
+training.
 
 Release and check
 ^^^^^^^^^^^^^^^^^
@@ -235,7 +245,7 @@ Once aligned, the top pops all four FIFOs in the same cycle when all four hold
 an entry. Four markers are dropped. Four data slices form a flit, which is
 checked and, if accepted, passed to the demux partition. A gap in ``phy_valid``
 never pops an empty FIFO. The inter-sublink skew that can be absorbed is 60
-words.
+words, counted between the latest lanes of the sublinks after lane deskew.
 
 A flit is good when its CRC matches. For a good flit:
 
@@ -275,7 +285,7 @@ the rule. A channel's descriptor total can move by 16 within one replay
 round trip of short packets, and the protocol model shows a stale total
 that old being taken as a step forward. A bad flit is dropped. Outside replay wait it raises a
 replay request from the expected number and enters replay wait. In replay wait
-a bad flit changes nothing.
+a bad flit is only counted.
 
 A replay request is ``tx_replay_valid`` with ``tx_replay_seq``, held until a
 cycle with ``tx_replay_ready`` high. Our transmit layer carries requests and
@@ -285,7 +295,7 @@ one is raised takes the new number. A request that is still waiting when
 replay wait ends is withdrawn: ``tx_replay_valid`` falls without
 ``tx_replay_ready``, because the flit it asks for has arrived. In replay wait
 the request is raised again when ``REPLAY_TIMEOUT`` times 16 cycles pass with
-no accepted flit. With the register at 0 the timer is off, and a lost request
+no accepted flit, counted from the last raise of the request. With the register at 0 the timer is off, and a lost request
 is then recovered only by the far end.
 
 ``tx_accept_seq`` is the expected number, registered at E11, so it moves
@@ -313,7 +323,10 @@ free.
 
 On the bus, sector 0 of each beat is the packet's next sector, up to
 ``sw_count`` sectors. Sectors at and above ``sw_count`` are undefined. Each
-packet takes one switch credit of its channel at its first beat.
+packet takes one switch credit of its channel when it is scheduled, four
+cycles before its first beat. A ``sw_credit`` pulse is counted in the cycle
+after it is on the pins, after the credit taken in that cycle, so a pulse
+that meets a count of 63 together with a scheduling is kept.
 
 ========================================  =======================================================
 case                                      outcome
@@ -327,7 +340,8 @@ descriptor queue full at a header         the descriptor is dropped and counted 
 no free slot for an accepted data flit    the flit is dropped and counted (SLOT_OVERFLOW). A packet
                                           open from an earlier flit is sent cut at its last stored
                                           sector, with ``sw_eop`` there. Packets that start in the
-                                          dropped flit are lost
+                                          dropped flit are lost. Sectors in later flits of such a
+                                          packet are dropped and hold no slot
 slot whose sectors all belong to dropped  the slot is freed at once and counted in ``tx_free_slot``
 descriptors
 switch credit at 63 and a credit arrives  the credit is dropped and counted (CREDIT_OVERFLOW)
@@ -339,8 +353,11 @@ slot read and write in one cycle          never: a slot is written only after it
 A slot is freed once every valid sector that it holds has been sent.
 ``tx_free_slot`` is ``SLOT_GRANT`` plus the slots freed since the core reset,
 mod 512. ``tx_free_desc`` channel ``v`` is ``DESC_GRANT`` plus the packets of
-channel ``v`` sent since the core reset, mod 32. Our transmit layer sends
-them in the ``scred`` and ``dcred`` fields of its own control sectors.
+channel ``v`` sent since the core reset, mod 32. A sent packet counts on
+``tx_free_desc`` two cycles before its first beat on ``sw_data``, and a freed
+slot counts on ``tx_free_slot`` in the cycle after the beat that carries its
+last valid sector. Our transmit layer sends them in the ``scred`` and
+``dcred`` fields of its own control sectors.
 
 Register ring
 -------------
@@ -357,8 +374,9 @@ node field 0. Every command word leaves with its node field one less, modulo
 frame for another node and of a frame for an address that is not listed, and
 for a command word that is not followed by a data word in the next cycle,
 which serves nothing. Data words leave unchanged, except that in a served
-read the data word is replaced by the register's value. A served write takes
-the data word and passes it on.
+read the data word is replaced by the register's value. A served read of an
+address that is not listed leaves its data word unchanged. A served write
+takes the data word and passes it on.
 
 The port that is ``k``-th along the ring from the controller, counting from
 0, therefore serves node ``k``. A frame comes back to the controller with its
@@ -393,7 +411,7 @@ address  name             access  reset     meaning
 0x04     SLOT_GRANT       rw      0x0080    bits 7:0, slot credits granted to the far end, at most 128
 0x05     DESC_GRANT       rw      DEPTH     bits 3:0, descriptor credits granted per channel
 0x06     REPLAY_TIMEOUT   rw      0x0010    bits 7:0, replay re-request after this many times 16 cycles
-0x10     CRC_ERRORS       ro      0         bad flits
+0x10     CRC_ERRORS       ro      0         bad flits, also in replay wait
 0x11     SEQ_ERRORS       ro      0         sequence gaps: good data flits ahead of the expected number outside replay wait
 0x12     REPLAY_REQUESTS  ro      0         replay requests raised
 0x13     REALIGNS         ro      0         realignment events
@@ -432,8 +450,11 @@ idle ring cycle (``ring_in_valid`` low). That word is a command word, the
 valid word in the next cycle is its data word, and an unbroken run of valid
 words alternates in the same way. A port that leaves its reset in the middle
 of a frame would therefore take the frame's data word as a command word. To
-avoid this, the ring's controller must leave at least one idle ring cycle
-after the end of any ring reset (section "Resets") before its next frame.
+avoid this, the ring's controller must leave an idle ring cycle after the
+end of any ring reset (section "Resets") before its next frame. A port's
+reset synchronizer can take one edge more on silicon, so ``ring_in_valid`` is
+low at the third ``ring_clk`` edge after the release, and the first frame
+starts at the fourth edge or later.
 
 When one port alone is reset in mid-traffic, frames are already in flight
 and the idle cycle cannot come ahead of them. Every word inside the port
@@ -482,7 +503,8 @@ edge of the copy that the ring holds when the read's data word arrives (one
 the one read. A count that steps at the snapshot edge or later is not in
 that copy, however long the ring takes to copy it, and shows only in the
 next round's. A step therefore reaches every read whose data word arrives 12
-ring cycles or more after it (9 in simulation).
+ring cycles or more after it (9 in simulation). During a core reset the ring
+holds its last copy, and the copies after the release count from zero.
 
 A ring reset holds the acknowledge low from its first ``ring_clk`` edge. The
 core then raises its request or keeps it high, so the snapshot edge is no
