@@ -43,6 +43,7 @@ module rxl_top (
   logic                ready_reset_n;
   logic                ring_reset_n;
   logic [3:0]          sublink_rst_n;
+  logic                demux_sync_n;
   logic                demux_rst_n;
   logic [1:0]          ready_delay;
   logic                sw_ready_held;
@@ -130,14 +131,12 @@ module rxl_top (
   rxl_reset_sync u_demux_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .rst_out_n (demux_rst_n)
+    .rst_out_n (demux_sync_n)
   );
 
-  // Port ready. sw_ready rises two cycles after the demux's inner reset has
-  // ended, and the switch credits pass to the demux only while it is high, so
-  // the first one counted is the one in its first cycle whichever of the two
-  // synchronizers releases first. tx_ready waits for the first configuration
-  // pull, whose grants tx_free_* count from.
+  // Port ready. sw_ready rises two cycles after the core reset's release has
+  // passed the synchronizer. tx_ready waits for the first configuration pull,
+  // whose grants tx_free_* count from.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       ready_delay   <= 2'd0;
@@ -153,6 +152,12 @@ module rxl_top (
   // The ready flags fall as soon as the core reset is asserted
   assign sw_ready = sw_ready_held && ready_reset_n;
   assign tx_ready = tx_ready_held && ready_reset_n;
+
+  // The demux's reset port rises a cycle ahead of sw_ready, from the same
+  // register. The demux registers it twice on the way to its credit gate and
+  // sw_credit once, so the gate opens exactly in the first cycle of sw_ready
+  // whichever synchronizer releases first. Its own one still asserts at once.
+  assign demux_rst_n = demux_sync_n && ready_delay[1];
 
   // Sublink partitions
   rxl_sublink u_sublink0 (
@@ -320,7 +325,7 @@ module rxl_top (
     .flit_accept (flit_accept),
     .flit_hmask  (flit_hmask),
     .flit_vmask  (flit_vmask),
-    .sw_credit   (sw_credit & {8{sw_ready}}),
+    .sw_credit   (sw_credit),
     .sw_valid    (sw_valid),
     .sw_vc       (sw_vc),
     .sw_sop      (sw_sop),
