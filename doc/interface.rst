@@ -178,7 +178,8 @@ ring reset    ``ring_out_valid`` is low, ring words are ignored and the register
               return to their defaults. The counters read 0 until the ring's first
               copy after the reset. The core sees nothing. A configuration pull
               that is waiting is answered once the ring is out of reset. The core
-              takes the new values only at its next link training.
+              takes the new values only at its next link training, and a write
+              after the reset starts one once the link is aligned.
 ============  ==========================================================================
 
 The core reset ends for the switch port when ``sw_ready`` rises, at most 8
@@ -204,15 +205,24 @@ Receive operation
 Link training
 ^^^^^^^^^^^^^
 
-Training starts after a core reset and after every realignment event. Its
-steps are:
+Training starts after a core reset, after every realignment event and, once
+the link is aligned, after a configuration write that the last pull has not
+taken (section "Register ring"). Its steps are:
 
 1. The core pulls its configuration from the ring (four-phase handshake, see
    below). Meanwhile the sublinks are held in their search state.
-2. Each lane searches all 64 bit offsets for the AM pattern and locks at the
-   first offset that matches. Once all four lanes of a sublink are locked, the
-   sublink measures the lane skew at the next AM and delays the early lanes,
-   up to 3 words, so that all four lanes present the AM in the same cycle.
+2. Each lane searches all 64 bit offsets for the AM pattern in every valid
+   word, and the sublink keeps each lane's hits of the last ten words with
+   their offsets. The sublink takes a marker group once three or four of its
+   lanes show a single hit within 3 words of each other. Those lanes lock at
+   their hits. A fourth lane locks at its one hit within 3 words of every
+   lane of the group. Where it has several, a hit whose offset does not
+   repeat within those words is preferred, and where several still remain,
+   the next group keeps only those seen again at the same place and offset.
+   The places of the hits give the lane skew, and the early lanes are
+   delayed, up to 3 words, so that all four lanes present the AM in the same
+   cycle. Data on one lane therefore cannot hold the sublink off its
+   markers, whatever it carries.
 3. A deskewed sublink writes every valid slice into its 64-entry FIFO, with a
    marker flag on AM slices.
 4. The top discards every FIFO head until all four sublinks have shown a
@@ -222,11 +232,19 @@ steps are:
    sublink from waiting on a marker that the early ones wrote before they
    were deskewed, which would overflow its FIFO at large skew.
 
-Realignment events: a write into a full FIFO, a marker slice that only some
-lanes of a sublink show, a lane skew over 3 words, and, once aligned, a
-release in which some but not all four heads are markers. Each is counted and
-restarts training at step 1. Several events in one cycle are counted once.
-The expected sequence number is kept.
+Realignment events: a write into a full FIFO, a marker group in which the
+fourth lane has no hit within 3 words of the others (a lane skew over 3
+words), a slice with the AM pattern on exactly three lanes of a sublink
+before that sublink has passed its first marker slice of the training, and,
+once aligned, a release in which some but not all four heads are markers.
+Each is counted and restarts training at step 1. Several events in one cycle
+are counted once. The expected sequence number is kept. A training started
+by a configuration write is not a realignment event and is not counted.
+
+The pattern on one to three lanes of a slice is data in every other case. On
+an aligned link a marker broken on some lanes shows as a release in which
+some but not all heads are markers, or, when it is broken in every sublink,
+as one bad flit.
 
 Every training ends with a replay request from the expected number, and the
 top enters replay wait. The request is on ``tx_replay_valid`` 7 cycles after
@@ -439,8 +457,12 @@ raises a replay request.
 Configuration pull: at each training the core raises a request, the ring
 copies its register values into a held copy and raises the acknowledge, and
 the core takes the held values when it sees the acknowledge. The core takes
-the lane maps, grants and timeout only at this point. A write to the ring
-registers during a pull is stored, and the core takes it at the next pull.
+the lane maps, grants and timeout only at this point. A write to any of
+``LANE_MAP0`` to ``REPLAY_TIMEOUT`` after the ring's copy, during a pull or
+later, is stored and marked, and once the link is aligned the mark starts a
+training whose pull takes it. The mark clears at the copy and at a ring
+reset. So a link that a ring reset and a training left on the defaults
+takes the controller's values again as soon as it writes them.
 
 Framing
 ^^^^^^^
@@ -537,7 +559,7 @@ rd_en           in    1      pop the head entry; registered at E6
 flags           out   4      {next_marker, next_valid, head_marker, head_valid}, registered at E5
 slice           out   256    slice of the popped entry, registered at E9
 crc             out   32     P_k of that slice, registered at E9
-realign         out   1      one-cycle pulse: overflow, partial marker or skew over 3 words
+realign         out   1      one-cycle pulse: overflow, skew over 3 words, or three-lane pattern before the first marker slice
 scan_en         in    1      scan shift enable
 scan_in         in    4      scan chain inputs
 scan_out        out   4      scan chain outputs
@@ -565,7 +587,7 @@ rxl_demux ports
 port             dir   width  use
 ===============  ====  =====  ===================================================================
 core_clk         in    1      core clock
-rst_n            in    1      reset from the top's synchronizer, low at once, released on an edge
+rst_n            in    1      reset from the top's synchronizer, low at once, released a cycle ahead of sw_ready
 flit_data        in    896    sectors 0 to 6 straight from the four sublinks' slice outputs
 flit_valid       in    1      flit_data holds a released flit (from a top register, aligned with it)
 flit_accept      in    1      the flit whose sectors were on flit_data two cycles earlier is accepted
@@ -591,6 +613,8 @@ scan_out         out   8      scan chain outputs
 ``flit_accept`` is only set for a data flit (non-zero ``flit_vmask``), and only
 for a flit that had ``flit_valid`` set. The demux loads its data pipeline
 only on ``flit_valid``, so idle cycles do not clock it.
-``sw_credit`` is ignored while the partition is in reset. The top raises
-``sw_ready`` only once the demux partition's own reset has ended, so a credit
-in the first cycle of ``sw_ready`` is counted.
+The top releases the partition's ``rst_n`` a cycle ahead of ``sw_ready``,
+from the register that raises ``sw_ready``. The partition registers
+``rst_n`` twice on the way to its credit gate and ``sw_credit`` once, so a
+credit counts exactly in the cycles of ``sw_ready``, its first cycle
+included, whichever of the top's reset synchronizers releases first.

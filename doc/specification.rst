@@ -68,7 +68,7 @@ cycle 0.
      - sublink
      - block aligner
      - 128-to-64 rotate per lane by the locked bit offset, alignment-marker
-       search beside it
+       search beside it, its hits kept for the sublink's lock
    * - E3
      - sublink
      - lane deskew and lane map
@@ -121,8 +121,15 @@ the ``replay_latency`` run of the testbench.
 Deskew FIFO and release
 -----------------------
 
-Each sublink deskews its four lanes on the alignment marker and then writes
-each valid slice into its FIFO, with a marker flag on marker slices. The top
+Each sublink locks and deskews its four lanes together on one marker group
+and then writes each valid slice into its FIFO, with a marker flag on marker
+slices. The lock keeps the last ten words of each lane's marker hits and
+their offsets in flops (280 in a sublink), and takes a group where three or
+four lanes show a single hit within 3 words of each other. Data that carries
+the pattern on one lane, off its block boundary or on it, then cannot lock
+that lane away from its marker, where a lane that locks alone at its first
+match would keep finding the same data after every restart
+("Unity-RXL interface", section "Link training"). The top
 aligns the four FIFOs by discarding heads until all four heads are markers,
 pops the four markers together, and from then on pops all four FIFOs in the
 same cycle whenever all four hold an entry. Markers are dropped at release.
@@ -467,7 +474,9 @@ Ring reset alone
   while the reset lasts.
   The core sees no event and keeps running on the values it pulled last. It
   takes the defaults (or anything written since) only at its next link
-  training.
+  training. Once the link is aligned, a write after the ring reset starts
+  that training, so a realignment that takes the defaults in between is
+  undone as soon as the controller writes its values again.
 
 Both together
   The core comes out of reset and raises its pull. If the ring is still in
@@ -477,7 +486,9 @@ Both together
 No port accepts a transfer while the logic behind it is in reset. The switch
 and the transmit layer see this on ``sw_ready`` and ``tx_ready``, which fall
 as soon as ``core_rst_n`` is asserted and rise once the demux partition's
-reset has ended. The switch drops an open packet when ``sw_ready`` falls and
+reset has ended. The demux's reset port is released from the register that
+raises ``sw_ready``, a cycle ahead of it, so the demux counts a credit
+exactly in the cycles of ``sw_ready``. The switch drops an open packet when ``sw_ready`` falls and
 returns its full credit count when it rises, and the demux's switch credit
 counters reset to zero. No credit is then counted twice or lost. The exact
 cycles are in "Unity-RXL interface", section "Resets".
