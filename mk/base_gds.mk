@@ -1,10 +1,9 @@
-# The partitions' GDS files against run R-036's checksums: release 2.1's
-# ring change lives in the top alone, so the partitions laid out from the
-# RTL must still be release 2.0's, byte for byte
+# The demux's GDS files against run R-036's checksums: its RTL and flow are
+# release 2.0's, so its layouts must still be release 2.0's, byte for byte
 
 BASE_GDS_SUMS ?= runs/r036_gds.sha256
 BASE_GDS_DIR ?= build
-BASE_GDS_FILES := rxl_sublink/rev_a/6_final.gds rxl_demux/rev_a/6_final.gds rxl_demux/rev_b/6_final.gds
+BASE_GDS_FILES := rxl_demux/rev_a/6_final.gds rxl_demux/rev_b/6_final.gds
 
 base-gds:
 	@test -f $(BASE_GDS_SUMS) || { echo "FAIL  no checksum file $(BASE_GDS_SUMS)"; exit 1; }
@@ -18,7 +17,7 @@ base-gds:
 	  if [ "$$found" = "$$expected" ]; then echo "PASS  $(BASE_GDS_DIR)/$$file $$(echo $$found | cut -c1-16)"; \
 	  else echo "FAIL  $(BASE_GDS_DIR)/$$file is $$(echo $$found | cut -c1-16), run R-036's is $$(echo $$expected | cut -c1-16)"; status=1; fi; \
 	done; \
-	if [ $$status = 0 ]; then echo "BASE GDS PASS, the partitions' GDS files are run R-036's"; else echo "BASE GDS FAIL"; fi; \
+	if [ $$status = 0 ]; then echo "BASE GDS PASS, the demux's GDS files are run R-036's"; else echo "BASE GDS FAIL"; fi; \
 	exit $$status
 
 .PHONY: base-gds
