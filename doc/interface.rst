@@ -84,10 +84,11 @@ Alignment marker
 
 An alignment marker (AM) is the 64-bit block ``0x4B1E_D2C3_87A5_F069`` sent on
 all sixteen lanes in the same block period. It carries no flit. The far end
-never sends a slice whose four lanes all equal the AM pattern as data. While
-the link trains, the far end must send markers at least 128 words apart, so
-that the search of step 4 below sees one marker group at a time. Once the
-link is aligned, any spacing works.
+never sends a slice whose four lanes all equal the AM pattern as data. It
+sends markers at least 128 words apart at all times, so that the search of
+step 4 below sees one marker group at a time. A realignment event can start
+a training in any cycle, and the far end learns of it only from the replay
+request, so the spacing cannot be relaxed once the link is aligned.
 
 Each lane delivers one 64-bit word per cycle in which its sublink's
 ``phy_valid`` bit is high. Bit 0 of a word is the earliest on the wire. Blocks
@@ -100,7 +101,11 @@ An idle link is a trained and aligned link whose far end has nothing to send.
 The far end then holds ``phy_valid`` low on all four sublinks and sends no
 marker, and the value on ``phy_data`` does not matter. The link stays
 aligned, and data may start again in any cycle with the next word of each
-lane. The bench's
+lane. With a bit offset a block ends in the next word of its lane, and an
+early lane's block waits up to three words for the late lanes. The last flit
+before an idle period therefore reaches the check only after every lane has
+delivered up to four more words, so the far end sends four null flits before
+it holds ``phy_valid`` low. The bench's
 ``idle_link`` run holds ``phy_data`` at its last word, which is the least
 activity the pins allow.
 
@@ -173,7 +178,8 @@ ring reset    ``ring_out_valid`` is low, ring words are ignored and the register
               return to their defaults. The counters read 0 until the ring's first
               copy after the reset. The core sees nothing. A configuration pull
               that is waiting is answered once the ring is out of reset. The core
-              takes the new values only at its next link training.
+              takes the new values only at its next link training, and a write
+              after the reset starts one once the link is aligned.
 ============  ==========================================================================
 
 The core reset ends for the switch port when ``sw_ready`` rises, at most 8
@@ -190,7 +196,8 @@ the transmit layer and the far end restart the sequence numbers at 0 and
 their view of our credits at the totals on ``tx_free_slot`` and
 ``tx_free_desc``. The ring reset
 ends at the third ``ring_clk`` rising edge after ``ring_rst_n`` is released.
-A frame whose command word is presented in the next ring cycle is served.
+The word taken at that edge is the first one the block frames, so a frame
+whose command word is presented in that ring cycle is served.
 
 Receive operation
 -----------------
@@ -198,15 +205,24 @@ Receive operation
 Link training
 ^^^^^^^^^^^^^
 
-Training starts after a core reset and after every realignment event. Its
-steps are:
+Training starts after a core reset, after every realignment event and, once
+the link is aligned, after a configuration write that the last pull has not
+taken (section "Register ring"). Its steps are:
 
 1. The core pulls its configuration from the ring (four-phase handshake, see
    below). Meanwhile the sublinks are held in their search state.
-2. Each lane searches all 64 bit offsets for the AM pattern and locks at the
-   first offset that matches. Once all four lanes of a sublink are locked, the
-   sublink measures the lane skew at the next AM and delays the early lanes,
-   up to 3 words, so that all four lanes present the AM in the same cycle.
+2. Each lane searches all 64 bit offsets for the AM pattern in every valid
+   word, and the sublink keeps each lane's hits of the last ten words with
+   their offsets. The sublink takes a marker group once three or four of its
+   lanes show a single hit within 3 words of each other. Those lanes lock at
+   their hits. A fourth lane locks at its one hit within 3 words of every
+   lane of the group. Where it has several, a hit whose offset does not
+   repeat within those words is preferred, and where several still remain,
+   the next group keeps only those seen again at the same place and offset.
+   The places of the hits give the lane skew, and the early lanes are
+   delayed, up to 3 words, so that all four lanes present the AM in the same
+   cycle. Data on one lane therefore cannot hold the sublink off its
+   markers, whatever it carries.
 3. A deskewed sublink writes every valid slice into its 64-entry FIFO, with a
    marker flag on AM slices.
 4. The top discards every FIFO head until all four sublinks have shown a
@@ -216,17 +232,29 @@ steps are:
    sublink from waiting on a marker that the early ones wrote before they
    were deskewed, which would overflow its FIFO at large skew.
 
-Realignment events: a write into a full FIFO, a marker slice that only some
-lanes of a sublink show, a lane skew over 3 words, and, once aligned, a
-release in which some but not all four heads are markers. Each is counted and
-restarts training at step 1. Several events in one cycle are counted once.
-The expected sequence number is kept.
+Realignment events: a write into a full FIFO, a marker group in which the
+fourth lane has no hit within 3 words of the others (a lane skew over 3
+words), a slice with the AM pattern on exactly three lanes of a sublink
+before that sublink has passed its first marker slice of the training, and,
+once aligned, a release in which some but not all four heads are markers.
+Each is counted and restarts training at step 1. Several events in one cycle
+are counted once. The expected sequence number is kept. A training started
+by a configuration write is not a realignment event and is not counted.
+
+The pattern on one to three lanes of a slice is data in every other case. On
+an aligned link a marker broken on some lanes shows as a release in which
+some but not all heads are markers, or, when it is broken in every sublink,
+as one bad flit.
 
 Every training ends with a replay request from the expected number, and the
-top enters replay wait. Flits that the far end sent during training are lost,
+top enters replay wait. The request is on ``tx_replay_valid`` 7 cycles after
+the last slice of the aligning markers is on ``phy_data`` (cycle 7 for a
+slice in cycle 0), and every flit after those markers is judged. Flits that
+the far end sent during training are lost,
 and this request recovers them even when the far end then goes idle or has no
 credit left to send a flit that would show the gap. After a core reset the
-request asks for flit 0.
+request asks for flit 0. Replay wait and its timer carry on through a
+training.
 
 Release and check
 ^^^^^^^^^^^^^^^^^
@@ -235,7 +263,7 @@ Once aligned, the top pops all four FIFOs in the same cycle when all four hold
 an entry. Four markers are dropped. Four data slices form a flit, which is
 checked and, if accepted, passed to the demux partition. A gap in ``phy_valid``
 never pops an empty FIFO. The inter-sublink skew that can be absorbed is 60
-words.
+words, counted between the latest lanes of the sublinks after lane deskew.
 
 A flit is good when its CRC matches. For a good flit:
 
@@ -275,7 +303,7 @@ the rule. A channel's descriptor total can move by 16 within one replay
 round trip of short packets, and the protocol model shows a stale total
 that old being taken as a step forward. A bad flit is dropped. Outside replay wait it raises a
 replay request from the expected number and enters replay wait. In replay wait
-a bad flit changes nothing.
+a bad flit is only counted.
 
 A replay request is ``tx_replay_valid`` with ``tx_replay_seq``, held until a
 cycle with ``tx_replay_ready`` high. Our transmit layer carries requests and
@@ -285,7 +313,7 @@ one is raised takes the new number. A request that is still waiting when
 replay wait ends is withdrawn: ``tx_replay_valid`` falls without
 ``tx_replay_ready``, because the flit it asks for has arrived. In replay wait
 the request is raised again when ``REPLAY_TIMEOUT`` times 16 cycles pass with
-no accepted flit. With the register at 0 the timer is off, and a lost request
+no accepted flit, counted from the last raise of the request. With the register at 0 the timer is off, and a lost request
 is then recovered only by the far end.
 
 ``tx_accept_seq`` is the expected number, registered at E11, so it moves
@@ -313,7 +341,10 @@ free.
 
 On the bus, sector 0 of each beat is the packet's next sector, up to
 ``sw_count`` sectors. Sectors at and above ``sw_count`` are undefined. Each
-packet takes one switch credit of its channel at its first beat.
+packet takes one switch credit of its channel when it is scheduled, four
+cycles before its first beat. A ``sw_credit`` pulse is counted in the cycle
+after it is on the pins, after the credit taken in that cycle, so a pulse
+that meets a count of 63 together with a scheduling is kept.
 
 ========================================  =======================================================
 case                                      outcome
@@ -327,7 +358,8 @@ descriptor queue full at a header         the descriptor is dropped and counted 
 no free slot for an accepted data flit    the flit is dropped and counted (SLOT_OVERFLOW). A packet
                                           open from an earlier flit is sent cut at its last stored
                                           sector, with ``sw_eop`` there. Packets that start in the
-                                          dropped flit are lost
+                                          dropped flit are lost. Sectors in later flits of such a
+                                          packet are dropped and hold no slot
 slot whose sectors all belong to dropped  the slot is freed at once and counted in ``tx_free_slot``
 descriptors
 switch credit at 63 and a credit arrives  the credit is dropped and counted (CREDIT_OVERFLOW)
@@ -339,8 +371,11 @@ slot read and write in one cycle          never: a slot is written only after it
 A slot is freed once every valid sector that it holds has been sent.
 ``tx_free_slot`` is ``SLOT_GRANT`` plus the slots freed since the core reset,
 mod 512. ``tx_free_desc`` channel ``v`` is ``DESC_GRANT`` plus the packets of
-channel ``v`` sent since the core reset, mod 32. Our transmit layer sends
-them in the ``scred`` and ``dcred`` fields of its own control sectors.
+channel ``v`` sent since the core reset, mod 32. A sent packet counts on
+``tx_free_desc`` two cycles before its first beat on ``sw_data``, and a freed
+slot counts on ``tx_free_slot`` in the cycle after the beat that carries its
+last valid sector. Our transmit layer sends them in the ``scred`` and
+``dcred`` fields of its own control sectors.
 
 Register ring
 -------------
@@ -357,8 +392,9 @@ node field 0. Every command word leaves with its node field one less, modulo
 frame for another node and of a frame for an address that is not listed, and
 for a command word that is not followed by a data word in the next cycle,
 which serves nothing. Data words leave unchanged, except that in a served
-read the data word is replaced by the register's value. A served write takes
-the data word and passes it on.
+read the data word is replaced by the register's value. A served read of an
+address that is not listed leaves its data word unchanged. A served write
+takes the data word and passes it on.
 
 The port that is ``k``-th along the ring from the controller, counting from
 0, therefore serves node ``k``. A frame comes back to the controller with its
@@ -393,7 +429,7 @@ address  name             access  reset     meaning
 0x04     SLOT_GRANT       rw      0x0080    bits 7:0, slot credits granted to the far end, at most 128
 0x05     DESC_GRANT       rw      DEPTH     bits 3:0, descriptor credits granted per channel
 0x06     REPLAY_TIMEOUT   rw      0x0010    bits 7:0, replay re-request after this many times 16 cycles
-0x10     CRC_ERRORS       ro      0         bad flits
+0x10     CRC_ERRORS       ro      0         bad flits, also in replay wait
 0x11     SEQ_ERRORS       ro      0         sequence gaps: good data flits ahead of the expected number outside replay wait
 0x12     REPLAY_REQUESTS  ro      0         replay requests raised
 0x13     REALIGNS         ro      0         realignment events
@@ -421,8 +457,12 @@ raises a replay request.
 Configuration pull: at each training the core raises a request, the ring
 copies its register values into a held copy and raises the acknowledge, and
 the core takes the held values when it sees the acknowledge. The core takes
-the lane maps, grants and timeout only at this point. A write to the ring
-registers during a pull is stored, and the core takes it at the next pull.
+the lane maps, grants and timeout only at this point. A write to any of
+``LANE_MAP0`` to ``REPLAY_TIMEOUT`` after the ring's copy, during a pull or
+later, is stored and marked, and once the link is aligned the mark starts a
+training whose pull takes it. The mark clears at the copy and at a ring
+reset. So a link that a ring reset and a training left on the defaults
+takes the controller's values again as soon as it writes them.
 
 Framing
 ^^^^^^^
@@ -432,8 +472,11 @@ idle ring cycle (``ring_in_valid`` low). That word is a command word, the
 valid word in the next cycle is its data word, and an unbroken run of valid
 words alternates in the same way. A port that leaves its reset in the middle
 of a frame would therefore take the frame's data word as a command word. To
-avoid this, the ring's controller must leave at least one idle ring cycle
-after the end of any ring reset (section "Resets") before its next frame.
+avoid this, the ring's controller must leave an idle ring cycle after the
+end of any ring reset (section "Resets") before its next frame. A port's
+reset synchronizer can take one edge more on silicon, so ``ring_in_valid`` is
+low at the third ``ring_clk`` edge after the release, and the first frame
+starts at the fourth edge or later.
 
 When one port alone is reset in mid-traffic, frames are already in flight
 and the idle cycle cannot come ahead of them. Every word inside the port
@@ -482,7 +525,8 @@ edge of the copy that the ring holds when the read's data word arrives (one
 the one read. A count that steps at the snapshot edge or later is not in
 that copy, however long the ring takes to copy it, and shows only in the
 next round's. A step therefore reaches every read whose data word arrives 12
-ring cycles or more after it (9 in simulation).
+ring cycles or more after it (9 in simulation). During a core reset the ring
+holds its last copy, and the copies after the release count from zero.
 
 A ring reset holds the acknowledge low from its first ``ring_clk`` edge. The
 core then raises its request or keeps it high, so the snapshot edge is no
@@ -515,7 +559,7 @@ rd_en           in    1      pop the head entry; registered at E6
 flags           out   4      {next_marker, next_valid, head_marker, head_valid}, registered at E5
 slice           out   256    slice of the popped entry, registered at E9
 crc             out   32     P_k of that slice, registered at E9
-realign         out   1      one-cycle pulse: overflow, partial marker or skew over 3 words
+realign         out   1      one-cycle pulse: overflow, skew over 3 words, or three-lane pattern before the first marker slice
 scan_en         in    1      scan shift enable
 scan_in         in    4      scan chain inputs
 scan_out        out   4      scan chain outputs
@@ -543,7 +587,7 @@ rxl_demux ports
 port             dir   width  use
 ===============  ====  =====  ===================================================================
 core_clk         in    1      core clock
-rst_n            in    1      reset from the top's synchronizer, low at once, released on an edge
+rst_n            in    1      reset from the top's synchronizer, low at once, released a cycle ahead of sw_ready
 flit_data        in    896    sectors 0 to 6 straight from the four sublinks' slice outputs
 flit_valid       in    1      flit_data holds a released flit (from a top register, aligned with it)
 flit_accept      in    1      the flit whose sectors were on flit_data two cycles earlier is accepted
@@ -569,6 +613,8 @@ scan_out         out   8      scan chain outputs
 ``flit_accept`` is only set for a data flit (non-zero ``flit_vmask``), and only
 for a flit that had ``flit_valid`` set. The demux loads its data pipeline
 only on ``flit_valid``, so idle cycles do not clock it.
-``sw_credit`` is ignored while the partition is in reset. The top raises
-``sw_ready`` only once the demux partition's own reset has ended, so a credit
-in the first cycle of ``sw_ready`` is counted.
+The top releases the partition's ``rst_n`` a cycle ahead of ``sw_ready``,
+from the register that raises ``sw_ready``. The partition registers
+``rst_n`` twice on the way to its credit gate and ``sw_credit`` once, so a
+credit counts exactly in the cycles of ``sw_ready``, its first cycle
+included, whichever of the top's reset synchronizers releases first.

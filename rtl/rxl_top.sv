@@ -43,6 +43,7 @@ module rxl_top (
   logic                ready_reset_n;
   logic                ring_reset_n;
   logic [3:0]          sublink_rst_n;
+  logic                demux_sync_n;
   logic                demux_rst_n;
   logic [1:0]          ready_delay;
   logic                sw_ready_held;
@@ -86,6 +87,7 @@ module rxl_top (
 
   logic                config_request;
   logic                config_idle;
+  logic                config_written;
   logic [31:0]         held_lane_map;
   logic [7:0]          held_slot_grant;
   logic [3:0]          held_desc_grant;
@@ -129,12 +131,12 @@ module rxl_top (
   rxl_reset_sync u_demux_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .rst_out_n (demux_rst_n)
+    .rst_out_n (demux_sync_n)
   );
 
-  // Port ready. Each partition registers rst_n once more at its boundary, so
-  // sw_ready rises one cycle after that inner reset has ended. tx_ready waits
-  // for the first configuration pull, whose grants tx_free_* count from.
+  // Port ready. sw_ready rises two cycles after the core reset's release has
+  // passed the synchronizer. tx_ready waits for the first configuration pull,
+  // whose grants tx_free_* count from.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       ready_delay   <= 2'd0;
@@ -150,6 +152,12 @@ module rxl_top (
   // The ready flags fall as soon as the core reset is asserted
   assign sw_ready = sw_ready_held && ready_reset_n;
   assign tx_ready = tx_ready_held && ready_reset_n;
+
+  // The demux's reset port rises a cycle ahead of sw_ready, from the same
+  // register. The demux registers it twice on the way to its credit gate and
+  // sw_credit once, so the gate opens exactly in the first cycle of sw_ready
+  // whichever synchronizer releases first. Its own one still asserts at once.
+  assign demux_rst_n = demux_sync_n && ready_delay[1];
 
   // Sublink partitions
   rxl_sublink u_sublink0 (
@@ -234,6 +242,7 @@ module rxl_top (
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
     .ring_idle           (config_idle),
+    .config_written      (config_written),
     .held_lane_map       (held_lane_map),
     .held_slot_grant     (held_slot_grant),
     .held_desc_grant     (held_desc_grant),
@@ -371,6 +380,7 @@ module rxl_top (
     .held_slot_grant     (held_slot_grant),
     .held_desc_grant     (held_desc_grant),
     .held_replay_timeout (held_replay_timeout),
+    .config_written      (config_written),
     .snapshot_request    (snapshot_request),
     .snapshot            (snapshot),
     .snapshot_idle       (snapshot_idle)
