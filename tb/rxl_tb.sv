@@ -309,10 +309,12 @@ module rxl_tb;
   // Marker pattern on one lane while the link trains, in null flits only.
   // With a shift of 1 to 63 it runs across two flits from that bit on; with
   // a shift of 0 it fills the lane's block in the flit pattern_near flits
-  // from a marker (below zero: ahead of it).
+  // from a marker (below zero: ahead of it), at every marker or at the next
+  // pattern_left ones.
   int pattern_lane = -1;
   int pattern_shift = 0;
   int pattern_near = 0;
+  int pattern_left = -1;
   bit pattern_second = 1'b0;
   int patterns_sent = 0;
 
@@ -1095,9 +1097,11 @@ module rxl_tb;
     word = f[64 * pattern_lane +: 64];
     low = (64'd1 << pattern_shift) - 64'd1;
     if (pattern_shift == 0) begin
-      if ((pattern_near < 0 && countdown == -pattern_near) || (pattern_near > 0 && countdown == am_spacing - pattern_near)) begin
+      if (pattern_left != 0 && ((pattern_near < 0 && countdown == -pattern_near)
+                                || (pattern_near > 0 && countdown == am_spacing - pattern_near))) begin
         word = ALIGNMENT_MARKER;
         patterns_sent++;
+        pattern_left -= (pattern_left > 0) ? 1 : 0;
       end
     end else if (pattern_second) begin
       word = (word & ~low) | (ALIGNMENT_MARKER >> (64 - pattern_shift));
@@ -4668,10 +4672,12 @@ module rxl_tb;
   // Marker pattern in the data while the link trains
 
   // One training after a core reset with the pattern on one lane, or with
-  // one lane slipping by a bit at the middle of a marker interval. The link
-  // must align within 16 marker intervals of the search and then carry data.
-  task automatic pattern_case(input int lane, input int shift, input int near, input int lane_skew, input bit offsets,
-                              input int spacing, input int slip_interval);
+  // one lane slipping by a bit at the middle of a marker interval. The first
+  // marker comes half an interval into the search, so that data precedes it.
+  // The link must align within 16 marker intervals of that marker and then
+  // carry data.
+  task automatic pattern_case(input int lane, input int shift, input int near, input int count, input int lane_skew,
+                              input bit offsets, input int spacing, input int slip_interval);
     string what;
     int waited;
     int limit;
@@ -4680,6 +4686,12 @@ module rxl_tb;
       what = $sformatf("lane %0d slips a bit in marker interval %0d", lane, slip_interval);
     end else if (shift > 0) begin
       what = $sformatf("pattern on lane %0d from bit %0d", lane, shift);
+    end else if (count > 0 && near < 0) begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d before each of the first %0d markers", lane,
+                       -near, count);
+    end else if (count > 0) begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d after each of the first %0d markers", lane,
+                       near, count);
     end else if (near < 0) begin
       what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d before each marker", lane, -near);
     end else begin
@@ -4699,19 +4711,18 @@ module rxl_tb;
     pattern_lane = (slip_interval >= 0) ? -1 : lane;
     pattern_shift = shift;
     pattern_near = near;
+    pattern_left = count;
     pattern_second = 1'b0;
     patterns_sent = 0;
     release_core();
-
-    // the search starts with the first marker
     am_spacing = spacing;
-    am_countdown = 0;
-    limit = 16 * spacing;
+    am_countdown = spacing / 2;
+    limit = 16 * spacing + spacing / 2;
     waited = 0;
     while (!link_seen && waited < limit) begin
       wait_cycles(1);
       waited++;
-      if (slip_interval >= 0 && waited == spacing * slip_interval + spacing / 2) begin
+      if (slip_interval >= 0 && waited == spacing * slip_interval + spacing) begin
         bit_offset[lane]++;
       end
     end
@@ -4733,17 +4744,21 @@ module rxl_tb;
     end_checks(1'b0);
     expect_counters(0, 0, 1, new_flits);
     ring_read(REG_REALIGNS, realigns);
-    $display("%s: aligned %0d cycles after the search started, %0d patterns sent, REALIGNS %0d", what, waited,
+    $display("%s: aligned %0d cycles after the search started, the pattern sent %0d times, REALIGNS %0d", what, waited,
              patterns_sent, realigns);
     if (slip_interval < 0 && realigns != 0) begin
       fail($sformatf("%s: REALIGNS %0d, the pattern in data is no realignment event", what, realigns));
     end
+    expect_register(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW");
+    expect_register(REG_DESC_OVERFLOW, 0, "DESC_OVERFLOW");
+    expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
   endtask
 
   task automatic run_marker_training();
     int lane;
     int shift;
     int near;
+    int count;
     int lane_skew;
     int offsets;
     int slip;
@@ -4755,46 +4770,53 @@ module rxl_tb;
     if ($value$plusargs("pattern_lane=%d", lane)) begin
       shift = 1;
       near = 0;
+      count = -1;
       lane_skew = 0;
       offsets = 0;
       slip = -1;
       spacing = 300;
       void'($value$plusargs("pattern_shift=%d", shift));
       void'($value$plusargs("pattern_near=%d", near));
+      void'($value$plusargs("pattern_count=%d", count));
       void'($value$plusargs("pattern_lane_skew=%d", lane_skew));
       void'($value$plusargs("pattern_offsets=%d", offsets));
       void'($value$plusargs("slip_interval=%d", slip));
       void'($value$plusargs("pattern_spacing=%d", spacing));
-      pattern_case(lane, shift, near, lane_skew, offsets != 0, spacing, slip);
+      pattern_case(lane, shift, near, count, lane_skew, offsets != 0, spacing, slip);
       stop_far_end();
       return;
     end
 
     // lane 0 of sublink 0 at offset 0 with no skew, across two words
-    pattern_case(0, 1, 0, 0, 1'b0, 300, -1);
-    pattern_case(0, 13, 0, 0, 1'b0, 200, -1);
-    pattern_case(0, 32, 0, 0, 1'b0, 256, -1);
-    pattern_case(0, 51, 0, 0, 1'b0, 350, -1);
-    pattern_case(0, 63, 0, 0, 1'b0, 400, -1);
+    pattern_case(0, 1, 0, -1, 0, 1'b0, 300, -1);
+    pattern_case(0, 13, 0, -1, 0, 1'b0, 200, -1);
+    pattern_case(0, 32, 0, -1, 0, 1'b0, 256, -1);
+    pattern_case(0, 51, 0, -1, 0, 1'b0, 350, -1);
+    pattern_case(0, 63, 0, -1, 0, 1'b0, 400, -1);
 
     // other lanes, with lane skew and bit offsets
-    pattern_case(0, 7, 0, 3, 1'b1, 256, -1);
-    pattern_case(5, 29, 0, 3, 1'b1, 300, -1);
-    pattern_case(10, 44, 0, 3, 1'b1, 256, -1);
-    pattern_case(13, 60, 0, 3, 1'b1, 300, -1);
+    pattern_case(0, 7, 0, -1, 3, 1'b1, 256, -1);
+    pattern_case(5, 29, 0, -1, 3, 1'b1, 300, -1);
+    pattern_case(10, 44, 0, -1, 3, 1'b1, 256, -1);
+    pattern_case(13, 60, 0, -1, 3, 1'b1, 300, -1);
 
-    // at the block boundary, in the flit next to a marker or near it
-    pattern_case(0, 0, -1, 0, 1'b0, 256, -1);
-    pattern_case(6, 0, 1, 3, 1'b1, 256, -1);
-    pattern_case(9, 0, -2, 3, 1'b1, 300, -1);
-    pattern_case(12, 0, 3, 3, 1'b1, 256, -1);
+    // at the block boundary, in one flit near the first marker
+    pattern_case(0, 0, -1, 1, 0, 1'b0, 256, -1);
+    pattern_case(6, 0, 1, 1, 0, 1'b0, 256, -1);
+    pattern_case(9, 0, -3, 1, 3, 1'b1, 300, -1);
+    pattern_case(12, 0, 2, 1, 3, 1'b1, 256, -1);
+
+    // the same, near every marker
+    pattern_case(0, 0, -1, -1, 0, 1'b0, 256, -1);
+    pattern_case(6, 0, 1, -1, 3, 1'b1, 256, -1);
+    pattern_case(9, 0, -2, -1, 3, 1'b1, 300, -1);
+    pattern_case(12, 0, 3, -1, 3, 1'b1, 256, -1);
 
     // A lane that slips before its sublink's first marker slice leaves a
     // slice with the marker on three lanes, which must restart the training
-    pattern_case(9, 0, 0, 3, 1'b1, 256, 0);
-    pattern_case(2, 0, 0, 3, 1'b1, 256, 1);
+    pattern_case(9, 0, 0, -1, 3, 1'b1, 256, 0);
+    pattern_case(2, 0, 0, -1, 3, 1'b1, 256, 1);
     stop_far_end();
-    expect_overflows(0, 0, 0, 0);
   endtask
 
   // Configuration writes while the link is aligned
