@@ -3249,6 +3249,8 @@ module rxl_tb;
   task automatic run_realign();
     logic [15:0] realigns;
     logic [15:0] realigns_before;
+    logic [15:0] crc_errors;
+    logic [15:0] crc_errors_after;
     set_phy(8, 2, 1'b1);
     bring_up();
     start_traffic(256);
@@ -3265,14 +3267,19 @@ module rxl_tb;
     wait_cycles(1500);
     expect_overflows(2, 0, 0, 0);
 
-    // partial markers in all four sublinks at once: every head is a data
-    // slice, so only the sublinks can raise the realignment
+    // Partial markers in all four sublinks at once: on an aligned link every
+    // head is a data slice, so the four form one bad flit that a replay
+    // recovers, and no realignment is counted
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_CRC_ERRORS, crc_errors);
     am_corrupt = 3;
     wait_cycles(1500);
     repeat (16) @(posedge ring_clk);
     ring_read(REG_REALIGNS, realigns);
-    if (realigns < 3 || realigns > 6) begin
-      fail($sformatf("REALIGNS %0d after a partial marker in every sublink, expected 3 to 6", realigns));
+    ring_read(REG_CRC_ERRORS, crc_errors_after);
+    if (realigns != 2 || crc_errors_after != crc_errors + 1) begin
+      fail($sformatf("REALIGNS %0d and CRC_ERRORS up by %0d after a partial marker in every sublink, expected 2 and one bad flit",
+                     realigns, crc_errors_after - crc_errors));
     end
     realigns_before = realigns;
 
