@@ -3318,9 +3318,20 @@ module rxl_tb;
     switch_return_delay = 300;
     wait_cycles(800);
 
-    // stored by the ring, taken by the core only at the next training
+    // Each write on the aligned link starts a training that takes it, and
+    // neither training is a realignment event. The trainings lose the flits
+    // in flight, which the exact model does not follow.
+    model_exact = 1'b0;
+    am_spacing = training_spacing;
     ring_write(REG_SLOT_GRANT, 16'd90);
     ring_write(REG_SLOT_GRANT, 16'd100);
+    slot_grant_use = 100;
+    wait_cycles(2500);
+    drain(3000);
+    expect_slots_returned("after the trainings that the writes of SLOT_GRANT started");
+    expect_register(REG_REALIGNS, 0, "REALIGNS after the trainings that the writes of SLOT_GRANT started");
+    am_spacing = 1024;
+    traffic_on = 1'b1;
     wait_cycles(200);
 
     waited = 0;
@@ -3333,6 +3344,7 @@ module rxl_tb;
       end
     end
     assert_core_reset(30);
+    model_exact = 1'b1;
     for (int v = 0; v < 8; v++) begin
       switch_full[v] = 1;
     end
@@ -3386,15 +3398,24 @@ module rxl_tb;
   task automatic grant_bits_phase();
     logic [7:0] slot_written [3];
     logic [3:0] desc_written [3];
+    int slot_next;
+    int desc_next;
     slot_written = '{8'h7F, 8'hAA, 8'h55};
     desc_written = '{4'h5, 4'hA, 4'h2};
     fresh_link(4);
     for (int i = 0; i < 3; i++) begin
+      // The training that the writes start on the aligned link can take them
+      // ahead of the core reset, so the larger grants bound the credit checks
+      // until then.
+      slot_next = (slot_written[i] > 8'd128) ? 128 : int'(slot_written[i]);
+      desc_next = (int'(desc_written[i]) > desc_depth) ? desc_depth : int'(desc_written[i]);
+      slot_grant_use = (slot_next > slot_grant_use) ? slot_next : slot_grant_use;
+      desc_grant_use = (desc_next > desc_grant_use) ? desc_next : desc_grant_use;
       ring_write(REG_SLOT_GRANT, 16'(slot_written[i]));
       ring_write(REG_DESC_GRANT, 16'(desc_written[i]));
       assert_core_reset(20);
-      slot_grant_use = (slot_written[i] > 8'd128) ? 128 : int'(slot_written[i]);
-      desc_grant_use = (int'(desc_written[i]) > desc_depth) ? desc_depth : int'(desc_written[i]);
+      slot_grant_use = slot_next;
+      desc_grant_use = desc_next;
       far_end_reset();
       release_core();
       expect_register(REG_SLOT_GRANT, int'(slot_written[i]), "SLOT_GRANT as written");
@@ -3454,20 +3475,38 @@ module rxl_tb;
     start_traffic(1024);
     wait_cycles(500);
 
+    // Ring resets in mid-traffic, the later ones after writes. Each write on
+    // the aligned link starts a training that takes it, which the exact model
+    // does not follow, so LANE_MAP0 is written with the map in use. The
+    // trainings end before the ring reset, and no training takes the
+    // defaults that it restores.
     for (int writes = 0; writes < 3; writes++) begin
+      // the ring reset before restored DESC_GRANT, which the training takes
+      if (writes > 0) begin
+        model_exact = 1'b0;
+        am_spacing = training_spacing;
+        desc_grant_use = desc_depth;
+      end
       for (int i = 0; i < writes; i++) begin
         ring_write(REG_SLOT_GRANT, 16'(96 + 8 * i));
-        ring_write(REG_LANE_MAP0, 16'h1B);
+        ring_write(REG_LANE_MAP0, 16'hE4);
+      end
+      if (writes > 0) begin
+        wait_cycles(2500);
+        slot_grant_use = 96 + 8 * (writes - 1);
       end
       ring_reset_pulse();
       wait_cycles(600);
     end
     drain(3000);
+    expect_slots_returned("after the ring resets, with the last SLOT_GRANT written before them");
     end_checks(1'b1);
     expect_overflows(0, 0, 0, 0);
 
     // the next training takes the defaults that the ring reset restored
     assert_core_reset(20);
+    model_exact = 1'b1;
+    am_spacing = 1024;
     slot_grant_use = 128;
     desc_grant_use = desc_depth;
     release_core();
@@ -3888,12 +3927,16 @@ module rxl_tb;
     add_frame(words, 1'b0, 7'd127, REG_ID, 16'h2222);
     add_frame(words, 1'b0, 7'd0, REG_ID, 16'h0000);
     add_frame(words, 1'b0, 7'd2, REG_ID, 16'h3333);
+    // SLOT_GRANT 90 at node 0 starts a training on the aligned link, which
+    // the core reset cuts short and the exact model does not follow
+    model_exact = 1'b0;
     start = ring_cycle;
     fork
       ring_stream(words, 0, "frames during a core reset");
       begin
         wait_cycles(120);
         assert_core_reset(20);
+        model_exact = 1'b1;
         $display("frames during a core reset: core_rst_n low from ring cycle %0d of %0d", ring_cycle - start,
                  words.size());
       end
@@ -3964,6 +4007,7 @@ module rxl_tb;
   endtask
 
   task automatic run_ring_address();
+    logic [15:0] grant;
     set_phy(4, 2, 1'b1);
     power_on();
     ring_reference.reset();
@@ -3983,12 +4027,29 @@ module rxl_tb;
     start_traffic(1024);
     wait_cycles(300);
 
+    // The frames write LANE_MAP3 0x93 before the ring reset and LANE_MAP2
+    // 0xB1 after it, at node 0 on an aligned link, and the trainings that the
+    // writes start take them, so flits are bad until a later training takes
+    // the map in use again. The exact model does not follow that.
+    model_exact = 1'b0;
+    am_spacing = training_spacing;
+    slot_grant_use = 128;
+    desc_grant_use = desc_depth;
     ring_reset_frames_phase();
-    wait_cycles(300);
-    drain(3000);
+
+    // the training that this write starts takes every register as the ring
+    // holds it
+    ring_read(REG_SLOT_GRANT, grant);
+    slot_grant_use = (grant > 16'd128) ? 128 : int'(grant);
+    ring_read(REG_DESC_GRANT, grant);
+    desc_grant_use = (int'(grant) > desc_depth) ? desc_depth : int'(grant);
+    ring_write(8'h02, 16'h00E4);
+    wait_cycles(2000);
+    drain(4000);
     stop_far_end();
     end_checks(1'b1);
     expect_overflows(0, 0, 0, 0);
+    model_exact = 1'b1;
   endtask
 
   task automatic load_vectors();
@@ -4109,16 +4170,18 @@ module rxl_tb;
 
   // Directed cases
 
-  // A core reset and a new training with the defaults of every knob
+  // A core reset and a new training with the defaults of every knob. On an
+  // aligned link the writes start a training that can take them before the
+  // core reset, so the grants in use are set first.
   task automatic fresh_link(input int max_skew);
     far_end_on = 1'b1;
     traffic_on = 1'b0;
+    slot_grant_use = 128;
+    desc_grant_use = desc_depth;
     ring_write(REG_SLOT_GRANT, 16'd128);
     ring_write(REG_DESC_GRANT, 16'(desc_depth));
     ring_write(REG_REPLAY_TIMEOUT, 16'd16);
     assert_core_reset(20);
-    slot_grant_use = 128;
-    desc_grant_use = desc_depth;
     model_timeout = 16;
     model_exact = 1'b1;
     merge_requests = 1'b0;
