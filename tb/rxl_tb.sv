@@ -307,14 +307,18 @@ module rxl_tb;
   logic [1:0] planted_halves [int];
 
   // Marker pattern on one lane while the link trains, in null flits only.
-  // With a shift of 1 to 63 it runs across two flits from that bit on; with
-  // a shift of 0 it fills the lane's block in the flit pattern_near flits
-  // from a marker (below zero: ahead of it), at every marker or at the next
-  // pattern_left ones.
+  // With a shift of 1 to 63 it runs across two flits from that bit on, in
+  // the flits that follow a marker by pattern_phase plus a multiple of
+  // pattern_period; with a shift of 0 it fills the lane's block in the flit
+  // pattern_near flits from a marker (below zero: ahead of it), at every
+  // marker or at the next pattern_left ones.
   int pattern_lane = -1;
   int pattern_shift = 0;
   int pattern_near = 0;
   int pattern_left = -1;
+  int pattern_period = 2;
+  int pattern_phase = 0;
+  int pattern_index = 0;
   bit pattern_second = 1'b0;
   int patterns_sent = 0;
 
@@ -1107,7 +1111,7 @@ module rxl_tb;
       word = (word & ~low) | (ALIGNMENT_MARKER >> (64 - pattern_shift));
       pattern_second = 1'b0;
       patterns_sent++;
-    end else begin
+    end else if (pattern_index >= pattern_phase && (pattern_index - pattern_phase) % pattern_period == 0) begin
       word = (word & low) | (ALIGNMENT_MARKER << pattern_shift);
       pattern_second = 1'b1;
     end
@@ -1125,6 +1129,7 @@ module rxl_tb;
     if (am_countdown <= 0) begin
       am_countdown = am_spacing - 1;
       pattern_second = 1'b0;
+      pattern_index = 0;
       if (watch_marker) begin
         watched_marker = produced;
         watch_marker = 1'b0;
@@ -1154,6 +1159,7 @@ module rxl_tb;
       end else begin
         pattern_second = 1'b0;
       end
+      pattern_index++;
       for (int lane = 0; lane < 16; lane++) begin
         words[lane] = f[64 * lane +: 64];
       end
@@ -4756,6 +4762,10 @@ module rxl_tb;
       what = $sformatf("lane %0d slips a bit in marker interval %0d", lane, slip_interval);
     end else if (shift > 0) begin
       what = $sformatf("pattern on lane %0d from bit %0d", lane, shift);
+    end else if (count == 1 && near < 0) begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d before the first marker", lane, -near);
+    end else if (count == 1) begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d after the first marker", lane, near);
     end else if (count > 0 && near < 0) begin
       what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d before each of the first %0d markers", lane,
                        -near, count);
@@ -4782,6 +4792,7 @@ module rxl_tb;
     pattern_shift = shift;
     pattern_near = near;
     pattern_left = count;
+    pattern_index = 0;
     pattern_second = 1'b0;
     patterns_sent = 0;
     release_core();
@@ -4848,6 +4859,8 @@ module rxl_tb;
       void'($value$plusargs("pattern_shift=%d", shift));
       void'($value$plusargs("pattern_near=%d", near));
       void'($value$plusargs("pattern_count=%d", count));
+      void'($value$plusargs("pattern_period=%d", pattern_period));
+      void'($value$plusargs("pattern_phase=%d", pattern_phase));
       void'($value$plusargs("pattern_lane_skew=%d", lane_skew));
       void'($value$plusargs("pattern_offsets=%d", offsets));
       void'($value$plusargs("slip_interval=%d", slip));
