@@ -250,7 +250,7 @@ The self-checking testbench `rxl_tb` drives the block from a far-end model
 and checks every output against the bench's own receiver and switch models.
 A run is chosen with `+test=NAME`. The sign-off command runs the twelve runs
 of `design.json`, which is the most it takes, and `make sim` and
-`make sim-poppy` run those and the four further runs below.
+`make sim-poppy` run those and the ten further runs below.
 
 | run | load | window figures | what it checks |
 |---|---|---|---|
@@ -263,7 +263,7 @@ of `design.json`, which is the most it takes, and `make sim` and
 | `replay` | full rate with lost, repeated and bad flits | none | replay requests, withdrawal, the timer, stale totals, `SEQ_ERRORS` |
 | `credits` | the `idle` run's phases, then credit-limited traffic | none | slots filled with no switch credit, the receive part of the credit loop, switch credit, descriptor and slot overflows, blocked channels |
 | `realign` | full rate with broken markers and a FIFO overflow | none | `REALIGNS`, every bit offset on every lane, a flit lost in training |
-| `core_reset` | full rate across core resets | none | a reset in mid-packet, grants taken at the next training, a burst lost in training, every grant bit |
+| `core_reset` | full rate across core resets | none | a reset in mid-packet, grants taken by the training that their write starts, a burst lost in training, every grant bit |
 | `ring` | the `ring_reset` run's phases, then ring frames | none | ring resets, positional addressing, registers, counter snapshots |
 | `vectors` | the reference model's flit stream | none | the switch bus and events against the model |
 
@@ -272,6 +272,37 @@ The further runs are `idle` and `ring_reset`, whose phases open `credits` and
 `ring`. The ring of twelve is a bench top of its own (`rxl_ring_chain_tb`).
 The directed phases `blocked_channels`, `stale_totals`, `duplicates`,
 `training_gap`, `marker_spacing` and `credit_loop` can also be run alone.
+
+Six more runs hold the four receive faults found in testing, which the RTL
+now mends. They are not in `design.json`, whose list is full.
+
+| run | what the far end and the switch do | what it checks |
+|---|---|---|
+| `ready_credit` | one `sw_credit` pulse on channel v in the cycle that ends at edge v + 1 after `core_rst_n` is released, then one packet on each channel | a pulse is counted exactly when `sw_ready` was high in its cycle |
+| `ready_credit_skew` | the same, with the demux partition's reset synchronizer released one edge early and then one edge late | the same |
+| `marker_data` | 45 data flits with the AM pattern on one to three lanes of a sublink, on an aligned link with permuted lane maps, lane skew and bit offsets | every flit accepted in time, every packet delivered as sent, `REALIGNS` 0 |
+| `marker_training` | one training a case, with the AM pattern in the null flits of one lane: across two words in every pair of flits, or at the block boundary in a flit near the first marker or near every marker; and a lane that slips a bit early in the training | alignment within 16 marker intervals, `REALIGNS` 0 where there is no slip, then data |
+| `config_write` | lane maps written inside a training, then each configuration register written on an aligned, idle link | the training after the alignment takes the maps, and every write starts a training (seen as its replay request) that takes it, with `REALIGNS` 0 |
+| `ring_reset_realign` | lane maps of 0xB1, a ring reset alone, a marker with one lane wrong, then the maps written again | flits accepted again with no core reset, `REALIGNS` 1 |
+
+`ready_credit_skew` moves the demux reset by forcing its synchronizer's
+output from `tb/rxl_reset_skew.sv`. Only `make sim` and `make sim-poppy`
+compile that file, because the sign-off command's bench must not reach
+inside the design and also runs on netlists, and the run fails if the reset
+was not moved. `marker_training` runs one case alone with `+pattern_lane=`
+and any of `+pattern_shift=`, `+pattern_near=`, `+pattern_count=`,
+`+pattern_period=`, `+pattern_phase=`, `+pattern_lane_skew=`,
+`+pattern_offsets=`, `+pattern_spacing=` and `+slip_interval=`. Every run
+takes `+seed=` for the bench's generator.
+
+`marker_training` fails on the current RTL, and stays in the list as a
+known miss. With the pattern at the block boundary of a flit one to three
+flits before or after every marker, where it falls within 3 words of the
+other lanes' markers, the sublink never locks and no realignment event is
+raised (three of its cases). That lane shows two hits within reach of every
+marker group, alike at every group, so the lock can't tell the marker from
+the data, although "Unity-RXL interface", section "Link training", says
+that data on one lane can't hold the sublink off its markers.
 
 The three power runs print their windows in ns of simulation time, at the
 first and last `core_clk` rising edge of the window, so that the sign-off
