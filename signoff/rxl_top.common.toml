@@ -57,6 +57,11 @@ from = ["u_link_train.config_request", "u_ring.config_idle", "u_error_counters.s
 reason = "request and acknowledge of the configuration pull and of the counter snapshot, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_written"]
+reason = "level flag of a configuration write that no pull has copied, into a two-stage synchronizer; the core reads it only once the link is aligned, long after the pull's acknowledge"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.held_lane_map", "u_ring.held_slot_grant", "u_ring.held_desc_grant", "u_ring.held_replay_timeout", "u_error_counters.snapshot"]
 reason = "held words, loaded through a clock gate that the synchronized request or acknowledge opens, and still while the handshake is up"
