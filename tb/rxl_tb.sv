@@ -5023,6 +5023,49 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 0);
   endtask
 
+  // Writes of REPLAY_TIMEOUT with the value in use on an aligned, idle link
+  // with markers 128 words apart and lane skew of up to 3 words. Each comes
+  // a different number of ring cycles after the last one's training, so the
+  // trainings start at many places between two markers. None of them is a
+  // realignment event, so REALIGNS must not move.
+  task automatic run_write_sweep();
+    logic [15:0] realigns;
+    logic [15:0] realigns_before;
+    int moved;
+    set_phy(20, 3, 1'b1);
+    bring_up();
+    model_exact = 1'b0;
+    profile_channels = 8'h00;
+    am_spacing = training_spacing;
+    planned_packets.push_back('{0, 1});
+    traffic_on = 1'b1;
+    while (planned_packets.size() > 0 || tx_accept_seq !== 10'(new_flits)) begin
+      wait_cycles(1);
+    end
+    traffic_on = 1'b0;
+    realigns_before = 0;
+    moved = 0;
+    for (int i = 0; i < 30; i++) begin
+      repeat (i % 11) @(posedge ring_clk);
+      ring_write(REG_REPLAY_TIMEOUT, 16'd16);
+      expect_write_training($sformatf("write %0d of REPLAY_TIMEOUT", i));
+      ring_read(REG_REALIGNS, realigns);
+      if (realigns != realigns_before) begin
+        fail($sformatf("REALIGNS went from %0d to %0d in the training that write %0d of REPLAY_TIMEOUT started",
+                       realigns_before, realigns, i));
+        moved++;
+      end
+      realigns_before = realigns;
+    end
+    $display("write sweep: 30 trainings started by writes, REALIGNS moved in %0d of them", moved);
+    profile_channels = 8'hFF;
+    start_traffic(1024);
+    wait_cycles(300);
+    drain(3000);
+    stop_far_end();
+    end_checks(1'b0);
+  endtask
+
   // The fault report's case: maps of 0xB1, a ring reset alone, a partial
   // marker before the controller writes the maps again, then the writes
   task automatic run_ring_reset_realign();
@@ -5106,12 +5149,12 @@ module rxl_tb;
 
   // Main
 
-  localparam string RUN_NAMES [28] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [29] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
                                        "light_load", "idle_link", "blocked_channels", "stale_totals",
                                        "duplicates", "training_gap", "marker_spacing", "credit_loop",
                                        "seq_errors", "ring_address", "ready_credit", "ready_credit_skew",
-                                       "marker_data", "marker_training", "config_write", "ring_reset_realign"};
+                                       "marker_data", "marker_training", "config_write", "ring_reset_realign", "write_sweep"};
   string light_fault = "";
   string idle_fault = "";
   bit run_started = 1'b0;
@@ -5366,6 +5409,14 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "config_write") begin
       run_config_write();
+      finish_run();
+    end
+  end
+
+  initial begin : write_sweep_run
+    wait (run_started);
+    if (test_name == "write_sweep") begin
+      run_write_sweep();
       finish_run();
     end
   end
