@@ -2,7 +2,7 @@
 
 SIM_FILE_LIST ?= rtl/top.f
 SIM_RUNS ?= workload replay_latency skew short_packets replay credits realign core_reset ring vectors light_load idle_link idle ring_reset seq_errors ring_address \
-    ready_credit ready_credit_skew marker_data marker_training config_write ring_reset_realign
+    ready_credit ready_credit_skew marker_data marker_training config_write ring_reset_realign write_sweep
 SIM_PERIOD_NS := 0.8888
 SIM_DIR := build/bench
 # rxl_reset_skew.sv forces a net inside the design, so it stays out of the
