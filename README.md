@@ -250,7 +250,7 @@ The self-checking testbench `rxl_tb` drives the block from a far-end model
 and checks every output against the bench's own receiver and switch models.
 A run is chosen with `+test=NAME`. The sign-off command runs the twelve runs
 of `design.json`, which is the most it takes, and `make sim` and
-`make sim-poppy` run those and the ten further runs below.
+`make sim-poppy` run those and the eleven further runs below.
 
 | run | load | window figures | what it checks |
 |---|---|---|---|
@@ -273,8 +273,8 @@ The further runs are `idle` and `ring_reset`, whose phases open `credits` and
 The directed phases `blocked_channels`, `stale_totals`, `duplicates`,
 `training_gap`, `marker_spacing` and `credit_loop` can also be run alone.
 
-Six more runs hold the four receive faults found in testing, which the RTL
-now mends. They are not in `design.json`, whose list is full.
+Seven more runs hold the four receive faults found in testing, which the
+RTL now mends. They are not in `design.json`, whose list is full.
 
 | run | what the far end and the switch do | what it checks |
 |---|---|---|
@@ -284,6 +284,7 @@ now mends. They are not in `design.json`, whose list is full.
 | `marker_training` | one training a case, with the AM pattern in the null flits of one lane: across two words in every pair of flits, or at the block boundary in a flit near the first marker or near every marker; and a lane that slips a bit early in the training | alignment within 16 marker intervals, `REALIGNS` 0 where there is no slip, then data |
 | `config_write` | lane maps written inside a training, then each configuration register written on an aligned, idle link | the training after the alignment takes the maps, and every write starts a training (seen as its replay request) that takes it, with `REALIGNS` 0 |
 | `ring_reset_realign` | lane maps of 0xB1, a ring reset alone, a marker with one lane wrong, then the maps written again | flits accepted again with no core reset, `REALIGNS` 1 |
+| `write_sweep` | thirty writes of `REPLAY_TIMEOUT` with its own value on an aligned, idle link, each at a different place between two markers | every write starts a training, and `REALIGNS` does not move |
 
 `ready_credit_skew` moves the demux reset by forcing its synchronizer's
 output from `tb/rxl_reset_skew.sv`. Only `make sim` and `make sim-poppy`
@@ -295,14 +296,23 @@ and any of `+pattern_shift=`, `+pattern_near=`, `+pattern_count=`,
 `+pattern_offsets=`, `+pattern_spacing=` and `+slip_interval=`. Every run
 takes `+seed=` for the bench's generator.
 
-`marker_training` fails on the current RTL, and stays in the list as a
-known miss. With the pattern at the block boundary of a flit one to three
+Two of these runs fail on the current RTL and stay in the list as known
+misses. `marker_training` is the first. With the pattern at the block boundary of a flit one to three
 flits before or after every marker, where it falls within 3 words of the
 other lanes' markers, the sublink never locks and no realignment event is
 raised (three of its cases). That lane shows two hits within reach of every
 marker group, alike at every group, so the lock can't tell the marker from
 the data, although "Unity-RXL interface", section "Link training", says
 that data on one lane can't hold the sublink off its markers.
+
+`write_sweep` is the second. Two of its thirty trainings count a
+realignment. In each, the search started after one lane of a sublink had
+passed its copy of a marker and before the other three lanes had, so the
+group of those three found no hit on the fourth within 3 words and raised
+a skew error. Any training that starts inside a sublink's marker group can
+count one, whatever started it, so the runs whose trainings start in
+mid-traffic pass only where their timing keeps the search clear of the
+groups.
 
 The three power runs print their windows in ns of simulation time, at the
 first and last `core_clk` rising edge of the window, so that the sign-off
