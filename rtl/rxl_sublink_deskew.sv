@@ -39,6 +39,7 @@ module rxl_sublink_deskew (
   logic            record;
   logic            record_clk;
   logic [2:0]      holdoff;
+  logic [3:0]      filled;
 
   logic [3:0]      single;
   logic [3:0]      in_group;
@@ -178,7 +179,9 @@ module rxl_sublink_deskew (
     unique_choice = exactly_one(final_choice);
   end
 
-  assign decide     = record && holdoff == 3'd0 && (|trigger) && group_size >= 3'd3;
+  // A group is judged only once all ten words were seen since the search
+  // started, so that one cut by the start is not read as a lane skew.
+  assign decide     = record && holdoff == 3'd0 && filled == 4'(DEPTH) && (|trigger) && group_size >= 3'd3;
   assign take_group = decide && (group_size == 3'd4 || unique_choice);
   assign ambiguous  = decide && group_size == 3'd3 && |candidates && !unique_choice;
   assign skew_error = decide && group_size == 3'd3 && !(|candidates);
@@ -207,7 +210,11 @@ module rxl_sublink_deskew (
       searching <= 1'b1;
       pending   <= 1'b0;
       holdoff   <= 3'd0;
+      filled    <= 4'd0;
     end else begin
+      if (record && filled != 4'(DEPTH)) begin
+        filled <= filled + 4'd1;
+      end
       if (take_group) begin
         searching <= 1'b0;
       end
