@@ -296,8 +296,8 @@ and any of `+pattern_shift=`, `+pattern_near=`, `+pattern_count=`,
 `+pattern_offsets=`, `+pattern_spacing=` and `+slip_interval=`. Every run
 takes `+seed=` for the bench's generator.
 
-Two of these runs fail on the current RTL and stay in the list as known
-misses. `marker_training` is the first. With the pattern at the block boundary of a flit one to three
+`marker_training` fails on the current RTL, and stays in the list as a
+known miss. With the pattern at the block boundary of a flit one to three
 flits before or after every marker, where it falls within 3 words of the
 other lanes' markers, the sublink never locks and no realignment event is
 raised (three of its cases). That lane shows two hits within reach of every
@@ -305,14 +305,10 @@ marker group, alike at every group, so the lock can't tell the marker from
 the data, although "Unity-RXL interface", section "Link training", says
 that data on one lane can't hold the sublink off its markers.
 
-`write_sweep` is the second. Two of its thirty trainings count a
-realignment. In each, the search started after one lane of a sublink had
-passed its copy of a marker and before the other three lanes had, so the
-group of those three found no hit on the fourth within 3 words and raised
-a skew error. Any training that starts inside a sublink's marker group can
-count one, whatever started it, so the runs whose trainings start in
-mid-traffic pass only where their timing keeps the search clear of the
-groups.
+`write_sweep` found a skew error counted where a training's search started
+inside a sublink's marker group, with one lane's copy of the marker
+already past. The sublink now judges a group only once its hit history
+holds ten words seen since the search started, and the run passes.
 
 The three power runs print their windows in ns of simulation time, at the
 first and last `core_clk` rising edge of the window, so that the sign-off
