@@ -221,8 +221,12 @@ taken (section "Register ring"). Its steps are:
    the next group keeps only those seen again at the same place and offset.
    The places of the hits give the lane skew, and the early lanes are
    delayed, up to 3 words, so that all four lanes present the AM in the same
-   cycle. Data on one lane therefore cannot hold the sublink off its
-   markers, whatever it carries.
+   cycle. A group is judged only once ten words have been searched since the
+   training started. Data with the pattern on one lane, dense or sparse, off
+   its block boundary or on it, does not hold the sublink off its markers,
+   with one exception: where the pattern falls within 3 words of that lane's
+   marker at the same place at every group, the lane keeps two hits that no
+   marker can tell apart, and the sublink does not lock.
 3. A deskewed sublink writes every valid slice into its 64-entry FIFO, with a
    marker flag on AM slices.
 4. The top discards every FIFO head until all four sublinks have shown a
@@ -462,7 +466,11 @@ the lane maps, grants and timeout only at this point. A write to any of
 later, is stored and marked, and once the link is aligned the mark starts a
 training whose pull takes it. The mark clears at the copy and at a ring
 reset. So a link that a ring reset and a training left on the defaults
-takes the controller's values again as soon as it writes them.
+takes the controller's values again as soon as it writes them. Note that
+every such write costs a training, that a grant written on an aligned link
+moves ``tx_free_slot`` or ``tx_free_desc`` at that training, backwards for
+a smaller grant, and that lane maps that do not match the board make every
+flit bad from that training on.
 
 Framing
 ^^^^^^^

@@ -124,12 +124,13 @@ Deskew FIFO and release
 Each sublink locks and deskews its four lanes together on one marker group
 and then writes each valid slice into its FIFO, with a marker flag on marker
 slices. The lock keeps the last ten words of each lane's marker hits and
-their offsets in flops (280 in a sublink), and takes a group where three or
-four lanes show a single hit within 3 words of each other. Data that carries
-the pattern on one lane, off its block boundary or on it, then cannot lock
-that lane away from its marker, where a lane that locks alone at its first
-match would keep finding the same data after every restart
-("Unity-RXL interface", section "Link training"). The top
+their offsets in flops (some 400 in a sublink with the candidates that wait
+for the next group), and takes a group where three or four lanes show a
+single hit within 3 words of each other. A lane that locked alone at its
+first match would find the same data again after every restart. The group
+rule leaves one case open: a lane whose data puts the pattern within 3 words
+of its marker at the same place at every group keeps two candidates, and its
+sublink does not lock ("Unity-RXL interface", section "Link training"). The top
 aligns the four FIFOs by discarding heads until all four heads are markers,
 pops the four markers together, and from then on pops all four FIFOs in the
 same cycle whenever all four hold an entry. Markers are dropped at release.
