@@ -94,4 +94,7 @@ R-041   baseline 3.0 demux     a      GDS          +5.3      0         +2.4     
 R-041   baseline 3.0 top       a      GDS          +86.0     0         +7.8      0          0      78.7%
 R-041   baseline 3.0 demux     b      GDS          +6.5      0         +3.7      0          0      52.1%
 R-041   baseline 3.0 top       b      GDS          +103.5    0         +7.3      0          0      79.4%
+R-042   mends, trial sublink   a      GDS          +7.3      0         +3.1      0          0      63.1%
+R-042   mends, trial top       a      GDS          +70.4     0         +7.0      0          0      78.7%
+R-042   mends, trial top       b      GDS          +124.1    0         +6.3      0          0      79.4%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
