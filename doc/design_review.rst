@@ -816,3 +816,89 @@ against targets set from part 1's figures.
      - Part 2's spare list and reach. The baseline of R-041 already lists
        every top spare as free.
      - open, part 2
+
+Receive faults found from the documents
+---------------------------------------
+
+Main was tested against its documents, and four faults were found at the
+pins of ``rxl_top`` on input that the interface allows (F1 to F4). Their
+mends were laid out once, for release 2.2, and the trials of the mends
+showed F5 and F6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - The demux opened its switch credit gate from its own reset, two
+       cycles before ``sw_ready`` rose, so a credit in either cycle was
+       counted. A switch that returns its full count when ``sw_ready``
+       rises then had more credits counted than it has buffers.
+     - high
+     - The demux's reset port is released from the register that raises
+       ``sw_ready``, a cycle ahead of it, so the gate opens in
+       ``sw_ready``'s first cycle whichever reset synchronizer releases
+       first.
+     - ``ready_credit`` and ``ready_credit_skew`` (a synchronizer an edge
+       early and an edge late).
+     - closed by R-043
+   * - F2
+     - A sublink raised a realignment for every slice with the AM pattern
+       on some but not all of its lanes, data included. An aligned link
+       whose data carried the pattern on one lane retrained at every resend
+       of that flit, and nothing was accepted again.
+     - high
+     - No partial-marker event once the sublink has passed its first
+       marker slice of the training, and before that only a slice with the
+       pattern on three lanes. A broken marker on an aligned link shows at
+       the release or as a bad flit.
+     - ``marker_data``, and the ``realign`` run's broken markers.
+     - closed by R-043
+   * - F3
+     - Each lane locked alone at its first match, so the pattern in data
+       off the block boundary on one lane during a training locked that
+       lane there. The next marker restarted the training, and the same
+       data won again: 92 realignments in 40,000 cycles and no alignment.
+     - high
+     - The lanes of a sublink lock together on a marker group taken from
+       each lane's hits of the last ten words (section "Deskew FIFO and
+       release" of the specification).
+     - ``marker_training``.
+     - closed by R-043, with F6 open
+   * - F4
+     - A ring reset returned the registers to their defaults, a
+       realignment before the controller wrote them again pulled the
+       defaults, and the writes that followed never reached the core. With
+       lane maps of 0xB1 every flit was bad until a core reset.
+     - high
+     - A configuration write that no pull has copied starts a training
+       once the link is aligned. The training is not a realignment event.
+     - ``config_write``, ``ring_reset_realign`` and the changed
+       ``core_reset``, ``ring``, ``ring_reset`` and ``ring_address`` runs.
+     - closed by R-043
+   * - F5
+     - With F4's mend a training can start anywhere between markers. One
+       that started inside a marker group left some lanes' copies out of
+       the history, and the sublink counted a lane skew (2 of 30 trainings).
+     - medium
+     - A group is judged only once ten words have been searched since the
+       training started.
+     - ``write_sweep``.
+     - closed by R-043
+   * - F6
+     - Where one lane carries the pattern within 3 words of its marker at
+       the same place at every group, that lane keeps two hits that no
+       marker can tell apart, and the sublink never locks. No realignment
+       event is raised.
+     - medium
+     - None in this release. Only the flit CRC could decide, by trying one
+       hit and training again on a run of bad flits, which would be a new
+       realignment event. The interface states the case.
+     - The known-miss cases of ``marker_training``, which fail.
+     - open
