@@ -220,7 +220,7 @@ and the spare cell checks must catch. Other targets:
 | `make place LEVEL=... REV=a` | floorplan to placement of one level |
 | `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
 | `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
-| `make signoff` | every level of both revisions from the RTL to GDS, the partitions' GDS against run R-036's checksums, the sign-off command on every level, the power check of every level at each load (`make power-loads`), revision A's breakdowns, their excerpts and the levers, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | every level of both revisions from the RTL to GDS, the demux's GDS against run R-036's checksums, the sign-off command on every level, the power check of every level at each load (`make power-loads`), revision A's breakdowns, their excerpts and the levers, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make signoff-checks` | scan shift, the chain links' shift timing, the reset check on the RTL and the synthesized netlists, targets, the spare cells' reach and their checks' own tests, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, the equivalence proofs and their faults, and the tops' spare lists |
 | `make spare-reach LEVEL=... REV=a` | spare count, the spares in use, area share, and the largest distance from a register of the level to a free spare group and to a free spare flop, against the budgets |
 | `make spare-list LEVEL=... REV=a` | the hand-off list of spare cells: type, place, used or free, the tie of each input, the chain and clock of each flop, and the used and free cells of each group |
@@ -230,7 +230,7 @@ and the spare cell checks must catch. Other targets:
 | `make shift-links LEVEL=... REV=a` | every scan flop's clock edge and every chain link's hold in shift, in OpenSTA |
 | `make equiv-final LEVEL=... REV=a` | proof of a level's routed netlist against its RTL, with every compare point decided |
 | `make equiv-faults REV=a` | copies of the final netlists with one gate changed, found by a query in each netlist, which the proofs must catch (`EQUIV_FAULTS_SPARE` names a used spare gate for a fault of its own) |
-| `make base-gds` | the partitions' GDS files against run R-036's checksums |
+| `make base-gds` | the demux's GDS files against run R-036's checksums, since its RTL and flow are release 2.0's |
 | `make target-faults LEVEL=...` | copies of a placement with faults that the targets check must catch |
 | `make congestion-image LEVEL=...` | the global route's congestion of a placement as a picture |
 | `make power-loads` | the power check of every level and revision at the sustained, light and idle loads, partitions first, each top with its partitions' figures of the same load (`checks/partition_power.py`) |
