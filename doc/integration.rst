@@ -7,15 +7,12 @@ one for each scale-up port. The block is ``rxl_top``. Its partitions
 netlist, so the GPU sees one hard macro. Both revisions are handed off:
 revision A on the full outline and revision B on an outline 13.2 um
 narrower, which leaves a strip at the east edge for the transmit layer.
-Release 2.1 hands off release 2.0's base of every level, laid out from the
-RTL with spare cells for metal-only fixes (section "Spare cells"), and a
-top changed in metal alone on its spare gates so that the ports on one
-register ring are addressed by their place on it (section "ECO history").
-Release 2.0 holds the two ECO rounds before it in its RTL and its grid.
-The ring change is now in the RTL too, for the next base, which will hand
-off a top with every spare group free. Until that release the hand-off
-stays release 2.1's. Figures here name the run that made them. The sign-off state of each level
-and revision is in the README.
+Release 2.2 hands off a base of every level laid out from the RTL, with
+spare cells for metal-only fixes (section "Spare cells"). Its RTL holds
+the three ECO rounds before it and the mends of four receive faults, and
+every spare is free. The demux's layouts are release 2.0's, byte for byte,
+and the sublink and the tops are new. Figures here name the run that made
+them. The sign-off state of each level and revision is in the README.
 
 Views
 -----
@@ -295,7 +292,10 @@ the block passes every word on two ring_clk cycles after it arrived. The
 registers, their addresses and resets are in "Unity-RXL interface", section
 "Register ring". The core takes the lane maps, grants and replay timeout
 only at a link training, through the configuration pull, and the error
-counters reach the ring through a snapshot within 12 ring cycles.
+counters reach the ring through a snapshot within 12 ring cycles. On an
+aligned link a write to any of them starts such a training, so the
+controller writes the configuration once, after each ring reset, and not
+in passing: every write costs a training and a replay.
 
 From release 2.1 the twelve ports can share one ring. Chain them from the
 controller's output through each port's ``ring_in_*`` and ``ring_out_*`` in
@@ -417,17 +417,16 @@ A fix is mapped onto the nearest group that holds the cells it needs:
   output is QN, so the logic it feeds takes the inverse or the group's INV.
 - A constant. The group's TIEHIx1 gives a 1, and its TIELOx1 a 0.
 
-Release 2.1's ring ECO used every gate of the top's groups 0 to 3, which lie
-nearest the ring at the band's west end. Their flops and TIEHI, and groups 4
-to 8 whole, are left. The partitions' spares are all free. The hand-off's
-spare lists mark each spare as used or free.
+Every spare of every level is free in release 2.2, since release 2.1's ring
+change, which used the top's groups 0 to 3, is now made from the RTL. The
+hand-off's spare lists mark each spare as used or free.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 30 48
 
    * - Level
-     - Used in release 2.1
+     - Used in release 2.2
      - Left
    * - ``rxl_sublink``
      - none
@@ -436,8 +435,8 @@ spare lists mark each spare as used or free.
      - none
      - 38 groups whole
    * - ``rxl_top``
-     - groups 0 to 3: XOR2x2, AO22x1, NAND2x1, NOR2x1, INVx1, BUFx2
-     - groups 0 to 3: both flops and the TIEHI; groups 4 to 8 whole
+     - none
+     - 9 groups whole
 
 The flop stays on its chain, so the scan patterns after a fix must be made
 again from the new netlist. Such a fix moves no cell and adds no clock-tree
@@ -450,11 +449,10 @@ ECO history
 
 Each round changed the routed layouts of the frozen design, and its RTL and
 test changes were a patch applied to a copy. Release 2.0 carries rounds 1
-and 2 in its RTL and in the top's floorplan grid and lays every level out
-again, so those rounds rebuild only from their own release commits. Round 3
-is made on release 2.0's routed tops with the spare gates alone, and
-release 2.1's ``make signoff`` rebuilds release 2.0, checks its GDS against
-run R-036's checksums and then makes the round.
+and 2 in its RTL and in the top's floorplan grid, and release 2.2 carries
+round 3 in its RTL, and each lays its levels out again. Each round's
+scripts, patches and configurations are kept in ``eco/`` as they ran, and
+they rebuild only from their own release commits.
 
 .. list-table::
    :header-rows: 1
