@@ -306,18 +306,21 @@ module rxl_tb;
   int planted_flits = 0;
   logic [1:0] planted_halves [int];
 
-  // Marker pattern on one lane while the link trains, in null flits only.
-  // With a shift of 1 to 63 it runs across two flits from that bit on, in
-  // the flits that follow a marker by pattern_phase plus a multiple of
-  // pattern_period; with a shift of 0 it fills the lane's block in the flit
-  // pattern_near flits from a marker (below zero: ahead of it), at every
-  // marker or at the next pattern_left ones.
-  int pattern_lane = -1;
+  // Marker pattern on the lanes set in pattern_lanes while the link trains,
+  // in null flits only. With a shift of 1 to 63 it runs across two flits
+  // from that bit on, in the flits that follow a marker by pattern_phase plus
+  // a multiple of pattern_period; with a shift of 0 it fills the lane's block
+  // in the flit pattern_near flits from a marker (below zero: ahead of it),
+  // at every marker or at the next pattern_left ones. A list in
+  // pattern_phases gives each marker interval its phase in turn.
+  logic [15:0] pattern_lanes = '0;
   int pattern_shift = 0;
   int pattern_near = 0;
   int pattern_left = -1;
   int pattern_period = 2;
   int pattern_phase = 0;
+  int pattern_phases [$];
+  int pattern_interval = 0;
   int pattern_index = 0;
   bit pattern_second = 1'b0;
   int patterns_sent = 0;
@@ -1098,24 +1101,41 @@ module rxl_tb;
   function automatic logic [1023:0] with_pattern(input logic [1023:0] f, input int countdown);
     logic [63:0] word;
     logic [63:0] low;
-    word = f[64 * pattern_lane +: 64];
+    bit whole;
+    bit first;
+    bit second;
     low = (64'd1 << pattern_shift) - 64'd1;
+    whole = 1'b0;
+    first = 1'b0;
+    second = 1'b0;
     if (pattern_shift == 0) begin
       if (pattern_left != 0 && ((pattern_near < 0 && countdown == -pattern_near)
                                 || (pattern_near > 0 && countdown == am_spacing - pattern_near))) begin
-        word = ALIGNMENT_MARKER;
+        whole = 1'b1;
         patterns_sent++;
         pattern_left -= (pattern_left > 0) ? 1 : 0;
       end
     end else if (pattern_second) begin
-      word = (word & ~low) | (ALIGNMENT_MARKER >> (64 - pattern_shift));
+      second = 1'b1;
       pattern_second = 1'b0;
       patterns_sent++;
     end else if (pattern_index >= pattern_phase && (pattern_index - pattern_phase) % pattern_period == 0) begin
-      word = (word & low) | (ALIGNMENT_MARKER << pattern_shift);
+      first = 1'b1;
       pattern_second = 1'b1;
     end
-    f[64 * pattern_lane +: 64] = word;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (pattern_lanes[lane]) begin
+        word = f[64 * lane +: 64];
+        if (whole) begin
+          word = ALIGNMENT_MARKER;
+        end else if (second) begin
+          word = (word & ~low) | (ALIGNMENT_MARKER >> (64 - pattern_shift));
+        end else if (first) begin
+          word = (word & low) | (ALIGNMENT_MARKER << pattern_shift);
+        end
+        f[64 * lane +: 64] = word;
+      end
+    end
     return with_crc(f);
   endfunction
 
@@ -1130,6 +1150,10 @@ module rxl_tb;
       am_countdown = am_spacing - 1;
       pattern_second = 1'b0;
       pattern_index = 0;
+      if (pattern_phases.size() > 0) begin
+        pattern_phase = pattern_phases[pattern_interval % pattern_phases.size()];
+        pattern_interval++;
+      end
       if (watch_marker) begin
         watched_marker = produced;
         watch_marker = 1'b0;
@@ -1154,7 +1178,7 @@ module rxl_tb;
     end else begin
       am_countdown--;
       f = next_flit(info);
-      if (pattern_lane >= 0 && info.null_flit && !info.vector) begin
+      if (pattern_lanes != 0 && info.null_flit && !info.vector) begin
         f = with_pattern(f, countdown);
       end else begin
         pattern_second = 1'b0;
@@ -2550,6 +2574,21 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 0);
   endtask
 
+  // Lock on the marker with the pattern in the null flits of one lane of
+  // each sublink while the link trains. Lanes 14 and 15 carry the control
+  // sector, so the pattern stays off them.
+  task automatic lock_phase();
+    far_end_on = 1'b1;
+
+    // dense pattern: the lane's data hits repeat their offset
+    lock_case('{1, 1, 3, 1}, 1'b0, 21, 2, '{0}, 256);
+
+    // one data hit an interval, at flit 2 and 3 in turn, so that the first
+    // group holds two candidates and only the next one tells them apart
+    lock_case('{3, 3, 1, 1}, 1'b1, 40, 1000, '{0, 1}, 256);
+    stop_far_end();
+  endtask
+
   task automatic run_skew();
     logic [15:0] realigns;
     logic [15:0] realigns_up;
@@ -2644,6 +2683,7 @@ module rxl_tb;
     expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
 
     marker_phase();
+    lock_phase();
   endtask
 
   task automatic run_idle();
@@ -4755,9 +4795,6 @@ module rxl_tb;
   task automatic pattern_case(input int lane, input int shift, input int near, input int count, input int lane_skew,
                               input bit offsets, input int spacing, input int slip_interval);
     string what;
-    int waited;
-    int limit;
-    logic [15:0] realigns;
     if (slip_interval >= 0) begin
       what = $sformatf("lane %0d slips a bit in marker interval %0d", lane, slip_interval);
     end else if (shift > 0) begin
@@ -4788,10 +4825,71 @@ module rxl_tb;
       bit_offset[lane] = 62;
     end
     far_end_reset();
-    pattern_lane = (slip_interval >= 0) ? -1 : lane;
+    pattern_lanes = (slip_interval >= 0) ? 16'h0 : 16'(1 << lane);
     pattern_shift = shift;
     pattern_near = near;
     pattern_left = count;
+    pattern_phases.delete();
+    pattern_training(what, spacing, lane, slip_interval);
+  endtask
+
+  // The pattern across two flits on one lane of every sublink, odd[k] of
+  // sublink k, which sits a word early or late against the other three.
+  // Every bit offset is 0 and there is no skew between sublinks. Each marker
+  // interval takes the next entry of phases.
+  task automatic lock_case(input int odd [4], input bit early, input int shift, input int period, input int phases [$],
+                           input int spacing);
+    string what;
+    string places;
+    logic [15:0] lanes;
+    places = "";
+    foreach (phases[i]) begin
+      if (i > 0) begin
+        places = {places, " or "};
+      end
+      places = $sformatf("%s%0d", places, phases[i] + 1);
+    end
+    lanes = '0;
+    for (int k = 0; k < 4; k++) begin
+      lanes[4 * k + odd[k]] = 1'b1;
+    end
+    if (period >= spacing) begin
+      what = $sformatf("pattern on lanes %0d %0d %0d %0d from bit %0d, once a marker interval from flit %s",
+                       odd[0], 4 + odd[1], 8 + odd[2], 12 + odd[3], shift, places);
+    end else begin
+      what = $sformatf("pattern on lanes %0d %0d %0d %0d from bit %0d, every %0d flits from flit %s",
+                       odd[0], 4 + odd[1], 8 + odd[2], 12 + odd[3], shift, period, places);
+    end
+    if (early) begin
+      what = $sformatf("%s, each a word early, markers %0d apart", what, spacing);
+    end else begin
+      what = $sformatf("%s, each a word late, markers %0d apart", what, spacing);
+    end
+    assert_core_reset(20);
+    set_phy(0, 0, 1'b0);
+    for (int lane = 0; lane < 16; lane++) begin
+      set_lane_skew(lane, (lanes[lane] == early) ? 0 : 1);
+    end
+    far_end_reset();
+    pattern_lanes = lanes;
+    pattern_shift = shift;
+    pattern_period = period;
+    pattern_phases = phases;
+    pattern_interval = 0;
+    pattern_phase = phases[0];
+    pattern_training(what, spacing, 0, -1);
+    pattern_phases.delete();
+    pattern_period = 2;
+    pattern_phase = 0;
+  endtask
+
+  // Training from a core reset with the pattern set up, then data. The lane
+  // slip_lane slips a bit in marker interval slip_interval, if that is not
+  // below zero.
+  task automatic pattern_training(input string what, input int spacing, input int slip_lane, input int slip_interval);
+    int waited;
+    int limit;
+    logic [15:0] realigns;
     pattern_index = 0;
     pattern_second = 1'b0;
     patterns_sent = 0;
@@ -4804,18 +4902,18 @@ module rxl_tb;
       wait_cycles(1);
       waited++;
       if (slip_interval >= 0 && waited == spacing * slip_interval + spacing) begin
-        bit_offset[lane]++;
+        bit_offset[slip_lane]++;
       end
     end
     if (!link_seen) begin
-      pattern_lane = -1;
+      pattern_lanes = '0;
       repeat (16) @(posedge ring_clk);
       ring_read(REG_REALIGNS, realigns);
       fail($sformatf("%s: link not aligned %0d cycles after the search started, REALIGNS %0d", what, limit, realigns));
       return;
     end
     link_up();
-    pattern_lane = -1;
+    pattern_lanes = '0;
     if (slip_interval < 0 && patterns_sent == 0) begin
       fail($sformatf("%s: no pattern was sent while the link trained", what));
     end
