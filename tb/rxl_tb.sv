@@ -4883,6 +4883,34 @@ module rxl_tb;
     pattern_phase = 0;
   endtask
 
+  // The pattern at the block boundary of one lane, near flits from every
+  // marker, with the lanes of its sublink at the given skews
+  task automatic boundary_case(input int lane, input int near, input int skews [4], input bit offsets, input int spacing);
+    string what;
+    if (near < 0) begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d before each marker", lane, -near);
+    end else begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d after each marker", lane, near);
+    end
+    what = $sformatf("%s, lane skews %0d %0d %0d %0d", what, skews[0], skews[1], skews[2], skews[3]);
+    if (offsets) begin
+      what = {what, " and bit offsets"};
+    end
+    what = $sformatf("%s, markers %0d apart", what, spacing);
+    assert_core_reset(20);
+    set_phy(0, 0, offsets);
+    for (int j = 0; j < 4; j++) begin
+      set_lane_skew(4 * (lane / 4) + j, skews[j]);
+    end
+    far_end_reset();
+    pattern_lanes = 16'(1 << lane);
+    pattern_shift = 0;
+    pattern_near = near;
+    pattern_left = -1;
+    pattern_phases.delete();
+    pattern_training(what, spacing, lane, -1);
+  endtask
+
   // Training from a core reset with the pattern set up, then data. The lane
   // slip_lane slips a bit in marker interval slip_interval, if that is not
   // below zero.
@@ -4987,16 +5015,27 @@ module rxl_tb;
     pattern_case(9, 0, -3, 1, 3, 1'b1, 300, -1);
     pattern_case(12, 0, 2, 1, 3, 1'b1, 256, -1);
 
-    // the same, near every marker
-    pattern_case(0, 0, -1, -1, 0, 1'b0, 256, -1);
-    pattern_case(6, 0, 1, -1, 3, 1'b1, 256, -1);
-    pattern_case(9, 0, -2, -1, 3, 1'b1, 300, -1);
-    pattern_case(12, 0, 3, -1, 3, 1'b1, 256, -1);
+    // the same, near every marker, with lane 11 two words late so that the
+    // pattern is four words from lane 11's marker
+    boundary_case(9, -2, '{0, 0, 0, 2}, 1'b1, 300);
 
     // A lane that slips before its sublink's first marker slice leaves a
     // slice with the marker on three lanes, which must restart the training
     pattern_case(9, 0, 0, -1, 3, 1'b1, 256, 0);
     pattern_case(2, 0, 0, -1, 3, 1'b1, 256, 1);
+    stop_far_end();
+  endtask
+
+  // The pattern at the block boundary of one lane, at the same place within
+  // three words of every marker group. Its hits share the marker's offset and
+  // come again at every group, so the lock can't pick the marker by offset
+  // or by the next group. The interface still requires the link to align.
+  task automatic run_marker_ambiguous();
+    power_on();
+    read_depth();
+    boundary_case(0, -1, '{0, 0, 0, 0}, 1'b0, 256);
+    boundary_case(6, 1, '{0, 1, 0, 2}, 1'b1, 256);
+    boundary_case(12, 3, '{0, 1, 2, 0}, 1'b1, 256);
     stop_far_end();
   endtask
 
@@ -5247,12 +5286,13 @@ module rxl_tb;
 
   // Main
 
-  localparam string RUN_NAMES [29] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [30] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
                                        "light_load", "idle_link", "blocked_channels", "stale_totals",
                                        "duplicates", "training_gap", "marker_spacing", "credit_loop",
                                        "seq_errors", "ring_address", "ready_credit", "ready_credit_skew",
-                                       "marker_data", "marker_training", "config_write", "ring_reset_realign", "write_sweep"};
+                                       "marker_data", "marker_training", "marker_ambiguous", "config_write",
+                                       "ring_reset_realign", "write_sweep"};
   string light_fault = "";
   string idle_fault = "";
   bit run_started = 1'b0;
@@ -5309,7 +5349,7 @@ module rxl_tb;
       forever #5.0 ring_clk = ~ring_clk;
     join_none
 
-    watchdog_cycles = (test_name == "marker_training") ? 120000 : 40000;
+    watchdog_cycles = (test_name == "marker_training" || test_name == "marker_ambiguous") ? 120000 : 40000;
     fork
       begin
         wait (cycle_count >= watchdog_cycles);
@@ -5499,6 +5539,14 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "marker_training") begin
       run_marker_training();
+      finish_run();
+    end
+  end
+
+  initial begin : marker_ambiguous_run
+    wait (run_started);
+    if (test_name == "marker_ambiguous") begin
+      run_marker_ambiguous();
       finish_run();
     end
   end
