@@ -3,6 +3,9 @@
 SIM_FILE_LIST ?= rtl/top.f
 SIM_RUNS ?= workload replay_latency skew short_packets replay credits realign core_reset ring vectors light_load idle_link idle ring_reset seq_errors ring_address \
     ready_credit ready_credit_skew marker_data marker_training config_write ring_reset_realign write_sweep
+# Runs that fail on the current RTL, kept out of make sim and CI and run by
+# make sim-misses, which fails while any of them fails
+SIM_MISSES ?= marker_ambiguous
 SIM_PERIOD_NS := 0.8888
 SIM_DIR := build/bench
 # rxl_reset_skew.sv forces a net inside the design, so it stays out of the
@@ -59,6 +62,16 @@ sim: $(SIM_BIN) $(SIM_CHAIN_BIN)
 	echo "all runs: $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$total_start }") s"; \
 	exit $$status
 
+sim-misses: $(SIM_BIN)
+	@status=0; \
+	for run in $(SIM_MISSES); do \
+	    log=$(SIM_DIR)/$$run.verilator.log; start=$$(date +%s.%N); \
+	    $(SIM_BIN) +test=$$run +period_ns=$(SIM_PERIOD_NS) >$$log 2>&1; code=$$?; \
+	    seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	    $(call sim_judge,$$log); \
+	done; \
+	exit $$status
+
 sim-poppy: $(SIM_FILE_LIST) $(SIM_RTL_FILES) $(SIM_TB_FILES)
 	@mkdir -p $(SIM_DIR)/poppy
 	@status=0; \
@@ -76,4 +89,4 @@ sim-poppy: $(SIM_FILE_LIST) $(SIM_RTL_FILES) $(SIM_TB_FILES)
 	$(call sim_judge,$$log); \
 	exit $$status
 
-.PHONY: sim sim-poppy
+.PHONY: sim sim-misses sim-poppy
