@@ -2580,12 +2580,20 @@ module rxl_tb;
   task automatic lock_phase();
     far_end_on = 1'b1;
 
-    // dense pattern: the lane's data hits repeat their offset
-    lock_case('{1, 1, 3, 1}, 1'b0, 21, 2, '{0}, 256);
+    // dense pattern, whose hits repeat their offset, with the lane next to
+    // the pattern's lane two words late, so that this lane's marker falls
+    // where the pattern has no hit
+    lock_case(16'h2882, '{2, 0, 0, 0, 0, 0, 2, 0, 0, 0, 2, 0, 2, 0, 0, 0}, 50, 2, '{1}, 128);
 
-    // one data hit an interval, at flit 2 and 3 in turn, so that the first
-    // group holds two candidates and only the next one tells them apart
-    lock_case('{3, 3, 1, 1}, 1'b1, 40, 1000, '{0, 1}, 256);
+    // one hit an interval, at flit 2 and 3 in turn, on a lane a word early:
+    // the first group holds two candidates and only the next one tells them
+    // apart
+    lock_case(16'h2288, '{1, 1, 1, 0, 1, 1, 1, 0, 1, 0, 1, 1, 1, 0, 1, 1}, 40, 1000, '{0, 1}, 128);
+
+    // one hit seven flits ahead of every marker (the pattern from flit 120 of
+    // 128), alone in its lane's history when it passes the age at which a
+    // marker group is judged
+    lock_case(16'h1421, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 33, 1000, '{119}, 128);
     stop_far_end();
   endtask
 
@@ -4833,42 +4841,36 @@ module rxl_tb;
     pattern_training(what, spacing, lane, slip_interval);
   endtask
 
-  // The pattern across two flits on one lane of every sublink, odd[k] of
-  // sublink k, which sits a word early or late against the other three.
-  // Every bit offset is 0 and there is no skew between sublinks. Each marker
-  // interval takes the next entry of phases.
-  task automatic lock_case(input int odd [4], input bit early, input int shift, input int period, input int phases [$],
-                           input int spacing);
+  // The pattern across two flits on the lanes set in lanes, with each lane
+  // delayed by its entry in skews. Every bit offset is 0 and the sublinks
+  // are not skewed against each other. Each marker interval takes the next
+  // entry of phases.
+  task automatic lock_case(input logic [15:0] lanes, input int skews [16], input int shift, input int period,
+                           input int phases [$], input int spacing);
     string what;
-    string places;
-    logic [15:0] lanes;
-    places = "";
-    foreach (phases[i]) begin
-      if (i > 0) begin
-        places = {places, " or "};
+    what = "pattern on lanes";
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lanes[lane]) begin
+        what = $sformatf("%s %0d", what, lane);
       end
-      places = $sformatf("%s%0d", places, phases[i] + 1);
     end
-    lanes = '0;
+    what = $sformatf("%s from bit %0d", what, shift);
+    if (period < spacing) begin
+      what = $sformatf("%s every %0d flits", what, period);
+    end
+    what = $sformatf("%s from flit %0d", what, phases[0] + 1);
+    for (int i = 1; i < phases.size(); i++) begin
+      what = $sformatf("%s or %0d", what, phases[i] + 1);
+    end
+    what = {what, " after each marker, lane skews"};
     for (int k = 0; k < 4; k++) begin
-      lanes[4 * k + odd[k]] = 1'b1;
+      what = $sformatf("%s %0d%0d%0d%0d", what, skews[4 * k], skews[4 * k + 1], skews[4 * k + 2], skews[4 * k + 3]);
     end
-    if (period >= spacing) begin
-      what = $sformatf("pattern on lanes %0d %0d %0d %0d from bit %0d, once a marker interval from flit %s",
-                       odd[0], 4 + odd[1], 8 + odd[2], 12 + odd[3], shift, places);
-    end else begin
-      what = $sformatf("pattern on lanes %0d %0d %0d %0d from bit %0d, every %0d flits from flit %s",
-                       odd[0], 4 + odd[1], 8 + odd[2], 12 + odd[3], shift, period, places);
-    end
-    if (early) begin
-      what = $sformatf("%s, each a word early, markers %0d apart", what, spacing);
-    end else begin
-      what = $sformatf("%s, each a word late, markers %0d apart", what, spacing);
-    end
+    what = $sformatf("%s, markers %0d apart", what, spacing);
     assert_core_reset(20);
     set_phy(0, 0, 1'b0);
     for (int lane = 0; lane < 16; lane++) begin
-      set_lane_skew(lane, (lanes[lane] == early) ? 0 : 1);
+      set_lane_skew(lane, skews[lane]);
     end
     far_end_reset();
     pattern_lanes = lanes;
@@ -4922,8 +4924,12 @@ module rxl_tb;
     pattern_second = 1'b0;
     patterns_sent = 0;
     release_core();
+
+    // The search starts half an interval ahead of the first marker, and the
+    // pattern keeps its place as if a marker had come before
     am_spacing = spacing;
     am_countdown = spacing / 2;
+    pattern_index = spacing - 1 - am_countdown;
     limit = 16 * spacing + spacing / 2;
     waited = 0;
     while (!link_seen && waited < limit) begin
