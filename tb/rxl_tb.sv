@@ -306,18 +306,21 @@ module rxl_tb;
   int planted_flits = 0;
   logic [1:0] planted_halves [int];
 
-  // Marker pattern on one lane while the link trains, in null flits only.
-  // With a shift of 1 to 63 it runs across two flits from that bit on, in
-  // the flits that follow a marker by pattern_phase plus a multiple of
-  // pattern_period; with a shift of 0 it fills the lane's block in the flit
-  // pattern_near flits from a marker (below zero: ahead of it), at every
-  // marker or at the next pattern_left ones.
-  int pattern_lane = -1;
+  // Marker pattern on the lanes set in pattern_lanes while the link trains,
+  // in null flits only. With a shift of 1 to 63 it runs across two flits
+  // from that bit on, in the flits that follow a marker by pattern_phase plus
+  // a multiple of pattern_period; with a shift of 0 it fills the lane's block
+  // in the flit pattern_near flits from a marker (below zero: ahead of it),
+  // at every marker or at the next pattern_left ones. A list in
+  // pattern_phases gives each marker interval its phase in turn.
+  logic [15:0] pattern_lanes = '0;
   int pattern_shift = 0;
   int pattern_near = 0;
   int pattern_left = -1;
   int pattern_period = 2;
   int pattern_phase = 0;
+  int pattern_phases [$];
+  int pattern_interval = 0;
   int pattern_index = 0;
   bit pattern_second = 1'b0;
   int patterns_sent = 0;
@@ -1098,24 +1101,41 @@ module rxl_tb;
   function automatic logic [1023:0] with_pattern(input logic [1023:0] f, input int countdown);
     logic [63:0] word;
     logic [63:0] low;
-    word = f[64 * pattern_lane +: 64];
+    bit whole;
+    bit first;
+    bit second;
     low = (64'd1 << pattern_shift) - 64'd1;
+    whole = 1'b0;
+    first = 1'b0;
+    second = 1'b0;
     if (pattern_shift == 0) begin
       if (pattern_left != 0 && ((pattern_near < 0 && countdown == -pattern_near)
                                 || (pattern_near > 0 && countdown == am_spacing - pattern_near))) begin
-        word = ALIGNMENT_MARKER;
+        whole = 1'b1;
         patterns_sent++;
         pattern_left -= (pattern_left > 0) ? 1 : 0;
       end
     end else if (pattern_second) begin
-      word = (word & ~low) | (ALIGNMENT_MARKER >> (64 - pattern_shift));
+      second = 1'b1;
       pattern_second = 1'b0;
       patterns_sent++;
     end else if (pattern_index >= pattern_phase && (pattern_index - pattern_phase) % pattern_period == 0) begin
-      word = (word & low) | (ALIGNMENT_MARKER << pattern_shift);
+      first = 1'b1;
       pattern_second = 1'b1;
     end
-    f[64 * pattern_lane +: 64] = word;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (pattern_lanes[lane]) begin
+        word = f[64 * lane +: 64];
+        if (whole) begin
+          word = ALIGNMENT_MARKER;
+        end else if (second) begin
+          word = (word & ~low) | (ALIGNMENT_MARKER >> (64 - pattern_shift));
+        end else if (first) begin
+          word = (word & low) | (ALIGNMENT_MARKER << pattern_shift);
+        end
+        f[64 * lane +: 64] = word;
+      end
+    end
     return with_crc(f);
   endfunction
 
@@ -1130,6 +1150,10 @@ module rxl_tb;
       am_countdown = am_spacing - 1;
       pattern_second = 1'b0;
       pattern_index = 0;
+      if (pattern_phases.size() > 0) begin
+        pattern_phase = pattern_phases[pattern_interval % pattern_phases.size()];
+        pattern_interval++;
+      end
       if (watch_marker) begin
         watched_marker = produced;
         watch_marker = 1'b0;
@@ -1154,7 +1178,7 @@ module rxl_tb;
     end else begin
       am_countdown--;
       f = next_flit(info);
-      if (pattern_lane >= 0 && info.null_flit && !info.vector) begin
+      if (pattern_lanes != 0 && info.null_flit && !info.vector) begin
         f = with_pattern(f, countdown);
       end else begin
         pattern_second = 1'b0;
@@ -2550,6 +2574,29 @@ module rxl_tb;
     expect_overflows(0, 0, 0, 0);
   endtask
 
+  // Lock on the marker with the pattern in the null flits of one lane of
+  // each sublink while the link trains. Lanes 14 and 15 carry the control
+  // sector, so the pattern stays off them.
+  task automatic lock_phase();
+    far_end_on = 1'b1;
+
+    // dense pattern, whose hits repeat their offset, with the lane next to
+    // the pattern's lane two words late, so that this lane's marker falls
+    // where the pattern has no hit
+    lock_case(16'h2882, '{2, 0, 0, 0, 0, 0, 2, 0, 0, 0, 2, 0, 2, 0, 0, 0}, 50, 2, '{1}, 128);
+
+    // one hit an interval, at flit 2 and 3 in turn, on a lane a word early:
+    // the first group holds two candidates and only the next one tells them
+    // apart
+    lock_case(16'h2288, '{1, 1, 1, 0, 1, 1, 1, 0, 1, 0, 1, 1, 1, 0, 1, 1}, 40, 1000, '{0, 1}, 128);
+
+    // one hit seven flits ahead of every marker (the pattern from flit 120 of
+    // 128), alone in its lane's history when it passes the age at which a
+    // marker group is judged
+    lock_case(16'h1421, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, 33, 1000, '{119}, 128);
+    stop_far_end();
+  endtask
+
   task automatic run_skew();
     logic [15:0] realigns;
     logic [15:0] realigns_up;
@@ -2644,6 +2691,7 @@ module rxl_tb;
     expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
 
     marker_phase();
+    lock_phase();
   endtask
 
   task automatic run_idle();
@@ -4755,9 +4803,6 @@ module rxl_tb;
   task automatic pattern_case(input int lane, input int shift, input int near, input int count, input int lane_skew,
                               input bit offsets, input int spacing, input int slip_interval);
     string what;
-    int waited;
-    int limit;
-    logic [15:0] realigns;
     if (slip_interval >= 0) begin
       what = $sformatf("lane %0d slips a bit in marker interval %0d", lane, slip_interval);
     end else if (shift > 0) begin
@@ -4788,34 +4833,121 @@ module rxl_tb;
       bit_offset[lane] = 62;
     end
     far_end_reset();
-    pattern_lane = (slip_interval >= 0) ? -1 : lane;
+    pattern_lanes = (slip_interval >= 0) ? 16'h0 : 16'(1 << lane);
     pattern_shift = shift;
     pattern_near = near;
     pattern_left = count;
+    pattern_phases.delete();
+    pattern_training(what, spacing, lane, slip_interval);
+  endtask
+
+  // The pattern across two flits on the lanes set in lanes, with each lane
+  // delayed by its entry in skews. Every bit offset is 0 and the sublinks
+  // are not skewed against each other. Each marker interval takes the next
+  // entry of phases.
+  task automatic lock_case(input logic [15:0] lanes, input int skews [16], input int shift, input int period,
+                           input int phases [$], input int spacing);
+    string what;
+    what = "pattern on lanes";
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lanes[lane]) begin
+        what = $sformatf("%s %0d", what, lane);
+      end
+    end
+    what = $sformatf("%s from bit %0d", what, shift);
+    if (period < spacing) begin
+      what = $sformatf("%s every %0d flits", what, period);
+    end
+    what = $sformatf("%s from flit %0d", what, phases[0] + 1);
+    for (int i = 1; i < phases.size(); i++) begin
+      what = $sformatf("%s or %0d", what, phases[i] + 1);
+    end
+    what = {what, " after each marker, lane skews"};
+    for (int k = 0; k < 4; k++) begin
+      what = $sformatf("%s %0d%0d%0d%0d", what, skews[4 * k], skews[4 * k + 1], skews[4 * k + 2], skews[4 * k + 3]);
+    end
+    what = $sformatf("%s, markers %0d apart", what, spacing);
+    assert_core_reset(20);
+    set_phy(0, 0, 1'b0);
+    for (int lane = 0; lane < 16; lane++) begin
+      set_lane_skew(lane, skews[lane]);
+    end
+    far_end_reset();
+    pattern_lanes = lanes;
+    pattern_shift = shift;
+    pattern_period = period;
+    pattern_phases = phases;
+    pattern_interval = 0;
+    pattern_phase = phases[0];
+    pattern_training(what, spacing, 0, -1);
+    pattern_phases.delete();
+    pattern_period = 2;
+    pattern_phase = 0;
+  endtask
+
+  // The pattern at the block boundary of one lane, near flits from every
+  // marker, with the lanes of its sublink at the given skews
+  task automatic boundary_case(input int lane, input int near, input int skews [4], input bit offsets, input int spacing);
+    string what;
+    if (near < 0) begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d before each marker", lane, -near);
+    end else begin
+      what = $sformatf("pattern on lane %0d at the block boundary of the flit %0d after each marker", lane, near);
+    end
+    what = $sformatf("%s, lane skews %0d %0d %0d %0d", what, skews[0], skews[1], skews[2], skews[3]);
+    if (offsets) begin
+      what = {what, " and bit offsets"};
+    end
+    what = $sformatf("%s, markers %0d apart", what, spacing);
+    assert_core_reset(20);
+    set_phy(0, 0, offsets);
+    for (int j = 0; j < 4; j++) begin
+      set_lane_skew(4 * (lane / 4) + j, skews[j]);
+    end
+    far_end_reset();
+    pattern_lanes = 16'(1 << lane);
+    pattern_shift = 0;
+    pattern_near = near;
+    pattern_left = -1;
+    pattern_phases.delete();
+    pattern_training(what, spacing, lane, -1);
+  endtask
+
+  // Training from a core reset with the pattern set up, then data. The lane
+  // slip_lane slips a bit in marker interval slip_interval, if that is not
+  // below zero.
+  task automatic pattern_training(input string what, input int spacing, input int slip_lane, input int slip_interval);
+    int waited;
+    int limit;
+    logic [15:0] realigns;
     pattern_index = 0;
     pattern_second = 1'b0;
     patterns_sent = 0;
     release_core();
+
+    // The search starts half an interval ahead of the first marker, and the
+    // pattern keeps its place as if a marker had come before
     am_spacing = spacing;
     am_countdown = spacing / 2;
+    pattern_index = spacing - 1 - am_countdown;
     limit = 16 * spacing + spacing / 2;
     waited = 0;
     while (!link_seen && waited < limit) begin
       wait_cycles(1);
       waited++;
       if (slip_interval >= 0 && waited == spacing * slip_interval + spacing) begin
-        bit_offset[lane]++;
+        bit_offset[slip_lane]++;
       end
     end
     if (!link_seen) begin
-      pattern_lane = -1;
+      pattern_lanes = '0;
       repeat (16) @(posedge ring_clk);
       ring_read(REG_REALIGNS, realigns);
       fail($sformatf("%s: link not aligned %0d cycles after the search started, REALIGNS %0d", what, limit, realigns));
       return;
     end
     link_up();
-    pattern_lane = -1;
+    pattern_lanes = '0;
     if (slip_interval < 0 && patterns_sent == 0) begin
       fail($sformatf("%s: no pattern was sent while the link trained", what));
     end
@@ -4889,16 +5021,27 @@ module rxl_tb;
     pattern_case(9, 0, -3, 1, 3, 1'b1, 300, -1);
     pattern_case(12, 0, 2, 1, 3, 1'b1, 256, -1);
 
-    // the same, near every marker
-    pattern_case(0, 0, -1, -1, 0, 1'b0, 256, -1);
-    pattern_case(6, 0, 1, -1, 3, 1'b1, 256, -1);
-    pattern_case(9, 0, -2, -1, 3, 1'b1, 300, -1);
-    pattern_case(12, 0, 3, -1, 3, 1'b1, 256, -1);
+    // the same, near every marker, with lane 11 two words late so that the
+    // pattern is four words from lane 11's marker
+    boundary_case(9, -2, '{0, 0, 0, 2}, 1'b1, 300);
 
     // A lane that slips before its sublink's first marker slice leaves a
     // slice with the marker on three lanes, which must restart the training
     pattern_case(9, 0, 0, -1, 3, 1'b1, 256, 0);
     pattern_case(2, 0, 0, -1, 3, 1'b1, 256, 1);
+    stop_far_end();
+  endtask
+
+  // The pattern at the block boundary of one lane, at the same place within
+  // three words of every marker group. Its hits share the marker's offset and
+  // come again at every group, so the lock can't pick the marker by offset
+  // or by the next group. The interface still requires the link to align.
+  task automatic run_marker_ambiguous();
+    power_on();
+    read_depth();
+    boundary_case(0, -1, '{0, 0, 0, 0}, 1'b0, 256);
+    boundary_case(6, 1, '{0, 1, 0, 2}, 1'b1, 256);
+    boundary_case(12, 3, '{0, 1, 2, 0}, 1'b1, 256);
     stop_far_end();
   endtask
 
@@ -5149,12 +5292,13 @@ module rxl_tb;
 
   // Main
 
-  localparam string RUN_NAMES [29] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [30] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
                                        "light_load", "idle_link", "blocked_channels", "stale_totals",
                                        "duplicates", "training_gap", "marker_spacing", "credit_loop",
                                        "seq_errors", "ring_address", "ready_credit", "ready_credit_skew",
-                                       "marker_data", "marker_training", "config_write", "ring_reset_realign", "write_sweep"};
+                                       "marker_data", "marker_training", "marker_ambiguous", "config_write",
+                                       "ring_reset_realign", "write_sweep"};
   string light_fault = "";
   string idle_fault = "";
   bit run_started = 1'b0;
@@ -5211,7 +5355,7 @@ module rxl_tb;
       forever #5.0 ring_clk = ~ring_clk;
     join_none
 
-    watchdog_cycles = (test_name == "marker_training") ? 120000 : 40000;
+    watchdog_cycles = (test_name == "marker_training" || test_name == "marker_ambiguous") ? 120000 : 40000;
     fork
       begin
         wait (cycle_count >= watchdog_cycles);
@@ -5401,6 +5545,14 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "marker_training") begin
       run_marker_training();
+      finish_run();
+    end
+  end
+
+  initial begin : marker_ambiguous_run
+    wait (run_started);
+    if (test_name == "marker_ambiguous") begin
+      run_marker_ambiguous();
       finish_run();
     end
   end
