@@ -30,7 +30,8 @@ define sim_judge
 	grep '^FIGURE' $(1) || true
 endef
 
-$(SIM_BIN): $(SIM_FILE_LIST) $(SIM_RTL_FILES) $(SIM_TB_FILES)
+# The bench's included files are prerequisites, not sources
+$(SIM_BIN): $(SIM_FILE_LIST) $(SIM_RTL_FILES) $(SIM_TB_FILES) $(wildcard tb/*.svh)
 	@mkdir -p $(SIM_DIR)/verilator
 	@echo "building the bench in Verilator, log in $(SIM_DIR)/verilator/build.log"
 	@verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module rxl_tb \
