@@ -5333,6 +5333,7 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "vectors") begin
       run_vectors();
+      run_lock_odd_lanes();
       finish_run();
     end
   end
@@ -5501,5 +5502,7 @@ module rxl_tb;
       finish_run();
     end
   end
+
+  `include "tb/rxl_tb_lock.svh"
 
 endmodule
