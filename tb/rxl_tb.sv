@@ -5291,6 +5291,7 @@ module rxl_tb;
     if (test_name == "credits") begin
       run_idle();
       run_credits();
+      run_lock_candidates();
       finish_run();
     end
   end

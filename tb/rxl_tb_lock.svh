@@ -137,6 +137,13 @@
     end
   end
 
+  task automatic lock_skews(input int sublink, input int s0, input int s1, input int s2, input int s3);
+    lane_skew[4 * sublink] = s0;
+    lane_skew[4 * sublink + 1] = s1;
+    lane_skew[4 * sublink + 2] = s2;
+    lane_skew[4 * sublink + 3] = s3;
+  endtask
+
   // Off the block boundary
   function automatic int lock_shift();
     return random_range(1, 63);
@@ -157,6 +164,26 @@
 
   task automatic lock_hit(input int sublink, input int lane, input int group, input int word, input int shift);
     lock_hits.push_back('{4 * sublink + lane, group, word, shift});
+  endtask
+
+  // The pattern every "period" words at one offset, through one hit at the
+  // given word from the first marker, from the start of the search to the
+  // third marker
+  task automatic lock_series(input int sublink, input int lane, input int word, input int period);
+    int shift;
+    int place;
+    shift = lock_shift();
+    place = word;
+    while (place - period > -20) begin
+      place -= period;
+    end
+    for (; place < 2 * TRAINING_AM_SPACING; place += period) begin
+      if (place % TRAINING_AM_SPACING > TRAINING_AM_SPACING / 2) begin
+        lock_hit(sublink, lane, place / TRAINING_AM_SPACING + 1, place % TRAINING_AM_SPACING - TRAINING_AM_SPACING, shift);
+      end else if (place % TRAINING_AM_SPACING != 0) begin
+        lock_hit(sublink, lane, place / TRAINING_AM_SPACING, place % TRAINING_AM_SPACING, shift);
+      end
+    end
   endtask
 
   // One training after a core reset, with the lane skews, patterns and gaps
@@ -245,6 +272,52 @@
     lock_training(what, 3, 0);
   endtask
 
+  // Dense pattern off the block boundary: every 7 and every 9 words on
+  // lane 3, with a hit in reach of the first group, every word on lane 2
+  // and every other word on lane 1. Its hits repeat their offset, the
+  // marker's does not, so each sublink still locks on the first marker.
+  task automatic lock_dense_phase();
+    lock_odd_lane(0, 3, 6);
+    lock_series(0, 3, 2, 7);
+    lock_odd_lane(1, 3, 6);
+    lock_series(1, 3, 3, 9);
+    lock_odd_lane(2, 2, 8);
+    lock_series(2, 2, 1, 1);
+    lock_odd_lane(3, 1, 7);
+    lock_series(3, 1, 1, 2);
+    lock_training("dense pattern on lanes 3, 3, 2 and 1", 3, 0);
+  endtask
+
+  // Two lone candidates on the odd lane at the first marker, so every
+  // sublink waits for the second. The pattern is gone there in sublinks 0
+  // to 2, and in sublink 3 it comes back at another word each time.
+  task automatic lock_next_group_phase();
+    lock_odd_lane(0, 3, 3);
+    lock_hit(0, 3, 0, -2, lock_shift());
+    lock_odd_lane(1, 1, 7);
+    lock_hit(1, 1, 0, 3, lock_shift());
+    lock_odd_lane(2, 0, 8);
+    lock_hit(2, 0, 0, 3, lock_shift());
+    lock_odd_lane(3, 1, 9);
+    lock_hit(3, 1, 0, 3, lock_shift());
+    lock_hit(3, 1, 1, 4, lock_shift());
+    lock_hit(3, 1, 2, 5, lock_shift());
+    lock_hit(3, 1, 3, 2, lock_shift());
+    lock_training("two candidates at the first marker", 4, 0);
+  endtask
+
+  // The pattern on lanes 0 to 2 of sublink 1 in one flit after the lock and
+  // before the sublink's first marker slice: one realignment event
+  task automatic lock_partial_phase();
+    for (int k = 0; k < 4; k++) begin
+      lock_skews(k, 0, 1, 2, 3);
+    end
+    for (int j = 0; j < 3; j++) begin
+      lock_hit(1, j, 0, 24, 0);
+    end
+    lock_training("pattern on three lanes ahead of the first marker slice", 4, 1);
+  endtask
+
   // Lane lock phases, after a run's own checks
 
   task automatic lock_begin();
@@ -269,5 +342,13 @@
     for (int round = 0; round < 4; round++) begin
       lock_far_phase(round, round == 3);
     end
+    lock_end();
+  endtask
+
+  task automatic run_lock_candidates();
+    lock_begin();
+    lock_dense_phase();
+    lock_next_group_phase();
+    lock_partial_phase();
     lock_end();
   endtask
