@@ -290,8 +290,11 @@
 
   // Two lone candidates on the odd lane at the first marker, so every
   // sublink waits for the second. The pattern is gone there in sublinks 0
-  // to 2, and in sublink 3 it comes back at another word each time.
+  // to 2, and in sublink 3 it comes back at another word each time, which
+  // only the candidates kept from the first group tell from the marker.
   task automatic lock_next_group_phase();
+    int odd [3] = '{0, 2, 3};
+    int words [3][3] = '{'{3, 5, 2}, '{4, 2, 6}, '{5, 3, 4}};
     lock_odd_lane(0, 3, 3);
     lock_hit(0, 3, 0, -2, lock_shift());
     lock_odd_lane(1, 1, 7);
@@ -304,6 +307,18 @@
     lock_hit(3, 1, 2, 5, lock_shift());
     lock_hit(3, 1, 3, 2, lock_shift());
     lock_training("two candidates at the first marker", 4, 0);
+
+    // the same with the pattern back at another word in sublinks 0 to 2,
+    // and the odd lane's marker 3 words old in sublink 3
+    for (int k = 0; k < 3; k++) begin
+      lock_odd_lane(k, odd[k], 9);
+      for (int group = 0; group < 3; group++) begin
+        lock_hit(k, odd[k], group, words[k][group], lock_shift());
+      end
+    end
+    lock_odd_lane(3, 0, 3);
+    lock_hit(3, 0, 0, -2, lock_shift());
+    lock_training("two candidates at the first marker, another set", 4, 0);
   endtask
 
   // The pattern on lanes 0 to 2 of sublink 1 in one flit after the lock and
