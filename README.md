@@ -261,17 +261,46 @@ of `design.json`, which is the most it takes, and `make sim` and
 | `skew` | full rate at up to 60 words of skew, and beyond | none | trainings at every lane skew, skew errors, realignment |
 | `short_packets` | one- and two-sector packets, then one channel | none | no loss, the single-channel rate, every header rank at every queue entry, the credit loop at 60 words of skew |
 | `replay` | full rate with lost, repeated and bad flits | none | replay requests, withdrawal, the timer, stale totals, `SEQ_ERRORS` |
-| `credits` | the `idle` run's phases, then credit-limited traffic | none | slots filled with no switch credit, the receive part of the credit loop, switch credit, descriptor and slot overflows, blocked channels |
+| `credits` | the `idle` run's phases, then credit-limited traffic, then four lane lock trainings | none | slots filled with no switch credit, the receive part of the credit loop, switch credit, descriptor and slot overflows, blocked channels, and the lock under a dense pattern, with two candidates at the first marker, and with the pattern on three lanes before the first marker slice |
 | `realign` | full rate with broken markers and a FIFO overflow | none | `REALIGNS`, every bit offset on every lane, a flit lost in training |
 | `core_reset` | full rate across core resets | none | a reset in mid-packet, grants taken by the training that their write starts, a burst lost in training, every grant bit |
 | `ring` | the `ring_reset` run's phases, then ring frames | none | ring resets, positional addressing, registers, counter snapshots |
-| `vectors` | the reference model's flit stream | none | the switch bus and events against the model |
+| `vectors` | the reference model's flit stream, then four lane lock trainings | none | the switch bus and events against the model, and the lock with the pattern on one lane of each sublink, each lane in turn at every marker age, and across gaps in `phy_valid` |
 
 The further runs are `idle` and `ring_reset`, whose phases open `credits` and
 `ring`, and `seq_errors` and `ring_address`, which are phases of `replay` and
 `ring`. The ring of twelve is a bench top of its own (`rxl_ring_chain_tb`).
 The directed phases `blocked_channels`, `stale_totals`, `duplicates`,
 `training_gap`, `marker_spacing` and `credit_loop` can also be run alone.
+
+The lane lock trainings that end `vectors` and `credits` are in
+`tb/rxl_tb_lock.svh`, which `rxl_tb` includes. Each starts after a core
+reset, with random bit offsets and no skew between the sublinks. In each
+sublink three lanes share one skew and the fourth is set 0 to 3 words off
+them, so that its marker is 3 to 9 words old when the group is judged, and
+the marker pattern is placed in null flits of that lane at chosen words.
+The first marker comes 24 words into the search. A sublink that locks on it
+writes the second into its FIFO, and the link aligns on the third. Each
+training checks the marker on which the link aligns (the third, or the
+fourth where the first group leaves two candidates) and `REALIGNS`.
+
+| training | pattern on the odd lane | aligns on |
+|---|---|---|
+| four in `vectors` | one word before the group is judged, out of its reach, at each of the first four markers, on the block boundary in one sublink of each training, and in the last with `phy_valid` low in every other cycle up to the third marker | third marker |
+| dense, in `credits` | every 7, 9, 1 and 2 words off the block boundary, a hit in reach of the first group | third marker |
+| two candidates, two in `credits` | a second lone hit in reach of the first group, gone at the second, or back at another word at every group (sublink 3 of the first training, sublinks 0 to 2 of the second) | fourth marker |
+| three lanes, in `credits` | lanes 0 to 2 of sublink 1 on the block boundary, 24 words after the first marker | a later marker, with `REALIGNS` 1 |
+
+Five mutants of the sublink's draw survive these runs, because no change at
+the top's pins follows from them.
+
+| mutant | change | why the pins can't show it |
+|---|---|---|
+| 6 | the test pin of lane 0's FIFO write gate held high | the write address and data registers then load in every cycle, but the register file reads them only with its write enable, and they hold the written values then |
+| 13 | lane 2's FIFO read enable allowed for a cycle at each clear | the extra read of address 0 only changes the register file's read output, which is captured only in the cycle after a pop, and that pop reads again |
+| 91 | lane 3's FIFO read request held high | the same, a read in every cycle with an entry shown, captured only after a pop |
+| 107 | the FIFO's read allowance held high | the top pops only entries that the flags have shown, which the allowance already permits |
+| 16 | lane 3 left out of the confirmed flag | the first slice with the marker on lanes 0 to 2 alone raises the realignment either way, and the top ignores the sublink's further pulses while it retrains |
 
 Seven more runs hold the four receive faults found in testing, which the
 RTL now mends. They are not in `design.json`, whose list is full.
