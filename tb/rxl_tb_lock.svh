@@ -246,21 +246,24 @@
   endtask
 
   // Every sublink locks on the first marker: the odd lane of each carries
-  // the pattern one word before the judgement, out of reach of the group,
-  // in the first four marker intervals. Over the four trainings each of
-  // lanes 0 to 3 is the odd lane with its marker 6 to 9 words old, and one
-  // sublink of each has the pattern on its block boundary, where its offset
-  // is the marker's own. Sublink 3 uses lanes 0 and 1 only, because lanes 2
-  // and 3 carry the control sector.
+  // the pattern one word before the judgement, out of reach of the group.
+  // Over the first four trainings each of lanes 0 to 3 is the odd lane with
+  // its marker 6 to 9 words old, and one sublink of each has the pattern on
+  // its block boundary, where its offset is the marker's own. The pattern
+  // comes at the first four markers. In the fifth the odd lane is the late
+  // one, its marker 3 to 5 words old, and the pattern, which then falls
+  // within 3 words of that lane's marker, comes at the first marker only.
+  // Sublink 3 uses lanes 0 and 1 only, because lanes 2 and 3 carry the
+  // control sector.
   task automatic lock_far_phase(input int round, input bit gaps);
-    int lanes [4][4] = '{'{2, 3, 0, 1}, '{3, 2, 1, 0}, '{2, 3, 1, 0}, '{2, 3, 1, 0}};
-    int ages [4][4] = '{'{6, 7, 8, 9}, '{8, 9, 6, 7}, '{7, 6, 8, 9}, '{8, 9, 7, 6}};
+    int lanes [5][4] = '{'{2, 3, 0, 1}, '{3, 2, 1, 0}, '{2, 3, 1, 0}, '{2, 3, 1, 0}, '{1, 3, 2, 0}};
+    int ages [5][4] = '{'{6, 7, 8, 9}, '{8, 9, 6, 7}, '{7, 6, 8, 9}, '{8, 9, 7, 6}, '{4, 4, 5, 3}};
     int shift;
     string what;
     for (int k = 0; k < 4; k++) begin
       lock_odd_lane(k, lanes[round][k], ages[round][k]);
       shift = (k == round) ? 0 : lock_shift();
-      for (int group = 0; group < 4; group++) begin
+      for (int group = 0; group < ((ages[round][k] >= 6) ? 4 : 1); group++) begin
         lock_hit(k, lanes[round][k], group, ages[round][k] - 1, shift);
       end
     end
@@ -270,6 +273,18 @@
     end
     lock_gaps = gaps;
     lock_training(what, 3, 0);
+  endtask
+
+  // The pattern on lanes 0 and 1 of sublink 3 near the first marker leaves
+  // two single hits there, too few for a group, so sublink 3 locks on the
+  // second marker and the link aligns on the fourth
+  task automatic lock_two_lanes_phase();
+    for (int k = 0; k < 4; k++) begin
+      lock_skews(k, 0, 0, 0, 0);
+    end
+    lock_hit(3, 0, 0, 5, lock_shift());
+    lock_hit(3, 1, 0, 5, lock_shift());
+    lock_training("pattern on lanes 0 and 1 of sublink 3", 4, 0);
   endtask
 
   // Dense pattern off the block boundary: every 7 and every 9 words on
@@ -354,9 +369,10 @@
 
   task automatic run_lock_odd_lanes();
     lock_begin();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       lock_far_phase(round, round == 3);
     end
+    lock_two_lanes_phase();
     lock_end();
   endtask
 
