@@ -265,7 +265,7 @@ of `design.json`, which is the most it takes, and `make sim` and
 | `realign` | full rate with broken markers and a FIFO overflow | none | `REALIGNS`, every bit offset on every lane, a flit lost in training |
 | `core_reset` | full rate across core resets | none | a reset in mid-packet, grants taken by the training that their write starts, a burst lost in training, every grant bit |
 | `ring` | the `ring_reset` run's phases, then ring frames | none | ring resets, positional addressing, registers, counter snapshots |
-| `vectors` | the reference model's flit stream, then four lane lock trainings | none | the switch bus and events against the model, and the lock with the pattern on one lane of each sublink, each lane in turn at every marker age, and across gaps in `phy_valid` |
+| `vectors` | the reference model's flit stream, then six lane lock trainings | none | the switch bus and events against the model, and the lock with the pattern on one lane of each sublink, each lane in turn at every marker age, across gaps in `phy_valid`, and with the pattern on two lanes |
 
 The further runs are `idle` and `ring_reset`, whose phases open `credits` and
 `ring`, and `seq_errors` and `ring_address`, which are phases of `replay` and
@@ -276,7 +276,7 @@ The directed phases `blocked_channels`, `stale_totals`, `duplicates`,
 The lane lock trainings that end `vectors` and `credits` are in
 `tb/rxl_tb_lock.svh`, which `rxl_tb` includes. Each starts after a core
 reset, with random bit offsets and no skew between the sublinks. In each
-sublink three lanes share one skew and the fourth is set 0 to 3 words off
+sublink three lanes share one skew and the odd lane is set 0 to 3 words off
 them, so that its marker is 3 to 9 words old when the group is judged, and
 the marker pattern is placed in null flits of that lane at chosen words.
 The first marker comes 24 words into the search. A sublink that locks on it
@@ -287,6 +287,8 @@ fourth where the first group leaves two candidates) and `REALIGNS`.
 | training | pattern on the odd lane | aligns on |
 |---|---|---|
 | four in `vectors` | one word before the group is judged, out of its reach, at each of the first four markers, on the block boundary in one sublink of each training, and in the last with `phy_valid` low in every other cycle up to the third marker | third marker |
+| late lane, in `vectors` | the same with the odd lane's marker 3 to 5 words old, at the first marker only | third marker |
+| two lanes, in `vectors` | lanes 0 and 1 of sublink 3, out of reach of the first group, which then has too few single hits | fourth marker |
 | dense, in `credits` | every 7, 9, 1 and 2 words off the block boundary, a hit in reach of the first group | third marker |
 | two candidates, two in `credits` | a second lone hit in reach of the first group, gone at the second, or back at another word at every group (sublink 3 of the first training, sublinks 0 to 2 of the second) | fourth marker |
 | three lanes, in `credits` | lanes 0 to 2 of sublink 1 on the block boundary, 24 words after the first marker | a later marker, with `REALIGNS` 1 |
