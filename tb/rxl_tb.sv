@@ -5435,6 +5435,7 @@ module rxl_tb;
     if (test_name == "credits") begin
       run_idle();
       run_credits();
+      run_lock_candidates();
       finish_run();
     end
   end
@@ -5477,6 +5478,7 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "vectors") begin
       run_vectors();
+      run_lock_odd_lanes();
       finish_run();
     end
   end
@@ -5653,5 +5655,7 @@ module rxl_tb;
       finish_run();
     end
   end
+
+  `include "tb/rxl_tb_lock.svh"
 
 endmodule
