@@ -97,4 +97,9 @@ R-041   baseline 3.0 top       b      GDS          +103.5    0         +7.3     
 R-042   mends, trial sublink   a      GDS          +7.3      0         +3.1      0          0      63.1%
 R-042   mends, trial top       a      GDS          +70.4     0         +7.0      0          0      78.7%
 R-042   mends, trial top       b      GDS          +124.1    0         +6.3      0          0      79.4%
+R-043   release 2.2 sublink    a      GDS          +5.0      0         +1.6      0          0      63.1%
+R-043   release 2.2 demux      a      GDS          +5.3      0         +2.4      0          0      48.2%
+R-043   release 2.2 top        a      GDS          +107.9    0         +6.4      0          0      78.9%
+R-043   release 2.2 demux      b      GDS          +6.5      0         +3.7      0          0      52.1%
+R-043   release 2.2 top        b      GDS          +119.5    0         +6.7      0          0      79.4%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

@@ -1,19 +1,19 @@
 name,figure,value
 rxl_demux-a,bench_credit_loop_receive_cycles,20
 rxl_demux-a,bench_idle_window_cycles,4096
-rxl_demux-a,bench_idle_window_end_ns,4620.71
-rxl_demux-a,bench_idle_window_start_ns,983.46
+rxl_demux-a,bench_idle_window_end_ns,4503.49
+rxl_demux-a,bench_idle_window_start_ns,866.244
 rxl_demux-a,bench_light_gbps,288
 rxl_demux-a,bench_light_window_cycles,8192
-rxl_demux-a,bench_light_window_end_ns,8043.06
-rxl_demux-a,bench_light_window_start_ns,768.564
+rxl_demux-a,bench_light_window_end_ns,7929.4
+rxl_demux-a,bench_light_window_start_ns,654.9
 rxl_demux-a,bench_replay_latency_cycles,11
 rxl_demux-a,bench_rx_gbps,1151.8
 rxl_demux-a,bench_rx_gbps_skew60,1151.8
 rxl_demux-a,bench_single_channel_packets_per_cycle,0.076
 rxl_demux-a,bench_workload_window_cycles,8192
-rxl_demux-a,bench_workload_window_end_ns,7815.73
-rxl_demux-a,bench_workload_window_start_ns,541.236
+rxl_demux-a,bench_workload_window_end_ns,7702.07
+rxl_demux-a,bench_workload_window_start_ns,427.572
 rxl_demux-a,cell_area_um2,5420.2
 rxl_demux-a,core_area_um2,19633.5
 rxl_demux-a,die_area_um2,19994
@@ -21,26 +21,26 @@ rxl_demux-a,excepted_endpoints,16
 rxl_demux-a,exceptions,4
 rxl_demux-a,hold_slack_ns,0.002434
 rxl_demux-a,period_ns,0.8888
-rxl_demux-a,power_mw,168.129
+rxl_demux-a,power_mw,168.388
 rxl_demux-a,setup_slack_ns,0.00529
 rxl_demux-a,synth_cells,28492
 rxl_demux-a,timed_endpoints,30873
 rxl_demux-a,wire_length_um,356769
 rxl_demux-b,bench_credit_loop_receive_cycles,20
 rxl_demux-b,bench_idle_window_cycles,4096
-rxl_demux-b,bench_idle_window_end_ns,4620.71
-rxl_demux-b,bench_idle_window_start_ns,983.46
+rxl_demux-b,bench_idle_window_end_ns,4503.49
+rxl_demux-b,bench_idle_window_start_ns,866.244
 rxl_demux-b,bench_light_gbps,288
 rxl_demux-b,bench_light_window_cycles,8192
-rxl_demux-b,bench_light_window_end_ns,8043.06
-rxl_demux-b,bench_light_window_start_ns,768.564
+rxl_demux-b,bench_light_window_end_ns,7929.4
+rxl_demux-b,bench_light_window_start_ns,654.9
 rxl_demux-b,bench_replay_latency_cycles,11
 rxl_demux-b,bench_rx_gbps,1151.8
 rxl_demux-b,bench_rx_gbps_skew60,1151.8
 rxl_demux-b,bench_single_channel_packets_per_cycle,0.076
 rxl_demux-b,bench_workload_window_cycles,8192
-rxl_demux-b,bench_workload_window_end_ns,7815.73
-rxl_demux-b,bench_workload_window_start_ns,541.236
+rxl_demux-b,bench_workload_window_end_ns,7702.07
+rxl_demux-b,bench_workload_window_start_ns,427.572
 rxl_demux-b,cell_area_um2,5495.51
 rxl_demux-b,core_area_um2,18283.6
 rxl_demux-b,die_area_um2,18621.9
@@ -48,94 +48,94 @@ rxl_demux-b,excepted_endpoints,16
 rxl_demux-b,exceptions,4
 rxl_demux-b,hold_slack_ns,0.003665
 rxl_demux-b,period_ns,0.8888
-rxl_demux-b,power_mw,168.587
+rxl_demux-b,power_mw,168.852
 rxl_demux-b,setup_slack_ns,0.006516
 rxl_demux-b,synth_cells,28492
 rxl_demux-b,timed_endpoints,30873
 rxl_demux-b,wire_length_um,364798
 rxl_sublink,bench_credit_loop_receive_cycles,20
 rxl_sublink,bench_idle_window_cycles,4096
-rxl_sublink,bench_idle_window_end_ns,4620.71
-rxl_sublink,bench_idle_window_start_ns,983.46
+rxl_sublink,bench_idle_window_end_ns,4503.49
+rxl_sublink,bench_idle_window_start_ns,866.244
 rxl_sublink,bench_light_gbps,288
 rxl_sublink,bench_light_window_cycles,8192
-rxl_sublink,bench_light_window_end_ns,8043.06
-rxl_sublink,bench_light_window_start_ns,768.564
+rxl_sublink,bench_light_window_end_ns,7929.4
+rxl_sublink,bench_light_window_start_ns,654.9
 rxl_sublink,bench_replay_latency_cycles,11
 rxl_sublink,bench_rx_gbps,1151.8
 rxl_sublink,bench_rx_gbps_skew60,1151.8
 rxl_sublink,bench_single_channel_packets_per_cycle,0.076
 rxl_sublink,bench_workload_window_cycles,8192
-rxl_sublink,bench_workload_window_end_ns,7815.73
-rxl_sublink,bench_workload_window_start_ns,541.236
-rxl_sublink,cell_area_um2,2354.26
+rxl_sublink,bench_workload_window_end_ns,7702.07
+rxl_sublink,bench_workload_window_start_ns,427.572
+rxl_sublink,cell_area_um2,2603.89
 rxl_sublink,core_area_um2,5652.49
 rxl_sublink,die_area_um2,5764.5
 rxl_sublink,excepted_endpoints,8
 rxl_sublink,exceptions,4
-rxl_sublink,hold_slack_ns,0.001142
+rxl_sublink,hold_slack_ns,0.001624
 rxl_sublink,period_ns,0.8888
-rxl_sublink,power_mw,48.9886
-rxl_sublink,setup_slack_ns,0.003551
-rxl_sublink,synth_cells,14350
-rxl_sublink,timed_endpoints,12546
-rxl_sublink,wire_length_um,94299.4
+rxl_sublink,power_mw,49.0406
+rxl_sublink,setup_slack_ns,0.00501
+rxl_sublink,synth_cells,16094
+rxl_sublink,timed_endpoints,14009
+rxl_sublink,wire_length_um,106662
 rxl_top-a,bench_credit_loop_receive_cycles,20
 rxl_top-a,bench_idle_window_cycles,4096
-rxl_top-a,bench_idle_window_end_ns,4620.71
-rxl_top-a,bench_idle_window_start_ns,983.46
+rxl_top-a,bench_idle_window_end_ns,4503.49
+rxl_top-a,bench_idle_window_start_ns,866.244
 rxl_top-a,bench_light_gbps,288
 rxl_top-a,bench_light_window_cycles,8192
-rxl_top-a,bench_light_window_end_ns,8043.06
-rxl_top-a,bench_light_window_start_ns,768.564
+rxl_top-a,bench_light_window_end_ns,7929.4
+rxl_top-a,bench_light_window_start_ns,654.9
 rxl_top-a,bench_replay_latency_cycles,11
 rxl_top-a,bench_rx_gbps,1151.8
 rxl_top-a,bench_rx_gbps_skew60,1151.8
 rxl_top-a,bench_single_channel_packets_per_cycle,0.076
 rxl_top-a,bench_workload_window_cycles,8192
-rxl_top-a,bench_workload_window_end_ns,7815.73
-rxl_top-a,bench_workload_window_start_ns,541.236
-rxl_top-a,cell_area_um2,979.528
+rxl_top-a,bench_workload_window_end_ns,7702.07
+rxl_top-a,bench_workload_window_start_ns,427.572
+rxl_top-a,cell_area_um2,1112.79
 rxl_top-a,core_area_um2,56147.5
 rxl_top-a,die_area_um2,56657.7
-rxl_top-a,excepted_endpoints,832
+rxl_top-a,excepted_endpoints,836
 rxl_top-a,exceptions,20
-rxl_top-a,hold_slack_ns,0.007763
+rxl_top-a,hold_slack_ns,0.006351
 rxl_top-a,max_delays_ns,10.8888
 rxl_top-a,period_ns,0.8888
-rxl_top-a,power_mw,367.447
-rxl_top-a,setup_slack_ns,0.085958
-rxl_top-a,synth_cells,3523
-rxl_top-a,timed_endpoints,9890
-rxl_top-a,wire_length_um,80593.1
+rxl_top-a,power_mw,368.54
+rxl_top-a,setup_slack_ns,0.107858
+rxl_top-a,synth_cells,3521
+rxl_top-a,timed_endpoints,9902
+rxl_top-a,wire_length_um,82026.6
 rxl_top-b,bench_credit_loop_receive_cycles,20
 rxl_top-b,bench_idle_window_cycles,4096
-rxl_top-b,bench_idle_window_end_ns,4620.71
-rxl_top-b,bench_idle_window_start_ns,983.46
+rxl_top-b,bench_idle_window_end_ns,4503.49
+rxl_top-b,bench_idle_window_start_ns,866.244
 rxl_top-b,bench_light_gbps,288
 rxl_top-b,bench_light_window_cycles,8192
-rxl_top-b,bench_light_window_end_ns,8043.06
-rxl_top-b,bench_light_window_start_ns,768.564
+rxl_top-b,bench_light_window_end_ns,7929.4
+rxl_top-b,bench_light_window_start_ns,654.9
 rxl_top-b,bench_replay_latency_cycles,11
 rxl_top-b,bench_rx_gbps,1151.8
 rxl_top-b,bench_rx_gbps_skew60,1151.8
 rxl_top-b,bench_single_channel_packets_per_cycle,0.076
 rxl_top-b,bench_workload_window_cycles,8192
-rxl_top-b,bench_workload_window_end_ns,7815.73
-rxl_top-b,bench_workload_window_start_ns,541.236
-rxl_top-b,cell_area_um2,964.482
+rxl_top-b,bench_workload_window_end_ns,7702.07
+rxl_top-b,bench_workload_window_start_ns,427.572
+rxl_top-b,cell_area_um2,957.833
 rxl_top-b,core_area_um2,53893.5
 rxl_top-b,die_area_um2,54391.4
-rxl_top-b,excepted_endpoints,832
+rxl_top-b,excepted_endpoints,836
 rxl_top-b,exceptions,20
-rxl_top-b,hold_slack_ns,0.00733
+rxl_top-b,hold_slack_ns,0.006694
 rxl_top-b,max_delays_ns,10.8888
 rxl_top-b,period_ns,0.8888
-rxl_top-b,power_mw,367.887
-rxl_top-b,setup_slack_ns,0.103461
-rxl_top-b,synth_cells,3523
-rxl_top-b,timed_endpoints,9890
-rxl_top-b,wire_length_um,78192.3
+rxl_top-b,power_mw,368.38
+rxl_top-b,setup_slack_ns,0.119512
+rxl_top-b,synth_cells,3521
+rxl_top-b,timed_endpoints,9902
+rxl_top-b,wire_length_um,78048.1
 rxl_top-ring-a,bench_credit_loop_receive_cycles,20
 rxl_top-ring-a,bench_replay_latency_cycles,11
 rxl_top-ring-a,bench_rx_gbps,1151.8
