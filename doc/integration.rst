@@ -22,7 +22,8 @@ that revision and gathers them in ``build/handoff/rev_REV``, one folder per
 level. Nothing of it is committed. The run records list each view with its
 size and checksum (run R-040 for release 2.1, R-037 for release 2.0, R-034
 for release 1.2, R-030 for release 1.1 and R-023 for release 1.0, each from
-its release run's build).
+its release run's build). Release 2.2's views have not been built and
+recorded yet.
 
 =====================  ==============================================================
 view                   content
@@ -279,8 +280,8 @@ shares bind the top, and neither is in the partitions' views:
   to that and a 2 ps margin, counted from the clock at the demux's clock pin
   and the mean arrival inside the demux that the demux's fast view session
   writes (``rxl_demux_clock_fast.txt`` beside its views). Flat timing reads
-  the earliest band input at 20.9 ps (revision A) and 23.8 ps (revision B)
-  in the release run (R-039).
+  the earliest band input at 20.5 ps (revision A) and 20.9 ps (revision B)
+  in the release run (R-043).
 
 The register ring and the scan chains
 -------------------------------------

@@ -9,153 +9,127 @@ bus in eight virtual channels. It is built in the ASAP7 PDK as three
 hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 `rxl_top`.
 
-![rxl_top, revision A, as routed in release 2.0, the base that release 2.1 changes in metal alone, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
+![rxl_top, revision A, as routed in release 2.2, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
 
-## Release 2.1, the signed-off release
+## Release 2.2, the signed-off release
 
-Release 2.1 is the signed-off release. It is the run R-039: `make signoff`
-once from a clean checkout of commit `749dacd`, with an empty build folder
-(exit 0, no failed check). Main has moved on since (section "Main since
-release 2.1" below), and release 2.1 rebuilds from its own commit. It
-rebuilt release 2.0's five layouts and found their GDS equal to run R-036's,
-applied the patches in `eco/` to a copy, ran the ring ECO on both tops, ran
-the sign-off command on every level (the tops through
-`signoff/rxl_top_ring.toml`, and revision B's second frozen check) and then
-the project's own checks on the fixed tops. Timing is the sign-off
-command's, with extracted parasitics, 5% OCV and 27 ps (setup) and 8 ps
-(hold) of uncertainty.
+Release 2.2 is the signed-off release. It is the run R-043: `make signoff
+SIGNOFF_FLAGS=--record` once from a clean checkout of commit `3cd133c`, with
+an empty build folder (exit 0, no failed check). It laid out every level
+of both revisions from the RTL with no ECO stage, found the demux's GDS
+equal to run R-036's, ran the sign-off command on every level (the tops
+through `signoff/rxl_top.toml`), the power check at each load and then the
+project's own checks. Timing is the sign-off command's, with extracted
+parasitics, 5% OCV and 27 ps (setup) and 8 ps (hold) of uncertainty.
 
-What changed since release 2.0:
+What changed since release 2.1:
 
-- **Ports on one register ring are addressed by their place on it.** A
-  block serves a frame whose command word arrives with node 0, and every
-  command word leaves with its node field one less, so that the twelve
-  ports of a GPU on one ring serve nodes 0 to 11 ("Unity-RXL interface",
-  section "Register ring"). Up to release 2.0 every port served node 0. The
-  ring's controller must leave an idle ring cycle after any ring reset.
-- **A metal-only ECO on the spare gates.** Release 2.0's base layers are
-  kept. In each top, 23 spare gates of groups 0 to 3 (20 in the logic and
-  three buffers as repeaters) make the decrement,
-  seven inputs of the frame compare move to the other polarity of their
-  flop, and 56 (A) or 57 (B) nets are routed again on M2 to M7. No cell is
-  added, removed, resized or moved, the partitions' GDS are release 2.0's,
-  and both revisions take the same change on the same instances. The
-  mapping, gate by gate, is in run R-038.
-- **RTL and bench as patches.** In release 2.1's commit, `rtl/`, the
-  bench, the model and the vectors stay release 2.0's. The change is
-  `eco/ring_address_rtl.patch` and `eco/ring_address_bench.patch`, which
-  `make eco-copy` applies to a copy, with new ring tests, a ring of twelve
-  nodes and the reset check's new expectation. Each new test fails on
-  release 2.0's RTL (`make eco-frozen`). Main has since folded both
-  patches into its sources.
-- **Checks.** `make equiv-faults` finds its faults by query and runs on the
-  fixed tops, with a fault on a used spare gate. A layout recipe holds its
-  folder's lock, so two make calls for revisions A and B of one level take
-  turns. The spare checks tell used spares from free ones.
+- **Four receive faults are mended in the RTL.** Each showed at the pins
+  on input that "Unity-RXL interface" allows, and each has bench runs that
+  failed before the mend (section "Testbench", run R-042):
+  - A `sw_credit` pulse in the two cycles before `sw_ready` rose was
+    counted. The demux's reset now rises one cycle ahead of `sw_ready`, from
+    the same register, so its credit gate opens in `sw_ready`'s first cycle.
+  - The AM pattern on one to three lanes of an aligned link's data
+    realigned the link for good. The pattern on exactly three lanes is now a
+    realignment event only before the sublink has passed its first marker
+    slice of the training, and data in every other case.
+  - The pattern in data off the block boundary kept the link from training.
+    The four lanes of a sublink now lock together on a marker group taken
+    from each lane's last ten words of hits ("Unity-RXL interface", section
+    "Link training").
+  - After a ring reset alone and a realignment, the registers' defaults
+    stayed in use. A configuration write that no training has taken now
+    starts a training once the link is aligned.
+- **New layouts of the sublink and the tops.** They are laid out from the
+  new RTL with release 2.0's flow and settings. The demux's RTL, flow and
+  GDS are release 2.0's (run R-036, `make base-gds`). Release 2.1's ring
+  addressing is made from the RTL, so every spare cell is free again.
+- **Power runs and configurations** (run R-041). The bench's `light_load`
+  and `idle_link` runs and a sign-off configuration for each load
+  (`signoff/rxl_*_load.toml`), which `make signoff` runs.
+- **The ECO stages of releases 1.1, 1.2 and 2.1** are kept in `eco/` and
+  `tools/eco_release_*`, outside the build and CI. Each runs from a
+  checkout of its release commit (`b953c89`, `df44fbd` and `749dacd`), as
+  [eco/README.rst](eco/README.rst) says.
 
 | level | revision A | revision B |
 |---|---|---|
-| `rxl_sublink` (release 2.0's layout) | SIGNOFF PASS | the same layout (SIGNOFF PASS) |
+| `rxl_sublink` | SIGNOFF PASS | the same GDS (SIGNOFF PASS) |
 | `rxl_demux` (release 2.0's layout) | SIGNOFF PASS | SIGNOFF PASS |
-| `rxl_top` after the ring ECO | SIGNOFF PASS | SIGNOFF PASS, and its netlist is revision A's |
+| `rxl_top` | SIGNOFF PASS | SIGNOFF PASS |
 
-Every level of both revisions is signed off, with nothing pending.
+Every level of both revisions is signed off by the sign-off command.
+`signoff/pending` holds one row, a target of the requirements that the
+project's own targets check lists as a miss: the sublink's utilisation at
+placement (below).
 
-| spare cells | groups, cells | used by release 2.1 | free (gates and flops, ties not counted) | reach to a free group, to a free flop (budget 30 and 40 um), A / B | run, commit |
-|---|---|---|---|---|---|
-| `rxl_sublink` | 16, 160 | none | all | 15.9 um, 18.2 um | R-039, `749dacd` |
-| `rxl_demux` | 38, 380 | none | all | 25.3 / 25.3 um, 29.1 / 26.6 um | R-039, `749dacd` |
-| `rxl_top` | 9, 90 | 23 gates of groups 0 to 3 (every XOR2, AO22, NAND2, NOR2, INV and BUF there) | 49: groups 0 to 3's flops, groups 4 to 8 whole | 27.2 / 27.0 um, 30.5 / 30.3 um | R-039, `749dacd` |
+| spare cells | groups, cells | used | reach to a free group, to a free flop (budget 30 and 40 um), A / B | run, commit |
+|---|---|---|---|---|
+| `rxl_sublink` | 16, 160 | none | 16.3 um, 19.0 um | R-043, `3cd133c` |
+| `rxl_demux` | 38, 380 | none | 25.3 / 25.3 um, 29.1 / 26.6 um | R-043, `3cd133c` |
+| `rxl_top` | 9, 90 | none | 26.0 / 25.9 um, 29.3 / 29.2 um | R-043, `3cd133c` |
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| setup (SS), hold (FF), func and shift: sublink | met | +3.55 ps, +1.14 ps (2.0: the same layout) | same layout | R-039, `749dacd` |
-| the same, demux | met | +5.29 ps, +2.43 ps (2.0: the same layout) | +6.52 ps, +3.67 ps (the same layout) | R-039, `749dacd` |
-| the same, top after the ECO (func; shift setup about 4.7 ns) | met | +113.6 ps, +8.97 ps (2.0: +113.6, +8.97) | +126.1 ps, +8.21 ps (2.0: +126.1, +8.18) | R-039, `749dacd` |
-| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +5.11 ps, 18,897 of 18,897 (2.0: +5.11) | +5.11 ps, 18,897 of 18,897 (2.0: +5.11) | R-039, `749dacd` |
-| flat timing across the levels, setup (SS) and hold (FF) | met | +53.0 ps, +2.2 ps (2.0: the same) | +53.0 ps, +2.2 ps (2.0: the same) | R-039, `749dacd` |
-| demux band inputs, earliest arrival (FF) | at least 20 ps | 20.9 ps (2.0: 20.8) | 23.8 ps (2.0: 23.8) | R-039, `749dacd` |
-| ECO frozen: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; the trial's count | 0, 0, 0, 0; 56 (bound 56) | 0, 0, 0, 0; 57 (bound 57) | R-039, `749dacd` |
-| ECO: longest new net, worst slew on a new net | slew at most 320 ps | 130.0 um, 209.4 ps | 124.7 um, 211.2 ps | R-039, `749dacd` |
-| revision B's fixed netlist against revision A's (ports, logic) | unchanged | n/a | 0 changes | R-039, `749dacd` |
-| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-039, `749dacd` |
-| utilisation at placement, spares included: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 56.17%, 45.17% | 56.17%, 48.55% | R-039, `749dacd` |
-| routed cells: sublink, demux, top own | about 108,000 in all | 16,566, 38,289, 8,107 (112,660 with four sublinks) | 16,566, 39,281, 8,269 (113,814) | R-039, `749dacd` |
-| SLVT share: sublink, demux, top | at most 32% | 15.2%, 21.8%, 12.7% | 15.2%, 24.1%, 12.8% | R-039, `749dacd` |
-| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-039, `749dacd` |
-| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.55% demux | 0.50% demux | R-039, `749dacd` |
-| static IR drop at the top (command), VDD, VSS | at most 2% | 1.16%, 1.17% | 1.16%, 1.17% | R-039, `749dacd` |
-| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.80%, 0.80% | 0.80%, 0.80% | R-039, `749dacd` |
-| DRC, LVS, router | clean | clean at every level | clean at every level | R-039, `749dacd` |
-| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-039, `749dacd` |
-| replay_latency_cycles | at most 14 | 11 | 11 | R-039, `749dacd` |
-| coverage (lines, branches), mutants caught (all, control), top's bench on the patched copy | at least 90%, 90%, 85% and 70% | 100%, 100%, 30 of 30, 19 of 20 | the same | R-039, `749dacd` |
-| equivalence of the final netlists, full proof, spare flops compared | every level | sublink 953 of 953 points, demux 3,466 of 3,466, fixed top against the patched RTL 3,184 of 3,184; 16, 38 and 18 spare flops | demux 3,466 of 3,466, fixed top 3,184 of 3,184 | R-039, `749dacd` |
-| faults the proofs must catch (`make equiv-faults`), a used spare gate among them | every fault fails the proof | 5 of 5 | 5 of 5 | R-039, `749dacd` |
-| new ring tests on release 2.0's RTL (`make eco-frozen`) | each fails on its own fault | the addressing run and the ring of twelve fail | the same RTL | R-039, `749dacd` |
-| scan shift through every chain, four-state reset check on the patched RTL and the fixed top | pass | pass | pass, through revision A's chains | R-039, `749dacd` |
-| pins against revision A | only the east pins move, by 13.2 um, and each revision's straps over its demux | n/a | pass | R-039, `749dacd` |
+| setup (SS), hold (FF), func and shift: sublink | met | +5.01 ps, +1.62 ps | the same layout | R-043, `3cd133c` |
+| the same, demux (release 2.0's layout) | met | +5.29 ps, +2.43 ps | +6.52 ps, +3.66 ps | R-043, `3cd133c` |
+| the same, top (func; shift setup 4.9 and 4.7 ns) | met | +107.9 ps, +6.35 ps | +119.5 ps, +6.69 ps | R-043, `3cd133c` |
+| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +1.84 ps, 20,360 of 20,360 | +1.84 ps, 20,360 of 20,360 | R-043, `3cd133c` |
+| flat timing across the levels, setup (SS) and hold (FF) | met | +39 ps, +2 ps | +39 ps, +1 ps | R-043, `3cd133c` |
+| demux band inputs, earliest arrival (FF) | at least 20 ps | 20.5 ps | 20.9 ps | R-043, `3cd133c` |
+| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-043, `3cd133c` |
+| utilisation at placement, spares included: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | **60.99%** (pending), 45.17% | the same sublink, 48.55% | R-043, `3cd133c` |
+| routed cells: sublink, demux, top own | about 108,000 in all | 18,042, 38,289, 9,520 (119,977 with four sublinks) | 18,042, 39,281, 7,659 (119,108) | R-043, `3cd133c` |
+| SLVT share: sublink, demux, top | at most 32% | 15.0%, 21.8%, 7.2% | 15.0%, 24.1%, 24.0% | R-043, `3cd133c` |
+| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-043, `3cd133c` |
+| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.55% demux | 0.50% demux | R-043, `3cd133c` |
+| static IR drop at the top (command) | at most 2% | 1.17% | 1.17% | R-043, `3cd133c` |
+| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.80%, 0.80% | 0.80%, 0.80% | R-043, `3cd133c` |
+| DRC, LVS, router | clean | clean at every level | clean at every level | R-043, `3cd133c` |
+| power, whole workload run (TT, estimate): sublink, demux, top | none | 49.04, 168.39, 368.54 mW | 49.04, 168.85, 368.38 mW | R-043, `3cd133c` |
+| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-043, `3cd133c` |
+| replay_latency_cycles | at most 14 | 11 | 11 | R-043, `3cd133c` |
+| coverage (lines, branches), mutants caught (all, control): top, demux, sublink | at least 90%, 90%, 85% and 70% | 100%, 100%; 30 of 30, 20 of 20; 29 of 30, 20 of 20; 27 of 30, 18 of 20 | the same | R-043, `3cd133c` |
+| equivalence of the final netlists, full proof | every level | sublink 956 of 956 points, demux 3,466 of 3,466, top 3,184 of 3,184 | demux 3,466 of 3,466, top 3,184 of 3,184 | R-043, `3cd133c` |
+| faults the proofs must catch (`make equiv-faults`) | every fault fails the proof | every fault caught | every fault caught | R-043, `3cd133c` |
+| scan shift through every chain, four-state reset check on the RTL and the netlists | pass | pass | pass | R-043, `3cd133c` |
+| pins against revision A, and the sublink's GDS in both tops | only the east pins move, by 13.2 um; the same GDS | n/a | pass, pass | R-043, `3cd133c` |
 
-Open, with cause: nothing fails. These are listed as weaknesses or thin
-figures, all met:
+Open, with cause:
 
-- **Thin margins, unchanged from release 2.0.** The sublink's setup
-  (+3.55 ps) and revision B's demux setup (+6.52 ps) are on PHY or band port
-  paths, whose margin the port budget and the clock tree's arrival at the
-  port register set. The demux A band-input arrival is 20.9 ps against the
-  20 ps promise. At the top the sign-off command's minimum-period check on
-  revision B's demux clock pin reads +0.004 ps at SS, as in release 2.0.
-  Run R-041 found it an artefact of how the demux view was written (its
-  register paths need 793.9 ps), and main's views are written another way.
-  Release 2.1's hand-off views keep the artefact, so its tops' views state
-  the clock period as their least period at SS.
-- **The spares near the ring are spent.** Groups 0 to 3, nearest the ring at
-  the band's west end, have no gate left; the next fix there must reach
-  group 4, 165 um east. That is a finding for the next base's spare plan.
-- **Tests.** No mutant of the draw falls in the ring's new logic, which the
-  addressing phases cover. The ring of twelve runs on the RTL only.
-  Control mutant 109 (the deskew clear held at 0) survives, listed since
-  run R-005: a clear lasts at least two cycles, so the pins show no
-  difference. The counter read rule is checked at the pins only through a
-  ring reset, and the synchronizers' extra-edge margins are derived.
-- **Spares in the sign-off configurations.** The command's structure check
-  finds nothing among the spare cells, and an allow entry that names them
-  fails as matching nothing, so each configuration lists them in a note.
-- **A ring reset of one port alone.** A port reset alone in mid-traffic
-  misframes the ring until the controller's next idle cycle, and a port
-  downstream can take a data word as a write. The interface requires a
-  port's ring reset to reach the controller.
+- **The sublink's utilisation at placement is 60.99%** against the
+  requirements' 56%. The lane lock adds about 1,700 cells and 250 um2, and
+  the locked die-area limit of 5,820 um2 holds the outline at 70 x 82.35 um.
+  Both cannot hold with the lock in the RTL. The row stays in
+  `signoff/pending`; timing, drop, routing, DRC and LVS close at this
+  utilisation.
+- **The lane lock's open case** (`marker_ambiguous`, a known miss run by
+  `make sim-misses`). Where one lane carries the AM pattern within 3 words
+  of its marker at the same place at every group, the sublink does not lock
+  and no realignment event is raised.
+- **Mutants at the sublink.** Five survive the bench: 6, 13 and 16 of all
+  logic and 91 and 107 of control (section "Testbench"). The limits are met.
+- **Thin margins.** The sublink's setup (+5.01 ps) and hold (+1.62 ps),
+  revision B's demux setup (+6.52 ps), the flat hold (+1 to +2 ps), the
+  chain links' hold (+1.84 ps) and the band arrival of revision A (20.5 ps
+  against 20 ps).
+- **Carried over:** a port's ring reset alone in mid-traffic misframes the
+  ring until the controller's next idle cycle; control mutant 109 of the
+  earlier draws; the spares are listed in a note of each sign-off
+  configuration, since an allow entry that names them matches nothing.
+- **Not run for release 2.2:** the hand-off views (`make handoff`) and
+  their record, and the power excerpts in `runs/power`, which are release
+  2.1's baseline (run R-041).
 
-The hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF, a stand-alone SDC of each mode and corner, the spare cell
-list with each spare used or free, and the sign-off command's timing and IR
-reports) come from `make handoff REV=a` and `make handoff REV=b` on the
-release run's build folder (run R-040), and are not committed. The top's
-views are the fixed top's. [doc/integration.rst](doc/integration.rst)
-describes them for chip integration, with the ring's addressing for a
-chain of ports, the spare cells and the ECO history.
+[doc/integration.rst](doc/integration.rst) describes the block for chip
+integration.
 
-## Main since release 2.1
+## Power baseline
 
-Main carries three things beyond release 2.1, for the first part of release
-3.0, a power recovery on a new base. None of them is a release.
-
-- **Release 2.1's function in the sources** (commit `9d5b881`). The two
-  patches are applied to `rtl/`, `tb/`, `model/` and `checks/`, which equal
-  release 2.1's patched copy file for file. The ring's runs and the ring of
-  twelve are ordinary runs of `make sim`. The top now synthesizes the
-  decrement from the RTL, so every spare group is free again.
-- **Power runs in the bench** (commits `104533d` to `8953da1`). The
-  workload prints the window of its traffic phase, and two runs load the
-  link as a quiet GPU does: `light_load` and `idle_link` (section
-  "Testbench" below).
-- **A configuration for each load, and the baseline** (run R-041). Every
-  level of both revisions has a sign-off configuration for each power run
-  (`signoff/rxl_*_load.toml` with `signoff/load.*.toml`). The baseline is
-  every level laid out from main's RTL with release 2.0's flow and settings.
-  Every level of both revisions is SIGNOFF PASS there. The sublink and demux
-  are release 2.0's layouts, and the tops are new (setup +86.0 ps and
-  +103.5 ps, hold +7.76 ps and +7.33 ps, all met).
+Run R-041 laid out main's RTL after release 2.1 with release 2.0's flow and
+settings, as the baseline for a power recovery, with every level of both
+revisions SIGNOFF PASS.
 
 The block's power in the baseline (run R-041, sign-off command, TT). Every
 figure holds the register files' Liberty model and is an estimate:
@@ -181,7 +155,8 @@ release commit and `make signoff` in an empty build folder:
 
 | release | run | commit | what it was |
 |---|---|---|---|
-| 2.1 | R-039 | `749dacd` | release 2.0's layouts with the ring's positional addressing made in metal on both tops' spare gates; every level SIGNOFF PASS (section "Release 2.1" above) |
+| 2.2 | R-043 | `3cd133c` | four receive faults mended in the RTL, the sublink and the tops laid out again; every level SIGNOFF PASS, the sublink's utilisation pending (section "Release 2.2" above) |
+| 2.1 | R-039 | `749dacd` | release 2.0's layouts with the ring's positional addressing made in metal on both tops' spare gates; every level SIGNOFF PASS (run R-039) |
 | 2.0 | R-036 | `9be2e56` | a new base of every level laid out from the RTL with spare cells, release 1.1's change in the RTL and release 1.2's straps in the top's grid; every level SIGNOFF PASS |
 | 1.2 | R-033 | `df44fbd` | release 1.1's tops with a power grid ECO that closed the command's IR check; every level SIGNOFF PASS |
 | 1.1 | R-029 | `b953c89` | release 1.0's layouts with the functional ECO on both tops (`SEQ_ERRORS`), shift constraints that time every chain link, full equivalence proofs; tops SIGNOFF OPEN on the IR `tool:` rows |
@@ -189,14 +164,16 @@ release commit and `make signoff` in an empty build folder:
 
 Release 1.2's `make signoff` also rebuilds releases 1.0's and 1.1's layouts
 on the way, byte for byte, and release 2.1's rebuilds release 2.0's and
-checks it against run R-036's checksums. Main holds none of the ECO stages
-of releases 1.1, 1.2 and 2.1.
+checks it against run R-036's checksums. The ECO stages of releases 1.1,
+1.2 and 2.1 are kept in `eco/` and `tools/eco_release_*`, and run from
+their release commits.
 
 RTL freeze: the RTL was frozen at commit `c6c0cbd`. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 Release 2.0 changed it twice: release 1.1's functional ECO (runs R-025 and
-R-029) and the spare cell groups. Main changed it once more, with release
-2.1's ring addressing, which release 2.1 made as a patch and a metal ECO.
+R-029) and the spare cell groups. Release 2.2 changed it twice more: release
+2.1's ring addressing, which release 2.1 made as a patch and a metal ECO,
+and the mends of four receive faults found in testing (run R-042).
 
 ## Using it
 
@@ -221,7 +198,7 @@ and the spare cell checks must catch. Other targets:
 | `make place LEVEL=... REV=a` | floorplan to placement of one level |
 | `make check-floorplan LEVEL=... REV=a` | the floorplan and scan targets |
 | `make gds LEVEL=... REV=a`, `make views ...` | one level to GDS, and a partition's LEF and Liberty |
-| `make signoff` | every level of both revisions from the RTL to GDS, the demux's GDS against run R-036's checksums, the sign-off command on every level, the power check of every level at each load (`make power-loads`), revision A's breakdowns, their excerpts and the levers, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | every level of both revisions from the RTL to GDS, the demux's GDS against run R-036's checksums, the sign-off command on every level, the power check of every level at each load (`make power-loads`), revision A's breakdowns and the levers, then `make signoff-checks` (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make signoff-checks` | scan shift, the chain links' shift timing, the reset check on the RTL and the synthesized netlists, targets, the spare cells' reach and their checks' own tests, flat timing, the top's drop over the demux, the pin comparison between the revisions, the sublink's GDS in both tops, the equivalence proofs and their faults, and the tops' spare lists |
 | `make spare-reach LEVEL=... REV=a` | spare count, the spares in use, area share, and the largest distance from a register of the level to a free spare group and to a free spare flop, against the budgets |
 | `make spare-list LEVEL=... REV=a` | the hand-off list of spare cells: type, place, used or free, the tie of each input, the chain and clock of each flop, and the used and free cells of each group |
