@@ -102,4 +102,7 @@ R-043   release 2.2 demux      a      GDS          +5.3      0         +2.4     
 R-043   release 2.2 top        a      GDS          +107.9    0         +6.4      0          0      78.9%
 R-043   release 2.2 demux      b      GDS          +6.5      0         +3.7      0          0      52.1%
 R-043   release 2.2 top        b      GDS          +119.5    0         +6.7      0          0      79.4%
+R-044   lock trial, release    a      placement    +26       0         -6        n/a        n/a    60.99%
+R-044   lock trial, deferred   a      placement    +11       0         -8        n/a        n/a    58.26%
+R-044   lock trial, restart    a      placement    +22       0         -8        n/a        n/a    56.92%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
