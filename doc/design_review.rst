@@ -870,7 +870,8 @@ showed F5 and F6.
        each lane's hits of the last ten words (section "Deskew FIFO and
        release" of the specification).
      - ``marker_training``.
-     - closed by R-043, with F6 open
+     - closed by R-043, with F6 open. The lock's area keeps the sublink
+       over its utilisation target (run R-044).
    * - F4
      - A ring reset returned the registers to their defaults, a
        realignment before the controller wrote them again pulled the

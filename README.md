@@ -11,58 +11,36 @@ hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 
 ![rxl_top, revision A, as routed in release 2.2, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
 
-## Release 2.2, the signed-off release
+## Release 2.2
 
-Release 2.2 is the signed-off release. It is the run R-043: `make signoff
-SIGNOFF_FLAGS=--record` once from a clean checkout of commit `3cd133c`, with
-an empty build folder (exit 0, no failed check). It laid out every level
-of both revisions from the RTL with no ECO stage, found the demux's GDS
-equal to run R-036's, ran the sign-off command on every level (the tops
-through `signoff/rxl_top.toml`), the power check at each load and then the
-project's own checks. Timing is the sign-off command's, with extracted
-parasitics, 5% OCV and 27 ps (setup) and 8 ps (hold) of uncertainty.
+Release 2.2 is run R-043: `make signoff SIGNOFF_FLAGS=--record` once from a
+clean checkout of commit `3cd133c`, with an empty build folder, which ended
+with exit 0. The sign-off command passes every level of both revisions, and
+the project's own checks pass but one. The targets check lists the
+sublink's utilisation at placement, 60.99% against the requirements' 56%
+(55% to 57%). **Release 2.2 is therefore not signed off.** The miss stands
+in `signoff/pending` with its cause. Three designs of the lane lock and the
+area found elsewhere in the sublink missed the target or the receive
+function (run R-044), so the row stays and the release goes on from this
+database.
 
-What changed since release 2.1:
+The release holds the mends of four receive faults that testing found at
+the pins (run R-042), the sublink and both tops laid out from that RTL with
+release 2.0's flow and settings, the demux's release 2.0 layout (run R-036,
+`make base-gds`) and the power configurations of run R-041. Timing is the
+sign-off command's, with extracted parasitics, 5% OCV and 27 ps (setup) and
+8 ps (hold) of uncertainty. The ECO stages of releases 1.1, 1.2 and 2.1 are
+kept in `eco/` and `tools/eco_release_*`, outside the build and CI. Each
+runs from a checkout of its release commit (`b953c89`, `df44fbd` and
+`749dacd`), as [eco/README.rst](eco/README.rst) says.
 
-- **Four receive faults are mended in the RTL.** Each showed at the pins
-  on input that "Unity-RXL interface" allows, and each has bench runs that
-  failed before the mend (section "Testbench", run R-042):
-  - A `sw_credit` pulse in the two cycles before `sw_ready` rose was
-    counted. The demux's reset now rises one cycle ahead of `sw_ready`, from
-    the same register, so its credit gate opens in `sw_ready`'s first cycle.
-  - The AM pattern on one to three lanes of an aligned link's data
-    realigned the link for good. The pattern on exactly three lanes is now a
-    realignment event only before the sublink has passed its first marker
-    slice of the training, and data in every other case.
-  - The pattern in data off the block boundary kept the link from training.
-    The four lanes of a sublink now lock together on a marker group taken
-    from each lane's last ten words of hits ("Unity-RXL interface", section
-    "Link training").
-  - After a ring reset alone and a realignment, the registers' defaults
-    stayed in use. A configuration write that no training has taken now
-    starts a training once the link is aligned.
-- **New layouts of the sublink and the tops.** They are laid out from the
-  new RTL with release 2.0's flow and settings. The demux's RTL, flow and
-  GDS are release 2.0's (run R-036, `make base-gds`). Release 2.1's ring
-  addressing is made from the RTL, so every spare cell is free again.
-- **Power runs and configurations** (run R-041). The bench's `light_load`
-  and `idle_link` runs and a sign-off configuration for each load
-  (`signoff/rxl_*_load.toml`), which `make signoff` runs.
-- **The ECO stages of releases 1.1, 1.2 and 2.1** are kept in `eco/` and
-  `tools/eco_release_*`, outside the build and CI. Each runs from a
-  checkout of its release commit (`b953c89`, `df44fbd` and `749dacd`), as
-  [eco/README.rst](eco/README.rst) says.
+The sign-off command's verdicts:
 
 | level | revision A | revision B |
 |---|---|---|
 | `rxl_sublink` | SIGNOFF PASS | the same GDS (SIGNOFF PASS) |
 | `rxl_demux` (release 2.0's layout) | SIGNOFF PASS | SIGNOFF PASS |
 | `rxl_top` | SIGNOFF PASS | SIGNOFF PASS |
-
-Every level of both revisions is signed off by the sign-off command.
-`signoff/pending` holds one row, a target of the requirements that the
-project's own targets check lists as a miss: the sublink's utilisation at
-placement (below).
 
 | spare cells | groups, cells | used | reach to a free group, to a free flop (budget 30 and 40 um), A / B | run, commit |
 |---|---|---|---|---|
@@ -99,11 +77,13 @@ placement (below).
 Open, with cause:
 
 - **The sublink's utilisation at placement is 60.99%** against the
-  requirements' 56%. The lane lock adds about 1,700 cells and 250 um2, and
-  the locked die-area limit of 5,820 um2 holds the outline at 70 x 82.35 um.
-  Both cannot hold with the lock in the RTL. The row stays in
-  `signoff/pending`; timing, drop, routing, DRC and LVS close at this
-  utilisation.
+  requirements' 56%, so the block is not signed off. The lane lock adds
+  365 registers and 272 um2 of placed cells to release 2.1's 56.17%, and the
+  locked die-area limit of 5,820 um2 holds the outline at 70 x 82.35 um. In
+  run R-044 the best lock that keeps the receive function placed at 60.63%,
+  and the one that placed within the target (56.92%) lets dense data at
+  varying offsets hold a lane off its marker. Timing, drop, routing, DRC
+  and LVS close at 61%.
 - **The lane lock's open case** (`marker_ambiguous`, a known miss run by
   `make sim-misses`). Where one lane carries the AM pattern within 3 words
   of its marker at the same place at every group, the sublink does not lock
@@ -155,7 +135,7 @@ release commit and `make signoff` in an empty build folder:
 
 | release | run | commit | what it was |
 |---|---|---|---|
-| 2.2 | R-043 | `3cd133c` | four receive faults mended in the RTL, the sublink and the tops laid out again; every level SIGNOFF PASS, the sublink's utilisation pending (section "Release 2.2" above) |
+| 2.2 | R-043 | `3cd133c` | four receive faults mended in the RTL, the sublink and the tops laid out again; every level SIGNOFF PASS, not signed off, since the sublink's utilisation misses its target (section "Release 2.2" above) |
 | 2.1 | R-039 | `749dacd` | release 2.0's layouts with the ring's positional addressing made in metal on both tops' spare gates; every level SIGNOFF PASS (run R-039) |
 | 2.0 | R-036 | `9be2e56` | a new base of every level laid out from the RTL with spare cells, release 1.1's change in the RTL and release 1.2's straps in the top's grid; every level SIGNOFF PASS |
 | 1.2 | R-033 | `df44fbd` | release 1.1's tops with a power grid ECO that closed the command's IR check; every level SIGNOFF PASS |
