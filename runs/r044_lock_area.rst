@@ -82,7 +82,8 @@ from a compare on the deskewed word, which drops 12 flops. Together they take
 release 2.2's lock from 60.99% to 60.63%.
 
 Every smaller lock locked in every training, with ``REALIGNS`` as expected,
-and ``skew`` and ``marker_training`` passed. Where the odd lane carries the
+and ``skew`` and ``marker_training`` (without the case added below)
+passed. Where the odd lane carries the
 pattern, they lock one to three markers later than the bench's checks, which
 follow release 2.2's rules, expect::
 
@@ -105,8 +106,17 @@ data at varying offsets does, each search sets another offset aside and the
 sublink never locks. Release 2.2's lock takes that case at the second group,
 since such hits do not repeat their offsets and the next group keeps only the
 marker's age and offset. "Unity-RXL interface", section "Link training",
-allows one exception, and this would be a second. The bench has no run with
-this pattern.
+allows one exception, and this would be a second. The bench had no run
+with this pattern, so ``marker_training`` now holds one: the pattern across
+two words in every pair of flits on lane 6, from bit 5 and 11 bits later
+each time (``+pattern_walk=11``). Release 2.2's lock aligns there, and the
+deferred and restarted locks do not::
+
+  pattern on lane 6 from bit 5, 11 bits later each time, lane skew up to 3 and bit offsets, markers 256 apart: aligned 914 cycles after the search started, the pattern sent 483 times, REALIGNS 0
+  ERROR: cycle 4634: pattern on lane 6 from bit 5, 11 bits later each time, lane skew up to 3 and bit offsets, markers 256 apart: link not aligned 4224 cycles after the search started, REALIGNS 0
+
+The first line is release 2.2's lock, the second ``restart_final``,
+``restart`` and ``deferred_vectors`` alike.
 
 The bound shows why. The group detection alone places at 56.67%, which
 leaves 18.6 um2 under 57% for everything that tells a fourth lane's marker

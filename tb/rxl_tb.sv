@@ -312,9 +312,11 @@ module rxl_tb;
   // a multiple of pattern_period; with a shift of 0 it fills the lane's block
   // in the flit pattern_near flits from a marker (below zero: ahead of it),
   // at every marker or at the next pattern_left ones. A list in
-  // pattern_phases gives each marker interval its phase in turn.
+  // pattern_phases gives each marker interval its phase in turn. A nonzero
+  // pattern_walk moves the start bit by that many bits after each pattern.
   logic [15:0] pattern_lanes = '0;
   int pattern_shift = 0;
+  int pattern_walk = 0;
   int pattern_near = 0;
   int pattern_left = -1;
   int pattern_period = 2;
@@ -1135,6 +1137,9 @@ module rxl_tb;
         end
         f[64 * lane +: 64] = word;
       end
+    end
+    if (second && pattern_walk != 0) begin
+      pattern_shift = 1 + (pattern_shift - 1 + pattern_walk) % 63;
     end
     return with_crc(f);
   endfunction
@@ -4805,6 +4810,8 @@ module rxl_tb;
     string what;
     if (slip_interval >= 0) begin
       what = $sformatf("lane %0d slips a bit in marker interval %0d", lane, slip_interval);
+    end else if (shift > 0 && pattern_walk != 0) begin
+      what = $sformatf("pattern on lane %0d from bit %0d, %0d bits later each time", lane, shift, pattern_walk);
     end else if (shift > 0) begin
       what = $sformatf("pattern on lane %0d from bit %0d", lane, shift);
     end else if (count == 1 && near < 0) begin
@@ -4997,6 +5004,7 @@ module rxl_tb;
       void'($value$plusargs("pattern_offsets=%d", offsets));
       void'($value$plusargs("slip_interval=%d", slip));
       void'($value$plusargs("pattern_spacing=%d", spacing));
+      void'($value$plusargs("pattern_walk=%d", pattern_walk));
       pattern_case(lane, shift, near, count, lane_skew, offsets != 0, spacing, slip);
       stop_far_end();
       return;
@@ -5014,6 +5022,12 @@ module rxl_tb;
     pattern_case(5, 29, 0, -1, 3, 1'b1, 300, -1);
     pattern_case(10, 44, 0, -1, 3, 1'b1, 256, -1);
     pattern_case(13, 60, 0, -1, 3, 1'b1, 300, -1);
+
+    // dense, at another offset each time, so that no offset repeats near a
+    // marker
+    pattern_walk = 11;
+    pattern_case(6, 5, 0, -1, 3, 1'b1, 256, -1);
+    pattern_walk = 0;
 
     // at the block boundary, in one flit near the first marker
     pattern_case(0, 0, -1, 1, 0, 1'b0, 256, -1);

@@ -271,7 +271,7 @@ cases around them. They are not in `design.json`, whose list is full.
 | `ready_credit` | one `sw_credit` pulse on channel v in the cycle that ends at edge v + 1 after `core_rst_n` is released, then one packet on each channel | a pulse is counted exactly when `sw_ready` was high in its cycle |
 | `ready_credit_skew` | the same, with the demux partition's reset synchronizer released one edge early and then one edge late | the same |
 | `marker_data` | 45 data flits with the AM pattern on one to three lanes of a sublink, on an aligned link with permuted lane maps, lane skew and bit offsets | every flit accepted in time, every packet delivered as sent, `REALIGNS` 0 |
-| `marker_training` | one training a case, with the AM pattern in the null flits of one lane: across two words in every pair of flits, or at the block boundary in a flit near the first marker, or two flits before every marker and four words from the last lane's marker; and a lane that slips a bit early in the training | alignment within 16 marker intervals, `REALIGNS` 0 where there is no slip, then data |
+| `marker_training` | one training a case, with the AM pattern in the null flits of one lane: across two words in every pair of flits, at one offset or at another one each time, or at the block boundary in a flit near the first marker, or two flits before every marker and four words from the last lane's marker; and a lane that slips a bit early in the training | alignment within 16 marker intervals, `REALIGNS` 0 where there is no slip, then data |
 | `marker_ambiguous` | one training a case, with the AM pattern at the block boundary of one lane one or three flits from every marker, within 3 words of every lane's marker at fixed lane skews | the same as `marker_training`; a known miss, run by `make sim-misses` alone |
 | `config_write` | lane maps written inside a training, then each configuration register written on an aligned, idle link | the training after the alignment takes the maps, and every write starts a training (seen as its replay request) that takes it, with `REALIGNS` 0 |
 | `ring_reset_realign` | lane maps of 0xB1, a ring reset alone, a marker with one lane wrong, then the maps written again | flits accepted again with no core reset, `REALIGNS` 1 |
@@ -284,8 +284,8 @@ inside the design and also runs on netlists, and the run fails if the reset
 was not moved. `marker_training` runs one case alone with `+pattern_lane=`
 and any of `+pattern_shift=`, `+pattern_near=`, `+pattern_count=`,
 `+pattern_period=`, `+pattern_phase=`, `+pattern_lane_skew=`,
-`+pattern_offsets=`, `+pattern_spacing=` and `+slip_interval=`. Every run
-takes `+seed=` for the bench's generator.
+`+pattern_offsets=`, `+pattern_spacing=`, `+pattern_walk=` and
+`+slip_interval=`. Every run takes `+seed=` for the bench's generator.
 
 `marker_ambiguous` fails on the current RTL and is a known miss. It stays
 out of `make sim`, `make sim-poppy` and CI, and `make sim-misses` runs it
