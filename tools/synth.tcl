@@ -28,9 +28,15 @@ read_lef [concat $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_R_1x_
 
 # Cells
 # DFFHQx4 has no scan twin, and the layout swaps every DFFHQN for an SDFH
-# after the floorplan, so synthesis maps to DFFHQN only. The thin x1p and xp
-# sizes are barred as in the platform's own flow.
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# after the floorplan, so synthesis maps to DFFHQN only. The thin x1p sizes
+# are barred as in the platform's own flow, and so are the xp sizes but in
+# the sublink, whose utilisation target its wide datapath meets only with
+# them.
+set dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7*}
+if {$level ne "rxl_sublink"} {
+    lappend dont_use *xp*_ASAP7*
+}
+set_dont_use $dont_use
 
 # Registers keep their names and polarity so that equivalence pairs them
 set_register_policy keep
@@ -71,7 +77,12 @@ if {[llength $gates]} {
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/stages
+# The sublink is built at high effort for its area
+if {$level eq "rxl_sublink"} {
+    synthesize -effort high -stages $out/stages
+} else {
+    synthesize -stages $out/stages
+}
 
 # Netlist and reports
 write_netlist $out/$level.v
