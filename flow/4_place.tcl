@@ -7,6 +7,12 @@ global_placement -incremental -timing_driven -density $place_density {*}$place_o
 # Electrical repair
 # Ports under case analysis, scan_en above all, are repaired too: a mode
 # holds them still, but the limits on slew and load bind in every mode.
+# The register files' write-mask ties stay whole, one per macro
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_mask_tie [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 global_connect

@@ -15,9 +15,13 @@ module rxl_rf64x64 (
   // while scan_en is high.
   logic macro_write_enable;
   logic macro_read_enable;
+  logic mask_high;
 
   assign macro_write_enable = write_enable && !scan_en;
   assign macro_read_enable  = read_enable && !scan_en;
+
+  // One tie for the whole write mask, which the layout keeps whole
+  (* keep *) TIEHIx1_ASAP7_75t_R u_mask_tie (.H(mask_high));
 
   fakeregfile_64x64 u_macro (
     .rdata_out (read_data),
@@ -26,7 +30,7 @@ module rxl_rf64x64 (
     .rclk      (clk),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  ({64{mask_high}}),
     .wen_in    (macro_write_enable),
     .wclk      (clk)
   );

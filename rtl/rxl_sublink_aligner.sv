@@ -19,7 +19,7 @@ module rxl_sublink_aligner (
   localparam logic [63:0] MARKER = 64'h4B1E_D2C3_87A5_F069;
 
   logic [63:0]  word;
-  logic [63:1]  previous_word;
+  logic [63:1]  previous_word_n;
   logic         previous_seen;
   logic [126:0] window;
   logic [63:0]  match;
@@ -51,7 +51,7 @@ module rxl_sublink_aligner (
   end
 
   // An offset of at most 63 never reaches bit 0 of the previous word
-  assign window = {word, previous_word};
+  assign window = {word, ~previous_word_n};
 
   // Marker search
   always_comb begin
@@ -87,9 +87,11 @@ module rxl_sublink_aligner (
     .gated_clk (word_clk)
   );
 
+  // The previous word is held as its complement, which the input register's
+  // inverting output gives without an inverter
   always_ff @(posedge word_clk) begin
-    previous_word <= word[63:1];
-    block         <= realigned;
+    previous_word_n <= ~word[63:1];
+    block           <= realigned;
   end
 
 endmodule

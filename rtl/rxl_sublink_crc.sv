@@ -29,8 +29,10 @@ module rxl_sublink_crc (
 
   localparam logic [31:0][255:0] ROWS = remainder_rows();
 
-  logic [31:0] remainder;
-  logic        data_clk;
+  logic [31:0]  remainder;
+  logic [255:0] slice_n;
+  logic [31:0]  crc_n;
+  logic         data_clk;
 
   always_comb begin
     for (int t = 0; t < 32; t++) begin
@@ -45,9 +47,14 @@ module rxl_sublink_crc (
     .gated_clk (data_clk)
   );
 
+  // Both registers hold the complement. The kit's flops have only an
+  // inverting output, which then drives the pins with no inverter between.
   always_ff @(posedge data_clk) begin
-    slice <= data;
-    crc   <= remainder;
+    slice_n <= ~data;
+    crc_n   <= ~remainder;
   end
+
+  assign slice = ~slice_n;
+  assign crc   = ~crc_n;
 
 endmodule

@@ -33,6 +33,7 @@ module rxl_sublink_deskew (
 
   logic            searching;
   logic [DEPTH-1:0] seen [4];
+  logic [5:0]      seen_offset_held [4][DEPTH];
   logic [5:0]      seen_offset [4][DEPTH];
   logic [DEPTH-1:0] repeated [4];
   logic [DEPTH-1:0] same_offset [4];
@@ -68,10 +69,12 @@ module rxl_sublink_deskew (
   logic [1:0]      settle;
   logic            settled;
   logic            confirmed;
-  logic [3:0]      block_marker;
-  logic [63:0]     history [4][3];
-  logic [2:0]      history_marker [4];
+  logic [63:0]     history_first_n [4];
+  logic [63:0]     history_second [4];
+  logic [63:0]     history_third_n [4];
   logic [1:0]      delay [4];
+  logic [63:0]     even_word_n [4];
+  logic [63:0]     odd_word [4];
   logic [63:0]     lane_word [4];
   logic [3:0]      lane_marker;
   logic [255:0]    mapped;
@@ -117,9 +120,19 @@ module rxl_sublink_deskew (
       end else begin
         seen[lane] <= {seen[lane][DEPTH-2:0], hit[lane]};
       end
-      seen_offset[lane][0] <= hit_offset[6*lane +: 6];
+      seen_offset_held[lane][0] <= hit_offset[6*lane +: 6];
       for (int k = 1; k < DEPTH; k++) begin
-        seen_offset[lane][k] <= seen_offset[lane][k-1];
+        seen_offset_held[lane][k] <= ~seen_offset_held[lane][k-1];
+      end
+    end
+  end
+
+  // The offsets at odd ages are held as their complement, so that each age
+  // loads from the inverting output of the one before with no inverter
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        seen_offset[lane][k] = (k % 2 == 1) ? ~seen_offset_held[lane][k] : seen_offset_held[lane][k];
       end
     end
   end
@@ -265,13 +278,6 @@ module rxl_sublink_deskew (
     end
   end
 
-  // Marker on each lane
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      block_marker[lane] = block[64*lane +: 64] == MARKER;
-    end
-  end
-
   // Word history
   rxl_clock_gate u_history_gate (
     .clk       (clk),
@@ -280,38 +286,26 @@ module rxl_sublink_deskew (
     .gated_clk (history_clk)
   );
 
+  // Every other stage holds the complement, so that each stage loads from the
+  // inverting output of the one before with no inverter between
   always_ff @(posedge history_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      history[lane][0]        <= block[64*lane +: 64];
-      history[lane][1]        <= history[lane][0];
-      history[lane][2]        <= history[lane][1];
-      history_marker[lane][0] <= block_marker[lane];
-      history_marker[lane][1] <= history_marker[lane][0];
-      history_marker[lane][2] <= history_marker[lane][1];
+      history_first_n[lane] <= ~block[64*lane +: 64];
+      history_second[lane]  <= ~history_first_n[lane];
+      history_third_n[lane] <= ~history_second[lane];
     end
   end
 
   // Deskewed lanes
+  // The even delays are chosen as a complement and the odd ones as they are,
+  // which is how the flops' inverting outputs give them, so that only the
+  // last choice inverts.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      case (delay[lane])
-        2'd0: begin
-          lane_word[lane]   = block[64*lane +: 64];
-          lane_marker[lane] = block_marker[lane];
-        end
-        2'd1: begin
-          lane_word[lane]   = history[lane][0];
-          lane_marker[lane] = history_marker[lane][0];
-        end
-        2'd2: begin
-          lane_word[lane]   = history[lane][1];
-          lane_marker[lane] = history_marker[lane][1];
-        end
-        default: begin
-          lane_word[lane]   = history[lane][2];
-          lane_marker[lane] = history_marker[lane][2];
-        end
-      endcase
+      even_word_n[lane] = delay[lane][1] ? ~history_second[lane] : ~block[64*lane +: 64];
+      odd_word[lane]    = delay[lane][1] ? ~history_third_n[lane] : ~history_first_n[lane];
+      lane_word[lane]   = delay[lane][0] ? odd_word[lane] : ~even_word_n[lane];
+      lane_marker[lane] = lane_word[lane] == MARKER;
     end
   end
 

@@ -113,7 +113,7 @@ module rxl_sublink_fifo (
     logic        write_clk;
     logic        write_enable;
     logic [5:0]  write_address;
-    logic [63:0] write_data;
+    logic [63:0] write_data_n;
     logic        read_enable_request;
     logic        read_enable_allowed;
     logic [5:0]  read_address;
@@ -125,9 +125,11 @@ module rxl_sublink_fifo (
       .gated_clk (write_clk)
     );
 
+    // The write data register holds the complement, so that the flops'
+    // inverting outputs drive the macro pins with no inverter between
     always_ff @(posedge write_clk) begin
       write_address <= write_pointer_next;
-      write_data    <= slice[64*lane +: 64];
+      write_data_n  <= ~slice[64*lane +: 64];
     end
 
     always_ff @(posedge clk) begin
@@ -152,7 +154,7 @@ module rxl_sublink_fifo (
       .scan_en       (scan_en),
       .write_enable  (write_enable),
       .write_address (write_address),
-      .write_data    (write_data),
+      .write_data    (~write_data_n),
       .read_enable   (read_enable_request && read_enable_allowed),
       .read_address  (read_address),
       .read_data     (read_data_raw[64*lane +: 64])
