@@ -239,8 +239,12 @@ taken (section "Register ring"). Its steps are:
 Realignment events: a write into a full FIFO, a marker group in which the
 fourth lane has no hit within 3 words of the others (a lane skew over 3
 words), a slice with the AM pattern on exactly three lanes of a sublink
-before that sublink has passed its first marker slice of the training, and,
-once aligned, a release in which some but not all four heads are markers.
+before that sublink has passed its first marker slice of the training, a
+search window of 64 cycles from the first marker head in it that closes
+without a marker head from every sublink, once each sublink has shown a
+marker head in the search (a sublink that lost a lane's marker after its
+first marker slice), and, once aligned, a release in which some but not all
+four heads are markers.
 Each is counted and restarts training at step 1. Several events in one cycle
 are counted once. The expected sequence number is kept. A training started
 by a configuration write is not a realignment event and is not counted.

@@ -18,6 +18,7 @@ module rxl_link_train (
   input  logic [3:0]  sublink_realign,
   input  logic        align_done,
   input  logic        mixed_markers,
+  input  logic        marker_lost,
   output logic        config_request,
   output logic        retrain,
   output logic        aligning,
@@ -60,7 +61,7 @@ module rxl_link_train (
 
   assign acknowledged = !ring_idle_sync;
   assign take         = config_request && acknowledged;
-  assign event_now    = !retrain && ((|sublink_realign) || mixed_markers);
+  assign event_now    = !retrain && ((|sublink_realign) || mixed_markers || marker_lost);
   assign config_event = aligned && config_written_sync;
 
   // Training state

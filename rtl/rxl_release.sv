@@ -4,7 +4,9 @@
 // next marker on it discards the heads that are not markers, pops the four
 // markers together and then pops all four FIFOs whenever all four hold an
 // entry. For a FIFO popped in the cycle before, the second entry's flags are
-// used, because the flags do not yet show that pop.
+// used, because the flags do not yet show that pop. A window that closes
+// without all four, after every sublink has shown a marker in the search,
+// means that a sublink lost its marker, and is reported as marker_lost.
 module rxl_release (
   input  logic       clk,
   input  logic       rst_n,
@@ -17,6 +19,7 @@ module rxl_release (
   output logic [3:0] rd_en,
   output logic       align_done,
   output logic       mixed_markers,
+  output logic       marker_lost,
   output logic       flit_valid
 );
 
@@ -32,6 +35,7 @@ module rxl_release (
   logic       searching;
   logic [3:0] marker_discarded;
   logic [3:0] marker_seen;
+  logic [3:0] marker_shown;
   logic [5:0] window;
 
   // Effective heads
@@ -70,10 +74,12 @@ module rxl_release (
       searching        <= 1'b1;
       marker_discarded <= 4'b0;
       marker_seen      <= 4'b0;
+      marker_shown     <= 4'b0;
       window           <= 6'd0;
     end else begin
       searching        <= searching && !(&marker_seen);
       marker_discarded <= {4{searching}} & marker_at_head;
+      marker_shown     <= marker_shown | marker_discarded;
       if (marker_seen == 4'b0 || &window) begin
         marker_seen <= marker_discarded;
         window      <= 6'd0;
@@ -83,6 +89,12 @@ module rxl_release (
       end
     end
   end
+
+  // Once each sublink has shown a marker, every later group reaches the heads
+  // within one window. A sublink whose lane slipped after its first marker
+  // slice writes that group as data, and without this event the search would
+  // wait for it until a core reset.
+  assign marker_lost = searching && (&window) && !(&marker_seen) && (&(marker_shown | marker_seen));
 
   // The popped slices leave the sublinks four cycles after the release
   always_ff @(posedge clk) begin

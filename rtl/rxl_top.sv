@@ -63,6 +63,7 @@ module rxl_top (
   logic                aligned;
   logic                align_done;
   logic                mixed_markers;
+  logic                marker_lost;
   logic                realign_event;
   logic                training_done;
   logic                configured;
@@ -250,6 +251,7 @@ module rxl_top (
     .sublink_realign     (sublink_realign),
     .align_done          (align_done),
     .mixed_markers       (mixed_markers),
+    .marker_lost         (marker_lost),
     .config_request      (config_request),
     .retrain             (retrain),
     .aligning            (aligning),
@@ -275,6 +277,7 @@ module rxl_top (
     .rd_en         (rd_en),
     .align_done    (align_done),
     .mixed_markers (mixed_markers),
+    .marker_lost   (marker_lost),
     .flit_valid    (flit_valid)
   );
 

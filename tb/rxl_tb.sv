@@ -4974,6 +4974,135 @@ module rxl_tb;
     expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
   endtask
 
+  // Sublinks far apart in flight, with the search starting between the early
+  // and the late sublinks' copies of one marker, so that the late ones write
+  // the next marker as their first marker slice and the early ones the one
+  // after. Lane slip_lane, in a late sublink, slips two bits slip_delay cycles
+  // after that next marker is on its sublink's pins. Its later markers are
+  // then data, and the training must still end in a realignment event and
+  // align.
+  task automatic late_slip_case(input int flights [4], input int slip_lane, input int slip_delay, input int spacing);
+    string what;
+    longint released;
+    longint pull;
+    longint search_start;
+    longint first_seen [4];
+    int slip_sublink;
+    int lowest;
+    int highest;
+    int early;
+    int waited;
+    int limit;
+    logic [15:0] realigns;
+    slip_sublink = slip_lane / 4;
+    what = $sformatf("lane %0d slips two bits %0d cycles after sublink %0d's first marker slice, sublink flights %0d %0d %0d %0d",
+                     slip_lane, slip_delay, slip_sublink, flights[0], flights[1], flights[2], flights[3]);
+    what = $sformatf("%s, lane skew up to 3 and bit offsets, markers %0d apart", what, spacing);
+
+    // physical layer
+    assert_core_reset(20);
+    set_phy(0, 3, 1'b1);
+    lowest = flights[0];
+    highest = flights[0];
+    for (int k = 0; k < 4; k++) begin
+      skew[k] = 3 + flights[k] - lane_lag[k];
+      lowest = (flights[k] < lowest) ? flights[k] : lowest;
+      highest = (flights[k] > highest) ? flights[k] : highest;
+    end
+    bit_offset[slip_lane] = 6;
+    pattern_lanes = '0;
+    pattern_phases.delete();
+    far_end_reset();
+
+    // Release the core on a ring clock edge both times, so that the second
+    // configuration pull takes as long as the timed one. The pull crosses to
+    // the ring clock and back.
+    @(posedge ring_clk);
+    release_core_only();
+    released = cycle_count;
+    wait_tx_ready(400);
+    pull = cycle_count - released;
+    assert_core_reset(20);
+
+    // One marker across the search start. A marker reaches a sublink's pins
+    // about five cycles plus the sublink's flight after it is made, so the
+    // search starts halfway between the shortest and the longest flight.
+    @(posedge ring_clk);
+    release_core_only();
+    released = cycle_count;
+    am_spacing = spacing;
+    am_countdown = int'(pull) - 5 - (lowest + highest) / 2;
+    if (am_countdown <= 0) begin
+      fail($sformatf("%s: a configuration pull of %0d cycles leaves no time to place the marker", what, pull));
+      return;
+    end
+    watch_marker = 1'b1;
+    wait_tx_ready(400);
+    search_start = cycle_count;
+    for (waited = 0; waited < spacing; waited++) begin
+      if (watched_seen[0] >= 0 && watched_seen[1] >= 0 && watched_seen[2] >= 0 && watched_seen[3] >= 0) begin
+        break;
+      end
+      wait_cycles(1);
+    end
+    early = 0;
+    for (int k = 0; k < 4; k++) begin
+      first_seen[k] = watched_seen[k];
+      early += int'(first_seen[k] >= 0 && first_seen[k] < search_start);
+    end
+    $display("%s: search from cycle %0d (pulls of %0d and %0d cycles), the marker on sublinks 0 to 3 at %0d %0d %0d %0d",
+             what, search_start, pull, search_start - released, first_seen[0], first_seen[1], first_seen[2], first_seen[3]);
+    if (early == 0 || first_seen[slip_sublink] <= search_start) begin
+      fail($sformatf("%s: the search did not start between the early sublinks' copies of the marker and sublink %0d's",
+                     what, slip_sublink));
+      return;
+    end
+
+    // slip after the late sublink's next marker
+    for (int k = 0; k < 4; k++) begin
+      watched_seen[k] = -1;
+    end
+    watch_marker = 1'b1;
+    while (watched_seen[slip_sublink] < 0 && cycle_count < search_start + 2 * spacing) begin
+      wait_cycles(1);
+    end
+    if (watched_seen[slip_sublink] < 0) begin
+      fail($sformatf("%s: no second marker on sublink %0d's pins %0d cycles after the search started", what,
+                     slip_sublink, 2 * spacing));
+      return;
+    end
+    wait_cycles(slip_delay);
+    bit_offset[slip_lane] += 2;
+
+    limit = 16 * spacing;
+    while (!link_seen && cycle_count < search_start + limit) begin
+      wait_cycles(1);
+    end
+    waited = int'(cycle_count - search_start);
+    if (!link_seen) begin
+      repeat (16) @(posedge ring_clk);
+      ring_read(REG_REALIGNS, realigns);
+      fail($sformatf("%s: link not aligned %0d cycles after the search started, REALIGNS %0d", what, limit, realigns));
+      return;
+    end
+
+    // data after the training
+    link_up();
+    start_traffic(spacing);
+    wait_cycles(300);
+    drain(3000);
+    end_checks(1'b0);
+    expect_counters(0, 0, 1, new_flits);
+    ring_read(REG_REALIGNS, realigns);
+    $display("%s: aligned %0d cycles after the search started, REALIGNS %0d", what, waited, realigns);
+    if (realigns == 0) begin
+      fail($sformatf("%s: REALIGNS 0, the slip needs a realignment event", what));
+    end
+    expect_register(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW");
+    expect_register(REG_DESC_OVERFLOW, 0, "DESC_OVERFLOW");
+    expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
+  endtask
+
   task automatic run_marker_training();
     int lane;
     int shift;
@@ -4983,10 +5112,20 @@ module rxl_tb;
     int offsets;
     int slip;
     int spacing;
+    int delay;
     power_on();
     read_depth();
 
     // one case from the plusargs alone
+    if ($value$plusargs("late_slip_lane=%d", lane)) begin
+      delay = 128;
+      spacing = 256;
+      void'($value$plusargs("late_slip_delay=%d", delay));
+      void'($value$plusargs("pattern_spacing=%d", spacing));
+      late_slip_case('{4, 40, 48, 0}, lane, delay, spacing);
+      stop_far_end();
+      return;
+    end
     if ($value$plusargs("pattern_lane=%d", lane)) begin
       shift = 1;
       near = 0;
@@ -5043,6 +5182,11 @@ module rxl_tb;
     // slice with the marker on three lanes, which must restart the training
     pattern_case(9, 0, 0, -1, 3, 1'b1, 256, 0);
     pattern_case(2, 0, 0, -1, 3, 1'b1, 256, 1);
+
+    // A lane that slips after its sublink's first marker slice, while the
+    // sublinks with short flights start at the next marker, turns the rest
+    // of its sublink's markers into data. The search must give up on them.
+    late_slip_case('{4, 40, 48, 0}, 8, 128, 256);
     stop_far_end();
   endtask
 
