@@ -143,9 +143,10 @@ estimate_parasitics -placement
 
 # Port buffers
 # Every input but a clock meets a buffer first, and every output that a
-# partition pin drives leaves through one. Repair leaves alone the ports that
-# it has no reason to touch, such as the scan inputs, which func mode does
-# not time, and the port options keep it from taking the buffers out again.
+# partition pin or a register drives leaves through one. Repair leaves alone
+# the ports that it has no reason to touch, such as the scan inputs, which
+# func mode does not time, and the port options keep it from taking the
+# buffers out again.
 if {[llength $port_buffer_options]} {
   set_opt_config {*}$port_buffer_options
 }
@@ -160,7 +161,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "INPUT" && ![string match BUF* [$master getName]]} {
       set bare 1
     }
-    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && [$master getType] eq "BLOCK"} {
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ([$master getType] eq "BLOCK" || [$master isSequential])} {
       set bare 1
     }
   }
