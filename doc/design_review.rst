@@ -870,8 +870,8 @@ showed F5 and F6.
        each lane's hits of the last ten words (section "Deskew FIFO and
        release" of the specification).
      - ``marker_training``.
-     - closed by R-043, with F6 open. The lock's area keeps the sublink
-       over its utilisation target (run R-044).
+     - closed by R-043, with F6 open. The lock kept the sublink over its
+       utilisation target (run R-044) until release 2.3 (run R-045).
    * - F4
      - A ring reset returned the registers to their defaults, a
        realignment before the controller wrote them again pulled the
@@ -903,3 +903,14 @@ showed F5 and F6.
        realignment event. The interface states the case.
      - The known-miss cases of ``marker_training``, which fail.
      - open
+   * - F7
+     - With F2's mend, a lane that slipped after its sublink's first marker
+       slice and before the link aligned turned that sublink's later
+       markers into data. The release's search then waited for its marker
+       head with no limit: no realignment event, no replay request and no
+       flit until a core reset.
+     - high
+     - Once every sublink has shown a marker head in the search, a window
+       of 64 cycles that closes without all four is a realignment event.
+     - The late slip case of ``marker_training``.
+     - closed by R-045

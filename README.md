@@ -88,7 +88,7 @@ Open, with cause:
   `make sim-misses`). Where one lane carries the AM pattern within 3 words
   of its marker at the same place at every group, the sublink does not lock
   and no realignment event is raised.
-- **Mutants at the sublink.** Five survive the bench: 6, 13 and 16 of all
+- **Mutants at the sublink.** Five survive the bench: 6, 12 and 15 of all
   logic and 91 and 107 of control (section "Testbench"). The limits are met.
 - **Thin margins.** The sublink's setup (+5.01 ps) and hold (+1.62 ps),
   revision B's demux setup (+6.52 ps), the flat hold (+1 to +2 ps), the
@@ -258,10 +258,10 @@ the top's pins follows from them.
 | mutant | change | why the pins can't show it |
 |---|---|---|
 | 6 | the test pin of lane 0's FIFO write gate held high | the write address and data registers then load in every cycle, but the register file reads them only with its write enable, and they hold the written values then |
-| 13 | lane 2's FIFO read enable allowed for a cycle at each clear | the extra read of address 0 only changes the register file's read output, which is captured only in the cycle after a pop, and that pop reads again |
+| 12 | lane 2's FIFO read enable allowed for a cycle at each clear | the extra read of address 0 only changes the register file's read output, which is captured only in the cycle after a pop, and that pop reads again |
 | 91 | lane 3's FIFO read request held high | the same, a read in every cycle with an entry shown, captured only after a pop |
 | 107 | the FIFO's read allowance held high | the top pops only entries that the flags have shown, which the allowance already permits |
-| 16 | lane 3 left out of the confirmed flag | the first slice with the marker on lanes 0 to 2 alone raises the realignment either way, and the top ignores the sublink's further pulses while it retrains |
+| 15 | lane 3 left out of the confirmed flag | the first slice with the marker on lanes 0 to 2 alone raises the realignment either way, and the top ignores the sublink's further pulses while it retrains |
 
 Eight more runs hold the four receive faults found in testing and the
 cases around them. They are not in `design.json`, whose list is full.
@@ -271,7 +271,7 @@ cases around them. They are not in `design.json`, whose list is full.
 | `ready_credit` | one `sw_credit` pulse on channel v in the cycle that ends at edge v + 1 after `core_rst_n` is released, then one packet on each channel | a pulse is counted exactly when `sw_ready` was high in its cycle |
 | `ready_credit_skew` | the same, with the demux partition's reset synchronizer released one edge early and then one edge late | the same |
 | `marker_data` | 45 data flits with the AM pattern on one to three lanes of a sublink, on an aligned link with permuted lane maps, lane skew and bit offsets | every flit accepted in time, every packet delivered as sent, `REALIGNS` 0 |
-| `marker_training` | one training a case, with the AM pattern in the null flits of one lane: across two words in every pair of flits, at one offset or at another one each time, or at the block boundary in a flit near the first marker, or two flits before every marker and four words from the last lane's marker; and a lane that slips a bit early in the training | alignment within 16 marker intervals, `REALIGNS` 0 where there is no slip, then data |
+| `marker_training` | one training a case, with the AM pattern in the null flits of one lane: across two words in every pair of flits, at one offset or at another one each time, or at the block boundary in a flit near the first marker, or two flits before every marker and four words from the last lane's marker; a lane that slips a bit early in the training; and a lane of a late sublink that slips two bits after that sublink's first marker slice, while the sublinks with short flights start a marker later | alignment within 16 marker intervals, `REALIGNS` 0 where there is no slip and at least 1 after the late slip, then data |
 | `marker_ambiguous` | one training a case, with the AM pattern at the block boundary of one lane one or three flits from every marker, within 3 words of every lane's marker at fixed lane skews | the same as `marker_training`; a known miss, run by `make sim-misses` alone |
 | `config_write` | lane maps written inside a training, then each configuration register written on an aligned, idle link | the training after the alignment takes the maps, and every write starts a training (seen as its replay request) that takes it, with `REALIGNS` 0 |
 | `ring_reset_realign` | lane maps of 0xB1, a ring reset alone, a marker with one lane wrong, then the maps written again | flits accepted again with no core reset, `REALIGNS` 1 |
@@ -285,7 +285,10 @@ was not moved. `marker_training` runs one case alone with `+pattern_lane=`
 and any of `+pattern_shift=`, `+pattern_near=`, `+pattern_count=`,
 `+pattern_period=`, `+pattern_phase=`, `+pattern_lane_skew=`,
 `+pattern_offsets=`, `+pattern_spacing=`, `+pattern_walk=` and
-`+slip_interval=`. Every run takes `+seed=` for the bench's generator.
+`+slip_interval=`. `+late_slip_lane=` runs the late slip case alone, with
+`+late_slip_delay=` (cycles after the late sublink's first marker slice is on
+its pins, 128 by default) and `+pattern_spacing=`. Every run takes `+seed=`
+for the bench's generator.
 
 `marker_ambiguous` fails on the current RTL and is a known miss. It stays
 out of `make sim`, `make sim-poppy` and CI, and `make sim-misses` runs it
