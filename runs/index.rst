@@ -105,4 +105,8 @@ R-043   release 2.2 top        b      GDS          +119.5    0         +6.7     
 R-044   lock trial, release    a      placement    +26       0         -6        n/a        n/a    60.99%
 R-044   lock trial, deferred   a      placement    +11       0         -8        n/a        n/a    58.26%
 R-044   lock trial, restart    a      placement    +22       0         -8        n/a        n/a    56.92%
+R-045   sublink xp, complement a      placement    +16       0         -6        n/a        n/a    57.19%
+R-045   sublink area, mends    a      placement    +15       0         -6        n/a        n/a    56.63%
+R-045   sublink area, mends    a      GDS          +6.3      0         +3.0      0          0      59.2%
+R-045   top, lost marker       a      GDS          +102.4    0         +6.2      n/a        n/a    78.7%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============
