@@ -7,10 +7,10 @@ one for each scale-up port. The block is ``rxl_top``. Its partitions
 netlist, so the GPU sees one hard macro. Both revisions are handed off:
 revision A on the full outline and revision B on an outline 13.2 um
 narrower, which leaves a strip at the east edge for the transmit layer.
-Release 2.2 hands off a base of every level laid out from the RTL, with
+Release 2.3 hands off a base of every level laid out from the RTL, with
 spare cells for metal-only fixes (section "Spare cells"). Its RTL holds
-the three ECO rounds before it and the mends of four receive faults, and
-every spare is free. The demux's layouts are release 2.0's, byte for byte,
+the three ECO rounds before it, the mends of five receive faults and the
+sublink's smaller netlist, and every spare is free. The demux's layouts are release 2.0's, byte for byte,
 and the sublink and the tops are new. Figures here name the run that made
 them. The sign-off state of each level and revision is in the README.
 
@@ -22,8 +22,8 @@ that revision and gathers them in ``build/handoff/rev_REV``, one folder per
 level. Nothing of it is committed. The run records list each view with its
 size and checksum (run R-040 for release 2.1, R-037 for release 2.0, R-034
 for release 1.2, R-030 for release 1.1 and R-023 for release 1.0, each from
-its release run's build). Release 2.2's views have not been built and
-recorded yet.
+its release run's build). Release 2.3's views are being built from run
+R-046's build and are not recorded yet.
 
 =====================  ==============================================================
 view                   content
@@ -280,8 +280,8 @@ shares bind the top, and neither is in the partitions' views:
   to that and a 2 ps margin, counted from the clock at the demux's clock pin
   and the mean arrival inside the demux that the demux's fast view session
   writes (``rxl_demux_clock_fast.txt`` beside its views). Flat timing reads
-  the earliest band input at 20.5 ps (revision A) and 20.9 ps (revision B)
-  in the release run (R-043).
+  the earliest band input at 25.7 ps (revision A) and 27.7 ps (revision B)
+  in the release run (R-046).
 
 The register ring and the scan chains
 -------------------------------------
@@ -418,7 +418,7 @@ A fix is mapped onto the nearest group that holds the cells it needs:
   output is QN, so the logic it feeds takes the inverse or the group's INV.
 - A constant. The group's TIEHIx1 gives a 1, and its TIELOx1 a 0.
 
-Every spare of every level is free in release 2.2, since release 2.1's ring
+Every spare of every level is free in release 2.3, since release 2.1's ring
 change, which used the top's groups 0 to 3, is now made from the RTL. The
 hand-off's spare lists mark each spare as used or free.
 
@@ -427,7 +427,7 @@ hand-off's spare lists mark each spare as used or free.
    :widths: 22 30 48
 
    * - Level
-     - Used in release 2.2
+     - Used in release 2.3
      - Left
    * - ``rxl_sublink``
      - none

@@ -105,8 +105,13 @@ R-043   release 2.2 top        b      GDS          +119.5    0         +6.7     
 R-044   lock trial, release    a      placement    +26       0         -6        n/a        n/a    60.99%
 R-044   lock trial, deferred   a      placement    +11       0         -8        n/a        n/a    58.26%
 R-044   lock trial, restart    a      placement    +22       0         -8        n/a        n/a    56.92%
-R-045   sublink xp, complement a      placement    +16       0         -6        n/a        n/a    57.19%
+R-045   sublink, xp sizes      a      placement    +16       0         -6        n/a        n/a    57.19%
 R-045   sublink area, mends    a      placement    +15       0         -6        n/a        n/a    56.63%
 R-045   sublink area, mends    a      GDS          +6.3      0         +3.0      0          0      59.2%
 R-045   top, lost marker       a      GDS          +102.4    0         +6.2      n/a        n/a    78.7%
+R-046   release 2.3 sublink    a      GDS          +6.3      0         +3.0      0          0      59.2%
+R-046   release 2.3 demux      a      GDS          +5.3      0         +2.4      0          0      48.2%
+R-046   release 2.3 top        a      GDS          +102.4    0         +6.2      0          0      78.7%
+R-046   release 2.3 demux      b      GDS          +6.5      0         +3.7      0          0      52.1%
+R-046   release 2.3 top        b      GDS          +137.0    0         +6.8      0          0      79.4%
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

@@ -21,7 +21,7 @@ rxl_demux-a,excepted_endpoints,16
 rxl_demux-a,exceptions,4
 rxl_demux-a,hold_slack_ns,0.002434
 rxl_demux-a,period_ns,0.8888
-rxl_demux-a,power_mw,168.388
+rxl_demux-a,power_mw,168.386
 rxl_demux-a,setup_slack_ns,0.00529
 rxl_demux-a,synth_cells,28492
 rxl_demux-a,timed_endpoints,30873
@@ -48,7 +48,7 @@ rxl_demux-b,excepted_endpoints,16
 rxl_demux-b,exceptions,4
 rxl_demux-b,hold_slack_ns,0.003665
 rxl_demux-b,period_ns,0.8888
-rxl_demux-b,power_mw,168.852
+rxl_demux-b,power_mw,168.85
 rxl_demux-b,setup_slack_ns,0.006516
 rxl_demux-b,synth_cells,28492
 rxl_demux-b,timed_endpoints,30873
@@ -68,18 +68,18 @@ rxl_sublink,bench_single_channel_packets_per_cycle,0.076
 rxl_sublink,bench_workload_window_cycles,8192
 rxl_sublink,bench_workload_window_end_ns,7702.07
 rxl_sublink,bench_workload_window_start_ns,427.572
-rxl_sublink,cell_area_um2,2603.89
+rxl_sublink,cell_area_um2,2383.09
 rxl_sublink,core_area_um2,5652.49
 rxl_sublink,die_area_um2,5764.5
 rxl_sublink,excepted_endpoints,8
 rxl_sublink,exceptions,4
-rxl_sublink,hold_slack_ns,0.001624
+rxl_sublink,hold_slack_ns,0.002997
 rxl_sublink,period_ns,0.8888
-rxl_sublink,power_mw,49.0406
-rxl_sublink,setup_slack_ns,0.00501
-rxl_sublink,synth_cells,16094
-rxl_sublink,timed_endpoints,14009
-rxl_sublink,wire_length_um,106662
+rxl_sublink,power_mw,48.0726
+rxl_sublink,setup_slack_ns,0.006341
+rxl_sublink,synth_cells,14991
+rxl_sublink,timed_endpoints,13961
+rxl_sublink,wire_length_um,101879
 rxl_top-a,bench_credit_loop_receive_cycles,20
 rxl_top-a,bench_idle_window_cycles,4096
 rxl_top-a,bench_idle_window_end_ns,4503.49
@@ -95,19 +95,19 @@ rxl_top-a,bench_single_channel_packets_per_cycle,0.076
 rxl_top-a,bench_workload_window_cycles,8192
 rxl_top-a,bench_workload_window_end_ns,7702.07
 rxl_top-a,bench_workload_window_start_ns,427.572
-rxl_top-a,cell_area_um2,1112.79
+rxl_top-a,cell_area_um2,977.895
 rxl_top-a,core_area_um2,56147.5
 rxl_top-a,die_area_um2,56657.7
 rxl_top-a,excepted_endpoints,836
 rxl_top-a,exceptions,20
-rxl_top-a,hold_slack_ns,0.006351
+rxl_top-a,hold_slack_ns,0.006196
 rxl_top-a,max_delays_ns,10.8888
 rxl_top-a,period_ns,0.8888
-rxl_top-a,power_mw,368.54
-rxl_top-a,setup_slack_ns,0.107858
-rxl_top-a,synth_cells,3521
-rxl_top-a,timed_endpoints,9902
-rxl_top-a,wire_length_um,82026.6
+rxl_top-a,power_mw,364.02
+rxl_top-a,setup_slack_ns,0.102439
+rxl_top-a,synth_cells,3548
+rxl_top-a,timed_endpoints,9918
+rxl_top-a,wire_length_um,81264.1
 rxl_top-b,bench_credit_loop_receive_cycles,20
 rxl_top-b,bench_idle_window_cycles,4096
 rxl_top-b,bench_idle_window_end_ns,4503.49
@@ -123,19 +123,19 @@ rxl_top-b,bench_single_channel_packets_per_cycle,0.076
 rxl_top-b,bench_workload_window_cycles,8192
 rxl_top-b,bench_workload_window_end_ns,7702.07
 rxl_top-b,bench_workload_window_start_ns,427.572
-rxl_top-b,cell_area_um2,957.833
+rxl_top-b,cell_area_um2,962.12
 rxl_top-b,core_area_um2,53893.5
 rxl_top-b,die_area_um2,54391.4
 rxl_top-b,excepted_endpoints,836
 rxl_top-b,exceptions,20
-rxl_top-b,hold_slack_ns,0.006694
+rxl_top-b,hold_slack_ns,0.006767
 rxl_top-b,max_delays_ns,10.8888
 rxl_top-b,period_ns,0.8888
-rxl_top-b,power_mw,368.38
-rxl_top-b,setup_slack_ns,0.119512
-rxl_top-b,synth_cells,3521
-rxl_top-b,timed_endpoints,9902
-rxl_top-b,wire_length_um,78048.1
+rxl_top-b,power_mw,364.501
+rxl_top-b,setup_slack_ns,0.136979
+rxl_top-b,synth_cells,3548
+rxl_top-b,timed_endpoints,9918
+rxl_top-b,wire_length_um,80019.7
 rxl_top-ring-a,bench_credit_loop_receive_cycles,20
 rxl_top-ring-a,bench_replay_latency_cycles,11
 rxl_top-ring-a,bench_rx_gbps,1151.8

@@ -9,30 +9,27 @@ bus in eight virtual channels. It is built in the ASAP7 PDK as three
 hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 `rxl_top`.
 
-![rxl_top, revision A, as routed in release 2.2, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
+![rxl_top, revision A, as routed in release 2.3, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is run R-043: `make signoff SIGNOFF_FLAGS=--record` once from a
-clean checkout of commit `3cd133c`, with an empty build folder, which ended
-with exit 0. The sign-off command passes every level of both revisions, and
-the project's own checks pass but one. The targets check lists the
-sublink's utilisation at placement, 60.99% against the requirements' 56%
-(55% to 57%). **Release 2.2 is therefore not signed off.** The miss stands
-in `signoff/pending` with its cause. Three designs of the lane lock and the
-area found elsewhere in the sublink missed the target or the receive
-function (run R-044), so the row stays and the release goes on from this
-database.
+Release 2.3 is run R-046: `make signoff SIGNOFF_FLAGS=--record` once from a
+clean checkout of commit `7246d52`, with an empty build folder, which ended
+with exit 0. The sign-off command passes every level of both revisions, the
+project's own checks pass, and `signoff/pending` is empty. **Release 2.3 is
+signed off.** The clone's folder gave the command no locked limits, so its
+lock check was run apart on the same configurations and passed (run R-046).
 
-The release holds the mends of four receive faults that testing found at
-the pins (run R-042), the sublink and both tops laid out from that RTL with
-release 2.0's flow and settings, the demux's release 2.0 layout (run R-036,
-`make base-gds`) and the power configurations of run R-041. Timing is the
-sign-off command's, with extracted parasitics, 5% OCV and 27 ps (setup) and
-8 ps (hold) of uncertainty. The ECO stages of releases 1.1, 1.2 and 2.1 are
-kept in `eco/` and `tools/eco_release_*`, outside the build and CI. Each
-runs from a checkout of its release commit (`b953c89`, `df44fbd` and
-`749dacd`), as [eco/README.rst](eco/README.rst) says.
+The release holds the mends of run R-042, the lost-marker realignment event
+and the sublink's area of run R-045, the sublink and both tops laid out from
+that RTL, the demux's release 2.0 layout (run R-036, `make base-gds`) and the
+power configurations of run R-041. Timing is the sign-off command's, with
+extracted parasitics, 5% OCV and 27 ps (setup) and 8 ps (hold) of
+uncertainty. The ECO stages of releases 1.1, 1.2 and 2.1 are kept in `eco/`
+and `tools/eco_release_*`, outside the build and CI. Each runs from a
+checkout of its release commit (`b953c89`, `df44fbd` and `749dacd`), as
+[eco/README.rst](eco/README.rst) says. The lane lock patches of run R-044
+apply to commit `3cd133c`.
 
 The sign-off command's verdicts:
 
@@ -44,63 +41,62 @@ The sign-off command's verdicts:
 
 | spare cells | groups, cells | used | reach to a free group, to a free flop (budget 30 and 40 um), A / B | run, commit |
 |---|---|---|---|---|
-| `rxl_sublink` | 16, 160 | none | 16.3 um, 19.0 um | R-043, `3cd133c` |
-| `rxl_demux` | 38, 380 | none | 25.3 / 25.3 um, 29.1 / 26.6 um | R-043, `3cd133c` |
-| `rxl_top` | 9, 90 | none | 26.0 / 25.9 um, 29.3 / 29.2 um | R-043, `3cd133c` |
+| `rxl_sublink` | 16, 160 | none | 16.0 um, 18.8 um | R-046, `7246d52` |
+| `rxl_demux` | 38, 380 | none | 25.3 / 25.3 um, 29.1 / 26.6 um | R-046, `7246d52` |
+| `rxl_top` | 9, 90 | none | 26.8 / 25.9 um, 30.1 / 29.2 um | R-046, `7246d52` |
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| setup (SS), hold (FF), func and shift: sublink | met | +5.01 ps, +1.62 ps | the same layout | R-043, `3cd133c` |
-| the same, demux (release 2.0's layout) | met | +5.29 ps, +2.43 ps | +6.52 ps, +3.66 ps | R-043, `3cd133c` |
-| the same, top (func; shift setup 4.9 and 4.7 ns) | met | +107.9 ps, +6.35 ps | +119.5 ps, +6.69 ps | R-043, `3cd133c` |
-| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +1.84 ps, 20,360 of 20,360 | +1.84 ps, 20,360 of 20,360 | R-043, `3cd133c` |
-| flat timing across the levels, setup (SS) and hold (FF) | met | +39 ps, +2 ps | +39 ps, +1 ps | R-043, `3cd133c` |
-| demux band inputs, earliest arrival (FF) | at least 20 ps | 20.5 ps | 20.9 ps | R-043, `3cd133c` |
-| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-043, `3cd133c` |
-| utilisation at placement, spares included: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | **60.99%** (pending), 45.17% | the same sublink, 48.55% | R-043, `3cd133c` |
-| routed cells: sublink, demux, top own | about 108,000 in all | 18,042, 38,289, 9,520 (119,977 with four sublinks) | 18,042, 39,281, 7,659 (119,108) | R-043, `3cd133c` |
-| SLVT share: sublink, demux, top | at most 32% | 15.0%, 21.8%, 7.2% | 15.0%, 24.1%, 24.0% | R-043, `3cd133c` |
-| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-043, `3cd133c` |
-| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.55% demux | 0.50% demux | R-043, `3cd133c` |
-| static IR drop at the top (command) | at most 2% | 1.17% | 1.17% | R-043, `3cd133c` |
-| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.80%, 0.80% | 0.80%, 0.80% | R-043, `3cd133c` |
-| DRC, LVS, router | clean | clean at every level | clean at every level | R-043, `3cd133c` |
-| power, whole workload run (TT, estimate): sublink, demux, top | none | 49.04, 168.39, 368.54 mW | 49.04, 168.85, 368.38 mW | R-043, `3cd133c` |
-| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-043, `3cd133c` |
-| replay_latency_cycles | at most 14 | 11 | 11 | R-043, `3cd133c` |
-| coverage (lines, branches), mutants caught (all, control): top, demux, sublink | at least 90%, 90%, 85% and 70% | 100%, 100%; 30 of 30, 20 of 20; 29 of 30, 20 of 20; 27 of 30, 18 of 20 | the same | R-043, `3cd133c` |
-| equivalence of the final netlists, full proof | every level | sublink 956 of 956 points, demux 3,466 of 3,466, top 3,184 of 3,184 | demux 3,466 of 3,466, top 3,184 of 3,184 | R-043, `3cd133c` |
-| faults the proofs must catch (`make equiv-faults`) | every fault fails the proof | every fault caught | every fault caught | R-043, `3cd133c` |
-| scan shift through every chain, four-state reset check on the RTL and the netlists | pass | pass | pass | R-043, `3cd133c` |
-| pins against revision A, and the sublink's GDS in both tops | only the east pins move, by 13.2 um; the same GDS | n/a | pass, pass | R-043, `3cd133c` |
+| setup (SS), hold (FF), func and shift: sublink | met | +6.34 ps, +3.00 ps | the same layout | R-046, `7246d52` |
+| the same, demux (release 2.0's layout) | met | +5.29 ps, +2.43 ps | +6.52 ps, +3.67 ps | R-046, `7246d52` |
+| the same, top (func; shift setup 4.9 and 5.0 ns) | met | +102.4 ps, +6.20 ps | +137.0 ps, +6.77 ps | R-046, `7246d52` |
+| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +3.0 ps, 20,316 of 20,316 | +3.0 ps, 20,316 of 20,316 | R-046, `7246d52` |
+| flat timing across the levels, setup (SS) and hold (FF) | met | +40 ps, +3 ps | +40 ps, +3 ps | R-046, `7246d52` |
+| demux band inputs, earliest arrival (FF) | at least 20 ps | 25.7 ps | 27.7 ps | R-046, `7246d52` |
+| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-046, `7246d52` |
+| utilisation at placement, spares included: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 56.63%, 45.17% | the same sublink, 48.55% | R-046, `7246d52` |
+| routed cells: sublink, demux, top own | about 108,000 in all | 17,484, 38,289, 7,962 (116,187 with four sublinks) | 17,484, 39,281, 7,619 (116,836) | R-046, `7246d52` |
+| SLVT share: sublink, demux, top | at most 32% | 14.1%, 21.8%, 15.4% | 14.1%, 24.1%, 19.8% | R-046, `7246d52` |
+| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-046, `7246d52` |
+| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.55% demux | 0.50% demux | R-046, `7246d52` |
+| static IR drop at the top (command) | at most 2% | 1.15% | 1.15% | R-046, `7246d52` |
+| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.80%, 0.80% | 0.80%, 0.80% | R-046, `7246d52` |
+| DRC, LVS, router | clean | clean at every level | clean at every level | R-046, `7246d52` |
+| power, whole workload run (TT, estimate): sublink, demux, top | none | 48.07, 168.39, 364.02 mW | 48.07, 168.85, 364.50 mW | R-046, `7246d52` |
+| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-046, `7246d52` |
+| replay_latency_cycles | at most 14 | 11 | 11 | R-046, `7246d52` |
+| coverage (lines, branches), mutants caught (all, control): top, demux, sublink | at least 90%, 90%, 85% and 70% | 100%, 100%; 30 of 30, 20 of 20; 29 of 30, 20 of 20; 27 of 30, 18 of 20 | the same | R-046, `7246d52` |
+| equivalence of the final netlists, full proof | every level | sublink 956 of 956 points, demux 3,466 of 3,466, top 3,184 of 3,184 | demux 3,466 of 3,466, top 3,184 of 3,184 | R-046, `7246d52` |
+| faults the proofs must catch (`make equiv-faults`) | every fault fails the proof | every fault caught | every fault caught | R-046, `7246d52` |
+| scan shift through every chain, four-state reset check on the RTL and the netlists | pass | pass | pass | R-046, `7246d52` |
+| pins against revision A, and the sublink's GDS in both tops | only the east pins move, by 13.2 um; the same GDS | n/a | pass, pass | R-046, `7246d52` |
+
+The sublink meets its utilisation with two choices that the layout needs.
+Synthesis maps the sublink to the kit's xp cell sizes, which the kit's stock
+flow bars to ease congestion, and the sublink's pass-through registers hold
+every other stage as its complement, because the kit's flops have only an
+inverting output (run R-045). The demux and the top keep the stock cell set.
 
 Open, with cause:
 
-- **The sublink's utilisation at placement is 60.99%** against the
-  requirements' 56%, so the block is not signed off. The lane lock adds
-  365 registers and 272 um2 of placed cells to release 2.1's 56.17%, and the
-  locked die-area limit of 5,820 um2 holds the outline at 70 x 82.35 um. In
-  run R-044 the best lock that keeps the receive function placed at 60.63%,
-  and the one that placed within the target (56.92%) lets dense data at
-  varying offsets hold a lane off its marker. Timing, drop, routing, DRC
-  and LVS close at 61%.
 - **The lane lock's open case** (`marker_ambiguous`, a known miss run by
   `make sim-misses`). Where one lane carries the AM pattern within 3 words
   of its marker at the same place at every group, the sublink does not lock
   and no realignment event is raised.
 - **Mutants at the sublink.** Five survive the bench: 6, 12 and 15 of all
   logic and 91 and 107 of control (section "Testbench"). The limits are met.
-- **Thin margins.** The sublink's setup (+5.01 ps) and hold (+1.62 ps),
-  revision B's demux setup (+6.52 ps), the flat hold (+1 to +2 ps), the
-  chain links' hold (+1.84 ps) and the band arrival of revision A (20.5 ps
-  against 20 ps).
+- **Thin margins.** The flat hold (+3 ps), the chain links' hold (+3.0 ps),
+  the sublink's hold (+3.00 ps) and setup (+6.34 ps), and the demux's
+  setup (+5.29 ps and +6.52 ps).
+- **The lost-marker event** was tested with one deterministic case and a
+  sweep of seeds, slip delays, lanes and marker spacings (run R-045), not
+  with a random test of many slips. The bench's receiver model can't follow
+  a training longer than 8,192 flits.
+- **Not yet recorded for release 2.3:** the hand-off views (`make handoff`).
 - **Carried over:** a port's ring reset alone in mid-traffic misframes the
   ring until the controller's next idle cycle; control mutant 109 of the
   earlier draws; the spares are listed in a note of each sign-off
   configuration, since an allow entry that names them matches nothing.
-- **Not run for release 2.2:** the hand-off views (`make handoff`) and
-  their record, and the power excerpts in `runs/power`, which are release
-  2.1's baseline (run R-041).
 
 [doc/integration.rst](doc/integration.rst) describes the block for chip
 integration.
@@ -135,7 +131,7 @@ release commit and `make signoff` in an empty build folder:
 
 | release | run | commit | what it was |
 |---|---|---|---|
-| 2.2 | R-043 | `3cd133c` | four receive faults mended in the RTL, the sublink and the tops laid out again; every level SIGNOFF PASS, not signed off, since the sublink's utilisation misses its target (section "Release 2.2" above) |
+| 2.2 | R-043 | `3cd133c` | four receive faults mended in the RTL, the sublink and the tops laid out again; every level SIGNOFF PASS, not signed off, since the sublink's utilisation (60.99%) missed its target |
 | 2.1 | R-039 | `749dacd` | release 2.0's layouts with the ring's positional addressing made in metal on both tops' spare gates; every level SIGNOFF PASS (run R-039) |
 | 2.0 | R-036 | `9be2e56` | a new base of every level laid out from the RTL with spare cells, release 1.1's change in the RTL and release 1.2's straps in the top's grid; every level SIGNOFF PASS |
 | 1.2 | R-033 | `df44fbd` | release 1.1's tops with a power grid ECO that closed the command's IR check; every level SIGNOFF PASS |
@@ -153,7 +149,10 @@ a reason from a report, a review or a failing test, named in its commit.
 Release 2.0 changed it twice: release 1.1's functional ECO (runs R-025 and
 R-029) and the spare cell groups. Release 2.2 changed it twice more: release
 2.1's ring addressing, which release 2.1 made as a patch and a metal ECO,
-and the mends of four receive faults found in testing (run R-042).
+and the mends of four receive faults found in testing (run R-042). Release
+2.3 changed it twice: the lost-marker realignment event, for a hang found in
+testing, and the sublink's complement-held registers, for its utilisation
+target (run R-045).
 
 ## Using it
 
