@@ -20,10 +20,9 @@ Views
 ``make handoff REV=a`` (or ``REV=b``) builds the views of every level of
 that revision and gathers them in ``build/handoff/rev_REV``, one folder per
 level. Nothing of it is committed. The run records list each view with its
-size and checksum (run R-040 for release 2.1, R-037 for release 2.0, R-034
+size and checksum (run R-047 for release 2.3, R-040 for release 2.1, R-037 for release 2.0, R-034
 for release 1.2, R-030 for release 1.1 and R-023 for release 1.0, each from
-its release run's build). Release 2.3's views are being built from run
-R-046's build and are not recorded yet.
+its release run's build). Release 2.2's views were not built.
 
 =====================  ==============================================================
 view                   content

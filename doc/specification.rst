@@ -848,6 +848,11 @@ Sublink partition
   70 x 82.35 um (5,765 um2, 55.9% at placement). The largest outline under the
   sublink's die-area ceiling of 5,820 um2 is 307 rows (82.89 um), which would
   hold at most 3,187 um2 at 56%, so the sublink has under 1% of area in hand.
+  The lane lock of release 2.2 took it to 60.99%. Since release 2.3 the
+  sublink is synthesised with the kit's xp cell sizes, which the other
+  levels leave barred, and its pass-through registers hold every other stage
+  as a complement, because the kit's flops have only an inverting output.
+  It places 3,201 um2, or 56.63%.
   The register files stand in two columns at the west and east edges, with
   their tops 0.07 um under the core's north edge. The west column is placed
   in R180 and the east column in MX, so that both pin edges face the logic

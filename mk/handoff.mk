@@ -12,7 +12,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_sublink REV=a
 	$(MAKE) --no-print-directory gds views LEVEL=rxl_demux REV=$(REV)
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_demux REV=$(REV)
-	$(MAKE) --no-print-directory gds LEVEL=rxl_top REV=$(REV)
+	$(MAKE) --no-print-directory gds views LEVEL=rxl_top REV=$(REV)
 	$(MAKE) --no-print-directory handoff-sdc LEVEL=rxl_top REV=$(REV)
 	$(MAKE) --no-print-directory spare-list LEVEL=rxl_sublink REV=a
 	$(MAKE) --no-print-directory spare-list LEVEL=rxl_demux REV=$(REV)

@@ -114,4 +114,5 @@ R-046   release 2.3 demux      a      GDS          +5.3      0         +2.4     
 R-046   release 2.3 top        a      GDS          +102.4    0         +6.2      0          0      78.7%
 R-046   release 2.3 demux      b      GDS          +6.5      0         +3.7      0          0      52.1%
 R-046   release 2.3 top        b      GDS          +137.0    0         +6.8      0          0      79.4%
+R-047   hand-off views 2.3     a, b   GDS          n/a       n/a       n/a       n/a        n/a    n/a
 ======  =====================  =====  ===========  ========  ========  ========  =========  =====  ==============

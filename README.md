@@ -29,7 +29,7 @@ uncertainty. The ECO stages of releases 1.1, 1.2 and 2.1 are kept in `eco/`
 and `tools/eco_release_*`, outside the build and CI. Each runs from a
 checkout of its release commit (`b953c89`, `df44fbd` and `749dacd`), as
 [eco/README.rst](eco/README.rst) says. The lane lock patches of run R-044
-apply to commit `3cd133c`.
+apply to commit `3cd133c`. Run R-047 lists the release's hand-off views.
 
 The sign-off command's verdicts:
 
@@ -92,7 +92,6 @@ Open, with cause:
   sweep of seeds, slip delays, lanes and marker spacings (run R-045), not
   with a random test of many slips. The bench's receiver model can't follow
   a training longer than 8,192 flits.
-- **Not yet recorded for release 2.3:** the hand-off views (`make handoff`).
 - **Carried over:** a port's ring reset alone in mid-traffic misframes the
   ring until the controller's next idle cycle; control mutant 109 of the
   earlier draws; the spares are listed in a note of each sign-off
