@@ -221,8 +221,8 @@ check, the testbench or a layout run, each with the failing case shown.
        early ones had written before they were deskewed, its FIFO overflowed
        and alignment never completed at 58 to 60 words (``skew``).
      - high
-     - Training first finds a marker in all four FIFOs within 64 cycles, the
-       deskew waits three words after lock, and the far end spaces markers
+     - Training first finds a marker in all four FIFOs within one search
+       window (row F8), the deskew waits three words after lock, and the far end spaces markers
        at least 128 words apart while the link trains.
      - ``skew`` over 40 seeds.
      - closed
@@ -314,7 +314,7 @@ A run named in parentheses is a step of the larger run that CI calls.
      - high
      - Already handled by R18: the far end spaces markers at least 128 words
        apart while the link trains, and the search waits for a marker in all
-       four FIFOs within 64 cycles.
+       four FIFOs within one search window (row F8).
      - ``marker_spacing`` (``skew``): 60 words of skew, markers 128 apart,
        the search starting between the early and late copies of one marker.
        It fails at a spacing of 64.
@@ -910,7 +910,37 @@ showed F5 and F6.
        head with no limit: no realignment event, no replay request and no
        flit until a core reset.
      - high
-     - Once every sublink has shown a marker head in the search, a window
-       of 64 cycles that closes without all four is a realignment event.
+     - A search window that closes without the marker head of a sublink
+       that has shown one earlier in the search, and that discarded heads
+       in the window, is a realignment event (the rule of row F9).
      - The late slip case of ``marker_training``.
      - closed by R-045
+   * - F8
+     - The search window was counted in cycles. Gaps in ``phy_valid`` can
+       spread one marker group over more than 64 cycles within the 60 words
+       of skew (flights of 0, 28, 28 and 56 words, each sublink low for 10
+       cycles at its marker). With F7's mend the window then closed without
+       the late sublink, and the lost-marker event started a new training at
+       every spread group. On release 2.3's RTL, ``marker_spread`` counted 9
+       realignment events in 4,800 cycles, with no flit accepted.
+     - high
+     - The window is counted in words: it closes once a sublink that showed
+       a marker head in it has discarded 63 more heads.
+     - ``marker_spread``: groups up to 90 cycles wide at every group and at
+       every other, up to 60 words of skew, aligned with ``REALIGNS`` 0.
+     - closed by R-048
+   * - F9
+     - Two or more lanes of one sublink that slipped together after its lock
+       and before its first marker slice left its markers with the pattern
+       on fewer than three lanes. That is neither a marker slice nor the
+       three-lane event, and F7's event needs every sublink to have shown a
+       marker head, so the search waited with no limit.
+     - high
+     - A sublink that discards heads through a window that closes without
+       its marker head is a realignment event once it has shown a marker
+       head in the search or has done so through an earlier window. A
+       locked sublink discards data through at most one window before its
+       first marker slice.
+     - ``group_slip``: two, three and four lanes of one sublink, fixed and
+       seeded random cases, each with ``REALIGNS`` 1, alignment and data.
+     - closed by R-048

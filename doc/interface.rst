@@ -230,7 +230,12 @@ taken (section "Register ring"). Its steps are:
 3. A deskewed sublink writes every valid slice into its 64-entry FIFO, with a
    marker flag on AM slices.
 4. The top discards every FIFO head until all four sublinks have shown a
-   marker head within 64 cycles of each other (search). It then discards heads
+   marker head in one search window (search). A window opens at a marker
+   head and closes once a sublink that has shown a marker head in it has
+   discarded 63 more heads. It is counted in words, so gaps in ``phy_valid``
+   do not close it. Within the 60 words of skew that the FIFOs absorb, a
+   window holds every marker head of one group, and with markers at least
+   128 words apart it holds none of the next. The top then discards heads
    that are not markers until all four heads are markers, pops the four
    markers together, and the link is aligned. The search keeps a late
    sublink from waiting on a marker that the early ones wrote before they
@@ -240,11 +245,15 @@ Realignment events: a write into a full FIFO, a marker group in which the
 fourth lane has no hit within 3 words of the others (a lane skew over 3
 words), a slice with the AM pattern on exactly three lanes of a sublink
 before that sublink has passed its first marker slice of the training, a
-search window of 64 cycles from the first marker head in it that closes
-without a marker head from every sublink, once each sublink has shown a
-marker head in the search (a sublink that lost a lane's marker after its
-first marker slice), and, once aligned, a release in which some but not all
-four heads are markers.
+search window that closes without a marker head from a sublink that
+discarded heads in it, where that sublink has shown a marker head earlier in
+the search or discarded heads through an earlier window without one (a
+sublink that lost its markers), and, once aligned, a release in which some
+but not all four heads are markers. A sublink loses its markers in the
+search when a lane slips after its first marker slice, or when two or more
+of its lanes slip together after its lock. A sublink that has locked
+discards data through at most one window before its first marker slice, so
+a second window is the first that can tell.
 Each is counted and restarts training at step 1. Several events in one cycle
 are counted once. The expected sequence number is kept. A training started
 by a configuration write is not a realignment event and is not counted.

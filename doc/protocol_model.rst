@@ -194,7 +194,8 @@ The models take the choice given here.
   of 1 also passes, because every sublink starts at the same stream
   position. The RTL does not have that property: after a retrain, sublinks
   lock on different marker groups at large skew, so the top first searches
-  for a marker in all four FIFOs within 64 cycles, and the far end must space
+  for a marker in all four FIFOs within one search window, counted in words
+  and not in cycles, and the far end must space
   markers at least 128 words apart at all times ("Unity-RXL interface",
   section "Alignment marker"). The testbench's ``skew`` run
   covers this, and the model does not.
