@@ -243,8 +243,38 @@ module rxl_tb;
   // which it showed the watched marker
   int sublink_next [4];
   int watched_marker = -1;
+  int watched_interval = 0;
   longint watched_seen [4];
   int data_limit = -1;
+
+  // Marker intervals drawn from am_spacing to am_spacing + am_jitter words
+  int am_jitter = 0;
+
+  // Spread marker groups: from marker gap_phase of the training on, every
+  // gap_every-th marker holds phy_valid low on sublink k for gap_cycles[k]
+  // cycles, from the word gap_from[k] words after its copy of the marker
+  // (below zero: ahead of it). Once all four gaps of a group are over, the
+  // transmitter pauses for the shortest of them, so that the backlog drains
+  // with phy_valid high and the lag behind the transmitter does not grow.
+  int gap_every = 0;
+  int gap_phase = 0;
+  int gap_cycles [4];
+  int gap_from [4];
+  int gap_done [4];
+  int gap_drained = -1;
+  bit gap_group [BLOCKS];
+  int markers_made = 0;
+
+  // Marker groups at the pins while spread_watch is set: the widest group
+  // in cycles, the groups wider than 64 cycles, and the peak word skew
+  // between the sublinks' deskewed streams
+  bit spread_watch = 1'b0;
+  int spread_block = -1;
+  longint spread_first = 0;
+  int spread_sublinks = 0;
+  int spread_peak = 0;
+  int spread_groups = 0;
+  int word_skew_peak = 0;
 
   // Slots charged to each channel: a queue of the channel's packet counts at
   // which each charged slot is released
@@ -586,7 +616,10 @@ module rxl_tb;
       watched_seen[k] = -1;
       stall[k] = 0;
       skip[k] = 0;
+      gap_done[k] = -1;
     end
+    gap_drained = -1;
+    markers_made = 0;
     produced = 0;
     model_next = 0;
     next_seq = '0;
@@ -1152,7 +1185,10 @@ module rxl_tb;
     int countdown;
     countdown = am_countdown;
     if (am_countdown <= 0) begin
-      am_countdown = am_spacing - 1;
+      am_countdown = am_spacing - 1 + ((am_jitter > 0) ? random_range(0, am_jitter) : 0);
+      gap_group[produced % BLOCKS] = gap_every > 0 && markers_made >= gap_phase
+                                     && (markers_made - gap_phase) % gap_every == 0;
+      markers_made++;
       pattern_second = 1'b0;
       pattern_index = 0;
       if (pattern_phases.size() > 0) begin
@@ -1161,6 +1197,7 @@ module rxl_tb;
       end
       if (watch_marker) begin
         watched_marker = produced;
+        watched_interval = am_countdown + 1;
         watch_marker = 1'b0;
       end
       info = '0;
@@ -1214,6 +1251,8 @@ module rxl_tb;
     logic [63:0] after;
     int lane;
     int offset;
+    int marker;
+    int drain_cycles;
     for (int k = 0; k < 4; k++) begin
       valid[k] = 1'b0;
       for (int j = 0; j < 4; j++) begin
@@ -1227,6 +1266,14 @@ module rxl_tb;
         end
         emitted[k] += skip[k];
         skip[k] = 0;
+      end
+      if (gap_every > 0 && gap_cycles[k] > 0 && stall[k] == 0 && produced - emitted[k] >= skew[k] + 2) begin
+        marker = emitted[k] - lane_lag[k] - gap_from[k];
+        if (marker >= 0 && marker < produced && marker > produced - BLOCKS && marker != gap_done[k]
+            && blocks[marker % BLOCKS].am && gap_group[marker % BLOCKS]) begin
+          stall[k] = gap_cycles[k];
+          gap_done[k] = marker;
+        end
       end
       if (stall[k] > 0) begin
         stall[k]--;
@@ -1244,8 +1291,50 @@ module rxl_tb;
         emitted[k]++;
       end
     end
+
+    // backlog of a spread group
+    if (gap_every > 0 && gap_done[0] >= 0 && gap_done[0] != gap_drained && gap_done[1] == gap_done[0]
+        && gap_done[2] == gap_done[0] && gap_done[3] == gap_done[0] && stall[0] == 0 && stall[1] == 0
+        && stall[2] == 0 && stall[3] == 0) begin
+      drain_cycles = gap_cycles[0];
+      for (int k = 1; k < 4; k++) begin
+        drain_cycles = (gap_cycles[k] < drain_cycles) ? gap_cycles[k] : drain_cycles;
+      end
+      pause_left += drain_cycles;
+      gap_drained = gap_done[0];
+    end
     phy_data <= data;
     phy_valid <= valid;
+  endtask
+
+  // A marker group at the pins spans the cycles from the first sublink's copy
+  // to the last one's. Groups are 128 words apart or more and the skew is
+  // at most 60 words, so they never overlap.
+  task automatic spread_note(input int block);
+    int width;
+    if (block != spread_block) begin
+      spread_block = block;
+      spread_first = cycle_count;
+      spread_sublinks = 0;
+    end
+    spread_sublinks++;
+    if (spread_sublinks == 4) begin
+      width = int'(cycle_count - spread_first);
+      spread_peak = (width > spread_peak) ? width : spread_peak;
+      spread_groups += int'(width > 64);
+    end
+  endtask
+
+  task automatic skew_note();
+    int lowest;
+    int highest;
+    lowest = sublink_next[0];
+    highest = sublink_next[0];
+    for (int k = 1; k < 4; k++) begin
+      lowest = (sublink_next[k] < lowest) ? sublink_next[k] : lowest;
+      highest = (sublink_next[k] > highest) ? sublink_next[k] : highest;
+    end
+    word_skew_peak = (highest - lowest > word_skew_peak) ? highest - lowest : word_skew_peak;
   endtask
 
   // Receiver model
@@ -1968,8 +2057,14 @@ module rxl_tb;
         if (sublink_next[k] == watched_marker) begin
           watched_seen[k] = cycle_count;
         end
+        if (spread_watch && blocks[sublink_next[k] % BLOCKS].am) begin
+          spread_note(sublink_next[k]);
+        end
         sublink_next[k]++;
       end
+    end
+    if (spread_watch) begin
+      skew_note();
     end
     if (buffer_full_cycles == 2000) begin
       fail($sformatf("the far end's replay buffer has held %0d flits for 2000 cycles, tx_accept_seq is %0d",
@@ -5203,6 +5298,369 @@ module rxl_tb;
     stop_far_end();
   endtask
 
+  // Marker groups spread by gaps in phy_valid
+
+  // Knobs of the spread and slip cases back to their defaults
+  task automatic training_case_end();
+    spread_watch = 1'b0;
+    gap_every = 0;
+    am_jitter = 0;
+    traffic_on = 1'b0;
+    data_limit = -1;
+  endtask
+
+  // Traffic from the end of the configuration pull. The data flits sent
+  // before alignment stay below the far end's replay buffer, so that a
+  // training that never ends is reported as such and not first as a full
+  // buffer.
+  task automatic training_traffic();
+    data_limit = replay_buffer / 2;
+    traffic_on = 1'b1;
+  endtask
+
+  // Counters of a training that did not end, for the failure message
+  task automatic training_stuck(input string what, input string since, input int cycles);
+    logic [15:0] realigns;
+    logic [15:0] requests;
+    logic [15:0] flits;
+    repeat (16) @(posedge ring_clk);
+    ring_read(REG_REALIGNS, realigns);
+    ring_read(REG_REPLAY_REQUESTS, requests);
+    ring_read(REG_FLITS_ACCEPTED, flits);
+    fail($sformatf("%s: link not aligned %0d cycles after %s, REALIGNS %0d, REPLAY_REQUESTS %0d, FLITS_ACCEPTED %0d",
+                   what, cycles, since, realigns, requests, flits));
+  endtask
+
+  task automatic spread_skew_check(input string what);
+    if (word_skew_peak > 60) begin
+      fail($sformatf("%s: the case is broken, its word skew reached %0d words, beyond the 60 that the link absorbs", what,
+                     word_skew_peak));
+    end
+  endtask
+
+  // The request that ends the training has reached the far end. Unlike
+  // link_up, this keeps the case's marker spacing.
+  task automatic training_request_out();
+    data_limit = -1;
+    while (training_request_due) begin
+      wait_cycles(1);
+    end
+    wait_cycles(REPLAY_LOOP + 8);
+  endtask
+
+  // One training after a core reset with lane skews 0, random bit offsets,
+  // the given sublink flights, markers 200 to 300 words apart and traffic.
+  // From the second marker of the training on, every "every"-th group is
+  // spread: the latest sublink holds phy_valid low for "gap" cycles from
+  // "lead" words ahead of its marker, and every other sublink for "gap"
+  // cycles right after its own marker. The link must align with REALIGNS 0
+  // and then carry data.
+  //
+  // The gaps keep the word skew within the flights' spread. Every sublink
+  // loses the same number of words at a group, and the latest starts losing
+  // them only after the earliest has started, so the skew between those two
+  // shrinks and then grows back to their difference. The transmitter pause
+  // after the group leaves the skew as it is. The bench measures the peak
+  // word skew, and a case above 60 words fails as a broken case.
+  task automatic spread_case(input int flights [4], input int gap, input int lead, input int every);
+    string what;
+    string which;
+    int latest;
+    int waited;
+    int groups;
+    logic [15:0] realigns;
+    latest = 0;
+    for (int k = 1; k < 4; k++) begin
+      latest = (flights[k] > flights[latest]) ? k : latest;
+    end
+    which = (every == 1) ? "every marker group" : (every == 2) ? "every other marker group"
+                                                 : $sformatf("one marker group in %0d", every);
+    what = $sformatf("phy_valid gaps of %0d cycles at %s, sublink %0d's from %0d words ahead of its marker", gap, which,
+                     latest, lead);
+    what = $sformatf("%s, sublink flights %0d %0d %0d %0d", what, flights[0], flights[1], flights[2], flights[3]);
+
+    // physical layer
+    assert_core_reset(20);
+    set_phy(0, 0, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      skew[k] = flights[k];
+      gap_cycles[k] = gap;
+      gap_from[k] = (k == latest) ? -lead : 1;
+    end
+    far_end_reset();
+    far_end_on = 1'b1;
+    release_core();
+
+    // first marker 24 words into the search, unspread
+    am_spacing = 200;
+    am_jitter = 100;
+    am_countdown = 24;
+    gap_every = every;
+    gap_phase = 1;
+    spread_block = -1;
+    spread_peak = 0;
+    spread_groups = 0;
+    word_skew_peak = 0;
+    spread_watch = 1'b1;
+    training_traffic();
+    waited = 0;
+    while (!link_seen && waited < 16 * 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!link_seen) begin
+      training_case_end();
+      training_stuck(what, "the search started", waited);
+      $display("%s: groups over 64 cycles wide %0d, widest group %0d cycles, word skew at most %0d", what, spread_groups,
+               spread_peak, word_skew_peak);
+      spread_skew_check(what);
+      return;
+    end
+    groups = spread_groups;
+
+    // data, with the gaps going on
+    training_request_out();
+    wait_cycles(600);
+    drain(3000);
+    stop_far_end();
+    training_case_end();
+    end_checks(1'b1);
+    ring_read(REG_REALIGNS, realigns);
+    $display("%s: aligned %0d cycles after the search started, groups over 64 cycles wide before that %0d, widest group %0d cycles, word skew at most %0d, REALIGNS %0d",
+             what, waited, groups, spread_peak, word_skew_peak, realigns);
+    if (realigns != 0) begin
+      fail($sformatf("%s: REALIGNS %0d, a marker group spread in cycles within 60 words of skew is no realignment event",
+                     what, realigns));
+    end
+    if (groups == 0) begin
+      fail($sformatf("%s: no marker group wider than 64 cycles reached the pins before the link aligned", what));
+    end
+    spread_skew_check(what);
+    expect_register(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW");
+    expect_register(REG_DESC_OVERFLOW, 0, "DESC_OVERFLOW");
+    expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
+  endtask
+
+  task automatic run_marker_spread();
+    int gap;
+    int skew_words;
+    int lead;
+    int every;
+    bit single;
+    power_on();
+    read_depth();
+
+    // one case from the plusargs alone
+    gap = 10;
+    skew_words = 56;
+    lead = 20;
+    every = 2;
+    single = 1'b0;
+    single |= $value$plusargs("spread_gap=%d", gap);
+    single |= $value$plusargs("spread_skew=%d", skew_words);
+    single |= $value$plusargs("spread_lead=%d", lead);
+    single |= $value$plusargs("spread_every=%d", every);
+    if (single) begin
+      if (gap < 1 || every < 1 || skew_words < 0 || lead < 0) begin
+        fail($sformatf("+spread_gap=%0d +spread_skew=%0d +spread_lead=%0d +spread_every=%0d: gap and every start at 1",
+                       gap, skew_words, lead, every));
+        return;
+      end
+      spread_case('{0, skew_words / 2, skew_words / 2, skew_words}, gap, lead, every);
+      return;
+    end
+
+    spread_case('{0, 28, 28, 56}, 10, 20, 2);
+    spread_case('{0, 28, 28, 56}, 10, 20, 1);
+
+    // 90 cycles wide at the full 60 words of skew
+    spread_case('{0, 30, 30, 60}, 30, 20, 1);
+
+    // the latest sublink gaps before the earliest one's gap ends
+    spread_case('{44, 0, 60, 22}, 20, 50, 2);
+  endtask
+
+  // Lanes of one sublink that slip together after its lock
+
+  // One training after a core reset with lane skew up to 3, random bit
+  // offsets, the given sublink flights, markers 128 to 160 words apart and
+  // traffic. The first marker comes 24 words into the search, so every
+  // sublink locks on it and writes the second as its first marker slice. The lanes of "sublink" set in "lanes"
+  // slip by "bits" together, "delay" cycles after the first marker is on
+  // that sublink's pins (below zero: "place" thousandths into the window).
+  // The window starts 16 cycles after that marker, by which time its group
+  // has been judged, and ends 8 cycles before the next, whose first bits
+  // the earliest lane carries up to four words ahead. The sublink's later
+  // markers then miss two or more lanes, which makes them data, so the
+  // training must end in a realignment event, align and carry data.
+  task automatic group_slip_case(input int flights [4], input int sublink, input logic [3:0] lanes, input int bits,
+                                 input int delay, input int place);
+    string what;
+    longint search_start;
+    longint first_seen;
+    longint slip_cycle;
+    int interval;
+    logic [15:0] realigns;
+    what = $sformatf("lanes %s of sublink %0d slip %0d bits together after its lock, sublink flights %0d %0d %0d %0d",
+                     lane_list(lanes), sublink, bits, flights[0], flights[1], flights[2], flights[3]);
+
+    // physical layer, with room for the slip in the slipping lanes' offsets
+    assert_core_reset(20);
+    set_phy(0, 3, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      skew[k] = 3 + flights[k] - lane_lag[k];
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (lanes[j]) begin
+        bit_offset[4 * sublink + j] = random_range(0, 63 - bits);
+      end
+    end
+    far_end_reset();
+    far_end_on = 1'b1;
+    release_core();
+    search_start = cycle_count;
+    am_spacing = 128;
+    am_jitter = 32;
+    am_countdown = 24;
+    for (int k = 0; k < 4; k++) begin
+      watched_seen[k] = -1;
+    end
+    watch_marker = 1'b1;
+    training_traffic();
+
+    // the first marker on the sublink's pins
+    while (watched_seen[sublink] < 0 && cycle_count < search_start + 200) begin
+      wait_cycles(1);
+    end
+    if (watched_seen[sublink] < 0) begin
+      fail($sformatf("%s: no marker on sublink %0d's pins 200 cycles after the search started", what, sublink));
+      training_case_end();
+      return;
+    end
+    first_seen = watched_seen[sublink];
+    interval = watched_interval;
+    for (int k = 0; k < 4; k++) begin
+      watched_seen[k] = -1;
+    end
+    watch_marker = 1'b1;
+    if (delay < 0) begin
+      delay = 16 + place * (interval - 24) / 1000;
+    end
+    what = $sformatf("%s, %0d cycles after its first marker", what, delay);
+    if (delay < 16 || delay > interval - 8) begin
+      fail($sformatf("%s: the slip must come 16 to %0d cycles after the first marker", what, interval - 8));
+      training_case_end();
+      return;
+    end
+
+    // slip
+    while (cycle_count < first_seen + delay) begin
+      wait_cycles(1);
+    end
+    slip_cycle = cycle_count;
+    if (watched_seen[sublink] >= 0) begin
+      fail($sformatf("%s: the sublink's second marker was on its pins before the slip", what));
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (lanes[j]) begin
+        bit_offset[4 * sublink + j] += bits;
+      end
+    end
+
+    while (!link_seen && cycle_count < slip_cycle + 16 * 160) begin
+      wait_cycles(1);
+    end
+    if (watched_seen[sublink] >= 0 && watched_seen[sublink] < slip_cycle + 8) begin
+      fail($sformatf("%s: the sublink's second marker was on its pins %0d cycles after the slip, 8 are needed", what,
+                     watched_seen[sublink] - slip_cycle));
+    end
+    if (!link_seen) begin
+      training_case_end();
+      training_stuck(what, "the slip", int'(cycle_count - slip_cycle));
+      return;
+    end
+
+    // data after the training
+    $display("%s: search from cycle %0d, first marker on the sublink's pins at %0d, slip at %0d, aligned at %0d", what,
+             search_start, first_seen, slip_cycle, cycle_count);
+    training_request_out();
+    wait_cycles(400);
+    drain(3000);
+    stop_far_end();
+    training_case_end();
+    end_checks(1'b1);
+    ring_read(REG_REALIGNS, realigns);
+    $display("%s: REALIGNS %0d", what, realigns);
+    if (realigns == 0) begin
+      fail($sformatf("%s: REALIGNS 0, the slip needs a realignment event", what));
+    end
+    expect_register(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW");
+    expect_register(REG_DESC_OVERFLOW, 0, "DESC_OVERFLOW");
+    expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
+  endtask
+
+  task automatic run_group_slip();
+    int sublink;
+    logic [3:0] lanes;
+    int bits;
+    int delay;
+    bit single;
+    int random_flights [3][4];
+    int random_sublink [3];
+    logic [3:0] random_lanes [3];
+    int random_bits [3];
+    int random_place [3];
+    int count;
+    power_on();
+    read_depth();
+
+    // one case from the plusargs alone
+    sublink = 1;
+    lanes = 4'b0011;
+    bits = 44;
+    delay = -1;
+    single = 1'b0;
+    single |= $value$plusargs("group_slip_sublink=%d", sublink);
+    single |= $value$plusargs("group_slip_lanes=%h", lanes);
+    single |= $value$plusargs("group_slip_bits=%d", bits);
+    single |= $value$plusargs("group_slip_delay=%d", delay);
+    if (single) begin
+      if (sublink < 0 || sublink > 3 || lanes == 0 || bits < 1 || bits > 63) begin
+        fail($sformatf("+group_slip_sublink=%0d +group_slip_lanes=%h +group_slip_bits=%0d: sublink 0 to 3, lanes a mask, bits 1 to 63",
+                       sublink, lanes, bits));
+        return;
+      end
+      group_slip_case('{49, 26, 32, 31}, sublink, lanes, bits, delay, random_range(0, 1000));
+      return;
+    end
+
+    // The random cases are drawn ahead of the others, whose traffic takes
+    // from the generator as the design lets it. Each design under test then
+    // runs the same cases from one seed.
+    for (int t = 0; t < 3; t++) begin
+      random_sublink[t] = random_range(0, 3);
+      random_lanes[t] = '0;
+      count = random_range(2, 4);
+      while ($countones(random_lanes[t]) < count) begin
+        random_lanes[t][random_range(0, 3)] = 1'b1;
+      end
+      random_bits[t] = random_range(1, 63);
+      for (int k = 0; k < 4; k++) begin
+        random_flights[t][k] = random_range(0, 56);
+      end
+      random_place[t] = random_range(0, 1000);
+    end
+
+    group_slip_case('{49, 26, 32, 31}, 1, 4'b0011, 44, 100, 0);
+    group_slip_case('{49, 26, 32, 31}, 0, 4'b1110, 17, 60, 0);
+    group_slip_case('{49, 26, 32, 31}, 3, 4'b1111, 5, 24, 0);
+
+    // random sublink, lanes, bit count, flights and place in the window
+    for (int t = 0; t < 3; t++) begin
+      group_slip_case(random_flights[t], random_sublink[t], random_lanes[t], random_bits[t], -1, random_place[t]);
+    end
+  endtask
+
   // Configuration writes while the link is aligned
 
   // A training on an aligned link shows at the pins as the replay request
@@ -5450,13 +5908,13 @@ module rxl_tb;
 
   // Main
 
-  localparam string RUN_NAMES [30] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
+  localparam string RUN_NAMES [32] = '{"workload", "replay_latency", "skew", "idle", "short_packets", "replay",
                                        "credits", "realign", "core_reset", "ring_reset", "ring", "vectors",
                                        "light_load", "idle_link", "blocked_channels", "stale_totals",
                                        "duplicates", "training_gap", "marker_spacing", "credit_loop",
                                        "seq_errors", "ring_address", "ready_credit", "ready_credit_skew",
                                        "marker_data", "marker_training", "marker_ambiguous", "config_write",
-                                       "ring_reset_realign", "write_sweep"};
+                                       "ring_reset_realign", "write_sweep", "marker_spread", "group_slip"};
   string light_fault = "";
   string idle_fault = "";
   bit run_started = 1'b0;
@@ -5513,7 +5971,8 @@ module rxl_tb;
       forever #5.0 ring_clk = ~ring_clk;
     join_none
 
-    watchdog_cycles = (test_name == "marker_training" || test_name == "marker_ambiguous") ? 120000 : 40000;
+    watchdog_cycles = (test_name == "marker_training" || test_name == "marker_ambiguous" || test_name == "marker_spread"
+                       || test_name == "group_slip") ? 120000 : 40000;
     fork
       begin
         wait (cycle_count >= watchdog_cycles);
@@ -5713,6 +6172,24 @@ module rxl_tb;
     wait (run_started);
     if (test_name == "marker_ambiguous") begin
       run_marker_ambiguous();
+      finish_run();
+    end
+  end
+
+  initial begin : marker_spread_run
+    wait (run_started);
+    if (test_name == "marker_spread") begin
+      run_marker_spread();
+      stop_far_end();
+      finish_run();
+    end
+  end
+
+  initial begin : group_slip_run
+    wait (run_started);
+    if (test_name == "group_slip") begin
+      run_group_slip();
+      stop_far_end();
       finish_run();
     end
   end
