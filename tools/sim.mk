@@ -2,7 +2,7 @@
 
 SIM_FILE_LIST ?= rtl/top.f
 SIM_RUNS ?= workload replay_latency skew short_packets replay credits realign core_reset ring vectors light_load idle_link idle ring_reset seq_errors ring_address \
-    ready_credit ready_credit_skew marker_data marker_training config_write ring_reset_realign write_sweep
+    ready_credit ready_credit_skew marker_data marker_training config_write ring_reset_realign write_sweep marker_spread group_slip
 # Runs that fail on the current RTL, kept out of make sim and CI and run by
 # make sim-misses, which fails while any of them fails
 SIM_MISSES ?= marker_ambiguous
