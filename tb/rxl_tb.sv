@@ -276,6 +276,12 @@ module rxl_tb;
   int spread_groups = 0;
   int word_skew_peak = 0;
 
+  // Cycles without a word on sublink quiet_sublink on each side of the first
+  // copy of a spread group, the fewest over quiet_groups groups
+  int quiet_sublink = -1;
+  int quiet_least = 0;
+  int quiet_groups = 0;
+
   // Slots charged to each channel: a queue of the channel's packet counts at
   // which each charged slot is released
   bit reserve_on = 1'b1;
@@ -1312,10 +1318,22 @@ module rxl_tb;
   // at most 60 words, so they never overlap.
   task automatic spread_note(input int block);
     int width;
+    int leading;
+    int trailing;
     if (block != spread_block) begin
       spread_block = block;
       spread_first = cycle_count;
       spread_sublinks = 0;
+
+      // A stall still counting down holds the sublink's phy_valid low for
+      // that many cycles more
+      if (quiet_sublink >= 0 && gap_group[block % BLOCKS]) begin
+        trailing = stall[quiet_sublink];
+        leading = (trailing > 0) ? gap_cycles[quiet_sublink] - 1 - trailing : 0;
+        quiet_least = (leading < quiet_least) ? leading : quiet_least;
+        quiet_least = (trailing < quiet_least) ? trailing : quiet_least;
+        quiet_groups++;
+      end
     end
     spread_sublinks++;
     if (spread_sublinks == 4) begin
@@ -3460,6 +3478,12 @@ module rxl_tb;
     stop_far_end();
 
     training_gap_phase();
+
+    // Lanes of the latest sublink slip after its lock, and its phy_valid
+    // gaps cover the earliest copy of every marker group, so its FIFO head
+    // is empty whenever a search window opens
+    fresh_link(0);
+    group_slip_case('{0, 40, 10, 20}, 1, 4'b1100, 21, 100, 0, 10, 44);
   endtask
 
   task automatic run_core_reset();
@@ -5303,6 +5327,7 @@ module rxl_tb;
   // Knobs of the spread and slip cases back to their defaults
   task automatic training_case_end();
     spread_watch = 1'b0;
+    quiet_sublink = -1;
     gap_every = 0;
     am_jitter = 0;
     traffic_on = 1'b0;
@@ -5493,22 +5518,40 @@ module rxl_tb;
   // the earliest lane carries up to four words ahead. The sublink's later
   // markers then miss two or more lanes, which makes them data, so the
   // training must end in a realignment event, align and carry data.
+  //
+  // A nonzero "gap" spreads every marker group from the second on as
+  // spread_case does, with the markers 200 to 300 words apart. The slipping
+  // sublink holds phy_valid low for "gap" cycles from "lead" words ahead of
+  // its marker, and every other sublink for "gap" cycles right after its own.
+  // With a lead a few words beyond the sublink's flight behind the earliest
+  // one, the sublink carries no word while the earliest copy of each group
+  // reaches the top, and the bench fails the case as broken unless it saw
+  // that margin, two cycles or more on each side, at every group. Note that
+  // a gap cannot start before the transmitter has sent its marker, so the
+  // lead must stay within the sublink's flight plus 4 words. A longer lead
+  // never starts the gap.
   task automatic group_slip_case(input int flights [4], input int sublink, input logic [3:0] lanes, input int bits,
-                                 input int delay, input int place);
+                                 input int delay, input int place, input int gap = 0, input int lead = 0);
     string what;
     longint search_start;
     longint first_seen;
     longint slip_cycle;
     int interval;
     logic [15:0] realigns;
-    what = $sformatf("lanes %s of sublink %0d slip %0d bits together after its lock, sublink flights %0d %0d %0d %0d",
-                     lane_list(lanes), sublink, bits, flights[0], flights[1], flights[2], flights[3]);
+    what = $sformatf("lanes %s of sublink %0d slip %0d bits together after its lock", lane_list(lanes), sublink, bits);
+    if (gap > 0) begin
+      what = $sformatf("%s, phy_valid gaps of %0d cycles at every marker group, sublink %0d's from %0d words ahead of its marker",
+                       what, gap, sublink, lead);
+    end
+    what = $sformatf("%s, sublink flights %0d %0d %0d %0d", what, flights[0], flights[1], flights[2], flights[3]);
 
     // physical layer, with room for the slip in the slipping lanes' offsets
     assert_core_reset(20);
     set_phy(0, 3, 1'b1);
     for (int k = 0; k < 4; k++) begin
       skew[k] = 3 + flights[k] - lane_lag[k];
+      gap_cycles[k] = gap;
+      gap_from[k] = (k == sublink) ? -lead : 1;
     end
     for (int j = 0; j < 4; j++) begin
       if (lanes[j]) begin
@@ -5519,13 +5562,23 @@ module rxl_tb;
     far_end_on = 1'b1;
     release_core();
     search_start = cycle_count;
-    am_spacing = 128;
-    am_jitter = 32;
+    am_spacing = (gap > 0) ? 200 : 128;
+    am_jitter = (gap > 0) ? 100 : 32;
     am_countdown = 24;
     for (int k = 0; k < 4; k++) begin
       watched_seen[k] = -1;
     end
     watch_marker = 1'b1;
+    if (gap > 0) begin
+      gap_every = 1;
+      gap_phase = 1;
+      spread_block = -1;
+      word_skew_peak = 0;
+      quiet_sublink = sublink;
+      quiet_least = gap;
+      quiet_groups = 0;
+      spread_watch = 1'b1;
+    end
     training_traffic();
 
     // the first marker on the sublink's pins
@@ -5567,7 +5620,7 @@ module rxl_tb;
       end
     end
 
-    while (!link_seen && cycle_count < slip_cycle + 16 * 160) begin
+    while (!link_seen && cycle_count < slip_cycle + 16 * (am_spacing + am_jitter)) begin
       wait_cycles(1);
     end
     if (watched_seen[sublink] >= 0 && watched_seen[sublink] < slip_cycle + 8) begin
@@ -5577,6 +5630,9 @@ module rxl_tb;
     if (!link_seen) begin
       training_case_end();
       training_stuck(what, "the slip", int'(cycle_count - slip_cycle));
+      if (gap > 0) begin
+        quiet_check(what, sublink);
+      end
       return;
     end
 
@@ -5594,9 +5650,26 @@ module rxl_tb;
     if (realigns == 0) begin
       fail($sformatf("%s: REALIGNS 0, the slip needs a realignment event", what));
     end
+    if (gap > 0) begin
+      if (realigns > 1) begin
+        fail($sformatf("%s: REALIGNS %0d, the slip needs one realignment event and the spread groups none", what,
+                       realigns));
+      end
+      quiet_check(what, sublink);
+    end
     expect_register(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW");
     expect_register(REG_DESC_OVERFLOW, 0, "DESC_OVERFLOW");
     expect_register(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
+  endtask
+
+  task automatic quiet_check(input string what, input int sublink);
+    $display("%s: sublink %0d without a word for %0d cycles or more on each side of the first copy of %0d spread groups, word skew at most %0d",
+             what, sublink, quiet_least, quiet_groups, word_skew_peak);
+    if (quiet_groups == 0 || quiet_least < 2) begin
+      fail($sformatf("%s: the case is broken, sublink %0d must hold phy_valid low for two cycles or more on each side of the first copy of every spread group",
+                     what, sublink));
+    end
+    spread_skew_check(what);
   endtask
 
   task automatic run_group_slip();

@@ -219,7 +219,7 @@ miss `marker_ambiguous`.
 | `short_packets` | one- and two-sector packets, then one channel | none | no loss, the single-channel rate, every header rank at every queue entry, the credit loop at 60 words of skew |
 | `replay` | full rate with lost, repeated and bad flits | none | replay requests, withdrawal, the timer, stale totals, `SEQ_ERRORS` |
 | `credits` | the `idle` run's phases, then credit-limited traffic, then four lane lock trainings | none | slots filled with no switch credit, the receive part of the credit loop, switch credit, descriptor and slot overflows, blocked channels, and the lock under a dense pattern, with two candidates at the first marker, and with the pattern on three lanes before the first marker slice |
-| `realign` | full rate with broken markers and a FIFO overflow | none | `REALIGNS`, every bit offset on every lane, a flit lost in training |
+| `realign` | full rate with broken markers and a FIFO overflow, then a training in which two lanes of the latest sublink slip after its lock while its `phy_valid` gaps cover the earliest copy of every marker group | none | `REALIGNS`, every bit offset on every lane, a flit lost in training, the lost-marker event of a sublink that carries no word when each group's search window opens (`REALIGNS` 1) |
 | `core_reset` | full rate across core resets | none | a reset in mid-packet, grants taken by the training that their write starts, a burst lost in training, every grant bit |
 | `ring` | the `ring_reset` run's phases, then ring frames | none | ring resets, positional addressing, registers, counter snapshots |
 | `vectors` | the reference model's flit stream, then six lane lock trainings | none | the switch bus and events against the model, and the lock with the pattern on one lane of each sublink, each lane in turn at every marker age, across gaps in `phy_valid`, and with the pattern on two lanes |
@@ -261,8 +261,8 @@ the top's pins follows from them.
 | 107 | the FIFO's read allowance held high | the top pops only entries that the flags have shown, which the allowance already permits |
 | 15 | lane 3 left out of the confirmed flag | the first slice with the marker on lanes 0 to 2 alone raises the realignment either way, and the top ignores the sublink's further pulses while it retrains |
 
-Eight more runs hold the four receive faults found in testing and the
-cases around them. They are not in `design.json`, whose list is full.
+Ten more runs hold the receive faults found in testing and the cases
+around them. They are not in `design.json`, whose list is full.
 
 | run | what the far end and the switch do | what it checks |
 |---|---|---|
@@ -274,6 +274,8 @@ cases around them. They are not in `design.json`, whose list is full.
 | `config_write` | lane maps written inside a training, then each configuration register written on an aligned, idle link | the training after the alignment takes the maps, and every write starts a training (seen as its replay request) that takes it, with `REALIGNS` 0 |
 | `ring_reset_realign` | lane maps of 0xB1, a ring reset alone, a marker with one lane wrong, then the maps written again | flits accepted again with no core reset, `REALIGNS` 1 |
 | `write_sweep` | thirty writes of `REPLAY_TIMEOUT` with its own value on an aligned, idle link, each at a different place between two markers | every write starts a training, and `REALIGNS` does not move |
+| `marker_spread` | one training a case, with markers 200 to 300 words apart and `phy_valid` low for 10 to 30 cycles at the marker groups (every group or every other): the latest sublink from 20 or 50 words ahead of its marker, every other sublink right after its own, so that a group spans 66 to 90 cycles within 56 to 60 words of skew | alignment with `REALIGNS` 0, then data; the case fails if no group over 64 cycles wide reached the pins or the measured word skew passed 60 |
+| `group_slip` | one training a case, with markers 128 to 160 words apart: two, three or four lanes of one sublink slip together by the same number of bits after its lock and before its first marker slice, in three fixed and three seeded random cases | a realignment event (`REALIGNS` 1), then alignment and data |
 
 `ready_credit_skew` moves the demux reset by forcing its synchronizer's
 output from `tb/rxl_reset_skew.sv`. Only `make sim` and `make sim-poppy`
@@ -285,8 +287,17 @@ and any of `+pattern_shift=`, `+pattern_near=`, `+pattern_count=`,
 `+pattern_offsets=`, `+pattern_spacing=`, `+pattern_walk=` and
 `+slip_interval=`. `+late_slip_lane=` runs the late slip case alone, with
 `+late_slip_delay=` (cycles after the late sublink's first marker slice is on
-its pins, 128 by default) and `+pattern_spacing=`. Every run takes `+seed=`
-for the bench's generator.
+its pins, 128 by default) and `+pattern_spacing=`. `marker_spread` runs one
+case alone with any of `+spread_gap=` (cycles, 10 by default),
+`+spread_skew=` (sublink 3's flight in words, sublinks 1 and 2 taking half
+of it, 56 by default), `+spread_lead=` (words ahead of sublink 3's marker at
+which its gap starts, 20 by default) and `+spread_every=` (1 for every
+group, 2 by default). `group_slip` runs one case alone, at flights of 49,
+26, 32 and 31 words, with any of `+group_slip_sublink=` (1 by default),
+`+group_slip_lanes=` (a hexadecimal lane mask, 3 by default),
+`+group_slip_bits=` (1 to 63, 44 by default) and `+group_slip_delay=`
+(cycles after the first marker is on that sublink's pins, a random place in
+the window by default). Every run takes `+seed=` for the bench's generator.
 
 `marker_ambiguous` fails on the current RTL and is a known miss. It stays
 out of `make sim`, `make sim-poppy` and CI, and `make sim-misses` runs it
