@@ -7,11 +7,12 @@ one for each scale-up port. The block is ``rxl_top``. Its partitions
 netlist, so the GPU sees one hard macro. Both revisions are handed off:
 revision A on the full outline and revision B on an outline 13.2 um
 narrower, which leaves a strip at the east edge for the transmit layer.
-Release 2.3 hands off a base of every level laid out from the RTL, with
+Release 2.4 hands off a base of every level laid out from the RTL, with
 spare cells for metal-only fixes (section "Spare cells"). Its RTL holds
-the three ECO rounds before it, the mends of five receive faults and the
-sublink's smaller netlist, and every spare is free. The demux's layouts are release 2.0's, byte for byte,
-and the sublink and the tops are new. Figures here name the run that made
+the three ECO rounds before it, the mends of seven receive faults and the
+sublink's smaller netlist, and every spare is free. The demux's layouts are
+release 2.0's and the sublink's release 2.3's, byte for byte, and the tops
+are new. Figures here name the run that made
 them. The sign-off state of each level and revision is in the README.
 
 Views
@@ -22,7 +23,7 @@ that revision and gathers them in ``build/handoff/rev_REV``, one folder per
 level. Nothing of it is committed. The run records list each view with its
 size and checksum (run R-047 for release 2.3, R-040 for release 2.1, R-037 for release 2.0, R-034
 for release 1.2, R-030 for release 1.1 and R-023 for release 1.0, each from
-its release run's build). Release 2.2's views were not built.
+its release run's build). The views of releases 2.2 and 2.4 were not built.
 
 =====================  ==============================================================
 view                   content
@@ -279,8 +280,8 @@ shares bind the top, and neither is in the partitions' views:
   to that and a 2 ps margin, counted from the clock at the demux's clock pin
   and the mean arrival inside the demux that the demux's fast view session
   writes (``rxl_demux_clock_fast.txt`` beside its views). Flat timing reads
-  the earliest band input at 25.7 ps (revision A) and 27.7 ps (revision B)
-  in the release run (R-046).
+  the earliest band input at 23.4 ps (revision A) and 27.8 ps (revision B)
+  in the release run (R-049).
 
 The register ring and the scan chains
 -------------------------------------
@@ -417,7 +418,7 @@ A fix is mapped onto the nearest group that holds the cells it needs:
   output is QN, so the logic it feeds takes the inverse or the group's INV.
 - A constant. The group's TIEHIx1 gives a 1, and its TIELOx1 a 0.
 
-Every spare of every level is free in release 2.3, since release 2.1's ring
+Every spare of every level is free in release 2.4, since release 2.1's ring
 change, which used the top's groups 0 to 3, is now made from the RTL. The
 hand-off's spare lists mark each spare as used or free.
 
@@ -426,7 +427,7 @@ hand-off's spare lists mark each spare as used or free.
    :widths: 22 30 48
 
    * - Level
-     - Used in release 2.3
+     - Used in release 2.4
      - Left
    * - ``rxl_sublink``
      - none

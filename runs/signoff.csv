@@ -95,19 +95,19 @@ rxl_top-a,bench_single_channel_packets_per_cycle,0.076
 rxl_top-a,bench_workload_window_cycles,8192
 rxl_top-a,bench_workload_window_end_ns,7702.07
 rxl_top-a,bench_workload_window_start_ns,427.572
-rxl_top-a,cell_area_um2,977.895
+rxl_top-a,cell_area_um2,989.895
 rxl_top-a,core_area_um2,56147.5
 rxl_top-a,die_area_um2,56657.7
 rxl_top-a,excepted_endpoints,836
 rxl_top-a,exceptions,20
-rxl_top-a,hold_slack_ns,0.006196
+rxl_top-a,hold_slack_ns,0.00859
 rxl_top-a,max_delays_ns,10.8888
 rxl_top-a,period_ns,0.8888
-rxl_top-a,power_mw,364.02
-rxl_top-a,setup_slack_ns,0.102439
-rxl_top-a,synth_cells,3548
-rxl_top-a,timed_endpoints,9918
-rxl_top-a,wire_length_um,81264.1
+rxl_top-a,power_mw,364.082
+rxl_top-a,setup_slack_ns,0.128503
+rxl_top-a,synth_cells,3788
+rxl_top-a,timed_endpoints,10022
+rxl_top-a,wire_length_um,80977.8
 rxl_top-b,bench_credit_loop_receive_cycles,20
 rxl_top-b,bench_idle_window_cycles,4096
 rxl_top-b,bench_idle_window_end_ns,4503.49
@@ -123,19 +123,19 @@ rxl_top-b,bench_single_channel_packets_per_cycle,0.076
 rxl_top-b,bench_workload_window_cycles,8192
 rxl_top-b,bench_workload_window_end_ns,7702.07
 rxl_top-b,bench_workload_window_start_ns,427.572
-rxl_top-b,cell_area_um2,962.12
+rxl_top-b,cell_area_um2,998.409
 rxl_top-b,core_area_um2,53893.5
 rxl_top-b,die_area_um2,54391.4
 rxl_top-b,excepted_endpoints,836
 rxl_top-b,exceptions,20
-rxl_top-b,hold_slack_ns,0.006767
+rxl_top-b,hold_slack_ns,0.007221
 rxl_top-b,max_delays_ns,10.8888
 rxl_top-b,period_ns,0.8888
-rxl_top-b,power_mw,364.501
-rxl_top-b,setup_slack_ns,0.136979
-rxl_top-b,synth_cells,3548
-rxl_top-b,timed_endpoints,9918
-rxl_top-b,wire_length_um,80019.7
+rxl_top-b,power_mw,364.738
+rxl_top-b,setup_slack_ns,0.071207
+rxl_top-b,synth_cells,3788
+rxl_top-b,timed_endpoints,10022
+rxl_top-b,wire_length_um,79249
 rxl_top-ring-a,bench_credit_loop_receive_cycles,20
 rxl_top-ring-a,bench_replay_latency_cycles,11
 rxl_top-ring-a,bench_rx_gbps,1151.8

@@ -9,27 +9,32 @@ bus in eight virtual channels. It is built in the ASAP7 PDK as three
 hardened levels: `rxl_sublink` (placed four times), `rxl_demux` and
 `rxl_top`.
 
-![rxl_top, revision A, as routed in release 2.3, with the spare groups marked in the band](runs/img/rxl_top_routed.png)
+![rxl_top, revision A, as routed in release 2.4](runs/img/rxl_top_routed.png)
 
-## Release 2.3
+## Release 2.4
 
-Release 2.3 is run R-046: `make signoff SIGNOFF_FLAGS=--record` once from a
-clean checkout of commit `7246d52`, with an empty build folder, which ended
-with exit 0. The sign-off command passes every level of both revisions, the
-project's own checks pass, and `signoff/pending` is empty. **Release 2.3 is
-signed off.** The clone's folder gave the command no locked limits, so its
-lock check was run apart on the same configurations and passed (run R-046).
+Release 2.4 is run R-049: `make signoff SIGNOFF_FLAGS=--record` once from a
+clean checkout of commit `23bbe5f`, with an empty build folder, which ended
+with exit 0. The sign-off command passes every level of both revisions, its
+lock check included, the project's own checks pass, and `signoff/pending` is
+empty. **Release 2.4 is signed off.**
 
-The release holds the mends of run R-042, the lost-marker realignment event
-and the sublink's area of run R-045, the sublink and both tops laid out from
-that RTL, the demux's release 2.0 layout (run R-036, `make base-gds`) and the
-power configurations of run R-041. Timing is the sign-off command's, with
+The release mends two hangs of the link training on legal input, both in
+the top's marker search (run R-048, review rows F8 and F9): `phy_valid` gaps
+that spread one marker group over more than 64 cycles, and two or more lanes
+of one sublink that slip together after its lock. The search window is now
+counted in words, and a sublink that discards heads through two windows
+without a marker head is a realignment event ("Unity-RXL interface",
+section "Link training"). Only the top's RTL changed, so both tops were laid
+out again, the sublink's GDS are release 2.3's and the demux's run R-036's,
+byte for byte (`make base-gds`). Timing is the sign-off command's, with
 extracted parasitics, 5% OCV and 27 ps (setup) and 8 ps (hold) of
 uncertainty. The ECO stages of releases 1.1, 1.2 and 2.1 are kept in `eco/`
 and `tools/eco_release_*`, outside the build and CI. Each runs from a
 checkout of its release commit (`b953c89`, `df44fbd` and `749dacd`), as
 [eco/README.rst](eco/README.rst) says. The lane lock patches of run R-044
-apply to commit `3cd133c`. Run R-047 lists the release's hand-off views.
+apply to commit `3cd133c`. Release 2.4's hand-off views were not built;
+`make handoff` builds them from the release's build folder.
 
 The sign-off command's verdicts:
 
@@ -41,35 +46,35 @@ The sign-off command's verdicts:
 
 | spare cells | groups, cells | used | reach to a free group, to a free flop (budget 30 and 40 um), A / B | run, commit |
 |---|---|---|---|---|
-| `rxl_sublink` | 16, 160 | none | 16.0 um, 18.8 um | R-046, `7246d52` |
-| `rxl_demux` | 38, 380 | none | 25.3 / 25.3 um, 29.1 / 26.6 um | R-046, `7246d52` |
-| `rxl_top` | 9, 90 | none | 26.8 / 25.9 um, 30.1 / 29.2 um | R-046, `7246d52` |
+| `rxl_sublink` | 16, 160 | none | 16.0 um, 18.8 um | R-049, `23bbe5f` |
+| `rxl_demux` | 38, 380 | none | 25.3 / 25.3 um, 29.1 / 26.6 um | R-049, `23bbe5f` |
+| `rxl_top` | 9, 90 | none | 25.4 / 25.0 um, 28.7 / 27.9 um | R-049, `23bbe5f` |
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| setup (SS), hold (FF), func and shift: sublink | met | +6.34 ps, +3.00 ps | the same layout | R-046, `7246d52` |
-| the same, demux (release 2.0's layout) | met | +5.29 ps, +2.43 ps | +6.52 ps, +3.67 ps | R-046, `7246d52` |
-| the same, top (func; shift setup 4.9 and 5.0 ns) | met | +102.4 ps, +6.20 ps | +137.0 ps, +6.77 ps | R-046, `7246d52` |
-| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +3.0 ps, 20,316 of 20,316 | +3.0 ps, 20,316 of 20,316 | R-046, `7246d52` |
-| flat timing across the levels, setup (SS) and hold (FF) | met | +40 ps, +3 ps | +40 ps, +3 ps | R-046, `7246d52` |
-| demux band inputs, earliest arrival (FF) | at least 20 ps | 25.7 ps | 27.7 ps | R-046, `7246d52` |
-| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-046, `7246d52` |
-| utilisation at placement, spares included: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 56.63%, 45.17% | the same sublink, 48.55% | R-046, `7246d52` |
-| routed cells: sublink, demux, top own | about 108,000 in all | 17,484, 38,289, 7,962 (116,187 with four sublinks) | 17,484, 39,281, 7,619 (116,836) | R-046, `7246d52` |
-| SLVT share: sublink, demux, top | at most 32% | 14.1%, 21.8%, 15.4% | 14.1%, 24.1%, 19.8% | R-046, `7246d52` |
-| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-046, `7246d52` |
-| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.55% demux | 0.50% demux | R-046, `7246d52` |
-| static IR drop at the top (command) | at most 2% | 1.15% | 1.15% | R-046, `7246d52` |
-| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.80%, 0.80% | 0.80%, 0.80% | R-046, `7246d52` |
-| DRC, LVS, router | clean | clean at every level | clean at every level | R-046, `7246d52` |
-| power, whole workload run (TT, estimate): sublink, demux, top | none | 48.07, 168.39, 364.02 mW | 48.07, 168.85, 364.50 mW | R-046, `7246d52` |
-| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-046, `7246d52` |
-| replay_latency_cycles | at most 14 | 11 | 11 | R-046, `7246d52` |
-| coverage (lines, branches), mutants caught (all, control): top, demux, sublink | at least 90%, 90%, 85% and 70% | 100%, 100%; 30 of 30, 20 of 20; 29 of 30, 20 of 20; 27 of 30, 18 of 20 | the same | R-046, `7246d52` |
-| equivalence of the final netlists, full proof | every level | sublink 956 of 956 points, demux 3,466 of 3,466, top 3,184 of 3,184 | demux 3,466 of 3,466, top 3,184 of 3,184 | R-046, `7246d52` |
-| faults the proofs must catch (`make equiv-faults`) | every fault fails the proof | every fault caught | every fault caught | R-046, `7246d52` |
-| scan shift through every chain, four-state reset check on the RTL and the netlists | pass | pass | pass | R-046, `7246d52` |
-| pins against revision A, and the sublink's GDS in both tops | only the east pins move, by 13.2 um; the same GDS | n/a | pass, pass | R-046, `7246d52` |
+| setup (SS), hold (FF), func and shift: sublink | met | +6.34 ps, +3.00 ps | the same layout | R-049, `23bbe5f` |
+| the same, demux (release 2.0's layout) | met | +5.29 ps, +2.43 ps | +6.52 ps, +3.67 ps | R-049, `23bbe5f` |
+| the same, top (func; shift setup 4.9 and 5.0 ns) | met | +128.5 ps, +8.59 ps | +71.2 ps, +7.22 ps | R-049, `23bbe5f` |
+| hold of the scan chain links in shift (FF), flat over the top | met, every link timed | +3.0 ps, 20,342 of 20,342 | +0.9 ps, 20,342 of 20,342 | R-049, `23bbe5f` |
+| flat timing across the levels, setup (SS) and hold (FF) | met | +40 ps, +3 ps | +40 ps, +1 ps | R-049, `23bbe5f` |
+| demux band inputs, earliest arrival (FF) | at least 20 ps | 23.4 ps | 27.8 ps | R-049, `23bbe5f` |
+| die area: sublink, demux, top | at most 5,820, 20,200 and 57,200 um2 | 5,764.5, 19,994.0 and 56,657.7 um2 | 5,764.5, 18,621.9 and 54,391.4 um2 | R-049, `23bbe5f` |
+| utilisation at placement, spares included: sublink, demux | 56% (A), 45% (A) and 48% (B), within a point | 56.63%, 45.17% | the same sublink, 48.55% | R-049, `23bbe5f` |
+| routed cells: sublink, demux, top own | about 108,000 in all | 17,484, 38,289, 8,000 (116,225 with four sublinks) | 17,484, 39,281, 7,854 (117,071) | R-049, `23bbe5f` |
+| SLVT share: sublink, demux, top | at most 32% | 14.1%, 21.8%, 19.6% | 14.1%, 24.1%, 27.1% | R-049, `23bbe5f` |
+| channels between partitions | at most 12 um | 12.000 um | 12.000 um | R-049, `23bbe5f` |
+| static IR drop in the partitions (command) | at most 1% | 0.47% sublink, 0.55% demux | 0.50% demux | R-049, `23bbe5f` |
+| static IR drop at the top (command) | at most 2% | 1.15% | 1.15% | R-049, `23bbe5f` |
+| the same by `make top-ir` (cross-check, demux's own current) | at most 2% | 0.80%, 0.80% | 0.80%, 0.80% | R-049, `23bbe5f` |
+| DRC, LVS, router | clean | clean at every level | clean at every level | R-049, `23bbe5f` |
+| power, whole workload run (TT, estimate): sublink, demux, top | none | 48.07, 168.39, 364.08 mW | 48.07, 168.85, 364.74 mW | R-049, `23bbe5f` |
+| rx_gbps | at least 1,150 | 1,151.8 | 1,151.8 | R-049, `23bbe5f` |
+| replay_latency_cycles | at most 14 | 11 | 11 | R-049, `23bbe5f` |
+| coverage (lines, branches), mutants caught (all, control): top, demux, sublink | at least 90%, 90%, 85% and 70% | 100%, 100%; 30 of 30, 20 of 20; 29 of 30, 20 of 20; 27 of 30, 18 of 20 | the same | R-049, `23bbe5f` |
+| equivalence of the final netlists, full proof | every level | sublink 956 of 956 points, demux 3,466 of 3,466, top 3,184 of 3,184 | demux 3,466 of 3,466, top 3,184 of 3,184 | R-049, `23bbe5f` |
+| faults the proofs must catch (`make equiv-faults`) | every fault fails the proof | every fault caught | every fault caught | R-049, `23bbe5f` |
+| scan shift through every chain, four-state reset check on the RTL and the netlists | pass | pass | pass | R-049, `23bbe5f` |
+| pins against revision A, and the sublink's GDS in both tops | only the east pins move, by 13.2 um; the same GDS | n/a | pass, pass | R-049, `23bbe5f` |
 
 The sublink meets its utilisation with two choices that the layout needs.
 Synthesis maps the sublink to the kit's xp cell sizes, which the kit's stock
@@ -85,13 +90,28 @@ Open, with cause:
   and no realignment event is raised.
 - **Mutants at the sublink.** Five survive the bench: 6, 12 and 15 of all
   logic and 91 and 107 of control (section "Testbench"). The limits are met.
-- **Thin margins.** The flat hold (+3 ps), the chain links' hold (+3.0 ps),
-  the sublink's hold (+3.00 ps) and setup (+6.34 ps), and the demux's
-  setup (+5.29 ps and +6.52 ps).
-- **The lost-marker event** was tested with one deterministic case and a
-  sweep of seeds, slip delays, lanes and marker spacings (run R-045), not
-  with a random test of many slips. The bench's receiver model can't follow
-  a training longer than 8,192 flits.
+- **A mutant at the demux.** Mutant 8 of all logic survives (a clock gate's
+  clock pin inverted in one entry of queue 3), as one did at the demux in
+  release 2.3, whose run did not name it. It was not looked into here. The
+  limits are met (29 of 30).
+- **Thin margins.** Revision B's flat hold (+1 ps, a `phy_data` input into
+  sublink 3) and its chain links' hold (+0.9 ps at
+  `u_error_counters.count[15]`), revision A's flat and chain hold (+3 ps),
+  the sublink's hold (+3.00 ps) and setup (+6.34 ps), and the demux's setup
+  (+5.29 ps and +6.52 ps).
+- **The search's lost-marker event** for a sublink that never showed a
+  marker head comes only at the second window that closes without it, about
+  two marker periods after the slip. The bench's `marker_spread` cases can't
+  start a sublink's gap more than its flight plus one to four words ahead of
+  its marker, because the transmitter has not made the marker before then.
+  The bench's receiver model can't follow a training longer than 8,192
+  flits.
+- **A bench fault on the aligned link.** Where a case's marker spacing is
+  over 128 words, `link_up` sends one marker at once and the next at the
+  case's spacing, so two markers go out 15 to 18 words apart (66 in the late
+  slip case), against the interface's 128 at all times. This was seen by
+  reading the bench and in a probe of it, not in a committed run. The design
+  takes them, and no case was changed for it.
 - **Carried over:** a port's ring reset alone in mid-traffic misframes the
   ring until the controller's next idle cycle; control mutant 109 of the
   earlier draws; the spares are listed in a note of each sign-off
@@ -130,6 +150,7 @@ release commit and `make signoff` in an empty build folder:
 
 | release | run | commit | what it was |
 |---|---|---|---|
+| 2.3 | R-046 | `7246d52` | the lost-marker realignment event and the sublink's area (complement-held registers, xp cell sizes), the sublink and the tops laid out again; every level SIGNOFF PASS, signed off; hand-off views in run R-047 |
 | 2.2 | R-043 | `3cd133c` | four receive faults mended in the RTL, the sublink and the tops laid out again; every level SIGNOFF PASS, not signed off, since the sublink's utilisation (60.99%) missed its target |
 | 2.1 | R-039 | `749dacd` | release 2.0's layouts with the ring's positional addressing made in metal on both tops' spare gates; every level SIGNOFF PASS (run R-039) |
 | 2.0 | R-036 | `9be2e56` | a new base of every level laid out from the RTL with spare cells, release 1.1's change in the RTL and release 1.2's straps in the top's grid; every level SIGNOFF PASS |
@@ -151,7 +172,8 @@ R-029) and the spare cell groups. Release 2.2 changed it twice more: release
 and the mends of four receive faults found in testing (run R-042). Release
 2.3 changed it twice: the lost-marker realignment event, for a hang found in
 testing, and the sublink's complement-held registers, for its utilisation
-target (run R-045).
+target (run R-045). Release 2.4 changed the top's release search, for two
+hangs of the training found in testing (run R-048).
 
 ## Using it
 
